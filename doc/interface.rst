@@ -1,0 +1,309 @@
+Home buffer interface
+=====================
+
+The home buffer has four valid/ready streams on ``clk_core`` and two credit-based links on ``clk_net``.
+This page gives every port, packet, register and ordering rule that a user or a testbench can observe.
+Field widths and codes are also in ``rtl/hb_pkg.sv``.
+
+Clocks and resets
+-----------------
+
+========== ======== ========================================================================
+Port       Edge     Use
+========== ======== ========================================================================
+clk_core   west     Core clock, 0.9375 ns (1.067 GHz). Everything but the link side.
+rst_core_n west     Core reset, active low. Asserted asynchronously, released in step with
+                    ``clk_core`` by the block's own synchronizer.
+clk_net    south    Network clock, 0.8 ns (1.25 GHz), asynchronous to ``clk_core``.
+rst_net_n  south    Network reset, active low, handled like ``rst_core_n`` on ``clk_net``.
+========== ======== ========================================================================
+
+A transfer is a cycle in which valid and ready are both high at the rising clock edge.
+Valid must stay high and the data stable until the transfer, and valid must not wait for ready.
+
+Term input
+----------
+
+=========== ===== ========= ===========================================================
+Port        Dir   Width     Meaning
+=========== ===== ========= ===========================================================
+term_valid  in    1         A term is offered
+term_ready  out   1         The block accepts the term
+term_data   in    128       The term descriptor below
+=========== ===== ========= ===========================================================
+
+============= ========= ===================================================================
+Bits          Field     Meaning
+============= ========= ===================================================================
+21:0          id0       ID of atom 0 (the reference atom of the midpoint)
+43:22         id1       ID of atom 1
+65:44         id2       ID of atom 2
+87:66         id3       ID of atom 3
+117:88        term_id   Term ID, returned with the tuple
+125:118       type      Term type, returned with the tuple
+127:126       count     Number of atoms minus one (1 to 3 for two to four atoms)
+============= ========= ===================================================================
+
+IDs beyond the count are ignored.
+A count of 0 is a one-atom term, which is handled like any other term.
+``term_ready`` is low while the core is in reset and during the reset sweep that follows,
+from the acceptance of a STEP packet to the end of the step, and whenever the front end is full.
+
+Tuple output
+------------
+
+=========== ===== ========= ===========================================================
+Port        Dir   Width     Meaning
+=========== ===== ========= ===========================================================
+tuple_valid out   1         A tuple is offered
+tuple_ready in    1         The bonded-force pipeline accepts it
+tuple_data  out   456       The tuple below
+=========== ===== ========= ===========================================================
+
+============== ============ =============================================================
+Bits           Field        Meaning
+============== ============ =============================================================
+104k+95:104k   position k   x in bits 31:0, y in 63:32, z in 95:64 of the atom's 96 bits
+104k+103:104k+96 type k     Atom type of atom k
+445:416        term_id      As accepted
+453:446        type         As accepted
+455:454        count        As accepted
+============== ============ =============================================================
+
+Atom fields beyond the count are zero.
+Every accepted term gives exactly one tuple or none.
+It gives none when an ID is unknown to the directory or fails the ID check at its bank
+(counted in ``terms_failed``), or when the midpoint lies outside the home box (counted in ``terms_filtered``).
+Tuples may leave in another order than their terms arrived, because the assembly buffer lets terms finish
+out of order, so a user must match tuples to terms by ``term_id``.
+
+Positions are 32-bit periodic fixed point on each axis, so every coordinate wraps modulo 2^32.
+
+Midpoint rule
+~~~~~~~~~~~~~
+
+For each axis, with ``x_i`` the coordinate of atom ``i`` and ``n`` atoms:
+
+- ``d_i = (x_i - x_0) mod 2^32``, read as a signed 32-bit number, is the minimum image of atom ``i`` from atom 0;
+- ``low = min(d_0 .. d_n-1)`` and ``high = max(d_0 .. d_n-1)``, where ``d_0 = 0``;
+- the centre is ``c = (x_0 + floor((low + high) / 2)) mod 2^32``, with the sum taken in 33 bits;
+- the axis passes when ``(c - box_lo) mod 2^32 <= box_size_m1``, compared unsigned.
+
+The term is kept when all three axes pass.
+The lower bound is inclusive and the upper bound ``box_lo + box_size_m1 + 1`` exclusive.
+A box that wraps around zero needs nothing special, and ``box_size_m1 = 2^32 - 1`` spans the whole axis.
+
+Example: ``x_0 = 0xFFFF_FFF0``, ``x_1 = 0x0000_0010``.
+Then ``d_1 = 0x20``, ``low = 0``, ``high = 0x20`` and ``c = 0x0000_0000``.
+With ``box_lo = 0`` and ``box_size_m1 = 0xFF`` the term is kept, and with ``box_lo = 0x100`` it is not.
+
+Integrator ports
+----------------
+
+============== ===== ====== ===============================================================
+Port           Dir   Width  Meaning
+============== ===== ====== ===============================================================
+intg_out_valid out   1      Stream-out record offered
+intg_out_ready in    1      The integrator accepts it
+intg_out_data  out   192    Record, below
+intg_wb_valid  in    1      Writeback record offered
+intg_wb_ready  out   1      The block accepts it
+intg_wb_data   in    192    Record, below
+============== ===== ====== ===============================================================
+
+============= ========== ================================================================
+Bits          Field      Meaning
+============= ========== ================================================================
+95:0          position   x, y, z, 32 bits each
+159:96        velocity   x in 20:0, y in 41:21, z in 62:42 of the 64 bits, bit 63 spare
+181:160       id         Atom ID
+189:182       type       Atom type
+191:190       flags      Stream-out: bit 0 marks the last record of the step. Writeback: ignored
+============= ========== ================================================================
+
+During a step, stream-out sends one record for every resident atom whose position lies in the home box,
+in an order that is free.
+The integrator must write back every streamed atom exactly once in the same step, in any order,
+and may start before stream-out ends.
+A writeback whose new position lies in the home box updates the atom's position and velocity.
+A writeback whose new position lies outside it exports the atom on the export link,
+removes it from the directory and frees its slot.
+A writeback of an ID that is not resident is dropped, but it still counts towards the end of the step.
+``intg_wb_ready`` is low during reset and the reset sweep, and may be low at any other time for back-pressure.
+
+Links
+-----
+
+============ ===== ====== =================================================================
+Port         Dir   Width  Meaning
+============ ===== ====== =================================================================
+imp_valid    in    1      An import flit is present in this ``clk_net`` cycle
+imp_data     in    128    Import flit
+imp_credit   out   1      One import buffer freed, one pulse per flit
+exp_valid    out   1      An export flit is present in this ``clk_net`` cycle
+exp_data     out   128    Export flit
+exp_credit   in    1      One export buffer freed at the network interface, one pulse per flit
+============ ===== ====== =================================================================
+
+Both links are credit-based with one flit per valid cycle.
+After ``rst_net_n`` the network interface holds 8 import credits, and the block holds 4 export credits.
+A flit uses one credit, and each pulse of ``imp_credit`` or ``exp_credit`` returns one.
+A flit sent on ``imp_valid`` without a credit is lost.
+
+Packets
+~~~~~~~
+
+The opcode is in bits 127:124 of the first flit.
+An ATOM packet takes two flits, and every other packet takes one.
+
+=========== ====== ===========================================================================
+Packet      Code   First flit fields
+=========== ====== ===========================================================================
+STEP        1      none
+END         2      none
+ATOM        3      type 123:116, id 115:94, velocity 63:0. Second flit: position 95:0
+DELETE      4      id 21:0
+CFG_WRITE   5      address 39:32, data 31:0
+CFG_READ    6      address 39:32
+CFG_DATA    7      address 39:32, data 31:0 (export only, the answer to a CFG_READ)
+=========== ====== ===========================================================================
+
+Unused bits are zero on export and ignored on import.
+A packet with another code on the import link takes one flit and is ignored.
+
+Import packets:
+
+- ATOM writes an atom. If its ID is resident, the position and velocity are overwritten (a halo update).
+  Otherwise it takes a free slot and a directory entry (an arrival). If the directory has no path to a free
+  entry and the stash is full, or no slot is free, the arrival is dropped, counted in ``arrivals_dropped``
+  and flagged in bit 0 of ``status``, and the link keeps moving.
+- DELETE removes a resident atom and frees its slot. A DELETE of an ID that is not resident does nothing.
+- STEP starts a step, and END ends the step's import packets.
+- CFG_WRITE writes a register, and CFG_READ is answered by one CFG_DATA packet on the export link.
+
+Export packets are ATOM (the format of the import packet, for an atom that left the home box) and CFG_DATA.
+They leave in the order in which the block produces them.
+
+Steps
+-----
+
+A step runs as follows:
+
+1. A STEP packet stops term acceptance, so ``term_ready`` falls.
+2. Once every accepted term has had all its position reads granted, stream-out sends the home atoms.
+3. Once stream-out has read every slot, the import packets that follow STEP are processed,
+   while writebacks go on.
+4. The step ends when END has been processed, every streamed atom has been written back,
+   and all the resulting position writes are queued. ``term_ready`` can then rise.
+
+A term therefore never mixes positions of two steps.
+Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run.
+The network interface must send nothing of a step's updates ahead of its STEP packet.
+A STEP received during a step, or an END received outside one, has no effect.
+
+Registers
+---------
+
+All registers are 32 bits wide and are reached through CFG_WRITE and CFG_READ.
+A read of an address that is not listed returns 0, and a write to it, or to a read-only register, has no effect.
+Counters wrap at 2^32. A core reset sets every register to its reset value.
+
+======= ================= ===== ============ ============================================================
+Address Name              Access Reset       Meaning
+======= ================= ===== ============ ============================================================
+0x00    box_lo_x          RW    0            Lower bound of the home box, x
+0x01    box_lo_y          RW    0            Lower bound, y
+0x02    box_lo_z          RW    0            Lower bound, z
+0x03    box_size_m1_x     RW    0xFFFFFFFF   Box size minus one, x
+0x04    box_size_m1_y     RW    0xFFFFFFFF   Box size minus one, y
+0x05    box_size_m1_z     RW    0xFFFFFFFF   Box size minus one, z
+0x08    status            RW1C  0            Bit 0: an arrival was dropped (sticky, write 1 to clear).
+                                             Bit 1: a step is active (read only)
+0x10    terms_accepted    RO    0            Terms accepted at the term input
+0x11    tuples_sent       RO    0            Tuples sent
+0x12    terms_filtered    RO    0            Terms whose midpoint lies outside the home box
+0x13    terms_failed      RO    0            Terms with an unknown ID or a failed ID check
+0x14    arrivals_dropped  RO    0            ATOM packets dropped for want of a directory entry or slot
+0x15    atoms_exported    RO    0            ATOM packets sent on the export link
+0x16    atoms_resident    RO    0            Atoms now resident
+0x17    steps             RO    0            Steps started
+======= ================= ===== ============ ============================================================
+
+A box write takes effect within four cycles of the CFG_WRITE being processed.
+Terms that are in the filter at that time may be judged against either box, so the network interface
+should write the box between steps.
+
+Resets
+------
+
+A core reset alone (``rst_core_n`` low, ``rst_net_n`` high):
+
+- clears the directory, the reuse window, the write queue, the assembly buffer, the registers and the step state,
+  and frees every slot. After release, a 256-cycle sweep clears every position and directory word,
+  and ``term_ready`` and ``intg_wb_ready`` stay low until it ends.
+- ``tuple_valid`` and ``intg_out_valid`` are low from the assertion of the reset.
+- keeps the links framed. The import side keeps accepting flits, discards them in whole packets and
+  returns a credit for each. A packet that was partly received when the reset was asserted is discarded whole,
+  and so is a packet whose discard has started when the reset ends. The first whole packet after that is processed
+  once the sweep has ended.
+- lets the export side finish a packet that it has started, and then send nothing until the core leaves reset.
+
+A network reset alone (``rst_net_n`` low, ``rst_core_n`` high):
+
+- clears the credit counters, both link FIFOs and any half-received or half-sent packet,
+  so flits in the block's link buffers are lost. After release the network interface again holds 8 import credits
+  and the block 4 export credits.
+- holds ``exp_valid`` and ``imp_credit`` low until release.
+- keeps the core running. Export packets that the core produces meanwhile wait in the core until the link leaves reset.
+
+Where requests meet
+-------------------
+
+=========================================== ===================================================================
+Case                                        Outcome
+=========================================== ===================================================================
+Two ports read one bank in one cycle        Round-robin grant, the other retries the next cycle. Data unchanged.
+A gather and a queued write on one slot     The gather returns the newest write accepted before its grant.
+                                            The base revision waits for the write and the final revision
+                                            forwards it, with the same data.
+A gather of a slot that was freed and       The ID and valid check at the bank fails, and the term is dropped and
+refilled since its lookup                   counted in ``terms_failed``.
+Two lookups on one directory bank           Granted one at a time, with retry. Results unchanged.
+An insert moves an entry while a lookup     The lookup finds the atom with its slot, because moves are made
+reads it                                    from the free end of the path backwards.
+A DELETE while a term naming the atom is    Order is free. The term either returns the atom's last position or
+in flight                                   is dropped and counted in ``terms_failed``, never another atom's data.
+An ATOM arrival while gathers run           Gathers are unaffected.
+A configuration read during traffic         Order is free. The value is one that the register held between the
+                                            arrival of the CFG_READ and its answer.
+A box write while terms are in the filter   Those terms are judged against either box.
+Two tuples ready in one cycle               Order is free.
+The integrator and the import link name one Not allowed within one step. The block does not hang, but the
+atom within a step                          outcome is undefined.
+=========================================== ===================================================================
+
+Latency and throughput
+----------------------
+
+A conflict-free term gives its tuple at most 12 cycles after its acceptance, counted in ``clk_core`` edges
+from the edge that accepts the term to the edge that presents the tuple.
+Conflict-free means that all its IDs hit resolved entries of the reuse window, or at most two miss and
+their directory bank pairs differ, that no other read or queued write meets it at a bank,
+and that ``tuple_ready`` is high.
+
+The sustained figure is the number of four-atom terms accepted per cycle over the measurement window of the
+workload run, with ``term_valid`` and ``tuple_ready`` always high. It must be at least 0.75.
+
+Test ports
+----------
+
+=========== ===== ===== ======================================================================
+Port        Dir   Width Meaning
+=========== ===== ===== ======================================================================
+scan_en     in    1     Scan shift enable. Also enables every clock gate
+test_mode   in    1     Selects the reset pins directly in place of the reset synchronizers
+scan_in     in    9     Chain inputs: 0 to 7 on ``clk_core``, 8 on ``clk_net``
+scan_out    out   9     Chain outputs
+=========== ===== ===== ======================================================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be low.

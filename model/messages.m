@@ -1,0 +1,770 @@
+-- Home buffer step protocol: gather, rehome, directory and slots
+--
+-- Atom 0 is a home atom in slot 0, atom 1 a halo atom in slot 1 and atom 2
+-- is held by a neighbour. One STEP runs, with at most one term accepted in
+-- each of the two steps. The directory is a map from ID to slot here. Its
+-- buckets, moves and stash are in the bank pipeline model, and the write
+-- queue has two entries instead of four.
+
+const
+  ATOMS: 3;
+  SLOTS: 2;
+  WQ_DEPTH: 2;
+  DQ_DEPTH: 2;
+
+type
+  atom_t: 0..ATOMS-1;
+  slot_t: 0..SLOTS-1;
+  step_t: 0..1;
+  port_t: 0..1;
+  wq_count_t: 0..WQ_DEPTH;
+  dq_count_t: 0..DQ_DEPTH;
+  walk_t: 0..SLOTS;
+
+  -- where the valid copy of an atom is
+  where_t: enum { REMOTE, HOME, HALO, STREAMED, EXPORTED };
+
+  word_t: record
+    valid: boolean;
+    id: atom_t;
+    step: step_t;
+  end;
+
+  write_t: record
+    slot: slot_t;
+    word: word_t;
+  end;
+
+  dir_entry_t: record
+    present: boolean;
+    slot: slot_t;
+  end;
+
+  dir_kind_t: enum { INSERT, DELETE };
+  dir_cmd_t: record
+    kind: dir_kind_t;
+    id: atom_t;
+    slot: slot_t;
+  end;
+
+  window_t: enum { W_EMPTY, W_PENDING, W_CANCELLED, W_RESOLVED };
+
+  -- one atom of the term in flight
+  port_state_t: enum { P_START, P_WAIT, P_SLOT, P_READ, P_DATA };
+  term_port_t: record
+    id: atom_t;
+    state: port_state_t;
+    slot: slot_t;
+    step: step_t;
+  end;
+
+  lookup_reply_t: record
+    valid: boolean;
+    hit: boolean;
+    slot: slot_t;
+  end;
+
+  read_request_t: record
+    valid: boolean;
+    slot: slot_t;
+    id: atom_t;
+  end;
+
+  read_reply_t: record
+    valid: boolean;
+    ok: boolean;
+    step: step_t;
+  end;
+
+  fence_t: enum { F_RUN, F_STOPPED, F_DRAINED };
+  rehome_t: enum { R_RUN, R_FENCE, R_UPDATE };
+
+  packet_kind_t: enum { K_NONE, K_STEP, K_HALO, K_DELETE, K_ARRIVAL, K_END };
+  packet_t: record
+    kind: packet_kind_t;
+    id: atom_t;
+  end;
+
+  intg_t: enum { I_NONE, I_RECORD, I_KEEP, I_EXPORT };
+
+var
+  -- ownership, not visible to the hardware
+  where: array [atom_t] of where_t;
+  arrived: array [atom_t] of boolean;
+
+  -- position words, free map, write queue
+  word: array [slot_t] of word_t;
+  free: array [slot_t] of boolean;
+  wq: array [0..WQ_DEPTH-1] of write_t;
+  wq_count: wq_count_t;
+
+  -- directory and its command queue from the rehome unit
+  dir: array [atom_t] of dir_entry_t;
+  dq: array [0..DQ_DEPTH-1] of dir_cmd_t;
+  dq_count: dq_count_t;
+
+  -- front end
+  window: array [atom_t] of window_t;
+  window_slot: array [atom_t] of slot_t;
+  lookup_request: array [atom_t] of boolean;
+  lookup_reply: array [atom_t] of lookup_reply_t;
+  fence: fence_t;
+  fe_step: step_t;
+  term_busy: boolean;
+  term_step: step_t;
+  term: array [port_t] of term_port_t;
+  term_taken: array [step_t] of boolean;
+  read_request: array [port_t] of read_request_t;
+  read_reply: array [port_t] of read_reply_t;
+
+  -- messages between front end and rehome
+  stop_message: boolean;
+  drained_message: boolean;
+  resume_message: boolean;
+
+  -- rehome unit
+  rehome: rehome_t;
+  end_seen: boolean;
+  walk: walk_t;
+  intg: array [atom_t] of intg_t;
+
+  -- import link
+  import: packet_t;
+  step_sent: boolean;
+  halo_sent: boolean;
+  delete_sent: boolean;
+  arrival_sent: boolean;
+  end_sent: boolean;
+
+-- helpers
+
+function write_pending(s: slot_t): boolean;
+begin
+  for i: 0..WQ_DEPTH-1 do
+    if i < wq_count & wq[i].slot = s then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure push_write(s: slot_t; valid: boolean; id: atom_t; step: step_t);
+begin
+  assert wq_count < WQ_DEPTH "write queue overflow";
+  wq[wq_count].slot := s;
+  wq[wq_count].word.valid := valid;
+  wq[wq_count].word.id := id;
+  wq[wq_count].word.step := step;
+  wq_count := wq_count + 1;
+end;
+
+procedure push_dir(kind: dir_kind_t; id: atom_t; s: slot_t);
+begin
+  assert dq_count < DQ_DEPTH "directory command queue overflow";
+  dq[dq_count].kind := kind;
+  dq[dq_count].id := id;
+  dq[dq_count].slot := s;
+  dq_count := dq_count + 1;
+end;
+
+-- A delete cancels the window entry. A pending lookup is then issued again
+-- when its reply comes back.
+procedure cancel_window(id: atom_t);
+begin
+  if window[id] = W_RESOLVED then
+    window[id] := W_EMPTY;
+    undefine window_slot[id];
+  elsif window[id] = W_PENDING then
+    window[id] := W_CANCELLED;
+  endif;
+end;
+
+function all_granted(): boolean;
+begin
+  if !term_busy then
+    return true;
+  endif;
+  for p: port_t do
+    if term[p].state != P_DATA & !read_reply[p].valid then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function streamed_out(): boolean;
+begin
+  for a: atom_t do
+    if where[a] = STREAMED then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function all_done(): boolean;
+begin
+  return end_sent & rehome = R_RUN & fence = F_RUN & !resume_message
+         & fe_step = 1 & !term_busy & term_taken[1]
+         & wq_count = 0 & dq_count = 0 & import.kind = K_NONE;
+end;
+
+-- directory entry as it will be once queued commands are applied
+function effective_present(id: atom_t): boolean;
+var present: boolean;
+begin
+  present := dir[id].present;
+  for i: 0..DQ_DEPTH-1 do
+    if i < dq_count & dq[i].id = id then
+      present := dq[i].kind = INSERT;
+    endif;
+  endfor;
+  return present;
+end;
+
+function delete_queued(id: atom_t): boolean;
+begin
+  for i: 0..DQ_DEPTH-1 do
+    if i < dq_count & dq[i].id = id & dq[i].kind = DELETE then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+startstate "loaded"
+begin
+  for a: atom_t do
+    undefine window_slot[a];
+    window[a] := W_EMPTY;
+    lookup_request[a] := false;
+    lookup_reply[a].valid := false;
+    undefine lookup_reply[a].hit;
+    undefine lookup_reply[a].slot;
+    intg[a] := I_NONE;
+    arrived[a] := false;
+    dir[a].present := false;
+    undefine dir[a].slot;
+  endfor;
+
+  where[0] := HOME;
+  where[1] := HALO;
+  where[2] := REMOTE;
+  for s: slot_t do
+    word[s].valid := true;
+    word[s].id := s;
+    word[s].step := 0;
+    free[s] := false;
+    dir[s].present := true;
+    dir[s].slot := s;
+  endfor;
+
+  undefine wq;
+  wq_count := 0;
+  undefine dq;
+  dq_count := 0;
+
+  fence := F_RUN;
+  fe_step := 0;
+  term_busy := false;
+  undefine term_step;
+  undefine term;
+  term_taken[0] := false;
+  term_taken[1] := false;
+  for p: port_t do
+    read_request[p].valid := false;
+    undefine read_request[p].slot;
+    undefine read_request[p].id;
+    read_reply[p].valid := false;
+    undefine read_reply[p].ok;
+    undefine read_reply[p].step;
+  endfor;
+
+  stop_message := false;
+  drained_message := false;
+  resume_message := false;
+
+  rehome := R_RUN;
+  end_seen := false;
+  undefine walk;
+
+  import.kind := K_NONE;
+  undefine import.id;
+  step_sent := false;
+  halo_sent := false;
+  delete_sent := false;
+  arrival_sent := false;
+  end_sent := false;
+end;
+
+-- term streamer: names two atoms the node holds
+
+ruleset a0: atom_t; a1: atom_t do
+  rule "term accepted"
+    fence = F_RUN & !term_busy & !term_taken[fe_step] & a0 != a1
+    & (where[a0] = HOME | where[a0] = HALO)
+    & (where[a1] = HOME | where[a1] = HALO)
+  ==>
+  begin
+    term_busy := true;
+    term_taken[fe_step] := true;
+    term_step := fe_step;
+    term[0].id := a0;
+    term[1].id := a1;
+    for p: port_t do
+      term[p].state := P_START;
+      undefine term[p].slot;
+      undefine term[p].step;
+    endfor;
+  end;
+end;
+
+rule "no further term in this step"
+  fence = F_RUN & !term_busy & !term_taken[fe_step]
+==>
+begin
+  term_taken[fe_step] := true;
+end;
+
+-- front end, per term atom
+
+ruleset p: port_t do
+  rule "window check"
+    term_busy & term[p].state = P_START
+  ==>
+  var id: atom_t;
+  begin
+    id := term[p].id;
+    switch window[id]
+      case W_RESOLVED:
+        term[p].slot := window_slot[id];
+        term[p].state := P_SLOT;
+      case W_PENDING, W_CANCELLED:
+        term[p].state := P_WAIT;
+      case W_EMPTY:
+        window[id] := W_PENDING;
+        lookup_request[id] := true;
+        term[p].state := P_WAIT;
+    endswitch;
+  end;
+
+  rule "window resolved"
+    term_busy & term[p].state = P_WAIT & window[term[p].id] = W_RESOLVED
+  ==>
+  begin
+    term[p].slot := window_slot[term[p].id];
+    term[p].state := P_SLOT;
+  end;
+
+  rule "read request"
+    term_busy & term[p].state = P_SLOT & !read_request[p].valid
+  ==>
+  begin
+    read_request[p].valid := true;
+    read_request[p].slot := term[p].slot;
+    read_request[p].id := term[p].id;
+    term[p].state := P_READ;
+  end;
+
+  -- base revision: a read that meets a queued write to its slot waits
+  rule "bank grant"
+    read_request[p].valid & !write_pending(read_request[p].slot)
+    & !read_reply[p].valid
+  ==>
+  var s: slot_t;
+  begin
+    s := read_request[p].slot;
+    read_reply[p].valid := true;
+    read_reply[p].ok := word[s].valid & word[s].id = read_request[p].id;
+    read_reply[p].step := word[s].step;
+    read_request[p].valid := false;
+    undefine read_request[p].slot;
+    undefine read_request[p].id;
+  end;
+
+  rule "read reply"
+    read_reply[p].valid
+  ==>
+  begin
+    if !term_busy | term[p].state != P_READ then
+      error "read reply for no read";
+    endif;
+    if !read_reply[p].ok then
+      error "ID check failed for an atom the node holds";
+    endif;
+    term[p].step := read_reply[p].step;
+    term[p].state := P_DATA;
+    read_reply[p].valid := false;
+    undefine read_reply[p].ok;
+    undefine read_reply[p].step;
+  end;
+end;
+
+rule "tuple out"
+  term_busy & term[0].state = P_DATA & term[1].state = P_DATA
+==>
+begin
+  assert term[0].step = term[1].step "term mixes positions of two steps";
+  assert term[0].step = term_step "term reads positions of another step";
+  term_busy := false;
+  undefine term_step;
+  undefine term;
+end;
+
+ruleset id: atom_t do
+  rule "directory lookup"
+    lookup_request[id] & !lookup_reply[id].valid
+  ==>
+  begin
+    lookup_request[id] := false;
+    lookup_reply[id].valid := true;
+    lookup_reply[id].hit := dir[id].present;
+    if dir[id].present then
+      lookup_reply[id].slot := dir[id].slot;
+    endif;
+  end;
+
+  rule "lookup reply"
+    lookup_reply[id].valid
+  ==>
+  begin
+    switch window[id]
+      case W_PENDING:
+        if !lookup_reply[id].hit then
+          error "lookup misses an atom the node holds";
+        endif;
+        window[id] := W_RESOLVED;
+        window_slot[id] := lookup_reply[id].slot;
+      case W_CANCELLED:
+        window[id] := W_PENDING;
+        lookup_request[id] := true;
+      else
+        error "lookup reply with no pending window entry";
+    endswitch;
+    lookup_reply[id].valid := false;
+    undefine lookup_reply[id].hit;
+    undefine lookup_reply[id].slot;
+  end;
+end;
+
+-- step fence in the front end
+
+rule "stop received"
+  stop_message
+==>
+begin
+  if fence != F_RUN then
+    error "STOP while stopped";
+  endif;
+  fence := F_STOPPED;
+  stop_message := false;
+end;
+
+rule "drained"
+  fence = F_STOPPED & all_granted() & !drained_message
+==>
+begin
+  fence := F_DRAINED;
+  drained_message := true;
+end;
+
+rule "resume received"
+  resume_message
+==>
+begin
+  if fence != F_DRAINED then
+    error "RESUME while not drained";
+  endif;
+  fence := F_RUN;
+  fe_step := 1;
+  resume_message := false;
+end;
+
+-- banks and directory
+
+rule "position write"
+  wq_count > 0
+==>
+begin
+  word[wq[0].slot] := wq[0].word;
+  for i: 0..WQ_DEPTH-2 do
+    wq[i] := wq[i+1];
+  endfor;
+  undefine wq[WQ_DEPTH-1];
+  wq_count := wq_count - 1;
+end;
+
+rule "directory command"
+  dq_count > 0
+==>
+var id: atom_t;
+begin
+  id := dq[0].id;
+  if dq[0].kind = INSERT then
+    if dir[id].present then
+      error "insert of an atom the directory holds";
+    endif;
+    dir[id].present := true;
+    dir[id].slot := dq[0].slot;
+  else
+    if !dir[id].present then
+      error "delete of an atom the directory does not hold";
+    endif;
+    dir[id].present := false;
+    undefine dir[id].slot;
+    cancel_window(id);
+  endif;
+  for i: 0..DQ_DEPTH-2 do
+    dq[i] := dq[i+1];
+  endfor;
+  undefine dq[DQ_DEPTH-1];
+  dq_count := dq_count - 1;
+end;
+
+-- import link
+
+rule "send STEP"
+  !step_sent & import.kind = K_NONE
+==>
+begin
+  import.kind := K_STEP;
+  step_sent := true;
+end;
+
+rule "send halo update"
+  step_sent & !halo_sent & !delete_sent & !end_sent & import.kind = K_NONE
+==>
+begin
+  import.kind := K_HALO;
+  import.id := 1;
+  halo_sent := true;
+end;
+
+rule "send delete"
+  step_sent & !delete_sent & !end_sent & import.kind = K_NONE
+==>
+begin
+  import.kind := K_DELETE;
+  import.id := 1;
+  delete_sent := true;
+end;
+
+ruleset id: atom_t do
+  rule "send arrival"
+    step_sent & !arrival_sent & !end_sent & import.kind = K_NONE
+    & where[id] = REMOTE
+  ==>
+  begin
+    import.kind := K_ARRIVAL;
+    import.id := id;
+    arrival_sent := true;
+  end;
+
+  rule "neighbour takes export"
+    where[id] = EXPORTED
+  ==>
+  begin
+    where[id] := REMOTE;
+  end;
+end;
+
+-- every halo atom is updated or deleted in each step
+rule "send END"
+  step_sent & !end_sent & (halo_sent | delete_sent) & import.kind = K_NONE
+==>
+begin
+  import.kind := K_END;
+  end_sent := true;
+end;
+
+-- rehome unit
+
+rule "process STEP"
+  import.kind = K_STEP
+==>
+begin
+  if rehome != R_RUN then
+    error "STEP during a step";
+  endif;
+  rehome := R_FENCE;
+  stop_message := true;
+  import.kind := K_NONE;
+end;
+
+rule "drained received"
+  drained_message
+==>
+begin
+  if rehome != R_FENCE then
+    error "DRAINED with no STEP";
+  endif;
+  rehome := R_UPDATE;
+  walk := 0;
+  drained_message := false;
+end;
+
+-- Arrivals take free slots while terms of the old step drain.
+ruleset s: slot_t do
+  rule "process arrival"
+    import.kind = K_ARRIVAL & free[s]
+    & wq_count < WQ_DEPTH & dq_count < DQ_DEPTH
+    & (rehome = R_FENCE | rehome = R_UPDATE)
+  ==>
+  var id: atom_t;
+  begin
+    id := import.id;
+    if effective_present(id) then
+      error "arrival of an atom the node holds";
+    endif;
+    free[s] := false;
+    push_write(s, true, id, 1);
+    push_dir(INSERT, id, s);
+    where[id] := HOME;
+    arrived[id] := true;
+    import.kind := K_NONE;
+    undefine import.id;
+  end;
+end;
+
+rule "arrival dropped"
+  import.kind = K_ARRIVAL & forall s: slot_t do !free[s] end
+  & (rehome = R_FENCE | rehome = R_UPDATE)
+==>
+begin
+  where[import.id] := REMOTE;
+  import.kind := K_NONE;
+  undefine import.id;
+end;
+
+rule "process halo update"
+  import.kind = K_HALO & rehome = R_UPDATE
+  & dq_count = 0 & wq_count < WQ_DEPTH
+==>
+var id: atom_t;
+begin
+  id := import.id;
+  if !dir[id].present then
+    error "halo update of an atom the node does not hold";
+  endif;
+  push_write(dir[id].slot, true, id, 1);
+  import.kind := K_NONE;
+  undefine import.id;
+end;
+
+rule "process delete"
+  import.kind = K_DELETE & rehome = R_UPDATE
+  & dq_count = 0 & wq_count < WQ_DEPTH
+==>
+var id: atom_t;
+var s: slot_t;
+begin
+  id := import.id;
+  if !dir[id].present then
+    error "delete of an atom the node does not hold";
+  endif;
+  s := dir[id].slot;
+  push_write(s, false, id, 1);
+  push_dir(DELETE, id, s);
+  free[s] := true;
+  where[id] := REMOTE;
+  import.kind := K_NONE;
+  undefine import.id;
+end;
+
+rule "process END"
+  import.kind = K_END & rehome = R_UPDATE
+==>
+begin
+  end_seen := true;
+  import.kind := K_NONE;
+end;
+
+-- An arrival can land in a free slot ahead of the walk. Its word carries the
+-- new step in the spare bit, so stream-out skips it.
+rule "stream-out"
+  rehome = R_UPDATE & walk < SLOTS & !write_pending(walk)
+==>
+var s: slot_t;
+begin
+  s := walk;
+  if word[s].valid & word[s].step = 0 & where[word[s].id] = HOME then
+    assert !arrived[word[s].id] "stream-out sends an arrival of this step";
+    intg[word[s].id] := I_RECORD;
+    where[word[s].id] := STREAMED;
+  endif;
+  walk := walk + 1;
+end;
+
+ruleset id: atom_t do
+  ruleset leaves: boolean do
+    rule "integrator"
+      intg[id] = I_RECORD
+    ==>
+    begin
+      intg[id] := leaves ? I_EXPORT : I_KEEP;
+    end;
+  end;
+
+  rule "writeback"
+    (intg[id] = I_KEEP | intg[id] = I_EXPORT)
+    & dq_count = 0 & wq_count < WQ_DEPTH
+  ==>
+  var s: slot_t;
+  begin
+    if where[id] != STREAMED | !dir[id].present then
+      error "writeback of an atom that was not streamed";
+    endif;
+    s := dir[id].slot;
+    if intg[id] = I_KEEP then
+      push_write(s, true, id, 1);
+      where[id] := HOME;
+    else
+      push_write(s, false, id, 1);
+      push_dir(DELETE, id, s);
+      free[s] := true;
+      where[id] := EXPORTED;
+    endif;
+    intg[id] := I_NONE;
+  end;
+end;
+
+-- term_ready rises once END is in, every streamed atom is written back and
+-- its writes are queued. It also waits for the directory commands, because
+-- a lookup of a new step can otherwise miss an arrival whose insert is
+-- still queued.
+rule "step done"
+  rehome = R_UPDATE & end_seen & walk = SLOTS & !streamed_out()
+  & dq_count = 0
+==>
+begin
+  rehome := R_RUN;
+  end_seen := false;
+  undefine walk;
+  resume_message := true;
+end;
+
+rule "quiescent"
+  all_done()
+==>
+begin
+end;
+
+-- properties
+
+invariant "no slot held by two atoms"
+  forall a: atom_t do forall b: atom_t do
+    (a != b & dir[a].present & dir[b].present) -> dir[a].slot != dir[b].slot
+  end end;
+
+invariant "free slot has no directory entry"
+  forall s: slot_t do forall a: atom_t do
+    (free[s] & dir[a].present & dir[a].slot = s) -> delete_queued(a)
+  end end;
+
+invariant "one owner per atom"
+  forall a: atom_t do
+    effective_present(a) = (where[a] = HOME | where[a] = HALO | where[a] = STREAMED)
+  end;
+
+liveness "every run reaches the end of the step"
+  all_done();
