@@ -194,7 +194,8 @@ A step runs as follows:
 3. Once stream-out has read every slot, the import packets that follow STEP are processed,
    while writebacks go on.
 4. The step ends when END has been processed, every streamed atom has been written back,
-   and all the resulting position writes are queued. ``term_ready`` can then rise.
+   every directory update of the step has completed, and all the resulting position writes are queued.
+   ``term_ready`` can then rise, and a term accepted in its first cycle finds every atom of the new step.
 
 A term therefore never mixes positions of two steps.
 Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run.
@@ -262,7 +263,8 @@ Where requests meet
 =========================================== ===================================================================
 Case                                        Outcome
 =========================================== ===================================================================
-Two ports read one bank in one cycle        Round-robin grant, the other retries the next cycle. Data unchanged.
+Two ports read one bank in one cycle        The oldest request (by term order) is granted, the other retries
+                                            the next cycle. Data unchanged.
 A gather and a queued write on one slot     The gather returns the newest write accepted before its grant.
                                             The base revision waits for the write and the final revision
                                             forwards it, with the same data.

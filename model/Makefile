@@ -3,6 +3,7 @@
 #   make -C model                  check both Murphi models
 #   make -C model messages         step protocol only
 #   make -C model bank_pipeline    bank pipeline, both revisions
+#   make -C model broken           broken copies, each must fail its check
 #   make -C model cycle            throughput and directory fill study
 
 BUILD := ../build/model
@@ -18,7 +19,7 @@ SHELL := /bin/bash
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --counterexample-trace diff
 
-.PHONY: all messages bank_pipeline cycle clean
+.PHONY: all messages bank_pipeline broken cycle clean
 
 all: messages bank_pipeline
 
@@ -45,6 +46,9 @@ $(BUILD)/bank_pipeline_%.c: $(BUILD)/bank_pipeline_%.m
 bank_pipeline: $(BUILD)/bank_pipeline_base $(BUILD)/bank_pipeline_forward
 	timeout $(TIME_LIMIT) $(BUILD)/bank_pipeline_base | tee $(BUILD)/bank_pipeline_base.log
 	timeout $(TIME_LIMIT) $(BUILD)/bank_pipeline_forward | tee $(BUILD)/bank_pipeline_forward.log
+
+broken: | $(BUILD)
+	THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) ./broken.sh $(BUILD) | tee $(BUILD)/broken.log
 
 cycle:
 	python3 cycle_model.py

@@ -1,12 +1,16 @@
 -- Home buffer step protocol: gather, rehome, directory and slots
 --
 -- Atom 0 is a home atom in slot 0, atom 1 a halo atom in slot 1 and atom 2
--- is held by a neighbour. One STEP runs, with at most one term accepted in
--- each of the two steps. The directory is a map from ID to slot here. Its
--- buckets, moves and stash are in the bank pipeline model, and the write
--- queue has two entries instead of four.
+-- is held by a neighbour. One STEP runs, with at most two arrivals and at
+-- most one term accepted in each of the two steps. The directory is a map
+-- from ID to slot, because its buckets and moves are in the bank pipeline
+-- model, and the write queue has two entries instead of four.
 
 const
+  -- Processing the import packets from STEP on, instead of after
+  -- stream-out, lets an arrival be streamed. Kept to show that fault.
+  IMPORT_AT_STEP: false;
+
   ATOMS: 3;
   SLOTS: 2;
   WQ_DEPTH: 2;
@@ -24,6 +28,8 @@ type
   -- where the valid copy of an atom is
   where_t: enum { REMOTE, HOME, HALO, STREAMED, EXPORTED };
 
+  -- The hardware stores no step. The field records which step wrote the
+  -- word, for the R1 check only.
   word_t: record
     valid: boolean;
     id: atom_t;
@@ -77,7 +83,7 @@ type
   end;
 
   fence_t: enum { F_RUN, F_STOPPED, F_DRAINED };
-  rehome_t: enum { R_RUN, R_FENCE, R_UPDATE };
+  rehome_t: enum { R_RUN, R_FENCE, R_STREAM, R_UPDATE };
 
   packet_kind_t: enum { K_NONE, K_STEP, K_HALO, K_DELETE, K_ARRIVAL, K_END };
   packet_t: record
@@ -133,10 +139,10 @@ var
   step_sent: boolean;
   halo_sent: boolean;
   delete_sent: boolean;
-  arrival_sent: boolean;
+  arrivals: 0..2;
   end_sent: boolean;
 
--- helpers
+-- functions
 
 function write_pending(s: slot_t): boolean;
 begin
@@ -200,6 +206,15 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- import packets after STEP
+function import_open(): boolean;
+begin
+  if IMPORT_AT_STEP then
+    return rehome != R_RUN;
+  endif;
+  return rehome = R_UPDATE;
 end;
 
 function all_done(): boolean;
@@ -293,7 +308,7 @@ begin
   step_sent := false;
   halo_sent := false;
   delete_sent := false;
-  arrival_sent := false;
+  arrivals := 0;
   end_sent := false;
 end;
 
@@ -551,13 +566,13 @@ end;
 
 ruleset id: atom_t do
   rule "send arrival"
-    step_sent & !arrival_sent & !end_sent & import.kind = K_NONE
+    step_sent & arrivals < 2 & !end_sent & import.kind = K_NONE
     & where[id] = REMOTE
   ==>
   begin
     import.kind := K_ARRIVAL;
     import.id := id;
-    arrival_sent := true;
+    arrivals := arrivals + 1;
   end;
 
   rule "neighbour takes export"
@@ -598,17 +613,15 @@ begin
   if rehome != R_FENCE then
     error "DRAINED with no STEP";
   endif;
-  rehome := R_UPDATE;
+  rehome := R_STREAM;
   walk := 0;
   drained_message := false;
 end;
 
--- Arrivals take free slots while terms of the old step drain.
 ruleset s: slot_t do
   rule "process arrival"
-    import.kind = K_ARRIVAL & free[s]
+    import.kind = K_ARRIVAL & free[s] & import_open()
     & wq_count < WQ_DEPTH & dq_count < DQ_DEPTH
-    & (rehome = R_FENCE | rehome = R_UPDATE)
   ==>
   var id: atom_t;
   begin
@@ -628,7 +641,7 @@ end;
 
 rule "arrival dropped"
   import.kind = K_ARRIVAL & forall s: slot_t do !free[s] end
-  & (rehome = R_FENCE | rehome = R_UPDATE)
+  & import_open()
 ==>
 begin
   where[import.id] := REMOTE;
@@ -637,7 +650,7 @@ begin
 end;
 
 rule "process halo update"
-  import.kind = K_HALO & rehome = R_UPDATE
+  import.kind = K_HALO & import_open()
   & dq_count = 0 & wq_count < WQ_DEPTH
 ==>
 var id: atom_t;
@@ -652,7 +665,7 @@ begin
 end;
 
 rule "process delete"
-  import.kind = K_DELETE & rehome = R_UPDATE
+  import.kind = K_DELETE & import_open()
   & dq_count = 0 & wq_count < WQ_DEPTH
 ==>
 var id: atom_t;
@@ -672,27 +685,29 @@ begin
 end;
 
 rule "process END"
-  import.kind = K_END & rehome = R_UPDATE
+  import.kind = K_END & import_open()
 ==>
 begin
   end_seen := true;
   import.kind := K_NONE;
 end;
 
--- An arrival can land in a free slot ahead of the walk. Its word carries the
--- new step in the spare bit, so stream-out skips it.
+-- home or halo is decided from the position, here from where[]
 rule "stream-out"
-  rehome = R_UPDATE & walk < SLOTS & !write_pending(walk)
+  rehome = R_STREAM & walk < SLOTS & !write_pending(walk)
 ==>
 var s: slot_t;
 begin
   s := walk;
-  if word[s].valid & word[s].step = 0 & where[word[s].id] = HOME then
+  if word[s].valid & where[word[s].id] = HOME then
     assert !arrived[word[s].id] "stream-out sends an arrival of this step";
     intg[word[s].id] := I_RECORD;
     where[word[s].id] := STREAMED;
   endif;
   walk := walk + 1;
+  if walk = SLOTS then
+    rehome := R_UPDATE;
+  endif;
 end;
 
 ruleset id: atom_t do
@@ -733,7 +748,7 @@ end;
 -- a lookup of a new step can otherwise miss an arrival whose insert is
 -- still queued.
 rule "step done"
-  rehome = R_UPDATE & end_seen & walk = SLOTS & !streamed_out()
+  rehome = R_UPDATE & end_seen & !streamed_out()
   & dq_count = 0
 ==>
 begin
