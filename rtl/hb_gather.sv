@@ -1,0 +1,302 @@
+// Gather unit: reads the atoms of each pushed term from the eight position banks, assembles the
+// tuple and passes it through the midpoint filter. Port k queues atom k of every term in order,
+// each bank grants one access a cycle, and the crossbar brings each read word to its port.
+// The banks also serve the reset sweep, the write queue of the rehome unit and stream-out reads.
+module hb_gather
+  import hb_pkg::*;
+#(
+  parameter int ASM_DEPTH = 8,
+  parameter int ENTRY_W = $clog2(ASM_DEPTH)
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  input  logic                 sweep_active,
+  input  logic [ROW_W-1:0]     sweep_row,
+  input  logic [COORD_W-1:0]   box_lo [3],
+  input  logic [COORD_W-1:0]   box_size_m1 [3],
+  output logic                 idle,
+
+  output logic                 asm_free_valid,
+  output logic [ENTRY_W-1:0]   asm_free_entry,
+  output logic                 push_ready,
+  input  logic                 push_valid,
+  input  logic [ENTRY_W-1:0]   push_entry,
+  input  logic [TERM_ID_W-1:0] push_term_id,
+  input  logic [TYPE_W-1:0]    push_type,
+  input  logic [1:0]           push_count,
+  input  logic [PORTS-1:0]     push_atom_valid,
+  input  logic [SLOT_W-1:0]    push_slot [PORTS],
+  input  logic [ID_W-1:0]      push_id [PORTS],
+
+  input  logic [3:0]           wq_valid,
+  input  logic [SLOT_W-1:0]    wq_slot [4],
+  input  logic [ID_W-1:0]      wq_id [4],
+  input  logic [WORD_W-1:0]    wq_word [4],
+  output logic                 wq_pop,
+
+  input  logic                 so_read_valid,
+  input  logic [SLOT_W-1:0]    so_read_slot,
+  output logic                 so_data_valid,
+  output logic [WORD_W-1:0]    so_data,
+
+  output logic                 tuple_valid,
+  input  logic                 tuple_ready,
+  output logic [TUPLE_W-1:0]   tuple_data,
+
+  output logic                 count_id_fail,
+  output logic                 count_filtered,
+  output logic                 count_tuple_sent
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int OUTPUT_DEPTH = 3;
+  localparam int BANK_W = $clog2(BANKS);
+
+  // port heads
+  logic [PORTS-1:0]   queue_space;
+  logic [PORTS-1:0]   head_valid;
+  logic [SLOT_W-1:0]  head_slot [PORTS];
+  logic [ID_W-1:0]    head_id [PORTS];
+  logic [ENTRY_W-1:0] head_entry [PORTS];
+  logic [BANK_W-1:0]  head_bank [PORTS];
+  logic [ROW_W-1:0]   head_row [PORTS];
+  logic [PORTS-1:0]   head_blocked;
+  logic [PORTS-1:0]   port_grant;
+
+  // banks
+  logic [PORTS-1:0]   bank_request [BANKS];
+  logic [PORTS-1:0]   bank_grant [BANKS];
+  logic [BANKS-1:0]   stream_read;
+  logic [BANKS-1:0]   queue_write;
+  logic [BANKS-1:0]   queue_write_taken;
+  logic [WORD_W-1:0]  write_word;
+  logic [WORD_W-1:0]  bank_word [BANKS];
+  logic [ATOM_W-1:0]  bank_atom [BANKS];
+  logic [BANKS-1:0]   bank_id_ok;
+
+  // ports
+  logic [PORTS-1:0]   port_valid;
+  logic [PORTS-1:0]   port_ok;
+  logic [ENTRY_W-1:0] port_entry [PORTS];
+  logic [ATOM_W-1:0]  port_atom [PORTS];
+
+  // assembly and filter
+  logic                    asm_free_ready;
+  logic                    read_valid;
+  logic [PORTS-1:1]        read_atoms;
+  logic [TUPLE_W-1:0]      read_tuple;
+  logic [POS_W-1:0]        read_position [PORTS];
+  logic                    issue;
+  logic [OUTPUT_DEPTH-1:0] issue_tag;
+  logic                    resolve_valid;
+  logic [OUTPUT_DEPTH-1:0] resolve_tag;
+  logic                    keep;
+
+  // stream-out
+  logic [BANKS-1:0]   stream_select;
+  logic [BANKS-1:0]   stream_word_select;
+  logic [WORD_W-1:0]  stream_word;
+
+  // request queues
+  for (genvar k = 0; k < PORTS; k++) begin : gen_port
+    logic [3:0] write_match;
+
+    hb_gather_queue #(
+      .DEPTH(QUEUE_DEPTH),
+      .ENTRY_W(ENTRY_W)
+    ) u_queue (
+      .clk(clk),
+      .reset(reset),
+      .push(push_valid && push_atom_valid[k]),
+      .push_slot(push_slot[k]),
+      .push_id(push_id[k]),
+      .push_entry(push_entry),
+      .space(queue_space[k]),
+      .head_valid(head_valid[k]),
+      .head_slot(head_slot[k]),
+      .head_id(head_id[k]),
+      .head_entry(head_entry[k]),
+      .pop(port_grant[k])
+    );
+
+    assign head_bank[k] = head_slot[k][BANK_W-1:0];
+    assign head_row[k] = head_slot[k][SLOT_W-1:BANK_W];
+
+    // a head that matches a queued write waits until the write is done
+    for (genvar e = 0; e < 4; e++) begin : gen_match
+      assign write_match[e] = wq_valid[e] && (wq_slot[e] == head_slot[k]);
+    end
+
+    assign head_blocked[k] = (write_match != '0);
+  end
+
+  assign idle = (head_valid == '0);
+
+  // requests and grants per bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        bank_request[b][k] = head_valid[k] && !head_blocked[k] && (head_bank[k] == BANK_W'(b));
+      end
+    end
+  end
+
+  always_comb begin
+    port_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      port_grant = port_grant | bank_grant[b];
+    end
+  end
+
+  // sweep, write-queue head and stream-out accesses
+  assign write_word = sweep_active ? '0 : wq_word[0];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      stream_read[b] = so_read_valid && (so_read_slot[BANK_W-1:0] == BANK_W'(b));
+      queue_write[b] = wq_valid[0] && (wq_slot[0][BANK_W-1:0] == BANK_W'(b));
+    end
+  end
+
+  assign wq_pop = (queue_write_taken != '0);
+
+  // position banks
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    hb_bank u_bank (
+      .clk(clk),
+      .reset(reset),
+      .sweep_active(sweep_active),
+      .sweep_row(sweep_row),
+      .stream_read(stream_read[b]),
+      .stream_row(so_read_slot[SLOT_W-1:BANK_W]),
+      .queue_write(queue_write[b]),
+      .queue_row(wq_slot[0][SLOT_W-1:BANK_W]),
+      .write_word(write_word),
+      .queue_write_taken(queue_write_taken[b]),
+      .request(bank_request[b]),
+      .request_row(head_row),
+      .request_id(head_id),
+      .grant(bank_grant[b]),
+      .word(bank_word[b]),
+      .id_ok(bank_id_ok[b])
+    );
+
+    assign bank_atom[b] = {bank_word[b][WORD_TYPE_LSB +: TYPE_W], bank_word[b][POS_W-1:0]};
+  end
+
+  // crossbar and port registers
+  hb_crossbar #(
+    .ENTRY_W(ENTRY_W)
+  ) u_crossbar (
+    .clk(clk),
+    .reset(reset),
+    .grant(port_grant),
+    .grant_bank(head_bank),
+    .grant_entry(head_entry),
+    .bank_atom(bank_atom),
+    .bank_id_ok(bank_id_ok),
+    .port_valid(port_valid),
+    .port_ok(port_ok),
+    .port_entry(port_entry),
+    .port_atom(port_atom)
+  );
+
+  // assembly buffer
+  hb_assembly #(
+    .ASM_DEPTH(ASM_DEPTH),
+    .ENTRY_W(ENTRY_W)
+  ) u_assembly (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .free_valid(asm_free_ready),
+    .free_entry(asm_free_entry),
+    .push_valid(push_valid),
+    .push_entry(push_entry),
+    .push_term_id(push_term_id),
+    .push_type(push_type),
+    .push_count(push_count),
+    .push_atom_valid(push_atom_valid),
+    .port_valid(port_valid),
+    .port_ok(port_ok),
+    .port_entry(port_entry),
+    .port_atom(port_atom),
+    .read_valid(read_valid),
+    .read_atoms(read_atoms),
+    .read_tuple(read_tuple),
+    .read_taken(issue),
+    .count_id_fail(count_id_fail)
+  );
+
+  assign asm_free_valid = asm_free_ready;
+  assign push_ready = asm_free_ready && (queue_space == '1);
+
+  // midpoint filter
+  for (genvar k = 0; k < PORTS; k++) begin : gen_read_position
+    assign read_position[k] = read_tuple[k*ATOM_W +: POS_W];
+  end
+
+  hb_midpoint #(
+    .TAG_W(OUTPUT_DEPTH)
+  ) u_midpoint (
+    .clk(clk),
+    .reset(reset),
+    .box_lo(box_lo),
+    .box_size_m1(box_size_m1),
+    .issue(issue),
+    .issue_tag(issue_tag),
+    .issue_atoms(read_atoms),
+    .issue_position(read_position),
+    .resolve_valid(resolve_valid),
+    .resolve_tag(resolve_tag),
+    .keep(keep)
+  );
+
+  // tuple output
+  hb_tuple_out #(
+    .DEPTH(OUTPUT_DEPTH)
+  ) u_tuple_out (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .offer(read_valid),
+    .issue(issue),
+    .issue_tag(issue_tag),
+    .issue_tuple(read_tuple),
+    .resolve_valid(resolve_valid),
+    .resolve_tag(resolve_tag),
+    .keep(keep),
+    .tuple_valid(tuple_valid),
+    .tuple_ready(tuple_ready),
+    .tuple_data(tuple_data),
+    .count_filtered(count_filtered),
+    .count_tuple_sent(count_tuple_sent)
+  );
+
+  // Stream-out data returns three cycles after the read, from the bank output register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_select <= '0;
+      stream_word_select <= '0;
+      so_data_valid <= 1'b0;
+    end else begin
+      stream_select <= stream_read;
+      stream_word_select <= stream_select;
+      so_data_valid <= (stream_word_select != '0);
+    end
+  end
+
+  always_comb begin
+    stream_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      stream_word = stream_word | ({WORD_W{stream_word_select[b]}} & bank_word[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    so_data <= stream_word;
+  end
+
+endmodule

@@ -1,0 +1,118 @@
+// Tuple output queue. A tuple is stored when the filter takes it from the assembly buffer and
+// marked kept or dropped two cycles later. A term is only issued into a free entry, or into the
+// head entry as it leaves, so the filter never stalls and tuple_ready drives only this control.
+// Three entries cover the three cycles from issue to the first possible transfer.
+module hb_tuple_out
+  import hb_pkg::*;
+#(
+  parameter int DEPTH = 3
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               scan_en,
+
+  input  logic               offer,
+  output logic               issue,
+  output logic [DEPTH-1:0]   issue_tag,
+  input  logic [TUPLE_W-1:0] issue_tuple,
+
+  input  logic               resolve_valid,
+  input  logic [DEPTH-1:0]   resolve_tag,
+  input  logic               keep,
+
+  output logic               tuple_valid,
+  input  logic               tuple_ready,
+  output logic [TUPLE_W-1:0] tuple_data,
+
+  output logic               count_filtered,
+  output logic               count_tuple_sent
+);
+
+  logic [DEPTH-1:0]   occupied;
+  logic [DEPTH-1:0]   resolved;
+  logic [DEPTH-1:0]   kept;
+  logic [DEPTH-1:0]   head;
+  logic [DEPTH-1:0]   tail;
+  logic               head_done;
+  logic               head_kept;
+  logic               head_release;
+  logic [TUPLE_W-1:0] entry_data [DEPTH];
+
+  assign head_done = ((head & occupied & resolved) != '0);
+  assign head_kept = ((head & kept) != '0);
+
+  // tuple_valid falls as soon as the reset is asserted
+  assign tuple_valid = head_done && head_kept && !reset;
+  assign head_release = head_done && (!head_kept || tuple_ready);
+
+  // credit check
+  assign issue = offer && (((tail & occupied) == '0) || head_release);
+  assign issue_tag = tail;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupied <= '0;
+      resolved <= '0;
+      kept <= '0;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (issue && tail[i]) begin
+          occupied[i] <= 1'b1;
+          resolved[i] <= 1'b0;
+        end else if (head_release && head[i]) begin
+          occupied[i] <= 1'b0;
+        end
+        if (resolve_valid && resolve_tag[i]) begin
+          resolved[i] <= 1'b1;
+          kept[i] <= keep;
+        end
+      end
+      if (head_release) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      if (issue) begin
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      end
+    end
+  end
+
+  // counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_filtered <= 1'b0;
+      count_tuple_sent <= 1'b0;
+    end else begin
+      count_filtered <= resolve_valid && !keep;
+      count_tuple_sent <= tuple_valid && tuple_ready;
+    end
+  end
+
+  // tuple storage on gated clocks
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic               entry_clk;
+    logic [TUPLE_W-1:0] data;
+
+    hb_clock_gate u_gate (
+      .clk(clk),
+      .enable(issue && tail[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= issue_tuple;
+    end
+
+    assign entry_data[i] = data;
+  end
+
+  always_comb begin
+    tuple_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      tuple_data = tuple_data | ({TUPLE_W{head[i]}} & entry_data[i]);
+    end
+  end
+
+endmodule
