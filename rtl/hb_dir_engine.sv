@@ -93,8 +93,7 @@ module hb_dir_engine
   logic        current_half;
   logic        source_half;
   logic [31:0] entry [2][2];
-  logic [9:0]  entry_fold [2][2];
-  logic [7:0]  entry_offset [2][2];
+  logic [7:0]  current_offset [2];
 
   assign current_half = (phase == PROBE) ? (primary_half ^ lfsr[0]) : (start_half ^ depth[0]);
   assign source_half = !current_half;
@@ -102,13 +101,17 @@ module hb_dir_engine
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar w = 0; w < 2; w++) begin : g_way
       assign entry[h][w] = word[h][32*w +: 32];
-
-      hb_dir_hash u_entry_hash (
-        .tag(entry[h][w][29:18]),
-        .fold(entry_fold[h][w]),
-        .offset(entry_offset[h][w])
-      );
     end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_current
+    logic [9:0] unused_fold;
+
+    hb_dir_hash u_current_hash (
+      .tag(entry[current_half][w][29:18]),
+      .fold(unused_fold),
+      .offset(current_offset[w])
+    );
   end
 
   // free way for an insert, primary bucket first
@@ -131,16 +134,52 @@ module hb_dir_engine
 
   // entry moved by this step, with its which-hash bit flipped, and its ID for the cancel
   logic [31:0] moved_entry;
+  logic [9:0]  moved_fold;
+  logic [7:0]  moved_offset;
   logic [9:0]  moved_low;
 
   assign moved_entry = entry[source_half][path_way[depth-1]] ^ 32'h4000_0000;
-  assign moved_low = {row[source_half], source_half, pair}
-                   ^ entry_fold[source_half][path_way[depth-1]]
-                   ^ (moved_entry[30] ? 10'd0 : {entry_offset[source_half][path_way[depth-1]], 2'b10});
 
+  hb_dir_hash u_moved_hash (
+    .tag(moved_entry[29:18]),
+    .fold(moved_fold),
+    .offset(moved_offset)
+  );
+
+  assign moved_low = {row[source_half], source_half, pair}
+                   ^ moved_fold
+                   ^ (moved_entry[30] ? 10'd0 : {moved_offset, 2'b10});
+
+  // entry written by this check, and the word that carries it
   logic [31:0] new_entry;
+  logic        edit_half;
+  logic        edit_way;
+  logic [31:0] edit_entry;
+  logic [63:0] edit_word;
 
   assign new_entry = {1'b1, 1'b0, id[21:10], 7'd0, slot};
+
+  always_comb begin
+    if (phase == MOVE) begin
+      edit_half = current_half;
+      edit_way = path_way[depth];
+      edit_entry = moved_entry;
+    end else if (phase == PROBE && op == DIR_DELETE) begin
+      edit_half = hit_half;
+      edit_way = hit_way;
+      edit_entry = '0;
+    end else if (phase == PROBE) begin
+      edit_half = free_half;
+      edit_way = free_way;
+      edit_entry = new_entry ^ {1'b0, free_half != primary_half, 30'd0};
+    end else begin
+      edit_half = start_half;
+      edit_way = path_way[0];
+      edit_entry = new_entry ^ {1'b0, start_half != primary_half, 30'd0};
+    end
+    edit_word = word[edit_half];
+    edit_word[32*edit_way +: 32] = edit_entry;
+  end
 
   // revisit check: the next bucket lies in the other half, where path steps of the other parity sit
   logic [1:0] revisit;
@@ -213,6 +252,15 @@ module hb_dir_engine
       end
 
       CHECK: begin
+        write_half <= edit_half;
+        write_word <= edit_word;
+        moved_id <= (phase == MOVE) ? {moved_entry[29:18], moved_low} : id;
+        candidate_row[0] <= row[current_half] ^ current_offset[0];
+        candidate_row[1] <= row[current_half] ^ current_offset[1];
+        if (phase == PROBE || phase == SEARCH) begin
+          path_row[depth] <= row[current_half];
+        end
+
         case (phase)
           PROBE: begin
             if (op == DIR_LOOKUP) begin
@@ -222,10 +270,6 @@ module hb_dir_engine
               state <= IDLE;
             end else if (op == DIR_DELETE) begin
               slot <= found_slot;
-              moved_id <= id;
-              write_half <= hit_half;
-              write_word <= word[hit_half];
-              write_word[32*hit_way +: 32] <= '0;
               stash_target <= stash_index;
               if (bucket_hit) begin
                 state <= WRITE;
@@ -238,25 +282,15 @@ module hb_dir_engine
                 state <= IDLE;
               end
             end else if (free_any) begin
-              moved_id <= id;
-              write_half <= free_half;
-              write_word <= word[free_half];
-              write_word[32*free_way +: 32] <= new_entry ^ {1'b0, free_half != primary_half, 30'd0};
               state <= WRITE;
             end else begin
               start_half <= current_half;
               phase <= SEARCH;
-              path_row[0] <= row[current_half];
-              candidate_row[0] <= row[current_half] ^ entry_offset[current_half][0];
-              candidate_row[1] <= row[current_half] ^ entry_offset[current_half][1];
               state <= PICK;
             end
           end
 
           SEARCH: begin
-            path_row[depth] <= row[current_half];
-            candidate_row[0] <= row[current_half] ^ entry_offset[current_half][0];
-            candidate_row[1] <= row[current_half] ^ entry_offset[current_half][1];
             if (!entry[current_half][0][31] || !entry[current_half][1][31]) begin
               path_way[depth] <= entry[current_half][0][31];
               phase <= MOVE;
@@ -268,19 +302,7 @@ module hb_dir_engine
             end
           end
 
-          MOVE: begin
-            moved_id <= {moved_entry[29:18], moved_low};
-            write_half <= current_half;
-            write_word <= word[current_half];
-            write_word[32*path_way[depth] +: 32] <= moved_entry;
-            state <= WRITE;
-          end
-
-          PLACE: begin
-            moved_id <= id;
-            write_half <= start_half;
-            write_word <= word[start_half];
-            write_word[32*path_way[0] +: 32] <= new_entry ^ {1'b0, start_half != primary_half, 30'd0};
+          MOVE, PLACE: begin
             state <= WRITE;
           end
         endcase

@@ -2,7 +2,8 @@
 // A bucket is one word of two entries, and an ID's two buckets sit in banks b and b xor 2,
 // a bank pair, so that one access reads both. Each pair grants one access a cycle, to the
 // reset sweep, then the command engine, then lookup lane 0, then lane 1. Tags are compared
-// in the read cycle and the lane results are registered.
+// in the read cycle and the lane results are registered. One stash compare serves both
+// pairs, so while the stash holds any ID the directory grants one access a cycle.
 module hb_directory
   import hb_pkg::*;
 (
@@ -60,21 +61,23 @@ module hb_directory
   logic [SLOT_W-1:0] stash_slot [8];
 
   // pair arbitration
+  logic stash_busy;
   logic pair_engine [2];
   logic pair_lane [2][2];
 
+  assign stash_busy = |stash_valid;
+  assign engine_grant = !sweep_active && engine_request;
+  assign lookup_ready[0] = !sweep_active && !(engine_request && (stash_busy || engine_pair == lane_bucket[0][0]));
+  assign lookup_ready[1] = !sweep_active && !(engine_request && (stash_busy || engine_pair == lane_bucket[1][0]))
+                       && !(lookup_valid[0] && (stash_busy || lane_bucket[0][0] == lane_bucket[1][0]));
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      pair_engine[p] = !sweep_active && engine_request && (engine_pair == p[0]);
-      pair_lane[0][p] = !sweep_active && !pair_engine[p] && lookup_valid[0] && (lane_bucket[0][0] == p[0]);
-      pair_lane[1][p] = !sweep_active && !pair_engine[p] && !pair_lane[0][p] && lookup_valid[1] && (lane_bucket[1][0] == p[0]);
+      pair_engine[p] = engine_grant && (engine_pair == p[0]);
+      pair_lane[0][p] = lookup_ready[0] && lookup_valid[0] && (lane_bucket[0][0] == p[0]);
+      pair_lane[1][p] = lookup_ready[1] && lookup_valid[1] && (lane_bucket[1][0] == p[0]);
     end
   end
-
-  assign engine_grant = !sweep_active && engine_request;
-  assign lookup_ready[0] = !sweep_active && !(engine_request && engine_pair == lane_bucket[0][0]);
-  assign lookup_ready[1] = !sweep_active && !(engine_request && engine_pair == lane_bucket[1][0])
-                         && !(lookup_valid[0] && lane_bucket[0][0] == lane_bucket[1][0]);
 
   // banks: bank = {half, pair}
   logic              bank_enable [4];
@@ -124,10 +127,12 @@ module hb_directory
 
   // read cycle context
   logic              read_lane [2][2];
+  logic              read_stash_pair;
   logic [ID_W-1:0]   read_id [2];
   logic              read_primary_half [2];
 
   always_ff @(posedge clk) begin
+    read_stash_pair <= pair_engine[1] || pair_lane[0][1] || pair_lane[1][1];
     for (int p = 0; p < 2; p++) begin
       read_lane[0][p] <= pair_lane[0][p];
       read_lane[1][p] <= pair_lane[1][p];
@@ -151,35 +156,53 @@ module hb_directory
     end
   end
 
+  // stash compare, on the one pair read while the stash holds an ID
+  logic [7:0]        stash_match;
+  logic              stash_hit;
+  logic [2:0]        stash_index;
+  logic [SLOT_W-1:0] stash_hit_slot;
+
+  always_comb begin
+    stash_index = '0;
+    stash_hit_slot = '0;
+    for (int k = 0; k < 8; k++) begin
+      stash_match[k] = stash_valid[k] && (stash_id[k] == read_id[read_stash_pair]);
+      if (stash_match[k]) begin
+        stash_index = stash_index | k[2:0];
+      end
+      stash_hit_slot = stash_hit_slot | ({SLOT_W{stash_match[k]}} & stash_slot[k]);
+    end
+  end
+
+  assign stash_hit = |stash_match;
+
   // tag compare per pair
   logic [1:0][63:0]  pair_word [2];
   logic              probe_found [2];
   logic [SLOT_W-1:0] probe_slot [2];
   logic              probe_bucket_hit [2];
+  logic [SLOT_W-1:0] probe_bucket_slot [2];
   logic              probe_hit_half [2];
   logic              probe_hit_way [2];
   logic              probe_stash_hit [2];
-  logic [2:0]        probe_stash_index [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     assign pair_word[p][0] = bank_read_data[p];
     assign pair_word[p][1] = bank_read_data[p+2];
 
     hb_dir_probe u_probe (
-      .id(read_id[p]),
+      .tag(read_id[p][21:10]),
       .primary_half(read_primary_half[p]),
       .word(pair_word[p]),
-      .stash_valid(stash_valid),
-      .stash_id(stash_id),
-      .stash_slot(stash_slot),
-      .found(probe_found[p]),
-      .slot(probe_slot[p]),
       .bucket_hit(probe_bucket_hit[p]),
+      .slot(probe_bucket_slot[p]),
       .hit_half(probe_hit_half[p]),
-      .hit_way(probe_hit_way[p]),
-      .stash_hit(probe_stash_hit[p]),
-      .stash_index(probe_stash_index[p])
+      .hit_way(probe_hit_way[p])
     );
+
+    assign probe_stash_hit[p] = stash_hit && (read_stash_pair == p);
+    assign probe_found[p] = probe_bucket_hit[p] || probe_stash_hit[p];
+    assign probe_slot[p] = probe_bucket_slot[p] | (probe_stash_hit[p] ? stash_hit_slot : '0);
   end
 
   // lane results
@@ -224,7 +247,7 @@ module hb_directory
     .hit_half(probe_hit_half[engine_pair]),
     .hit_way(probe_hit_way[engine_pair]),
     .stash_hit(probe_stash_hit[engine_pair]),
-    .stash_index(probe_stash_index[engine_pair]),
+    .stash_index(stash_index),
     .stash_valid(stash_valid),
     .stash_id(stash_id),
     .stash_slot(stash_slot),

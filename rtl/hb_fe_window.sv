@@ -43,7 +43,6 @@ module hb_fe_window
   entry_state_t      state [ENTRIES];
   logic [ID_W-1:0]   entry_id [ENTRIES];
   logic [SLOT_W-1:0] entry_slot [ENTRIES];
-  logic              entry_pair [ENTRIES];
   logic [3:0]        pointer;
 
   // cancel match
@@ -113,6 +112,7 @@ module hb_fe_window
 
   // allocation in ID order from the pointer
   logic [3:0] allocate;
+  logic [1:0] allocate_rank [4];
   logic [3:0] allocate_entry [4];
   logic [2:0] allocate_count;
 
@@ -120,8 +120,27 @@ module hb_fe_window
     allocate_count = '0;
     for (int k = 0; k < 4; k++) begin
       allocate[k] = atom_used[k] && !(|hit[k]) && !repeated[k];
+      allocate_rank[k] = allocate_count[1:0];
       allocate_entry[k] = pointer + 4'(allocate_count);
       allocate_count = allocate_count + {2'b0, allocate[k]};
+    end
+  end
+
+  // entry j takes the atom whose rank equals its distance from the pointer
+  logic [3:0]      take_atom [ENTRIES];
+  logic [ENTRIES-1:0] taken;
+  logic [ID_W-1:0] take_id [ENTRIES];
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      logic [3:0] distance;
+      distance = j[3:0] - pointer;
+      take_id[j] = '0;
+      for (int k = 0; k < 4; k++) begin
+        take_atom[j][k] = accept && allocate[k] && (distance == {2'b0, allocate_rank[k]});
+        take_id[j] = take_id[j] | ({ID_W{take_atom[j][k]}} & atom_id[k]);
+      end
+      taken[j] = |take_atom[j];
     end
   end
 
@@ -151,6 +170,7 @@ module hb_fe_window
   end
 
   // lane selection, lowest entry first
+  // The bank pair is bit 0 of the first bucket, which is ID bit 0 xor tag bit 0.
   logic [ENTRIES-1:0] select [2];
   logic [3:0]         select_entry [2];
   logic               issue [2];
@@ -159,7 +179,7 @@ module hb_fe_window
     for (int i = 0; i < 2; i++) begin
       logic [ENTRIES-1:0] need;
       for (int j = 0; j < ENTRIES; j++) begin
-        need[j] = (state[j] == NEED) && (entry_pair[j] == i[0]);
+        need[j] = (state[j] == NEED) && ((entry_id[j][0] ^ entry_id[j][10]) == i[0]);
       end
       select[i] = need & (~need + 16'd1);
       lookup_valid[i] = |need;
@@ -189,29 +209,11 @@ module hb_fe_window
 
   assign room = !(|(ahead & pending));
 
-  // bank pair of each offered ID: bit 0 of its first bucket, and bit 0 of the hash fold is tag bit 0
-  logic [3:0] atom_pair;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      atom_pair[k] = atom_id[k][0] ^ atom_id[k][10];
-    end
-  end
-
   // entry updates
   always_ff @(posedge clk) begin
     for (int j = 0; j < ENTRIES; j++) begin
-      logic taken;
-      taken = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        if (accept && allocate[k] && allocate_entry[k] == j[3:0]) begin
-          taken = 1'b1;
-          entry_id[j] <= atom_id[k];
-          entry_pair[j] <= atom_pair[k];
-        end
-      end
-
-      if (taken) begin
+      if (taken[j]) begin
+        entry_id[j] <= take_id[j];
         state[j] <= NEED;
       end else if (cancel_hit[j] && resolved[j]) begin
         state[j] <= EMPTY;

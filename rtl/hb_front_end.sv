@@ -99,14 +99,13 @@ module hb_front_end
   logic [1:0]           queue_count [DEPTH];
   logic [ID_W-1:0]      queue_id [DEPTH][4];
   logic [SLOT_W-1:0]    queue_slot [DEPTH][4];
-  logic [3:0]           queue_entry [DEPTH][4];
   logic [3:0]           queue_resolved [DEPTH];
-  logic [3:0]           queue_unknown [DEPTH];
+  logic                 queue_unknown [DEPTH];
   logic [1:0]           head;
   logic [1:0]           tail;
   logic [2:0]           occupancy;
 
-  // lookup results reaching each waiting atom
+  // lookup results reaching each waiting atom, whose slot field holds its window entry
   logic [3:0]        result_take [DEPTH];
   logic [3:0]        result_found [DEPTH];
   logic [SLOT_W-1:0] result_slot [DEPTH][4];
@@ -116,7 +115,7 @@ module hb_front_end
       for (int k = 0; k < 4; k++) begin
         logic take [2];
         for (int i = 0; i < 2; i++) begin
-          take[i] = result_valid[i] && (result_entry[i] == queue_entry[e][k]);
+          take[i] = result_valid[i] && (result_entry[i] == queue_slot[e][k][3:0]);
         end
         result_take[e][k] = !queue_resolved[e][k] && (take[0] || take[1]);
         result_found[e][k] = take[0] ? lookup_found[0] : lookup_found[1];
@@ -140,7 +139,7 @@ module hb_front_end
     end
   end
 
-  assign head_unknown = |queue_unknown[head];
+  assign head_unknown = queue_unknown[head];
   assign push_valid = (occupancy != 3'd0) && !head_unknown && (&head_ready) && push_ready && asm_free_valid;
   assign drop = (occupancy != 3'd0) && head_unknown;
   assign pop = push_valid || drop;
@@ -155,9 +154,11 @@ module hb_front_end
       for (int k = 0; k < 4; k++) begin
         if (result_take[e][k]) begin
           queue_resolved[e][k] <= result_found[e][k];
-          queue_unknown[e][k] <= !result_found[e][k];
           queue_slot[e][k] <= result_slot[e][k];
         end
+      end
+      if (|(result_take[e] & ~result_found[e])) begin
+        queue_unknown[e] <= 1'b1;
       end
     end
 
@@ -166,11 +167,10 @@ module hb_front_end
       queue_type[tail] <= term_data[TERM_TYPE_LSB +: TYPE_W];
       queue_count[tail] <= atom_count;
       queue_resolved[tail] <= atom_resolved;
-      queue_unknown[tail] <= atom_unknown;
+      queue_unknown[tail] <= |atom_unknown;
       for (int k = 0; k < 4; k++) begin
         queue_id[tail][k] <= atom_id[k];
-        queue_slot[tail][k] <= atom_slot[k];
-        queue_entry[tail][k] <= atom_entry[k];
+        queue_slot[tail][k] <= atom_resolved[k] ? atom_slot[k] : SLOT_W'(atom_entry[k]);
       end
       tail <= tail + 2'd1;
     end
