@@ -1,21 +1,21 @@
-// Reuse window of the last 16 looked-up IDs and the two directory lookup lanes.
-// An offered term's IDs are compared with the window before the term register loads, and
-// its misses take entries from a round-robin pointer, marked as needing a lookup.
-// Lane i looks up entries whose bank pair is i, so the two lanes never meet in the directory.
-// A cancel drops a resolved entry and sends a pending one back for another lookup.
+// Reuse window of 16 looked-up IDs and the two directory lookup lanes.
+// The IDs in the term register are compared with every entry, and a miss of atom k takes the
+// entry at the pointer of column k, so an entry is only ever written from one atom position.
+// Unless older entries wait, the first miss of each bank pair goes to its lane at once, and the
+// window issues the other pending entries later. A cancel drops a resolved entry and sends a
+// pending one back for another lookup.
 module hb_fe_window
   import hb_pkg::*;
 (
   input  logic              clk,
   input  logic              reset,
 
-  input  logic              accept,
+  input  logic              advance,
   input  logic [ID_W-1:0]   atom_id [4],
   input  logic [3:0]        atom_used,
   output logic [3:0]        atom_resolved,
   output logic [3:0]        atom_unknown,
   output logic [SLOT_W-1:0] atom_slot [4],
-  output logic [3:0]        atom_entry [4],
   output logic              room,
 
   output logic              lookup_valid [2],
@@ -25,7 +25,9 @@ module hb_fe_window
   input  logic              lookup_found [2],
   input  logic [SLOT_W-1:0] lookup_slot [2],
   input  logic              cancel_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [ID_W-1:0]   cancel_id,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic              result_valid [2],
   output logic [3:0]        result_entry [2]
@@ -40,56 +42,74 @@ module hb_fe_window
     RESOLVED
   } entry_state_t;
 
+  // entry j sits in column j[1:0] and row j[3:2]
   entry_state_t      state [ENTRIES];
   logic [ID_W-1:0]   entry_id [ENTRIES];
   logic [SLOT_W-1:0] entry_slot [ENTRIES];
-  logic [3:0]        pointer;
+  logic [1:0]        pointer [4];
+
+  logic [ENTRIES-1:0] resolved;
+  logic [ENTRIES-1:0] pending;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      resolved[j] = (state[j] == RESOLVED);
+      pending[j] = (state[j] == NEED) || (state[j] == FLIGHT);
+    end
+  end
 
   // cancel match
+  // Only the low ID bits are compared. A false match costs one more lookup and nothing else,
+  // because a cancelled resolved entry is simply dropped and a pending one is looked up again.
+  localparam int CANCEL_W = 10;
+
   logic [ENTRIES-1:0] cancel_hit;
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
-      cancel_hit[j] = cancel_valid && (state[j] != EMPTY) && (entry_id[j] == cancel_id);
+      cancel_hit[j] = cancel_valid && (state[j] != EMPTY) && (entry_id[j][CANCEL_W-1:0] == cancel_id[CANCEL_W-1:0]);
     end
   end
 
   // lookups in flight, one register per cycle of directory latency
+  // A cancel in the cycle of the result keeps the result out of the window, which looks the ID
+  // up again, but the waiting terms still take it. They were accepted before the cancel, so
+  // either outcome is allowed for them, and the cancel stays off the push path.
   logic       track_issue [2];
   logic [3:0] track_issue_entry [2];
   logic       track_read [2];
   logic [3:0] track_read_entry [2];
+  logic [ENTRIES-1:0] result_arrive [2];
   logic [ENTRIES-1:0] result_hit [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       result_entry[i] = track_read_entry[i];
-      result_valid[i] = lookup_done[i] && track_read[i] && !cancel_hit[track_read_entry[i]];
+      result_valid[i] = lookup_done[i] && track_read[i];
       for (int j = 0; j < ENTRIES; j++) begin
-        result_hit[i][j] = result_valid[i] && (track_read_entry[i] == j[3:0]);
+        result_arrive[i][j] = result_valid[i] && (track_read_entry[i] == j[3:0]);
+        result_hit[i][j] = result_arrive[i][j] && !cancel_hit[j];
       end
     end
   end
 
-  // offered term against the window
+  // term register against the window
+  // A resolved entry cancelled in this cycle still hits, because a term already accepted may
+  // take the old slot: the bank's ID check drops the term if the slot has been refilled.
   logic [ENTRIES-1:0] hit [4];
+  logic [3:0]         hit_any;
   logic [3:0]         hit_entry [4];
-  logic [ENTRIES-1:0] usable;
-  logic [ENTRIES-1:0] resolved;
 
   always_comb begin
-    for (int j = 0; j < ENTRIES; j++) begin
-      resolved[j] = (state[j] == RESOLVED);
-      usable[j] = (state[j] != EMPTY) && !(resolved[j] && cancel_hit[j]);
-    end
     for (int k = 0; k < 4; k++) begin
       hit_entry[k] = '0;
       for (int j = 0; j < ENTRIES; j++) begin
-        hit[k][j] = usable[j] && (entry_id[j] == atom_id[k]);
+        hit[k][j] = (state[j] != EMPTY) && (entry_id[j] == atom_id[k]);
         if (hit[k][j]) begin
           hit_entry[k] = hit_entry[k] | j[3:0];
         end
       end
+      hit_any[k] = |hit[k];
     end
   end
 
@@ -110,111 +130,148 @@ module hb_fe_window
     end
   end
 
-  // allocation in ID order from the pointer
+  // allocation, one entry per missing atom in its own column
   logic [3:0] allocate;
-  logic [1:0] allocate_rank [4];
   logic [3:0] allocate_entry [4];
-  logic [2:0] allocate_count;
+  logic [3:0] atom_pair;
 
   always_comb begin
-    allocate_count = '0;
     for (int k = 0; k < 4; k++) begin
-      allocate[k] = atom_used[k] && !(|hit[k]) && !repeated[k];
-      allocate_rank[k] = allocate_count[1:0];
-      allocate_entry[k] = pointer + 4'(allocate_count);
-      allocate_count = allocate_count + {2'b0, allocate[k]};
+      allocate[k] = advance && atom_used[k] && !hit_any[k] && !repeated[k];
+      allocate_entry[k] = {pointer[k], k[1:0]};
+      atom_pair[k] = atom_id[k][0] ^ atom_id[k][10];
     end
   end
 
-  // entry j takes the atom whose rank equals its distance from the pointer
-  logic [3:0]      take_atom [ENTRIES];
-  logic [ENTRIES-1:0] taken;
-  logic [ID_W-1:0] take_id [ENTRIES];
+  // lanes
+  // Lane i serves bank pair i, which is ID bit 0 xor ID bit 10. An entry that waits in the
+  // window belongs to an older term, so the lowest such entry goes first, alone, and the term
+  // register issues nothing meanwhile. The directory grants one lane a cycle while its stash
+  // holds an ID, and this keeps the oldest term from starving there.
+  logic [ENTRIES-1:0] need;
+  logic [ENTRIES-1:0] need_select;
+  logic               need_any;
+  logic [3:0]         need_entry;
+  logic [ID_W-1:0]    need_id;
+  logic               need_pair;
+  logic [3:0]         candidate [2];
+  logic [3:0]         candidate_first [2];
+  logic [ID_W-1:0]    candidate_id [2];
+  logic [3:0]         candidate_entry [2];
+  logic               issue [2];
+  logic [3:0]         issue_entry [2];
+  logic [3:0]         atom_issued;
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
-      logic [3:0] distance;
-      distance = j[3:0] - pointer;
-      take_id[j] = '0;
-      for (int k = 0; k < 4; k++) begin
-        take_atom[j][k] = accept && allocate[k] && (distance == {2'b0, allocate_rank[k]});
-        take_id[j] = take_id[j] | ({ID_W{take_atom[j][k]}} & atom_id[k]);
+      need[j] = (state[j] == NEED);
+    end
+    need_select = need & (~need + 16'd1);
+    need_any = |need;
+    need_id = '0;
+    need_entry = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (need_select[j]) begin
+        need_id = need_id | entry_id[j];
+        need_entry = need_entry | j[3:0];
       end
-      taken[j] = |take_atom[j];
+    end
+    need_pair = need_id[0] ^ need_id[10];
+  end
+
+  always_comb begin
+    atom_issued = '0;
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        candidate[i][k] = allocate[k] && (atom_pair[k] == i[0]);
+      end
+      candidate_first[i] = candidate[i] & (~candidate[i] + 4'd1);
+      candidate_id[i] = '0;
+      candidate_entry[i] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (candidate_first[i][k]) begin
+          candidate_id[i] = candidate_id[i] | atom_id[k];
+          candidate_entry[i] = candidate_entry[i] | allocate_entry[k];
+        end
+      end
+
+      if (need_any) begin
+        lookup_valid[i] = (need_pair == i[0]);
+        lookup_id[i] = need_id;
+        issue_entry[i] = need_entry;
+      end else begin
+        lookup_valid[i] = |candidate[i];
+        lookup_id[i] = candidate_id[i];
+        issue_entry[i] = candidate_entry[i];
+      end
+      issue[i] = lookup_valid[i] && lookup_ready[i];
+      if (!need_any && lookup_ready[i]) begin
+        atom_issued = atom_issued | candidate_first[i];
+      end
     end
   end
 
-  // state of each atom as it enters the term queue
+  // state of each atom as it enters the term queue, with the entry index while it waits
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [SLOT_W-1:0] slot;
-      logic              hit_resolved;
       logic              result_now [2];
       slot = '0;
-      hit_resolved = |(hit[k] & resolved);
       for (int j = 0; j < ENTRIES; j++) begin
         slot = slot | ({SLOT_W{hit[k][j] && resolved[j]}} & entry_slot[j]);
       end
       for (int i = 0; i < 2; i++) begin
-        result_now[i] = |(hit[k] & result_hit[i]);
+        result_now[i] = |(hit[k] & result_arrive[i]);
         if (result_now[i]) begin
           slot = slot | lookup_slot[i];
         end
       end
-      atom_slot[k] = slot;
-      atom_resolved[k] = !atom_used[k] || hit_resolved
+      atom_resolved[k] = !atom_used[k] || (|(hit[k] & resolved))
                        || (result_now[0] && lookup_found[0]) || (result_now[1] && lookup_found[1]);
       atom_unknown[k] = atom_used[k] && ((result_now[0] && !lookup_found[0]) || (result_now[1] && !lookup_found[1]));
-      atom_entry[k] = (|hit[k]) ? hit_entry[k] : allocate_entry[first[k]];
+      if (atom_resolved[k]) begin
+        atom_slot[k] = slot;
+      end else if (hit_any[k]) begin
+        atom_slot[k] = SLOT_W'(hit_entry[k]);
+      end else begin
+        atom_slot[k] = SLOT_W'(allocate_entry[first[k]]);
+      end
     end
   end
 
-  // lane selection, lowest entry first
-  // The bank pair is bit 0 of the first bucket, which is ID bit 0 xor tag bit 0.
-  logic [ENTRIES-1:0] select [2];
-  logic [3:0]         select_entry [2];
-  logic               issue [2];
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      logic [ENTRIES-1:0] need;
-      for (int j = 0; j < ENTRIES; j++) begin
-        need[j] = (state[j] == NEED) && ((entry_id[j][0] ^ entry_id[j][10]) == i[0]);
-      end
-      select[i] = need & (~need + 16'd1);
-      lookup_valid[i] = |need;
-      lookup_id[i] = '0;
-      select_entry[i] = '0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (select[i][j]) begin
-          lookup_id[i] = lookup_id[i] | entry_id[j];
-          select_entry[i] = select_entry[i] | j[3:0];
-        end
-      end
-      issue[i] = lookup_valid[i] && lookup_ready[i];
-    end
-  end
-
-  // Room for the next term: the eight entries from the pointer cover this cycle's allocation
-  // and the next one, and none of them may still wait for its lookup.
-  logic [ENTRIES-1:0] ahead;
-  logic [ENTRIES-1:0] pending;
+  // Room for the term offered next: it allocates at most two terms after the one in the term
+  // register, so the three entries from each column pointer must be free by then. An entry whose
+  // lookup returns in this cycle counts as free.
+  logic [ENTRIES-1:0] free;
+  logic [3:0]         column_room;
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
-      ahead[j] = (4'(j[3:0] - pointer) < 4'd8);
-      pending[j] = (state[j] == NEED) || (state[j] == FLIGHT);
+      free[j] = !pending[j] || ((result_hit[0][j] || result_hit[1][j]) && !cancel_hit[j]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      column_room[c] = 1'b1;
+      for (int r = 0; r < 3; r++) begin
+        logic [1:0] row;
+        row = pointer[c] + 2'(r);
+        column_room[c] = column_room[c] && free[{row, c[1:0]}];
+      end
     end
   end
 
-  assign room = !(|(ahead & pending));
+  assign room = &column_room;
 
   // entry updates
+  // An allocated entry is always free, so no lookup result or cancel can be lost to the write.
   always_ff @(posedge clk) begin
     for (int j = 0; j < ENTRIES; j++) begin
-      if (taken[j]) begin
-        entry_id[j] <= take_id[j];
-        state[j] <= NEED;
+      logic [1:0] column;
+      logic [1:0] row;
+      column = j[1:0];
+      row = j[3:2];
+      if (allocate[column] && pointer[column] == row) begin
+        entry_id[j] <= atom_id[column];
+        state[j] <= atom_issued[column] ? FLIGHT : NEED;
       end else if (cancel_hit[j] && resolved[j]) begin
         state[j] <= EMPTY;
       end else if (cancel_hit[j]) begin
@@ -226,20 +283,24 @@ module hb_fe_window
           state[j] <= EMPTY;
         end
         entry_slot[j] <= result_hit[0][j] ? lookup_slot[0] : lookup_slot[1];
-      end else if ((issue[0] && select[0][j]) || (issue[1] && select[1][j])) begin
+      end else if (need_select[j] && issue[need_pair]) begin
         state[j] <= FLIGHT;
       end
     end
 
+    // A lookup issued from the term register is granted at the edge that commits any cancel of
+    // this cycle, so it reads the new directory state and needs no cancel check.
     for (int i = 0; i < 2; i++) begin
-      track_issue[i] <= issue[i] && !cancel_hit[select_entry[i]];
-      track_issue_entry[i] <= select_entry[i];
+      track_issue[i] <= issue[i] && !(need_any && cancel_hit[need_entry]);
+      track_issue_entry[i] <= issue_entry[i];
       track_read[i] <= track_issue[i] && !cancel_hit[track_issue_entry[i]];
       track_read_entry[i] <= track_issue_entry[i];
     end
 
-    if (accept) begin
-      pointer <= pointer + 4'(allocate_count);
+    for (int k = 0; k < 4; k++) begin
+      if (allocate[k]) begin
+        pointer[k] <= pointer[k] + 2'd1;
+      end
     end
 
     if (reset) begin
@@ -250,7 +311,9 @@ module hb_fe_window
         track_issue[i] <= 1'b0;
         track_read[i] <= 1'b0;
       end
-      pointer <= '0;
+      for (int k = 0; k < 4; k++) begin
+        pointer[k] <= '0;
+      end
     end
   end
 

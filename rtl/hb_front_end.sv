@@ -1,8 +1,8 @@
-// Term front end: accepts term descriptors, resolves their atom IDs to slots through the
-// reuse window and the directory, and pushes each resolved term to the gather unit.
-// Accepted terms wait in a four-entry queue and leave it in order. Atoms that wait for a
-// lookup take its result from the window's lanes, and the head term can leave in the cycle
-// its last result arrives. A term with an unknown ID is dropped and counted.
+// Term front end: registers each term, resolves its atom IDs to slots through the reuse window
+// and the directory, and pushes the resolved terms in order to the gather unit.
+// The window compares the term register in the cycle after acceptance and the term then waits in
+// a three-entry queue. A waiting atom holds its window entry in its slot field and takes the slot
+// from the lookup lane that returns it, and the head term can leave in that cycle.
 module hb_front_end
   import hb_pkg::*;
 #(
@@ -43,43 +43,49 @@ module hb_front_end
   output logic                 count_term_unknown
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
 
-  // offered term
+  // term register
   logic              accept;
+  logic              term_loaded;
+  logic [TERM_W-1:0] term;
   logic [ID_W-1:0]   atom_id [4];
   logic [1:0]        atom_count;
   logic [3:0]        atom_used;
 
   assign accept = term_valid && term_ready;
-  assign atom_count = term_data[TERM_COUNT_LSB +: 2];
+  assign atom_count = term[TERM_COUNT_LSB +: 2];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      atom_id[k] = term_data[ID_W*k +: ID_W];
+      atom_id[k] = term[ID_W*k +: ID_W];
       atom_used[k] = (k[1:0] <= atom_count);
     end
   end
 
   // window and lookup lanes
+  logic              advance;
   logic [3:0]        atom_resolved;
   logic [3:0]        atom_unknown;
   logic [SLOT_W-1:0] atom_slot [4];
-  logic [3:0]        atom_entry [4];
   logic              room;
   logic              result_valid [2];
   logic [3:0]        result_entry [2];
+  logic [1:0]        occupancy;
+
+  // The term register moves on only while the queue has space at the start of the cycle,
+  // which keeps the queue's pop off the lookup request path.
+  assign advance = term_loaded && (occupancy != 2'(DEPTH));
 
   hb_fe_window u_window (
     .clk(clk),
     .reset(reset),
-    .accept(accept),
+    .advance(advance),
     .atom_id(atom_id),
     .atom_used(atom_used),
     .atom_resolved(atom_resolved),
     .atom_unknown(atom_unknown),
     .atom_slot(atom_slot),
-    .atom_entry(atom_entry),
     .room(room),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
@@ -93,7 +99,7 @@ module hb_front_end
     .result_entry(result_entry)
   );
 
-  // term queue
+  // term queue, written at the one-hot tail and read at the one-hot head
   logic [TERM_ID_W-1:0] queue_term_id [DEPTH];
   logic [TYPE_W-1:0]    queue_type [DEPTH];
   logic [1:0]           queue_count [DEPTH];
@@ -101,11 +107,10 @@ module hb_front_end
   logic [SLOT_W-1:0]    queue_slot [DEPTH][4];
   logic [3:0]           queue_resolved [DEPTH];
   logic                 queue_unknown [DEPTH];
-  logic [1:0]           head;
-  logic [1:0]           tail;
-  logic [2:0]           occupancy;
+  logic [DEPTH-1:0]     head;
+  logic [DEPTH-1:0]     tail;
 
-  // lookup results reaching each waiting atom, whose slot field holds its window entry
+  // lookup results reaching each waiting atom
   logic [3:0]        result_take [DEPTH];
   logic [3:0]        result_found [DEPTH];
   logic [SLOT_W-1:0] result_slot [DEPTH][4];
@@ -125,28 +130,45 @@ module hb_front_end
   end
 
   // head term, with results arriving this cycle
-  logic [3:0] head_ready;
-  logic       head_unknown;
-  logic       drop;
-  logic       pop;
+  logic                 head_valid;
+  logic                 head_unknown;
+  logic [3:0]           head_ready;
+  logic                 drop;
+  logic                 pop;
 
   always_comb begin
+    head_unknown = 1'b0;
+    head_ready = '0;
+    push_term_id = '0;
+    push_type = '0;
+    push_count = '0;
     for (int k = 0; k < 4; k++) begin
-      head_ready[k] = queue_resolved[head][k] || (result_take[head][k] && result_found[head][k]);
-      push_slot[k] = queue_resolved[head][k] ? queue_slot[head][k] : result_slot[head][k];
-      push_id[k] = queue_id[head][k];
-      push_atom_valid[k] = (k[1:0] <= queue_count[head]);
+      push_slot[k] = '0;
+      push_id[k] = '0;
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      if (head[e]) begin
+        head_unknown = head_unknown | queue_unknown[e];
+        push_term_id = push_term_id | queue_term_id[e];
+        push_type = push_type | queue_type[e];
+        push_count = push_count | queue_count[e];
+        for (int k = 0; k < 4; k++) begin
+          head_ready[k] = head_ready[k] | queue_resolved[e][k] | (result_take[e][k] & result_found[e][k]);
+          push_slot[k] = push_slot[k] | (queue_resolved[e][k] ? queue_slot[e][k] : result_slot[e][k]);
+          push_id[k] = push_id[k] | queue_id[e][k];
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      push_atom_valid[k] = (k[1:0] <= push_count);
     end
   end
 
-  assign head_unknown = queue_unknown[head];
-  assign push_valid = (occupancy != 3'd0) && !head_unknown && (&head_ready) && push_ready && asm_free_valid;
-  assign drop = (occupancy != 3'd0) && head_unknown;
+  assign head_valid = (occupancy != 2'd0);
+  assign push_valid = head_valid && !head_unknown && (&head_ready) && push_ready && asm_free_valid;
+  assign drop = head_valid && head_unknown;
   assign pop = push_valid || drop;
   assign push_entry = asm_free_entry;
-  assign push_term_id = queue_term_id[head];
-  assign push_type = queue_type[head];
-  assign push_count = queue_count[head];
   assign count_term_unknown = drop;
 
   always_ff @(posedge clk) begin
@@ -160,44 +182,60 @@ module hb_front_end
       if (|(result_take[e] & ~result_found[e])) begin
         queue_unknown[e] <= 1'b1;
       end
+
+      if (advance && tail[e]) begin
+        queue_term_id[e] <= term[TERM_TID_LSB +: TERM_ID_W];
+        queue_type[e] <= term[TERM_TYPE_LSB +: TYPE_W];
+        queue_count[e] <= atom_count;
+        queue_resolved[e] <= atom_resolved;
+        queue_unknown[e] <= |atom_unknown;
+        for (int k = 0; k < 4; k++) begin
+          queue_id[e][k] <= atom_id[k];
+          queue_slot[e][k] <= atom_slot[k];
+        end
+      end
     end
 
-    if (accept) begin
-      queue_term_id[tail] <= term_data[TERM_TID_LSB +: TERM_ID_W];
-      queue_type[tail] <= term_data[TERM_TYPE_LSB +: TYPE_W];
-      queue_count[tail] <= atom_count;
-      queue_resolved[tail] <= atom_resolved;
-      queue_unknown[tail] <= |atom_unknown;
-      for (int k = 0; k < 4; k++) begin
-        queue_id[tail][k] <= atom_id[k];
-        queue_slot[tail][k] <= atom_resolved[k] ? atom_slot[k] : SLOT_W'(atom_entry[k]);
-      end
-      tail <= tail + 2'd1;
+    if (advance) begin
+      tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
     end
 
     if (pop) begin
-      head <= head + 2'd1;
+      head <= {head[DEPTH-2:0], head[DEPTH-1]};
     end
 
-    occupancy <= occupancy + {2'b0, accept} - {2'b0, pop};
+    occupancy <= occupancy + {1'b0, advance} - {1'b0, pop};
+
+    if (accept) begin
+      term <= term_data;
+    end
+
+    if (accept) begin
+      term_loaded <= 1'b1;
+    end else if (advance) begin
+      term_loaded <= 1'b0;
+    end
 
     if (reset) begin
-      head <= '0;
-      tail <= '0;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
       occupancy <= '0;
+      term_loaded <= 1'b0;
     end
   end
 
-  // term_ready is registered, so it must leave room for a term accepted at this edge
-  logic [2:0] occupancy_next;
+  // term_ready is registered, so it promises that the term register is free at the next edge
+  logic       loaded_next;
+  logic [1:0] occupancy_next;
 
-  assign occupancy_next = occupancy + {2'b0, accept} - {2'b0, pop};
+  assign loaded_next = accept || (term_loaded && !advance);
+  assign occupancy_next = occupancy + {1'b0, advance} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    term_ready <= accept_enable && room && (occupancy_next < 3'(DEPTH)) && !reset;
+    term_ready <= accept_enable && room && (!loaded_next || occupancy_next != 2'(DEPTH)) && !reset;
     count_term_accepted <= accept && !reset;
   end
 
-  assign idle = (occupancy == 3'd0) && !term_ready;
+  assign idle = !term_loaded && !head_valid && !term_ready;
 
 endmodule
