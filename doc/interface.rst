@@ -147,6 +147,8 @@ exp_credit   in    1      One export buffer freed at the network interface, one 
 
 Both links are credit-based with one flit per valid cycle.
 After ``rst_net_n`` the network interface holds 8 import credits, and the block holds 4 export credits.
+The block's own synchronizer releases the link some edges after the pin, so the network interface must send
+no flit before the eighth ``clk_net`` edge after ``rst_net_n`` rises. A flit sent earlier is lost.
 A flit uses one credit, and each pulse of ``imp_credit`` or ``exp_credit`` returns one.
 A flit sent on ``imp_valid`` without a credit is lost.
 

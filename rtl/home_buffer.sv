@@ -78,6 +78,19 @@ module home_buffer #(
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // core-side handshakes
+  // The synchronized core reset asserts with the pin, so no port takes or offers a transfer
+  // from the first edge of a core reset, before the registers behind it have cleared.
+  logic front_end_term_ready;
+  logic gather_tuple_valid;
+  logic rehome_intg_out_valid;
+  logic rehome_intg_wb_ready;
+
+  assign term_ready = front_end_term_ready && !core_reset;
+  assign tuple_valid = gather_tuple_valid && !core_reset;
+  assign intg_out_valid = rehome_intg_out_valid && !core_reset;
+  assign intg_wb_ready = rehome_intg_wb_ready && !core_reset;
+
   // configuration
   logic [COORD_W-1:0] box_lo [3];
   logic [COORD_W-1:0] box_size_m1 [3];
@@ -174,7 +187,7 @@ module home_buffer #(
     .clk(clk_core),
     .reset(core_reset),
     .term_valid(term_valid),
-    .term_ready(term_ready),
+    .term_ready(front_end_term_ready),
     .term_data(term_data),
     .accept_enable(accept_enable),
     .idle(front_end_idle),
@@ -255,7 +268,7 @@ module home_buffer #(
     .so_read_slot(so_read_slot),
     .so_data_valid(so_data_valid),
     .so_data(so_data),
-    .tuple_valid(tuple_valid),
+    .tuple_valid(gather_tuple_valid),
     .tuple_ready(tuple_ready),
     .tuple_data(tuple_data),
     .count_id_fail(count_id_fail),
@@ -274,11 +287,11 @@ module home_buffer #(
     .accept_enable(accept_enable),
     .fence_idle(front_end_idle & gather_idle),
     .step_active(step_active),
-    .intg_out_valid(intg_out_valid),
+    .intg_out_valid(rehome_intg_out_valid),
     .intg_out_ready(intg_out_ready),
     .intg_out_data(intg_out_data),
     .intg_wb_valid(intg_wb_valid),
-    .intg_wb_ready(intg_wb_ready),
+    .intg_wb_ready(rehome_intg_wb_ready),
     .intg_wb_data(intg_wb_data),
     .dir_cmd_valid(dir_cmd_valid),
     .dir_cmd_ready(dir_cmd_ready),
