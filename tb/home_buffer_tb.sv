@@ -1,0 +1,2832 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of home_buffer with its reference model
+module home_buffer_tb;
+
+  import hb_pkg::*;
+
+  localparam int SWEEP_CYCLES = 256;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int IMPORT_CREDITS = 8;
+  localparam int NET_RELEASE_EDGES = 8;
+  localparam int MAX_MESSAGES = 20;
+  localparam real NET_PERIOD = 0.8;
+  localparam real WATCHDOG_NS = 400000.0;
+  localparam real WORKLOAD_FLOOR = 0.75;
+
+  localparam logic [7:0] TYPE_BOND = 8'd1;
+  localparam logic [7:0] TYPE_ANGLE = 8'd2;
+  localparam logic [7:0] TYPE_DIHEDRAL = 8'd3;
+  localparam logic [7:0] TYPE_IMPROPER = 8'd4;
+
+  // clocks, resets and ports
+  real core_period = 0.9375;
+  logic clk_core = 1'b0;
+  logic clk_net = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_net_n = 1'b0;
+
+  logic         term_valid = 1'b0;
+  logic         term_ready;
+  logic [127:0] term_data = '0;
+  logic         tuple_valid;
+  logic         tuple_ready = 1'b0;
+  logic [455:0] tuple_data;
+  logic         intg_out_valid;
+  logic         intg_out_ready = 1'b0;
+  logic [191:0] intg_out_data;
+  logic         intg_wb_valid = 1'b0;
+  logic         intg_wb_ready;
+  logic [191:0] intg_wb_data = '0;
+  logic         imp_valid = 1'b0;
+  logic [127:0] imp_data = '0;
+  logic         imp_credit;
+  logic         exp_valid;
+  logic [127:0] exp_data;
+  logic         exp_credit = 1'b0;
+  logic [8:0]   scan_out;
+
+  home_buffer dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_net(clk_net),
+    .rst_net_n(rst_net_n),
+    .term_valid(term_valid),
+    .term_ready(term_ready),
+    .term_data(term_data),
+    .tuple_valid(tuple_valid),
+    .tuple_ready(tuple_ready),
+    .tuple_data(tuple_data),
+    .intg_out_valid(intg_out_valid),
+    .intg_out_ready(intg_out_ready),
+    .intg_out_data(intg_out_data),
+    .intg_wb_valid(intg_wb_valid),
+    .intg_wb_ready(intg_wb_ready),
+    .intg_wb_data(intg_wb_data),
+    .imp_valid(imp_valid),
+    .imp_data(imp_data),
+    .imp_credit(imp_credit),
+    .exp_valid(exp_valid),
+    .exp_data(exp_data),
+    .exp_credit(exp_credit),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(9'b0),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // The network clock starts off the core edges so that the two never line up by accident.
+  initial begin
+    #0.137;
+    forever #(NET_PERIOD / 2.0) clk_net = ~clk_net;
+  end
+
+  // ------------------------------------------------------------------
+  // reporting and random numbers
+  // ------------------------------------------------------------------
+
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_MESSAGES)
+      $display("CHECK FAILED at %0.3f ns (%s): %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    if (limit == 0)
+      return 0;
+    return random32() % limit;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic bit [63:0] random_velocity();
+    bit [31:0] high = random32();
+    bit [31:0] low = random32();
+    return {1'b0, high[30:0], low};
+  endfunction
+
+  function automatic bit [31:0] random_signed(int unsigned range);
+    return random_below(2 * range + 1) - range;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // packet and record formats
+  // ------------------------------------------------------------------
+
+  function automatic bit [127:0] atom_flit0(bit [21:0] id, bit [7:0] atom_type, bit [63:0] velocity);
+    return {OP_ATOM, atom_type, id, 30'b0, velocity};
+  endfunction
+
+  function automatic bit [127:0] cfg_flit(bit [3:0] opcode, bit [7:0] address, bit [31:0] data);
+    return {opcode, 84'b0, address, data};
+  endfunction
+
+  function automatic bit [127:0] term_word(bit [3:0][21:0] ids, int atoms, bit [29:0] term_id, bit [7:0] term_type);
+    bit [1:0] count = 2'(atoms - 1);
+    return {count, term_type, term_id, ids[3], ids[2], ids[1], ids[0]};
+  endfunction
+
+  function automatic bit [191:0] record_word(bit [95:0] position, bit [63:0] velocity, bit [21:0] id,
+                                             bit [7:0] atom_type);
+    return {2'b00, atom_type, id, velocity, position};
+  endfunction
+
+  function automatic string position_text(bit [95:0] position);
+    return $sformatf("(%08h %08h %08h)", position[31:0], position[63:32], position[95:64]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // reference model: home box and midpoint rule
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    bit [2:0][31:0] lo;
+    bit [2:0][31:0] size_m1;
+    int epoch;
+    bit in_step;
+    realtime sent;
+    longint seq;
+  } box_t;
+
+  function automatic bit in_box(bit [95:0] position, box_t box);
+    for (int axis = 0; axis < 3; axis++) begin
+      bit [31:0] offset = position[32 * axis +: 32] - box.lo[axis];
+      if (offset > box.size_m1[axis])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit [95:0] midpoint(bit [3:0][95:0] positions, int atoms);
+    bit [95:0] centre;
+    for (int axis = 0; axis < 3; axis++) begin
+      bit [31:0] origin = positions[0][32 * axis +: 32];
+      longint low = 0;
+      longint high = 0;
+      longint half;
+      for (int k = 1; k < atoms; k++) begin
+        bit [31:0] difference = positions[k][32 * axis +: 32] - origin;
+        longint signed_difference = longint'($signed(difference));
+        if (signed_difference < low)
+          low = signed_difference;
+        if (signed_difference > high)
+          high = signed_difference;
+      end
+      half = (low + high) >>> 1;
+      centre[32 * axis +: 32] = origin + half[31:0];
+    end
+    return centre;
+  endfunction
+
+  // worked example across the wrap, and a negative half rounded down
+  function automatic void check_reference_model();
+    bit [3:0][95:0] positions = '0;
+    box_t box;
+    bit [95:0] centre;
+    positions[0] = {32'h0, 32'h0, 32'hFFFF_FFF0};
+    positions[1] = {32'h0, 32'h0, 32'h0000_0010};
+    centre = midpoint(positions, 2);
+    box.lo = '0;
+    box.size_m1 = {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_00FF};
+    if (centre[31:0] != 32'h0 || !in_box(centre, box))
+      fail("reference model: the worked example of the midpoint rule does not keep the term");
+    box.lo[0] = 32'h100;
+    if (in_box(centre, box))
+      fail("reference model: the worked example keeps the term with box_lo = 0x100");
+    positions[0] = {32'h0, 32'h0, 32'h0000_1002};
+    positions[1] = {32'h0, 32'h0, 32'h0000_0FFF};
+    centre = midpoint(positions, 2);
+    if (centre[31:0] != 32'h0000_1000)
+      fail($sformatf("reference model: centre of 0x1002 and 0x0fff is %h, expected 0x1000", centre[31:0]));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // reference model: atoms
+  // ------------------------------------------------------------------
+
+  // Every update of an atom is kept as a version. A term may see any version from the newest one that
+  // was certainly applied when it was accepted up to the newest one sent before its tuple left.
+  typedef struct {
+    bit present;
+    bit maybe;
+    bit [95:0] position;
+    bit [63:0] velocity;
+    bit [7:0] atom_type;
+    int epoch;
+    bit in_step;
+    realtime sent;
+    longint seq;
+  } version_t;
+
+  version_t history [int][$];
+  box_t boxes [$];
+  longint import_seq = 0;
+  longint settled_seq = 0;
+  int resident_count = 0;
+  int maybe_count = 0;
+
+  // counters and status as the block should hold them
+  longint m_terms_accepted = 0;
+  longint m_tuples_sent = 0;
+  longint m_arrivals_dropped = 0;
+  longint m_atoms_exported = 0;
+  longint m_steps = 0;
+  bit m_status_dropped = 1'b0;
+
+  // step state
+  int steps_sent = 0;
+  int records_epoch = 0;
+  bit step_imports_open = 1'b0;
+  bit step_running = 1'b0;
+  bit stream_expected [int];
+  int stream_total = 0;
+  int stream_seen = 0;
+  int writebacks_owed = 0;
+
+  function automatic void ensure_atom(int id);
+    version_t none;
+    if (history.exists(id))
+      return;
+    none = '{default: '0};
+    none.epoch = -1;
+    none.seq = -1;
+    history[id].push_back(none);
+  endfunction
+
+  function automatic version_t newest(int id);
+    ensure_atom(id);
+    return history[id][$];
+  endfunction
+
+  function automatic bit resident(int id);
+    version_t last = newest(id);
+    return last.present;
+  endfunction
+
+  function automatic bit version_settled(version_t v, int epoch);
+    if (v.epoch > epoch)
+      return 1'b0;
+    if (v.epoch < epoch || v.in_step)
+      return 1'b1;
+    return v.seq < settled_seq;
+  endfunction
+
+  function automatic int lower_index(int id, int epoch);
+    ensure_atom(id);
+    for (int i = history[id].size() - 1; i > 0; i--)
+      if (version_settled(history[id][i], epoch))
+        return i;
+    return 0;
+  endfunction
+
+  function automatic int upper_index(int id, int epoch, realtime limit);
+    ensure_atom(id);
+    for (int i = history[id].size() - 1; i > 0; i--)
+      if (history[id][i].epoch <= epoch && history[id][i].sent < limit)
+        return i;
+    return 0;
+  endfunction
+
+  function automatic box_t current_box();
+    return boxes[$];
+  endfunction
+
+  function automatic int box_lower_index(int epoch);
+    for (int i = boxes.size() - 1; i > 0; i--) begin
+      box_t b = boxes[i];
+      if (b.epoch < epoch || b.in_step || (b.epoch == epoch && b.seq < settled_seq))
+        return i;
+    end
+    return 0;
+  endfunction
+
+  function automatic int box_upper_index(int epoch, realtime limit);
+    for (int i = boxes.size() - 1; i > 0; i--)
+      if (boxes[i].epoch <= epoch && boxes[i].sent < limit)
+        return i;
+    return 0;
+  endfunction
+
+  function automatic void reset_model();
+    box_t box;
+    history.delete();
+    boxes.delete();
+    box.lo = '0;
+    box.size_m1 = '1;
+    box.epoch = -1;
+    box.in_step = 1'b0;
+    box.sent = 0;
+    box.seq = -1;
+    boxes.push_back(box);
+    resident_count = 0;
+    maybe_count = 0;
+    m_terms_accepted = 0;
+    m_tuples_sent = 0;
+    m_arrivals_dropped = 0;
+    m_atoms_exported = 0;
+    m_steps = 0;
+    m_status_dropped = 1'b0;
+    step_imports_open = 1'b0;
+    step_running = 1'b0;
+    stream_expected.delete();
+    stream_total = 0;
+    stream_seen = 0;
+    writebacks_owed = 0;
+    records_epoch = steps_sent;
+  endfunction
+
+  function automatic void push_version(int id, bit present, bit maybe, bit [95:0] position, bit [63:0] velocity,
+                                       bit [7:0] atom_type, longint seq);
+    version_t v;
+    v.present = present;
+    v.maybe = maybe;
+    v.position = position;
+    v.velocity = velocity;
+    v.atom_type = atom_type;
+    v.epoch = steps_sent;
+    v.in_step = step_imports_open || seq < 0;
+    v.sent = $realtime;
+    v.seq = seq;
+    ensure_atom(id);
+    history[id].push_back(v);
+  endfunction
+
+  // An arrival past the directory rating may be dropped, so it is held as a maybe until a probe settles it.
+  function automatic void model_atom(int id, bit [7:0] atom_type, bit [63:0] velocity, bit [95:0] position,
+                                     bit maybe, longint seq);
+    version_t last = newest(id);
+    if (last.present) begin
+      push_version(id, 1'b1, last.maybe, position, velocity, atom_type, seq);
+      return;
+    end
+    if (!maybe && resident_count + maybe_count >= SLOTS) begin
+      m_arrivals_dropped++;
+      m_status_dropped = 1'b1;
+      return;
+    end
+    push_version(id, 1'b1, maybe, position, velocity, atom_type, seq);
+    if (maybe)
+      maybe_count++;
+    else
+      resident_count++;
+  endfunction
+
+  function automatic void model_delete(int id, longint seq);
+    version_t last = newest(id);
+    if (!last.present)
+      return;
+    if (last.maybe)
+      fail($sformatf("bench: delete of atom %0d before its arrival was settled", id));
+    push_version(id, 1'b0, 1'b0, '0, '0, '0, seq);
+    resident_count--;
+  endfunction
+
+  // Settle an arrival that was held as a maybe, once a probe has shown whether it was kept
+  function automatic void settle_maybe(int id, bit kept);
+    int last = history[id].size() - 1;
+    if (!history[id][last].maybe)
+      return;
+    maybe_count--;
+    history[id][last].maybe = 1'b0;
+    if (kept) begin
+      resident_count++;
+    end else begin
+      history[id][last].present = 1'b0;
+      m_arrivals_dropped++;
+      m_status_dropped = 1'b1;
+    end
+  endfunction
+
+  function automatic void model_box_write(bit [7:0] address, bit [31:0] data, longint seq);
+    box_t box = boxes[$];
+    if (address < 8'h03)
+      box.lo[address] = data;
+    else
+      box.size_m1[address - 8'h03] = data;
+    box.epoch = steps_sent;
+    box.in_step = step_imports_open;
+    box.sent = $realtime;
+    box.seq = seq;
+    boxes.push_back(box);
+  endfunction
+
+  // Home atoms of the step, taken when the STEP packet is sent
+  function automatic void model_step_start();
+    box_t box = current_box();
+    steps_sent++;
+    m_steps++;
+    step_imports_open = 1'b1;
+    step_running = 1'b1;
+    stream_expected.delete();
+    foreach (history[id]) begin
+      version_t last = history[id][history[id].size() - 1];
+      if (last.present && !last.maybe && in_box(last.position, box))
+        stream_expected[id] = 1'b1;
+    end
+    stream_total = stream_expected.size();
+    stream_seen = 0;
+    writebacks_owed = 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // terms in flight
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    bit [127:0] word;
+    int atoms;
+    bit [3:0][21:0] ids;
+    bit [3:0][15:0] lo;
+    int box_lo;
+    int epoch;
+    realtime accepted;
+    longint accept_edge;
+    longint seen_edge;
+    realtime quiet;
+    bit probe;
+    bit done;
+  } term_t;
+
+  term_t terms [int];
+  bit probe_terms [int];
+  longint four_atom_edges [$];
+  realtime four_atom_times [$];
+  int latency_max = 0;
+  int probe_count = 0;
+  int term_kept_count [int];
+
+  // ------------------------------------------------------------------
+  // core-side drivers and monitors
+  // ------------------------------------------------------------------
+
+  longint core_edge = 0;
+  longint core_release_edge = 0;
+  int core_generation = 0;
+  bit core_in_reset = 1'b1;
+  bit powered = 1'b0;
+
+  bit [127:0] term_queue [$];
+  bit term_driving = 1'b0;
+  bit term_hold = 1'b0;
+  int term_valid_percent = 100;
+
+  int tuple_ready_percent = 100;
+  int tuple_stall_percent = 0;
+  int tuple_stall_length = 0;
+  int tuple_stall_left = 0;
+
+  int out_ready_percent = 100;
+  int out_stall_percent = 0;
+  int out_stall_length = 0;
+  int out_stall_left = 0;
+
+  typedef struct {
+    bit [191:0] word;
+    longint due;
+  } writeback_t;
+
+  writeback_t wb_queue [$];
+  bit wb_driving = 1'b0;
+  bit wb_hold = 1'b0;
+  int wb_valid_percent = 100;
+  int wb_delay_max = 8;
+  int export_percent = 5;
+  int move_range = 32'h0010_0000;
+
+  typedef struct {
+    bit [95:0] position;
+    bit [63:0] velocity;
+    bit [7:0] atom_type;
+  } export_t;
+
+  export_t expected_exports [int];
+  int exports_received = 0;
+
+  bit last_tuple_stalled = 1'b0;
+  bit [455:0] last_tuple_data;
+  bit last_out_stalled = 1'b0;
+  bit [191:0] last_out_data;
+  int last_generation = 0;
+
+  function automatic void core_output_checks();
+    longint since_release = core_edge - core_release_edge;
+    if (!powered)
+      return;
+    if ($isunknown({term_ready, tuple_valid, intg_out_valid, intg_wb_ready}))
+      fail($sformatf("control output unknown: term_ready %b tuple_valid %b intg_out_valid %b intg_wb_ready %b",
+                     term_ready, tuple_valid, intg_out_valid, intg_wb_ready));
+    if (!rst_core_n) begin
+      if (term_ready || intg_wb_ready)
+        fail($sformatf("term_ready %b intg_wb_ready %b while rst_core_n is low", term_ready, intg_wb_ready));
+      if (tuple_valid || intg_out_valid)
+        fail($sformatf("tuple_valid %b intg_out_valid %b while rst_core_n is low", tuple_valid, intg_out_valid));
+    end else if (since_release >= 0 && since_release < SWEEP_CYCLES) begin
+      if (term_ready || intg_wb_ready)
+        fail($sformatf("term_ready %b intg_wb_ready %b %0d cycles after core reset, inside the sweep",
+                       term_ready, intg_wb_ready, since_release));
+    end
+    if (rst_core_n && last_generation == core_generation) begin
+      if (last_tuple_stalled && (!tuple_valid || tuple_data != last_tuple_data))
+        fail("tuple_valid fell or tuple_data changed before the transfer");
+      if (last_out_stalled && (!intg_out_valid || intg_out_data != last_out_data))
+        fail("intg_out_valid fell or intg_out_data changed before the transfer");
+    end
+    last_tuple_stalled = rst_core_n && tuple_valid && !tuple_ready;
+    last_tuple_data = tuple_data;
+    last_out_stalled = rst_core_n && intg_out_valid && !intg_out_ready;
+    last_out_data = intg_out_data;
+    last_generation = core_generation;
+  endfunction
+
+  function automatic void accept_term(bit [127:0] word);
+    term_t t;
+    int term_id = int'(word[TERM_TID_LSB +: TERM_ID_W]);
+    if (core_in_reset)
+      fail("term accepted while the core is in reset");
+    if (terms.exists(term_id)) begin
+      fail($sformatf("bench: term ID %0d accepted twice", term_id));
+      return;
+    end
+    if (step_running && records_epoch == steps_sent && (step_imports_open || stream_seen < stream_total ||
+        writebacks_owed > 0 || wb_queue.size() > 0))
+      fail($sformatf("term %0d accepted during step %0d", term_id, steps_sent));
+    t.word = word;
+    t.atoms = int'(word[TERM_COUNT_LSB +: 2]) + 1;
+    t.ids = '0;
+    t.lo = '0;
+    t.epoch = records_epoch;
+    for (int k = 0; k < t.atoms; k++) begin
+      t.ids[k] = word[22 * k +: 22];
+      t.lo[k] = 16'(lower_index(int'(t.ids[k]), t.epoch));
+    end
+    t.box_lo = box_lower_index(t.epoch);
+    t.accepted = $realtime;
+    t.accept_edge = core_edge;
+    t.seen_edge = 0;
+    t.quiet = 1.0e12;
+    t.probe = probe_terms.exists(term_id);
+    t.done = 1'b0;
+    terms[term_id] = t;
+    m_terms_accepted++;
+    if (t.atoms == 4) begin
+      four_atom_edges.push_back(core_edge);
+      four_atom_times.push_back($realtime);
+    end
+  endfunction
+
+  function automatic void note_presented(bit [455:0] word);
+    int term_id = int'(word[TUPLE_TID_LSB +: TERM_ID_W]);
+    if (terms.exists(term_id) && terms[term_id].seen_edge == 0)
+      terms[term_id].seen_edge = core_edge;
+  endfunction
+
+  function automatic void check_tuple(bit [455:0] word);
+    int term_id = int'(word[TUPLE_TID_LSB +: TERM_ID_W]);
+    term_t t;
+    bit [3:0][95:0] positions = '0;
+    bit [95:0] centre;
+    bit kept = 1'b0;
+    int latency;
+    if (!terms.exists(term_id)) begin
+      fail($sformatf("tuple with term_id %0d, which was never accepted", term_id));
+      return;
+    end
+    t = terms[term_id];
+    if (t.done) begin
+      fail($sformatf("second tuple for term %0d", term_id));
+      return;
+    end
+    terms[term_id].done = 1'b1;
+    m_tuples_sent++;
+    if (word[TUPLE_TYPE_LSB +: 10] != t.word[TERM_TYPE_LSB +: 10])
+      fail($sformatf("tuple %0d: type and count %h, term had %h", term_id, word[TUPLE_TYPE_LSB +: 10],
+                     t.word[TERM_TYPE_LSB +: 10]));
+    for (int k = 0; k < 4; k++) begin
+      bit [103:0] atom = word[ATOM_W * k +: ATOM_W];
+      if (k >= t.atoms) begin
+        if (atom != '0)
+          fail($sformatf("tuple %0d: atom field %0d beyond the count is %h, expected zero", term_id, k, atom));
+      end else begin
+        int id = int'(t.ids[k]);
+        int high = upper_index(id, t.epoch, $realtime);
+        bit found = 1'b0;
+        for (int i = int'(t.lo[k]); i <= high; i++) begin
+          version_t v = history[id][i];
+          if (v.present && v.position == atom[95:0] && v.atom_type == atom[103:96])
+            found = 1'b1;
+        end
+        if (!found) begin
+          version_t v = history[id][high];
+          fail($sformatf("tuple %0d atom %0d (ID %0d): position %s type %0d matches no version from %0d to %0d, newest %s type %0d present %b",
+                         term_id, k, id, position_text(atom[95:0]), atom[103:96], t.lo[k], high,
+                         position_text(v.position), v.atom_type, v.present));
+        end
+        positions[k] = atom[95:0];
+      end
+    end
+    centre = midpoint(positions, t.atoms);
+    for (int i = t.box_lo; i <= box_upper_index(t.epoch, $realtime); i++)
+      if (in_box(centre, boxes[i]))
+        kept = 1'b1;
+    if (!kept)
+      fail($sformatf("tuple %0d kept with its centre %s outside the home box", term_id, position_text(centre)));
+    latency = int'(t.seen_edge - 1 - t.accept_edge);
+    if (latency > latency_max)
+      latency_max = latency;
+    if (t.probe) begin
+      probe_count++;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("conflict-free term %0d gave its tuple after %0d cycles", term_id, latency));
+      else
+        note($sformatf("conflict-free term %0d: %0d cycles from acceptance to tuple", term_id, latency));
+    end
+  endfunction
+
+  // Writeback of a streamed atom: a small move, or now and then a move out of the box
+  function automatic void plan_writeback(int id, bit [95:0] position, bit [7:0] atom_type);
+    writeback_t wb;
+    box_t box = current_box();
+    bit [95:0] moved = position;
+    bit [63:0] velocity = random_velocity();
+    int place;
+    if (chance(export_percent)) begin
+      int axis = random_below(3);
+      if (chance(50))
+        moved[32 * axis +: 32] = box.lo[axis] - 1 - random_below(move_range);
+      else
+        moved[32 * axis +: 32] = box.lo[axis] + box.size_m1[axis] + 1 + random_below(move_range);
+    end else begin
+      for (int axis = 0; axis < 3; axis++)
+        moved[32 * axis +: 32] = position[32 * axis +: 32] + random_signed(move_range);
+    end
+    wb.word = record_word(moved, velocity, 22'(id), atom_type);
+    wb.due = core_edge + random_below(wb_delay_max + 1);
+    place = random_below(wb_queue.size() + 1);
+    wb_queue.insert(place, wb);
+  endfunction
+
+  function automatic void take_record(bit [191:0] word);
+    int id = int'(word[REC_ID_LSB +: ID_W]);
+    bit last;
+    version_t v;
+    if (!step_running || !stream_expected.exists(id)) begin
+      fail($sformatf("stream-out record for atom %0d, which is not a home atom still to be streamed", id));
+      return;
+    end
+    if (stream_seen == 0)
+      records_epoch = steps_sent;
+    v = newest(id);
+    for (int i = history[id].size() - 1; i >= 0; i--)
+      if (history[id][i].epoch < steps_sent) begin
+        v = history[id][i];
+        break;
+      end
+    if (word[95:0] != v.position || word[REC_VEL_LSB +: VEL_W] != v.velocity ||
+        word[REC_TYPE_LSB +: TYPE_W] != v.atom_type)
+      fail($sformatf("stream-out of atom %0d: position %s velocity %h type %0d, expected %s %h %0d", id,
+                     position_text(word[95:0]), word[REC_VEL_LSB +: VEL_W], word[REC_TYPE_LSB +: TYPE_W],
+                     position_text(v.position), v.velocity, v.atom_type));
+    stream_expected.delete(id);
+    stream_seen++;
+    last = stream_expected.size() == 0;
+    if (word[REC_FLAGS_LSB] != last)
+      fail($sformatf("stream-out of atom %0d: last flag %b after %0d of %0d records", id, word[REC_FLAGS_LSB],
+                     stream_seen, stream_total));
+    writebacks_owed++;
+    plan_writeback(id, v.position, v.atom_type);
+  endfunction
+
+  function automatic void apply_writeback(bit [191:0] word);
+    int id = int'(word[REC_ID_LSB +: ID_W]);
+    bit [95:0] position = word[95:0];
+    bit [63:0] velocity = word[REC_VEL_LSB +: VEL_W];
+    bit [7:0] atom_type = word[REC_TYPE_LSB +: TYPE_W];
+    if (writebacks_owed == 0)
+      fail("bench: writeback with no streamed atom owed");
+    writebacks_owed--;
+    if (!resident(id))
+      return;
+    if (in_box(position, current_box())) begin
+      push_version(id, 1'b1, 1'b0, position, velocity, atom_type, -1);
+    end else begin
+      export_t e;
+      push_version(id, 1'b0, 1'b0, '0, '0, '0, -1);
+      resident_count--;
+      e.position = position;
+      e.velocity = velocity;
+      e.atom_type = atom_type;
+      expected_exports[id] = e;
+      m_atoms_exported++;
+    end
+  endfunction
+
+  function automatic bit ready_pattern(int percent, int stall_percent, int stall_length, ref int stall_left);
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (stall_percent > 0 && chance(stall_percent)) begin
+      stall_left = 1 + random_below(stall_length);
+      return 1'b0;
+    end
+    return chance(percent);
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_edge++;
+    core_output_checks();
+
+    // transfers at this edge
+    if (term_valid && term_ready) begin
+      accept_term(term_data);
+      term_driving = 1'b0;
+    end
+    if (tuple_valid && rst_core_n)
+      note_presented(tuple_data);
+    if (tuple_valid && tuple_ready)
+      check_tuple(tuple_data);
+    if (intg_out_valid && intg_out_ready)
+      take_record(intg_out_data);
+    if (intg_wb_valid && intg_wb_ready) begin
+      apply_writeback(intg_wb_data);
+      wb_driving = 1'b0;
+    end
+
+    // term input
+    if (!term_driving) begin
+      if (term_queue.size() > 0 && !term_hold && chance(term_valid_percent)) begin
+        term_valid <= 1'b1;
+        term_data <= term_queue.pop_front();
+        term_driving = 1'b1;
+      end else begin
+        term_valid <= 1'b0;
+      end
+    end
+
+    // writebacks
+    if (!wb_driving) begin
+      if (wb_queue.size() > 0 && !wb_hold && wb_queue[0].due <= core_edge && chance(wb_valid_percent)) begin
+        writeback_t wb;
+        wb = wb_queue.pop_front();
+        intg_wb_valid <= 1'b1;
+        intg_wb_data <= wb.word;
+        wb_driving = 1'b1;
+      end else begin
+        intg_wb_valid <= 1'b0;
+      end
+    end
+
+    tuple_ready <= ready_pattern(tuple_ready_percent, tuple_stall_percent, tuple_stall_length, tuple_stall_left);
+    intg_out_ready <= ready_pattern(out_ready_percent, out_stall_percent, out_stall_length, out_stall_left);
+  end
+
+  // ------------------------------------------------------------------
+  // link side: import driver, export monitor, credits
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    bit [127:0] flit0;
+    bit [127:0] flit1;
+    bit two;
+    bit maybe;
+    int tag;
+    int check;
+    bit [31:0] value;
+  } packet_t;
+
+  typedef struct {
+    bit [7:0] address;
+    int tag;
+    bit lossy;
+    longint seq;
+    int check;
+    bit [31:0] value;
+    longint low;
+  } read_t;
+
+  packet_t import_queue [$];
+  packet_t import_current;
+  bit import_busy = 1'b0;
+  int import_flit = 0;
+  int import_start_generation = 0;
+  bit import_start_in_reset = 1'b0;
+  bit import_hold_second = 1'b0;
+  bit import_first_pending = 1'b0;
+  bit import_apply_pending = 1'b0;
+  packet_t import_taken;
+  int import_gap_percent = 0;
+  int import_packets_sent = 0;
+  int imp_credits = 0;
+  bit link_up = 1'b0;
+
+  read_t reads [$];
+  bit [31:0] read_values [int];
+  int next_tag = 1;
+
+  longint net_edge = 0;
+  int net_reset_edges = 0;
+  int block_credits = 0;
+  bit export_second = 1'b0;
+  bit [127:0] export_first;
+  longint credit_due [$];
+  bit credit_hold = 1'b0;
+  int credit_delay_max = 4;
+  int export_flits = 0;
+
+  function automatic longint register_value(bit [7:0] address);
+    case (address)
+      REG_TERMS_ACCEPTED: return m_terms_accepted;
+      REG_TUPLES_SENT: return m_tuples_sent;
+      REG_ATOMS_EXPORTED: return m_atoms_exported;
+      REG_STEPS: return m_steps;
+      default: return 0;
+    endcase
+  endfunction
+
+  bit trace_link = 1'b0;
+
+  function automatic void apply_import(packet_t packet);
+    bit [3:0] opcode = packet.flit0[OP_LSB +: 4];
+    longint seq = import_seq++;
+    if (trace_link)
+      $display("TRACE %0.3f import %0d opcode %0d flit0 %h", $realtime, seq, opcode, packet.flit0);
+    case (opcode)
+      OP_STEP: begin
+        if (!step_imports_open && !step_running)
+          model_step_start();
+      end
+      OP_END: begin
+        if (step_imports_open)
+          step_imports_open = 1'b0;
+      end
+      OP_ATOM: model_atom(int'(packet.flit0[FLIT_ID_LSB +: ID_W]), packet.flit0[FLIT_TYPE_LSB +: TYPE_W],
+                          packet.flit0[63:0], packet.flit1[95:0], packet.maybe, seq);
+      OP_DELETE: model_delete(int'(packet.flit0[ID_W-1:0]), seq);
+      OP_CFG_WRITE: begin
+        bit [7:0] address = packet.flit0[FLIT_ADDR_LSB +: 8];
+        if (address <= REG_BOX_SIZE_M1_Z)
+          model_box_write(address, packet.flit0[31:0], seq);
+        else if (address == REG_STATUS && packet.flit0[0])
+          m_status_dropped = 1'b0;
+      end
+      OP_CFG_READ: begin
+        read_t r;
+        r.address = packet.flit0[FLIT_ADDR_LSB +: 8];
+        r.tag = packet.tag;
+        r.lossy = 1'b0;
+        r.seq = seq;
+        r.check = packet.check;
+        r.value = packet.value;
+        r.low = register_value(r.address);
+        reads.push_back(r);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void take_cfg_data(bit [127:0] flit);
+    bit [7:0] address = flit[FLIT_ADDR_LSB +: 8];
+    bit [31:0] data = flit[31:0];
+    read_t r;
+    if (flit[123:40] != '0)
+      fail($sformatf("CFG_DATA with unused bits set: %h", flit));
+    while (reads.size() > 0 && reads[0].lossy && reads[0].address != address)
+      void'(reads.pop_front());
+    if (reads.size() == 0) begin
+      fail($sformatf("CFG_DATA for address %h with no CFG_READ outstanding", address));
+      return;
+    end
+    if (reads[0].address != address) begin
+      int later = -1;
+      for (int i = 1; i < reads.size() && later < 0; i++)
+        if (reads[i].address == address)
+          later = i;
+      if (later < 0) begin
+        fail($sformatf("CFG_DATA for address %h, which no outstanding CFG_READ names", address));
+        return;
+      end
+      for (int i = 0; i < later; i++)
+        if (!reads[i].lossy)
+          fail($sformatf("CFG_READ of %h got no answer, and a later read of %h did", reads[i].address, address));
+      for (int i = 0; i < later; i++)
+        void'(reads.pop_front());
+    end
+    r = reads.pop_front();
+    if (r.seq + 1 > settled_seq)
+      settled_seq = r.seq + 1;
+    if (r.check == 1 && data != r.value)
+      fail($sformatf("CFG_READ of %h gave %h, expected %h", address, data, r.value));
+    if (r.check == 2) begin
+      longint high = register_value(address);
+      if (longint'(data) < r.low || longint'(data) > high)
+        fail($sformatf("CFG_READ of counter %h during traffic gave %0d, outside %0d to %0d", address, data,
+                       r.low, high));
+    end
+    read_values[r.tag] = data;
+  endfunction
+
+  function automatic void take_export_atom(bit [127:0] flit0, bit [127:0] flit1);
+    int id = int'(flit0[FLIT_ID_LSB +: ID_W]);
+    export_t e;
+    exports_received++;
+    if (flit0[93:64] != '0 || flit1[127:96] != '0)
+      fail($sformatf("exported ATOM of atom %0d with unused bits set", id));
+    if (!expected_exports.exists(id)) begin
+      fail($sformatf("ATOM export of atom %0d, which no writeback moved out of the box", id));
+      return;
+    end
+    e = expected_exports[id];
+    expected_exports.delete(id);
+    if (flit1[95:0] != e.position || flit0[63:0] != e.velocity || flit0[FLIT_TYPE_LSB +: TYPE_W] != e.atom_type)
+      fail($sformatf("ATOM export of atom %0d: position %s velocity %h type %0d, expected %s %h %0d", id,
+                     position_text(flit1[95:0]), flit0[63:0], flit0[FLIT_TYPE_LSB +: TYPE_W],
+                     position_text(e.position), e.velocity, e.atom_type));
+  endfunction
+
+  function automatic void take_export_flit(bit [127:0] flit);
+    export_flits++;
+    if (trace_link)
+      $display("TRACE %0.3f export flit %h, %0d credits, %0d reads outstanding", $realtime, flit, block_credits,
+               reads.size());
+    if (block_credits <= 0)
+      fail("exp_valid with no export credit left");
+    block_credits--;
+    credit_due.push_back(net_edge + random_below(credit_delay_max + 1));
+    if (export_second) begin
+      export_second = 1'b0;
+      take_export_atom(export_first, flit);
+      return;
+    end
+    case (flit[OP_LSB +: 4])
+      OP_ATOM: begin
+        export_first = flit;
+        export_second = 1'b1;
+      end
+      OP_CFG_DATA: take_cfg_data(flit);
+      default: fail($sformatf("export flit with opcode %0d", flit[OP_LSB +: 4]));
+    endcase
+  endfunction
+
+  always @(posedge clk_net) begin
+    net_edge++;
+    net_reset_edges = rst_net_n ? 0 : net_reset_edges + 1;
+
+    if (powered && $isunknown({exp_valid, imp_credit}))
+      fail($sformatf("control output unknown: exp_valid %b imp_credit %b", exp_valid, imp_credit));
+    if (powered && net_reset_edges > 2 && (exp_valid || imp_credit))
+      fail($sformatf("exp_valid %b imp_credit %b while rst_net_n is low", exp_valid, imp_credit));
+
+    // link traffic at this edge
+    if (link_up) begin
+      if (exp_valid)
+        take_export_flit(exp_data);
+      if (exp_credit)
+        block_credits++;
+      if (imp_credit) begin
+        if (trace_link)
+          $display("TRACE %0.3f imp_credit", $realtime);
+        imp_credits++;
+        if (imp_credits > IMPORT_CREDITS)
+          fail($sformatf("imp_credit returned more than %0d credits", IMPORT_CREDITS));
+      end
+    end
+
+    // The block samples a flit one edge after we drive it, so its reset state is judged here.
+    if (import_first_pending) begin
+      import_first_pending = 1'b0;
+      import_start_generation = core_generation;
+      import_start_in_reset = core_in_reset;
+    end
+    if (import_apply_pending) begin
+      import_apply_pending = 1'b0;
+      // the core discards any packet that it did not see whole outside reset
+      if (!import_start_in_reset && !core_in_reset && import_start_generation == core_generation)
+        apply_import(import_taken);
+    end
+
+    // import flits
+    if (link_up && !import_busy && import_queue.size() > 0) begin
+      import_current = import_queue.pop_front();
+      import_busy = 1'b1;
+      import_flit = 0;
+    end
+    if (link_up && import_busy && imp_credits > 0 && !chance(import_gap_percent) &&
+        !(import_flit == 1 && import_hold_second)) begin
+      imp_valid <= 1'b1;
+      imp_data <= import_flit == 0 ? import_current.flit0 : import_current.flit1;
+      imp_credits--;
+      if (import_flit == 0)
+        import_first_pending = 1'b1;
+      if (import_flit == 1 || !import_current.two) begin
+        import_busy = 1'b0;
+        import_packets_sent++;
+        import_apply_pending = 1'b1;
+        import_taken = import_current;
+      end else begin
+        import_flit = 1;
+      end
+    end else begin
+      imp_valid <= 1'b0;
+    end
+
+    // export credits
+    if (link_up && !credit_hold && credit_due.size() > 0 && credit_due[0] <= net_edge) begin
+      void'(credit_due.pop_front());
+      exp_credit <= 1'b1;
+    end else begin
+      exp_credit <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // bench actions
+  // ------------------------------------------------------------------
+
+  function automatic void send_packet(bit [127:0] flit0, bit [127:0] flit1, bit two);
+    packet_t p;
+    p.flit0 = flit0;
+    p.flit1 = flit1;
+    p.two = two;
+    p.maybe = 1'b0;
+    p.tag = 0;
+    p.check = 0;
+    p.value = '0;
+    import_queue.push_back(p);
+  endfunction
+
+  function automatic void send_atom(int id, bit [7:0] atom_type, bit [63:0] velocity, bit [95:0] position,
+                                    bit maybe = 1'b0);
+    packet_t p;
+    p.flit0 = atom_flit0(22'(id), atom_type, velocity);
+    p.flit1 = {32'b0, position};
+    p.two = 1'b1;
+    p.maybe = maybe;
+    p.tag = 0;
+    p.check = 0;
+    p.value = '0;
+    import_queue.push_back(p);
+  endfunction
+
+  function automatic void send_delete(int id);
+    send_packet({OP_DELETE, 102'b0, 22'(id)}, '0, 1'b0);
+  endfunction
+
+  function automatic void send_step();
+    send_packet({OP_STEP, 124'b0}, '0, 1'b0);
+  endfunction
+
+  function automatic void send_end();
+    send_packet({OP_END, 124'b0}, '0, 1'b0);
+  endfunction
+
+  function automatic void write_reg(bit [7:0] address, bit [31:0] data);
+    send_packet(cfg_flit(OP_CFG_WRITE, address, data), '0, 1'b0);
+  endfunction
+
+  function automatic int issue_read(bit [7:0] address, int check = 0, bit [31:0] value = '0);
+    packet_t p;
+    p.flit0 = cfg_flit(OP_CFG_READ, address, '0);
+    p.flit1 = '0;
+    p.two = 1'b0;
+    p.maybe = 1'b0;
+    p.tag = next_tag++;
+    p.check = check;
+    p.value = value;
+    import_queue.push_back(p);
+    return p.tag;
+  endfunction
+
+  // A wait that never ends is caught by the watchdog, which names what we were waiting for.
+  string waiting_for = "nothing";
+
+  task automatic wait_read(int tag, output bit [31:0] value);
+    waiting_for = "a CFG_DATA answer";
+    while (!read_values.exists(tag))
+      @(posedge clk_core);
+    value = read_values[tag];
+    read_values.delete(tag);
+    waiting_for = "nothing";
+  endtask
+
+  task automatic read_reg(bit [7:0] address, output bit [31:0] value);
+    int tag = issue_read(address);
+    wait_read(tag, value);
+  endtask
+
+  task automatic expect_reg(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    read_reg(address, value);
+    if (value != expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // A CFG_READ answered means every import packet sent before it has been processed.
+  task automatic barrier();
+    bit [31:0] value;
+    read_reg(REG_STEPS, value);
+  endtask
+
+  function automatic int new_term_id();
+    static int counter = 0;
+    counter++;
+    return (counter * 7919 + 12345) & 32'h3FFF_FFFF;
+  endfunction
+
+  function automatic void send_term(bit [3:0][21:0] ids, int atoms, bit [7:0] term_type, bit probe = 1'b0);
+    int term_id = new_term_id();
+    bit [3:0][21:0] used = '0;
+    for (int k = 0; k < atoms; k++)
+      used[k] = ids[k];
+    // IDs beyond the count are ignored, so we fill them with noise.
+    for (int k = atoms; k < 4; k++)
+      used[k] = 22'(random32());
+    if (probe)
+      probe_terms[term_id] = 1'b1;
+    term_queue.push_back(term_word(used, atoms, 30'(term_id), term_type));
+  endfunction
+
+  // all export credits back at the block before a test holds them
+  task automatic wait_export_credits();
+    waiting_for = "export credits to come back";
+    while (block_credits != EXPORT_CREDITS || credit_due.size() > 0 || credit_hold)
+      @(posedge clk_net);
+    waiting_for = "nothing";
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_imports_sent();
+    waiting_for = "import packets to be sent";
+    while (import_queue.size() > 0 || import_busy || import_apply_pending)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+  endtask
+
+  task automatic wait_terms_taken();
+    waiting_for = "term_ready for the queued terms";
+    while ((term_queue.size() > 0 && !term_hold) || term_driving)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+  endtask
+
+  // Tuples that have not arrived this long after the last acceptance are taken as dropped.
+  task automatic drain_tuples();
+    int saved = tuple_ready_percent;
+    int saved_stall = tuple_stall_percent;
+    int quiet = 0;
+    wait_terms_taken();
+    tuple_ready_percent = 100;
+    tuple_stall_percent = 0;
+    while (quiet < 200) begin
+      @(posedge clk_core);
+      quiet = tuple_valid ? 0 : quiet + 1;
+    end
+    // Later box writes and atom updates can no longer reach the terms that are still without a tuple.
+    foreach (terms[term_id])
+      if (!terms[term_id].done && terms[term_id].quiet > $realtime)
+        terms[term_id].quiet = $realtime;
+    tuple_ready_percent = saved;
+    tuple_stall_percent = saved_stall;
+  endtask
+
+  task automatic start_run();
+    reset_model();
+    rst_core_n = 1'b0;
+    rst_net_n = 1'b0;
+    wait_core(6);
+    powered = 1'b1;
+    @(negedge clk_net);
+    rst_net_n = 1'b1;
+    link_restart();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_edge = core_edge + 1;
+    wait_core(SWEEP_CYCLES + 16);
+  endtask
+
+  function automatic void link_restart();
+    link_up = 1'b1;
+    imp_credits = IMPORT_CREDITS;
+    block_credits = EXPORT_CREDITS;
+    export_second = 1'b0;
+    credit_due.delete();
+  endfunction
+
+  task automatic assert_core_reset(bit at_once = 1'b0);
+    if (!at_once)
+      @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_generation++;
+    reset_model();
+    terms.delete();
+    wb_queue.delete();
+    wb_driving = 1'b0;
+    intg_wb_valid = 1'b0;
+    foreach (reads[i])
+      reads[i].lossy = 1'b1;
+    foreach (expected_exports[id])
+      if (!(export_second && export_first[FLIT_ID_LSB +: ID_W] == 22'(id)))
+        expected_exports.delete(id);
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_edge = core_edge + 1;
+  endtask
+
+  task automatic assert_net_reset();
+    @(negedge clk_net);
+    if (trace_link)
+      $display("TRACE %0.3f rst_net_n falls", $realtime);
+    rst_net_n = 1'b0;
+    link_up = 1'b0;
+    import_busy = 1'b0;
+    import_first_pending = 1'b0;
+    import_apply_pending = 1'b0;
+    export_second = 1'b0;
+    credit_due.delete();
+    exp_credit = 1'b0;
+    imp_valid = 1'b0;
+    foreach (reads[i])
+      reads[i].lossy = 1'b1;
+  endtask
+
+  task automatic release_net_reset();
+    @(negedge clk_net);
+    if (trace_link)
+      $display("TRACE %0.3f rst_net_n rises", $realtime);
+    rst_net_n = 1'b1;
+    // The network interface may send from the eighth clk_net edge after the release.
+    repeat (NET_RELEASE_EDGES - 1)
+      @(negedge clk_net);
+    link_restart();
+  endtask
+
+  // ------------------------------------------------------------------
+  // steps
+  // ------------------------------------------------------------------
+
+  function automatic bit [95:0] random_position(box_t box, int inside_percent);
+    bit [95:0] position;
+    for (int axis = 0; axis < 3; axis++) begin
+      bit [31:0] span = box.size_m1[axis] == 32'hFFFF_FFFF ? 32'hFFFF_FFFF : box.size_m1[axis];
+      position[32 * axis +: 32] = box.lo[axis] + random32() % (span == 32'hFFFF_FFFF ? 32'hFFFF_FFFF : span + 1);
+    end
+    if (!chance(inside_percent) && box.size_m1[0] != 32'hFFFF_FFFF) begin
+      int axis = random_below(3);
+      bit [31:0] margin = (box.size_m1[axis] >> 3) + 1;
+      if (chance(50))
+        position[32 * axis +: 32] = box.lo[axis] - 1 - random32() % margin;
+      else
+        position[32 * axis +: 32] = box.lo[axis] + box.size_m1[axis] + 1 + random32() % margin;
+    end
+    return position;
+  endfunction
+
+
+  // Atoms that the integrator will not touch in this step, for imports between STEP and END
+  function automatic void halo_atoms(ref int list [$]);
+    box_t box = current_box();
+    list.delete();
+    foreach (history[id]) begin
+      version_t last = history[id][history[id].size() - 1];
+      if (last.present && !last.maybe && !in_box(last.position, box) && !stream_expected.exists(id))
+        list.push_back(id);
+    end
+  endfunction
+
+  int fresh_id_next = 22'h20_0000;
+
+  function automatic int fresh_id();
+    do
+      fresh_id_next += 1 + random_below(5);
+    while (history.exists(fresh_id_next));
+    return fresh_id_next;
+  endfunction
+
+  bit step_request = 1'b0;
+  int step_halo_updates;
+  int step_arrivals;
+  int step_deletes;
+  bit step_extra;
+
+  task automatic run_step(int halo_updates, int arrivals, int deletes, bit extra_step);
+    step_halo_updates = halo_updates;
+    step_arrivals = arrivals;
+    step_deletes = deletes;
+    step_extra = extra_step;
+    step_request = 1'b1;
+    waiting_for = "the end of a step";
+    while (step_request)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+  endtask
+
+  // Every step of every run goes through this one process.
+  initial forever begin
+    while (!step_request)
+      @(posedge clk_core);
+    step_sequence(step_halo_updates, step_arrivals, step_deletes, step_extra);
+    step_request = 1'b0;
+  end
+
+  task automatic step_sequence(int halo_updates, int arrivals, int deletes, bit extra_step);
+    int halo [$];
+    bit [31:0] value;
+    int tag;
+    box_t box = current_box();
+    int steps_before = steps_sent;
+    int home = 0;
+    wait_imports_sent();
+    foreach (history[id]) begin
+      version_t last = history[id][history[id].size() - 1];
+      if (last.present && !last.maybe && in_box(last.position, box))
+        home++;
+    end
+    // With no home atom there is no stream-out to mark the step, so we keep terms away from it.
+    if (home == 0) begin
+      term_hold = 1'b1;
+      wait_terms_taken();
+    end
+    send_step();
+    for (int cycle = 0; cycle < 100000 && steps_sent == steps_before; cycle++)
+      @(posedge clk_core);
+    if (steps_sent == steps_before) begin
+      fail("STEP packet never sent");
+      return;
+    end
+
+    // imports between STEP and END
+    halo_atoms(halo);
+    tag = issue_read(REG_STATUS);
+    for (int i = 0; i < halo_updates && halo.size() > 0; i++) begin
+      int id = halo[random_below(halo.size())];
+      version_t last = newest(id);
+      send_atom(id, last.atom_type, random_velocity(), random_position(box, 30));
+    end
+    if (extra_step)
+      send_step();
+    for (int i = 0; i < deletes && halo.size() > 0; i++) begin
+      int pick = random_below(halo.size());
+      send_delete(halo[pick]);
+      halo.delete(pick);
+    end
+    for (int i = 0; i < arrivals; i++)
+      send_atom(fresh_id(), 8'(1 + random_below(20)), random_velocity(), random_position(box, 50));
+    wait_read(tag, value);
+    if (value[1] != 1'b1)
+      fail($sformatf("status %h read between STEP and END, expected bit 1 set", value));
+    send_end();
+
+    // stream-out and writebacks
+    for (int cycle = 0; cycle < 200000; cycle++) begin
+      if (!step_imports_open && stream_seen == stream_total && writebacks_owed == 0)
+        break;
+      @(posedge clk_core);
+    end
+    if (stream_seen != stream_total)
+      fail($sformatf("stream-out gave %0d of %0d home atoms", stream_seen, stream_total));
+    if (writebacks_owed != 0)
+      fail($sformatf("%0d writebacks never taken", writebacks_owed));
+
+    // end of step
+    for (int poll = 0; poll < 200; poll++) begin
+      read_reg(REG_STATUS, value);
+      if (value[1] == 1'b0)
+        break;
+      wait_core(20);
+    end
+    if (value[1] != 1'b0)
+      fail("status still shows a step long after END and the last writeback");
+    step_running = 1'b0;
+    if (stream_total == 0)
+      records_epoch = steps_sent;
+    term_hold = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // end of run
+  // ------------------------------------------------------------------
+
+  // Terms without a tuple were filtered or failed. Where the bench cannot tell which, both counts get a range.
+  task automatic judge_missing(output longint failed_low, output longint failed_high,
+                               output longint filtered_low, output longint filtered_high);
+    failed_low = 0;
+    failed_high = 0;
+    filtered_low = 0;
+    filtered_high = 0;
+    foreach (terms[term_id]) begin
+      term_t t = terms[term_id];
+      bit can_fail = 1'b0;
+      bit can_filter = 1'b0;
+      bit [95:0] choices [4][$];
+      int combinations = 1;
+      if (t.done)
+        continue;
+      for (int k = 0; k < t.atoms; k++) begin
+        int id = int'(t.ids[k]);
+        int high = upper_index(id, t.epoch, t.quiet);
+        choices[k].delete();
+        for (int i = int'(t.lo[k]); i <= high; i++) begin
+          version_t v = history[id][i];
+          if (!v.present || v.maybe)
+            can_fail = 1'b1;
+          if (v.present)
+            choices[k].push_back(v.position);
+        end
+        combinations *= choices[k].size();
+      end
+      if (combinations > 0 && combinations <= 4096) begin
+        for (int n = 0; n < combinations; n++) begin
+          bit [3:0][95:0] positions = '0;
+          bit [95:0] centre;
+          int rest = n;
+          for (int k = 0; k < t.atoms; k++) begin
+            positions[k] = choices[k][rest % choices[k].size()];
+            rest = rest / choices[k].size();
+          end
+          centre = midpoint(positions, t.atoms);
+          for (int i = t.box_lo; i <= box_upper_index(t.epoch, t.quiet); i++)
+            if (!in_box(centre, boxes[i]))
+              can_filter = 1'b1;
+        end
+      end else if (combinations > 4096) begin
+        can_filter = 1'b1;
+      end
+      if (!can_fail && !can_filter)
+        fail($sformatf("term %0d (IDs %0d %0d %0d %0d, %0d atoms) gave no tuple, but every version keeps it",
+                       term_id, t.ids[0], t.ids[1], t.ids[2], t.ids[3], t.atoms));
+      if (can_fail && !can_filter)
+        failed_low++;
+      if (can_filter && !can_fail)
+        filtered_low++;
+      if (can_fail)
+        failed_high++;
+      if (can_filter)
+        filtered_high++;
+    end
+  endtask
+
+  task automatic check_registers();
+    longint failed_low;
+    longint failed_high;
+    longint filtered_low;
+    longint filtered_high;
+    box_t box = current_box();
+    bit [7:0] address [17];
+    string name [17];
+    longint low [17];
+    longint high [17];
+    bit [31:0] value [17];
+    judge_missing(failed_low, failed_high, filtered_low, filtered_high);
+    address = '{REG_BOX_LO_X, REG_BOX_LO_Y, REG_BOX_LO_Z, REG_BOX_SIZE_M1_X, REG_BOX_SIZE_M1_Y, REG_BOX_SIZE_M1_Z,
+                REG_STATUS, REG_TERMS_ACCEPTED, REG_TUPLES_SENT, REG_TERMS_FILTERED, REG_TERMS_FAILED,
+                REG_ARRIVALS_DROPPED, REG_ATOMS_EXPORTED, REG_ATOMS_RESIDENT, REG_STEPS, 8'h06, 8'h1F};
+    name = '{"box_lo_x", "box_lo_y", "box_lo_z", "box_size_m1_x", "box_size_m1_y", "box_size_m1_z", "status",
+             "terms_accepted", "tuples_sent", "terms_filtered", "terms_failed", "arrivals_dropped",
+             "atoms_exported", "atoms_resident", "steps", "unlisted 0x06", "unlisted 0x1f"};
+    for (int axis = 0; axis < 3; axis++) begin
+      low[axis] = box.lo[axis];
+      low[3 + axis] = box.size_m1[axis];
+    end
+    low[6] = {30'b0, 1'b0, m_status_dropped};
+    low[7] = m_terms_accepted;
+    low[8] = m_tuples_sent;
+    low[9] = filtered_low;
+    low[10] = failed_low;
+    low[11] = m_arrivals_dropped;
+    low[12] = m_atoms_exported;
+    low[13] = resident_count;
+    low[14] = m_steps;
+    low[15] = 0;
+    low[16] = 0;
+    high = low;
+    high[9] = filtered_high;
+    high[10] = failed_high;
+    high[13] = resident_count + maybe_count;
+    for (int i = 0; i < 17; i++)
+      read_reg(address[i], value[i]);
+    for (int i = 0; i < 17; i++) begin
+      if (longint'(value[i]) < low[i] || longint'(value[i]) > high[i]) begin
+        if (low[i] == high[i])
+          fail($sformatf("%s reads %0d (%h), expected %0d (%h)", name[i], value[i], value[i], low[i], low[i]));
+        else
+          fail($sformatf("%s reads %0d, expected %0d to %0d", name[i], value[i], low[i], high[i]));
+      end
+      if (i >= 7 && i <= 14)
+        $display("COUNTER %-16s %0d", name[i], value[i]);
+    end
+    if (longint'(value[9]) + longint'(value[10]) + m_tuples_sent != m_terms_accepted)
+      fail($sformatf("terms_filtered %0d + terms_failed %0d + tuples_sent %0d differ from terms_accepted %0d",
+                     value[9], value[10], m_tuples_sent, m_terms_accepted));
+  endtask
+
+  task automatic finish_run();
+    drain_tuples();
+    wait_imports_sent();
+    for (int cycle = 0; cycle < 20000 && (wb_queue.size() > 0 || writebacks_owed > 0); cycle++)
+      @(posedge clk_core);
+    out_ready_percent = 100;
+    out_stall_percent = 0;
+    credit_hold = 1'b0;
+    wait_core(200);
+    check_registers();
+    for (int cycle = 0; cycle < 20000 && expected_exports.size() > 0; cycle++)
+      @(posedge clk_core);
+    foreach (expected_exports[id])
+      fail($sformatf("atom %0d moved out of the box but was never exported", id));
+    for (int cycle = 0; cycle < 2000 && imp_credits != IMPORT_CREDITS; cycle++)
+      @(posedge clk_core);
+    if (imp_credits != IMPORT_CREDITS)
+      fail($sformatf("only %0d of %0d import credits came back", imp_credits, IMPORT_CREDITS));
+    if (reads.size() > 0 && !reads[0].lossy)
+      fail($sformatf("%0d CFG_READs never answered", reads.size()));
+    $display("NOTE longest term-to-tuple latency %0d cycles, %0d tuples, %0d exports, %0d export flits",
+             latency_max, m_tuples_sent, exports_received, export_flits);
+    $display("FIGURE cycles %0d", core_edge);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // atom pools and term mixes
+  // ------------------------------------------------------------------
+
+  int pool [$];
+
+  function automatic void load_atoms(int count, int first_id, int id_stride, box_t box, int inside_percent);
+    for (int i = 0; i < count; i++) begin
+      int id = first_id + i * id_stride;
+      send_atom(id, 8'(1 + random_below(30)), random_velocity(), random_position(box, inside_percent));
+      pool.push_back(id);
+    end
+  endfunction
+
+  function automatic void refresh_pool();
+    pool.delete();
+    foreach (history[id]) begin
+      version_t last = history[id][history[id].size() - 1];
+      if (last.present && !last.maybe)
+        pool.push_back(id);
+    end
+  endfunction
+
+  // Terms along the pool order, like a chain, with a share of random partners
+  function automatic void pool_terms(int count, int min_atoms, int max_atoms, int random_percent);
+    for (int n = 0; n < count; n++) begin
+      bit [3:0][21:0] ids = '0;
+      int atoms = min_atoms + random_below(max_atoms - min_atoms + 1);
+      int start = random_below(pool.size());
+      for (int k = 0; k < atoms; k++) begin
+        int pick = chance(random_percent) ? random_below(pool.size()) : (start + k) % pool.size();
+        ids[k] = 22'(pool[pick]);
+        for (int j = 0; j < k; j++)
+          if (ids[j] == ids[k])
+            ids[k] = 22'(pool[(start + k) % pool.size()]);
+      end
+      send_term(ids, atoms, 8'(atoms), 1'b0);
+    end
+  endfunction
+
+  function automatic box_t make_box(bit [31:0] lo_x, bit [31:0] lo_y, bit [31:0] lo_z, bit [31:0] size_m1);
+    box_t box;
+    box.lo = {lo_z, lo_y, lo_x};
+    box.size_m1 = {size_m1, size_m1, size_m1};
+    box.epoch = 0;
+    box.in_step = 1'b0;
+    box.sent = 0;
+    box.seq = 0;
+    return box;
+  endfunction
+
+  task automatic set_box(box_t box);
+    for (int axis = 0; axis < 3; axis++)
+      write_reg(8'(REG_BOX_LO_X + axis), box.lo[axis]);
+    for (int axis = 0; axis < 3; axis++)
+      write_reg(8'(REG_BOX_SIZE_M1_X + axis), box.size_m1[axis]);
+    barrier();
+  endtask
+
+  bit background_terms = 1'b0;
+
+  // Keeps the term input busy from the pool until stopped
+  task automatic term_traffic(int min_atoms, int max_atoms, int random_percent);
+    background_terms = 1'b1;
+    fork
+      begin
+        while (background_terms) begin
+          if (term_queue.size() < 6 && pool.size() >= 4)
+            pool_terms(1, min_atoms, max_atoms, random_percent);
+          @(posedge clk_core);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_term_traffic();
+    background_terms = 1'b0;
+    @(posedge clk_core);
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload: a protein-like topology, then its sorted term list
+  // ------------------------------------------------------------------
+
+  int topo_count = 0;
+  bit [95:0] topo_position [int];
+  bit [7:0] topo_type [int];
+  int topo_neighbours [int][$];
+  bit topo_carbonyl [int];
+  int topo_improper [int][$];
+
+  function automatic int topo_add(int parent, bit [7:0] atom_type, bit [95:0] start);
+    int index = topo_count++;
+    bit [95:0] position = start;
+    if (parent >= 0) begin
+      position = topo_position[parent];
+      for (int axis = 0; axis < 3; axis++)
+        position[32 * axis +: 32] = position[32 * axis +: 32] + random_signed(32'h0060_0000);
+      topo_neighbours[parent].push_back(index);
+      topo_neighbours[index].push_back(parent);
+    end else begin
+      topo_neighbours[index] = {};
+    end
+    topo_position[index] = position;
+    topo_type[index] = atom_type;
+    return index;
+  endfunction
+
+  // Residues in PDB order: N CA C O, side chain, then hydrogens. Side chains branch at CG now and then.
+  function automatic void build_protein(int chains, int residues, box_t box);
+    for (int chain = 0; chain < chains; chain++) begin
+      int previous_c = -1;
+      bit [95:0] start;
+      for (int axis = 0; axis < 3; axis++)
+        start[32 * axis +: 32] = box.lo[axis] + (box.size_m1[axis] >> 1) + random_signed(box.size_m1[axis] >> 1)
+                                 + random_signed(box.size_m1[axis] >> 3);
+      for (int residue = 0; residue < residues; residue++) begin
+        int n = topo_add(previous_c, 8'd7, start);
+        int ca = topo_add(n, 8'd6, start);
+        int c = topo_add(ca, 8'd6, start);
+        int o = topo_add(c, 8'd8, start);
+        int side = random_below(5);
+        int tip = ca;
+        int cb = o + 1;
+        for (int s = 0; s < side; s++) begin
+          tip = topo_add(tip, s == 3 && chance(30) ? 8'd16 : 8'd6, start);
+          if (s == 1 && chance(35)) begin
+            void'(topo_add(tip, 8'd6, start));
+            tip = topo_add(tip, 8'd6, start);
+            break;
+          end
+        end
+        if (residue > 0)
+          void'(topo_add(n, 8'd1, start));
+        void'(topo_add(ca, 8'd1, start));
+        if (side > 0 && chance(50))
+          void'(topo_add(cb, 8'd1, start));
+        topo_carbonyl[c] = 1'b1;
+        topo_improper[c] = {ca, o};
+        if (previous_c >= 0)
+          topo_improper[previous_c].push_back(n);
+        previous_c = c;
+      end
+    end
+  endfunction
+
+  int id_of_index [int];
+
+  function automatic bit [3:0][21:0] topo_ids(int a, int b, int c, int d);
+    bit [3:0][21:0] ids = '0;
+    ids[0] = 22'(id_of_index[a]);
+    ids[1] = 22'(id_of_index[b]);
+    if (c >= 0)
+      ids[2] = 22'(id_of_index[c]);
+    if (d >= 0)
+      ids[3] = 22'(id_of_index[d]);
+    return ids;
+  endfunction
+
+  // The list is sorted by term type, and within a type by its central atom or bond.
+  function automatic void queue_term_list(ref int bonds, ref int angles, ref int dihedrals);
+    bonds = 0;
+    angles = 0;
+    dihedrals = 0;
+    for (int a = 0; a < topo_count; a++)
+      for (int i = 0; i < topo_neighbours[a].size(); i++)
+        if (topo_neighbours[a][i] > a) begin
+          send_term(topo_ids(a, topo_neighbours[a][i], -1, -1), 2, TYPE_BOND);
+          bonds++;
+        end
+    for (int b = 0; b < topo_count; b++)
+      for (int i = 0; i < topo_neighbours[b].size(); i++)
+        for (int j = i + 1; j < topo_neighbours[b].size(); j++) begin
+          send_term(topo_ids(topo_neighbours[b][i], b, topo_neighbours[b][j], -1), 3, TYPE_ANGLE);
+          angles++;
+        end
+    for (int b = 0; b < topo_count; b++) begin
+      for (int i = 0; i < topo_neighbours[b].size(); i++) begin
+        int c = topo_neighbours[b][i];
+        if (c < b)
+          continue;
+        for (int j = 0; j < topo_neighbours[b].size(); j++) begin
+          int a = topo_neighbours[b][j];
+          if (a == c)
+            continue;
+          for (int l = 0; l < topo_neighbours[c].size(); l++) begin
+            int d = topo_neighbours[c][l];
+            if (d == b || d == a)
+              continue;
+            send_term(topo_ids(a, b, c, d), 4, TYPE_DIHEDRAL);
+            dihedrals++;
+          end
+        end
+      end
+      if (topo_carbonyl.exists(b) && topo_improper[b].size() == 3) begin
+        send_term(topo_ids(b, topo_improper[b][0], topo_improper[b][2], topo_improper[b][1]), 4, TYPE_IMPROPER);
+        dihedrals++;
+      end
+    end
+  endfunction
+
+  task automatic test_workload();
+    box_t box = make_box(32'h3000_0000, 32'hA000_0000, 32'hF800_0000, 32'h0FFF_FFFF);
+    int bonds;
+    int angles;
+    int dihedrals;
+    int late;
+    int first_index;
+    int last_index;
+    real rate;
+    int margin;
+    start_run();
+    set_box(box);
+
+    build_protein(4, 30, box);
+    late = topo_count / 8;
+    for (int i = 0; i < topo_count; i++) begin
+      id_of_index[i] = 32'h0001_2000 + i;
+      send_atom(id_of_index[i], topo_type[i], random_velocity(), topo_position[i]);
+    end
+    barrier();
+    queue_term_list(bonds, angles, dihedrals);
+    note($sformatf("workload: %0d atoms, %0d bonds, %0d angles, %0d four-atom terms, %0d late arrivals",
+                   topo_count, bonds, angles, dihedrals, late));
+
+    // Water and ions from the neighbours arrive while the list runs. No term of this list names them.
+    term_valid_percent = 100;
+    tuple_ready_percent = 100;
+    import_gap_percent = 85;
+    for (int i = 0; i < late; i++)
+      send_atom(32'h0003_0000 + 3 * i, i % 3 == 0 ? 8'd8 : 8'd1, random_velocity(), random_position(box, 70));
+    void'(issue_read(REG_TUPLES_SENT, 2));
+    void'(issue_read(REG_TERMS_ACCEPTED, 2));
+
+    wait_terms_taken();
+    import_gap_percent = 0;
+    margin = 64;
+    if (four_atom_edges.size() < 4 * margin) begin
+      fail("workload: too few four-atom terms for a window");
+    end else begin
+      first_index = margin;
+      last_index = four_atom_edges.size() - 1 - margin;
+      rate = real'(last_index - first_index) / real'(four_atom_edges[last_index] - four_atom_edges[first_index]);
+      $display("FIGURE window_start_ns %0.3f", four_atom_times[first_index]);
+      $display("FIGURE window_end_ns %0.3f", four_atom_times[last_index]);
+      $display("FIGURE terms_per_cycle %0.3f", rate);
+      if (rate < WORKLOAD_FLOOR)
+        fail($sformatf("workload: %0.3f four-atom terms a cycle, below %0.2f", rate, WORKLOAD_FLOOR));
+    end
+    drain_tuples();
+    barrier();
+
+    // one step for the rehome activity
+    export_percent = 3;
+    wb_delay_max = 4;
+    run_step(8, 4, 2, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // fence: terms around STEP, writebacks and halo updates that change their atoms
+  // ------------------------------------------------------------------
+
+  task automatic test_fence();
+    box_t box = make_box(32'h1000_0000, 32'h2000_0000, 32'h3000_0000, 32'h00FF_FFFF);
+    int halo [$];
+    start_run();
+    set_box(box);
+    load_atoms(96, 1000, 1, box, 85);
+    barrier();
+    term_valid_percent = 80;
+    tuple_ready_percent = 70;
+    out_ready_percent = 70;
+    wb_valid_percent = 70;
+    wb_delay_max = 12;
+    export_percent = 8;
+    move_range = 32'h0010_0000;
+    for (int step = 0; step < 4; step++) begin
+      term_traffic(2, 4, 15);
+      wait_core(150 + random_below(100));
+      // STEP lands while terms are in flight. Every writeback of the step moves its atom.
+      run_step(6, 2, 1, step == 1);
+      refresh_pool();
+      wait_core(100);
+      // between steps, halo updates, arrivals and deletes race the gathers
+      halo_atoms(halo);
+      for (int i = 0; i < 6 && halo.size() > 0; i++) begin
+        int id = halo[random_below(halo.size())];
+        version_t last = newest(id);
+        send_atom(id, last.atom_type, random_velocity(), random_position(box, 40));
+      end
+      for (int i = 0; i < 3; i++) begin
+        int id = fresh_id();
+        send_atom(id, 8'd5, random_velocity(), random_position(box, 80));
+        pool.push_back(id);
+      end
+      if (step == 2)
+        send_end();
+      barrier();
+      wait_core(100);
+      stop_term_traffic();
+      drain_tuples();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // forward: queued writes against gathers of one bank
+  // ------------------------------------------------------------------
+
+  // We count on arrivals going round-robin over the banks, each to its bank's lowest free row. Atoms loaded in
+  // ID order into an empty table then sit in bank i mod 8, and an arrival right after a delete in the next
+  // bank refills the deleted slot. With another allocation the checks still hold, the refill is just rarer.
+  task automatic test_forward();
+    box_t box = make_box(32'h0, 32'h0, 32'h0, 32'hFFFF_FFFF);
+    int base = 5000;
+    int group [$];
+    int dropped = 0;
+    int returned = 0;
+    int next_bank;
+    start_run();
+    load_atoms(64, base, 1, box, 100);
+    barrier();
+    tuple_ready_percent = 90;
+    term_valid_percent = 100;
+
+    // back-to-back halo updates to one bank under gathers of that bank
+    for (int round = 0; round < 6; round++) begin
+      int bank = round % 8;
+      group.delete();
+      for (int row = 0; row < 8; row++)
+        group.push_back(base + bank + 8 * row);
+      for (int n = 0; n < 40; n++) begin
+        bit [3:0][21:0] ids = '0;
+        int first = random_below(8);
+        for (int k = 0; k < 4; k++)
+          ids[k] = 22'(group[(first + k) % 8]);
+        send_term(ids, 4, TYPE_DIHEDRAL);
+      end
+      wait_core(10 + 3 * round);
+      import_gap_percent = 0;
+      for (int n = 0; n < 12; n++) begin
+        int id = group[random_below(8)];
+        version_t last = newest(id);
+        send_atom(id, last.atom_type, random_velocity(), random_position(box, 100));
+      end
+      wait_terms_taken();
+      drain_tuples();
+      barrier();
+      // after the barrier every term must see the last write
+      for (int n = 0; n < 8; n++) begin
+        bit [3:0][21:0] ids = '0;
+        for (int k = 0; k < 4; k++)
+          ids[k] = 22'(group[(n + k) % 8]);
+        send_term(ids, 4, TYPE_DIHEDRAL);
+      end
+      drain_tuples();
+    end
+
+    // A deleted atom's slot is refilled by an arrival while gathers of the old atom wait at the bank.
+    next_bank = 64 % 8;
+    for (int round = 0; round < 16; round++) begin
+      int bank = (next_bank + round) % 8;
+      int victim = base + bank + 8 * (1 + round / 8);
+      int newcomer = 9000 + round;
+      int before_failed;
+      group.delete();
+      for (int row = 0; row < 8; row++)
+        if (base + bank + 8 * row != victim && resident(base + bank + 8 * row))
+          group.push_back(base + bank + 8 * row);
+      tuple_ready_percent = 0;
+      for (int n = 0; n < 10; n++) begin
+        bit [3:0][21:0] ids = '0;
+        ids[0] = 22'(group[n % group.size()]);
+        ids[1] = 22'(group[(n + 1) % group.size()]);
+        ids[2] = 22'(group[(n + 2) % group.size()]);
+        ids[3] = 22'(victim);
+        send_term(ids, 4, TYPE_DIHEDRAL);
+      end
+      wait_core(2 + 2 * round);
+      send_delete(victim);
+      send_atom(newcomer, 8'd99, random_velocity(), random_position(box, 100));
+      wait_core(30);
+      tuple_ready_percent = 100;
+      wait_terms_taken();
+      drain_tuples();
+      barrier();
+      foreach (terms[term_id])
+        if (terms[term_id].ids[3] == 22'(victim) && terms[term_id].atoms == 4) begin
+          if (terms[term_id].done)
+            returned++;
+          else
+            dropped++;
+        end
+      // the newcomer and the deleted atom after the barrier
+      begin
+        bit [3:0][21:0] ids = '0;
+        ids[0] = 22'(newcomer);
+        send_term(ids, 1, 8'd9);
+        ids[0] = 22'(victim);
+        send_term(ids, 1, 8'd9);
+        ids[0] = 22'(group[0]);
+        ids[1] = 22'(newcomer);
+        send_term(ids, 2, 8'd9);
+      end
+      drain_tuples();
+    end
+    note($sformatf("forward: terms naming a deleted atom: %0d returned its last position, %0d dropped",
+                   returned, dropped));
+  endtask
+
+  // ------------------------------------------------------------------
+  // directory: fill to the rating under lookups, then past it
+  // ------------------------------------------------------------------
+
+  task automatic test_directory();
+    box_t box = make_box(32'h0, 32'h0, 32'h0, 32'hFFFF_FFFF);
+    int ids [$];
+    int extra [$];
+    bit [31:0] value;
+    bit [31:0] dropped;
+    bit [31:0] resident_now;
+    int kept = 0;
+    bit probe_done [int];
+    start_run();
+    term_valid_percent = 100;
+    tuple_ready_percent = 85;
+
+    // 1,536 random IDs, with terms on the atoms already settled
+    for (int i = 0; i < 1536 + 576; i++) begin
+      int id;
+      do
+        id = int'(random32() & 32'h3F_FFFF);
+      while (history.exists(id) || id == 0);
+      ensure_atom(id);
+      ids.push_back(id);
+    end
+    for (int chunk = 0; chunk < 12; chunk++) begin
+      for (int i = 128 * chunk; i < 128 * (chunk + 1); i++)
+        send_atom(ids[i], 8'(1 + i % 50), random_velocity(), random_position(box, 100));
+      if (pool.size() >= 4)
+        pool_terms(96, 4, 4, 50);
+      barrier();
+      for (int i = 128 * chunk; i < 128 * (chunk + 1); i++)
+        pool.push_back(ids[i]);
+    end
+    drain_tuples();
+    expect_reg(REG_ARRIVALS_DROPPED, 0, "arrivals_dropped at the rating");
+    expect_reg(REG_ATOMS_RESIDENT, 1536, "atoms_resident at the rating");
+    expect_reg(REG_STATUS, 0, "status at the rating");
+    pool_terms(400, 4, 4, 100);
+    drain_tuples();
+
+    // past the rating: 576 more, of which at least 64 find no slot
+    for (int i = 1536; i < 1536 + 576; i++) begin
+      send_atom(ids[i], 8'(1 + i % 50), random_velocity(), random_position(box, 100), 1'b1);
+      extra.push_back(ids[i]);
+      if (i % 64 == 0)
+        pool_terms(32, 4, 4, 100);
+    end
+    barrier();
+    drain_tuples();
+    read_reg(REG_ARRIVALS_DROPPED, dropped);
+    read_reg(REG_ATOMS_RESIDENT, resident_now);
+    expect_reg(REG_STATUS, {31'b0, dropped != 0}, "status after the fill");
+    if (dropped < 64)
+      fail($sformatf("arrivals_dropped %0d after 2,112 arrivals into 2,048 slots", dropped));
+    if (resident_now + dropped != 1536 + 576)
+      fail($sformatf("atoms_resident %0d + arrivals_dropped %0d differ from 2,112 arrivals", resident_now, dropped));
+    note($sformatf("directory: %0d of 576 arrivals past the rating dropped", dropped));
+
+    // one-atom probes tell which arrivals were kept
+    foreach (extra[i]) begin
+      bit [3:0][21:0] probe = '0;
+      probe[0] = 22'(extra[i]);
+      send_term(probe, 1, 8'd7);
+    end
+    drain_tuples();
+    foreach (terms[term_id])
+      if (terms[term_id].atoms == 1 && terms[term_id].done)
+        probe_done[int'(terms[term_id].ids[0])] = 1'b1;
+    foreach (extra[i]) begin
+      bit done = probe_done.exists(extra[i]);
+      settle_maybe(extra[i], done);
+      kept += done;
+    end
+    if (576 - kept != int'(dropped))
+      fail($sformatf("%0d probes of the late arrivals failed, arrivals_dropped is %0d", 576 - kept, dropped));
+
+    // the first 1,536 are all still found
+    pool_terms(400, 4, 4, 100);
+    drain_tuples();
+
+    // status is sticky until written with 1, and the link still takes deletes
+    write_reg(REG_STATUS, 32'h2);
+    expect_reg(REG_STATUS, 32'h1, "status after writing bit 1");
+    write_reg(REG_STATUS, 32'h1);
+    expect_reg(REG_STATUS, 32'h0, "status after writing 1 to bit 0");
+    // every late arrival goes, kept or not, and 600 of the first ones
+    for (int i = 0; i < 600; i++)
+      send_delete(ids[i]);
+    foreach (extra[i])
+      send_delete(extra[i]);
+    barrier();
+    pool.delete();
+    for (int i = 0; i < 1536; i++)
+      if (resident(ids[i]))
+        pool.push_back(ids[i]);
+    foreach (extra[i])
+      if (resident(extra[i]))
+        pool.push_back(extra[i]);
+    expect_reg(REG_ATOMS_RESIDENT, resident_count, "atoms_resident after the deletes");
+    for (int i = 0; i < 64; i++) begin
+      int id = fresh_id();
+      send_atom(id, 8'd3, random_velocity(), random_position(box, 100));
+      pool.push_back(id);
+    end
+    barrier();
+    pool_terms(300, 2, 4, 100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // core reset alone
+  // ------------------------------------------------------------------
+
+  // Bits 127:96 of an ATOM's second flit are ignored. We fill them so that a link that lost its framing
+  // would read the flit as a CFG_WRITE of box_lo_x.
+  function automatic bit [95:0] trap_position(bit [95:0] position);
+    position[39:32] = REG_BOX_LO_X;
+    return position;
+  endfunction
+
+  function automatic void send_trap_atom(int id, bit [95:0] position);
+    packet_t p;
+    p.flit0 = atom_flit0(22'(id), 8'd4, random_velocity());
+    p.flit1 = {OP_CFG_WRITE, 28'b0, trap_position(position)};
+    p.two = 1'b1;
+    p.maybe = 1'b0;
+    p.tag = 0;
+    p.check = 0;
+    p.value = '0;
+    import_queue.push_back(p);
+  endfunction
+
+  task automatic wait_term_ready_after_sweep();
+    longint start = core_edge;
+    for (int cycle = 0; cycle < SWEEP_CYCLES + 200 && !term_ready; cycle++)
+      @(posedge clk_core);
+    if (!term_ready)
+      fail("term_ready did not rise after the reset sweep");
+    else
+      note($sformatf("term_ready rose %0d cycles after the core reset ended", core_edge - core_release_edge + 1));
+  endtask
+
+  task automatic test_core_reset();
+    box_t box = make_box(32'h4000_0000, 32'h4000_0000, 32'h4000_0000, 32'h0FFF_FFFF);
+    bit [3:0][21:0] ids = '0;
+    bit [31:0] value;
+    bit half_sent = 1'b0;
+    int first_arrival = 777;
+    start_run();
+    set_box(box);
+    load_atoms(64, 100, 3, box, 90);
+    barrier();
+
+    // reset in the middle of terms and a half-received ATOM
+    term_valid_percent = 90;
+    tuple_ready_percent = 60;
+    term_traffic(2, 4, 20);
+    wait_core(120);
+    import_hold_second = 1'b1;
+    send_trap_atom(50000, box.lo);
+    for (int cycle = 0; cycle < 2000 && !(import_busy && import_flit == 1); cycle++)
+      @(posedge clk_core);
+    wait_core(4);
+    // The reset falls while term_ready and tuple_valid are high, so both must drop with it.
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(negedge clk_core);
+      if (term_ready && tuple_valid)
+        break;
+    end
+    if (!(term_ready && tuple_valid))
+      note("core_reset: no cycle with term_ready and tuple_valid both high before the reset");
+    assert_core_reset(1'b1);
+    stop_term_traffic();
+    term_queue.delete();
+    wait_core(6);
+    import_hold_second = 1'b0;
+    // flits keep coming in reset, are discarded whole, and their credits return
+    for (int i = 0; i < 12; i++)
+      send_trap_atom(51000 + i, box.lo);
+    write_reg(REG_BOX_LO_Y, 32'h1234_5678);
+    wait_imports_sent();
+    for (int cycle = 0; cycle < 400 && imp_credits != IMPORT_CREDITS; cycle++)
+      @(posedge clk_core);
+    if (imp_credits != IMPORT_CREDITS)
+      fail($sformatf("%0d of %0d import credits back while the core is in reset", imp_credits, IMPORT_CREDITS));
+
+    // the first cycle after the reset: a term and an arrival
+    ids[0] = 22'(424242);
+    send_term(ids, 1, 8'd1);
+    term_valid_percent = 100;
+    release_core_reset();
+    // The block's own reset synchronizer may still discard a packet that starts this early, so the first
+    // arrival is held as a maybe and probed. The one sent eight cycles later must be kept.
+    send_atom(first_arrival, 8'd6, random_velocity(), random_position(boxes[0], 100), 1'b1);
+    wait_core(8);
+    send_atom(first_arrival + 1, 8'd6, random_velocity(), random_position(boxes[0], 100));
+    wait_term_ready_after_sweep();
+    wait_terms_taken();
+    barrier();
+    ids[0] = 22'(first_arrival);
+    send_term(ids, 1, 8'd1);
+    ids[0] = 22'(first_arrival + 1);
+    send_term(ids, 1, 8'd1);
+    ids[0] = 22'(101);
+    send_term(ids, 1, 8'd1);
+    drain_tuples();
+    begin
+      bit kept = 1'b0;
+      foreach (terms[term_id])
+        if (terms[term_id].ids[0] == 22'(first_arrival) && terms[term_id].done)
+          kept = 1'b1;
+      settle_maybe(first_arrival, kept);
+      note($sformatf("core_reset: the ATOM packet sent in the first cycle after the release was %s", kept ?
+                     "processed" : "discarded"));
+    end
+    expect_reg(REG_BOX_LO_X, 0, "box_lo_x after a core reset with a half-received packet");
+    expect_reg(REG_BOX_LO_Y, 0, "box_lo_y after a CFG_WRITE sent during the core reset");
+
+    // reset while an ATOM export is half sent: the export side finishes it and then stays quiet
+    set_box(box);
+    load_atoms(16, 200, 1, box, 100);
+    barrier();
+    wait_export_credits();
+    credit_hold = 1'b1;
+    for (int i = 0; i < 3; i++)
+      void'(issue_read(REG_STEPS, 1, 0));
+    for (int cycle = 0; cycle < 4000 && reads.size() > 0; cycle++)
+      @(posedge clk_core);
+    wb_hold = 1'b1;
+    export_percent = 100;
+    send_step();
+    send_end();
+    for (int cycle = 0; cycle < 4000 && !(stream_total > 0 && stream_seen == stream_total); cycle++)
+      @(posedge clk_core);
+    // one writeback only, which leaves the box, so its ATOM export has one credit for two flits
+    begin
+      writeback_t only = wb_queue[0];
+      wb_queue.delete();
+      wb_queue.push_back(only);
+      wb_hold = 1'b0;
+    end
+    for (int cycle = 0; cycle < 2000 && !export_second; cycle++)
+      @(posedge clk_core);
+    if (export_second) begin
+      half_sent = 1'b1;
+      wait_core(10);
+      assert_core_reset();
+      wb_hold = 1'b1;
+      wait_core(20);
+      credit_hold = 1'b0;
+      for (int cycle = 0; cycle < 400 && export_second; cycle++)
+        @(posedge clk_core);
+      if (export_second)
+        fail("the ATOM export started before the core reset was not finished");
+    end else begin
+      // The block may wait for two credits before it starts an ATOM. Then nothing is half sent.
+      note("core_reset: the ATOM export did not start on one credit, so the reset meets no half-sent packet");
+      credit_hold = 1'b0;
+      for (int cycle = 0; cycle < 2000 && expected_exports.size() > 0; cycle++)
+        @(posedge clk_core);
+      assert_core_reset();
+      wb_hold = 1'b1;
+    end
+    begin
+      int flits = export_flits;
+      wait_core(300);
+      if (export_flits != flits)
+        fail("export flits sent while the core is in reset");
+    end
+    wb_hold = 1'b0;
+    export_percent = 5;
+    release_core_reset();
+    wait_term_ready_after_sweep();
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 0, "atoms_resident after the second core reset");
+    expect_reg(REG_STEPS, 0, "steps after the second core reset");
+
+    // normal work again
+    pool.delete();
+    set_box(box);
+    load_atoms(32, 300, 1, box, 90);
+    barrier();
+    pool_terms(200, 2, 4, 20);
+    drain_tuples();
+    run_step(2, 1, 1, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // network reset alone
+  // ------------------------------------------------------------------
+
+  task automatic test_net_reset();
+    box_t box = make_box(32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 32'h0FFF_FFFF);
+    int flits;
+    bit [31:0] value;
+    start_run();
+    set_box(box);
+    load_atoms(64, 300, 1, box, 90);
+    barrier();
+
+    // link traffic that may be lost: reads of a fixed register and halo updates that change nothing
+    term_valid_percent = 90;
+    tuple_ready_percent = 80;
+    credit_delay_max = 10;
+    term_traffic(2, 4, 20);
+    for (int i = 0; i < 40; i++) begin
+      if (i % 2 == 0) begin
+        void'(issue_read(REG_BOX_LO_X, 1, box.lo[0]));
+      end else begin
+        int id = pool[random_below(pool.size())];
+        version_t last = newest(id);
+        send_atom(id, last.atom_type, last.velocity, last.position);
+      end
+    end
+    wait_core(40);
+    assert_net_reset();
+    wait_core(30);
+    release_net_reset();
+
+    // first cycle after release: eight flits on the eight credits, while we hold the export credits
+    credit_hold = 1'b1;
+    flits = export_flits;
+    import_queue.delete();
+    // These read another register than the reads that the reset may have lost, so answers pair up.
+    void'(issue_read(REG_ATOMS_RESIDENT, 1, 64));
+    for (int i = 1; i < 8; i++)
+      void'(issue_read(REG_BOX_LO_Y, 1, box.lo[1]));
+    wait_core(400);
+    if (export_flits - flits != EXPORT_CREDITS)
+      fail($sformatf("%0d export flits on %0d credits after the network reset", export_flits - flits,
+                     EXPORT_CREDITS));
+    credit_hold = 1'b0;
+    wait_core(200);
+    foreach (reads[i])
+      if (!reads[i].lossy)
+        fail($sformatf("CFG_READ of %h sent after the network reset was not answered", reads[i].address));
+    if (imp_credits != IMPORT_CREDITS)
+      fail($sformatf("%0d of %0d import credits back after the burst that followed the network reset",
+                     imp_credits, IMPORT_CREDITS));
+    reads.delete();
+
+    // exports made while the link is in reset wait in the core
+    stop_term_traffic();
+    drain_tuples();
+    export_percent = 40;
+    wb_hold = 1'b1;
+    send_step();
+    send_end();
+    begin
+      int tag = issue_read(REG_STATUS);
+      wait_read(tag, value);
+    end
+    for (int cycle = 0; cycle < 4000 && stream_seen != stream_total; cycle++)
+      @(posedge clk_core);
+    assert_net_reset();
+    wb_hold = 1'b0;
+    for (int cycle = 0; cycle < 4000 && (wb_queue.size() > 0 || writebacks_owed > 0); cycle++)
+      @(posedge clk_core);
+    wait_core(100);
+    if (expected_exports.size() == 0)
+      fail("bench: no atom left the box during the network reset");
+    release_net_reset();
+    for (int cycle = 0; cycle < 4000 && expected_exports.size() > 0; cycle++)
+      @(posedge clk_core);
+    begin
+      for (int poll = 0; poll < 100; poll++) begin
+        read_reg(REG_STATUS, value);
+        if (value[1] == 1'b0)
+          break;
+        wait_core(20);
+      end
+      step_running = 1'b0;
+    end
+    refresh_pool();
+    pool_terms(200, 2, 4, 20);
+  endtask
+
+  // ------------------------------------------------------------------
+  // deletes of atoms named by terms in flight
+  // ------------------------------------------------------------------
+
+  task automatic test_inflight_delete();
+    box_t box = make_box(32'h0, 32'h0, 32'h0, 32'hFFFF_FFFF);
+    int victims [$];
+    start_run();
+    load_atoms(128, 700, 1, box, 100);
+    barrier();
+    term_valid_percent = 95;
+    tuple_ready_percent = 75;
+    for (int round = 0; round < 10; round++) begin
+      pool_terms(120, 2, 4, 30);
+      wait_core(20 + 5 * round);
+      victims.delete();
+      // delete atoms named by the queued terms
+      for (int i = 0; i < 8 && i < term_queue.size(); i++) begin
+        int id = int'(term_queue[i + 2 < term_queue.size() ? i + 2 : i][21:0]);
+        if (resident(id)) begin
+          send_delete(id);
+          victims.push_back(id);
+        end
+      end
+      // a fresh atom takes a freed slot, and half the victims come back with new positions
+      for (int i = 0; i < 4; i++) begin
+        int id = fresh_id();
+        send_atom(id, 8'd77, random_velocity(), random_position(box, 100));
+        pool.push_back(id);
+      end
+      foreach (victims[i])
+        if (i % 2 == 0)
+          send_atom(victims[i], 8'd55, random_velocity(), random_position(box, 100));
+      wait_terms_taken();
+      drain_tuples();
+      barrier();
+      // after the barrier the window must not hand out an old slot
+      foreach (victims[i]) begin
+        bit [3:0][21:0] ids = '0;
+        ids[0] = 22'(victims[i]);
+        ids[1] = 22'(pool[random_below(pool.size())]);
+        if (ids[1] == ids[0])
+          ids[1] = 22'(pool[0] == victims[i] ? pool[1] : pool[0]);
+        send_term(ids, 2, 8'd8);
+      end
+      drain_tuples();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // latency of conflict-free terms, whole-axis box, box edges and wrap
+  // ------------------------------------------------------------------
+
+  function automatic bit [95:0] edge_point(box_t box, bit [31:0] x);
+    return {box.lo[2] + (box.size_m1[2] >> 1), box.lo[1] + (box.size_m1[1] >> 1), x};
+  endfunction
+
+  task automatic edge_pair(int id_a, int id_b, bit [95:0] a, bit [95:0] b);
+    bit [3:0][21:0] ids = '0;
+    send_atom(id_a, 8'd11, random_velocity(), a);
+    send_atom(id_b, 8'd12, random_velocity(), b);
+    barrier();
+    ids[0] = 22'(id_a);
+    ids[1] = 22'(id_b);
+    send_term(ids, 2, 8'd20);
+    ids[1] = 22'(id_a);
+    send_term(ids, 1, 8'd21);
+    ids[0] = 22'(id_b);
+    send_term(ids, 1, 8'd21);
+    drain_tuples();
+  endtask
+
+  task automatic test_latency_box();
+    box_t full = make_box(32'h0, 32'h0, 32'h0, 32'hFFFF_FFFF);
+    box_t box;
+    bit [31:0] lo;
+    bit [31:0] size_m1;
+    int id = 3000;
+    start_run();
+    // the reset box spans every axis
+    load_atoms(64, 2000, 1, full, 100);
+    barrier();
+    tuple_ready_percent = 100;
+    term_valid_percent = 100;
+    pool_terms(300, 1, 4, 60);
+    drain_tuples();
+
+    // conflict-free terms: four consecutive IDs in four banks, all resolved in the reuse window
+    for (int group = 0; group < 8; group++) begin
+      bit [3:0][21:0] ids = '0;
+      for (int k = 0; k < 4; k++)
+        ids[k] = 22'(2000 + 8 * group + k);
+      send_term(ids, 4, TYPE_DIHEDRAL);
+      drain_tuples();
+      wait_core(40);
+      send_term(ids, 4, TYPE_DIHEDRAL, 1'b1);
+      drain_tuples();
+      wait_core(40);
+    end
+    if (probe_count != 8)
+      fail($sformatf("%0d of 8 conflict-free terms gave a tuple", probe_count));
+
+    // a small box, then back to whole axes with another lower bound
+    box = make_box(32'h1000_0000, 32'h2000_0000, 32'h3000_0000, 32'h0000_FFFF);
+    set_box(box);
+    pool_terms(100, 1, 4, 60);
+    drain_tuples();
+    box = make_box(32'h8765_4321, 32'h1111_1111, 32'hFEDC_BA98, 32'hFFFF_FFFF);
+    set_box(box);
+    pool_terms(200, 1, 4, 60);
+    drain_tuples();
+
+    // box edges: lower bound inclusive, upper bound exclusive, centres rounded down
+    lo = 32'h4000_0000;
+    size_m1 = 32'h00FF_FFFF;
+    box = make_box(lo, 32'h4000_0000, 32'h4000_0000, size_m1);
+    set_box(box);
+    edge_pair(id, id + 1, edge_point(box, lo - 2), edge_point(box, lo + 2));
+    edge_pair(id + 2, id + 3, edge_point(box, lo - 1), edge_point(box, lo + 2));
+    edge_pair(id + 4, id + 5, edge_point(box, lo + 2), edge_point(box, lo - 1));
+    edge_pair(id + 6, id + 7, edge_point(box, lo + 1), edge_point(box, lo - 2));
+    edge_pair(id + 8, id + 9, edge_point(box, lo + size_m1 - 1), edge_point(box, lo + size_m1 + 1));
+    edge_pair(id + 10, id + 11, edge_point(box, lo + size_m1), edge_point(box, lo + size_m1 + 2));
+    edge_pair(id + 12, id + 13, edge_point(box, lo + size_m1 + 1), edge_point(box, lo + size_m1 - 1));
+    // the same edges on y and z
+    for (int axis = 1; axis < 3; axis++) begin
+      bit [95:0] a = edge_point(box, lo + 5);
+      bit [95:0] b = a;
+      a[32 * axis +: 32] = box.lo[axis] + box.size_m1[axis];
+      b[32 * axis +: 32] = box.lo[axis] + box.size_m1[axis] + 2;
+      edge_pair(id + 20 + 2 * axis, id + 21 + 2 * axis, a, b);
+      a[32 * axis +: 32] = box.lo[axis] - 1;
+      b[32 * axis +: 32] = box.lo[axis];
+      edge_pair(id + 30 + 2 * axis, id + 31 + 2 * axis, a, b);
+    end
+
+    // the worked example across the periodic wrap
+    box = make_box(32'h0, 32'h4000_0000, 32'h4000_0000, 32'h0000_00FF);
+    box.size_m1[1] = 32'h00FF_FFFF;
+    box.size_m1[2] = 32'h00FF_FFFF;
+    set_box(box);
+    edge_pair(id + 40, id + 41, edge_point(box, 32'hFFFF_FFF0), edge_point(box, 32'h0000_0010));
+    box.lo[0] = 32'h100;
+    set_box(box);
+    edge_pair(id + 42, id + 43, edge_point(box, 32'hFFFF_FFF0), edge_point(box, 32'h0000_0010));
+    // a box that wraps around zero
+    box.lo[0] = 32'hFFFF_FF00;
+    box.size_m1[0] = 32'h0000_01FF;
+    set_box(box);
+    edge_pair(id + 44, id + 45, edge_point(box, 32'hFFFF_FF00), edge_point(box, 32'h0000_00FF));
+    edge_pair(id + 46, id + 47, edge_point(box, 32'h0000_00F0), edge_point(box, 32'h0000_0110));
+    edge_pair(id + 48, id + 49, edge_point(box, 32'hFFFF_FEF0), edge_point(box, 32'hFFFF_FF0E));
+
+    // unknown IDs and every atom count
+    for (int n = 0; n < 20; n++) begin
+      bit [3:0][21:0] ids = '0;
+      int atoms = 1 + n % 4;
+      for (int k = 0; k < atoms; k++)
+        ids[k] = 22'(pool[random_below(pool.size())]);
+      ids[random_below(atoms)] = 22'(600000 + n);
+      send_term(ids, atoms, 8'd30);
+    end
+    drain_tuples();
+
+    // whole axes again: every term is kept
+    set_box(full);
+    pool_terms(200, 1, 4, 80);
+  endtask
+
+  // ------------------------------------------------------------------
+  // link credits and configuration registers
+  // ------------------------------------------------------------------
+
+  task automatic test_link_config();
+    box_t box = make_box(32'h1111_0000, 32'h2222_0000, 32'h3333_0000, 32'h0FFF_FFFF);
+    bit [31:0] value;
+    int flits;
+    int tags [$];
+    bit [7:0] unlisted [7] = '{8'h06, 8'h07, 8'h09, 8'h0F, 8'h18, 8'h20, 8'hFF};
+    start_run();
+
+    // registers: reset values, read back, read-only and unlisted addresses
+    expect_reg(REG_BOX_SIZE_M1_X, 32'hFFFF_FFFF, "box_size_m1_x after reset");
+    expect_reg(REG_BOX_LO_Z, 32'h0, "box_lo_z after reset");
+    for (int n = 0; n < 3; n++) begin
+      box_t random_box = make_box(random32(), random32(), random32(), random32());
+      random_box.size_m1[1] = random32();
+      set_box(random_box);
+      for (int axis = 0; axis < 3; axis++) begin
+        expect_reg(8'(REG_BOX_LO_X + axis), random_box.lo[axis], "box_lo read back");
+        expect_reg(8'(REG_BOX_SIZE_M1_X + axis), random_box.size_m1[axis], "box_size_m1 read back");
+      end
+    end
+    foreach (unlisted[i]) begin
+      write_reg(unlisted[i], 32'hDEAD_BEEF);
+      expect_reg(unlisted[i], 32'h0, "unlisted address");
+    end
+    for (int address = REG_TERMS_ACCEPTED; address <= REG_STEPS; address++)
+      write_reg(8'(address), 32'h0000_1234);
+    write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_STATUS, 32'h0, "status after writing ones");
+    for (int address = REG_TERMS_ACCEPTED; address <= REG_STEPS; address++)
+      expect_reg(8'(address), 32'h0, "read-only counter after a write");
+
+    // packets with unknown opcodes take one flit each, END outside a step does nothing
+    send_packet({4'h0, 124'h5}, '0, 1'b0);
+    send_packet({4'h8, 124'h3}, '0, 1'b0);
+    send_packet({4'hF, 124'h1}, '0, 1'b0);
+    send_end();
+    expect_reg(REG_STATUS, 32'h0, "status after END outside a step");
+    expect_reg(REG_STEPS, 32'h0, "steps after END outside a step");
+
+    set_box(box);
+    load_atoms(48, 4000, 1, box, 85);
+    barrier();
+
+    // export credits at zero: ten reads with the credits held
+    wait_export_credits();
+    credit_hold = 1'b1;
+    flits = export_flits;
+    for (int i = 0; i < 10; i++)
+      tags.push_back(issue_read(REG_BOX_LO_Y, 1, box.lo[1]));
+    wait_core(600);
+    if (export_flits - flits != EXPORT_CREDITS)
+      fail($sformatf("%0d CFG_DATA flits on %0d export credits", export_flits - flits, EXPORT_CREDITS));
+    credit_hold = 1'b0;
+    wait_core(300);
+    if (reads.size() != 0)
+      fail($sformatf("%0d reads unanswered after the credits came back", reads.size()));
+    foreach (tags[i])
+      read_values.delete(tags[i]);
+
+    // ATOM exports with the credits held, and intg_out_ready back-pressure
+    out_ready_percent = 40;
+    out_stall_percent = 5;
+    out_stall_length = 60;
+    wb_valid_percent = 50;
+    export_percent = 40;
+    credit_hold = 1'b1;
+    fork
+      run_step(4, 2, 1, 1'b0);
+      begin
+        wait_core(1500);
+        credit_hold = 1'b0;
+      end
+    join
+
+    // tuple_ready back-pressure fills the block, and reads during traffic
+    refresh_pool();
+    tuple_ready_percent = 30;
+    tuple_stall_percent = 3;
+    tuple_stall_length = 120;
+    term_valid_percent = 100;
+    credit_delay_max = 30;
+    pool_terms(400, 2, 4, 40);
+    for (int i = 0; i < 12; i++) begin
+      wait_core(60);
+      void'(issue_read(i % 2 == 0 ? REG_TERMS_ACCEPTED : REG_TUPLES_SENT, 2));
+    end
+    drain_tuples();
+    out_ready_percent = 100;
+    out_stall_percent = 0;
+    credit_delay_max = 4;
+  endtask
+
+  // ------------------------------------------------------------------
+  // random mix
+  // ------------------------------------------------------------------
+
+  task automatic test_random();
+    box_t box;
+    int halo [$];
+    int rounds = 8;
+    box = make_box(random32(), random32(), random32(), 32'h00FF_FFFF << random_below(6));
+    start_run();
+    set_box(box);
+    load_atoms(160 + random_below(100), 10000 + random_below(1000), 1 + random_below(3), box, 80);
+    barrier();
+    for (int round = 0; round < rounds; round++) begin
+      int action = random_below(6);
+      term_valid_percent = 40 + random_below(61);
+      tuple_ready_percent = 30 + random_below(71);
+      tuple_stall_percent = random_below(3);
+      tuple_stall_length = 40;
+      out_ready_percent = 40 + random_below(61);
+      wb_valid_percent = 40 + random_below(61);
+      wb_delay_max = random_below(20);
+      export_percent = random_below(15);
+      import_gap_percent = random_below(50);
+      credit_delay_max = random_below(20);
+      term_traffic(1 + random_below(2), 4, random_below(50));
+      wait_core(100 + random_below(200));
+      case (action)
+        0, 1: begin
+          run_step(random_below(8), random_below(4), random_below(3), chance(20));
+          refresh_pool();
+        end
+        2: begin
+          // halo updates, arrivals and deletes against the gathers
+          for (int i = 0; i < 20; i++) begin
+            int id = pool[random_below(pool.size())];
+            version_t last = newest(id);
+            if (!last.present)
+              send_atom(id, 8'd9, random_velocity(), random_position(box, 80));
+            else if (chance(70))
+              send_atom(id, last.atom_type, random_velocity(), random_position(box, 80));
+            else
+              send_delete(id);
+          end
+        end
+        3: begin
+          for (int i = 0; i < 6; i++)
+            void'(issue_read(chance(50) ? REG_TERMS_ACCEPTED : REG_TUPLES_SENT, 2));
+        end
+        4: begin
+          // unknown IDs
+          for (int n = 0; n < 10; n++) begin
+            bit [3:0][21:0] ids = '0;
+            int atoms = 1 + random_below(4);
+            for (int k = 0; k < atoms; k++)
+              ids[k] = 22'(pool[random_below(pool.size())]);
+            ids[random_below(atoms)] = 22'(3000000 + random_below(100000));
+            send_term(ids, atoms, 8'd40);
+          end
+        end
+        default: begin
+          // a new box, written while no step runs
+          stop_term_traffic();
+          drain_tuples();
+          for (int axis = 0; axis < 3; axis++)
+            box.lo[axis] = box.lo[axis] + random_signed(box.size_m1[axis] >> 2);
+          set_box(box);
+        end
+      endcase
+      wait_core(200 + random_below(300));
+      stop_term_traffic();
+      if (chance(50))
+        drain_tuples();
+    end
+    run_step(4, 2, 2, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run selection and watchdog
+  // ------------------------------------------------------------------
+
+  bit run_started = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_link = $test$plusargs("trace_link");
+    random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(random32());
+    check_reference_model();
+    $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
+    if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random"})) begin
+      fail($sformatf("no run named %s", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    run_started = 1'b1;
+  end
+
+  // Each run has its own process, which keeps the generated C++ functions small.
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fence") begin
+      test_fence();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "forward") begin
+      test_forward();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "directory") begin
+      test_directory();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "net_reset") begin
+      test_net_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "inflight_delete") begin
+      test_inflight_delete();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency_box") begin
+      test_latency_box();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "link_config") begin
+      test_link_config();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_done);
+    finish_run();
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns, waiting for %s", test_name, WATCHDOG_NS,
+                   waiting_for));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,84 @@
+#!/bin/bash
+# Build the top-level testbench with Verilator and run every run of it
+#
+#   tb/run.sh              build and run all runs
+#   tb/run.sh fence random  run only the runs whose plusargs contain one of the words
+
+set -u
+set -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=build/tb
+period_ns=0.9375
+runs=(
+  "+test=workload"
+  "+test=fence"
+  "+test=forward"
+  "+test=directory"
+  "+test=core_reset"
+  "+test=net_reset"
+  "+test=inflight_delete"
+  "+test=latency_box"
+  "+test=link_config"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+)
+
+for tool in verilator make c++; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "run.sh: $tool not found" >&2
+    exit 2
+  fi
+done
+
+sources=(rtl/hb_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/hb_pkg.sv ] || sources+=("$file")
+done
+sources+=(sim/*.v tb/*.sv)
+
+mkdir -p "$build/logs"
+echo "building with Verilator"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    -j 2 --top-module home_buffer_tb -Mdir "$build/obj" -o home_buffer_tb \
+    "${sources[@]}" > "$build/logs/build.log" 2>&1; then
+  tail -30 "$build/logs/build.log"
+  echo "run.sh: build failed, see $build/logs/build.log" >&2
+  exit 1
+fi
+
+# A run passes when its last line is BENCH PASS and nothing failed on the way.
+failed=0
+total_seconds=0
+for run in "${runs[@]}"; do
+  if [ $# -gt 0 ]; then
+    wanted=0
+    for word in "$@"; do
+      case "$run" in *"$word"*) wanted=1 ;; esac
+    done
+    [ $wanted -eq 1 ] || continue
+  fi
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 600 "$build/obj/home_buffer_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total_seconds=$(echo "$total_seconds + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|CHECK FAILED|%Error|Assertion failed' "$log"; then
+    result=PASS
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  first=$(grep -m1 -E 'CHECK FAILED|%Error|Assertion failed' "$log" | cut -c1-160)
+  figure=$(grep -m1 '^FIGURE terms_per_cycle' "$log" | awk '{print " terms_per_cycle " $3}')
+  printf "%-4s %-22s %6.1f s%s %s\n" "$result" "$name" "$seconds" "$figure" "$first"
+done
+
+printf "total run time %.1f s, %d failed\n" "$total_seconds" "$failed"
+[ $failed -eq 0 ]
