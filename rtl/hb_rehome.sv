@@ -1,0 +1,492 @@
+// Rehome unit: the reset sweep, the step sequence, and every change to the set of resident atoms.
+// Jobs, a writeback record or an import packet, run one at a time through a small state machine. It
+// asks the directory, then queues the position write, writes the velocity bank, updates the free map
+// and sends an atom that left the home box on the export link. A STEP packet stops term acceptance,
+// waits for the gathers to drain and starts stream-out; the import packets behind it wait until
+// stream-out has read every slot, and the step ends when END is in and every streamed atom is back.
+module hb_rehome
+  import hb_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic [COORD_W-1:0]  box_lo [3],
+  input  logic [COORD_W-1:0]  box_size_m1 [3],
+
+  output logic                sweep_active,
+  output logic [ROW_W-1:0]    sweep_row,
+  output logic                accept_enable,
+  input  logic                fence_idle,
+  output logic                step_active,
+
+  output logic                intg_out_valid,
+  input  logic                intg_out_ready,
+  output logic [RECORD_W-1:0] intg_out_data,
+  input  logic                intg_wb_valid,
+  output logic                intg_wb_ready,
+  input  logic [RECORD_W-1:0] intg_wb_data,
+
+  output logic                dir_cmd_valid,
+  input  logic                dir_cmd_ready,
+  output logic [1:0]          dir_cmd_op,
+  output logic [ID_W-1:0]     dir_cmd_id,
+  output logic [SLOT_W-1:0]   dir_cmd_slot,
+  input  logic                dir_rsp_valid,
+  input  logic                dir_rsp_found,
+  input  logic [SLOT_W-1:0]   dir_rsp_slot,
+
+  output logic [3:0]          wq_valid,
+  output logic [SLOT_W-1:0]   wq_slot [4],
+  output logic [ID_W-1:0]     wq_id [4],
+  output logic [WORD_W-1:0]   wq_word [4],
+  input  logic                wq_pop,
+
+  output logic                so_read_valid,
+  output logic [SLOT_W-1:0]   so_read_slot,
+  input  logic                so_data_valid,
+  input  logic [WORD_W-1:0]   so_data,
+
+  input  logic                imp_pkt_valid,
+  output logic                imp_pkt_ready,
+  input  logic [FLIT_W-1:0]   imp_pkt_flit0,
+  input  logic [FLIT_W-1:0]   imp_pkt_flit1,
+  output logic                exp_pkt_valid,
+  input  logic                exp_pkt_ready,
+  output logic                exp_pkt_two,
+  output logic [FLIT_W-1:0]   exp_pkt_flit0,
+  output logic [FLIT_W-1:0]   exp_pkt_flit1,
+
+  output logic                cfg_write,
+  output logic                cfg_read,
+  output logic [7:0]          cfg_addr,
+  output logic [31:0]         cfg_write_data,
+  input  logic [31:0]         cfg_read_data,
+
+  output logic                count_arrival_dropped,
+  output logic                count_exported,
+  output logic                count_inserted,
+  output logic                count_removed,
+  output logic                count_step
+);
+
+  typedef enum logic [2:0] {
+    JOB_IDLE,
+    JOB_DECODE,
+    JOB_COMMAND,
+    JOB_RESPONSE,
+    JOB_ALLOCATE,
+    JOB_WRITE,
+    JOB_EXPORT
+  } job_state_t;
+
+  typedef enum logic [1:0] {
+    STEP_NONE,
+    STEP_FENCE,
+    STEP_STREAM,
+    STEP_UPDATE
+  } step_state_t;
+
+  job_state_t  job_state;
+  step_state_t step_state;
+
+  // reset sweep
+  logic sweeping;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweeping <= 1'b1;
+      sweep_row <= '0;
+    end else if (sweeping) begin
+      sweep_row <= sweep_row + 1'b1;
+      if (&sweep_row) begin
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  assign sweep_active = sweeping & !reset;
+  assign accept_enable = !sweeping & (step_state == STEP_NONE);
+  assign step_active = step_state != STEP_NONE;
+
+  // job selection, turns alternate between the two sources
+  logic import_open;
+  logic import_turn;
+  logic take_import;
+  logic take_writeback;
+  logic job_load;
+
+  assign import_open = !sweeping & (step_state == STEP_NONE | step_state == STEP_UPDATE);
+  assign intg_wb_ready = (job_state == JOB_IDLE) & !sweeping & !(import_open & imp_pkt_valid & import_turn);
+  assign take_writeback = intg_wb_valid & intg_wb_ready;
+  assign take_import = (job_state == JOB_IDLE) & import_open & imp_pkt_valid & (import_turn | !intg_wb_valid);
+  assign imp_pkt_ready = take_import;
+  assign job_load = take_import | take_writeback;
+
+  // job register
+  logic              job_writeback;
+  logic [3:0]        job_op;
+  logic [TYPE_W-1:0] job_type;
+  logic [ID_W-1:0]   job_id;
+  logic [VEL_W-2:0]  job_velocity;
+  logic [VEL_W-34:0] job_velocity_high;
+  logic [31:0]       job_velocity_low;
+  logic [POS_W-1:0]  job_position;
+  logic [SLOT_W-1:0] job_slot;
+  logic              job_clk;
+  logic              job_data_clk;
+  logic              cfg_capture;
+
+  hb_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_load),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  // The low velocity word also takes the answer of a CFG_READ.
+  hb_clock_gate u_job_data_gate (
+    .clk(clk),
+    .enable(job_load | cfg_capture),
+    .test_enable(scan_en),
+    .gated_clk(job_data_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_writeback <= !take_import;
+    job_op <= imp_pkt_flit0[OP_LSB +: 4];
+    if (take_import) begin
+      job_type <= imp_pkt_flit0[FLIT_TYPE_LSB +: TYPE_W];
+      job_id <= (imp_pkt_flit0[OP_LSB +: 4] == OP_DELETE) ? imp_pkt_flit0[ID_W-1:0]
+                                                           : imp_pkt_flit0[FLIT_ID_LSB +: ID_W];
+      job_velocity_high <= imp_pkt_flit0[VEL_W-2:32];
+      job_position <= imp_pkt_flit1[POS_W-1:0];
+    end else begin
+      job_type <= intg_wb_data[REC_TYPE_LSB +: TYPE_W];
+      job_id <= intg_wb_data[REC_ID_LSB +: ID_W];
+      job_velocity_high <= intg_wb_data[REC_VEL_LSB + 32 +: VEL_W - 33];
+      job_position <= intg_wb_data[POS_W-1:0];
+    end
+  end
+
+  always_ff @(posedge job_data_clk) begin
+    if (cfg_capture) begin
+      job_velocity_low <= cfg_read_data;
+    end else if (take_import) begin
+      job_velocity_low <= imp_pkt_flit0[31:0];
+    end else begin
+      job_velocity_low <= intg_wb_data[REC_VEL_LSB +: 32];
+    end
+  end
+
+  assign job_velocity = {job_velocity_high, job_velocity_low};
+
+  // job decode
+  logic import_atom;
+  logic import_delete;
+  logic import_step;
+  logic import_end;
+
+  assign import_atom = !job_writeback & (job_op == OP_ATOM);
+  assign import_delete = !job_writeback & (job_op == OP_DELETE);
+  assign import_step = (job_state == JOB_DECODE) & !job_writeback & (job_op == OP_STEP);
+  assign import_end = (job_state == JOB_DECODE) & !job_writeback & (job_op == OP_END);
+  assign cfg_write = (job_state == JOB_DECODE) & !job_writeback & (job_op == OP_CFG_WRITE);
+  assign cfg_read = (job_state == JOB_DECODE) & !job_writeback & (job_op == OP_CFG_READ);
+  assign cfg_capture = cfg_read;
+  assign cfg_addr = job_velocity[FLIT_ADDR_LSB +: 8];
+  assign cfg_write_data = job_velocity[31:0];
+
+  // home box test, shared with stream-out, which has priority
+  logic              stream_word_valid;
+  logic [POS_W-1:0]  stream_word_position;
+  logic              in_box;
+
+  hb_rehome_box u_box (
+    .clk(clk),
+    .box_lo(box_lo),
+    .box_size_m1(box_size_m1),
+    .position(stream_word_valid ? stream_word_position : job_position),
+    .in_box(in_box)
+  );
+
+  // write stage: position word, velocity with the slot's in-use bit, free map
+  logic              wq_space;
+  logic              velocity_conflict;
+  logic              write_fire;
+  logic              slot_used;
+  logic              reads_pending;
+  logic [SLOT_W-1:0] return_slot;
+
+  // Stream-out reads the velocity when its word comes back and cannot wait, so the job yields to
+  // the bank of the next word due. We test for a read in flight rather than for so_data_valid, to
+  // keep that late input off the job and free map control.
+  assign velocity_conflict = reads_pending & (return_slot[2:0] == job_slot[2:0]);
+  assign write_fire = (job_state == JOB_WRITE) & wq_space & !velocity_conflict;
+  assign slot_used = dir_cmd_op != DIR_DELETE;
+
+  hb_write_queue u_write_queue (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(write_fire),
+    .push_word_valid(slot_used),
+    .push_slot(job_slot),
+    .push_id(job_id),
+    .push_type(job_type),
+    .push_position(job_position),
+    .space(wq_space),
+    .wq_valid(wq_valid),
+    .wq_slot(wq_slot),
+    .wq_id(wq_id),
+    .wq_word(wq_word),
+    .wq_pop(wq_pop)
+  );
+
+  // free map
+  logic [VEL_W-1:0]  velocity_read_data [BANKS];
+  logic [BANKS-1:0]  row_used;
+  logic              scan_read;
+  logic [ROW_W-1:0]  scan_row;
+  logic              has_free;
+  logic              candidate_valid;
+  logic [SLOT_W-1:0] candidate_slot;
+
+  hb_free_map u_free_map (
+    .clk(clk),
+    .reset(reset),
+    .banks_busy(sweeping | reads_pending | write_fire),
+    .row_used(row_used),
+    .scan_read(scan_read),
+    .scan_row(scan_row),
+    .allocate(write_fire & (dir_cmd_op == DIR_INSERT)),
+    .free(write_fire & (dir_cmd_op == DIR_DELETE)),
+    .has_free(has_free),
+    .candidate_valid(candidate_valid),
+    .candidate_slot(candidate_slot)
+  );
+
+  // velocity banks, shared by the sweep, stream-out, the job and the free slot search
+  logic [ROW_W-1:0] common_row;
+  logic [VEL_W-1:0] velocity_write_data;
+  logic [2:0]       velocity_bank;
+
+  assign common_row = sweeping ? sweep_row : scan_row;
+  assign velocity_write_data = {slot_used & !sweeping, job_velocity};
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_velocity
+    logic stream_read;
+    logic job_write;
+
+    assign stream_read = so_data_valid & (return_slot[2:0] == b);
+    assign job_write = write_fire & (job_slot[2:0] == b);
+
+    hb_sram_256x64 u_sram (
+      .clk(clk),
+      .enable(sweep_active | stream_read | job_write | scan_read),
+      .write(sweep_active | job_write),
+      .addr(stream_read ? return_slot[SLOT_W-1:3] : (job_write ? job_slot[SLOT_W-1:3] : common_row)),
+      .write_data(velocity_write_data),
+      .read_data(velocity_read_data[b])
+    );
+
+    assign row_used[b] = velocity_read_data[b][VEL_W-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (so_data_valid) begin
+      velocity_bank <= return_slot[2:0];
+    end
+  end
+
+  // stream-out
+  logic stream_start;
+  logic stream_done;
+  logic record_pushed;
+  logic fence_drained;
+
+  // We trust fence_idle only from the second cycle of the fence, so that a term accepted at the
+  // STEP edge is seen even if a unit registers its idle flag.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fence_drained <= 1'b0;
+    end else begin
+      fence_drained <= (step_state == STEP_FENCE) & fence_idle;
+    end
+  end
+
+  assign stream_start = (step_state == STEP_FENCE) & fence_drained & fence_idle & (wq_valid == '0);
+
+  hb_stream_out u_stream_out (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .start(stream_start),
+    .fence_idle(fence_idle),
+    .done(stream_done),
+    .record_pushed(record_pushed),
+    .reads_pending(reads_pending),
+    .so_read_valid(so_read_valid),
+    .so_read_slot(so_read_slot),
+    .so_data_valid(so_data_valid),
+    .so_data(so_data),
+    .return_slot(return_slot),
+    .word_valid(stream_word_valid),
+    .word_position(stream_word_position),
+    .word_in_box(in_box),
+    .velocity(velocity_read_data[velocity_bank][VEL_W-2:0]),
+    .intg_out_valid(intg_out_valid),
+    .intg_out_ready(intg_out_ready),
+    .intg_out_data(intg_out_data)
+  );
+
+  // step sequence
+  logic              end_seen;
+  logic [SLOT_W:0]   records_open;
+  logic              step_end;
+
+  assign step_end = (step_state == STEP_UPDATE) & end_seen & (records_open == '0)
+                    & (job_state == JOB_IDLE);
+  assign count_step = import_step & (step_state == STEP_NONE);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_state <= STEP_NONE;
+      end_seen <= 1'b0;
+      records_open <= '0;
+    end else begin
+      case (step_state)
+        STEP_NONE: begin
+          if (count_step) begin
+            step_state <= STEP_FENCE;
+          end
+        end
+        STEP_FENCE: begin
+          if (stream_start) begin
+            step_state <= STEP_STREAM;
+          end
+        end
+        STEP_STREAM: begin
+          if (stream_done) begin
+            step_state <= STEP_UPDATE;
+          end
+        end
+        default: begin
+          if (import_end) begin
+            end_seen <= 1'b1;
+          end
+          if (step_end) begin
+            step_state <= STEP_NONE;
+            end_seen <= 1'b0;
+          end
+        end
+      endcase
+      if (count_step) begin
+        records_open <= '0;
+      end else if (step_active) begin
+        records_open <= records_open + (SLOT_W+1)'(record_pushed) - (SLOT_W+1)'(take_writeback);
+      end
+    end
+  end
+
+  // job state machine
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_state <= JOB_IDLE;
+      dir_cmd_valid <= 1'b0;
+      import_turn <= 1'b0;
+    end else begin
+      case (job_state)
+        JOB_IDLE: begin
+          if (job_load) begin
+            job_state <= JOB_DECODE;
+            import_turn <= take_writeback;
+          end
+        end
+        // a writeback waits while stream-out holds the box test
+        JOB_DECODE: begin
+          if (import_atom | import_delete | (job_writeback & !stream_word_valid)) begin
+            job_state <= JOB_COMMAND;
+            dir_cmd_valid <= 1'b1;
+          end else if (cfg_read) begin
+            job_state <= JOB_EXPORT;
+          end else if (!job_writeback) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+        JOB_COMMAND: begin
+          if (dir_cmd_ready) begin
+            job_state <= JOB_RESPONSE;
+            dir_cmd_valid <= 1'b0;
+          end
+        end
+        JOB_RESPONSE: begin
+          if (dir_rsp_valid) begin
+            if (dir_rsp_found) begin
+              job_state <= JOB_WRITE;
+            end else if (import_atom & (dir_cmd_op == DIR_LOOKUP)) begin
+              job_state <= JOB_ALLOCATE;
+            end else begin
+              job_state <= JOB_IDLE;
+            end
+          end
+        end
+        JOB_ALLOCATE: begin
+          if (candidate_valid) begin
+            job_state <= JOB_COMMAND;
+            dir_cmd_valid <= 1'b1;
+          end else if (!has_free) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+        JOB_WRITE: begin
+          if (write_fire) begin
+            job_state <= (job_writeback & (dir_cmd_op == DIR_DELETE)) ? JOB_EXPORT : JOB_IDLE;
+          end
+        end
+        default: begin
+          if (exp_pkt_ready) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // directory command and slot
+  always_ff @(posedge clk) begin
+    if (job_state == JOB_DECODE) begin
+      if (job_writeback) begin
+        dir_cmd_op <= in_box ? DIR_LOOKUP : DIR_DELETE;
+      end else begin
+        dir_cmd_op <= import_atom ? DIR_LOOKUP : DIR_DELETE;
+      end
+    end else if (job_state == JOB_ALLOCATE) begin
+      dir_cmd_op <= DIR_INSERT;
+    end
+    if ((job_state == JOB_RESPONSE) & (dir_cmd_op != DIR_INSERT)) begin
+      job_slot <= dir_rsp_slot;
+    end else if (job_state == JOB_ALLOCATE) begin
+      job_slot <= candidate_slot;
+    end
+  end
+
+  assign dir_cmd_id = job_id;
+  assign dir_cmd_slot = job_slot;
+
+  // export packets, an atom that left the box or a CFG_DATA answer
+  assign exp_pkt_valid = job_state == JOB_EXPORT;
+  assign exp_pkt_two = job_writeback;
+  assign exp_pkt_flit0 = job_writeback
+                       ? {OP_ATOM, job_type, job_id, (FLIT_ID_LSB-VEL_W+1)'(0), job_velocity}
+                       : {OP_CFG_DATA, (OP_LSB-FLIT_ADDR_LSB-8)'(0), job_velocity[FLIT_ADDR_LSB+7:0]};
+  assign exp_pkt_flit1 = {(FLIT_W-POS_W)'(0), job_position};
+
+  // event counts
+  assign count_arrival_dropped = ((job_state == JOB_RESPONSE) & dir_rsp_valid & !dir_rsp_found
+                                  & (dir_cmd_op == DIR_INSERT))
+                               | ((job_state == JOB_ALLOCATE) & !candidate_valid & !has_free);
+  assign count_inserted = write_fire & (dir_cmd_op == DIR_INSERT);
+  assign count_removed = write_fire & (dir_cmd_op == DIR_DELETE);
+  assign count_exported = (job_state == JOB_EXPORT) & exp_pkt_ready & job_writeback;
+
+endmodule

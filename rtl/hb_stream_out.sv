@@ -1,0 +1,157 @@
+// Stream-out of the home atoms to the integrator.
+// After start we read every slot once, in slot order, through the gather unit's so_read port, which
+// returns the position word a fixed time later; hb_rehome reads the velocity bank as the word comes
+// back and tests the word against the home box. Valid words inside the box become records in a
+// four-entry buffer. A read is issued only while the buffer has room for every read in flight, and
+// the last record is held back until the walk has ended so that it can carry the last flag.
+module hb_stream_out
+  import hb_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic                start,
+  input  logic                fence_idle,
+  output logic                done,
+  output logic                record_pushed,
+  output logic                so_read_valid,
+  output logic [SLOT_W-1:0]   so_read_slot,
+  input  logic                so_data_valid,
+  input  logic [WORD_W-1:0]   so_data,
+  output logic                reads_pending,
+  output logic [SLOT_W-1:0]   return_slot,
+  output logic                word_valid,
+  output logic [POS_W-1:0]    word_position,
+  input  logic                word_in_box,
+  input  logic [VEL_W-2:0]    velocity,
+  output logic                intg_out_valid,
+  input  logic                intg_out_ready,
+  output logic [RECORD_W-1:0] intg_out_data
+);
+
+  localparam int DEPTH = 4;
+  localparam int ENTRY_W = REC_FLAGS_LSB - 1;
+  localparam int HIGH_W = REC_FLAGS_LSB - REC_ID_LSB;
+
+  // slot walk, issue and return sides
+  logic [SLOT_W:0] issue_count;
+  logic [SLOT_W:0] return_count;
+  logic [2:0]      credits_used;
+  logic            issue;
+
+  assign issue = !issue_count[SLOT_W] & fence_idle & (credits_used < 3'(DEPTH));
+  assign so_read_valid = issue;
+  assign so_read_slot = issue_count[SLOT_W-1:0];
+  assign reads_pending = issue_count != return_count;
+  assign return_slot = return_count[SLOT_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_count <= (SLOT_W+1)'(SLOTS);
+      return_count <= (SLOT_W+1)'(SLOTS);
+    end else if (start) begin
+      issue_count <= '0;
+      return_count <= '0;
+    end else begin
+      if (issue) begin
+        issue_count <= issue_count + 1'b1;
+      end
+      if (so_data_valid) begin
+        return_count <= return_count + 1'b1;
+      end
+    end
+  end
+
+  // returned word, one cycle ahead of its velocity
+  logic [WORD_W-2:0]  word;
+  logic               word_clk;
+
+  hb_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(so_data_valid),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= so_data[WORD_W-2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= so_data_valid;
+    end
+  end
+
+  assign word_position = word[POS_W-1:0];
+  // box stage: the word is written into the next free entry while we test it, and the entry is
+  // kept a cycle later if the word was valid and inside the box
+  logic stage_valid;
+  logic stage_keep;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      stage_keep <= 1'b0;
+    end else begin
+      stage_valid <= word_valid;
+      stage_keep <= word_valid & word[WORD_VALID] & word_in_box;
+    end
+  end
+
+  assign done = return_count[SLOT_W] & !word_valid & !stage_valid;
+  assign record_pushed = stage_keep;
+
+  // record buffer
+  logic [ENTRY_W-1:0] entry [DEPTH];
+  logic [1:0]         write_pointer;
+  logic [1:0]         write_index;
+  logic [1:0]         read_pointer;
+  logic [2:0]         count;
+  logic               pop;
+
+  assign write_index = write_pointer + 2'(stage_keep);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic [ENTRY_W-1:0] data;
+    logic               entry_clk;
+
+    hb_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(word_valid & word[WORD_VALID] & (write_index == i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= {word[WORD_VALID-1:POS_W], velocity, word[POS_W-1:0]};
+    end
+
+    assign entry[i] = data;
+  end
+
+  // Only a record with another behind it, or the one left after the walk, is offered.
+  assign intg_out_valid = (count > 3'd1) | ((count == 3'd1) & done);
+  assign pop = intg_out_valid & intg_out_ready;
+
+  // velocity bit 63 is the free map's, so the record gets 0 there
+  assign intg_out_data = {1'b0, count == 3'd1, entry[read_pointer][ENTRY_W-1 -: HIGH_W], 1'b0,
+                          entry[read_pointer][REC_ID_LSB-2:0]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      credits_used <= '0;
+    end else begin
+      write_pointer <= write_index;
+      read_pointer <= read_pointer + 2'(pop);
+      count <= count + 3'(stage_keep) - 3'(pop);
+      credits_used <= credits_used + 3'(issue) - 3'(stage_valid & !stage_keep) - 3'(pop);
+    end
+  end
+
+endmodule

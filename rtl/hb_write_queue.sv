@@ -1,0 +1,86 @@
+// Position write queue, four entries of {slot, ID, word}, entry 0 the oldest
+module hb_write_queue
+  import hb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              push,
+  input  logic              push_word_valid,
+  input  logic [SLOT_W-1:0] push_slot,
+  input  logic [ID_W-1:0]   push_id,
+  input  logic [TYPE_W-1:0] push_type,
+  input  logic [POS_W-1:0]  push_position,
+  output logic              space,
+  output logic [3:0]        wq_valid,
+  output logic [SLOT_W-1:0] wq_slot [4],
+  output logic [ID_W-1:0]   wq_id [4],
+  output logic [WORD_W-1:0] wq_word [4],
+  input  logic              wq_pop
+);
+
+  localparam int ID_LSB = SLOT_W;
+  localparam int POS_LSB = ID_LSB + ID_W;
+  localparam int TYPE_LSB = POS_LSB + POS_W;
+  localparam int ENTRY_W = TYPE_LSB + TYPE_W + 1;
+
+  logic [ENTRY_W-1:0] entry [4];
+  logic [ENTRY_W-1:0] push_entry;
+  logic [3:0]         valid_next;
+  logic [3:0]         land;
+
+  assign push_entry = {push_word_valid, push_type, push_position, push_id, push_slot};
+  assign valid_next = {1'b0, wq_valid[3:1]};
+
+  // The space test ignores a pop in the same cycle, to keep wq_pop off the control path.
+  assign space = !wq_valid[3];
+
+  for (genvar i = 0; i < 4; i++) begin : gen_entry
+    logic [ENTRY_W-1:0] data;
+    logic               below_valid;
+    logic               shift_in;
+    logic               entry_clk;
+
+    // a new entry lands behind the last one that stays
+    if (i == 0) begin : gen_head
+      assign below_valid = 1'b1;
+    end else begin : gen_body
+      assign below_valid = wq_valid[i-1];
+    end
+
+    assign land[i] = push & (wq_pop ? wq_valid[i] & !valid_next[i] : !wq_valid[i] & below_valid);
+    assign shift_in = wq_pop & valid_next[i];
+
+    hb_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(land[i] | shift_in),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    if (i == 3) begin : gen_tail
+      always_ff @(posedge entry_clk) begin
+        data <= push_entry;
+      end
+    end else begin : gen_shift
+      always_ff @(posedge entry_clk) begin
+        data <= land[i] ? push_entry : entry[i+1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        wq_valid[i] <= 1'b0;
+      end else begin
+        wq_valid[i] <= (wq_pop ? valid_next[i] : wq_valid[i]) | land[i];
+      end
+    end
+
+    assign entry[i] = data;
+    assign wq_slot[i] = entry[i][SLOT_W-1:0];
+    assign wq_id[i] = entry[i][ID_LSB +: ID_W];
+    assign wq_word[i] = {1'b0, entry[i][ENTRY_W-1], entry[i][TYPE_LSB +: TYPE_W], wq_id[i],
+                         entry[i][POS_LSB +: POS_W]};
+  end
+
+endmodule
