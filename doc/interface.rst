@@ -15,6 +15,8 @@ clk_core   west     Core clock, 0.9375 ns (1.067 GHz). Everything but the link s
 rst_core_n west     Core reset, active low. Asserted asynchronously, released in step with
                     ``clk_core`` by the block's own synchronizer.
 clk_net    south    Network clock, 0.8 ns (1.25 GHz), asynchronous to ``clk_core``.
+                    The ``clk_core`` period must stay below 1.5 times the ``clk_net`` period,
+                    which the network reset of the link side relies on.
 rst_net_n  south    Network reset, active low, handled like ``rst_core_n`` on ``clk_net``.
 ========== ======== ========================================================================
 
@@ -122,13 +124,15 @@ Bits          Field      Meaning
 ============= ========== ================================================================
 
 During a step, stream-out sends one record for every resident atom whose position lies in the home box,
-in an order that is free.
+in an order that is free. A node with no home atom sends no record in that step.
 The integrator must write back every streamed atom exactly once in the same step, in any order,
 and may start before stream-out ends.
 A writeback whose new position lies in the home box updates the atom's position and velocity.
 A writeback whose new position lies outside it exports the atom on the export link,
 removes it from the directory and frees its slot.
 A writeback of an ID that is not resident is dropped, but it still counts towards the end of the step.
+The integrator must not write back an atom that was not streamed in the step, because every writeback
+counts towards its end.
 ``intg_wb_ready`` is low during reset and the reset sweep, and may be low at any other time for back-pressure.
 
 Links
@@ -292,8 +296,8 @@ Latency and throughput
 A conflict-free term gives its tuple at most 12 cycles after its acceptance, counted in ``clk_core`` edges
 from the edge that accepts the term to the edge that presents the tuple.
 Conflict-free means that all its IDs hit resolved entries of the reuse window, or at most two miss and
-their directory bank pairs differ, that no other read or queued write meets it at a bank,
-and that ``tuple_ready`` is high.
+their directory bank pairs differ while the directory stash is empty, that no other read or queued write
+meets it at a bank, and that ``tuple_ready`` is high.
 
 The sustained figure is the number of four-atom terms accepted per cycle over the measurement window of the
 workload run, with ``term_valid`` and ``tuple_ready`` always high. It must be at least 0.75.

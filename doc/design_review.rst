@@ -1,0 +1,164 @@
+Design review
+=============
+
+Before any design work began, the plan was read against the requirements by reviewers who had no part in
+it and were given only the requirements and the plan.
+They worked concrete cases through it step by step: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+They recomputed its budgets and reported only faults that they could show with a failing case.
+The plan was then fixed, and "Home buffer specification" describes the fixed design.
+A later change to the architecture gets the same review and a new row here.
+
+The last column names the check written for each fault, or says that none exists yet.
+The Murphi models are run by ``make model`` and the cycle model by ``python3 model/cycle_model.py``.
+A testbench run is named by its ``+test`` argument and is run by the project's bench.
+The final revision does not exist yet, so every testbench run named here has only the base revision to run on.
+Results are kept with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Atoms a0 to a3 of a term sit in one bank and are granted on successive cycles.
+       The writeback of a3 for the next step is written in between, so the term reads old a0 and new a3.
+       For a term on a box face, one node places the centre at hi - 1 and its neighbour at hi + 1,
+       and both keep it, or neither does.
+     - serious
+     - A STEP packet stops term acceptance.
+       Stream-out starts only when every accepted term has had all its reads granted,
+       and ``term_ready`` rises again only after END, all writebacks, their queued writes and the step's
+       directory updates.
+     - Message model (``model/messages.m``), which asserts that a term's positions come from one step.
+       Testbench run ``fence``: STEP during term traffic, with writebacks and halo updates that move the
+       atoms of terms in flight.
+   * - R2
+     - Atom A is deleted from slot s, arrival X takes s and its write is still queued.
+       A gather of A that resolved to s before the delete is forwarded.
+       The bank checks the old word (ID A) and passes, and the select puts X's position in A's place.
+       The base revision waits, reads X and drops the term, so the revisions differ.
+     - serious
+     - At the grant the queue entry's ID and valid bit are compared with the requested ID,
+       and a mismatch is a failed ID check.
+     - Bank pipeline model (``model/bank_pipeline.m``), forward revision,
+       which compares the ID check and the data with the newest accepted write.
+       Testbench run ``forward``: a deleted atom's slot refilled by an arrival while gathers of the old
+       atom wait at the bank.
+   * - R3
+     - A gather matches queue entry e at its grant.
+       The write in e completes the next cycle, e is refilled with another write,
+       and the gather's select two cycles later reads the new contents.
+     - serious
+     - The forwarded word is captured into the gather's pipeline at the grant.
+     - Bank pipeline model, forward revision.
+       Testbench run ``forward``: back-to-back halo updates to one bank under gathers of that bank.
+   * - R4
+     - An insert writes arrival N over resident atom V and holds V in a register until its other bucket
+       is written a cycle or two later.
+       A lookup of V in between finds it in neither bucket nor the stash.
+     - serious
+     - The insert finds the whole path with reads first and makes the moves from the free end backwards.
+       With no path it changes nothing.
+     - Bank pipeline model, invariant that every resident atom is in one of its buckets,
+       with inserts of up to two moves and lookups in between.
+       Testbench run ``directory``: fill to 1,536 atoms in chunks, with terms running on the atoms
+       already in place.
+       Fill study of the cycle model: no drop at 1,536 atoms in 100 fills.
+   * - R5
+     - At about 1,800 atoms an insert fails after 16 moves with the stash full.
+       Holding the import link blocks the deletes that would free entries, the END packet and
+       the status read that would report the error, and the back-pressure reaches the neighbours.
+     - serious
+     - The arrival is dropped, counted in ``arrivals_dropped`` and flagged in ``status``,
+       and the link keeps moving.
+     - Message model, drop rule and end-of-step liveness, for a full free map.
+       Testbench run ``directory``: 576 arrivals past the rating, then ``status``, ``arrivals_dropped``
+       and deletes on the same link.
+   * - R6
+     - The export credit count is 0 with four flits held in the network interface.
+       A core reset alone restores the count to 4, so the interface overflows,
+       and a flush cuts an atom between its two flits.
+     - serious
+     - The credit counters and the FIFO pointers reset only with ``rst_net_n``.
+       A core reset alone discards import flits in whole packets and returns their credits,
+       and the export side finishes a packet that it has started.
+     - Testbench runs ``core_reset`` and ``net_reset``: each reset alone in mid-traffic (the core reset
+       with a half-received atom), and an access in the first cycle after release.
+   * - R7
+     - A position column of two 84 um banks and a 17 um gap is 185 um, the whole die height,
+       and the 168 um directory and velocity columns do not fit in the corners as drawn.
+     - serious
+     - Full-height columns with a 12 um gap at mid-height and 2.5 um margins,
+       channels of at least 14 um where cells sit, and the column table in "Home buffer specification",
+       section Floorplan.
+     - Floorplan check (``scripts/check_floorplan.tcl``), run after placement by ``make place``:
+       every macro fixed inside the core, unrotated, on the grid and overlapping no other macro or the
+       keep-out.
+   * - R8
+     - The reuse window learned an ID only when its lookup returned, two cycles after it was sent,
+       so a chain of dihedrals looked every ID up three times.
+       A lookup needs two directory banks at once, and in-order lookups reached about 1.17 lookups
+       a cycle, or 0.39 four-atom terms a cycle.
+       Directory conflicts also had no stall path.
+     - serious
+     - An ID enters the window, pending, when its term is accepted, before its lookup is sent.
+       Each directory bank has an arbiter with retry, and the candidate banks are ``b`` and ``b xor 2``.
+       The cycle model books the directory at the rate that it reaches.
+     - Cycle model: 0.42 lookups per four-atom term.
+       Testbench run ``workload`` (``terms_per_cycle``).
+   * - R9
+     - With one in-order request per port and atoms in random banks, an estimate gave 0.79 four-atom terms
+       a cycle at ``ASM_DEPTH`` 8, and 0.74 with the rehome unit taking 5% of bank cycles.
+     - serious
+     - Rehome traffic falls mostly between gather phases, and atoms are loaded in ID order so that a term
+       along a chain reads four banks.
+       The cycle model then still showed too little (0.724 at ``ASM_DEPTH`` 8 with 5% rehome under a
+       round-robin grant), so each bank grants the oldest request first, and each port still offers
+       one request.
+     - Cycle model: 0.818 at ``ASM_DEPTH`` 8 with 5% rehome and the oldest-first grant.
+       Testbench run ``workload`` (``terms_per_cycle``).
+   * - R10
+     - A lookup of A is in flight when A is deleted.
+       The delete finds no window entry, and the lookup then fills the window with the old slot,
+       which later terms use.
+     - moderate
+     - A delete or move cancels the window entry, pending or resolved, and a cancelled lookup is sent
+       again.
+       A delete clears the word's valid bit, and the bank checks valid and ID.
+     - Message model, window cancel on delete.
+       Bank pipeline model, invariant that a resolved window entry matches the directory.
+       Testbench run ``inflight_delete``: deletes of atoms named by queued terms, then terms on the
+       deleted and returned atoms.
+   * - R11
+     - The stage table ran to eleven stages, and the slot result travels about 170 um to the farthest bank,
+       so the wire stages it needs break the 12-cycle latency.
+     - moderate
+     - The tag compare moves into the directory read cycle, and latency is counted in edges,
+       ten, which leaves two wire stages.
+     - Testbench run ``latency_box``: conflict-free terms, each checked against 12 cycles.
+   * - R12
+     - The 1,992 SRAM inputs need 65 ps of hold, about five buffers each,
+       which is about 10,000 cells and 150 ps in the bank grant path.
+     - moderate
+     - The SRAM clock pins get their own branch about 50 ps ahead of the flops that drive them,
+       and the remaining buffers are budgeted.
+     - Not yet covered.
+   * - R13
+     - A home box equal to the whole period gives hi - lo = 0, and every term is dropped.
+     - minor
+     - The box is held as a lower bound and a size minus one, and compared with less-or-equal.
+     - Testbench run ``latency_box``: the reset box, which spans every axis, and a whole-axis box with
+       another lower bound, checked against the testbench's reference model.
+   * - R14
+     - The specification's 54% after the drop matches a standard-cell count,
+       while the die was sized with macros counted.
+     - minor
+     - Utilization is counted as the sign-off command counts it (cells, taps and macros over the core),
+       with the standard-cell figure reported beside it.
+     - Floorplan check: utilization with macros counted must be 50% within one point,
+       and the standard-cell figure is reported beside it.

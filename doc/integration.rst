@@ -1,0 +1,178 @@
+Integration notes
+=================
+
+The home buffer is one hard block for each compute node.
+It is delivered in two revisions, the base revision ``home_buffer`` and the final revision
+``home_buffer_final``, which adds the write-queue forwarding of "Home buffer specification".
+The two have the same outline, the same pins and the same macro placement,
+so either can be dropped into the same place at the top level.
+The ports and their behaviour are given in "Home buffer interface".
+
+Outline and pins
+----------------
+
+The outline is a 1.6:1 landscape rectangle of about 296 by 185 um.
+The core runs the full width and stops one row (0.27 um) short of the top and bottom edges.
+The floorplan script sizes it from the synthesized netlist at 50% utilization (cells, taps and macros over
+the core).
+This figure and every coordinate below are the plan's estimates, to be replaced by the figures of the
+flow's floorplan once it has run on the full netlist.
+
+======= =================================================== ============ ===============================
+Edge    Pins                                                Layer        Where (estimate)
+======= =================================================== ============ ===============================
+north   ``tuple_*`` (458)                                   M5           x 58 to 124
+north   ``term_*`` (130)                                    M5           x 190 to 244
+east    ``intg_out_*`` (194)                                M4           upper half
+east    ``intg_wb_*`` (194)                                 M4           lower half
+south   ``imp_*``, ``clk_net``, ``rst_net_n``, ``exp_*``    M5           x 190 to 244
+        (262)
+west    ``clk_core``, ``rst_core_n``, ``scan_en``,          M4           mid-height, y 88 to 98
+        ``test_mode``, ``scan_in``, ``scan_out`` (22)
+======= =================================================== ============ ===============================
+
+Each group is spread evenly over its span in port order, and no pin lies over a macro.
+
+The pin edges assume that the term streamer and the bonded-force pipeline lie to the north of the block,
+the integrator to the east and the network interface to the south.
+
+Monitor keep-out
+----------------
+
+The block leaves a 25 by 25 um keep-out for the node's process and thermal monitor,
+centred a third of the way in from the west edge and at mid-height, about x 86 to 111 and y 80 to 105.
+The keep-out has no cells of the block and no routing of the block on M1 to M4.
+The block's crossbar buses cross it on M5 to M7, and its power straps on M8 and M9.
+The top level places the monitor there, at the node's hot spot.
+How the monitor's own signals and supply reach it through the block has not been settled,
+because no track is reserved for them yet.
+
+Clocks
+------
+
+========== ========= =========================================================================
+Clock      Period    Source
+========== ========= =========================================================================
+clk_core   0.9375 ns The node's core clock, one sixth of the 6.4 Gb/s HBM3 pin rate
+clk_net    0.8 ns    The network interface's clock, asynchronous to ``clk_core``
+both       10 ns     The tester, in scan shift
+========== ========= =========================================================================
+
+The term input, tuple output and integrator ports are timed to ``clk_core``,
+and the links to ``clk_net``.
+The top level must drive each interface from the clock that it is timed to,
+because the block crosses between the two clocks only inside its link interface.
+Both clocks must run while their resets are asserted and for a few cycles after release,
+because the logic behind the reset synchronizers resets synchronously.
+The link's handling of a network reset also assumes that the ``clk_core`` period is less than 1.5 times
+the ``clk_net`` period (1.2 ns at the 0.8 ns network clock) in functional mode.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_net_n`` are independent.
+Either may be asserted at any time, and each is released through the block's own synchronizers,
+so the top level needs no release timing.
+What each reset does alone is given in "Home buffer interface", section Resets.
+
+For integration this means the following:
+
+- ``rst_net_n`` should be asserted and released together with the network interface's own reset,
+  because the interface's import credits (8) and the block's export credits (4) are restored only by it.
+  After release the network interface must wait eight ``clk_net`` edges before its first flit
+  ("Home buffer interface", section Links).
+- A core reset alone can be applied during link traffic.
+  The link stays framed, and the import packets that arrive during it are discarded whole.
+- After ``rst_core_n`` is released, a 256-cycle sweep runs, and ``term_ready`` and ``intg_wb_ready``
+  stay low until it ends.
+- In functional mode ``scan_en`` and ``test_mode`` must be low.
+  With ``test_mode`` high the reset pins act directly, in place of the synchronizers.
+
+Test
+----
+
+The block has nine scan chains on ``scan_in[8:0]`` and ``scan_out[8:0]``.
+Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by ``clk_net``, and both clocks shift at 10 ns.
+``scan_en`` also enables every clock gate, and ``test_mode`` passes the reset pins straight to the flops.
+
+Port timing
+-----------
+
+The budget is the external delay, in and out, on every port of an interface,
+counted from the mean clock arrival at the block's registers.
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in the block's timing.
+
+================================ ========= ======================
+Interface                        Clock     External delay
+================================ ========= ======================
+Term input                       core      470 ps
+Tuple output                     core      330 ps
+Integrator stream-out, writeback core      375 ps
+Import and export links          net       360 ps
+Every other port                 its own   40% of the period
+================================ ========= ======================
+
+In scan shift every port has 40% of the 10 ns period.
+The setup uncertainty is 28 ps and the hold uncertainty 10 ps on both clocks.
+How the rest of each period is spent inside the block is in "Home buffer specification", section Timing.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, VDD and VSS, 1.6 um wide at a 10.8 um pitch,
+with via stacks down to the M1 and M2 rails.
+M8 is used only over the macro columns, in narrow straps that tie the M9 straps together there.
+The top-level grid connects to the M9 straps.
+The block takes 3% of the supply on each rail as its share of the static IR drop,
+measured from its own supply pins.
+The rest of the chip's budget belongs to the levels above, because the drops of the levels add.
+At the typical 0.7 V supply, 3% is 21 mV.
+
+The drop is analysed with the specification's assumed macro powers, added to each macro instance:
+
+================= ===== ============= ===========
+Macro             Count Power each    Total
+================= ===== ============= ===========
+fakeram_256x128   8     3 mW          24 mW
+fakeram_256x64    12    2 mW          24 mW
+================= ===== ============= ===========
+
+The power of the standard cells comes from the testbench's sustained workload and is to be measured on the
+routed netlist.
+
+Routing layers
+--------------
+
+The block routes its signals on M1 to M7 (the router uses M2 to M7, and M4 to M7 for clocks)
+and uses M8 and M9 for power only.
+The top level should not route over the block, since the block's own wiring uses every layer from M1 to M9.
+
+Hand-off views
+--------------
+
+The project's Makefile is to build these views for each revision from a clean checkout.
+
+=========== ==================================================================================
+View        Use
+=========== ==================================================================================
+GDS         The layout, for the chip's merge and its DRC and LVS
+LEF         The abstract: outline, pins, obstructions and supply pins
+Liberty     The timing model of the block, for timing at the top level
+Netlist     The final gate-level netlist, for gate-level simulation and equivalence
+SPEF        The extracted parasitics, for timing at the top level
+SDC         The block's constraints for the functional and scan shift modes
+=========== ==================================================================================
+
+A note with the views gives each revision's utilization, counted with and without macros, and its Vt mix.
+Every timing figure that passes through an SRAM rests on the fakeram's typical-only view with a 10% derate,
+so it is an estimate, and the Liberty model carries the same caveat.
+
+Revisions
+---------
+
+The final revision is built from the base revision's floorplan database, with the forwarding change applied
+as a patch in ``eco/``, so its die, pins and macro placement are the same by construction.
+A script compares the two placed databases to show this.
+The final revision adds about 8% more logic, which raises utilization from the 50% starting figure to
+about 51% with macros counted, about 54% in a standard-cell count.
+Both revisions are held to the same targets and signed off separately.

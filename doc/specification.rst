@@ -1,0 +1,826 @@
+Home buffer specification
+=========================
+
+The home buffer holds the atoms of one compute node and feeds bonded terms to the node's force pipeline.
+Each node owns a home box, a region of the periodic simulation cell, and keeps its home atoms together with
+the halo atoms near its faces that its terms name.
+The atoms live in 2,048 slots spread over eight position banks and eight velocity banks,
+and a hashed directory maps each 22-bit atom ID to its slot.
+
+A term names two to four atoms by ID.
+We look the IDs up, read up to four positions in one cycle through a four-port crossbar,
+put them together in an assembly buffer and compute the centre of the atoms' bounding box.
+The tuple goes to the force pipeline only when that centre lies in the home box.
+Every node applies the same rule to the same positions, so exactly one node computes each term.
+At peak the block takes one term a cycle, and on the sustained workload it must take at least
+0.75 four-atom terms a cycle.
+
+Between gather phases the rehome unit runs a step.
+It streams the home atoms to the integrator, writes the integrated atoms back,
+exports those that have left the box and takes in the atoms that arrive from the neighbours.
+Configuration packets on the import link set the home box and read the counters.
+
+The ports, packets, registers, step rules, resets, ordering rules and the definitions of latency and
+throughput are given in "Home buffer interface" and are not repeated here.
+This page explains how the design meets them.
+There are two revisions.
+The base revision (``home_buffer``) makes a gather wait for a queued write to its slot,
+and the final revision (``home_buffer_final``) forwards the queued word instead.
+Everything else, including the outline, pins and macro placement, is common to both.
+
+Units and data flow
+-------------------
+
+=============== ================ ===== ====================================================================
+Unit            Module           Clock Contents
+=============== ================ ===== ====================================================================
+Front end       ``hb_front_end`` core  Term register and queue, reuse window and lookup lanes
+                                       (``hb_fe_window``)
+Directory       ``hb_directory`` core  Four directory banks, pair arbitration, tag compare
+                                       (``hb_dir_probe``), hashes (``hb_dir_hash``), insert and delete
+                                       engine with the stash (``hb_dir_engine``)
+Gather          ``hb_gather``    core  Port queues (``hb_gather_queue``), position banks with their
+                                       grant (``hb_bank``), crossbar (``hb_crossbar``), assembly buffer
+                                       (``hb_assembly``), midpoint filter (``hb_midpoint``), tuple
+                                       output (``hb_tuple_out``)
+Rehome unit     ``hb_rehome``    core  Step sequence, reset sweep, job machine, velocity banks, free map
+                                       (``hb_free_map``), write queue (``hb_write_queue``), stream-out
+                                       (``hb_stream_out``), home box test (``hb_rehome_box``)
+Link interface  ``hb_link``      both  Import and export sides (``hb_link_import``, ``hb_link_export``),
+                                       asynchronous FIFOs (``hb_async_fifo``), link resets
+Configuration   ``hb_config``    core  Home box registers, status and counters
+=============== ================ ===== ====================================================================
+
+Memories, clock gates and synchronizers sit behind their own wrappers
+(``hb_sram_256x128``, ``hb_sram_256x64``, ``hb_clock_gate``, ``hb_sync`` and ``hb_reset_sync``),
+so the RTL names no kit cell outside them.
+
+A term passes through the units in this order.
+The front end registers the term, compares its IDs with the reuse window in the next cycle, moves it into
+a three-entry queue and starts a directory lookup for each ID that the window does not hold.
+Terms leave the queue in order.
+The head term leaves once all its slots are known and the assembly buffer has a free entry,
+and it is pushed, with that entry, to the gather unit.
+A term with an ID that the directory does not know is dropped at this point and counted in ``terms_failed``.
+
+Crossbar port ``k`` serves atom ``k`` of every term.
+Each port has a four-entry queue of requests, served in order, and the oldest request of each port asks
+the position bank that holds its slot.
+Each bank grants one access a cycle.
+The word that it reads is checked against the requested ID and valid bit and steered through the crossbar
+into the term's assembly entry.
+A complete entry is offered to the midpoint filter, which either hands the tuple to the tuple output or
+drops it and counts it in ``terms_filtered``.
+An entry with a failed ID check is retired without a tuple and counted in ``terms_failed``.
+
+The rehome unit is the only writer of positions, velocities and directory entries.
+It runs one job at a time, a writeback record or an import packet, taking turns between the two sources.
+A job asks the directory, queues the position write, writes the velocity bank, updates the free map and,
+for an atom that left the box, sends the export packet.
+Configuration reads and writes are decoded by the rehome unit in import order and carried out by the
+configuration unit, which also holds every counter.
+
+The link interface turns flits into whole packets on the core side and back.
+The import FIFO has eight flit entries, one for each credit that the network interface holds after a network
+reset, so a flit sent with a credit always finds room.
+The export FIFO holds four whole packets of two flits, so the network side never sees half a packet.
+
+Here is an example.
+A dihedral names atoms 4,100 to 4,103, which were loaded in ID order into slots 40 to 43.
+Slot ``s`` lies in bank ``s mod 8``, so the four reads go to banks 0, 1, 2 and 3 and are granted in one cycle.
+If the previous term named 4,099 to 4,102, three of the four IDs hit the reuse window,
+and only 4,103 needs a directory lookup.
+
+Gather pipeline
+---------------
+
+The table gives the register loaded at each ``clk_core`` edge for a term with directory lookups and no
+conflict, counted from the edge that accepts it.
+An SRAM macro registers its address at the edge, so a row that names an SRAM address means the macro's
+own input register.
+
+===== ========================================================================== ==========
+Edge  Register loaded                                                            Unit
+===== ========================================================================== ==========
+0     Term register                                                              front end
+1     Window compare and window entries of the misses, term queue entry,         front end
+      directory SRAM address of the first miss of each bank pair
+2     Directory read with tag and stash compare, lookup result register          directory
+3     Push to the port queues, slot carried to the hub (wire stage)              gather
+4     Bank grant, position SRAM address                                          gather
+5     Position read and ID check into the bank output register, one-hot          gather
+      crossbar select
+6     Crossbar select, port register                                             gather
+7     Assembly entry write, candidate for the filter                             gather
+8     Midpoint, differences from atom 0 and offset of atom 0 from the box        gather
+9     Midpoint, bounding box and centre                                          gather
+10    Home box compare into the tuple output                                     gather
+===== ========================================================================== ==========
+
+The interface allows 12 cycles from the accepting edge to the edge that presents the tuple.
+The table uses ten, so two more wire stages can be added where placement needs them,
+for example between the far position banks and the hub.
+A stage beyond those two breaks the interface's latency rule and needs a change of architecture.
+The tag compare sits in the directory read cycle for the same reason.
+As a separate stage it would have used one of the two spare edges.
+
+A term whose IDs all hit resolved window entries needs no lookup.
+It is pushed at edge 2 and presents its tuple at edge 9.
+
+A term leaves the table's timing only through a conflict.
+It waits in the front end when it has more than two misses or when two misses fall in the same directory
+bank pair, and at the bank grant for every cycle in which another access wins its bank.
+The assembly buffer holds ``ASM_DEPTH`` tuples and lets them finish out of order,
+so a term that waits does not hold up the terms behind it in the other ports.
+
+The tuple output holds three tuples, enough for the three cycles from the filter taking a tuple to the
+first possible transfer.
+A tuple enters the filter only when the output has room for it, so the filter never stalls and
+``tuple_ready`` drives only the output's control.
+
+Directory
+---------
+
+The directory has four banks of 256 words, and each word is a bucket of two 32-bit entries,
+2,048 entries in all.
+Each ID has two candidate buckets.
+The first lies in directory bank ``b`` and the second in bank ``b xor 2``,
+so the four banks form two disjoint pairs, {0, 2} and {1, 3}.
+A lookup reads both candidates of an ID in one access to its pair and compares all four entries and the
+stash in the same cycle.
+Two lookups go together when they fall in different pairs and the stash is empty.
+One stash compare serves both pairs, so while the stash holds any ID the directory grants one access a
+cycle.
+
+Hashes
+~~~~~~
+
+The bucket index has ten bits, two for the bank and eight for the row (``bank = index[1:0]``,
+``row = index[9:2]``).
+The tag is the upper twelve bits of the ID, ``t = id[21:10]``, and both buckets are XOR folds of it
+(``hb_dir_hash``):
+
+- ``fold = t[9:0] xor (t[11:10] << 8)``
+- ``index0 = id[9:0] xor fold``
+- ``offset = t[11:4] xor {t[3:0], t[3:0]}``
+- ``index1 = index0 xor {offset, 2'b10}``
+
+So the second bucket lies in the other bank of the same pair, at row ``row0 xor offset``.
+The pair of an ID is ``id[0] xor id[10]``, which the front end computes without the full hash.
+Both hashes can be inverted from a bucket index and a tag, so the insert engine can rebuild an entry's ID
+and its other bucket from the entry alone.
+That is what the ``which`` bit is for.
+
+For example, ID 0x2A5C17 has the tag 0xA97, ``fold`` 0x097 and ``index0`` 0x080,
+which is bank 0, row 32.
+Its ``offset`` is 0xDE, so its second bucket is bank 2, row 254.
+
+============ ======= ====================================================================
+Bits         Field   Meaning
+============ ======= ====================================================================
+31           valid   The entry holds an atom
+30           which   The entry sits in the second bucket of its ID
+29:18        tag     ``id[21:10]``
+17:11        spare   Zero
+10:0         slot    Slot of the atom
+============ ======= ====================================================================
+
+Entry 0 of a bucket is in bits 31:0 of the word and entry 1 in bits 63:32.
+
+Each pair grants one access a cycle, in this order: the reset sweep, the insert and delete engine,
+lookup lane 0, lookup lane 1.
+Lane ``i`` serves only IDs of pair ``i``, so the two lanes never meet, and a lookup that loses its pair to
+the engine retries in the next cycle.
+The engine holds a pair only for its read and write cycles, so lookups run between the steps of an insert.
+
+Inserts
+~~~~~~~
+
+The engine runs one command of the rehome unit at a time: a lookup, an insert or a delete.
+An insert first reads the ID's two buckets and takes a free entry, the first bucket first.
+If both are full, the engine searches for a path to a free entry with reads alone.
+The walk starts in a random one of the two buckets and at each step moves to the other bucket of a randomly
+chosen entry, avoiding buckets already on the path, for at most 16 moves.
+The random bits come from a 7-bit LFSR.
+
+Only when the walk has reached a free entry does the engine write, and it makes the moves from the free end
+backwards.
+The last entry on the path is copied into the free entry first, then the entry before it into the place
+just vacated, and so on, until the new ID takes the place at the head of the path.
+Between two of these writes an entry can sit in both of its buckets with the same slot, but never in none,
+so a lookup that runs between them still finds it (see "Design review", R4).
+The lookup ORs the hits of all entries, which is correct because both copies hold the same slot.
+
+If the walk reaches 16 moves, or every next bucket is already on the path, nothing has been changed,
+and the new entry goes to the eight-entry stash in flip-flops, which every lookup also searches.
+Stash entries stay there until their atoms are deleted.
+If the stash is full too, the insert is refused and the arrival is dropped, counted in ``arrivals_dropped``
+and flagged in ``status``, and the import link keeps moving, so deletes, END and status reads still get
+through (R5).
+
+Every directory write of an ID sends a cancel to the reuse window: the new entry of an insert, each move, a
+delete, and a stash entry made or cleared.
+
+Capacity
+~~~~~~~~
+
+No hashed table can promise to fill all its entries.
+A two-choice table with two-entry buckets reaches about 90% of its entries in theory with an unbounded
+number of moves, and less with a path limit of 16.
+We rate the directory at 1,536 resident atoms, three quarters of its 2,048 entries.
+
+The fill study of the cycle model (``python3 model/cycle_model.py``, 100 fills per size with the RTL's
+hash and walk, recorded in "Protocol and throughput models", section Directory fill) gave these figures.
+
+=========== ================== =================== ============= ================
+Atoms       Fills using stash  Most stashed        Fills with    Arrivals dropped
+                                                   a drop
+=========== ================== =================== ============= ================
+1,536       73                 5                   0             0
+1,792       100                8                   100           2,637
+=========== ================== =================== ============= ================
+
+So the rating holds with three stash entries to spare in the worst fill,
+while at 1,792 atoms every fill drops arrivals, about 26 each.
+The same study with a shortest-path search in place of the walk dropped none at 1,536 and
+119 in 100 fills at 1,792, but the RTL keeps the walk.
+The free map serves all 2,048 slots, so the slot count never limits residency before the directory does.
+
+Reuse window
+------------
+
+A lookup costs a read of a whole directory bank pair, so the directory can serve at most two lookups a
+cycle.
+A four-atom term a cycle would need four, so the front end keeps the last 16 IDs that it looked up in a
+reuse window.
+The sorted term lists of a molecule name each atom in several consecutive terms,
+and on the cycle model's workload the window leaves 0.42 lookups per four-atom term.
+
+The 16 entries form four columns of four, one column for each atom position of a term.
+A miss of atom ``k`` takes the entry at the pointer of column ``k``, which then moves on,
+so each entry is written from one atom position only and the columns are replaced in order.
+An ID enters the window in the cycle after its term is accepted, marked as needing a lookup,
+so a later term that names it shares that lookup rather than making its own.
+Entering early matters.
+A window that learned an ID only when its lookup returned made a chain of dihedrals look every ID up three
+times (R8).
+An ID repeated within one term follows its first occurrence.
+
+The first miss of each bank pair goes from the term register to its lookup lane at once.
+Entries that still wait for a lookup belong to older terms, so while any is left the lowest of them goes
+first, alone, and the term register sends nothing.
+While the stash holds an ID the directory grants one lane a cycle, and this order keeps the oldest term from
+starving there.
+When a result returns, every queued term that waits on that entry takes the slot in the same cycle.
+
+Because ``term_ready`` is registered and the window compare runs a cycle after acceptance, a new term is
+accepted only if the next three entries of every column are resolved, empty or receiving their result.
+That covers the term in the register and the terms that can follow it before the check catches up,
+so the pointers never overwrite an entry that terms are waiting on.
+When this blocks, ``term_ready`` falls.
+
+A cancel from the directory drops a resolved entry of that ID and sends a pending one back for another
+lookup.
+Without the cancel, a lookup in flight when its atom is deleted would put the old slot into the window,
+and later terms would read a slot that may by then hold another atom (R10).
+A cancel compares only the low ten bits of the ID, which is enough because a false match costs one more
+lookup and nothing else.
+A move does not change the slot, so cancelling on a move costs at most a repeated lookup,
+and it keeps the rule to a single case.
+
+Terms accepted before the cancel may still use the old result.
+A resolved entry cancelled in the cycle of a compare still hits, and a result that returns in the cycle of
+its cancel stays out of the window but still reaches the terms that wait on it.
+The interface allows either outcome for a term that is in flight when its atom is deleted,
+and the bank's ID check drops the term if the slot has been refilled.
+A lookup that finds nothing leaves its entry empty and drops the term as unknown.
+
+Bank grant and write queue
+--------------------------
+
+Each of the eight position banks serves one access a cycle, chosen in this order:
+the reset sweep, a stream-out read, the head of the write queue, and then the gathers.
+Among the port heads that ask for the bank, the oldest is granted, oldest by the order in which their
+terms were pushed, and two atoms of one term go to the lower port first.
+The whole decision, including the compare of each head's slot with the write queue, the arbitration and
+the address select, is made in one cycle, and a loser asks again in the next.
+A port asks with its oldest request only, so its requests are granted in order.
+
+The age order is kept as one bit for each of the six pairs of ports, saying which head is older.
+Every push takes the next sequence number, and for each pair the bit for the next cycle is prepared
+for every case of which heads reload, so the grant itself is a single AND-OR over registered bits.
+The sequence number has one bit more than an assembly entry number, and the modulo compare is exact only
+within half its range.
+A term of fewer atoms can pass a head that waits for its bank, so pushes wait while the oldest head is half
+the range behind the newest push.
+
+We grant the oldest request rather than round-robin because of the cycle model (see Throughput).
+Round-robin let younger terms take the banks that older ones waited for and missed the sustained figure.
+
+The write queue holds four entries of {slot, ID, word} in arrival order, and only its head is written.
+The rehome unit fills it with every position write (writebacks, halo updates, arrivals and deletes).
+A delete writes a word with its valid bit clear.
+Because the head of the queue comes before the gathers, a write never waits for gathers.
+
+When a gather's slot matches a queued write, the two revisions differ.
+
+- The base revision does not grant the gather while any of the four queue entries holds its slot.
+  The gather then reads the SRAM, which by then holds the newest of those writes.
+- The final revision grants the gather at once and forwards the newest matching queue entry.
+  At the grant the entry's ID and valid bit are compared with the requested ID,
+  just as the bank compares a word that it reads, and a mismatch is a failed ID check (R2).
+  The entry's word is captured into the gather's pipeline at the grant, so the queue entry can be retired
+  and reused in the next cycle without changing what the gather returns (R3).
+  On the way from the crossbar to the assembly buffer a 2:1 select picks the captured word in place of the
+  SRAM word.
+
+Both give the newest write to that slot accepted before the gather's grant.
+A write that enters the queue in the cycle of a grant counts as after it.
+In the base revision every earlier write has reached the SRAM by the time of the grant,
+and in the final revision the newest of them is the one captured.
+The ID check sees the same word in both, so a slot that was freed and refilled since the lookup fails in
+both revisions and the term is dropped and counted in ``terms_failed``.
+Only the number of cycles that the gather waits differs.
+
+Every position word carries its atom's ID and valid bit for exactly this check.
+A slot freed and refilled between a term's lookup and its grant could otherwise not be told apart from the
+atom that the term named.
+
+The final revision is written as a patch in ``eco/`` and does not exist yet,
+so where exactly its select sits relative to the port register is still open.
+
+Midpoint filter
+---------------
+
+The exact rule is in "Home buffer interface", section Midpoint rule.
+Here is why it has that form.
+
+Positions are 32-bit periodic fixed point, and one period of the simulation cell is 2^32 on each axis.
+The difference of two coordinates taken modulo 2^32 and read as a signed number is then the minimum image,
+the shortest displacement between the two atoms across the periodic boundary.
+A bonded term spans a few bond lengths, far less than half the period, so every atom of the term is taken
+from its true neighbour image without any special case at the cell boundary.
+
+The centre is taken from the bounding box of the atoms relative to atom 0, not from their mean,
+because it needs only a minimum and a maximum per axis and no division.
+The result does not depend on which atom is atom 0.
+Taking atom ``j`` as the reference shifts every difference, and the lower and upper bounds,
+by ``-d_j``, and the centre comes out the same modulo 2^32.
+Two nodes whose term lists order a term's atoms differently therefore still agree on its centre.
+
+Each node's box is the half-open interval from its lower bound, inclusive, to the lower bound plus the
+size, exclusive, on each axis.
+The boxes of the nodes tile the period, so each centre lies in exactly one box.
+A centre that falls exactly on a common face belongs to the box above it and only to that box.
+With both bounds inclusive, both nodes would keep the term, and with both exclusive, neither would.
+
+The box is held as a lower bound and a size minus one.
+A box that spans the whole axis has a size of 2^32, which does not fit in 32 bits.
+Held as an upper bound, it would equal the lower bound, and every term would be dropped (R13).
+The unsigned compare of ``(c - lo) mod 2^32`` with the size minus one also handles a box that wraps around
+zero.
+
+The filter never forms the centre itself.
+Stage 8 takes the differences from atom 0 and the offset of atom 0 from the box, ``x_0 - lo``.
+Stage 9 picks the minimum and maximum difference from the signs of the differences and of the pairwise
+differences between atoms 1 to 3, and adds twice the offset, the minimum and the maximum in one carry-save
+step.
+Bits 32:1 of that 33-bit sum are ``(c - lo) mod 2^32``, which the last cycle compares with the size.
+The midpoint rule needs the same positions on every node, which the step protocol below provides.
+
+Step protocol
+-------------
+
+The sequence of a step is given in "Home buffer interface", section Steps.
+The design rests on one rule: a term never mixes positions of two steps.
+
+Suppose atoms a0 to a3 of a term sit in one bank and are granted on successive cycles,
+and the writeback of a3 for the next step arrives in between.
+The term reads old a0 and new a3.
+Another node that holds the same term reads both old or both new, and when the centre lies near the face
+between the two boxes, one node can place it at ``hi - 1`` and the other at ``hi + 1``.
+Then both nodes keep the term, or neither does (R1).
+
+We avoid this with a fence.
+A STEP packet stops term acceptance.
+Stream-out starts only once the front end and every port queue are empty, so every accepted term has had
+all its position reads granted, and the write queue is empty.
+No read of the old step can then still wait at a bank when the first new position is written.
+Terms that have been granted may still be in the crossbar, the assembly buffer or the filter,
+which is harmless because they already hold their words.
+The rehome unit samples the drained state one cycle after acceptance stopped, so that a term accepted at
+that edge is seen.
+
+Stream-out reads every slot once, in slot order, and sends the valid words inside the home box as records.
+The import packets behind STEP are held until stream-out has read every slot, while writebacks go on.
+The step ends when END has been processed, every streamed record has been written back and the job
+machine is idle.
+A job finishes only after its directory command has completed and its position write is queued,
+so at that point the step's directory updates are applied and its writes are in the queue.
+``term_ready`` then rises.
+The first read of the new step at a slot with a queued write returns that write, by waiting or by forwarding.
+A term of the new step that names an arrival of the step finds it, because the insert has completed.
+
+Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run.
+An arrival takes a free slot, which no term can name yet, so gathers are unaffected.
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering rules above, each at the smallest size at which requests collide,
+and ``make model`` runs them.
+"Protocol and throughput models" records their runs, their sizes and what they leave out.
+
+The message model (``model/messages.m``) covers the step protocol between the front end, the rehome unit,
+the directory and the slots.
+It has three atoms (one home, one halo, one held by a neighbour), two slots and one STEP,
+with at most one two-atom term accepted in each step.
+It checks that a term never mixes two steps, that no slot is held by two atoms, that every atom has exactly
+one owner, and that every run reaches the end of the step.
+It leaves out the directory's buckets, moves and stash, configuration packets, resets and packets
+between steps, and its write queue has two entries instead of four.
+
+The bank pipeline model (``model/bank_pipeline.m``) runs one position bank cycle by cycle, once for each
+revision.
+One port sends up to two gathers into a bank of three slots, while the rehome unit makes up to three
+operations (a position update, a delete and an arrival with an insert of up to two moves).
+It checks that every gather returns the newest write accepted before its grant, with the same ID check
+outcome in both revisions, that every resident atom is always in one of its buckets,
+and that a resolved window entry always matches the directory.
+Its directory has three one-entry buckets in one arbitrated bank and no stash,
+the write queue never fills with three operations, so the full-queue stall is not covered,
+and stream-out reads are not modelled.
+
+Writing the models settled these points, which the RTL follows:
+
+- ``term_ready`` rises only once the step's directory commands have completed,
+  not only once its position writes are queued.
+  Otherwise a term of the new step could miss an arrival whose insert is still waiting.
+- Every directory write of an ID cancels its window entry, and a cancel wins over a lookup result in the
+  same cycle as far as the window is concerned.
+- A delete or a move takes the directory bank pair, and lookups of that pair retry,
+  so a lookup never reads an entry in the cycle in which it is written.
+- A write that enters the queue in the cycle of a grant is ordered after that gather,
+  and with several queued writes to one slot the forward takes the newest.
+
+The message model also fixed the order of a step.
+In an earlier version the import packets after STEP were processed at once.
+A DELETE then freed a slot, an arrival took it before stream-out got there, and stream-out sent the
+arrival to the integrator although its position already belonged to the new step.
+So the step's import packets wait until stream-out has read every slot, and position words carry no step
+mark (bit 127 stays spare).
+The old order stays in the model behind the constant ``IMPORT_AT_STEP``, and ``make -C model broken``
+checks that each such altered copy of a model still fails as it should.
+
+Memories
+--------
+
+All 20 macros are the kit's single-port fakeram.
+Each sits behind a wrapper with our own simulation model, because the kit's model ORs a write into the old
+word.
+
+================= ===================== ===== =====================================================
+Memory            Macro                 Count Word
+================= ===================== ===== =====================================================
+Position bank     ``fakeram_256x128``   8     Position 95:0, ID 117:96, type 125:118, valid 126,
+                                              spare 127 (written 0)
+Velocity bank     ``fakeram_256x64``    8     Velocity x 20:0, y 41:21, z 62:42,
+                                              slot in use 63
+Directory bank    ``fakeram_256x64``    4     Two 32-bit entries, entry 0 in 31:0, entry 1 in 63:32
+================= ===================== ===== =====================================================
+
+Slots follow a cyclic interleave: slot ``s`` lives in bank ``s mod 8`` at row ``s div 8``,
+and its position and velocity sit at the same bank and row.
+Atoms loaded in ID order into an empty table therefore land in consecutive banks,
+and a term along a chain reads four different banks.
+Whether an atom is home or halo follows from its position and the box, so it needs no stored bit.
+
+The free map is bit 63 of every velocity word, set while the slot holds an atom.
+The search reads one row of all eight velocity banks in a cycle in which they are otherwise idle,
+and checks the eight bits in the next cycle, so it is split over two cycles.
+The lowest free bank of the row becomes the candidate, which waits until an arrival takes it,
+and the same row is then read again.
+An empty map thus hands out slots 0, 1, 2 and on, visiting the banks in turn.
+A count of used slots tells the rehome unit when no slot is free.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs everything but the network side of the link interface.
+The links, their credit counters and the network side of the two asynchronous FIFOs run on ``clk_net``.
+The two clocks are asynchronous.
+Each FIFO passes Gray-coded pointers through two-stage synchronizers (``hb_sync``),
+and the constraints bound each pointer crossing by a maximum delay of one network period (0.8 ns),
+so that the bits of a pointer arrive within one sampling period of each other.
+
+Each reset is asserted asynchronously, released through a synchronizer in its own domain and then used
+synchronously, because the kit's scan flops have no asynchronous reset.
+There are four synchronizers: each reset in its own domain, and each reset again in the other domain,
+where it holds that domain's side of the link interface.
+Link logic that keeps running through the other domain's reset takes that reset through a further
+register, so that no flop of it samples a reset in the cycle in which it asserts.
+
+What each reset does alone is given in "Home buffer interface", section Resets.
+The design follows from one fact.
+The credit counters and the two FIFOs mirror state that the network interface keeps outside the block,
+and ``rst_net_n`` resets that state too.
+If a core reset alone restored the export credit count to 4 while the network interface still held four
+flits, the interface would overflow, and a flush could cut an atom between its two flits (R6).
+So the credit counters and both pointers of each FIFO reset only with the network reset,
+each pointer from the copy of ``rst_net_n`` in its own domain, and never on one side alone.
+After a network reset each side holds its link logic until the other side's pointers are seen at zero.
+A core reset alone leaves the pointers and the framing running.
+The import side then reads flits, drops them in whole packets and returns their credits,
+and the export side finishes a packet that it has started.
+
+The core side takes its copy of the network reset through a single register, because it must stop reading
+the import FIFO before a pointer reset or the first new flit can reach it.
+The first new flit is written at least three ``clk_net`` edges after the reset asserts,
+so this holds as long as the ``clk_core`` period is less than 1.5 times the ``clk_net`` period
+(1.2 ns at the 0.8 ns network clock).
+
+The synchronized core reset asserts with the pin, and it gates ``term_ready``, ``tuple_valid``,
+``intg_out_valid`` and ``intg_wb_ready`` directly, so no core port takes or offers a transfer from the first
+edge of a core reset, before the registers behind it have cleared.
+
+A core reset also clears the valid bits of the directory and position words and the in-use bits of the
+velocity words.
+The flip-flop state clears at once, but the SRAM words need a 256-cycle sweep after release,
+one row of every bank per cycle.
+``term_ready`` and ``intg_wb_ready`` stay low until the sweep ends.
+
+Test
+----
+
+Scan replaces every flop except the synchronizer stages.
+The scan flops are swapped in at the floorplan, so that placement and timing see the scan mux,
+and the chains are stitched by location after global placement.
+Each domain's flops are ordered in a serpentine over 10 um bands of the die and cut into equal chains.
+The kit's scan flop has only an inverted output, so every chain inverts at each stage.
+There are nine chains.
+Chains 0 to 7 run on ``clk_core`` and chain 8 on ``clk_net``, so no chain crosses a domain,
+and no chain ends on a synchronizer stage.
+In scan shift both clocks run at 10 ns (100 MHz).
+
+Clock gates sit behind ``hb_clock_gate`` on the storage of the assembly entries, the tuple output, the write
+queue, the rehome job register, the stream-out buffer and the FIFOs.
+The gate's test enable is driven from ``scan_en``, so every gated flop shifts.
+``test_mode`` makes each reset synchronizer pass its reset pin straight through,
+so that the tester controls the reset of every flop.
+
+Throughput and the sustained workload
+-------------------------------------
+
+The peak is one term a cycle.
+Four ports give four reads a cycle, and eight banks can each serve one.
+The sustained figure falls below the peak for three reasons:
+reads that collide in one bank, directory lookups that collide in one bank pair,
+and bank cycles taken by the rehome unit.
+Loading atoms in ID order puts the four atoms of a term along a chain in four banks,
+the reuse window keeps the directory well below its two lookups a cycle,
+and rehome traffic falls mostly between gather phases.
+Collisions that remain are absorbed by the assembly buffer, whose depth lets later terms overtake a term
+that waits.
+
+The cycle model (``model/cycle_model.py``) predicts the figure ahead of the RTL.
+It feeds the 4,031 proper dihedrals of a protein-like topology of 1,536 atoms, loaded in ID order,
+through the stage latencies of the table above, with the directory at the rate that it really reaches
+and a share of bank and directory cycles taken by the rehome unit.
+These are its figures with one request offered per port, as in the RTL,
+from "Protocol and throughput models", section Throughput (seed 1).
+
+========== ======== ================ ===============
+ASM_DEPTH  Rehome   Round-robin      Oldest first
+========== ======== ================ ===============
+6          5%       0.756            0.807
+8          0%       0.755            0.869
+8          5%       0.724            0.818
+12         5%       0.698            0.820
+========== ======== ================ ===============
+
+With round-robin, a deeper buffer makes things worse.
+Along a chain consecutive terms read the same banks shifted by one, so a younger term's request often wins
+the bank that an older one waits for, and the older term holds its assembly entry longer.
+Granting the oldest request first removes this, and the figure then no longer depends on the depth from 6
+upwards.
+Offering each port's two oldest requests adds about 0.025 but needs a second arbitration pass in the
+one-cycle grant, so the RTL offers one.
+
+The RTL grants the oldest request and sets ``ASM_DEPTH`` to 8, which gives 0.818 in the cycle model at 5%
+rehome, a margin of 0.07.
+The specification accepts a depth from 6 to 12 once the first synthesis gives the area,
+so 8 stays open until then.
+At 6 the specification allows the figure to fall to 0.65, but both revisions must meet 0.75 on the
+testbench's workload, so a smaller depth is taken only if the workload run still meets it.
+
+The figure that counts is measured by the testbench's workload run (``+test=workload``).
+It loads a protein of four chains of 30 residues in ID order and streams its bonds, angles,
+dihedrals and impropers in that order with ``term_valid`` and ``tuple_ready`` always high,
+while water and ions from the neighbours, an eighth as many atoms again, arrive on the import link.
+The window runs over the four-atom terms less 64 at each end, and the run reports
+``terms_per_cycle``, the four-atom terms accepted per cycle over it, which is the specification's goal
+``bench_terms_per_cycle``.
+A step follows, so that the same run gives the switching activity of the rehome unit for power analysis.
+
+Floorplan
+---------
+
+We count utilization as the sign-off command does: standard cells, taps and macros over the core area.
+The core runs the full width of the die and stops one row (0.27 um) short of the top and bottom edges,
+so that the outer rails get their via stacks.
+The figures below are the plan's estimates until the first synthesis and placement measure them.
+The floorplan script derives the die from the synthesized netlist's own cell area in the same way.
+
+========================================= =================== ==========================================
+Item                                      Area (um2)          Source
+========================================= =================== ==========================================
+Cells and taps, synthesized with scan     about 7,800         estimate, about 37,500 cells
+20 macros                                 19,663              kit LEF, 16.72 x 84 and 16.72 x 42 um
+Core at 50%                               about 54,900        (7,800 + 19,663) / 0.5
+========================================= =================== ==========================================
+
+A 1.6:1 landscape outline of 54,900 um2 is about 296 um wide and 185 um high.
+After the final drop the logic grows by about 8%, to about 8,400 um2, and the same outline is then
+about 51% full with macros counted.
+The specification's 54% after the drop is the 50% starting figure scaled by that 8%,
+which is how a standard-cell-only count behaves, so we report both figures for each revision (R14).
+Counting standard cells alone at 50% would have given a core of about 238 by 148 um.
+A position column of two 84 um banks does not fit in 148 um, so that outline was not an option.
+
+The 37,500 cells at synthesis grow to about 49,000 as placed, with timing repair, the clock tree and the
+hold buffers at the 1,992 SRAM inputs.
+The split by unit is the plan's estimate.
+
+=============================================================== ======================
+Unit                                                            Cells at synthesis
+=============================================================== ======================
+Assembly buffer, ``ASM_DEPTH`` = 8 (about 900 per entry)        7,000
+Crossbar, bank output and port registers                        3,700
+Bank grant, write queue                                         3,000
+Front end, reuse window                                         4,000
+Directory control, stash, moves                                 1,500
+Midpoint filter and tuple output                                5,000
+Rehome unit, free map, stream buffers                           8,500
+Link interface, FIFOs, configuration                            4,800
+Total                                                           about 37,500
+=============================================================== ======================
+
+Keep-out
+~~~~~~~~
+
+The node's process and thermal monitor takes a 25 by 25 um keep-out centred a third of the way in from the
+west edge and at mid-height, about x 86 to 111 and y 80 to 105.
+It has no cells and no routing on M1 to M4, and the rows within 1 um of it are cut.
+The top level places the monitor there because the crossbar hub around it is the centre of the position
+banks and of the switching power, which makes it the node's hot spot.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Every macro column is full height, with two stacks of 84 um on either side of a 12 um routing gap at
+mid-height, in line with the keep-out.
+A position column holds one bank in each stack, and the directory column and each velocity column hold two
+42 um macros in each stack.
+That makes 180 um of the 185, and the rest is the margin at the top and bottom.
+The stacks sit on a 2.16 um grid, common to the rows and the M4 tracks, so that the macro pins are on track.
+Channels in which cells sit are at least 14 um wide, so that their rows get taps,
+and the rows are cut 1 um from every macro.
+
+The macro pins are on the macro's west side in R0, so a column whose pins face east is placed MY.
+No macro is rotated, and every macro sits on the placement grid.
+The positions below follow from the estimated die.
+The script sets the channel widths and derives the columns from the die and the keep-out.
+
+======== ================ ======================== ======= ==========================================
+Column   x (um)           Macros                   Orient  Pins face
+======== ================ ======================== ======= ==========================================
+C1       0 to 16.7        position 0, 1            MY      east, into a channel of about 23 um
+C2       40 to 56.7       position 2, 3            MY      east, into the hub (29.5 um to the keep-out)
+keep-out 86 to 111        none
+C3       125 to 141.7     position 4, 5            R0      west, into the hub (14 um from the keep-out)
+C4       155.7 to 172.4   position 6, 7            R0      west, into a 14 um channel
+D        172.4 to 189.2   directory 0 to 3         MY      east, into the front end
+V1       245 to 261.7     velocity 0 to 3          R0      west, into the rehome unit
+V2       261.7 to 278.4   velocity 4 to 7          MY      east, into a 17.6 um channel
+======== ================ ======================== ======= ==========================================
+
+The crossbar hub fills the space between C2 and C3 around the keep-out.
+The front end and directory control sit in the north half of the 56 um channel between D and V1,
+under the term pins, and the rehome unit and the link FIFOs in its south half, over the link pins.
+The strip east of V2 holds the integrator port registers.
+
+Pins
+~~~~
+
+Each group is spread evenly over its span, in port order, on the routing tracks.
+North and south pins are on M5 and east and west pins on M4.
+
+======= ================================================= ===================================
+Edge    Pins                                              Span
+======= ================================================= ===================================
+north   ``tuple_*`` (458)                                 between C2 and C3
+north   ``term_*`` (130)                                  between D and V1
+south   ``imp_*``, ``clk_net``, ``rst_net_n``, ``exp_*``  between D and V1
+        (262)
+east    ``intg_out_*`` (194)                              upper half
+east    ``intg_wb_*`` (194)                               lower half
+west    ``clk_core``, ``rst_core_n``, ``scan_en``,        the mid-height gap of C1
+        ``test_mode``, ``scan_in``, ``scan_out`` (22)
+======= ================================================= ===================================
+
+Each group sits over the logic that drives or receives it, and no pin lies over a macro.
+The tuple pins need 458 sites in about 66 um, which is three M5 tracks a pin.
+The west pins use the gap in C1 because C1 is otherwise full height.
+
+Layers
+~~~~~~
+
+Signals use M1 to M7 (the router takes M2 to M7 for signals and M4 to M7 for clocks), and power uses M8
+and M9.
+The grid has M1 and M2 rails and M9 straps 1.6 um wide at a 10.8 um pitch, with a via stack from M2 to M9
+at each crossing, kept to two cuts wide so that it leaves most of the M3 to M7 tracks under the strap free.
+The M9 straps are the block's supply pins.
+M8 runs along the rails, so over the rows an M8 strap would either cover a rail of the other net or need a
+wall of vias down to its own rail, which would block M3 to M7.
+M8 straps are therefore placed only over the macro columns, 0.24 um wide at a 7.68 um pitch, where they tie
+the M9 straps together.
+At the 10.8 um pitch every 16.7 um macro has at least one VDD and one VSS strap over it, and its M4 supply
+stripes are tied up to M9 where the straps cross them.
+The crossbar buses cross the keep-out and the macro columns on M5 to M7 and pass through the mid-height
+gaps on the lower layers.
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds the placed database to the utilization, the
+keep-out, the macro placement and orientation, the pin edges and the routing layers above.
+The final revision starts from the base revision's floorplan database,
+so the die, pins and macros are the same by construction, and a script compares the two placed databases.
+
+Timing
+------
+
+The core period is 937.5 ps, which leaves 909 ps after the 28 ps setup uncertainty.
+Setup is checked at the slow corner (0.63 V, 100 C) with 5% OCV, and hold at the slow and fast corners with
+10 ps uncertainty.
+
+The fakeram has a typical view only, so its figures carry a 10% derate at every corner.
+Its 218 ps read becomes 240 ps and its 50 ps setup and hold become 55 ps.
+Every figure on an SRAM path is therefore an estimate resting on a typical-only model.
+
+The 1,992 SRAM inputs each need 65 ps of hold (55 ps and the 10 ps uncertainty), which is about five hold
+buffers each if nothing is done (R12).
+The SRAM clock pins are taken off the tree builder's macro tree and hung on their own branch of the register
+tree, about 50 ps ahead of the flops that drive them.
+This covers most of the hold requirement, and it moves 50 ps from the paths into the SRAMs to the paths out
+of them.
+The remaining hold buffers are budgeted in the 49,000 placed cells, and the first clock-tree run is to
+record their count.
+
+=================================================== =================================================
+Path                                                What it holds
+=================================================== =================================================
+Port queue head to the position SRAM address        compare with four write queue slots, AND-OR over
+                                                    the registered age order, row select, 55 ps
+                                                    setup, 50 ps less for the clock advance
+Position SRAM to the bank output register           240 ps read, 50 ps earlier by the clock advance,
+                                                    22-bit ID compare
+Bank output register to the port register           up to about 170 um from C1, an AND-OR of eight
+                                                    words with a select registered a cycle ahead
+Assembly candidate to midpoint stage 8              ``ASM_DEPTH``-way AND-OR of 416 bits, then
+                                                    32-bit subtractions
+Term register to the directory SRAM address         64 compares of 22 bits, allocation, lane pick,
+                                                    hash, pair arbitration, 55 ps setup, 50 ps less
+                                                    for the clock advance
+Free map search                                     split over two cycles
+=================================================== =================================================
+
+The final revision adds a 2:1 select on the way from the crossbar to the assembly buffer,
+about 8% more logic on the tightest path of the block, and must fit the same placement.
+So the base revision closes that path with the select's delay and its select-line buffering still in hand,
+and this margin is to be measured when the final revision is first synthesized.
+Long paths are moved into the RTL before the first full pass, until the placed slack at the slow corner,
+with scan, clock gates, OCV and uncertainty, is within 5% of the period.
+
+SLVT cells may make up at most 35% of the cells.
+Synthesis maps flops, ties and buffers to LVT and reports the SLVT share.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the external delay on every port of an interface, in and out, counted from the mean clock
+arrival at the registers.
+The registers at the ports must have their clock within the sign-off command's ASAP7 skew limit
+(5% of the period or 30 ps) of that mean arrival.
+
+================================ ========= ============ ==================
+Interface                        Clock     External     Left inside
+================================ ========= ============ ==================
+Term input                       core      470 ps       439 ps
+Tuple output                     core      330 ps       579 ps
+Integrator stream-out, writeback core      375 ps       534 ps
+Import and export links          net       360 ps       412 ps
+Every other port                 its own   40%          60% less 28 ps
+================================ ========= ============ ==================
+
+The inside figure is the period less the uncertainty and the external delay.
+The term input has the least, so ``term_ready`` comes straight from a register and ``term_data`` goes
+straight into the term register, with the window compare a cycle later.
+In scan shift every port has 40% of the 10 ns period outside.
