@@ -62,15 +62,15 @@ tuple_ready in    1         The bonded-force pipeline accepts it
 tuple_data  out   456       The tuple below
 =========== ===== ========= ===========================================================
 
-============== ============ =============================================================
-Bits           Field        Meaning
-============== ============ =============================================================
-104k+95:104k   position k   x in bits 31:0, y in 63:32, z in 95:64 of the atom's 96 bits
-104k+103:104k+96 type k     Atom type of atom k
-445:416        term_id      As accepted
-453:446        type         As accepted
-455:454        count        As accepted
-============== ============ =============================================================
+================ ============ =============================================================
+Bits             Field        Meaning
+================ ============ =============================================================
+104k+95:104k     position k   x in bits 31:0, y in 63:32, z in 95:64 of the atom's 96 bits
+104k+103:104k+96 type k       Atom type of atom k
+445:416          term_id      As accepted
+453:446          type         As accepted
+455:454          count        As accepted
+================ ============ =============================================================
 
 Atom fields beyond the count are zero.
 Every accepted term gives exactly one tuple or none.
@@ -215,26 +215,26 @@ All registers are 32 bits wide and are reached through CFG_WRITE and CFG_READ.
 A read of an address that is not listed returns 0, and a write to it, or to a read-only register, has no effect.
 Counters wrap at 2^32. A core reset sets every register to its reset value.
 
-======= ================= ===== ============ ============================================================
-Address Name              Access Reset       Meaning
-======= ================= ===== ============ ============================================================
-0x00    box_lo_x          RW    0            Lower bound of the home box, x
-0x01    box_lo_y          RW    0            Lower bound, y
-0x02    box_lo_z          RW    0            Lower bound, z
-0x03    box_size_m1_x     RW    0xFFFFFFFF   Box size minus one, x
-0x04    box_size_m1_y     RW    0xFFFFFFFF   Box size minus one, y
-0x05    box_size_m1_z     RW    0xFFFFFFFF   Box size minus one, z
-0x08    status            RW1C  0            Bit 0: an arrival was dropped (sticky, write 1 to clear).
-                                             Bit 1: a step is active (read only)
-0x10    terms_accepted    RO    0            Terms accepted at the term input
-0x11    tuples_sent       RO    0            Tuples sent
-0x12    terms_filtered    RO    0            Terms whose midpoint lies outside the home box
-0x13    terms_failed      RO    0            Terms with an unknown ID or a failed ID check
-0x14    arrivals_dropped  RO    0            ATOM packets dropped for want of a directory entry or slot
-0x15    atoms_exported    RO    0            ATOM packets sent on the export link
-0x16    atoms_resident    RO    0            Atoms now resident
-0x17    steps             RO    0            Steps started
-======= ================= ===== ============ ============================================================
+======= ================= ====== ============ ============================================================
+Address Name              Access Reset        Meaning
+======= ================= ====== ============ ============================================================
+0x00    box_lo_x          RW     0            Lower bound of the home box, x
+0x01    box_lo_y          RW     0            Lower bound, y
+0x02    box_lo_z          RW     0            Lower bound, z
+0x03    box_size_m1_x     RW     0xFFFFFFFF   Box size minus one, x
+0x04    box_size_m1_y     RW     0xFFFFFFFF   Box size minus one, y
+0x05    box_size_m1_z     RW     0xFFFFFFFF   Box size minus one, z
+0x08    status            RW1C   0            Bit 0: an arrival was dropped (sticky, write 1 to clear).
+                                              Bit 1: a step is active (read only)
+0x10    terms_accepted    RO     0            Terms accepted at the term input
+0x11    tuples_sent       RO     0            Tuples sent
+0x12    terms_filtered    RO     0            Terms whose midpoint lies outside the home box
+0x13    terms_failed      RO     0            Terms with an unknown ID or a failed ID check
+0x14    arrivals_dropped  RO     0            ATOM packets dropped for want of a directory entry or slot
+0x15    atoms_exported    RO     0            ATOM packets sent on the export link
+0x16    atoms_resident    RO     0            Atoms now resident
+0x17    steps             RO     0            Steps started
+======= ================= ====== ============ ============================================================
 
 A box write takes effect within four cycles of the CFG_WRITE being processed.
 Terms that are in the filter at that time may be judged against either box, so the network interface
