@@ -1,12 +1,12 @@
 // Position bank: one-cycle grant, SRAM, ID check and bank output register.
 // Each cycle the bank serves one access in the order sweep, stream-out read, write-queue head, gathers.
-// Gathers are granted round-robin among the port heads that target this bank and have no queued write.
+// Among the port heads that target this bank and have no queued write, the oldest term is granted.
+// The age order of the heads comes precomputed from a register, so the grant is one AND-OR.
 // The read word is registered every cycle, so its register follows the SRAM output one cycle later.
 module hb_bank
   import hb_pkg::*;
 (
   input  logic              clk,
-  input  logic              reset,
 
   input  logic              sweep_active,
   input  logic [ROW_W-1:0]  sweep_row,
@@ -20,6 +20,7 @@ module hb_bank
   input  logic [PORTS-1:0]  request,
   input  logic [ROW_W-1:0]  request_row [PORTS],
   input  logic [ID_W-1:0]   request_id [PORTS],
+  input  logic [PORTS-1:0]  older [PORTS],
   output logic [PORTS-1:0]  grant,
 
   output logic [WORD_W-1:0] word,
@@ -28,10 +29,7 @@ module hb_bank
 
   logic              write;
   logic              busy;
-  logic [PORTS-1:0]  priority_mask;
-  logic [PORTS-1:0]  masked;
-  logic [PORTS-1:0]  candidates;
-  logic [PORTS-1:0]  grant_shifted;
+  logic [PORTS-1:0]  passed;
   logic [ROW_W-1:0]  address;
   logic [WORD_W-1:0] read_data;
   logic [ID_W-1:0]   expected_id;
@@ -42,19 +40,17 @@ module hb_bank
   assign write = sweep_active || queue_write_taken;
   assign busy = sweep_active || stream_read || queue_write;
 
-  // round-robin among the port heads
-  assign masked = request & priority_mask;
-  assign candidates = (masked != '0) ? masked : request;
-  assign grant = busy ? '0 : (candidates & (~candidates + 1'b1));
-  assign grant_shifted = grant << 1;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      priority_mask <= '1;
-    end else if (grant != '0) begin
-      priority_mask <= ~(grant_shifted - 1'b1);
+  // oldest request first
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      passed[k] = 1'b0;
+      for (int j = 0; j < PORTS; j++) begin
+        passed[k] = passed[k] || (request[j] && older[j][k]);
+      end
     end
   end
+
+  assign grant = busy ? '0 : (request & ~passed);
 
   // address select
   always_comb begin

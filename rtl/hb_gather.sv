@@ -1,6 +1,7 @@
 // Gather unit: reads the atoms of each pushed term from the eight position banks, assembles the
 // tuple and passes it through the midpoint filter. Port k queues atom k of every term in order,
-// each bank grants one access a cycle, and the crossbar brings each read word to its port.
+// each bank grants one access a cycle to the oldest term among the port heads, and the crossbar
+// brings each read word to its port.
 // The banks also serve the reset sweep, the write queue of the rehome unit and stream-out reads.
 module hb_gather
   import hb_pkg::*;
@@ -53,6 +54,8 @@ module hb_gather
   localparam int QUEUE_DEPTH = 4;
   localparam int OUTPUT_DEPTH = 3;
   localparam int BANK_W = $clog2(BANKS);
+  localparam int SEQUENCE_W = ENTRY_W + 1;
+  localparam int PAIRS = PORTS * (PORTS - 1) / 2;
 
   // port heads
   logic [PORTS-1:0]   queue_space;
@@ -64,6 +67,23 @@ module hb_gather
   logic [ROW_W-1:0]   head_row [PORTS];
   logic [PORTS-1:0]   head_blocked;
   logic [PORTS-1:0]   port_grant;
+
+  // age order
+  logic [SEQUENCE_W-1:0] push_sequence;
+  logic [SEQUENCE_W-1:0] head_sequence [PORTS];
+  logic [PORTS-1:0]      following_valid;
+  logic [SEQUENCE_W-1:0] following_sequence [PORTS];
+  logic [PORTS-1:0]      head_load;
+  logic [PAIRS-1:0]      head_first;
+  logic [PAIRS-1:0]      first_after_load_first;
+  logic [PAIRS-1:0]      first_after_load_second;
+  logic [PAIRS-1:0]      first_after_load_both;
+  logic [PAIRS-1:0]      head_first_next;
+  logic [PORTS-1:0]      older [PORTS];
+  logic [PORTS-1:0]      oldest;
+  logic [SEQUENCE_W-1:0] oldest_sequence;
+  logic [SEQUENCE_W-1:0] lag;
+  logic                  sequence_space;
 
   // banks
   logic [PORTS-1:0]   bank_request [BANKS];
@@ -105,7 +125,8 @@ module hb_gather
 
     hb_gather_queue #(
       .DEPTH(QUEUE_DEPTH),
-      .ENTRY_W(ENTRY_W)
+      .ENTRY_W(ENTRY_W),
+      .SEQUENCE_W(SEQUENCE_W)
     ) u_queue (
       .clk(clk),
       .reset(reset),
@@ -113,11 +134,15 @@ module hb_gather
       .push_slot(push_slot[k]),
       .push_id(push_id[k]),
       .push_entry(push_entry),
+      .push_sequence(push_sequence),
       .space(queue_space[k]),
       .head_valid(head_valid[k]),
       .head_slot(head_slot[k]),
       .head_id(head_id[k]),
       .head_entry(head_entry[k]),
+      .head_sequence(head_sequence[k]),
+      .following_valid(following_valid[k]),
+      .following_sequence(following_sequence[k]),
       .pop(port_grant[k])
     );
 
@@ -130,6 +155,7 @@ module hb_gather
     end
 
     assign head_blocked[k] = (write_match != '0);
+    assign head_load[k] = !head_valid[k] || port_grant[k];
   end
 
   assign idle = (head_valid == '0);
@@ -150,6 +176,91 @@ module hb_gather
     end
   end
 
+  // Age order of the port heads. Every push takes the next sequence number, and for each pair of
+  // ports the order of next cycle's heads is prepared for each case of which heads reload, so
+  // that the grant only selects among ready results. A newly pushed request is younger than every
+  // head, and a tie between two atoms of one term goes to the lower port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_sequence <= '0;
+    end else if (push_valid) begin
+      push_sequence <= push_sequence + 1'b1;
+    end
+  end
+
+  function automatic logic not_younger(input logic [SEQUENCE_W-1:0] first,
+                                       input logic [SEQUENCE_W-1:0] second);
+    logic [SEQUENCE_W-1:0] distance;
+    distance = second - first;
+    return !distance[SEQUENCE_W-1];
+  endfunction
+
+  always_comb begin
+    int p;
+    p = 0;
+    for (int j = 0; j < PORTS; j++) begin
+      for (int k = j + 1; k < PORTS; k++) begin
+        first_after_load_first[p] = following_valid[j]
+                                    && not_younger(following_sequence[j], head_sequence[k]);
+        first_after_load_second[p] = !following_valid[k]
+                                     || not_younger(head_sequence[j], following_sequence[k]);
+        first_after_load_both[p] = !following_valid[k]
+                                   || (following_valid[j]
+                                       && not_younger(following_sequence[j], following_sequence[k]));
+        case ({head_load[j], head_load[k]})
+          2'b00: head_first_next[p] = head_first[p];
+          2'b10: head_first_next[p] = first_after_load_first[p];
+          2'b01: head_first_next[p] = first_after_load_second[p];
+          default: head_first_next[p] = first_after_load_both[p];
+        endcase
+        p++;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_first <= head_first_next;
+  end
+
+  always_comb begin
+    int p;
+    p = 0;
+    for (int j = 0; j < PORTS; j++) begin
+      older[j][j] = 1'b0;
+      for (int k = j + 1; k < PORTS; k++) begin
+        older[j][k] = head_first[p];
+        older[k][j] = !head_first[p];
+        p++;
+      end
+    end
+  end
+
+  // Pushes wait while the oldest head is half the sequence range behind, because the modulo
+  // compare is exact only within that range. Terms of fewer atoms can pass a head that waits for
+  // its bank, so the range is not bounded by ASM_DEPTH alone.
+  always_comb begin
+    oldest_sequence = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      oldest[k] = head_valid[k];
+      for (int j = 0; j < PORTS; j++) begin
+        if (j != k) begin
+          oldest[k] = oldest[k] && (!head_valid[j] || older[k][j]);
+        end
+      end
+      oldest_sequence = oldest_sequence | ({SEQUENCE_W{oldest[k]}} & head_sequence[k]);
+    end
+  end
+
+  assign lag = push_sequence + SEQUENCE_W'(push_valid) - oldest_sequence;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sequence_space <= 1'b1;
+    end else begin
+      sequence_space <= (head_valid == '0) || !lag[SEQUENCE_W-1];
+    end
+  end
+
   // sweep, write-queue head and stream-out accesses
   assign write_word = sweep_active ? '0 : wq_word[0];
 
@@ -166,7 +277,6 @@ module hb_gather
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     hb_bank u_bank (
       .clk(clk),
-      .reset(reset),
       .sweep_active(sweep_active),
       .sweep_row(sweep_row),
       .stream_read(stream_read[b]),
@@ -178,6 +288,7 @@ module hb_gather
       .request(bank_request[b]),
       .request_row(head_row),
       .request_id(head_id),
+      .older(older),
       .grant(bank_grant[b]),
       .word(bank_word[b]),
       .id_ok(bank_id_ok[b])
@@ -231,7 +342,7 @@ module hb_gather
   );
 
   assign asm_free_valid = asm_free_ready;
-  assign push_ready = asm_free_ready && (queue_space == '1);
+  assign push_ready = asm_free_ready && (queue_space == '1) && sequence_space;
 
   // midpoint filter
   for (genvar k = 0; k < PORTS; k++) begin : gen_read_position

@@ -1,30 +1,37 @@
-// In-order request queue of one crossbar port, oldest request in its own register
+// In-order request queue of one crossbar port, oldest request in its own register.
+// The push sequence of the entry behind the head is shown so that the age order of the
+// port heads can be worked out a cycle ahead.
 module hb_gather_queue
   import hb_pkg::*;
 #(
   parameter int DEPTH = 4,
-  parameter int ENTRY_W = 3
+  parameter int ENTRY_W = 3,
+  parameter int SEQUENCE_W = 4
 ) (
-  input  logic               clk,
-  input  logic               reset,
+  input  logic                  clk,
+  input  logic                  reset,
 
-  input  logic               push,
-  input  logic [SLOT_W-1:0]  push_slot,
-  input  logic [ID_W-1:0]    push_id,
-  input  logic [ENTRY_W-1:0] push_entry,
-  output logic               space,
+  input  logic                  push,
+  input  logic [SLOT_W-1:0]     push_slot,
+  input  logic [ID_W-1:0]       push_id,
+  input  logic [ENTRY_W-1:0]    push_entry,
+  input  logic [SEQUENCE_W-1:0] push_sequence,
+  output logic                  space,
 
-  output logic               head_valid,
-  output logic [SLOT_W-1:0]  head_slot,
-  output logic [ID_W-1:0]    head_id,
-  output logic [ENTRY_W-1:0] head_entry,
-  input  logic               pop
+  output logic                  head_valid,
+  output logic [SLOT_W-1:0]     head_slot,
+  output logic [ID_W-1:0]       head_id,
+  output logic [ENTRY_W-1:0]    head_entry,
+  output logic [SEQUENCE_W-1:0] head_sequence,
+  output logic                  following_valid,
+  output logic [SEQUENCE_W-1:0] following_sequence,
+  input  logic                  pop
 );
 
   localparam int BODY = DEPTH - 1;
   localparam int POINTER_W = (BODY > 1) ? $clog2(BODY) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam int REQUEST_W = ENTRY_W + ID_W + SLOT_W;
+  localparam int REQUEST_W = SEQUENCE_W + ENTRY_W + ID_W + SLOT_W;
 
   logic [REQUEST_W-1:0] push_request;
   logic [REQUEST_W-1:0] head;
@@ -37,14 +44,18 @@ module hb_gather_queue
   logic                 body_read;
   logic                 body_write;
 
-  assign push_request = {push_entry, push_id, push_slot};
-  assign {head_entry, head_id, head_slot} = head;
+  assign push_request = {push_sequence, push_entry, push_id, push_slot};
+  assign {head_sequence, head_entry, head_id, head_slot} = head;
 
   // the head register is empty only when the body is empty too
   assign body_empty = (count <= COUNT_W'(1));
   assign head_load = !head_valid || pop;
   assign body_read = head_load && !body_empty;
   assign body_write = push && !(head_load && body_empty);
+
+  // next in line
+  assign following_valid = !body_empty;
+  assign following_sequence = body[read_pointer][REQUEST_W-1 -: SEQUENCE_W];
 
   // head
   always_ff @(posedge clk) begin
