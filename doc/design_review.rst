@@ -162,3 +162,47 @@ Results are kept with the runs, not here.
        with the standard-cell figure reported beside it.
      - Floorplan check: utilization with macros counted must be 50% within one point,
        and the standard-cell figure is reported beside it.
+
+Changes after the first review
+------------------------------
+
+The changes made while the RTL was written (oldest-first bank grant, the free map in the velocity words,
+one stash compare for both bank pairs, the four-column reuse window, the step order of the import packets,
+the reset gating of the core handshakes and the link's release rule) were reviewed in the same way by a
+reviewer who had no part in them, with the requirements, the plan, these documents and the RTL.
+The cases that held included starvation under oldest-first grant, assembly and queue deadlock, stash
+occupancy in front of the workload, repeated IDs in one term, 10-bit cancel matches, the free-map search
+mixed with stream-out, and resets in every phase of a step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Nodes A and B export atoms to each other. B processes no import packet until its stream-out has read
+       every slot, so its import FIFO fills and its credits stop. A's writebacks that export then wait for
+       export space, ``intg_wb_ready`` falls, and an integrator whose ``intg_out_ready`` follows it stops
+       taking records, so A's stream-out never ends. The same holds from B to A.
+     - serious, with such an integrator
+     - The interface requires the integrator to take every record of a step while its writebacks wait.
+     - Not yet covered by a run: no bench run has an integrator that breaks the rule.
+   * - R16
+     - The throughput model behind the oldest-first grant replaces its 16 window entries in order and runs
+       two free lanes, while the RTL uses four columns and issues pending entries one at a time, so the
+       model's margin of 0.07 over 0.75 is not the RTL's.
+     - moderate
+     - The sustained figure is taken from the bench's workload run on the RTL, and the model is brought
+       to the RTL's window rules before it sets ``ASM_DEPTH``.
+     - Testbench run ``workload``.
+   * - R17
+     - A box write inside a step changes ``box_lo`` at once while the rehome unit's upper bound settles over
+       two cycles, so one writeback can be judged against neither box and be exported wrongly.
+     - minor
+     - The interface requires box writes between steps.
+     - The interface rule. No run writes the box inside a step.
+

@@ -127,6 +127,10 @@ During a step, stream-out sends one record for every resident atom whose positio
 in an order that is free. A node with no home atom sends no record in that step.
 The integrator must write back every streamed atom exactly once in the same step, in any order,
 and may start before stream-out ends.
+It must take every record of a step even while its writebacks wait, so ``intg_out_ready`` must not wait for
+``intg_wb_ready``. A writeback that exports an atom can wait for an export credit, which can wait for a
+neighbour that is itself still streaming out, so an integrator that holds its records back could deadlock
+two nodes.
 A writeback whose new position lies in the home box updates the atom's position and velocity.
 A writeback whose new position lies outside it exports the atom on the export link,
 removes it from the directory and frees its slot.
@@ -237,8 +241,9 @@ Address Name              Access Reset        Meaning
 ======= ================= ====== ============ ============================================================
 
 A box write takes effect within four cycles of the CFG_WRITE being processed.
-Terms that are in the filter at that time may be judged against either box, so the network interface
-should write the box between steps.
+Terms that are in the filter at that time may be judged against either box.
+The network interface must write the box between steps, because the home decisions of stream-out
+and writeback are undefined for a step in which the box changes.
 
 Resets
 ------
