@@ -41,7 +41,9 @@ sources+=(sim/*.v tb/*.sv)
 
 mkdir -p "$build/logs"
 echo "building with Verilator"
+# Registers and memories start at random values, as in sign-off's runs, so that a missing reset shows.
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --x-initial unique --x-assign unique \
     -j 2 --top-module home_buffer_tb -Mdir "$build/obj" -o home_buffer_tb \
     "${sources[@]}" > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
@@ -64,7 +66,8 @@ for run in "${runs[@]}"; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 600 "$build/obj/home_buffer_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 600 "$build/obj/home_buffer_tb" +verilator+seed+1 +verilator+rand+reset+2 $run \
+    "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total_seconds=$(echo "$total_seconds + $seconds" | bc)
