@@ -178,7 +178,12 @@ module hb_dir_engine
       edit_entry = new_entry ^ {1'b0, start_half != primary_half, 30'd0};
     end
     edit_word = word[edit_half];
-    edit_word[32*edit_way +: 32] = edit_entry;
+    // Constant part-selects: Yosys makes a variable one a negative shift, which Verilator misreads.
+    if (edit_way) begin
+      edit_word[63:32] = edit_entry;
+    end else begin
+      edit_word[31:0] = edit_entry;
+    end
   end
 
   // revisit check: the next bucket lies in the other half, where path steps of the other parity sit
