@@ -95,14 +95,15 @@ module hb_gather_queue
     end
   end
 
-  // Space leaves out this cycle's pop, so that the grant path does not reach push_ready.
+  // Space is registered, so push_ready stays off the grant path. A pop always leaves room, because a push
+  // only comes with space.
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
       space <= 1'b0;
     end else begin
       count <= count + COUNT_W'(push) - COUNT_W'(pop);
-      space <= (count + COUNT_W'(push)) < COUNT_W'(DEPTH);
+      space <= pop || ((count + COUNT_W'(push)) < COUNT_W'(DEPTH));
     end
   end
 
