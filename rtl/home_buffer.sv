@@ -1,6 +1,6 @@
 // Atom home buffer of one compute node
 module home_buffer #(
-  parameter int ASM_DEPTH = 8
+  parameter int ASM_DEPTH = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
