@@ -8,11 +8,10 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $flow_dir/reports
 
 # Source list
-# design.json names the RTL once it exists. Before that, the package goes first and the rest of rtl/ follows.
-if {[info exists ::env(RTL_LIST)]} {
-  set channel [open $::env(RTL_LIST)]
-  set sources [split [string trim [read $channel]]]
-  close $channel
+# make passes the list from design.json. Without make, design.json is read here, and before it exists the
+# package goes first and the rest of rtl/ follows.
+if {[info exists ::env(RTL_FILES)] && [string trim $::env(RTL_FILES)] ne ""} {
+  set sources $::env(RTL_FILES)
 } elseif {[file exists design.json]} {
   set channel [open design.json]
   set text [read $channel]
@@ -48,7 +47,7 @@ set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
 set dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFLQ* DHL* DLL*}
 
 # Read
-foreach lib [concat $macro_libs $seq_libs] {
+foreach lib [concat $macro_libs $seq_libs $comb_libs] {
   read_liberty -lib $lib
 }
 read_slang --top $top {*}$sources
@@ -61,7 +60,7 @@ opt -purge
 # Readable flop names
 # Bits are split first, so that every flop is named after the register bit it drives (u_gather.port_q[3]_reg).
 splitnets
-yosys rename -wire -suffix _reg t:$_*DFF*
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Map flops and logic
 set dont_use_args {}
@@ -70,11 +69,16 @@ foreach cell $dont_use {
 }
 dfflibmap -liberty [lindex $seq_libs 0] {*}$dont_use_args
 opt -purge
-set abc_args {}
+# ABC maps for delay against the core period, with the platform's speed script and the port load it assumes.
+set channel [open $flow_dir/abc.constr w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.898"
+close $channel
+set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $flow_dir/abc.constr -D 937]
 foreach lib $comb_libs {
   lappend abc_args -liberty $lib
 }
-abc -D 900 {*}$abc_args {*}$dont_use_args
+abc {*}$abc_args {*}$dont_use_args
 
 # Ties, undriven bits and port buffers
 setundef -zero

@@ -1,0 +1,90 @@
+# home_buffer: synthesis and physical flow through placement, models and testbench
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+OUTLINE ?= $(wildcard flow/outline.tcl)
+export TMPDIR ?= /tmp
+
+# design.json names the RTL; before it does, the package and then the rest of rtl/
+RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
+                  rtl/hb_pkg.sv $(filter-out rtl/hb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+export FLOW_DIR THREADS OUTLINE RTL_FILES
+
+OPENROAD := openroad -no_init -exit
+LOGS := $(FLOW_DIR)/logs
+
+.PHONY: all synth floorplan pdn place check early ci model bench FORCE
+all: place
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+pdn: $(FLOW_DIR)/2_2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# Content stamps
+# Each stage depends on a stamp that holds the hash of its inputs and of the settings it reads. The stamp is
+# rewritten only when the hash changes, so a stage reruns on a change of content and never on a new date.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@start=$$(date +%s); $(1) 2>&1 | tee $(LOGS)/$(2).log; status=$$?; \
+	echo "$(2) $$(( $$(date +%s) - start )) s, exit $$status" >> $(FLOW_DIR)/reports/runtime.txt; exit $$status
+endef
+
+OR_COMMON := flow/libraries.tcl flow/platform.tcl
+
+$(FLOW_DIR)/synth.stamp: $(RTL_FILES) FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard design.json) flow/synth.tcl,$(RTL_FILES))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call run_stage,yosys -c flow/synth.tcl,synth)
+
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(OR_COMMON) $(OUTLINE),$(OUTLINE))
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(OR_COMMON),)
+
+$(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/pdn.stamp
+	$(call run_stage,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_2_pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc scripts/check_floorplan.tcl $(OR_COMMON),)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
+	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
+	$(call run_stage,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+
+# Floorplan targets on the placed database
+check: $(FLOW_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed block against the specification's limits
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/home_buffer.toml --early $<
+
+# Continuous integration
+ci:
+	signoff run signoff/home_buffer.toml --only lock,design,bench
+	$(MAKE) early
+
+model:
+	$(MAKE) -C model
+
+bench:
+	tb/run.sh
+
+FORCE:

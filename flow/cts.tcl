@@ -1,0 +1,323 @@
+# Clock tree, SRAM clock branches and timing repair at the slow and fast corners
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set start [clock seconds]
+
+proc stage_fail {message} {
+  puts stderr "ERROR: $message"
+  exit 1
+}
+
+# Libraries at both corners
+# The fakeram views are typical only, so the same view serves both corners and the SDC derates it.
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                      OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                      SEQ_${vt}_${process}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$lib
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+set libraries_read 1
+
+read_db $flow_dir/3_place.odb
+source flow/platform.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+
+set ::hb_free_scan_enable 1
+read_sdc constraints/func.sdc
+
+# SRAM clock pins off the tree
+# The tree builder would put the 20 SRAMs on a macro tree of their own, clocked well ahead of the registers
+# around them. Their clock pins are left open while the tree is built and hung on the register tree below.
+set srams [get_cells -filter "ref_name=~fakeram_*"]
+if {[llength $srams] != 20} {
+  stage_fail "expected 20 SRAMs, found [llength $srams]"
+}
+foreach sram $srams {
+  set clock_pin [[sta::sta_to_db_inst $sram] findITerm clk]
+  if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne "clk_core"} {
+    stage_fail "[get_full_name $sram]/clk is not on clk_core"
+  }
+  $clock_pin disconnect
+}
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed. The platform's average of 51 ohm/um is M2's,
+# and it gave trees far deeper than needed.
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival of a pin in ps, latest over both corners
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc pin_named {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  stage_fail "[get_full_name $cell] has no pin $name"
+}
+
+# Nodes of the tree above a register clock pin, each {arrival net}
+# Nets behind a clock gate and nets of the other polarity are left out.
+proc tree_nodes {pin} {
+  set nodes {}
+  set inverted 0
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      if {!$inverted} {
+        lappend nodes [list 0.0 $net]
+      }
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    switch -glob -- [get_property $cell ref_name] {
+      ICG* {
+        set nodes {}
+        set net [get_nets -of_objects [pin_named $cell CLK]]
+      }
+      BUF* - INV* {
+        if {!$inverted} {
+          lappend nodes [list [clock_arrival $driver] $net]
+        }
+        if {[string match INV* [get_property $cell ref_name]]} {
+          set inverted [expr {!$inverted}]
+        }
+        set net [get_nets -of_objects [pin_named $cell A]]
+      }
+      default {
+        break
+      }
+    }
+  }
+  return $nodes
+}
+
+# SRAM clock branches
+# Each SRAM gets its own buffer, fed from the node of the register tree above its input registers whose
+# arrival puts the SRAM clock pin 50 ps ahead of their mean. That covers most of the SRAM's 50 ps hold
+# requirement and gives the SRAM read paths the same 50 ps. A second pass corrects the first guess of the
+# buffer delay with the one measured.
+set advance 50.0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set branches {}
+set index 0
+foreach sram $srams {
+  set inputs {}
+  foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  set registers {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[$start is_top_level_port]} continue
+    set cell [get_cells -of_objects $start]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      lappend registers [pin_named $cell CLK]
+    }
+  }
+  if {![llength $registers]} {
+    stage_fail "no register drives [get_full_name $sram]"
+  }
+  set sum 0.0
+  set nodes {}
+  foreach pin $registers {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+    lappend nodes {*}[tree_nodes $pin]
+  }
+  set target [expr {$sum / [llength $registers] - $advance}]
+
+  set db_sram [sta::sta_to_db_inst $sram]
+  set clock_pin [$db_sram findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set macro_box [$db_sram getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set outside [expr {round(3.0 * $dbu)}]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set x [expr {[$macro_box xMin] - $outside}]
+  } else {
+    set x [expr {[$macro_box xMax] + $outside}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  dict set branches $sram [dict create buffer $buffer registers $registers nodes [lsort -unique -index 1 $nodes] \
+    target $target delay 25.0 node ""]
+  incr index
+}
+
+foreach pass {1 2} {
+  dict for {sram branch} $branches {
+    set buffer [dict get $branch buffer]
+    set best ""
+    foreach node [dict get $branch nodes] {
+      set error [expr {abs([lindex $node 0] + [dict get $branch delay] - [dict get $branch target])}]
+      if {$best eq "" || $error < $best} {
+        set best $error
+        set chosen $node
+      }
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [sta::sta_to_db_net [lindex $chosen 1]]
+    dict set branches $sram node $chosen
+  }
+  estimate_parasitics -placement
+  dict for {sram branch} $branches {
+    set arrival [clock_arrival [pin_named $sram clk]]
+    dict set branches $sram arrival $arrival
+    dict set branches $sram delay [expr {$arrival - [lindex [dict get $branch node] 0]}]
+  }
+}
+
+set channel [open $reports/cts_sram_clock.rpt w]
+puts $channel [format "%-52s %9s %9s %8s  %s" sram registers_ps sram_ps ahead_ps tap]
+dict for {sram branch} $branches {
+  set mean [expr {[dict get $branch target] + $advance}]
+  set arrival [dict get $branch arrival]
+  puts $channel [format "%-52s %9.1f %9.1f %8.1f  %s" [get_full_name $sram] $mean $arrival \
+    [expr {$mean - $arrival}] [get_full_name [lindex [dict get $branch node] 1]]]
+}
+close $channel
+puts [exec cat $reports/cts_sram_clock.rpt]
+set_dont_touch [get_cells sram_clock_buffer_*]
+set_dont_touch [get_nets sram_clock_*]
+
+# Constraints against the built tree
+# With the tree built, the SDC's port budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+proc worst_slack {side corner} {
+  sta::redirect_string_begin
+  report_worst_slack -$side -corner $corner -digits 1
+  return [lindex [sta::redirect_string_end] end]
+}
+
+proc timing_summary {label} {
+  sta::redirect_string_begin
+  report_tns -digits 1
+  set tns [lindex [sta::redirect_string_end] end]
+  set channel [open $::reports/cts_summary.rpt a]
+  puts $channel [format "%-22s setup slow %7s fast %7s  hold slow %7s fast %7s  tns %9s  %4d s" $label \
+    [worst_slack max slow] [worst_slack max fast] [worst_slack min slow] [worst_slack min fast] $tns \
+    [expr {[clock seconds] - $::start}]]
+  close $channel
+}
+file delete $reports/cts_summary.rpt
+timing_summary "after tree"
+
+# Setup repair
+repair_timing -setup
+timing_summary "after setup repair"
+
+# Hold repair
+# The HB delay cells, which the platform bars with the other xp cells, are freed for hold repair only:
+# each stands for two or three buffers on the SRAM inputs. The 15 ps margin covers the difference between
+# placement estimates and extracted wires, and the block's hold inside the chip.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $delay_cells
+timing_summary "after hold repair"
+
+# Hold buffers on the SRAM inputs
+# A buffer counts when it lies on the chain of new buffers that ends at an SRAM input.
+set hold_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    dict set hold_buffers $inst 1
+  }
+}
+set sram_buffers [dict create]
+set sram_inputs 0
+set buffered_inputs 0
+foreach sram $srams {
+  foreach iterm [[sta::sta_to_db_inst $sram] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    incr sram_inputs
+    set net [$iterm getNet]
+    set chain 0
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![dict exists $hold_buffers [$driver getInst]]} break
+      dict set sram_buffers [$driver getInst] 1
+      incr chain
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$chain} {
+      incr buffered_inputs
+    }
+  }
+}
+set channel [open $reports/cts_sram_hold.rpt w]
+puts $channel "hold buffers, all          [dict size $hold_buffers]"
+puts $channel "hold buffers, SRAM inputs  [dict size $sram_buffers]"
+puts $channel "SRAM inputs                $sram_inputs"
+puts $channel "SRAM inputs with a buffer  $buffered_inputs"
+close $channel
+puts [exec cat $reports/cts_sram_hold.rpt]
+
+# Detailed placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      stage_fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+write_db $flow_dir/4_cts.odb
+
+# Reports
+estimate_parasitics -placement
+timing_summary "after placement"
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/cts_hold_$corner.rpt
+}
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+puts [exec cat $reports/cts_summary.rpt $reports/cts_skew.rpt]
