@@ -3,10 +3,26 @@ Runs
 
 Each row is one run of the flow on the full-size design. Slack is at the slow corner (SS, 0.63 V, 100 C,
 5% OCV, 28 ps setup uncertainty) with parasitics estimated from placement or routes. Hold before the clock
-tree is with ideal clocks. Area is standard cells plus macros.
+tree is with ideal clocks. Area is standard cells plus macros. A run's record has the run's name in its title.
 
-===== ======== ========== ============ ========== ========== ======== ====== ================== ============================
-Run   RTL      Stage      WNS (ps)     TNS (ps)   Hold (ps)  Overflow DRC    Area (um2)         Record
-===== ======== ========== ============ ========== ========== ======== ====== ================== ============================
-P1    e6516b1  placement  -170.7       -24,125    +8.9       not run  not run 11,252 + 19,663   ``p1_first_placement.rst``
-===== ======== ========== ============ ========== ========== ======== ====== ================== ============================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - e6516b1
+     - placement
+     - -170.7
+     - -24,125
+     - +8.9
+     - not run
+     - not run
+     - 11,252 + 19,663
