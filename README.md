@@ -1,0 +1,56 @@
+# home_buffer
+
+The atom home buffer of one compute node of a molecular-dynamics accelerator, in ASAP7 at 1.067 GHz.
+Eight position banks and eight velocity banks hold 2,048 slots of home and halo atoms, a two-choice hashed
+directory maps 22-bit atom IDs to slots, and a four-port crossbar gathers up to four positions a cycle for the
+bonded terms that the node computes. A midpoint filter keeps a term only when its centre lies in the node's home
+box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
+and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
+
+The layout picture will stand here once the block is routed.
+
+## Targets and results
+
+Figures come from the run named beside them (records in `runs/`). Slack is at the slow corner.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Sustained four-atom terms a cycle | at least 0.75 (0.65 at `ASM_DEPTH` 6) | 0.753 at `ASM_DEPTH` 6 | bench `workload`, commit 3a8f3d8 |
+| Conflict-free latency | 12 cycles or fewer | 9 cycles | bench `latency_box` |
+| Standard cells | about 49,000 as placed | 59,993 at synthesis, 74,147 placed | P1 |
+| Utilization | 50% at the floorplan | 49.77% (cells, taps and macros over the core) | P1 |
+| Outline | 1.6:1 landscape | 310.824 x 194.940 um | P1 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -170.7 ps after placement | P1 |
+| SLVT share | at most 35% of cells | 15.5% at synthesis | P1 |
+| Hold at SS and FF, IR drop, DRC, LVS | met | not yet run | |
+
+The design is not signed off: routing, the clock tree and the full sign-off run are open work.
+What is open stands in `signoff/pending` and `tb/pending`.
+
+## Using it
+
+Tools: the machine's `signoff` command (the project's sign-off, required), Yosys with read_slang, OpenROAD,
+Verilator, KLayout, Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+`make model` also needs rumur (Debian package `rumur`).
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check |
+| `make bench` | every testbench run with Verilator |
+| `make model` | the Murphi models of the step protocol and the bank pipeline |
+| `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, rebuilt when its inputs' content changes |
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `sim/` | simulation models of the SRAM macros and the clock gate |
+| `tb/` | the self-checking testbench and its reference model |
+| `model/` | Murphi models and the throughput cycle model |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
