@@ -44,6 +44,7 @@ module home_buffer_tb;
   logic         exp_valid;
   logic [127:0] exp_data;
   logic         exp_credit = 1'b0;
+  logic         test_mode = 1'b0;
   logic [8:0]   scan_out;
 
   home_buffer dut (
@@ -70,7 +71,7 @@ module home_buffer_tb;
     .exp_data(exp_data),
     .exp_credit(exp_credit),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(9'b0),
     .scan_out(scan_out)
   );
@@ -2277,6 +2278,55 @@ module home_buffer_tb;
     pool_terms(200, 2, 4, 20);
     drain_tuples();
     run_step(2, 1, 1, 1'b0);
+
+    // a core reset in test mode, where the pins drive the resets without the synchronizers,
+    // with terms in flight and answers waiting in the export FIFO for credits
+    refresh_pool();
+    wait_export_credits();
+    credit_hold = 1'b1;
+    for (int i = 0; i < 10; i++)
+      void'(issue_read(REG_BOX_LO_Z, 1, box.lo[2]));
+    term_valid_percent = 90;
+    tuple_ready_percent = 60;
+    term_traffic(2, 4, 20);
+    wait_core(300);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_core(4);
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(negedge clk_core);
+      if (term_ready && tuple_valid)
+        break;
+    end
+    if (!(term_ready && tuple_valid))
+      note("core_reset: no cycle with term_ready and tuple_valid both high before the test-mode reset");
+    assert_core_reset(1'b1);
+    stop_term_traffic();
+    term_queue.delete();
+    wait_core(20);
+    credit_hold = 1'b0;
+    begin
+      int flits = export_flits;
+      wait_core(300);
+      if (export_flits != flits)
+        fail("export flits sent while the core is in reset in test mode");
+    end
+    release_core_reset();
+    wait_core(8);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    wait_term_ready_after_sweep();
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 0, "atoms_resident after a core reset in test mode");
+    expect_reg(REG_STEPS, 0, "steps after a core reset in test mode");
+    expect_reg(REG_BOX_LO_X, 0, "box_lo_x after a core reset in test mode");
+
+    // normal work after it
+    pool.delete();
+    set_box(box);
+    load_atoms(32, 400, 1, box, 90);
+    barrier();
+    pool_terms(100, 2, 4, 20);
   endtask
 
   // ------------------------------------------------------------------
@@ -2632,6 +2682,26 @@ module home_buffer_tb;
     out_ready_percent = 100;
     out_stall_percent = 0;
     credit_delay_max = 4;
+
+    // export FIFO full at every read pointer: credits come back one at a time at irregular gaps,
+    // and the answers name three registers in turn so that a lost or repeated one shows
+    wait_export_credits();
+    credit_hold = 1'b1;
+    for (int i = 0; i < 48; i++)
+      void'(issue_read(8'(REG_BOX_LO_X + i % 3), 1, box.lo[i % 3]));
+    wait_core(200);
+    for (int i = 0; i < 48; i++) begin
+      repeat (random_below(24)) @(negedge clk_net);
+      @(negedge clk_net);
+      credit_hold = 1'b0;
+      @(negedge clk_net);
+      credit_hold = 1'b1;
+    end
+    credit_hold = 1'b0;
+    wait_core(300);
+    if (reads.size() != 0)
+      fail($sformatf("%0d reads unanswered after the credits came back one at a time", reads.size()));
+    reads.delete();
   endtask
 
   // ------------------------------------------------------------------
