@@ -21,3 +21,27 @@ the RTL's. The bench script now also starts registers at random values (commit `
 
 The next mutant run passed: 26 of 30 caught over all modules and 18 of 20 in control logic, with four
 mutants set aside by rule. The six survivors get better tests.
+
+Surviving mutants
+-----------------
+
+Two survivors got tests that now catch them: the core reset with ``test_mode`` high, where the reset pins act
+directly (mutant 18, the bypass stuck at 0), and an export FIFO filled at every read-pointer value while credits
+return at irregular gaps (mutant 27, one read-pointer bit inverted on the core side). Both mutated copies fail
+the bench with the first check's message, for example::
+
+  CHECK FAILED at 11138.137 ns (link_config): CFG_READ of 01 got no answer, and a later read of 02 did
+
+The other four change nothing that the interface defines, worked through against the RTL:
+
+* 23, entry 1 of the write queue shifts in the wrong word: the queue holds at most one entry in this design,
+  because jobs push at most once and at least seven cycles apart, and the head leaves within two cycles.
+* 29, a reset value bit of the assembly buffer's candidate register: the value lasts only until the first
+  edge after reset, when nothing can issue.
+* 100, the free-map search keeps reading while a candidate is held: an arrival may take a lower free bank of
+  the same row, which changes only slot choice, not any port's outcome.
+* 102, one extra relocation step from an unused path entry: the final directory is the same and only a
+  spurious window cancel and a few cycles differ.
+
+These four stay as survivors. Mutant 23 shows that the write queue never holds more than one entry, so its
+depth of four is not exercised by any run.
