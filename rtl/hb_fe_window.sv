@@ -1,9 +1,10 @@
 // Reuse window of 16 looked-up IDs and the two directory lookup lanes.
 // The IDs in the term register are compared with every entry, and a miss of atom k takes the
 // entry at the pointer of column k, so an entry is only ever written from one atom position.
-// Unless older entries wait, the first miss of each bank pair goes to its lane at once, and the
-// window issues the other pending entries later. A cancel drops a resolved entry and sends a
-// pending one back for another lookup.
+// Unless older entries wait, the first miss of each bank pair goes to its lane's request register
+// at once, and the window issues the other pending entries later. The directory grants a request
+// from that register in a later cycle. A cancel drops a resolved entry and sends a pending one
+// whose lookup has been granted back for another lookup.
 module hb_fe_window
   import hb_pkg::*;
 (
@@ -17,6 +18,7 @@ module hb_fe_window
   output logic [3:0]        atom_unknown,
   output logic [SLOT_W-1:0] atom_slot [4],
   output logic              room,
+  output logic              room_next,
 
   output logic              lookup_valid [2],
   input  logic              lookup_ready [2],
@@ -71,18 +73,27 @@ module hb_fe_window
     end
   end
 
-  // lookups in flight, one register per cycle of directory latency
+  // lookups in flight, one register per cycle of directory latency after the grant
   // A cancel in the cycle of the result keeps the result out of the window, which looks the ID
   // up again, but the waiting terms still take it. They were accepted before the cancel, so
   // either outcome is allowed for them, and the cancel stays off the push path.
-  logic       track_issue [2];
-  logic [3:0] track_issue_entry [2];
-  logic       track_read [2];
-  logic [3:0] track_read_entry [2];
+  logic [3:0]         request_entry [2];
+  logic               track_issue [2];
+  logic [3:0]         track_issue_entry [2];
+  logic               track_read [2];
+  logic [3:0]         track_read_entry [2];
+  logic [ENTRIES-1:0] granted;
   logic [ENTRIES-1:0] result_arrive [2];
   logic [ENTRIES-1:0] result_hit [2];
 
   always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      granted[j] = 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        granted[j] = granted[j] || (track_issue[i] && track_issue_entry[i] == j[3:0])
+                   || (track_read[i] && track_read_entry[i] == j[3:0]);
+      end
+    end
     for (int i = 0; i < 2; i++) begin
       result_entry[i] = track_read_entry[i];
       result_valid[i] = lookup_done[i] && track_read[i];
@@ -147,7 +158,8 @@ module hb_fe_window
   // Lane i serves bank pair i, which is ID bit 0 xor ID bit 10. An entry that waits in the
   // window belongs to an older term, so the lowest such entry goes first, alone, and the term
   // register issues nothing meanwhile. The directory grants one lane a cycle while its stash
-  // holds an ID, and this keeps the oldest term from starving there.
+  // holds an ID, and this keeps the oldest term from starving there. A request register takes a
+  // new lookup when it is empty or granted in this cycle.
   logic [ENTRIES-1:0] need;
   logic [ENTRIES-1:0] need_select;
   logic               need_any;
@@ -158,8 +170,10 @@ module hb_fe_window
   logic [3:0]         candidate_first [2];
   logic [ID_W-1:0]    candidate_id [2];
   logic [3:0]         candidate_entry [2];
-  logic               issue [2];
-  logic [3:0]         issue_entry [2];
+  logic               lane_open [2];
+  logic               load [2];
+  logic [ID_W-1:0]    load_id [2];
+  logic [3:0]         load_entry [2];
   logic [3:0]         atom_issued;
 
   always_comb begin
@@ -182,6 +196,7 @@ module hb_fe_window
   always_comb begin
     atom_issued = '0;
     for (int i = 0; i < 2; i++) begin
+      lane_open[i] = !lookup_valid[i] || lookup_ready[i];
       for (int k = 0; k < 4; k++) begin
         candidate[i][k] = allocate[k] && (atom_pair[k] == i[0]);
       end
@@ -196,16 +211,15 @@ module hb_fe_window
       end
 
       if (need_any) begin
-        lookup_valid[i] = (need_pair == i[0]);
-        lookup_id[i] = need_id;
-        issue_entry[i] = need_entry;
+        load[i] = lane_open[i] && (need_pair == i[0]);
+        load_id[i] = need_id;
+        load_entry[i] = need_entry;
       end else begin
-        lookup_valid[i] = |candidate[i];
-        lookup_id[i] = candidate_id[i];
-        issue_entry[i] = candidate_entry[i];
+        load[i] = lane_open[i] && (|candidate[i]);
+        load_id[i] = candidate_id[i];
+        load_entry[i] = candidate_entry[i];
       end
-      issue[i] = lookup_valid[i] && lookup_ready[i];
-      if (!need_any && lookup_ready[i]) begin
+      if (!need_any && lane_open[i]) begin
         atom_issued = atom_issued | candidate_first[i];
       end
     end
@@ -239,30 +253,33 @@ module hb_fe_window
     end
   end
 
-  // Room for the term offered next: it allocates at most two terms after the one in the term
-  // register, so the three entries from each column pointer must be free by then. An entry whose
-  // lookup returns in this cycle counts as free.
-  logic [ENTRIES-1:0] free;
+  // Room for the term register: it may take the entry at any column pointer, so none of these
+  // may wait for a lookup. room_next gives the same for the next cycle, when the pointer has moved
+  // on by at most one. A free entry stays free until it is taken, and one whose result returns
+  // in this cycle is free from the next.
+  logic [ENTRIES-1:0] free_next;
   logic [3:0]         column_room;
+  logic [3:0]         column_room_next;
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
-      free[j] = !pending[j] || ((result_hit[0][j] || result_hit[1][j]) && !cancel_hit[j]);
+      free_next[j] = !pending[j] || result_hit[0][j] || result_hit[1][j];
     end
     for (int c = 0; c < 4; c++) begin
-      column_room[c] = 1'b1;
-      for (int r = 0; r < 3; r++) begin
-        logic [1:0] row;
-        row = pointer[c] + 2'(r);
-        column_room[c] = column_room[c] && free[{row, c[1:0]}];
-      end
+      logic [1:0] row_next;
+      row_next = pointer[c] + 2'd1;
+      column_room[c] = !pending[{pointer[c], c[1:0]}];
+      column_room_next[c] = free_next[{pointer[c], c[1:0]}] && free_next[{row_next, c[1:0]}];
     end
   end
 
   assign room = &column_room;
+  assign room_next = &column_room_next;
 
   // entry updates
-  // An allocated entry is always free, so no lookup result or cancel can be lost to the write.
+  // An allocated entry never waits for a lookup, so no lookup result or cancel can be lost to the
+  // write. A cancel leaves a lookup that has not been granted alone: the directory grants it at
+  // the earliest at the edge that commits the change, so it reads the new state.
   always_ff @(posedge clk) begin
     for (int j = 0; j < ENTRIES; j++) begin
       logic [1:0] column;
@@ -274,7 +291,7 @@ module hb_fe_window
         state[j] <= atom_issued[column] ? FLIGHT : NEED;
       end else if (cancel_hit[j] && resolved[j]) begin
         state[j] <= EMPTY;
-      end else if (cancel_hit[j]) begin
+      end else if (cancel_hit[j] && granted[j]) begin
         state[j] <= NEED;
       end else if (result_hit[0][j] || result_hit[1][j]) begin
         if (result_hit[0][j] ? lookup_found[0] : lookup_found[1]) begin
@@ -283,16 +300,19 @@ module hb_fe_window
           state[j] <= EMPTY;
         end
         entry_slot[j] <= result_hit[0][j] ? lookup_slot[0] : lookup_slot[1];
-      end else if (need_select[j] && issue[need_pair]) begin
+      end else if (need_select[j] && load[need_pair]) begin
         state[j] <= FLIGHT;
       end
     end
 
-    // A lookup issued from the term register is granted at the edge that commits any cancel of
-    // this cycle, so it reads the new directory state and needs no cancel check.
     for (int i = 0; i < 2; i++) begin
-      track_issue[i] <= issue[i] && !(need_any && cancel_hit[need_entry]);
-      track_issue_entry[i] <= issue_entry[i];
+      if (lane_open[i]) begin
+        lookup_valid[i] <= load[i];
+        lookup_id[i] <= load_id[i];
+        request_entry[i] <= load_entry[i];
+      end
+      track_issue[i] <= lookup_valid[i] && lookup_ready[i];
+      track_issue_entry[i] <= request_entry[i];
       track_read[i] <= track_issue[i] && !cancel_hit[track_issue_entry[i]];
       track_read_entry[i] <= track_issue_entry[i];
     end
@@ -308,6 +328,7 @@ module hb_fe_window
         state[j] <= EMPTY;
       end
       for (int i = 0; i < 2; i++) begin
+        lookup_valid[i] <= 1'b0;
         track_issue[i] <= 1'b0;
         track_read[i] <= 1'b0;
       end

@@ -1,8 +1,9 @@
 // Term front end: registers each term, resolves its atom IDs to slots through the reuse window
 // and the directory, and pushes the resolved terms in order to the gather unit.
-// The window compares the term register in the cycle after acceptance and the term then waits in
-// a three-entry queue. A waiting atom holds its window entry in its slot field and takes the slot
-// from the lookup lane that returns it, and the head term can leave in that cycle.
+// The window compares the term register in the cycle after acceptance, registers the lookup
+// requests, and the term then waits in a four-entry queue. A waiting atom holds its window entry
+// in its slot field and takes the slot from the lookup lane that returns it, and the head term can
+// leave in that cycle.
 module hb_front_end
   import hb_pkg::*;
 #(
@@ -43,7 +44,9 @@ module hb_front_end
   output logic                 count_term_unknown
 );
 
-  localparam int DEPTH = 3;
+  // A term with a miss waits four cycles from acceptance to push, so a term a cycle needs four entries.
+  localparam int DEPTH = 4;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   // term register
   logic              accept;
@@ -69,13 +72,14 @@ module hb_front_end
   logic [3:0]        atom_unknown;
   logic [SLOT_W-1:0] atom_slot [4];
   logic              room;
+  logic              room_next;
   logic              result_valid [2];
   logic [3:0]        result_entry [2];
-  logic [1:0]        occupancy;
+  logic [COUNT_W-1:0] occupancy;
 
   // The term register moves on only while the queue has space at the start of the cycle,
-  // which keeps the queue's pop off the lookup request path.
-  assign advance = term_loaded && (occupancy != 2'(DEPTH));
+  // which keeps the queue's pop off the lookup request path, and while the window has room.
+  assign advance = term_loaded && (occupancy != COUNT_W'(DEPTH)) && room;
 
   hb_fe_window u_window (
     .clk(clk),
@@ -87,6 +91,7 @@ module hb_front_end
     .atom_unknown(atom_unknown),
     .atom_slot(atom_slot),
     .room(room),
+    .room_next(room_next),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
     .lookup_id(lookup_id),
@@ -164,7 +169,7 @@ module hb_front_end
     end
   end
 
-  assign head_valid = (occupancy != 2'd0);
+  assign head_valid = (occupancy != '0);
   assign push_valid = head_valid && !head_unknown && (&head_ready) && push_ready && asm_free_valid;
   assign drop = head_valid && head_unknown;
   assign pop = push_valid || drop;
@@ -204,7 +209,7 @@ module hb_front_end
       head <= {head[DEPTH-2:0], head[DEPTH-1]};
     end
 
-    occupancy <= occupancy + {1'b0, advance} - {1'b0, pop};
+    occupancy <= occupancy + COUNT_W'(advance) - COUNT_W'(pop);
 
     if (accept) begin
       term <= term_data;
@@ -225,14 +230,14 @@ module hb_front_end
   end
 
   // term_ready is registered, so it promises that the term register is free at the next edge
-  logic       loaded_next;
-  logic [1:0] occupancy_next;
+  logic               loaded_next;
+  logic [COUNT_W-1:0] occupancy_next;
 
   assign loaded_next = accept || (term_loaded && !advance);
-  assign occupancy_next = occupancy + {1'b0, advance} - {1'b0, pop};
+  assign occupancy_next = occupancy + COUNT_W'(advance) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
-    term_ready <= accept_enable && room && (!loaded_next || occupancy_next != 2'(DEPTH)) && !reset;
+    term_ready <= accept_enable && (!loaded_next || (occupancy_next != COUNT_W'(DEPTH) && room_next)) && !reset;
     count_term_accepted <= accept && !reset;
   end
 
