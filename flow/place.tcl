@@ -55,6 +55,11 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_design
 
+# Setup repair
+# The clock is still ideal here. Repairing data paths now keeps the clock-tree stage from starting far
+# behind, which the closing notes found costs tree quality and run time.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
 # Detailed placement
 set_placement_padding -global -left 1 -right 1
 detailed_placement
