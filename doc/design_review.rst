@@ -9,9 +9,11 @@ They recomputed its budgets and reported only faults that they could show with a
 The plan was then fixed, and "Home buffer specification" describes the fixed design.
 A later change to the architecture gets the same review and a new row here.
 
-The last column names the check written for each fault, or says that none exists yet.
-The Murphi models are run by ``make model`` and the cycle model by ``python3 model/cycle_model.py``.
+The last column names the checks that cover each fault as they stand, or says that none exists yet.
+The Murphi models and the cycle model are described in "Protocol and throughput models", and
+``make model`` runs the Murphi models and their altered copies that must fail.
 A testbench run is named by its ``+test`` argument and is run by the project's bench.
+A record is named by its title in the table of runs (records P1, W1 and B1).
 The final revision does not exist yet, so every testbench run named here has only the base revision to run on.
 Results are kept with the runs, not here.
 
@@ -23,7 +25,7 @@ Results are kept with the runs, not here.
      - Failing case
      - Severity
      - Fix
-     - Cover
+     - Covered by
    * - R1
      - Atoms a0 to a3 of a term sit in one bank and are granted on successive cycles.
        The writeback of a3 for the next step is written in between, so the term reads old a0 and new a3.
@@ -34,7 +36,8 @@ Results are kept with the runs, not here.
        Stream-out starts only when every accepted term has had all its reads granted,
        and ``term_ready`` rises again only after END, all writebacks, their queued writes and the step's
        directory updates.
-     - Message model (``model/messages.m``), which asserts that a term's positions come from one step.
+     - Message model, which asserts that a term's positions come from one step, and its altered copy
+       that signals the drain before every read is granted, which must fail.
        Testbench run ``fence``: STEP during term traffic, with writebacks and halo updates that move the
        atoms of terms in flight.
    * - R2
@@ -45,18 +48,23 @@ Results are kept with the runs, not here.
      - serious
      - At the grant the queue entry's ID and valid bit are compared with the requested ID,
        and a mismatch is a failed ID check.
-     - Bank pipeline model (``model/bank_pipeline.m``), forward revision,
-       which compares the ID check and the data with the newest accepted write.
+     - Bank pipeline model, forward revision, which compares the ID check and the data with the newest
+       accepted write, and its altered copy without the ID compare at the grant, which must fail.
        Testbench run ``forward``: a deleted atom's slot refilled by an arrival while gathers of the old
        atom wait at the bank.
+       On the base revision this run covers the wait and the ID check only, since the forward path has no
+       RTL yet.
    * - R3
      - A gather matches queue entry e at its grant.
        The write in e completes the next cycle, e is refilled with another write,
        and the gather's select two cycles later reads the new contents.
      - serious
      - The forwarded word is captured into the gather's pipeline at the grant.
-     - Bank pipeline model, forward revision.
+     - Bank pipeline model, forward revision, and its altered copy that reads the forwarded word at the
+       select, which must fail.
        Testbench run ``forward``: back-to-back halo updates to one bank under gathers of that bank.
+       Record B1 shows that the write queue never holds more than one entry in this design, so no
+       testbench run reaches a refilled queue entry.
    * - R4
      - An insert writes arrival N over resident atom V and holds V in a register until its other bucket
        is written a cycle or two later.
@@ -68,7 +76,10 @@ Results are kept with the runs, not here.
        with inserts of up to two moves and lookups in between.
        Testbench run ``directory``: fill to 1,536 atoms in chunks, with terms running on the atoms
        already in place.
-       Fill study of the cycle model: no drop at 1,536 atoms in 100 fills.
+       Fill study of the cycle model ("Protocol and throughput models", section Directory fill):
+       no drop at 1,536 atoms in 100 fills.
+       Record B1: the bench on the design as Yosys reads it, whose workload run caught a directory write
+       that lost every way-1 entry.
    * - R5
      - At about 1,800 atoms an insert fails after 16 moves with the stash full.
        Holding the import link blocks the deletes that would free entries, the END packet and
@@ -76,7 +87,8 @@ Results are kept with the runs, not here.
      - serious
      - The arrival is dropped, counted in ``arrivals_dropped`` and flagged in ``status``,
        and the link keeps moving.
-     - Message model, drop rule and end-of-step liveness, for a full free map.
+     - Message model, drop rule and end-of-step liveness, for a full free map, and its altered copy in
+       which an arrival ignores the free map, which must fail.
        Testbench run ``directory``: 576 arrivals past the rating, then ``status``, ``arrivals_dropped``
        and deletes on the same link.
    * - R6
@@ -89,6 +101,9 @@ Results are kept with the runs, not here.
        and the export side finishes a packet that it has started.
      - Testbench runs ``core_reset`` and ``net_reset``: each reset alone in mid-traffic (the core reset
        with a half-received atom), and an access in the first cycle after release.
+       The ``core_reset`` run also resets the core in test mode with the reset pins acting directly,
+       and the ``link_config`` run fills the export FIFO at every read-pointer value under irregular
+       credits (record B1, surviving mutants 18 and 27).
    * - R7
      - A position column of two 84 um banks and a 17 um gap is 185 um, the whole die height,
        and the 168 um directory and velocity columns do not fit in the corners as drawn.
@@ -96,9 +111,10 @@ Results are kept with the runs, not here.
      - Full-height columns with a 12 um gap at mid-height and 2.5 um margins,
        channels of at least 14 um where cells sit, and the column table in "Home buffer specification",
        section Floorplan.
-     - Floorplan check (``scripts/check_floorplan.tcl``), run after placement by ``make place``:
+     - Floorplan check, run after placement by ``make place``:
        every macro fixed inside the core, unrotated, on the grid and overlapping no other macro or the
        keep-out.
+       Record P1, the first placement in this floorplan at full size.
    * - R8
      - The reuse window learned an ID only when its lookup returned, two cycles after it was sent,
        so a chain of dihedrals looked every ID up three times.
@@ -111,6 +127,7 @@ Results are kept with the runs, not here.
        The cycle model books the directory at the rate that it reaches.
      - Cycle model: 0.42 lookups per four-atom term.
        Testbench run ``workload`` (``terms_per_cycle``).
+       Record W1: 46 of the 706 cycles without an acceptance waited only for a lookup result.
    * - R9
      - With one in-order request per port and atoms in random banks, an estimate gave 0.79 four-atom terms
        a cycle at ``ASM_DEPTH`` 8, and 0.74 with the rehome unit taking 5% of bank cycles.
@@ -120,8 +137,10 @@ Results are kept with the runs, not here.
        The cycle model then still showed too little (0.724 at ``ASM_DEPTH`` 8 with 5% rehome under a
        round-robin grant), so each bank grants the oldest request first, and each port still offers
        one request.
-     - Cycle model: 0.818 at ``ASM_DEPTH`` 8 with 5% rehome and the oldest-first grant.
+     - Cycle model: 0.818 at ``ASM_DEPTH`` 8 with 5% rehome and the oldest-first grant,
+       and 0.724 with round-robin.
        Testbench run ``workload`` (``terms_per_cycle``).
+       Record W1: 0.779 at ``ASM_DEPTH`` 8 and 0.753 at 6, before the lookup request register.
    * - R10
      - A lookup of A is in flight when A is deleted.
        The delete finds no window entry, and the lookup then fills the window with the old slot,
@@ -131,7 +150,8 @@ Results are kept with the runs, not here.
        again.
        A delete clears the word's valid bit, and the bank checks valid and ID.
      - Message model, window cancel on delete.
-       Bank pipeline model, invariant that a resolved window entry matches the directory.
+       Bank pipeline model, invariant that a resolved window entry matches the directory,
+       and its altered copy in which a delete does not cancel the window entry, which must fail.
        Testbench run ``inflight_delete``: deletes of atoms named by queued terms, then terms on the
        deleted and returned atoms.
    * - R11
@@ -140,7 +160,11 @@ Results are kept with the runs, not here.
      - moderate
      - The tag compare moves into the directory read cycle, and latency is counted in edges,
        ten, which leaves two wire stages.
-     - Testbench run ``latency_box``: conflict-free terms, each checked against 12 cycles.
+       After record P1 the lookup request register took one of them, so a term with a miss now takes
+       eleven and one wire stage is left.
+     - Testbench run ``latency_box``: conflict-free terms whose IDs all hit the window, each checked
+       against 12 cycles.
+       No run checks the latency of a conflict-free term with a miss.
    * - R12
      - The 1,992 SRAM inputs need 65 ps of hold, about five buffers each,
        which is about 10,000 cells and 150 ps in the bank grant path.
@@ -148,6 +172,7 @@ Results are kept with the runs, not here.
      - The SRAM clock pins get their own branch about 50 ps ahead of the flops that drive them,
        and the remaining buffers are budgeted.
      - Not yet covered.
+       Record P1 checked hold with ideal clocks only, and no clock-tree run is recorded.
    * - R13
      - A home box equal to the whole period gives hi - lo = 0, and every term is dropped.
      - minor
@@ -162,6 +187,8 @@ Results are kept with the runs, not here.
        with the standard-cell figure reported beside it.
      - Floorplan check: utilization with macros counted must be 50% within one point,
        and the standard-cell figure is reported beside it.
+       Record P1: 49.77% with macros counted and 25.54% for standard cells over the core less the
+       macros.
 
 Changes after the first review
 ------------------------------
@@ -190,7 +217,8 @@ mixed with stream-out, and resets in every phase of a step.
        taking records, so A's stream-out never ends. The same holds from B to A.
      - serious, with such an integrator
      - The interface requires the integrator to take every record of a step while its writebacks wait.
-     - Not yet covered by a run: no bench run has an integrator that breaks the rule.
+     - The interface rule ("Home buffer interface", section Integrator ports).
+       Not yet covered by a run: no bench run has an integrator that breaks the rule.
    * - R16
      - The throughput model behind the oldest-first grant replaces its 16 window entries in order and runs
        two free lanes, while the RTL uses four columns and issues pending entries one at a time, so the
@@ -198,11 +226,22 @@ mixed with stream-out, and resets in every phase of a step.
      - moderate
      - The sustained figure is taken from the bench's workload run on the RTL, and the model is brought
        to the RTL's window rules before it sets ``ASM_DEPTH``.
-     - Testbench run ``workload``.
+     - Testbench run ``workload``, record W1.
+       The cycle model has not yet been brought to the RTL's window rules.
    * - R17
      - A box write inside a step changes ``box_lo`` at once while the rehome unit's upper bound settles over
        two cycles, so one writeback can be judged against neither box and be exported wrongly.
      - minor
      - The interface requires box writes between steps.
-     - The interface rule. No run writes the box inside a step.
+     - The interface rule ("Home buffer interface", section Registers). No run writes the box inside a
+       step.
 
+Later changes
+-------------
+
+These changes came after the review above and have not yet had one:
+the lookup request register between the window and the directory, with the four-entry term queue and the
+window's room rule that go with it, the port queue's space flag that counts the pop of the same cycle,
+and ``ASM_DEPTH`` 6.
+They are described in "Home buffer specification", sections Gather pipeline, Reuse window,
+Bank grant and write queue, and Throughput and the sustained workload.

@@ -11,15 +11,19 @@ The ports and their behaviour are given in "Home buffer interface".
 Outline and pins
 ----------------
 
-The outline is a 1.6:1 landscape rectangle of about 296 by 185 um.
+The outline is a 1.6:1 landscape rectangle.
 The core runs the full width and stops one row (0.27 um) short of the top and bottom edges.
 The floorplan script sizes it from the synthesized netlist at 50% utilization (cells, taps and macros over
 the core).
-This figure and every coordinate below are the plan's estimates, to be replaced by the figures of the
-flow's floorplan once it has run on the full netlist.
+The plan estimated about 296 by 185 um.
+The first floorplan of the full netlist (record P1) made 310.824 by 194.940 um (1.594:1) at 49.77%,
+but the RTL has changed since, and the outline is fixed only when the RTL is frozen.
+The coordinates below are the plan's estimates for its 296 by 185 um die.
+The flow keeps each pin group between the same macro columns on whatever die it derives,
+so the coordinates move with the die while the edges and the order stay.
 
 ======= =================================================== ============ ===============================
-Edge    Pins                                                Layer        Where (estimate)
+Edge    Pins                                                Layer        Where (plan's estimate)
 ======= =================================================== ============ ===============================
 north   ``tuple_*`` (458)                                   M5           x 58 to 124
 north   ``term_*`` (130)                                    M5           x 190 to 244
@@ -40,7 +44,8 @@ Monitor keep-out
 ----------------
 
 The block leaves a 25 by 25 um keep-out for the node's process and thermal monitor,
-centred a third of the way in from the west edge and at mid-height, about x 86 to 111 and y 80 to 105.
+centred a third of the way in from the west edge and at mid-height, about x 86 to 111 and y 80 to 105 on
+the plan's estimated die.
 The keep-out has no cells of the block and no routing of the block on M1 to M4.
 The block's crossbar buses cross it on M5 to M7, and its power straps on M8 and M9.
 The top level places the monitor there, at the node's hot spot.
@@ -83,10 +88,26 @@ For integration this means the following:
   ("Home buffer interface", section Links).
 - A core reset alone can be applied during link traffic.
   The link stays framed, and the import packets that arrive during it are discarded whole.
+- ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` are low from the first
+  ``clk_core`` edge of a core reset, so no core port takes or offers a transfer during it.
 - After ``rst_core_n`` is released, a 256-cycle sweep runs, and ``term_ready`` and ``intg_wb_ready``
   stay low until it ends.
 - In functional mode ``scan_en`` and ``test_mode`` must be low.
   With ``test_mode`` high the reset pins act directly, in place of the synchronizers.
+
+Integrator and network interface
+--------------------------------
+
+Two rules of "Home buffer interface" bind the blocks around the home buffer, and a system that breaks them
+can deadlock or lose atoms.
+
+- The integrator must take every stream-out record of a step while its writebacks wait, so
+  ``intg_out_ready`` must not depend on ``intg_wb_ready`` (section Integrator ports).
+  A writeback that exports an atom can wait for a credit from a neighbour that is itself still streaming
+  out, and an integrator that held back its records could then stop both nodes ("Design review", R15).
+- The network interface must write the home box registers between steps only (section Registers).
+  A box written inside a step can judge one writeback against neither box and export it wrongly
+  ("Design review", R17).
 
 Test
 ----
@@ -137,8 +158,8 @@ fakeram_256x128   8     3 mW          24 mW
 fakeram_256x64    12    2 mW          24 mW
 ================= ===== ============= ===========
 
-The power of the standard cells comes from the testbench's sustained workload and is to be measured on the
-routed netlist.
+The power of the standard cells is to come from the testbench's sustained workload on the routed netlist.
+No routed run and no IR drop figure are recorded yet.
 
 Routing layers
 --------------
@@ -173,6 +194,12 @@ Revisions
 The final revision is built from the base revision's floorplan database, with the forwarding change applied
 as a patch in ``eco/``, so its die, pins and macro placement are the same by construction.
 A script compares the two placed databases to show this.
-The final revision adds about 8% more logic, which raises utilization from the 50% starting figure to
-about 51% with macros counted, about 54% in a standard-cell count.
+The final revision adds about 8% more logic, which by the plan's estimate raises utilization from the 50%
+starting figure to about 51% with macros counted, about 54% in a standard-cell count.
 Both revisions are held to the same targets and signed off separately.
+
+The base revision is not signed off, and the final revision has not been built yet.
+The first placement at full size (record P1) gave 59,993 cells at synthesis and 74,147 after placement,
+against the plan's 49,000 as placed, and a setup WNS of -170.7 ps at the slow corner.
+The RTL has since moved to ``ASM_DEPTH`` 6 and a lookup request register, and no record yet gives its
+figures.

@@ -56,11 +56,15 @@ Memories, clock gates and synchronizers sit behind their own wrappers
 so the RTL names no kit cell outside them.
 
 A term passes through the units in this order.
-The front end registers the term, compares its IDs with the reuse window in the next cycle, moves it into
-a three-entry queue and starts a directory lookup for each ID that the window does not hold.
+The front end registers the term straight from the port and compares its IDs with the reuse window in the
+next cycle.
+At the end of that cycle the term moves into a four-entry queue, and the first miss of each directory bank
+pair goes into the request register of its lookup lane.
+The directory arbitrates among the requests in the following cycle and drives the SRAM address.
 Terms leave the queue in order.
-The head term leaves once all its slots are known and the assembly buffer has a free entry,
-and it is pushed, with that entry, to the gather unit.
+The head term leaves once all its slots are known, the assembly buffer has a free entry, every port
+queue has space and no push is held for the age order (see Bank grant and write queue).
+It is then pushed, with that entry, to the gather unit.
 A term with an ID that the directory does not know is dropped at this point and counted in ``terms_failed``.
 
 Crossbar port ``k`` serves atom ``k`` of every term.
@@ -94,7 +98,7 @@ and only 4,103 needs a directory lookup.
 Gather pipeline
 ---------------
 
-The table gives the register loaded at each ``clk_core`` edge for a term with directory lookups and no
+The table gives the register loaded at each ``clk_core`` edge for a term with a directory lookup and no
 conflict, counted from the edge that accepts it.
 An SRAM macro registers its address at the edge, so a row that names an SRAM address means the macro's
 own input register.
@@ -102,34 +106,40 @@ own input register.
 ===== ========================================================================== ==========
 Edge  Register loaded                                                            Unit
 ===== ========================================================================== ==========
-0     Term register                                                              front end
-1     Window compare and window entries of the misses, term queue entry,         front end
-      directory SRAM address of the first miss of each bank pair
-2     Directory read with tag and stash compare, lookup result register          directory
-3     Push to the port queues, slot carried to the hub (wire stage)              gather
-4     Bank grant, position SRAM address                                          gather
-5     Position read and ID check into the bank output register, one-hot          gather
+0     Term register, straight from ``term_data``                                 front end
+1     Window compare into the term queue entry and the window entries of the     front end
+      misses, lookup request register (lane valid, ID, window entry) of the
+      first miss of each bank pair
+2     Hash and pair arbitration into the directory SRAM address                  directory
+3     Directory read with tag and stash compare, lookup result register          directory
+4     Push to the port queues, slot carried to the hub                           gather
+5     Bank grant, position SRAM address                                          gather
+6     Position read and ID check into the bank output register, one-hot          gather
       crossbar select
-6     Crossbar select, port register                                             gather
-7     Assembly entry write, candidate for the filter                             gather
-8     Midpoint, differences from atom 0 and offset of atom 0 from the box        gather
-9     Midpoint, bounding box and centre                                          gather
-10    Home box compare into the tuple output                                     gather
+7     Crossbar select, port register                                             gather
+8     Assembly entry write, candidate for the filter                             gather
+9     Midpoint, differences from atom 0 and offset of atom 0 from the box        gather
+10    Midpoint, bounding box and centre                                          gather
+11    Home box compare into the tuple output                                     gather
 ===== ========================================================================== ==========
 
 The interface allows 12 cycles from the accepting edge to the edge that presents the tuple.
-The table uses ten, so two more wire stages can be added where placement needs them,
+The plan used ten, which left two spare edges for wire stages.
+Record P1 found the path from the term register through the window compare, the hash and the pair
+arbitration to the directory SRAM address 170.7 ps short, so the lookup request register took one of them.
+The table now uses eleven, and one more wire stage can still be added where placement needs it,
 for example between the far position banks and the hub.
-A stage beyond those two breaks the interface's latency rule and needs a change of architecture.
+A stage beyond that one breaks the interface's latency rule and needs a change of architecture.
 The tag compare sits in the directory read cycle for the same reason.
-As a separate stage it would have used one of the two spare edges.
+As a separate stage it would have used the last spare edge.
 
 A term whose IDs all hit resolved window entries needs no lookup.
 It is pushed at edge 2 and presents its tuple at edge 9.
 
 A term leaves the table's timing only through a conflict.
-It waits in the front end when it has more than two misses or when two misses fall in the same directory
-bank pair, and at the bank grant for every cycle in which another access wins its bank.
+It waits in the front end when it has more than two misses, when two misses fall in the same directory
+bank pair, when the stash holds an ID, or when older window entries still wait to be sent.
+It waits at the bank grant for every cycle in which another access wins its bank.
 The assembly buffer holds ``ASM_DEPTH`` tuples and lets them finish out of order,
 so a term that waits does not hold up the terms behind it in the other ports.
 
@@ -189,8 +199,10 @@ Entry 0 of a bucket is in bits 31:0 of the word and entry 1 in bits 63:32.
 
 Each pair grants one access a cycle, in this order: the reset sweep, the insert and delete engine,
 lookup lane 0, lookup lane 1.
-Lane ``i`` serves only IDs of pair ``i``, so the two lanes never meet, and a lookup that loses its pair to
-the engine retries in the next cycle.
+Lane ``i`` serves only IDs of pair ``i``, so the two lanes never meet.
+A lookup that loses its pair to the engine stays in its request register and asks again in the next cycle.
+The hash and the arbitration work from the request register, so the window compare and the directory
+address each have a cycle of their own.
 The engine holds a pair only for its read and write cycles, so lookups run between the steps of an insert.
 
 Inserts
@@ -254,7 +266,8 @@ cycle.
 A four-atom term a cycle would need four, so the front end keeps the last 16 IDs that it looked up in a
 reuse window.
 The sorted term lists of a molecule name each atom in several consecutive terms,
-and on the cycle model's workload the window leaves 0.42 lookups per four-atom term.
+and on the cycle model's workload the window leaves 0.42 lookups per four-atom term
+("Protocol and throughput models", section Throughput).
 
 The 16 entries form four columns of four, one column for each atom position of a term.
 A miss of atom ``k`` takes the entry at the pointer of column ``k``, which then moves on,
@@ -266,21 +279,34 @@ A window that learned an ID only when its lookup returned made a chain of dihedr
 times (R8).
 An ID repeated within one term follows its first occurrence.
 
-The first miss of each bank pair goes from the term register to its lookup lane at once.
-Entries that still wait for a lookup belong to older terms, so while any is left the lowest of them goes
+Each lane has a request register that holds the lane valid bit, the ID and the window entry.
+The first miss of each bank pair goes from the term register into its lane's request register at once,
+and the directory grants it from there in a later cycle.
+A request register takes a new lookup when it is empty or granted in the same cycle.
+Entries that still wait to be sent belong to older terms, so while any is left the lowest of them goes
 first, alone, and the term register sends nothing.
 While the stash holds an ID the directory grants one lane a cycle, and this order keeps the oldest term from
 starving there.
 When a result returns, every queued term that waits on that entry takes the slot in the same cycle.
 
-Because ``term_ready`` is registered and the window compare runs a cycle after acceptance, a new term is
-accepted only if the next three entries of every column are resolved, empty or receiving their result.
-That covers the term in the register and the terms that can follow it before the check catches up,
-so the pointers never overwrite an entry that terms are waiting on.
+The term register moves into the queue only when the queue had space at the start of the cycle and the
+entry at the pointer of every column waits for no lookup.
+A miss can only take the entry at its column's pointer, so an allocation never overwrites an entry that
+terms are waiting on.
+``term_ready`` is registered, so it promises that the term register is free at the next edge.
+It is high when the register will be empty in the next cycle, or when the term in it will move on then,
+which needs a free queue entry and, in every column, the entry at the pointer and the one after it free of
+waiting lookups.
+Two entries are checked because the pointer moves on by at most one in the current cycle.
+An entry whose result returns in the current cycle counts as free.
 When this blocks, ``term_ready`` falls.
+With a miss, a term spends four cycles from acceptance to push, so the queue has four entries to take a
+term a cycle.
 
-A cancel from the directory drops a resolved entry of that ID and sends a pending one back for another
-lookup.
+A cancel from the directory drops a resolved entry of that ID and sends a pending one whose lookup has been
+granted back for another lookup.
+A lookup that is still in its request register is left alone, because the directory grants it at the
+earliest at the edge that commits the change, so it reads the new state.
 Without the cancel, a lookup in flight when its atom is deleted would put the old slot into the window,
 and later terms would read a slot that may by then hold another atom (R10).
 A cancel compares only the low ten bits of the ID, which is enough because a false match costs one more
@@ -317,10 +343,18 @@ the range behind the newest push.
 We grant the oldest request rather than round-robin because of the cycle model (see Throughput).
 Round-robin let younger terms take the banks that older ones waited for and missed the sustained figure.
 
+A term is pushed only when every port queue has space.
+The space flag is registered to keep it off the grant path, and it counts the pop of the same cycle.
+Without the pop, a queue that was emptying looked full, and record W1 found this behind 633 of the 706
+cycles without an acceptance in the workload run's window.
+
 The write queue holds four entries of {slot, ID, word} in arrival order, and only its head is written.
 The rehome unit fills it with every position write (writebacks, halo updates, arrivals and deletes).
 A delete writes a word with its valid bit clear.
 Because the head of the queue comes before the gathers, a write never waits for gathers.
+In this design the queue never holds more than one entry, because a job pushes at most once, jobs are at
+least seven cycles apart and the head leaves within two cycles (record B1, surviving mutant 23).
+No run therefore exercises its depth of four.
 
 When a gather's slot matches a queued write, the two revisions differ.
 
@@ -423,6 +457,15 @@ A term of the new step that names an arrival of the step finds it, because the i
 
 Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run.
 An arrival takes a free slot, which no term can name yet, so gathers are unaffected.
+
+Two rules of the interface protect the step from the outside.
+A writeback that exports an atom waits for an export credit, and the neighbour that owes the credit may
+itself be streaming out with its import packets held.
+If the integrator then held back its records until its writebacks were taken, stream-out on both nodes
+would never end, so the integrator must take every record of a step while its writebacks wait (R15).
+A box write changes ``box_lo`` at once, while the rehome unit's upper bound settles over two cycles,
+so a box written inside a step could judge one writeback against neither box.
+The box must therefore be written between steps (R17).
 
 Protocol models
 ---------------
@@ -582,9 +625,9 @@ and rehome traffic falls mostly between gather phases.
 Collisions that remain are absorbed by the assembly buffer, whose depth lets later terms overtake a term
 that waits.
 
-The cycle model (``model/cycle_model.py``) predicts the figure ahead of the RTL.
+The cycle model (``model/cycle_model.py``) predicted the figure ahead of the RTL.
 It feeds the 4,031 proper dihedrals of a protein-like topology of 1,536 atoms, loaded in ID order,
-through the stage latencies of the table above, with the directory at the rate that it really reaches
+through the stage latencies of the plan's stage table, with the directory at the rate that it really reaches
 and a share of bank and directory cycles taken by the rehome unit.
 These are its figures with one request offered per port, as in the RTL,
 from "Protocol and throughput models", section Throughput (seed 1).
@@ -606,12 +649,12 @@ upwards.
 Offering each port's two oldest requests adds about 0.025 but needs a second arbitration pass in the
 one-cycle grant, so the RTL offers one.
 
-The RTL grants the oldest request and sets ``ASM_DEPTH`` to 8, which gives 0.818 in the cycle model at 5%
-rehome, a margin of 0.07.
-The specification accepts a depth from 6 to 12 once the first synthesis gives the area,
-so 8 stays open until then.
-At 6 the specification allows the figure to fall to 0.65, but both revisions must meet 0.75 on the
-testbench's workload, so a smaller depth is taken only if the workload run still meets it.
+The model's figures are not the RTL's (R16).
+Its window replaces 16 entries in order with two free lanes, while the RTL has four columns and sends
+waiting entries one at a time.
+Its latencies follow the plan's stage table, which grants the reads of a term with a miss one edge earlier
+than the RTL does.
+The depth is therefore chosen from the workload run on the RTL, not from the model.
 
 The figure that counts is measured by the testbench's workload run (``+test=workload``).
 It loads a protein of four chains of 30 residues in ID order and streams its bonds, angles,
@@ -622,34 +665,60 @@ The window runs over the four-atom terms less 64 at each end, and the run report
 ``bench_terms_per_cycle``.
 A step follows, so that the same run gives the switching activity of the rehome unit for power analysis.
 
+Record W1 gives these figures of the workload run, before and after the port queue's space flag counted
+the pop of the same cycle (see Bank grant and write queue).
+
+========== ======== ======== =================================
+ASM_DEPTH  Before   After    Cells
+========== ======== ======== =================================
+6          0.753    0.753    about 1,800 fewer than at 8
+8          0.766    0.779
+12         0.766    0.779
+========== ======== ======== =================================
+
+The workload falls short of the cycle model mainly through bank conflicts.
+In the testbench's topology 45% of the four-atom terms have two atoms in one position bank, against 23% in
+the cycle model's, because its residues average 8.8 atoms and an atom and its counterpart in the next
+residue land eight slots apart.
+We did not change the bank mapping to suit this workload.
+
+The first synthesis came out far above the planned size (record P1), so ``ASM_DEPTH`` is 6, the depth
+nearest the plan.
+At 6 the assembly entries limit the rate.
+The workload run gave 0.753 there (record W1), which meets 0.75 by 0.003.
+The specification allows 0.65 at this depth, but both revisions must meet 0.75 on the testbench's
+workload, so the margin is thin.
+Record W1 was taken before the lookup request register, which adds an edge for a term with a miss, and no
+record yet gives the figure of the current RTL.
+
 Floorplan
 ---------
 
 We count utilization as the sign-off command does: standard cells, taps and macros over the core area.
 The core runs the full width of the die and stops one row (0.27 um) short of the top and bottom edges,
 so that the outer rails get their via stacks.
-The figures below are the plan's estimates until the first synthesis and placement measure them.
 The floorplan script derives the die from the synthesized netlist's own cell area in the same way.
+The plan sized the block before any synthesis, and the cell figures of this table are the plan's estimate.
 
 ========================================= =================== ==========================================
 Item                                      Area (um2)          Source
 ========================================= =================== ==========================================
-Cells and taps, synthesized with scan     about 7,800         estimate, about 37,500 cells
+Cells and taps, synthesized with scan     about 7,800         plan's estimate, about 37,500 cells
 20 macros                                 19,663              kit LEF, 16.72 x 84 and 16.72 x 42 um
 Core at 50%                               about 54,900        (7,800 + 19,663) / 0.5
 ========================================= =================== ==========================================
 
 A 1.6:1 landscape outline of 54,900 um2 is about 296 um wide and 185 um high.
-After the final drop the logic grows by about 8%, to about 8,400 um2, and the same outline is then
-about 51% full with macros counted.
+After the final drop the plan expects the logic to grow by about 8%, to about 8,400 um2, and the same
+outline to be about 51% full with macros counted.
 The specification's 54% after the drop is the 50% starting figure scaled by that 8%,
 which is how a standard-cell-only count behaves, so we report both figures for each revision (R14).
 Counting standard cells alone at 50% would have given a core of about 238 by 148 um.
 A position column of two 84 um banks does not fit in 148 um, so that outline was not an option.
 
-The 37,500 cells at synthesis grow to about 49,000 as placed, with timing repair, the clock tree and the
-hold buffers at the 1,992 SRAM inputs.
-The split by unit is the plan's estimate.
+The plan expects the 37,500 cells at synthesis to grow to about 49,000 as placed, with timing repair, the
+clock tree and the hold buffers at the 1,992 SRAM inputs.
+The split by unit is the plan's estimate too.
 
 =============================================================== ======================
 Unit                                                            Cells at synthesis
@@ -665,11 +734,32 @@ Link interface, FIFOs, configuration                            4,800
 Total                                                           about 37,500
 =============================================================== ======================
 
+The first synthesis and placement at full size (record P1) measured far more.
+That run had ``ASM_DEPTH`` 8 and came before the lookup request register.
+
+=============================================== =================== ==========================
+Figure                                          Plan's estimate     Record P1
+=============================================== =================== ==========================
+Cells at synthesis (with the 20 macros)         about 37,500        59,993
+Flops, clock gates at synthesis                                     14,918 and 68
+Cells after placement and design repair         about 49,000        74,147
+Die (um)                                        296 x 185           310.824 x 194.940 (1.594:1)
+Utilization, cells, taps and macros over core   50%                 49.77%, 51.16% placed
+Standard cells over the core less the macros                        25.54%
+=============================================== =================== ==========================
+
+Record W1 then set ``ASM_DEPTH`` to 6, which comes nearest to the planned size and saves about 1,800 cells
+against 8.
+No record yet gives the cell count or the die of the current RTL.
+The outline is therefore not frozen, and the column and pin positions below are those of the plan's
+estimated die of 296 by 185 um.
+The floorplan script derives the same arrangement from whatever die the netlist gives.
+
 Keep-out
 ~~~~~~~~
 
 The node's process and thermal monitor takes a 25 by 25 um keep-out centred a third of the way in from the
-west edge and at mid-height, about x 86 to 111 and y 80 to 105.
+west edge and at mid-height, about x 86 to 111 and y 80 to 105 on the estimated die.
 It has no cells and no routing on M1 to M4, and the rows within 1 um of it are cut.
 The top level places the monitor there because the crossbar hub around it is the centre of the position
 banks and of the switching power, which makes it the node's hot spot.
@@ -681,7 +771,7 @@ Every macro column is full height, with two stacks of 84 um on either side of a 
 mid-height, in line with the keep-out.
 A position column holds one bank in each stack, and the directory column and each velocity column hold two
 42 um macros in each stack.
-That makes 180 um of the 185, and the rest is the margin at the top and bottom.
+That makes 180 um of the estimated 185, and the rest is the margin at the top and bottom.
 The stacks sit on a 2.16 um grid, common to the rows and the M4 tracks, so that the macro pins are on track.
 Channels in which cells sit are at least 14 um wide, so that their rows get taps,
 and the rows are cut 1 um from every macro.
@@ -771,8 +861,9 @@ The SRAM clock pins are taken off the tree builder's macro tree and hung on thei
 tree, about 50 ps ahead of the flops that drive them.
 This covers most of the hold requirement, and it moves 50 ps from the paths into the SRAMs to the paths out
 of them.
-The remaining hold buffers are budgeted in the 49,000 placed cells, and the first clock-tree run is to
-record their count.
+The remaining hold buffers are budgeted in the plan's estimate of 49,000 placed cells, and the first
+clock-tree run is to record their count.
+Record P1 checked hold with ideal clocks only (+8.9 ps).
 
 =================================================== =================================================
 Path                                                What it holds
@@ -786,9 +877,10 @@ Bank output register to the port register           up to about 170 um from C1, 
                                                     words with a select registered a cycle ahead
 Assembly candidate to midpoint stage 8              ``ASM_DEPTH``-way AND-OR of 416 bits, then
                                                     32-bit subtractions
-Term register to the directory SRAM address         64 compares of 22 bits, allocation, lane pick,
-                                                    hash, pair arbitration, 55 ps setup, 50 ps less
-                                                    for the clock advance
+Term register to the lookup request register        64 compares of 22 bits, allocation, lane pick,
+                                                    choice of the waiting entry
+Lookup request register to the directory SRAM       hash, pair arbitration, row select, 55 ps setup,
+address                                             50 ps less for the clock advance
 Free map search                                     split over two cycles
 =================================================== =================================================
 
@@ -796,11 +888,31 @@ The final revision adds a 2:1 select on the way from the crossbar to the assembl
 about 8% more logic on the tightest path of the block, and must fit the same placement.
 So the base revision closes that path with the select's delay and its select-line buffering still in hand,
 and this margin is to be measured when the final revision is first synthesized.
-Long paths are moved into the RTL before the first full pass, until the placed slack at the slow corner,
-with scan, clock gates, OCV and uncertainty, is within 5% of the period.
+
+The first placement at full size (record P1, ``ASM_DEPTH`` 8, before the lookup request register) gave these
+setup figures at the slow corner with ideal clocks.
+
+======================================== ============== ===================
+Endpoint group                           Endpoints      Worst slack (ps)
+======================================== ============== ===================
+Front end to the directory SRAM address  53             -170.7
+Front end to the window                  32             -142.4
+Bank to bank                             158            -59.9
+Assembly buffer to the midpoint filter   66             -57.5
+Bank to port queue                       460            -50.3
+Rehome unit and writeback inputs         the other 79   -53.7 and -20.1
+All                                      848            -170.7 (TNS -24,125)
+======================================== ============== ===================
+
+The worst paths ran from the term register through about 24 stages of window compare, choice of the
+waiting entry, hash and pair arbitration, across the hub to the directory column.
+We split them with the lookup request register, and setup repair became part of the placement stage,
+so that the placement figure is the one that the clock-tree stage starts from.
+No record yet gives the figures of the RTL with the lookup request register.
 
 SLVT cells may make up at most 35% of the cells.
-Synthesis maps flops, ties and buffers to LVT and reports the SLVT share.
+Synthesis maps flops, ties and buffers to LVT and reports the SLVT share, which record P1 gives as 15.5%
+(LVT 26.5%, RVT 58.0%).
 
 Port budgets
 ~~~~~~~~~~~~
