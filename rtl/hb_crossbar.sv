@@ -29,7 +29,7 @@ module hb_crossbar
   logic [ENTRY_W-1:0] select_entry [PORTS];
   logic [ATOM_W-1:0]  crossbar_atom [PORTS];
 
-  // edge 4: grant
+  // grant
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= '0;
@@ -45,7 +45,7 @@ module hb_crossbar
     end
   end
 
-  // edge 5: one-hot bank select
+  // one-hot bank select
   always_ff @(posedge clk) begin
     for (int k = 0; k < PORTS; k++) begin
       if (reset) begin
@@ -62,7 +62,7 @@ module hb_crossbar
     end
   end
 
-  // edge 6: port registers
+  // port registers
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       crossbar_atom[k] = '0;
