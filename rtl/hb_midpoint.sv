@@ -1,6 +1,6 @@
 // Midpoint filter: keeps a term whose bounding-box centre, taken from atom 0 with wraparound,
-// lies in the home box. Stage 8 takes the minimum images from atom 0, the signs of the pairwise
-// differences and the offset of atom 0 from the box. Stage 9 picks the bounding box and adds up
+// lies in the home box. The first stage takes the minimum images from atom 0, the signs of the pairwise
+// differences and the offset of atom 0 from the box. The second picks the bounding box and adds up
 // the centre offset, and the last cycle compares it with the box size, ahead of the tuple register.
 module hb_midpoint
   import hb_pkg::*;
@@ -47,7 +47,7 @@ module hb_midpoint
   end
 
   // Differences between atoms 1 to 3 equal the differences of their minimum images modulo
-  // 2^32, so stage 9 gets the pairwise order from their signs alone.
+  // 2^32, so the second stage gets the pairwise order from their signs alone.
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       pair_difference[a][0] = position[2][a] - position[1][a];
@@ -56,7 +56,7 @@ module hb_midpoint
     end
   end
 
-  // stage 8
+  // first stage: images from atom 0
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
       for (int i = 1; i < PORTS; i++) begin
@@ -79,7 +79,7 @@ module hb_midpoint
     end
   end
 
-  // stage 9: bounding box and centre
+  // second stage: bounding box and centre
   for (genvar a = 0; a < 3; a++) begin : gen_box
     logic [COORD_W-1:0] d1;
     logic [COORD_W-1:0] d2;
