@@ -239,9 +239,39 @@ mixed with stream-out, and resets in every phase of a step.
 Later changes
 -------------
 
-These changes came after the review above and have not yet had one:
+These changes came after the review above and were reviewed in the same way:
 the lookup request register between the window and the directory, with the four-entry term queue and the
 window's room rule that go with it, the port queue's space flag that counts the pop of the same cycle,
-and ``ASM_DEPTH`` 6.
+and ``ASM_DEPTH`` 6. The cases that held included a cancel at every point of a lookup's life, a delete and
+re-arrival of one ID while a term waits on it, repeated IDs, cancels against a full queue, the room rule's
+prediction, resets in the middle of a request, and every occupancy of the space flag with a push and a pop
+in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A one-atom term naming an ID that misses the window is accepted while the directory engine relocates
+       an entry in the same bank pair. The engine's move write and the following read hold the pair for two
+       cycles, the lookup is granted two cycles late, and the tuple comes 13 cycles after acceptance, with the
+       stash empty and no queued write.
+     - moderate
+     - The interface counts a directory update that holds the pair as a conflict, as it does a stash entry,
+       and the specification no longer claims a spare edge for a wire stage.
+     - Not yet covered by a committed run: the ``latency_box`` run probes only terms whose IDs all hit.
+   * - R19
+     - ``ASM_DEPTH`` 6 saves about 1,800 of some 74,000 cells placed (record P1), which leaves the block far
+       over the 49,000 planned, while the workload figure falls from 0.779 to 0.755, 0.753 to 0.783 over
+       twelve seeds. The final revision's select has to fit in that margin.
+     - minor
+     - None now. The depth follows the rule of coming nearest the planned count, and the record of the sustained
+       rate gives the margin. The cell count by unit is to be recorded.
+     - Testbench run ``workload``.
 They are described in "Home buffer specification", sections Gather pipeline, Reuse window,
 Bank grant and write queue, and Throughput and the sustained workload.

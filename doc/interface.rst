@@ -302,8 +302,8 @@ A conflict-free term gives its tuple at most 12 cycles after its acceptance, cou
 from the edge that accepts the term to the edge that presents the tuple.
 Conflict-free means that the term meets no older term still in the front end or waiting for a bank,
 that all its IDs hit resolved entries of the reuse window, or at most two miss and their directory bank pairs
-differ while the directory stash is empty, that no queued write meets it at a bank, and that ``tuple_ready``
-is high.
+differ while the directory stash is empty and no directory update of the rehome unit holds those pairs,
+that no queued write meets it at a bank, and that ``tuple_ready`` is high.
 
 The sustained figure is the number of four-atom terms accepted per cycle over the measurement window of the
 workload run, with ``term_valid`` and ``tuple_ready`` always high. It must be at least 0.75.

@@ -127,9 +127,10 @@ The interface allows 12 cycles from the accepting edge to the edge that presents
 The plan used ten, which left two spare edges for wire stages.
 Record P1 found the path from the term register through the window compare, the hash and the pair
 arbitration to the directory SRAM address 170.7 ps short, so the lookup request register took one of them.
-The table now uses eleven, and one more wire stage can still be added where placement needs it,
-for example between the far position banks and the hub.
-A stage beyond that one breaks the interface's latency rule and needs a change of architecture.
+The table now uses eleven. The last edge is not free for a wire stage, because a lookup that waits while
+the directory engine holds its bank pair for a relocation move (a write and the next read, two cycles) would then
+exceed 12. The interface counts such a wait as a conflict, and a stage added anywhere on the term's path breaks
+its latency rule and needs a change of architecture.
 The tag compare sits in the directory read cycle for the same reason.
 As a separate stage it would have used the last spare edge.
 
