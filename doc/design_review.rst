@@ -273,5 +273,6 @@ in one cycle.
      - None now. The depth follows the rule of coming nearest the planned count, and the record of the sustained
        rate gives the margin. The cell count by unit is to be recorded.
      - Testbench run ``workload``.
-They are described in "Home buffer specification", sections Gather pipeline, Reuse window,
+
+The changes are described in "Home buffer specification", sections Gather pipeline, Reuse window,
 Bank grant and write queue, and Throughput and the sustained workload.
