@@ -25,7 +25,7 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 | Hold at SS and FF, IR drop, DRC, LVS | met | not yet run | |
 
 The design is not signed off: routing, the clock tree and the full sign-off run are open work.
-What is open stands in `signoff/pending` and `tb/pending`.
+What is open stands in `signoff/pending`.
 
 ## Using it
 
