@@ -26,3 +26,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 11,252 + 19,663
+   * - P2
+     - 42f52a3
+     - placement
+     - -6.7
+     - -12.3
+     - +9.6
+     - not run
+     - not run
+     - 10,622 + 19,663
