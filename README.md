@@ -15,16 +15,18 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained four-atom terms a cycle | at least 0.75 (0.65 at `ASM_DEPTH` 6) | 0.753 at `ASM_DEPTH` 6 | bench `workload`, commit 3a8f3d8 |
-| Conflict-free latency | 12 cycles or fewer | 9 cycles | bench `latency_box` |
-| Standard cells | about 49,000 as placed | 59,993 at synthesis, 74,147 placed | P1 |
-| Utilization | 50% at the floorplan | 49.77% (cells, taps and macros over the core) | P1 |
-| Outline | 1.6:1 landscape | 310.824 x 194.940 um | P1 |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -170.7 ps after placement | P1 |
-| SLVT share | at most 35% of cells | 15.5% at synthesis | P1 |
-| Hold at SS and FF, IR drop, DRC, LVS | met | not yet run | |
+| Sustained four-atom terms a cycle | at least 0.75 (0.65 at `ASM_DEPTH` 6) | 0.755 at `ASM_DEPTH` 6 | bench `workload`, commit 42f52a3 |
+| Conflict-free latency | 12 cycles or fewer | 9 with every ID in the reuse window, 11 with one lookup | bench `latency_box`; record P2 |
+| Standard cells | about 49,000 as placed | 59,631 at synthesis, 72,142 placed | P2 |
+| Utilization | 50% at the floorplan | 49.83% (cells, taps and macros over the core) | P2 |
+| Outline | 1.6:1 landscape | 309.528 x 193.860 um | P2 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -6.7 ps after placement, ideal clocks | P2 |
+| Hold at SS and FF | no violation | +9.6 ps at SS with ideal clocks; FF not run | P2 |
+| SLVT share | at most 35% of cells | 13.7% at synthesis | P2 |
+| Static IR drop, DRC, LVS | 3% per rail, clean | not yet run | |
 
-The design is not signed off: routing, the clock tree and the full sign-off run are open work.
+The design is not signed off: the clock tree, routing, GDS and the full sign-off run are open work, and the
+cell count is about 47% over the plan.
 What is open stands in `signoff/pending`.
 
 ## Using it
