@@ -16,7 +16,7 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained four-atom terms a cycle | at least 0.75 (0.65 at `ASM_DEPTH` 6) | 0.755 at `ASM_DEPTH` 6 | bench `workload`, commit 42f52a3 |
-| Conflict-free latency | 12 cycles or fewer | 9 with every ID in the reuse window, 11 with one lookup | bench `latency_box`; record P2 |
+| Conflict-free latency | 12 cycles or fewer | 9 for terms whose IDs all hit the reuse window; terms with a lookup are not measured by the bench (review finding R18) | bench `latency_box` |
 | Standard cells | about 49,000 as placed | 59,631 at synthesis, 72,142 placed | P2 |
 | Utilization | 50% at the floorplan | 49.83% (cells, taps and macros over the core) | P2 |
 | Outline | 1.6:1 landscape | 309.528 x 193.860 um | P2 |
