@@ -525,6 +525,7 @@ module home_buffer_tb;
 
   export_t expected_exports [int];
   int exports_received = 0;
+  bit [95:0] planned_move [int];
 
   bit last_tuple_stalled = 1'b0;
   bit [455:0] last_tuple_data;
@@ -666,14 +667,17 @@ module home_buffer_tb;
     end
   endfunction
 
-  // Writeback of a streamed atom: a small move, or now and then a move out of the box
+  // Writeback of a streamed atom: a small move, or now and then a move out of the box, or a move that a test chose
   function automatic void plan_writeback(int id, bit [95:0] position, bit [7:0] atom_type);
     writeback_t wb;
     box_t box = current_box();
     bit [95:0] moved = position;
     bit [63:0] velocity = random_velocity();
     int place;
-    if (chance(export_percent)) begin
+    if (planned_move.exists(id)) begin
+      moved = planned_move[id];
+      planned_move.delete(id);
+    end else if (chance(export_percent)) begin
       int axis = random_below(3);
       if (chance(50))
         moved[32 * axis +: 32] = box.lo[axis] - 1 - random_below(move_range);
@@ -695,6 +699,12 @@ module home_buffer_tb;
     version_t v;
     if (!step_running || !stream_expected.exists(id)) begin
       fail($sformatf("stream-out record for atom %0d, which is not a home atom still to be streamed", id));
+      // written back unchanged all the same, so that the step can end
+      if (step_running) begin
+        writebacks_owed++;
+        planned_move[id] = word[95:0];
+        plan_writeback(id, word[95:0], word[REC_TYPE_LSB +: TYPE_W]);
+      end
       return;
     end
     if (stream_seen == 0)
@@ -1193,6 +1203,20 @@ module home_buffer_tb;
     while ((term_queue.size() > 0 && !term_hold) || term_driving)
       @(posedge clk_core);
     waiting_for = "nothing";
+  endtask
+
+  // A front end that stops taking terms for good ends the run here rather than at the watchdog.
+  task automatic wait_terms_within(int cycles, string what);
+    waiting_for = "term_ready for the queued terms";
+    for (int cycle = 0; cycle < cycles && ((term_queue.size() > 0 && !term_hold) || term_driving); cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if ((term_queue.size() > 0 && !term_hold) || term_driving) begin
+      fail($sformatf("%s: %0d terms still waiting for term_ready after %0d cycles", what,
+                     term_queue.size() + int'(term_driving), cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
   endtask
 
   // Tuples that have not arrived this long after the last acceptance are taken as dropped.
@@ -1996,6 +2020,17 @@ module home_buffer_tb;
   // directory: fill to the rating under lookups, then past it
   // ------------------------------------------------------------------
 
+  // An ID whose two buckets are index0 and index0 xor {offset, 2'b10}, by the directory hash of the specification.
+  // Its bank pair is index0[0].
+  function automatic int bucket_mate(bit [9:0] index0, bit [7:0] offset, bit [3:0] k);
+    bit [11:0] tag;
+    bit [9:0] fold;
+    tag[3:0] = k;
+    tag[11:4] = offset ^ {k, k};
+    fold = tag[9:0] ^ {tag[11:10], 8'b0};
+    return int'({tag, index0 ^ fold});
+  endfunction
+
   task automatic test_directory();
     box_t box = make_box(32'h0, 32'h0, 32'h0, 32'hFFFF_FFFF);
     int ids [$];
@@ -2005,9 +2040,63 @@ module home_buffer_tb;
     bit [31:0] resident_now;
     int kept = 0;
     bit probe_done [int];
+    int mates [2][$];
     start_run();
     term_valid_percent = 100;
     tuple_ready_percent = 85;
+
+    // six IDs on one pair of buckets in each bank pair: the fifth and sixth go to the stash
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 6; k++) begin
+        int id = bucket_mate(p == 0 ? 10'h2A4 : 10'h135, p == 0 ? 8'h5B : 8'hC6, 4'(3 + k));
+        mates[p].push_back(id);
+        send_atom(id, 8'(60 + k), random_velocity(), random_position(box, 100));
+      end
+    barrier();
+    // lookups from both pairs while the stash holds entries, then halo updates of every one
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 6; k++) begin
+        for (int p = 0; p < 2; p++) begin
+          bit [3:0][21:0] probe = '0;
+          probe[0] = 22'(mates[p][k]);
+          send_term(probe, 1, 8'd51);
+        end
+        begin
+          bit [3:0][21:0] pair_term = '0;
+          pair_term[0] = 22'(mates[0][k]);
+          pair_term[1] = 22'(mates[1][5 - k]);
+          send_term(pair_term, 2, 8'd52);
+        end
+      end
+      drain_tuples();
+      for (int p = 0; p < 2; p++)
+        foreach (mates[p][k]) begin
+          version_t last = newest(mates[p][k]);
+          send_atom(mates[p][k], last.atom_type, random_velocity(), random_position(box, 100));
+        end
+      barrier();
+    end
+    foreach (terms[term_id]) begin
+      term_t t = terms[term_id];
+      bit [7:0] term_type = t.word[TERM_TYPE_LSB +: 8];
+      if ((term_type == 8'd51 || term_type == 8'd52) && !t.done)
+        fail($sformatf("term %0d (IDs %0d %0d, %0d atoms) on resident atoms, four of them in the stash, gave no tuple",
+                       term_id, t.ids[0], t.ids[1], t.atoms));
+    end
+    expect_reg(REG_ATOMS_RESIDENT, 12, "atoms_resident with four IDs in the stash");
+    // deletes from both pairs, the stashed IDs first, then lookups that must all fail
+    for (int k = 5; k >= 0; k--)
+      for (int p = 0; p < 2; p++)
+        send_delete(mates[p][k]);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 0, "atoms_resident after deleting the IDs in the stash");
+    for (int k = 0; k < 6; k++)
+      for (int p = 0; p < 2; p++) begin
+        bit [3:0][21:0] probe = '0;
+        probe[0] = 22'(mates[p][k]);
+        send_term(probe, 1, 8'd53);
+      end
+    drain_tuples();
 
     // 1,536 random IDs, with terms on the atoms already settled
     for (int i = 0; i < 1536 + 576; i++) begin
@@ -2466,6 +2555,37 @@ module home_buffer_tb;
       end
       drain_tuples();
     end
+
+    // Directory writes cancel window entries whose IDs share their low ten bits, also in the cycle in which
+    // a lookup returns. Lookups of pair 0 stream through column 0 of the window while arrivals and deletes
+    // of pair 1 write IDs with the same low bits.
+    begin
+      int streamed [$];
+      int visitor = 0;
+      for (int k = 0; k < 8; k++) begin
+        streamed.push_back((32'h40 + k) << 11 | 32'h400 | 32'h2B5);
+        send_atom(streamed[k], 8'd66, random_velocity(), random_position(box, 100));
+      end
+      barrier();
+      term_valid_percent = 100;
+      tuple_ready_percent = 100;
+      for (int round = 0; round < 8; round++) begin
+        for (int n = 0; n < 48; n++) begin
+          bit [3:0][21:0] ids = '0;
+          ids[0] = 22'(streamed[n % 8]);
+          send_term(ids, 1, 8'd67);
+        end
+        wait_core(4 + round);
+        for (int m = 0; m < 6; m++) begin
+          int id = (32'h80 + visitor) << 11 | 32'h2B5;
+          visitor++;
+          send_atom(id, 8'd68, random_velocity(), random_position(box, 100));
+          send_delete(id);
+        end
+        wait_terms_within(2000, "window cancels");
+        drain_tuples();
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -2582,6 +2702,43 @@ module home_buffer_tb;
       send_term(ids, atoms, 8'd30);
     end
     drain_tuples();
+
+    // box edges in stream-out and writeback, with bounds whose lower halves carry into the upper ones
+    box = make_box(32'h7FFF_C000, 32'hFFFE_F000, 32'h1234_8000, 32'h0);
+    box.size_m1[0] = 32'h0001_4000;
+    box.size_m1[1] = 32'h0000_1000;
+    box.size_m1[2] = 32'h0000_8000;
+    set_box(box);
+    for (int axis = 0; axis < 3; axis++) begin
+      bit [95:0] centre;
+      bit [95:0] point;
+      bit [31:0] high = box.lo[axis] + box.size_m1[axis];
+      int first = id + 60 + 4 * axis;
+      for (int a = 0; a < 3; a++)
+        centre[32 * a +: 32] = box.lo[a] + (box.size_m1[a] >> 1);
+      // the last point inside goes out by one in its writeback, the first point inside moves to the last
+      point = centre;
+      point[32 * axis +: 32] = high;
+      send_atom(first, 8'd13, random_velocity(), point);
+      point[32 * axis +: 32] = high + 1;
+      planned_move[first] = point;
+      send_atom(first + 1, 8'd14, random_velocity(), point);
+      point[32 * axis +: 32] = box.lo[axis];
+      send_atom(first + 2, 8'd15, random_velocity(), point);
+      point[32 * axis +: 32] = high;
+      planned_move[first + 2] = point;
+      point[32 * axis +: 32] = box.lo[axis] - 1;
+      send_atom(first + 3, 8'd16, random_velocity(), point);
+    end
+    barrier();
+    run_step(0, 0, 0, 1'b0);
+    foreach (planned_move[i])
+      fail($sformatf("box edges: atom %0d inside the box was not streamed out", i));
+    planned_move.delete();
+    for (int cycle = 0; cycle < 2000 && expected_exports.size() > 0; cycle++)
+      @(posedge clk_core);
+    foreach (expected_exports[i])
+      fail($sformatf("box edges: atom %0d written back outside the box was not exported", i));
 
     // whole axes again: every term is kept
     set_box(full);
