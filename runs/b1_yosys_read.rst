@@ -45,3 +45,11 @@ The other four change nothing that the interface defines, worked through against
 
 These four stay as survivors. Mutant 23 shows that the write queue never holds more than one entry, so its
 depth of four is not exercised by any run.
+
+A later mutant run on the RTL with the lookup register drew three new survivors, and each got a test that
+catches it on a mutated copy of the RTL and on sign-off's own mutated design: 20 (the rehome unit's z upper
+bound, now judged by atoms on every box edge in stream-out and writeback), 92 (a cancel that meets window
+entry 12's returning result, now met by terms that cycle through one window column while cancels arrive) and
+110 (a stash hit given to the wrong bank pair, now met by IDs that go to the stash in both pairs). For example::
+
+  stream-out record for atom 3069, which is not a home atom still to be streamed
