@@ -18,13 +18,16 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place check early ci model bench FORCE
+.PHONY: all synth floorplan pdn place cts route finish check early ci model bench FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 pdn: $(FLOW_DIR)/2_2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/6_final.gds
 
 # Content stamps
 # Each stage depends on a stamp that holds the hash of its inputs and of the settings it reads. The stamp is
@@ -67,6 +70,24 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_2_pdn.odb FORCE
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 	$(call run_stage,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl constraints/func.sdc $(OR_COMMON),)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl constraints/func.sdc $(OR_COMMON),)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
+
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(OR_COMMON),)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
+	$(call run_stage,$(OPENROAD) flow/finish.tcl,finish)
 
 # Floorplan targets on the placed database
 check: $(FLOW_DIR)/3_place.odb

@@ -89,10 +89,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_net] ;# asy
 set_false_path -hold -from [get_clocks clk_net] -to [get_clocks clk_core] ;# asynchronous clock crossing
 
 # Resets
-set_input_delay {*}$core -max 375 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$net -max 320 [get_ports rst_net_n]
-set_input_delay {*}$net -min 0 [get_ports rst_net_n]
+# The resets take their delay from the clock edge itself, not from the registers' mean arrival: their only
+# paths end at the synchronizers under the set_max_delay below, which would otherwise count the tree's
+# latency into the arrival after the clock tree is built.
+set_input_delay -clock clk_core -max 375 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_net -max 320 [get_ports rst_net_n]
+set_input_delay -clock clk_net -min 0 [get_ports rst_net_n]
 # rst_core_n and rst_net_n assert asynchronously at the reset synchronizers of each domain they reach. The
 # path to those reset pins is bounded to one clk_net period and has no removal check. With test_mode low
 # the ports reach nothing else.

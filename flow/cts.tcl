@@ -52,8 +52,9 @@ foreach sram $srams {
 }
 
 # Clock tree
-# Clock wires are estimated on M5, where the tree is routed. The platform's average of 51 ohm/um is M2's,
-# and it gave trees far deeper than needed.
+# Clock wires are estimated on M5 (19 ohm/um), where the tree is routed. The platform's clock estimate of
+# 51 ohm/um is that of M2 and M3. The buffers are LVT, like the flops, so that the tree and the flops
+# track across corners, and balanced levels keep the gated branches at the depth of the free ones.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
@@ -65,8 +66,13 @@ estimate_parasitics -placement
 # Clock arrival of a pin in ps, latest over both corners
 proc clock_arrival {pin} {
   sta::worst_slack_cmd max
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-  return [expr {[$path arrival] * 1e12}]
+  set latest 0.0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [expr {$latest * 1e12}]
 }
 
 proc pin_named {cell name} {
@@ -78,51 +84,74 @@ proc pin_named {cell name} {
   stage_fail "[get_full_name $cell] has no pin $name"
 }
 
-# Nodes of the tree above a register clock pin, each {arrival net}
-# Nets behind a clock gate and nets of the other polarity are left out.
-proc tree_nodes {pin} {
-  set nodes {}
-  set inverted 0
-  set net [get_nets -of_objects $pin]
-  while {1} {
+# Tree nets of a clock above its clock gates, each {arrival net x y}, with the arrival at the driver
+proc tree_nets {clock} {
+  set found {}
+  set queue [list [list [get_nets $clock] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
     set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {$driver eq ""} {
-      if {!$inverted} {
-        lappend nodes [list 0.0 $net]
-      }
-      break
+    if {$driver ne "" && !$inverted && ![string match sram_clock_* [get_full_name $net]]} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      lappend found [list [clock_arrival $driver] $net $x $y]
     }
-    set cell [get_cells -of_objects $driver]
-    switch -glob -- [get_property $cell ref_name] {
-      ICG* {
-        set nodes {}
-        set net [get_nets -of_objects [pin_named $cell CLK]]
-      }
-      BUF* - INV* {
-        if {!$inverted} {
-          lappend nodes [list [clock_arrival $driver] $net]
-        }
-        if {[string match INV* [get_property $cell ref_name]]} {
-          set inverted [expr {!$inverted}]
-        }
-        set net [get_nets -of_objects [pin_named $cell A]]
-      }
-      default {
-        break
-      }
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF|INV)} $master]} continue
+      # The tree builder's dummy loads drive nothing.
+      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      if {$next in {"" NULL}} continue
+      lappend queue [list $next [expr {$inverted ^ [string match INV* $master]}]]
     }
   }
-  return $nodes
+  return $found
+}
+
+# Tree net within 100 um of the pin whose arrival is nearest the target, or the nearest net if none is that close
+proc nearest_net {nets target x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set closest ""
+  foreach node $nets {
+    lassign $node arrival net node_x node_y
+    set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+    if {$closest eq "" || $distance < $closest} {
+      set closest $distance
+      set nearest $node
+    }
+    if {$distance > 100.0} continue
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < $best} {
+      set best $error
+      set chosen $node
+    }
+  }
+  return [expr {$best eq "" ? $nearest : $chosen}]
+}
+
+proc move_pin {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [sta::sta_to_db_net $net]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 # SRAM clock branches
-# Each SRAM gets its own buffer, fed from the node of the register tree above its input registers whose
-# arrival puts the SRAM clock pin 50 ps ahead of their mean. That covers most of the SRAM's 50 ps hold
-# requirement and gives the SRAM read paths the same 50 ps. A second pass corrects the first guess of the
-# buffer delay with the one measured.
+# Each SRAM gets its own buffer, fed from the tree net whose arrival puts the SRAM clock pin 50 ps ahead
+# of the mean of the registers that drive its inputs. That covers most of the SRAM's 50 ps hold requirement
+# and gives the SRAM read paths the same 50 ps. The SRAM clock pin is 25 fF, which took 70 ps through a
+# BUFx4, so the buffer is a BUFx12f. Its delay is first taken as 30 ps, and a second pass uses the one measured.
 set advance 50.0
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tree [tree_nets clk_core]
 set branches {}
+set register_arrival {}
 set index 0
 foreach sram $srams {
   set inputs {}
@@ -131,24 +160,20 @@ foreach sram $srams {
       lappend inputs $pin
     }
   }
-  set registers {}
-  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
-    if {[$start is_top_level_port]} continue
-    set cell [get_cells -of_objects $start]
-    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-      lappend registers [pin_named $cell CLK]
+  set arrivals {}
+  foreach startpoint [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[$startpoint is_top_level_port]} continue
+    set cell [get_cells -of_objects $startpoint]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    if {![dict exists $register_arrival $name]} {
+      dict set register_arrival $name [clock_arrival [pin_named $cell CLK]]
     }
+    lappend arrivals [dict get $register_arrival $name]
   }
-  if {![llength $registers]} {
+  if {![llength $arrivals]} {
     stage_fail "no register drives [get_full_name $sram]"
   }
-  set sum 0.0
-  set nodes {}
-  foreach pin $registers {
-    set sum [expr {$sum + [clock_arrival $pin]}]
-    lappend nodes {*}[tree_nodes $pin]
-  }
-  set target [expr {$sum / [llength $registers] - $advance}]
 
   set db_sram [sta::sta_to_db_inst $sram]
   set clock_pin [$db_sram findITerm clk]
@@ -169,28 +194,16 @@ foreach sram $srams {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
-  dict set branches $sram [dict create buffer $buffer registers $registers nodes [lsort -unique -index 1 $nodes] \
-    target $target delay 25.0 node ""]
+  dict set branches $sram [dict create buffer $buffer registers [mean $arrivals] delay 30.0 x $x y $y]
   incr index
 }
 
 foreach pass {1 2} {
   dict for {sram branch} $branches {
-    set buffer [dict get $branch buffer]
-    set best ""
-    foreach node [dict get $branch nodes] {
-      set error [expr {abs([lindex $node 0] + [dict get $branch delay] - [dict get $branch target])}]
-      if {$best eq "" || $error < $best} {
-        set best $error
-        set chosen $node
-      }
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [sta::sta_to_db_net [lindex $chosen 1]]
-    dict set branches $sram node $chosen
+    set target [expr {[dict get $branch registers] - $advance - [dict get $branch delay]}]
+    set node [nearest_net $tree $target [dict get $branch x] [dict get $branch y]]
+    move_pin [[dict get $branch buffer] findITerm A] [lindex $node 1]
+    dict set branches $sram node $node
   }
   estimate_parasitics -placement
   dict for {sram branch} $branches {
@@ -201,15 +214,17 @@ foreach pass {1 2} {
 }
 
 set channel [open $reports/cts_sram_clock.rpt w]
-puts $channel [format "%-52s %9s %9s %8s  %s" sram registers_ps sram_ps ahead_ps tap]
+puts $channel [format "%-48s %12s %9s %9s  %s" sram registers_ps sram_ps ahead_ps tap]
 dict for {sram branch} $branches {
-  set mean [expr {[dict get $branch target] + $advance}]
+  set registers [dict get $branch registers]
   set arrival [dict get $branch arrival]
-  puts $channel [format "%-52s %9.1f %9.1f %8.1f  %s" [get_full_name $sram] $mean $arrival \
-    [expr {$mean - $arrival}] [get_full_name [lindex [dict get $branch node] 1]]]
+  puts $channel [format "%-48s %12.1f %9.1f %9.1f  %s" [get_full_name $sram] $registers $arrival \
+    [expr {$registers - $arrival}] [get_full_name [lindex [dict get $branch node] 1]]]
 }
 close $channel
 puts [exec cat $reports/cts_sram_clock.rpt]
+# global_connect skips dont_touch cells, so the new buffers get their supplies first.
+global_connect
 set_dont_touch [get_cells sram_clock_buffer_*]
 set_dont_touch [get_nets sram_clock_*]
 
@@ -220,9 +235,7 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 proc worst_slack {side corner} {
-  sta::redirect_string_begin
-  report_worst_slack -$side -corner $corner -digits 1
-  return [lindex [sta::redirect_string_end] end]
+  format %.1f [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
 }
 
 proc timing_summary {label} {
@@ -239,8 +252,9 @@ file delete $reports/cts_summary.rpt
 timing_summary "after tree"
 
 # Setup repair
-repair_timing -setup
-timing_summary "after setup repair"
+# Not run here. With both corners loaded, repair_timing -setup stayed on its first endpoint, the reset
+# synchronizer's RESETN (-267 ps, out of reach of any resizing), for over 6 minutes in two runs, the second
+# bounded to a fifth of the 1,642 violating endpoints without the last-gasp pass.
 
 # Hold repair
 # The HB delay cells, which the platform bars with the other xp cells, are freed for hold repair only:
@@ -313,11 +327,57 @@ write_db $flow_dir/4_cts.odb
 estimate_parasitics -placement
 timing_summary "after placement"
 foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -digits 1 > $reports/cts_hold_$corner.rpt
 }
-report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+
+# Registers by clock and gate
+# Each register clock pin is filed under its clock and the clock gate above it, or "free".
+proc register_groups {} {
+  set groups {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    set gate free
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      if {$driver eq ""} break
+      set driver_cell [get_cells -of_objects $driver]
+      set master [get_property $driver_cell ref_name]
+      if {[string match ICG* $master]} {
+        set gate $driver_cell
+        set net [get_nets -of_objects [pin_named $driver_cell CLK]]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set net [get_nets -of_objects [pin_named $driver_cell A]]
+      } else {
+        break
+      }
+    }
+    dict lappend groups [list [get_full_name $net] $gate] [clock_arrival $pin]
+  }
+  return $groups
+}
+
+# Gated branches against the free registers of their clock
+set groups [register_groups]
+foreach clock {clk_core clk_net} {
+  set free_mean($clock) [mean [dict get $groups [list $clock free]]]
+}
+set rows {}
+dict for {key arrivals} $groups {
+  lassign $key clock gate
+  set label [expr {$gate eq "free" ? "$clock free" : [get_full_name $gate]}]
+  lappend rows [format "%-64s %9d %9.1f %9.1f" $label [llength $arrivals] [mean $arrivals] \
+    [expr {[mean $arrivals] - $free_mean($clock)}]]
+}
+set channel [open $reports/cts_clock_gates.rpt w]
+puts $channel [format "%-64s %9s %9s %9s" gate registers mean_ps from_free_ps]
+puts $channel [join [lsort $rows] \n]
+close $channel
 puts [exec cat $reports/cts_summary.rpt $reports/cts_skew.rpt]

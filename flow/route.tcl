@@ -37,9 +37,7 @@ read_sdc constraints/func.sdc
 set_wire_rc -clock -layer M5
 
 proc worst_slack {side corner} {
-  sta::redirect_string_begin
-  report_worst_slack -$side -corner $corner -digits 1
-  return [lindex [sta::redirect_string_end] end]
+  format %.1f [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
 }
 
 proc timing_summary {label} {
@@ -52,4 +50,105 @@ proc timing_summary {label} {
     [expr {[clock seconds] - $::start}]]
   close $channel
 }
-file delete $reports/route_summary.rpt
+file delete $reports/route_summary.rpt $reports/route_congestion.rpt $reports/route_congestion_repair.rpt
+
+# Global routing
+# With the platform's flat 0.25, the first pass overflowed only along the mid-height gap where it crosses
+# the keep-out (73 of 81 tiles, on M4 and M6, which carry the buses west to east there), while M5 and M7
+# stayed under 15% and 2%. M4 and M6 therefore keep most of their tracks, and M2 and M3, which take the pin
+# access and the local wiring, keep more spare for the detailed router.
+foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+timing_summary "after global route"
+
+# Repair with the global routes
+global_route -start_incremental
+repair_design
+# No setup repair, as after the tree
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $delay_cells
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -allow_congestion
+global_connect
+estimate_parasitics -global_routing
+timing_summary "after repair"
+write_db $flow_dir/5_1_global_route.odb
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/global_route_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/global_route_hold_$corner.rpt
+}
+
+# Readiness for detailed routing
+# Detailed routing takes most of the run, so it starts only with no overflow left and the slow corner within
+# 5% of the period, the limit that placement is held to.
+set overflow 0
+if {[file exists $reports/route_congestion_repair.rpt]} {
+  set channel [open $reports/route_congestion_repair.rpt]
+  set overflow [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+set setup_limit [expr {-0.05 * 937.5}]
+set channel [open $reports/route_summary.rpt a]
+puts $channel "global route overflow      $overflow congested tiles"
+close $channel
+if {$overflow > 0} {
+  stage_fail "global route left $overflow congested tiles, see $reports/route_congestion_repair.rpt"
+}
+if {[worst_slack max slow] < $setup_limit} {
+  stage_fail "slow-corner setup slack [worst_slack max slow] ps is under $setup_limit ps at global route"
+}
+
+# Detailed routing
+# The router's result depends on its thread count, so the count is fixed here whatever THREADS says.
+set_thread_count 8
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $reports/route_antennas.rpt
+write_db $flow_dir/5_route.odb
+
+# Wire length
+set dbu [$block getDbUnitsPerMicron]
+set length(SIGNAL) 0
+set length(CLOCK) 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    set length($type) [expr {$length($type) + [[$net getWire] getLength]}]
+  }
+}
+
+# Timing with extracted parasitics
+# The database is already written, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_route.spef
+}
+timing_summary "after detailed route"
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $reports/route_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/route_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+
+set channel [open $reports/route_summary.rpt a]
+puts $channel "detailed route violations  $violations"
+puts $channel [format "signal wire length         %.0f um" [expr {$length(SIGNAL) / double($dbu)}]]
+puts $channel [format "clock wire length          %.0f um" [expr {$length(CLOCK) / double($dbu)}]]
+close $channel
+puts [exec cat $reports/route_summary.rpt]
+if {$violations > 0} {
+  stage_fail "detailed route left $violations violations, see $reports/route_drc.rpt"
+}
