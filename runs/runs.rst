@@ -35,3 +35,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,622 + 19,663
+   * - C1
+     - e6516b1
+     - global route
+     - -276.0
+     - -118,500
+     - -23.5 (SS), -35.4 (FF)
+     - 0
+     - not run
+     - placement of P1 with 10,412 hold buffers
