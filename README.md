@@ -37,10 +37,11 @@ Verilator, KLayout, Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 39 minutes from a clean checkout at 8 threads, against an aim of 20 |
 | `make bench` | every testbench run with Verilator |
 | `make model` | the Murphi models of the step protocol and the bank pipeline |
 | `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, rebuilt when its inputs' content changes |
+| `make cts`, `route`, `finish` | clock tree, routing, and the final database with GDS, netlist, abstract and picture (record C1 has the first run, which stopped at global route) |
 
 ## Layout of the repository
 
