@@ -44,3 +44,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - not run
      - placement of P1 with 10,412 hold buffers
+   * - C2
+     - 42f52a3
+     - clock tree
+     - -195.0
+     - -61,800
+     - +14.6 (SS), -19.3 (FF)
+     - not run
+     - not run
+     - placement of P2 with 10,019 hold buffers
