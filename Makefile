@@ -18,7 +18,7 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish check early ci model bench FORCE
+.PHONY: all synth floorplan pdn place cts route finish check early ci signoff model bench FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -105,6 +105,16 @@ ci:
 	$(MAKE) place
 	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
 	$(MAKE) early
+
+# Sign-off: every stage to GDS, the whole sign-off run, and the project's own checks of what it does not measure
+signoff: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/home_buffer.toml
+	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
+	python3 scripts/check_cells.py $(FLOW_DIR)/6_final.v --macros 20
+	scripts/xcheck.sh $(FLOW_DIR)/1_synth.v
+	scripts/xcheck.sh $(FLOW_DIR)/6_final.odb
+	scripts/scan_flush.sh $(FLOW_DIR)/6_final.odb
+	CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 model:
 	$(MAKE) -C model

@@ -14,7 +14,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--max-slvt-pct", type=float, default=35.0)
-    parser.add_argument("--max-cells", type=int, required=True)
+    parser.add_argument("--max-cells", type=int)
     parser.add_argument("--macros", type=int, required=True)
     args = parser.parse_args()
 
@@ -43,7 +43,7 @@ def main():
     failures = []
     if slvt_pct > args.max_slvt_pct:
         failures.append(f"SLVT share {slvt_pct:.1f}% is over {args.max_slvt_pct}%")
-    if cells > args.max_cells:
+    if args.max_cells is not None and cells > args.max_cells:
         failures.append(f"{cells} cells is over {args.max_cells}")
     if macros != args.macros:
         failures.append(f"{macros} macros where {args.macros} are planned")
