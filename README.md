@@ -25,9 +25,11 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 | SLVT share | at most 35% of cells | 13.7% at synthesis | P2 |
 | Static IR drop, DRC, LVS | 3% per rail, clean | not yet run | |
 
-The design is not signed off: the clock tree, routing, GDS and the full sign-off run are open work, and the
-cell count is about 47% over the plan.
-What is open stands in `signoff/pending`.
+The design is not signed off. Closed: the RTL of every unit at full size, the testbench with its eleven runs,
+sign-off's lock, design, bench and mutant checks, and placement within the trial netlist's 47 ps of the period
+(record P2). Open: setup repair after the clock tree (record C2 is at -195 ps before it), routing, GDS, the whole
+sign-off run and RTL freeze. The cell count is about 47% over the plan (design review R19).
+What is open against the specification's limits stands in `signoff/pending`.
 
 ## Using it
 
