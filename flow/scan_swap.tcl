@@ -9,13 +9,46 @@ if {$scan_enable eq "NULL"} {
   stage_fail "no net scan_en in the netlist"
 }
 
+# Synchronizer stages
+# Stages are found by name. A flop fed straight from a first stage, through at most an inverter or a
+# buffer, is a second stage too: a last stage that drives a module output takes the output's name.
+proc driving_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match *sync_stage* [$inst getName]]} {
+    dict set stages [$inst getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFF} [[$inst getMaster] getName]]} continue
+  set driver [driving_inst [$inst findITerm D]]
+  if {$driver ne "" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+    set driver [driving_inst [$driver findITerm A]]
+  }
+  if {$driver ne "" && [string match *sync_stage1* [$driver getName]]} {
+    dict set stages [$inst getName] 1
+  }
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|DHL|DLL)} $master]} continue
   set name [$inst getName]
-  if {[string match *sync_stage* $name]} {
+  if {[dict exists $stages $name]} {
     incr kept
     continue
   }
