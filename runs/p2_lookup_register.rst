@@ -39,3 +39,15 @@ Sign-off's early check passed on this database: lock, placement (taps), constrai
 The floorplan check passed all its items.
 
 Not checked in this run: the fast corner, hold with a built clock tree, shift mode, IR drop, routing.
+
+P3: the same RTL with synchronizer stages found by structure
+------------------------------------------------------------
+
+The scan shift simulation of every chain on the P2 database found chain 8 ending on
+``u_link.u_export.u_fifo.u_write_gray_sync.q[1]_reg``, a synchronizer's second stage that synthesis had named
+after the module's output and the scan swap had therefore replaced. The swap now also keeps a flop fed straight
+from a first stage, so 40 stages stay plain flops instead of 24. Run P3 (``make place`` in a fresh build folder,
+6 threads) placed 72,201 cells with WNS -5.0 ps and TNS -14.9 ps at the slow corner, the floorplan check passed,
+and all nine chains shifted their pattern out after exactly their length (1,608 flops on each ``clk_core`` chain,
+1,304 on the ``clk_net`` chain).
+

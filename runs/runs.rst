@@ -53,3 +53,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - placement of P2 with 10,019 hold buffers
+   * - P3
+     - 5df4d2f
+     - placement
+     - -5.0
+     - -14.9
+     - +9.9
+     - not run
+     - not run
+     - 10,623 + 19,663
