@@ -17,17 +17,17 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 | --- | --- | --- | --- |
 | Sustained four-atom terms a cycle | at least 0.75 (0.65 at `ASM_DEPTH` 6) | 0.755 at `ASM_DEPTH` 6 | bench `workload`, commit 42f52a3 |
 | Conflict-free latency | 12 cycles or fewer | 9 for terms whose IDs all hit the reuse window; terms with a lookup are not measured by the bench (review finding R18) | bench `latency_box` |
-| Standard cells | about 49,000 as placed | 59,631 at synthesis, 72,142 placed | P2 |
-| Utilization | 50% at the floorplan | 49.83% (cells, taps and macros over the core) | P2 |
-| Outline | 1.6:1 landscape | 309.528 x 193.860 um | P2 |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -6.7 ps after placement, ideal clocks | P2 |
-| Hold at SS and FF | no violation | +9.6 ps at SS with ideal clocks; FF not run | P2 |
-| SLVT share | at most 35% of cells | 13.7% at synthesis | P2 |
+| Standard cells | about 49,000 as placed | 59,631 at synthesis, 72,201 placed | P3 |
+| Utilization | 50% at the floorplan | 49.82% (cells, taps and macros over the core) | P3 |
+| Outline | 1.6:1 landscape | 309.528 x 193.860 um | P3 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -5.0 ps after placement with ideal clocks; -195 ps after the clock tree, before setup repair there | P3, C2 |
+| Hold at SS and FF | no violation | after the clock tree and hold repair: +14.6 ps at SS, -19.3 ps at FF | C2 |
+| SLVT share | at most 35% of cells | 13.7% at synthesis | P3 |
 | Static IR drop, DRC, LVS | 3% per rail, clean | not yet run | |
 
 The design is not signed off. Closed: the RTL of every unit at full size, the testbench with its eleven runs,
 sign-off's lock, design, bench and mutant checks, and placement within the trial netlist's 47 ps of the period
-(record P2). Open: setup repair after the clock tree (record C2 is at -195 ps before it), routing, GDS, the whole
+(records P2 and P3), with every scan chain shifting. Open: setup repair after the clock tree (record C2 is at -195 ps before it), routing, GDS, the whole
 sign-off run and RTL freeze. The cell count is about 47% over the plan (design review R19).
 What is open against the specification's limits stands in `signoff/pending`.
 
