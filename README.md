@@ -7,7 +7,7 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-The layout picture will stand here once the block is routed.
+No layout picture is committed yet: the block has no GDS, and OpenROAD could not write an image of the placed database on this machine.
 
 ## Targets and results
 
