@@ -39,6 +39,7 @@ module hb_write_queue
     logic [ENTRY_W-1:0] data;
     logic               below_valid;
     logic               shift_in;
+    logic               may_load;
     logic               entry_clk;
 
     // a new entry lands behind the last one that stays
@@ -51,20 +52,31 @@ module hb_write_queue
     assign land[i] = push & (wq_pop ? wq_valid[i] & !valid_next[i] : !wq_valid[i] & below_valid);
     assign shift_in = wq_pop & valid_next[i];
 
+    // The clock gate opens whenever the entry may load, and the entry holds when neither a push lands nor
+    // the queue shifts. wq_pop comes late from the bank grant, and the gate is clocked well ahead of its
+    // registers, so it only selects data here.
+    assign may_load = push | valid_next[i];
+
     hb_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(land[i] | shift_in),
+      .enable(may_load),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     if (i == 3) begin : gen_tail
       always_ff @(posedge entry_clk) begin
-        data <= push_entry;
+        if (land[i]) begin
+          data <= push_entry;
+        end
       end
     end else begin : gen_shift
       always_ff @(posedge entry_clk) begin
-        data <= land[i] ? push_entry : entry[i+1];
+        if (land[i]) begin
+          data <= push_entry;
+        end else if (shift_in) begin
+          data <= entry[i+1];
+        end
       end
     end
 
