@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 FLOW_DIR ?= build/flow
 THREADS ?= 8
+ROUTE_SETUP_GATE ?= 1
 OUTLINE ?= $(wildcard flow/outline.tcl)
 export TMPDIR ?= /tmp
 
@@ -13,12 +14,12 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
                   rtl/hb_pkg.sv $(filter-out rtl/hb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-export FLOW_DIR THREADS OUTLINE RTL_FILES
+export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_SETUP_GATE
 
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish check early ci signoff model bench FORCE
+.PHONY: all synth floorplan pdn place cts route finish check early ci signoff selftest model bench FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -78,7 +79,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl constraints/func.sdc $(OR_COMMON),)
+	$(call stamp,$< flow/route.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_SETUP_GATE))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
@@ -107,14 +108,38 @@ ci:
 	$(MAKE) early
 
 # Sign-off: every stage to GDS, the whole sign-off run, and the project's own checks of what it does not measure
-signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/home_buffer.toml
-	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
-	python3 scripts/check_cells.py $(FLOW_DIR)/6_final.v --macros 20
-	scripts/xcheck.sh $(FLOW_DIR)/1_synth.v
-	scripts/xcheck.sh $(FLOW_DIR)/6_final.odb
-	scripts/scan_flush.sh $(FLOW_DIR)/6_final.odb
-	CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+# The full pass routes whatever the setup slack at global route, and the route stage records the miss.
+# Every own check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := build/owncheck
+signoff:
+	$(MAKE) finish ROUTE_SETUP_GATE=0
+	@mkdir -p $(OWN_CHECKS); failed=0; \
+	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
+	run signoff run signoff/home_buffer.toml -j $(THREADS); \
+	run python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20; \
+	run python3 scripts/check_cells.py $(FLOW_DIR)/6_final.v --macros 20; \
+	run scripts/xcheck.sh $(FLOW_DIR)/1_synth.v; \
+	run scripts/xcheck.sh $(FLOW_DIR)/6_final.odb; \
+	run scripts/scan_flush.sh $(FLOW_DIR)/6_final.odb; \
+	run env CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_clock_arrival.tcl; \
+	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=fast $(OPENROAD) scripts/check_clock_arrival.tcl; \
+	run $(MAKE) selftest SELFTEST_DB=$(FLOW_DIR)/6_final.odb; \
+	exit $$failed
+
+# Each own check must fail on a bad input: an SLVT-heavy netlist, broken copies of the netlist and the chains,
+# and a database with one SRAM clock moved to the root.
+SELFTEST_DB ?= $(FLOW_DIR)/3_place.odb
+selftest:
+	@mkdir -p $(OWN_CHECKS)
+	! python3 scripts/check_cells.py tests/cases/slvt_heavy.v --macros 1
+	scripts/xcheck.sh --self-test $(FLOW_DIR)/1_synth.v
+	scripts/scan_flush.sh --self-test $(SELFTEST_DB)
+	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=sram $(OPENROAD) scripts/check_clock_arrival.tcl > $(OWN_CHECKS)/clock_tamper.log 2>&1; \
+	status=$$?; sram=$$(sed -n 's/^tamper: \(.*\)\/clk moved.*/\1/p' $(OWN_CHECKS)/clock_tamper.log); \
+	if [ $$status -ne 1 ] || [ -z "$$sram" ] || ! grep -qF "FAIL $$sram: clock" $(OWN_CHECKS)/clock_tamper.log; then \
+	  echo "selftest: check_clock_arrival missed the SRAM on the clock root (status $$status)"; exit 1; fi; \
+	echo "selftest: check_clock_arrival caught $$sram on the clock root"
 
 model:
 	$(MAKE) -C model

@@ -252,9 +252,10 @@ file delete $reports/cts_summary.rpt
 timing_summary "after tree"
 
 # Setup repair
-# Not run here. With both corners loaded, repair_timing -setup stayed on its first endpoint, the reset
-# synchronizer's RESETN (-267 ps, out of reach of any resizing), for over 6 minutes in two runs, the second
-# bounded to a fifth of the 1,642 violating endpoints without the last-gasp pass.
+# Both corners are loaded, and the slow one binds. The last-gasp pass is skipped to keep the stage under an
+# hour, and the 10 ps margin covers part of the difference between placement estimates and routed wires.
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+timing_summary "after setup repair"
 
 # Hold repair
 # The HB delay cells, which the platform bars with the other xp cells, are freed for hold repair only:

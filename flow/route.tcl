@@ -104,8 +104,16 @@ close $channel
 if {$overflow > 0} {
   stage_fail "global route left $overflow congested tiles, see $reports/route_congestion_repair.rpt"
 }
+# A full pass to GDS (ROUTE_SETUP_GATE=0, as make signoff sets it) goes on with the miss recorded, so that
+# every later fault is found in the same run.
 if {[worst_slack max slow] < $setup_limit} {
-  stage_fail "slow-corner setup slack [worst_slack max slow] ps is under $setup_limit ps at global route"
+  set message "slow-corner setup slack [worst_slack max slow] ps is under $setup_limit ps at global route"
+  if {![info exists ::env(ROUTE_SETUP_GATE)] || $::env(ROUTE_SETUP_GATE)} {
+    stage_fail $message
+  }
+  set channel [open $reports/route_summary.rpt a]
+  puts $channel "setup gate waived          $message"
+  close $channel
 }
 
 # Detailed routing
