@@ -239,6 +239,8 @@ proc spread_pins {names layer side from to} {
   }
   set start [expr {($from + $to) / 2.0 - $step * ($count - 1) / 2.0}]
   set start [expr {round(($start - $offset) / $pitch) * $pitch + $offset}]
+  # A pin runs along its layer's direction: M5 is vertical and M4 horizontal.
+  set size [expr {$side in {north south} ? {0.024 0.192} : {0.192 0.024}}]
   for {set i 0} {$i < $count} {incr i} {
     set along [expr {$start + $i * $step}]
     switch $side {
@@ -247,7 +249,7 @@ proc spread_pins {names layer side from to} {
       east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
       west  { set location [list 0 $along] }
     }
-    place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size {0.024 0.192} -force_to_die_boundary
+    place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size -force_to_die_boundary
   }
 }
 

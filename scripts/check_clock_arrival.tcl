@@ -59,6 +59,9 @@ if {[llength $srams] != 20} {
 }
 if {$tamper eq "sram"} {
   set clock_pin [[sta::sta_to_db_inst [lindex $srams 0]] findITerm clk]
+  if {[$clock_pin getNet] ne "NULL"} {
+    [$clock_pin getNet] setDoNotTouch 0
+  }
   $clock_pin disconnect
   $clock_pin connect [$block findNet clk_core]
   puts "tamper: [get_full_name [lindex $srams 0]]/clk moved to the clock root"
