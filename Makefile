@@ -99,10 +99,11 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/home_buffer.toml --early $<
 
 # Continuous integration
-# The specification's function checks, then the flow through placement with its floorplan check, the Vt mix
-# and size of the synthesized netlist, and sign-off's early check of constraints and taps.
+# The specification's function checks with coverage (from RTL freeze on), then the flow through placement with
+# its floorplan check, the Vt mix and size of the synthesized netlist, and sign-off's early check of
+# constraints and taps.
 ci:
-	signoff run signoff/home_buffer.toml --only lock,design,bench,mutants
+	signoff run signoff/home_buffer.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
 	$(MAKE) early
