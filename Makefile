@@ -73,10 +73,13 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl constraints/func.sdc $(OR_COMMON),)
+	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl constraints/func.sdc $(OR_COMMON),)
 
+# The tree, setup repair at the slow corner alone, and hold repair at both corners, a session each
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
-	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
+	$(call run_stage,env CTS_PHASE=tree $(OPENROAD) flow/cts.tcl,cts_tree)
+	$(call run_stage,$(OPENROAD) flow/cts_setup.tcl,cts_setup)
+	$(call run_stage,env CTS_PHASE=hold $(OPENROAD) flow/cts.tcl,cts_hold)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_SETUP_GATE))

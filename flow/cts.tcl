@@ -27,41 +27,27 @@ foreach {corner process} {slow SS fast FF} {
 }
 set libraries_read 1
 
-read_db $flow_dir/3_place.odb
-source flow/platform.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reports $flow_dir/reports
-
-set ::hb_free_scan_enable 1
-read_sdc constraints/func.sdc
-
-# SRAM clock pins off the tree
-# The tree builder would put the 20 SRAMs on a macro tree of their own, clocked well ahead of the registers
-# around them. Their clock pins are left open while the tree is built and hung on the register tree below.
-set srams [get_cells -filter "ref_name=~fakeram_*"]
-if {[llength $srams] != 20} {
-  stage_fail "expected 20 SRAMs, found [llength $srams]"
-}
-foreach sram $srams {
-  set clock_pin [[sta::sta_to_db_inst $sram] findITerm clk]
-  if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne "clk_core"} {
-    stage_fail "[get_full_name $sram]/clk is not on clk_core"
-  }
-  $clock_pin disconnect
+# The stage runs in three sessions: the tree here (CTS_PHASE=tree), setup repair at the slow corner alone
+# (cts_setup.tcl), and hold repair with both corners here again (CTS_PHASE=hold).
+set phase [expr {[info exists ::env(CTS_PHASE)] ? $::env(CTS_PHASE) : "tree"}]
+if {$phase ni {tree hold}} {
+  stage_fail "CTS_PHASE must be tree or hold, not $phase"
 }
 
-# Clock tree
-# Clock wires are estimated on M5 (19 ohm/um), where the tree is routed. The platform's clock estimate of
-# 51 ohm/um is that of M2 and M3. The buffers are LVT, like the flops, so that the tree and the flops
-# track across corners, and balanced levels keep the gated branches at the depth of the free ones.
-set_wire_rc -clock -layer M5
-repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+proc worst_slack {side corner} {
+  format %.1f [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
+}
+
+proc timing_summary {label} {
+  sta::redirect_string_begin
+  report_tns -digits 1
+  set tns [lindex [sta::redirect_string_end] end]
+  set channel [open $::reports/cts_summary.rpt a]
+  puts $channel [format "%-22s setup slow %7s fast %7s  hold slow %7s fast %7s  tns %9s  %4d s" $label \
+    [worst_slack max slow] [worst_slack max fast] [worst_slack min slow] [worst_slack min fast] $tns \
+    [expr {[clock seconds] - $::start}]]
+  close $channel
+}
 
 # Clock arrival of a pin in ps, latest over both corners
 proc clock_arrival {pin} {
@@ -84,178 +70,215 @@ proc pin_named {cell name} {
   stage_fail "[get_full_name $cell] has no pin $name"
 }
 
-# Tree nets of a clock above its clock gates, each {arrival net x y}, with the arrival at the driver
-proc tree_nets {clock} {
-  set found {}
-  set queue [list [list [get_nets $clock] 0]]
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net inverted
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {$driver ne "" && !$inverted && ![string match sram_clock_* [get_full_name $net]]} {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-      lappend found [list [clock_arrival $driver] $net $x $y]
-    }
-    foreach load [get_pins -of_objects $net -filter "direction==input"] {
-      set cell [get_cells -of_objects $load]
-      set master [get_property $cell ref_name]
-      if {![regexp {^(BUF|INV)} $master]} continue
-      # The tree builder's dummy loads drive nothing.
-      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-      if {$next in {"" NULL}} continue
-      lappend queue [list $next [expr {$inverted ^ [string match INV* $master]}]]
-    }
-  }
-  return $found
-}
-
-# Tree net within 100 um of the pin whose arrival is nearest the target, or the nearest net if none is that close
-proc nearest_net {nets target x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  set closest ""
-  foreach node $nets {
-    lassign $node arrival net node_x node_y
-    set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
-    if {$closest eq "" || $distance < $closest} {
-      set closest $distance
-      set nearest $node
-    }
-    if {$distance > 100.0} continue
-    set error [expr {abs($arrival - $target)}]
-    if {$best eq "" || $error < $best} {
-      set best $error
-      set chosen $node
-    }
-  }
-  return [expr {$best eq "" ? $nearest : $chosen}]
-}
-
-proc move_pin {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect [sta::sta_to_db_net $net]
-}
-
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# SRAM clock branches
-# Each SRAM gets its own buffer, fed from the tree net whose arrival puts the SRAM clock pin 50 ps ahead
-# of the mean of the registers that drive its inputs. That covers most of the SRAM's 50 ps hold requirement
-# and gives the SRAM read paths the same 50 ps. The SRAM clock pin is 25 fF, which took 70 ps through a
-# BUFx4, so the buffer is a BUFx12f. Its delay is first taken as 30 ps, and a second pass uses the one measured.
-set advance 50.0
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set tree [tree_nets clk_core]
-set branches {}
-set register_arrival {}
-set index 0
-foreach sram $srams {
-  set inputs {}
-  foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
-    if {[get_property $pin lib_pin_name] ne "clk"} {
-      lappend inputs $pin
-    }
+if {$phase eq "tree"} {
+  read_db $flow_dir/3_place.odb
+  source flow/platform.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reports $flow_dir/reports
+
+  set ::hb_free_scan_enable 1
+  read_sdc constraints/func.sdc
+
+  # SRAM clock pins off the tree
+  # The tree builder would put the 20 SRAMs on a macro tree of their own, clocked well ahead of the registers
+  # around them. Their clock pins are left open while the tree is built and hung on the register tree below.
+  set srams [get_cells -filter "ref_name=~fakeram_*"]
+  if {[llength $srams] != 20} {
+    stage_fail "expected 20 SRAMs, found [llength $srams]"
   }
-  set arrivals {}
-  foreach startpoint [get_fanin -to $inputs -flat -startpoints_only] {
-    if {[$startpoint is_top_level_port]} continue
-    set cell [get_cells -of_objects $startpoint]
-    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
-    set name [get_full_name $cell]
-    if {![dict exists $register_arrival $name]} {
-      dict set register_arrival $name [clock_arrival [pin_named $cell CLK]]
+  foreach sram $srams {
+    set clock_pin [[sta::sta_to_db_inst $sram] findITerm clk]
+    if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne "clk_core"} {
+      stage_fail "[get_full_name $sram]/clk is not on clk_core"
     }
-    lappend arrivals [dict get $register_arrival $name]
-  }
-  if {![llength $arrivals]} {
-    stage_fail "no register drives [get_full_name $sram]"
+    $clock_pin disconnect
   }
 
-  set db_sram [sta::sta_to_db_inst $sram]
-  set clock_pin [$db_sram findITerm clk]
-  set pin_box [$clock_pin getBBox]
-  set macro_box [$db_sram getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set outside [expr {round(3.0 * $dbu)}]
-  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set x [expr {[$macro_box xMin] - $outside}]
-  } else {
-    set x [expr {[$macro_box xMax] + $outside}]
-  }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  dict set branches $sram [dict create buffer $buffer registers [mean $arrivals] delay 30.0 x $x y $y]
-  incr index
-}
-
-foreach pass {1 2} {
-  dict for {sram branch} $branches {
-    set target [expr {[dict get $branch registers] - $advance - [dict get $branch delay]}]
-    set node [nearest_net $tree $target [dict get $branch x] [dict get $branch y]]
-    move_pin [[dict get $branch buffer] findITerm A] [lindex $node 1]
-    dict set branches $sram node $node
-  }
+  # Clock tree
+  # Clock wires are estimated on M5 (19 ohm/um), where the tree is routed. The platform's clock estimate of
+  # 51 ohm/um is that of M2 and M3. The buffers are LVT, like the flops, so that the tree and the flops
+  # track across corners, and balanced levels keep the gated branches at the depth of the free ones.
+  set_wire_rc -clock -layer M5
+  repair_clock_inverters
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  dict for {sram branch} $branches {
-    set arrival [clock_arrival [pin_named $sram clk]]
-    dict set branches $sram arrival $arrival
-    dict set branches $sram delay [expr {$arrival - [lindex [dict get $branch node] 0]}]
+
+
+
+  # Tree nets of a clock above its clock gates, each {arrival net x y}, with the arrival at the driver
+  proc tree_nets {clock} {
+    set found {}
+    set queue [list [list [get_nets $clock] 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item net inverted
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      if {$driver ne "" && !$inverted && ![string match sram_clock_* [get_full_name $net]]} {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+        lappend found [list [clock_arrival $driver] $net $x $y]
+      }
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUF|INV)} $master]} continue
+        # The tree builder's dummy loads drive nothing.
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        if {$next in {"" NULL}} continue
+        lappend queue [list $next [expr {$inverted ^ [string match INV* $master]}]]
+      }
+    }
+    return $found
   }
+
+  # Tree net within 100 um of the pin whose arrival is nearest the target, or the nearest net if none is that close
+  proc nearest_net {nets target x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    set closest ""
+    foreach node $nets {
+      lassign $node arrival net node_x node_y
+      set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+      if {$closest eq "" || $distance < $closest} {
+        set closest $distance
+        set nearest $node
+      }
+      if {$distance > 100.0} continue
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < $best} {
+        set best $error
+        set chosen $node
+      }
+    }
+    return [expr {$best eq "" ? $nearest : $chosen}]
+  }
+
+  proc move_pin {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [sta::sta_to_db_net $net]
+  }
+
+
+  # SRAM clock branches
+  # Each SRAM gets its own buffer, fed from the tree net whose arrival puts the SRAM clock pin 50 ps ahead
+  # of the mean of the registers that drive its inputs. That covers most of the SRAM's 50 ps hold requirement
+  # and gives the SRAM read paths the same 50 ps. The SRAM clock pin is 25 fF, which took 70 ps through a
+  # BUFx4, so the buffer is a BUFx12f. Its delay is first taken as 30 ps, and a second pass uses the one measured.
+  set advance 50.0
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set tree [tree_nets clk_core]
+  set branches {}
+  set register_arrival {}
+  set index 0
+  foreach sram $srams {
+    set inputs {}
+    foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] ne "clk"} {
+        lappend inputs $pin
+      }
+    }
+    set arrivals {}
+    foreach startpoint [get_fanin -to $inputs -flat -startpoints_only] {
+      if {[$startpoint is_top_level_port]} continue
+      set cell [get_cells -of_objects $startpoint]
+      if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+      set name [get_full_name $cell]
+      if {![dict exists $register_arrival $name]} {
+        dict set register_arrival $name [clock_arrival [pin_named $cell CLK]]
+      }
+      lappend arrivals [dict get $register_arrival $name]
+    }
+    if {![llength $arrivals]} {
+      stage_fail "no register drives [get_full_name $sram]"
+    }
+
+    set db_sram [sta::sta_to_db_inst $sram]
+    set clock_pin [$db_sram findITerm clk]
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$db_sram getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set outside [expr {round(3.0 * $dbu)}]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+      set x [expr {[$macro_box xMin] - $outside}]
+    } else {
+      set x [expr {[$macro_box xMax] + $outside}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    dict set branches $sram [dict create buffer $buffer registers [mean $arrivals] delay 30.0 x $x y $y]
+    incr index
+  }
+
+  foreach pass {1 2} {
+    dict for {sram branch} $branches {
+      set target [expr {[dict get $branch registers] - $advance - [dict get $branch delay]}]
+      set node [nearest_net $tree $target [dict get $branch x] [dict get $branch y]]
+      move_pin [[dict get $branch buffer] findITerm A] [lindex $node 1]
+      dict set branches $sram node $node
+    }
+    estimate_parasitics -placement
+    dict for {sram branch} $branches {
+      set arrival [clock_arrival [pin_named $sram clk]]
+      dict set branches $sram arrival $arrival
+      dict set branches $sram delay [expr {$arrival - [lindex [dict get $branch node] 0]}]
+    }
+  }
+
+  set channel [open $reports/cts_sram_clock.rpt w]
+  puts $channel [format "%-48s %12s %9s %9s  %s" sram registers_ps sram_ps ahead_ps tap]
+  dict for {sram branch} $branches {
+    set registers [dict get $branch registers]
+    set arrival [dict get $branch arrival]
+    puts $channel [format "%-48s %12.1f %9.1f %9.1f  %s" [get_full_name $sram] $registers $arrival \
+      [expr {$registers - $arrival}] [get_full_name [lindex [dict get $branch node] 1]]]
+  }
+  close $channel
+  puts [exec cat $reports/cts_sram_clock.rpt]
+  # global_connect skips dont_touch cells, so the new buffers get their supplies first.
+  global_connect
+  set_dont_touch [get_cells sram_clock_buffer_*]
+  set_dont_touch [get_nets sram_clock_*]
+
+  # Constraints against the built tree
+  # With the tree built, the SDC's port budgets count from the registers' mean clock arrival.
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  estimate_parasitics -placement
+  file delete $reports/cts_summary.rpt
+  timing_summary "after tree"
+  write_db $flow_dir/4_1_cts_tree.odb
+  exit 0
 }
 
-set channel [open $reports/cts_sram_clock.rpt w]
-puts $channel [format "%-48s %12s %9s %9s  %s" sram registers_ps sram_ps ahead_ps tap]
-dict for {sram branch} $branches {
-  set registers [dict get $branch registers]
-  set arrival [dict get $branch arrival]
-  puts $channel [format "%-48s %12.1f %9.1f %9.1f  %s" [get_full_name $sram] $registers $arrival \
-    [expr {$registers - $arrival}] [get_full_name [lindex [dict get $branch node] 1]]]
-}
-close $channel
-puts [exec cat $reports/cts_sram_clock.rpt]
-# global_connect skips dont_touch cells, so the new buffers get their supplies first.
-global_connect
-set_dont_touch [get_cells sram_clock_buffer_*]
-set_dont_touch [get_nets sram_clock_*]
-
-# Constraints against the built tree
-# With the tree built, the SDC's port budgets count from the registers' mean clock arrival.
+# Hold phase
+read_db $flow_dir/4_2_cts_setup.odb
+source flow/platform.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $flow_dir/reports
+set srams [get_cells -filter "ref_name=~fakeram_*"]
+set ::hb_free_scan_enable 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-
-proc worst_slack {side corner} {
-  format %.1f [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
-}
-
-proc timing_summary {label} {
-  sta::redirect_string_begin
-  report_tns -digits 1
-  set tns [lindex [sta::redirect_string_end] end]
-  set channel [open $::reports/cts_summary.rpt a]
-  puts $channel [format "%-22s setup slow %7s fast %7s  hold slow %7s fast %7s  tns %9s  %4d s" $label \
-    [worst_slack max slow] [worst_slack max fast] [worst_slack min slow] [worst_slack min fast] $tns \
-    [expr {[clock seconds] - $::start}]]
-  close $channel
-}
-file delete $reports/cts_summary.rpt
-timing_summary "after tree"
-
-# Setup repair
-# Both corners are loaded, and the slow one binds. The last-gasp pass is skipped to keep the stage under an
-# hour, and the 10 ps margin covers part of the difference between placement estimates and routed wires.
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-timing_summary "after setup repair"
+timing_summary "before hold repair"
 
 # Hold repair
 # The HB delay cells, which the platform bars with the other xp cells, are freed for hold repair only:
