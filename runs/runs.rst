@@ -62,3 +62,30 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,623 + 19,663
+   * - C3
+     - 5df4d2f
+     - clock tree; setup repair stopped
+     - -213.9
+     - -68,288
+     - -87.9 (SS), -69.5 (FF) before repair
+     - not run
+     - not run
+     - placement of P3
+   * - CS
+     - 42f52a3
+     - setup repair of the C2 tree at SS alone; stopped
+     - -110.4
+     - -48,592
+     - not run
+     - not run
+     - not run
+     - placement of P2
+   * - R0
+     - 42f52a3
+     - detailed route, first repair pass; stopped
+     - -229.1
+     - -121,969
+     - +29.2 (SS), +13.8 (FF)
+     - 0
+     - 20,832 after the first pass
+     - placement of P2 with 10,019 hold buffers
