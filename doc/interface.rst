@@ -43,13 +43,16 @@ Bits          Field     Meaning
 87:66         id3       ID of atom 3
 117:88        term_id   Term ID, returned with the tuple
 125:118       type      Term type, returned with the tuple
-127:126       count     Number of atoms minus one (1 to 3 for two to four atoms)
+127:126       count     Number of atoms minus one (1 to 3 for two to four atoms),
+                        or 0 for the end-of-list marker
 ============= ========= ===================================================================
 
 IDs beyond the count are ignored.
-A count of 0 is a one-atom term, which is handled like any other term.
+A count of 0 marks the end of the step's term list.
+The marker is transferred with the usual handshake and its other fields are ignored.
+It gives no tuple and is not counted in ``terms_accepted``.
 ``term_ready`` is low while the core is in reset and during the reset sweep that follows,
-from the acceptance of a STEP packet to the end of the step, and whenever the front end is full.
+from the acceptance of the marker to the end of the step that follows it, and whenever the front end is full.
 
 Tuple output
 ------------
@@ -132,8 +135,11 @@ It must take every record of a step even while its writebacks wait, so ``intg_ou
 neighbour that is itself still streaming out, so an integrator that holds its records back could deadlock
 two nodes.
 A writeback whose new position lies in the home box updates the atom's position and velocity.
-A writeback whose new position lies outside it exports the atom on the export link,
-removes it from the directory and frees its slot.
+A writeback whose new position lies outside it exports the atom on the export link and also writes the new
+position and velocity into the atom's slot.
+The slot and the directory entry stay, so the atom remains resident as a halo copy and a term that names it
+still finds it. The next step's stream-out skips the copy, because its position lies outside the box.
+Only an imported DELETE frees a slot.
 A writeback of an ID that is not resident is dropped, but it still counts towards the end of the step.
 The integrator must not write back an atom that was not streamed in the step, because every writeback
 counts towards its end.
@@ -176,40 +182,57 @@ DELETE      4      id 21:0
 CFG_WRITE   5      address 39:32, data 31:0
 CFG_READ    6      address 39:32
 CFG_DATA    7      address 39:32, data 31:0 (export only, the answer to a CFG_READ)
+DONE        8      none (export only, one in each step)
 =========== ====== ===========================================================================
 
 Unused bits are zero on export and ignored on import.
-A packet with another code on the import link takes one flit and is ignored.
+A packet with another code on the import link, DONE included, takes one flit and is ignored.
 
 Import packets:
 
-- ATOM writes an atom. If its ID is resident, the position and velocity are overwritten (a halo update).
+- ATOM writes an atom. If its ID is resident, the position and velocity are overwritten (a halo update),
+  whatever the position, and no second slot or directory entry is taken.
   Otherwise it takes a free slot and a directory entry (an arrival). If the directory has no path to a free
   entry and the stash is full, or no slot is free, the arrival is dropped, counted in ``arrivals_dropped``
   and flagged in bit 0 of ``status``, and the link keeps moving.
-- DELETE removes a resident atom and frees its slot. A DELETE of an ID that is not resident does nothing.
-- STEP starts a step, and END ends the step's import packets.
+- DELETE removes a resident atom and frees its slot, and it is the only packet that does.
+  A DELETE of an ID that is not resident does nothing.
+- STEP starts a step together with the term list's marker, and END ends the step's import packets.
 - CFG_WRITE writes a register, and CFG_READ is answered by one CFG_DATA packet on the export link.
 
-Export packets are ATOM (the format of the import packet, for an atom that left the home box) and CFG_DATA.
-They leave in the order in which the block produces them.
+Export packets are ATOM (the format of the import packet, for an atom that left the home box), DONE and
+CFG_DATA. They leave in the order in which the block produces them.
+The block sends exactly one DONE in each step, once stream-out has ended and every streamed atom has been
+written back, and after the ATOM exports of those writebacks, so DONE follows the step's last ATOM export.
+A step with no home atom also sends one DONE.
 
 Steps
 -----
 
 A step runs as follows:
 
-1. A STEP packet stops term acceptance, so ``term_ready`` falls.
+1. The step starts once a STEP packet has been received and the term list's marker has been accepted,
+   in either order. Until the marker comes, terms are accepted as usual, also after STEP.
+   From the marker on, ``term_ready`` stays low until the step ends.
 2. Once every accepted term has had all its position reads granted, stream-out sends the home atoms.
 3. Once stream-out has read every slot, the import packets that follow STEP are processed,
-   while writebacks go on.
-4. The step ends when END has been processed, every streamed atom has been written back,
-   every directory update of the step has completed, and all the resulting position writes are queued.
+   while writebacks go on. Until then they wait, from the moment STEP is received.
+4. Once every streamed atom has been written back and the ATOM exports of those writebacks have been
+   queued, the block sends DONE.
+5. The step ends when END has been processed, every streamed atom has been written back,
+   every directory update of the step has completed, all the resulting position writes are queued
+   and DONE has been queued.
    ``term_ready`` can then rise, and a term accepted in its first cycle finds every atom of the new step.
 
-A term therefore never mixes positions of two steps.
-Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run.
+Every node therefore judges its whole term list on one step's positions, and a term never mixes positions
+of two steps.
+Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run,
+unless a received STEP still waits for the marker.
+
+The term-list streamer must end every step's list with one marker.
 The network interface must send nothing of a step's updates ahead of its STEP packet.
+It must send END to a node only after it has received DONE from every neighbour and has forwarded to that
+node every atom that came ahead of those DONE packets, so that END never overtakes the step's last arrivals.
 A STEP received during a step, or an END received outside one, has no effect.
 
 Registers
@@ -229,15 +252,16 @@ Address Name              Access Reset        Meaning
 0x04    box_size_m1_y     RW     0xFFFFFFFF   Box size minus one, y
 0x05    box_size_m1_z     RW     0xFFFFFFFF   Box size minus one, z
 0x08    status            RW1C   0            Bit 0: an arrival was dropped (sticky, write 1 to clear).
-                                              Bit 1: a step is active (read only)
+                                              Bit 1: a step is active, from its start to its end
+                                              (read only)
 0x10    terms_accepted    RO     0            Terms accepted at the term input
 0x11    tuples_sent       RO     0            Tuples sent
 0x12    terms_filtered    RO     0            Terms whose midpoint lies outside the home box
 0x13    terms_failed      RO     0            Terms with an unknown ID or a failed ID check
 0x14    arrivals_dropped  RO     0            ATOM packets dropped for want of a directory entry or slot
 0x15    atoms_exported    RO     0            ATOM packets sent on the export link
-0x16    atoms_resident    RO     0            Atoms now resident
-0x17    steps             RO     0            Steps started
+0x16    atoms_resident    RO     0            Atoms now resident, halo copies included
+0x17    steps             RO     0            Steps started (STEP and marker both in)
 ======= ================= ====== ============ ============================================================
 
 A box write takes effect within four cycles of the CFG_WRITE being processed.
@@ -250,8 +274,9 @@ Resets
 
 A core reset alone (``rst_core_n`` low, ``rst_net_n`` high):
 
-- clears the directory, the reuse window, the write queue, the assembly buffer, the registers and the step state,
-  and frees every slot. After release, a 256-cycle sweep clears every position and directory word,
+- clears the directory, the reuse window, the write queue, the assembly buffer, the registers and the step state
+  (a received STEP and a received marker included), and frees every slot.
+  After release, a 256-cycle sweep clears every position and directory word,
   and ``term_ready`` and ``intg_wb_ready`` stay low until it ends.
 - ``tuple_valid`` and ``intg_out_valid`` are low from the assertion of the reset.
 - keeps the links framed. The import side keeps accepting flits, discards them in whole packets and
@@ -290,6 +315,10 @@ An ATOM arrival while gathers run           Gathers are unaffected.
 A configuration read during traffic         Order is free. The value is one that the register held between the
                                             arrival of the CFG_READ and its answer.
 A box write while terms are in the filter   Those terms are judged against either box.
+STEP received before the term list's marker Terms are still accepted, and the step starts when the marker
+                                            is accepted. The import packets behind STEP wait.
+The marker accepted before STEP             ``term_ready`` stays low, and the step starts when STEP is
+                                            processed.
 Two tuples ready in one cycle               Order is free.
 The integrator and the import link name one Not allowed within one step. The block does not hang, but the
 atom within a step                          outcome is undefined.

@@ -17,7 +17,8 @@ At peak the block takes one term a cycle, and on the sustained workload it must 
 
 Between gather phases the rehome unit runs a step.
 It streams the home atoms to the integrator, writes the integrated atoms back,
-exports those that have left the box and takes in the atoms that arrive from the neighbours.
+exports those that have left the box while keeping them as halo atoms,
+and takes in the atoms that arrive from the neighbours.
 Configuration packets on the import link set the home box and read the counters.
 
 The ports, packets, registers, step rules, resets, ordering rules and the definitions of latency and
@@ -58,6 +59,7 @@ so the RTL names no kit cell outside them.
 A term passes through the units in this order.
 The front end registers the term straight from the port and compares its IDs with the reuse window in the
 next cycle.
+A word with a count of 0 is the end-of-list marker, which never enters the term register (see Step protocol).
 At the end of that cycle the term moves into a four-entry queue, and the first miss of each directory bank
 pair goes into the request register of its lookup lane.
 The directory arbitrates among the requests in the following cycle and drives the SRAM address.
@@ -81,6 +83,7 @@ The rehome unit is the only writer of positions, velocities and directory entrie
 It runs one job at a time, a writeback record or an import packet, taking turns between the two sources.
 A job asks the directory, queues the position write, writes the velocity bank, updates the free map and,
 for an atom that left the box, sends the export packet.
+Once per step it also sends a DONE packet of its own.
 Configuration reads and writes are decoded by the rehome unit in import order and carried out by the
 configuration unit, which also holds every counter.
 
@@ -210,6 +213,9 @@ Inserts
 ~~~~~~~
 
 The engine runs one command of the rehome unit at a time: a lookup, an insert or a delete.
+An imported ATOM always starts with a lookup, and only an ID that is not found is inserted,
+so an atom that is already resident, for instance as a halo copy, is updated in its slot and never gets a
+second slot or entry (R21).
 An insert first reads the ID's two buckets and takes a free entry, the first bucket first.
 If both are full, the engine searches for a path to a free entry with reads alone.
 The walk starts in a random one of the two buckets and at each step moves to the other bucket of a randomly
@@ -437,19 +443,20 @@ between the two boxes, one node can place it at ``hi - 1`` and the other at ``hi
 Then both nodes keep the term, or neither does (R1).
 
 We avoid this with a fence.
-A STEP packet stops term acceptance.
+Term acceptance stops at the end-of-list marker, and the step starts once both the marker and the STEP
+packet are in.
 Stream-out starts only once the front end and every port queue are empty, so every accepted term has had
 all its position reads granted, and the write queue is empty.
 No read of the old step can then still wait at a bank when the first new position is written.
 Terms that have been granted may still be in the crossbar, the assembly buffer or the filter,
 which is harmless because they already hold their words.
-The rehome unit samples the drained state one cycle after acceptance stopped, so that a term accepted at
-that edge is seen.
+The rehome unit samples the drained state from the second cycle of the fence, so that a term accepted just
+before the step started is seen.
 
 Stream-out reads every slot once, in slot order, and sends the valid words inside the home box as records.
 The import packets behind STEP are held until stream-out has read every slot, while writebacks go on.
-The step ends when END has been processed, every streamed record has been written back and the job
-machine is idle.
+The step ends when END has been processed, every streamed record has been written back, DONE has been
+queued and the job machine is idle.
 A job finishes only after its directory command has completed and its position write is queued,
 so at that point the step's directory updates are applied and its writes are in the queue.
 ``term_ready`` then rises.
@@ -458,6 +465,44 @@ A term of the new step that names an arrival of the step finds it, because the i
 
 Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run.
 An arrival takes a free slot, which no term can name yet, so gathers are unaffected.
+
+STEP comes on the import link, while the terms come from the node's own term-list streamer, and nothing
+orders the two.
+When STEP alone stopped term acceptance, a streamer that stalled on one node had its later terms judged there
+on the next step's positions, while a neighbour judged the same terms on the old ones,
+so a term near a face could be computed twice or never (R23).
+Now every list ends with a marker, and each node judges its whole list on one step's positions.
+The rehome unit keeps two flags, ``step_received`` and ``marker_received``, and starts the step
+(``step_begin``) when both are set, in whichever order they came.
+``step_received`` closes the import side at once, so STEP and the packets behind it wait as before.
+``marker_received`` clears ``accept_enable``, which reaches ``term_ready`` through the front end's register
+a cycle late.
+The front end therefore drops ``term_ready`` itself at the marker's transfer and keeps it low while its
+registered pulse (``marker_accepted``) travels to the rehome unit.
+The pulse is registered at the port, because ``term_data`` has the smallest budget of any input.
+A marker never sets ``term_loaded``, so it gives no tuple and no count.
+
+A writeback that leaves the box keeps the atom as a halo copy.
+Take this node's box at [0, 100) and the neighbour's at [100, 200), with atoms A and B sharing a bond and
+B at 95.
+A moves from 99 to 101.
+If the writeback freed A's slot, the bond's centre at 98 would belong to this node, which could no longer find A,
+while the neighbour drops the term as outside its box (R20).
+So the job asks the directory with a lookup, as for a writeback that stays, writes the new position and
+velocity into the slot with its in-use bit set, and then sends the ATOM export (``job_leaving``).
+Only an imported DELETE frees a slot.
+The next stream-out skips the copy because its position lies outside the box, and a later ATOM from the
+neighbour overwrites it as a halo update.
+
+The neighbours' writebacks that export to this node can finish after the network interface has sent END,
+so without a mark END could overtake the step's last arrivals (R24).
+The block therefore sends one DONE a step, and the network interface sends END to a node only once it has
+DONE from every neighbour and has forwarded every atom that came ahead of them.
+The rehome unit sets ``done_owed`` when the step starts.
+When the job machine is idle after stream-out with no record open, it sends DONE as a job of its own,
+ahead of any waiting import packet, so DONE follows the ATOM export of the last writeback.
+The step does not end before DONE is queued, which makes it exactly one DONE a step,
+also for a step with no home atom.
 
 Two rules of the interface protect the step from the outside.
 A writeback that exports an atom waits for an export credit, and the neighbour that owes the credit may
@@ -513,6 +558,7 @@ A DELETE then freed a slot, an arrival took it before stream-out got there, and 
 arrival to the integrator although its position already belonged to the new step.
 So the step's import packets wait until stream-out has read every slot, and position words carry no step
 mark (bit 127 stays spare).
+An arrival received after STEP is therefore never streamed, or integrated, in that step (R22).
 The old order stays in the model behind the constant ``IMPORT_AT_STEP``, and ``make -C model broken``
 checks that each such altered copy of a model still fails as it should.
 
@@ -573,6 +619,8 @@ flits, the interface would overflow, and a flush could cut an atom between its t
 So the credit counters and both pointers of each FIFO reset only with the network reset,
 each pointer from the copy of ``rst_net_n`` in its own domain, and never on one side alone.
 After a network reset each side holds its link logic until the other side's pointers are seen at zero.
+The core side also clears its flit registers with its copy of the network reset, so a partly framed packet is
+dropped and no old flit is read again after the release (R25).
 A core reset alone leaves the pointers and the framing running.
 The import side then reads flits, drops them in whole packets and returns their credits,
 and the export side finishes a packet that it has started.

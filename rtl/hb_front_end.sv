@@ -17,6 +17,7 @@ module hb_front_end
   output logic                 term_ready,
   input  logic [TERM_W-1:0]    term_data,
   input  logic                 accept_enable,
+  output logic                 marker_accepted,
   output logic                 idle,
 
   output logic                 lookup_valid [2],
@@ -50,6 +51,8 @@ module hb_front_end
 
   // term register
   logic              accept;
+  logic              marker;
+  logic              marker_accept;
   logic              term_loaded;
   logic [TERM_W-1:0] term;
   logic [ID_W-1:0]   atom_id [4];
@@ -57,6 +60,12 @@ module hb_front_end
   logic [3:0]        atom_used;
 
   assign accept = term_valid && term_ready;
+
+  // A count of zero marks the end of the term list. The marker takes the handshake but never loads
+  // the term register. term_ready falls at once behind it and stays low while the registered pulse
+  // reaches the rehome unit, which then holds it low until the step has ended.
+  assign marker = term_data[TERM_COUNT_LSB +: 2] == 2'd0;
+  assign marker_accept = accept && marker;
   assign atom_count = term[TERM_COUNT_LSB +: 2];
 
   always_comb begin
@@ -216,7 +225,7 @@ module hb_front_end
     end
 
     if (accept) begin
-      term_loaded <= 1'b1;
+      term_loaded <= !marker;
     end else if (advance) begin
       term_loaded <= 1'b0;
     end
@@ -237,8 +246,10 @@ module hb_front_end
   assign occupancy_next = occupancy + COUNT_W'(advance) - COUNT_W'(pop);
 
   always_ff @(posedge clk) begin
-    term_ready <= accept_enable && (!loaded_next || (occupancy_next != COUNT_W'(DEPTH) && room_next)) && !reset;
-    count_term_accepted <= accept && !reset;
+    term_ready <= accept_enable && !marker_accept && !marker_accepted
+                  && (!loaded_next || (occupancy_next != COUNT_W'(DEPTH) && room_next)) && !reset;
+    count_term_accepted <= accept && !marker && !reset;
+    marker_accepted <= marker_accept && !reset;
   end
 
   assign idle = !term_loaded && !head_valid && !term_ready;

@@ -48,6 +48,7 @@ package hb_pkg;
   localparam logic [3:0] OP_CFG_WRITE = 4'h5;
   localparam logic [3:0] OP_CFG_READ = 4'h6;
   localparam logic [3:0] OP_CFG_DATA = 4'h7;
+  localparam logic [3:0] OP_DONE = 4'h8;
   localparam int FLIT_TYPE_LSB = 116;
   localparam int FLIT_ID_LSB = 94;
   localparam int FLIT_ADDR_LSB = 32;

@@ -1,9 +1,10 @@
 // Rehome unit: the reset sweep, the step sequence, and every change to the set of resident atoms.
 // Jobs, a writeback record or an import packet, run one at a time through a small state machine. It
 // asks the directory, then queues the position write, writes the velocity bank, updates the free map
-// and sends an atom that left the home box on the export link. A STEP packet stops term acceptance,
-// waits for the gathers to drain and starts stream-out; the import packets behind it wait until
-// stream-out has read every slot, and the step ends when END is in and every streamed atom is back.
+// and sends an atom that left the home box on the export link, keeping its slot as a halo copy.
+// A step begins once both the STEP packet and the term list's end marker are in, waits for the gathers
+// to drain and starts stream-out. The import packets behind STEP wait until stream-out has read every
+// slot. Once every streamed atom is back we send DONE, and the step ends when END is in as well.
 module hb_rehome
   import hb_pkg::*;
 (
@@ -16,6 +17,7 @@ module hb_rehome
   output logic                sweep_active,
   output logic [ROW_W-1:0]    sweep_row,
   output logic                accept_enable,
+  input  logic                marker_accepted,
   input  logic                fence_idle,
   output logic                step_active,
 
@@ -76,7 +78,8 @@ module hb_rehome
     JOB_RESPONSE,
     JOB_ALLOCATE,
     JOB_WRITE,
-    JOB_EXPORT
+    JOB_EXPORT,
+    JOB_DONE
   } job_state_t;
 
   typedef enum logic [1:0] {
@@ -104,9 +107,23 @@ module hb_rehome
     end
   end
 
+  // step start, STEP packet and end-of-list marker in either order
+  logic step_received;
+  logic marker_received;
+  logic step_begin;
+
+  assign step_begin = (step_state == STEP_NONE) & step_received & marker_received;
+
   assign sweep_active = sweeping & !reset;
-  assign accept_enable = !sweeping & (step_state == STEP_NONE);
+  assign accept_enable = !sweeping & (step_state == STEP_NONE) & !marker_received;
   assign step_active = step_state != STEP_NONE;
+
+  // DONE follows the export of the step's last writeback
+  logic [SLOT_W:0] records_open;
+  logic            done_owed;
+  logic            done_due;
+
+  assign done_due = (step_state == STEP_UPDATE) & done_owed & (records_open == '0);
 
   // job selection, turns alternate between the two sources
   logic import_open;
@@ -115,10 +132,12 @@ module hb_rehome
   logic take_writeback;
   logic job_load;
 
-  assign import_open = !sweeping & (step_state == STEP_NONE | step_state == STEP_UPDATE);
-  assign intg_wb_ready = (job_state == JOB_IDLE) & !sweeping & !(import_open & imp_pkt_valid & import_turn);
+  assign import_open = !sweeping & ((step_state == STEP_NONE & !step_received) | step_state == STEP_UPDATE);
+  assign intg_wb_ready = (job_state == JOB_IDLE) & !sweeping & !done_due
+                       & !(import_open & imp_pkt_valid & import_turn);
   assign take_writeback = intg_wb_valid & intg_wb_ready;
-  assign take_import = (job_state == JOB_IDLE) & import_open & imp_pkt_valid & (import_turn | !intg_wb_valid);
+  assign take_import = (job_state == JOB_IDLE) & !done_due & import_open & imp_pkt_valid
+                     & (import_turn | !intg_wb_valid);
   assign imp_pkt_ready = take_import;
   assign job_load = take_import | take_writeback;
 
@@ -132,6 +151,7 @@ module hb_rehome
   logic [31:0]       job_velocity_low;
   logic [POS_W-1:0]  job_position;
   logic [SLOT_W-1:0] job_slot;
+  logic              job_leaving;
   logic              job_clk;
   logic              job_data_clk;
   logic              cfg_capture;
@@ -304,8 +324,8 @@ module hb_rehome
   logic record_pushed;
   logic fence_drained;
 
-  // We trust fence_idle only from the second cycle of the fence, so that a term accepted at the
-  // STEP edge is seen even if a unit registers its idle flag.
+  // We trust fence_idle only from the second cycle of the fence, so that a term accepted just
+  // before the step began is seen even if a unit registers its idle flag.
   always_ff @(posedge clk) begin
     if (reset) begin
       fence_drained <= 1'b0;
@@ -341,12 +361,38 @@ module hb_rehome
 
   // step sequence
   logic              end_seen;
-  logic [SLOT_W:0]   records_open;
   logic              step_end;
 
   assign step_end = (step_state == STEP_UPDATE) & end_seen & (records_open == '0)
-                    & (job_state == JOB_IDLE);
-  assign count_step = import_step & (step_state == STEP_NONE);
+                    & (job_state == JOB_IDLE) & !done_owed;
+  assign count_step = step_begin;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_received <= 1'b0;
+      marker_received <= 1'b0;
+    end else if (step_begin) begin
+      step_received <= 1'b0;
+      marker_received <= 1'b0;
+    end else begin
+      if (import_step & (step_state == STEP_NONE)) begin
+        step_received <= 1'b1;
+      end
+      if (marker_accepted) begin
+        marker_received <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_owed <= 1'b0;
+    end else if (step_begin) begin
+      done_owed <= 1'b1;
+    end else if ((job_state == JOB_DONE) & exp_pkt_ready) begin
+      done_owed <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -356,7 +402,7 @@ module hb_rehome
     end else begin
       case (step_state)
         STEP_NONE: begin
-          if (count_step) begin
+          if (step_begin) begin
             step_state <= STEP_FENCE;
           end
         end
@@ -397,7 +443,9 @@ module hb_rehome
     end else begin
       case (job_state)
         JOB_IDLE: begin
-          if (job_load) begin
+          if (done_due) begin
+            job_state <= JOB_DONE;
+          end else if (job_load) begin
             job_state <= JOB_DECODE;
             import_turn <= take_writeback;
           end
@@ -440,7 +488,7 @@ module hb_rehome
         end
         JOB_WRITE: begin
           if (write_fire) begin
-            job_state <= (job_writeback & (dir_cmd_op == DIR_DELETE)) ? JOB_EXPORT : JOB_IDLE;
+            job_state <= job_leaving ? JOB_EXPORT : JOB_IDLE;
           end
         end
         default: begin
@@ -453,13 +501,12 @@ module hb_rehome
   end
 
   // directory command and slot
+  // A writeback that leaves the box keeps its slot and directory entry, so the atom stays resident
+  // as a halo copy at its new position. Only an imported DELETE frees a slot.
   always_ff @(posedge clk) begin
     if (job_state == JOB_DECODE) begin
-      if (job_writeback) begin
-        dir_cmd_op <= in_box ? DIR_LOOKUP : DIR_DELETE;
-      end else begin
-        dir_cmd_op <= import_atom ? DIR_LOOKUP : DIR_DELETE;
-      end
+      dir_cmd_op <= import_delete ? DIR_DELETE : DIR_LOOKUP;
+      job_leaving <= job_writeback & !in_box;
     end else if (job_state == JOB_ALLOCATE) begin
       dir_cmd_op <= DIR_INSERT;
     end
@@ -473,10 +520,14 @@ module hb_rehome
   assign dir_cmd_id = job_id;
   assign dir_cmd_slot = job_slot;
 
-  // export packets, an atom that left the box or a CFG_DATA answer
-  assign exp_pkt_valid = job_state == JOB_EXPORT;
-  assign exp_pkt_two = job_writeback;
-  assign exp_pkt_flit0 = job_writeback
+  // export packets, an atom that left the box, a CFG_DATA answer or DONE
+  logic export_done;
+
+  assign export_done = job_state == JOB_DONE;
+  assign exp_pkt_valid = (job_state == JOB_EXPORT) | export_done;
+  assign exp_pkt_two = job_writeback & !export_done;
+  assign exp_pkt_flit0 = export_done ? {OP_DONE, (FLIT_W-4)'(0)}
+                       : job_writeback
                        ? {OP_ATOM, job_type, job_id, (FLIT_ID_LSB-VEL_W+1)'(0), job_velocity}
                        : {OP_CFG_DATA, (OP_LSB-FLIT_ADDR_LSB-8)'(0), job_velocity[FLIT_ADDR_LSB+7:0]};
   assign exp_pkt_flit1 = {(FLIT_W-POS_W)'(0), job_position};

@@ -101,6 +101,7 @@ module home_buffer #(
 
   // step fence
   logic accept_enable;
+  logic marker_accepted;
   logic front_end_idle;
   logic gather_idle;
 
@@ -190,6 +191,7 @@ module home_buffer #(
     .term_ready(front_end_term_ready),
     .term_data(term_data),
     .accept_enable(accept_enable),
+    .marker_accepted(marker_accepted),
     .idle(front_end_idle),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
@@ -285,6 +287,7 @@ module home_buffer #(
     .sweep_active(sweep_active),
     .sweep_row(sweep_row),
     .accept_enable(accept_enable),
+    .marker_accepted(marker_accepted),
     .fence_idle(front_end_idle & gather_idle),
     .step_active(step_active),
     .intg_out_valid(rehome_intg_out_valid),
