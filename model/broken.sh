@@ -49,12 +49,24 @@ variant() {
 variant import_at_step messages "" \
   's/^  IMPORT_AT_STEP: false;/  IMPORT_AT_STEP: true;/' \
   "stream-out sends an arrival of this step"
+variant export_frees_slot messages "" \
+  's/^  EXPORT_FREES_SLOT: false;/  EXPORT_FREES_SLOT: true;/' \
+  "lookup misses an atom the term names"
+variant step_without_marker messages "" \
+  's/^  STEP_WITHOUT_MARKER: false;/  STEP_WITHOUT_MARKER: true;/' \
+  "term reads positions of another step than its list"
+variant end_without_done messages "" \
+  's/^  END_WITHOUT_DONE: false;/  END_WITHOUT_DONE: true;/' \
+  "step ends before an arrival of this step"
+variant done_before_last_writeback messages "" \
+  '/^rule "send DONE"/,/^==>/s/ & !streamed_out()//' \
+  "export after DONE"
 variant early_drain messages "" \
   '/^function all_granted/,/^end;/s/^  if !term_busy then/  if true then/' \
   "term mixes positions of two steps"
 variant no_directory_wait messages "" \
   '/^rule "step done"/,/^==>/{/^  & dq_count = 0$/d}' \
-  "lookup misses an atom the node holds"
+  "lookup misses an atom the term names"
 variant arrival_ignores_free_map messages "" \
   's/import.kind = K_ARRIVAL & free\[s\] & import_open()/import.kind = K_ARRIVAL \& import_open()/' \
   "no slot held by two atoms"

@@ -1,32 +1,41 @@
 -- Home buffer step protocol: gather, rehome, directory and slots
 --
 -- Atom 0 is a home atom in slot 0, atom 1 a halo atom in slot 1 and atom 2
--- is held by a neighbour. One STEP runs, with at most two arrivals and at
--- most one term accepted in each of the two steps. The directory is a map
--- from ID to slot, because its buckets and moves are in the bank pipeline
--- model, and the write queue has two entries instead of four.
+-- is a home atom of the one neighbour. One STEP runs. The term list of each
+-- step holds up to three terms and ends with its marker, and one term is in
+-- flight at a time. The directory is a map from ID to slot, because its
+-- buckets and moves are in the bank pipeline model, and the write queue has
+-- two entries instead of four.
 
 const
-  -- Processing the import packets from STEP on, instead of after
-  -- stream-out, lets an arrival be streamed. Kept to show that fault.
+  -- Earlier rules, each kept to show the fault it caused. Processing the
+  -- import packets from STEP on lets an arrival be streamed. An export that
+  -- frees its slot loses a term whose centre is still in the box. STEP alone
+  -- splits a term list across two steps. END without DONE can overtake an
+  -- arrival.
   IMPORT_AT_STEP: false;
+  EXPORT_FREES_SLOT: false;
+  STEP_WITHOUT_MARKER: false;
+  END_WITHOUT_DONE: false;
 
   ATOMS: 3;
   SLOTS: 2;
   WQ_DEPTH: 2;
   DQ_DEPTH: 2;
+  LIST_TERMS: 3;
 
 type
   atom_t: 0..ATOMS-1;
   slot_t: 0..SLOTS-1;
   step_t: 0..1;
+  list_t: 0..2;
   port_t: 0..1;
   wq_count_t: 0..WQ_DEPTH;
   dq_count_t: 0..DQ_DEPTH;
   walk_t: 0..SLOTS;
 
-  -- where the valid copy of an atom is
-  where_t: enum { REMOTE, HOME, HALO, STREAMED, EXPORTED };
+  -- what this node holds of an atom
+  where_t: enum { REMOTE, HOME, HALO, STREAMED };
 
   -- The hardware stores no step. The field records which step wrote the
   -- word, for the R1 check only.
@@ -97,6 +106,7 @@ var
   -- ownership, not visible to the hardware
   where: array [atom_t] of where_t;
   arrived: array [atom_t] of boolean;
+  exported: array [atom_t] of boolean;
 
   -- position words, free map, write queue
   word: array [slot_t] of word_t;
@@ -116,12 +126,16 @@ var
   lookup_reply: array [atom_t] of lookup_reply_t;
   fence: fence_t;
   fe_step: step_t;
+  marker_taken: boolean;
   term_busy: boolean;
-  term_step: step_t;
   term: array [port_t] of term_port_t;
-  term_taken: array [step_t] of boolean;
   read_request: array [port_t] of read_request_t;
   read_reply: array [port_t] of read_reply_t;
+
+  -- term streamer, and the list of the term in flight
+  list: list_t;
+  list_terms: 0..LIST_TERMS;
+  term_list: step_t;
 
   -- messages between front end and rehome
   stop_message: boolean;
@@ -131,6 +145,7 @@ var
   -- rehome unit
   rehome: rehome_t;
   end_seen: boolean;
+  done_sent: boolean;
   walk: walk_t;
   intg: array [atom_t] of intg_t;
 
@@ -139,8 +154,13 @@ var
   step_sent: boolean;
   halo_sent: boolean;
   delete_sent: boolean;
-  arrivals: 0..2;
   end_sent: boolean;
+
+  -- neighbour, and its packets waiting in the network interface
+  neighbour_exported: boolean;
+  neighbour_done: boolean;
+  ni_atom: boolean;
+  ni_done: boolean;
 
 -- functions
 
@@ -208,6 +228,30 @@ begin
   return false;
 end;
 
+-- Old rule: STEP stops acceptance. New rule: the marker does, and STEP may
+-- come before or after it. The marker takes no front-end entry, so it can
+-- be accepted while a term is in flight.
+function accepting(): boolean;
+begin
+  if list = 2 then
+    return false;
+  endif;
+  if STEP_WITHOUT_MARKER then
+    return fence = F_RUN;
+  endif;
+  return !marker_taken;
+end;
+
+function named(a: atom_t): boolean;
+begin
+  return where[a] = HOME | where[a] = HALO | exported[a];
+end;
+
+function arrival_in_transit(): boolean;
+begin
+  return ni_atom | import.kind = K_ARRIVAL;
+end;
+
 -- import packets after STEP
 function import_open(): boolean;
 begin
@@ -220,7 +264,7 @@ end;
 function all_done(): boolean;
 begin
   return end_sent & rehome = R_RUN & fence = F_RUN & !resume_message
-         & fe_step = 1 & !term_busy & term_taken[1]
+         & fe_step = 1 & !term_busy & list = 2
          & wq_count = 0 & dq_count = 0 & import.kind = K_NONE;
 end;
 
@@ -258,6 +302,7 @@ begin
     undefine lookup_reply[a].slot;
     intg[a] := I_NONE;
     arrived[a] := false;
+    exported[a] := false;
     dir[a].present := false;
     undefine dir[a].slot;
   endfor;
@@ -281,11 +326,12 @@ begin
 
   fence := F_RUN;
   fe_step := 0;
+  marker_taken := false;
   term_busy := false;
-  undefine term_step;
   undefine term;
-  term_taken[0] := false;
-  term_taken[1] := false;
+  list := 0;
+  list_terms := 0;
+  undefine term_list;
   for p: port_t do
     read_request[p].valid := false;
     undefine read_request[p].slot;
@@ -301,6 +347,7 @@ begin
 
   rehome := R_RUN;
   end_seen := false;
+  done_sent := false;
   undefine walk;
 
   import.kind := K_NONE;
@@ -308,22 +355,27 @@ begin
   step_sent := false;
   halo_sent := false;
   delete_sent := false;
-  arrivals := 0;
   end_sent := false;
+
+  neighbour_exported := false;
+  neighbour_done := false;
+  ni_atom := false;
+  ni_done := false;
 end;
 
--- term streamer: names two atoms the node holds
+-- term streamer
 
+-- A term of the new step may name an atom exported in the old one, because
+-- the centre of a bonded pair can stay in the box when one atom leaves it.
 ruleset a0: atom_t; a1: atom_t do
   rule "term accepted"
-    fence = F_RUN & !term_busy & !term_taken[fe_step] & a0 != a1
-    & (where[a0] = HOME | where[a0] = HALO)
-    & (where[a1] = HOME | where[a1] = HALO)
+    accepting() & !term_busy & list_terms < LIST_TERMS & a0 < a1
+    & named(a0) & named(a1)
   ==>
   begin
     term_busy := true;
-    term_taken[fe_step] := true;
-    term_step := fe_step;
+    term_list := list;
+    list_terms := list_terms + 1;
     term[0].id := a0;
     term[1].id := a1;
     for p: port_t do
@@ -334,11 +386,13 @@ ruleset a0: atom_t; a1: atom_t do
   end;
 end;
 
-rule "no further term in this step"
-  fence = F_RUN & !term_busy & !term_taken[fe_step]
+rule "marker accepted"
+  accepting()
 ==>
 begin
-  term_taken[fe_step] := true;
+  marker_taken := true;
+  list := list + 1;
+  list_terms := 0;
 end;
 
 -- front end, per term atom
@@ -420,9 +474,9 @@ rule "tuple out"
 ==>
 begin
   assert term[0].step = term[1].step "term mixes positions of two steps";
-  assert term[0].step = term_step "term reads positions of another step";
+  assert term[0].step = term_list "term reads positions of another step than its list";
   term_busy := false;
-  undefine term_step;
+  undefine term_list;
   undefine term;
 end;
 
@@ -446,7 +500,7 @@ ruleset id: atom_t do
     switch window[id]
       case W_PENDING:
         if !lookup_reply[id].hit then
-          error "lookup misses an atom the node holds";
+          error "lookup misses an atom the term names";
         endif;
         window[id] := W_RESOLVED;
         window_slot[id] := lookup_reply[id].slot;
@@ -477,6 +531,7 @@ end;
 
 rule "drained"
   fence = F_STOPPED & all_granted() & !drained_message
+  & (marker_taken | STEP_WITHOUT_MARKER)
 ==>
 begin
   fence := F_DRAINED;
@@ -492,6 +547,7 @@ begin
   endif;
   fence := F_RUN;
   fe_step := 1;
+  marker_taken := false;
   resume_message := false;
 end;
 
@@ -564,32 +620,52 @@ begin
   delete_sent := true;
 end;
 
-ruleset id: atom_t do
-  rule "send arrival"
-    step_sent & arrivals < 2 & !end_sent & import.kind = K_NONE
-    & where[id] = REMOTE
-  ==>
-  begin
-    import.kind := K_ARRIVAL;
-    import.id := id;
-    arrivals := arrivals + 1;
-  end;
+-- neighbour
 
-  rule "neighbour takes export"
-    where[id] = EXPORTED
-  ==>
-  begin
-    where[id] := REMOTE;
-  end;
+rule "neighbour exports atom 2"
+  step_sent & !neighbour_exported & !neighbour_done
+==>
+begin
+  neighbour_exported := true;
+  ni_atom := true;
 end;
 
--- every halo atom is updated or deleted in each step
+rule "neighbour sends DONE"
+  step_sent & !neighbour_done
+==>
+begin
+  neighbour_done := true;
+  ni_done := true;
+end;
+
+rule "send arrival"
+  ni_atom & import.kind = K_NONE
+==>
+begin
+  import.kind := K_ARRIVAL;
+  import.id := 2;
+  ni_atom := false;
+end;
+
+-- Every halo atom is updated or deleted in each step. The old rule sent END
+-- once nothing was waiting for the link, which an export still on its way
+-- from the neighbour can overtake.
 rule "send END"
   step_sent & !end_sent & (halo_sent | delete_sent) & import.kind = K_NONE
+  & !ni_atom & (ni_done | END_WITHOUT_DONE)
 ==>
 begin
   import.kind := K_END;
   end_sent := true;
+  ni_done := false;
+end;
+
+-- only with END_WITHOUT_DONE
+rule "late DONE dropped"
+  end_sent & ni_done
+==>
+begin
+  ni_done := false;
 end;
 
 -- rehome unit
@@ -644,7 +720,6 @@ rule "arrival dropped"
   & import_open()
 ==>
 begin
-  where[import.id] := REMOTE;
   import.kind := K_NONE;
   undefine import.id;
 end;
@@ -733,25 +808,43 @@ ruleset id: atom_t do
     if intg[id] = I_KEEP then
       push_write(s, true, id, 1);
       where[id] := HOME;
-    else
+    elsif EXPORT_FREES_SLOT then
       push_write(s, false, id, 1);
       push_dir(DELETE, id, s);
       free[s] := true;
-      where[id] := EXPORTED;
+      where[id] := REMOTE;
+    else
+      push_write(s, true, id, 1);
+      where[id] := HALO;
+    endif;
+    if intg[id] = I_EXPORT then
+      if done_sent then
+        error "export after DONE";
+      endif;
+      exported[id] := true;
     endif;
     intg[id] := I_NONE;
   end;
 end;
 
--- term_ready rises once END is in, every streamed atom is written back and
--- its writes are queued. It also waits for the directory commands, because
--- a lookup of a new step can otherwise miss an arrival whose insert is
--- still queued.
+-- DONE follows the export of the last writeback on the export link
+rule "send DONE"
+  rehome = R_UPDATE & !streamed_out() & !done_sent
+==>
+begin
+  done_sent := true;
+end;
+
+-- term_ready rises once END is in, every streamed atom is written back, its
+-- writes are queued and DONE has been queued. It also waits for the directory
+-- commands, because a lookup of a new step can otherwise miss an arrival
+-- whose insert is still queued.
 rule "step done"
-  rehome = R_UPDATE & end_seen & !streamed_out()
+  rehome = R_UPDATE & end_seen & !streamed_out() & done_sent
   & dq_count = 0
 ==>
 begin
+  assert !arrival_in_transit() "step ends before an arrival of this step";
   rehome := R_RUN;
   end_seen := false;
   undefine walk;
