@@ -19,6 +19,9 @@ module home_buffer_tb;
   localparam logic [7:0] TYPE_DIHEDRAL = 8'd3;
   localparam logic [7:0] TYPE_IMPROPER = 8'd4;
 
+  // export opcode of the end-of-exports packet
+  localparam logic [3:0] OPCODE_DONE = 4'h8;
+
   // clocks, resets and ports
   real core_period = 0.9375;
   logic clk_core = 1'b0;
@@ -150,6 +153,13 @@ module home_buffer_tb;
     return {count, term_type, term_id, ids[3], ids[2], ids[1], ids[0]};
   endfunction
 
+  // A count of 0 ends a term list. Its other fields are ignored, so we fill them with noise.
+  function automatic bit [127:0] marker_word();
+    bit [127:0] word = {random32(), random32(), random32(), random32()};
+    word[TERM_COUNT_LSB +: 2] = 2'b00;
+    return word;
+  endfunction
+
   function automatic bit [191:0] record_word(bit [95:0] position, bit [63:0] velocity, bit [21:0] id,
                                              bit [7:0] atom_type);
     return {2'b00, atom_type, id, velocity, position};
@@ -259,7 +269,13 @@ module home_buffer_tb;
 
   // step state
   int steps_sent = 0;
-  int records_epoch = 0;
+  int list_epoch = 0;
+  bit marker_waiting = 1'b0;
+  int marker_step = 0;
+  int marked_step = 0;
+  int dones_owed = 0;
+  int dones_maybe = 0;
+  int dones_received = 0;
   bit step_imports_open = 1'b0;
   bit step_running = 1'b0;
   bit stream_expected [int];
@@ -356,7 +372,11 @@ module home_buffer_tb;
     stream_total = 0;
     stream_seen = 0;
     writebacks_owed = 0;
-    records_epoch = steps_sent;
+    list_epoch = steps_sent;
+    marker_waiting = 1'b0;
+    // a DONE already in the export FIFO may still leave after a core reset
+    dones_maybe += dones_owed;
+    dones_owed = 0;
   endfunction
 
   function automatic void push_version(int id, bit present, bit maybe, bit [95:0] position, bit [63:0] velocity,
@@ -450,6 +470,7 @@ module home_buffer_tb;
     stream_total = stream_expected.size();
     stream_seen = 0;
     writebacks_owed = 0;
+    dones_owed++;
   endfunction
 
   // ------------------------------------------------------------------
@@ -478,6 +499,7 @@ module home_buffer_tb;
   int latency_max = 0;
   int probe_count = 0;
   int term_kept_count [int];
+  bit [455:0] tuple_words [int];
 
   // ------------------------------------------------------------------
   // core-side drivers and monitors
@@ -491,7 +513,6 @@ module home_buffer_tb;
 
   bit [127:0] term_queue [$];
   bit term_driving = 1'b0;
-  bit term_hold = 1'b0;
   int term_valid_percent = 100;
 
   int tuple_ready_percent = 100;
@@ -563,23 +584,42 @@ module home_buffer_tb;
     last_generation = core_generation;
   endfunction
 
+  // The marker belongs to the step whose STEP is already in, or else to the next one.
+  function automatic void accept_marker();
+    if (core_in_reset)
+      fail("end-of-list marker accepted while the core is in reset");
+    if (marker_waiting)
+      fail("end-of-list marker accepted before the step of the previous marker ended");
+    marker_waiting = 1'b1;
+    marker_step = step_running ? steps_sent : steps_sent + 1;
+    marked_step = marker_step;
+    list_epoch = marker_step;
+  endfunction
+
   function automatic void accept_term(bit [127:0] word);
     term_t t;
     int term_id = int'(word[TERM_TID_LSB +: TERM_ID_W]);
+    if (word[TERM_COUNT_LSB +: 2] == 2'b00) begin
+      accept_marker();
+      return;
+    end
     if (core_in_reset)
       fail("term accepted while the core is in reset");
     if (terms.exists(term_id)) begin
       fail($sformatf("bench: term ID %0d accepted twice", term_id));
       return;
     end
-    if (step_running && records_epoch == steps_sent && (step_imports_open || stream_seen < stream_total ||
-        writebacks_owed > 0 || wb_queue.size() > 0))
-      fail($sformatf("term %0d accepted during step %0d", term_id, steps_sent));
+    if (marker_waiting) begin
+      if (steps_sent < marker_step || step_imports_open || stream_seen < stream_total || writebacks_owed > 0)
+        fail($sformatf("term %0d accepted after the end-of-list marker, before step %0d ended", term_id,
+                       marker_step));
+      marker_waiting = 1'b0;
+    end
     t.word = word;
     t.atoms = int'(word[TERM_COUNT_LSB +: 2]) + 1;
     t.ids = '0;
     t.lo = '0;
-    t.epoch = records_epoch;
+    t.epoch = list_epoch;
     for (int k = 0; k < t.atoms; k++) begin
       t.ids[k] = word[22 * k +: 22];
       t.lo[k] = 16'(lower_index(int'(t.ids[k]), t.epoch));
@@ -622,6 +662,7 @@ module home_buffer_tb;
       return;
     end
     terms[term_id].done = 1'b1;
+    tuple_words[term_id] = word;
     m_tuples_sent++;
     if (word[TUPLE_TYPE_LSB +: 10] != t.word[TERM_TYPE_LSB +: 10])
       fail($sformatf("tuple %0d: type and count %h, term had %h", term_id, word[TUPLE_TYPE_LSB +: 10],
@@ -707,8 +748,8 @@ module home_buffer_tb;
       end
       return;
     end
-    if (stream_seen == 0)
-      records_epoch = steps_sent;
+    if (marked_step != steps_sent)
+      fail($sformatf("stream-out record for atom %0d before the end-of-list marker of step %0d", id, steps_sent));
     v = newest(id);
     for (int i = history[id].size() - 1; i >= 0; i--)
       if (history[id][i].epoch < steps_sent) begin
@@ -744,8 +785,7 @@ module home_buffer_tb;
       push_version(id, 1'b1, 1'b0, position, velocity, atom_type, -1);
     end else begin
       export_t e;
-      push_version(id, 1'b0, 1'b0, '0, '0, '0, -1);
-      resident_count--;
+      push_version(id, 1'b1, 1'b0, position, velocity, atom_type, -1);
       e.position = position;
       e.velocity = velocity;
       e.atom_type = atom_type;
@@ -788,7 +828,7 @@ module home_buffer_tb;
 
     // term input
     if (!term_driving) begin
-      if (term_queue.size() > 0 && !term_hold && chance(term_valid_percent)) begin
+      if (term_queue.size() > 0 && chance(term_valid_percent)) begin
         term_valid <= 1'b1;
         term_data <= term_queue.pop_front();
         term_driving = 1'b1;
@@ -823,6 +863,7 @@ module home_buffer_tb;
     bit [127:0] flit1;
     bit two;
     bit maybe;
+    bit ghost;
     int tag;
     int check;
     bit [31:0] value;
@@ -866,6 +907,8 @@ module home_buffer_tb;
   bit credit_hold = 1'b0;
   int credit_delay_max = 4;
   int export_flits = 0;
+  int link_import_flits = 0;
+  int link_export_packets = 0;
 
   function automatic longint register_value(bit [7:0] address);
     case (address)
@@ -977,8 +1020,33 @@ module home_buffer_tb;
                      position_text(e.position), e.velocity, e.atom_type));
   endfunction
 
+  // DONE follows the last record, the last writeback and the last ATOM export of its step
+  function automatic void take_done(bit [127:0] flit);
+    dones_received++;
+    if (trace_link)
+      $display("TRACE %0.3f DONE, %0d owed", $realtime, dones_owed);
+    if (flit[123:0] != '0)
+      fail($sformatf("DONE with unused bits set: %h", flit));
+    if (dones_owed == 0) begin
+      if (dones_maybe > 0) begin
+        dones_maybe--;
+        return;
+      end
+      fail($sformatf("DONE that no step owes, after step %0d: a second DONE or one outside a step", steps_sent));
+      return;
+    end
+    if (marked_step != steps_sent)
+      fail($sformatf("DONE of step %0d before its end-of-list marker was accepted", steps_sent));
+    if (stream_seen < stream_total || writebacks_owed > 0 || expected_exports.size() > 0)
+      fail($sformatf("DONE of step %0d early: %0d of %0d records streamed, %0d writebacks owed, %0d ATOM exports due",
+                     steps_sent, stream_seen, stream_total, writebacks_owed, expected_exports.size()));
+    dones_owed--;
+  endfunction
+
   function automatic void take_export_flit(bit [127:0] flit);
     export_flits++;
+    if (!export_second)
+      link_export_packets++;
     if (trace_link)
       $display("TRACE %0.3f export flit %h, %0d credits, %0d reads outstanding", $realtime, flit, block_credits,
                reads.size());
@@ -997,6 +1065,7 @@ module home_buffer_tb;
         export_second = 1'b1;
       end
       OP_CFG_DATA: take_cfg_data(flit);
+      OPCODE_DONE: take_done(flit);
       default: fail($sformatf("export flit with opcode %0d", flit[OP_LSB +: 4]));
     endcase
   endfunction
@@ -1034,7 +1103,8 @@ module home_buffer_tb;
     if (import_apply_pending) begin
       import_apply_pending = 1'b0;
       // the core discards any packet that it did not see whole outside reset
-      if (!import_start_in_reset && !core_in_reset && import_start_generation == core_generation)
+      if (!import_start_in_reset && !core_in_reset && import_start_generation == core_generation &&
+          !import_taken.ghost)
         apply_import(import_taken);
     end
 
@@ -1049,6 +1119,7 @@ module home_buffer_tb;
       imp_valid <= 1'b1;
       imp_data <= import_flit == 0 ? import_current.flit0 : import_current.flit1;
       imp_credits--;
+      link_import_flits++;
       if (import_flit == 0)
         import_first_pending = 1'b1;
       if (import_flit == 1 || !import_current.two) begin
@@ -1082,6 +1153,7 @@ module home_buffer_tb;
     p.flit1 = flit1;
     p.two = two;
     p.maybe = 1'b0;
+    p.ghost = 1'b0;
     p.tag = 0;
     p.check = 0;
     p.value = '0;
@@ -1095,6 +1167,7 @@ module home_buffer_tb;
     p.flit1 = {32'b0, position};
     p.two = 1'b1;
     p.maybe = maybe;
+    p.ghost = 1'b0;
     p.tag = 0;
     p.check = 0;
     p.value = '0;
@@ -1123,6 +1196,7 @@ module home_buffer_tb;
     p.flit1 = '0;
     p.two = 1'b0;
     p.maybe = 1'b0;
+    p.ghost = 1'b0;
     p.tag = next_tag++;
     p.check = check;
     p.value = value;
@@ -1166,9 +1240,14 @@ module home_buffer_tb;
     return (counter * 7919 + 12345) & 32'h3FFF_FFFF;
   endfunction
 
+  int last_term_id = 0;
+
   function automatic void send_term(bit [3:0][21:0] ids, int atoms, bit [7:0] term_type, bit probe = 1'b0);
     int term_id = new_term_id();
     bit [3:0][21:0] used = '0;
+    last_term_id = term_id;
+    if (atoms < 2 || atoms > 4)
+      fail($sformatf("bench: term of %0d atoms", atoms));
     for (int k = 0; k < atoms; k++)
       used[k] = ids[k];
     // IDs beyond the count are ignored, so we fill them with noise.
@@ -1200,7 +1279,7 @@ module home_buffer_tb;
 
   task automatic wait_terms_taken();
     waiting_for = "term_ready for the queued terms";
-    while ((term_queue.size() > 0 && !term_hold) || term_driving)
+    while (term_queue.size() > 0 || term_driving)
       @(posedge clk_core);
     waiting_for = "nothing";
   endtask
@@ -1208,10 +1287,10 @@ module home_buffer_tb;
   // A front end that stops taking terms for good ends the run here rather than at the watchdog.
   task automatic wait_terms_within(int cycles, string what);
     waiting_for = "term_ready for the queued terms";
-    for (int cycle = 0; cycle < cycles && ((term_queue.size() > 0 && !term_hold) || term_driving); cycle++)
+    for (int cycle = 0; cycle < cycles && (term_queue.size() > 0 || term_driving); cycle++)
       @(posedge clk_core);
     waiting_for = "nothing";
-    if ((term_queue.size() > 0 && !term_hold) || term_driving) begin
+    if (term_queue.size() > 0 || term_driving) begin
       fail($sformatf("%s: %0d terms still waiting for term_ready after %0d cycles", what,
                      term_queue.size() + int'(term_driving), cycles));
       $display("BENCH FAIL");
@@ -1261,6 +1340,8 @@ module home_buffer_tb;
     block_credits = EXPORT_CREDITS;
     export_second = 1'b0;
     credit_due.delete();
+    link_import_flits = 0;
+    link_export_packets = 0;
   endfunction
 
   task automatic assert_core_reset(bit at_once = 1'b0);
@@ -1384,31 +1465,79 @@ module home_buffer_tb;
     step_request = 1'b0;
   end
 
+  // Packets that a directed run wants right behind STEP
+  packet_t after_step [$];
+
+  // STEP and the end-of-list marker may reach the block in either order.
+  task automatic start_step();
+    int steps_before = steps_sent;
+    if (chance(50)) begin
+      term_queue.push_back(marker_word());
+      send_step();
+      foreach (after_step[i])
+        import_queue.push_back(after_step[i]);
+    end else begin
+      send_step();
+      foreach (after_step[i])
+        import_queue.push_back(after_step[i]);
+      for (int cycle = 0; cycle < 100000 && steps_sent == steps_before; cycle++)
+        @(posedge clk_core);
+      wait_core(random_below(40));
+      term_queue.push_back(marker_word());
+    end
+    after_step.delete();
+    waiting_for = "the STEP packet to be sent";
+    for (int cycle = 0; cycle < 100000 && steps_sent == steps_before; cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if (steps_sent == steps_before)
+      fail("STEP packet never sent");
+  endtask
+
+  // The network interface sends END only once the block's own DONE is in.
+  task automatic finish_step();
+    bit [31:0] value;
+    waiting_for = "stream-out and writebacks";
+    for (int cycle = 0; cycle < 200000 && (stream_seen != stream_total || writebacks_owed != 0); cycle++)
+      @(posedge clk_core);
+    if (stream_seen != stream_total)
+      fail($sformatf("stream-out gave %0d of %0d home atoms", stream_seen, stream_total));
+    if (writebacks_owed != 0)
+      fail($sformatf("%0d writebacks never taken", writebacks_owed));
+    waiting_for = "DONE";
+    for (int cycle = 0; cycle < 20000 && dones_owed > 0; cycle++) begin
+      if (cycle >= 3000 && expected_exports.size() == 0)
+        break;
+      @(posedge clk_core);
+    end
+    waiting_for = "nothing";
+    if (dones_owed > 0) begin
+      fail($sformatf("no DONE for step %0d after its last writeback and ATOM export", steps_sent));
+      dones_maybe += dones_owed;
+      dones_owed = 0;
+    end
+    send_end();
+
+    // end of step
+    for (int poll = 0; poll < 200; poll++) begin
+      read_reg(REG_STATUS, value);
+      if (value[1] == 1'b0)
+        break;
+      wait_core(20);
+    end
+    if (value[1] != 1'b0)
+      fail("status still shows a step long after END and the last writeback");
+    step_running = 1'b0;
+    marker_waiting = 1'b0;
+  endtask
+
   task automatic step_sequence(int halo_updates, int arrivals, int deletes, bit extra_step);
     int halo [$];
     bit [31:0] value;
     int tag;
     box_t box = current_box();
-    int steps_before = steps_sent;
-    int home = 0;
     wait_imports_sent();
-    foreach (history[id]) begin
-      version_t last = history[id][history[id].size() - 1];
-      if (last.present && !last.maybe && in_box(last.position, box))
-        home++;
-    end
-    // With no home atom there is no stream-out to mark the step, so we keep terms away from it.
-    if (home == 0) begin
-      term_hold = 1'b1;
-      wait_terms_taken();
-    end
-    send_step();
-    for (int cycle = 0; cycle < 100000 && steps_sent == steps_before; cycle++)
-      @(posedge clk_core);
-    if (steps_sent == steps_before) begin
-      fail("STEP packet never sent");
-      return;
-    end
+    start_step();
 
     // imports between STEP and END
     halo_atoms(halo);
@@ -1430,32 +1559,7 @@ module home_buffer_tb;
     wait_read(tag, value);
     if (value[1] != 1'b1)
       fail($sformatf("status %h read between STEP and END, expected bit 1 set", value));
-    send_end();
-
-    // stream-out and writebacks
-    for (int cycle = 0; cycle < 200000; cycle++) begin
-      if (!step_imports_open && stream_seen == stream_total && writebacks_owed == 0)
-        break;
-      @(posedge clk_core);
-    end
-    if (stream_seen != stream_total)
-      fail($sformatf("stream-out gave %0d of %0d home atoms", stream_seen, stream_total));
-    if (writebacks_owed != 0)
-      fail($sformatf("%0d writebacks never taken", writebacks_owed));
-
-    // end of step
-    for (int poll = 0; poll < 200; poll++) begin
-      read_reg(REG_STATUS, value);
-      if (value[1] == 1'b0)
-        break;
-      wait_core(20);
-    end
-    if (value[1] != 1'b0)
-      fail("status still shows a step long after END and the last writeback");
-    step_running = 1'b0;
-    if (stream_total == 0)
-      records_epoch = steps_sent;
-    term_hold = 1'b0;
+    finish_step();
   endtask
 
   // ------------------------------------------------------------------
@@ -1595,8 +1699,8 @@ module home_buffer_tb;
       fail($sformatf("only %0d of %0d import credits came back", imp_credits, IMPORT_CREDITS));
     if (reads.size() > 0 && !reads[0].lossy)
       fail($sformatf("%0d CFG_READs never answered", reads.size()));
-    $display("NOTE longest term-to-tuple latency %0d cycles, %0d tuples, %0d exports, %0d export flits",
-             latency_max, m_tuples_sent, exports_received, export_flits);
+    $display("NOTE longest term-to-tuple latency %0d cycles, %0d tuples, %0d exports, %0d export flits, %0d DONE",
+             latency_max, m_tuples_sent, exports_received, export_flits, dones_received);
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2003,9 +2107,10 @@ module home_buffer_tb;
       begin
         bit [3:0][21:0] ids = '0;
         ids[0] = 22'(newcomer);
-        send_term(ids, 1, 8'd9);
+        ids[1] = 22'(group[1]);
+        send_term(ids, 2, 8'd9);
         ids[0] = 22'(victim);
-        send_term(ids, 1, 8'd9);
+        send_term(ids, 2, 8'd9);
         ids[0] = 22'(group[0]);
         ids[1] = 22'(newcomer);
         send_term(ids, 2, 8'd9);
@@ -2059,7 +2164,8 @@ module home_buffer_tb;
         for (int p = 0; p < 2; p++) begin
           bit [3:0][21:0] probe = '0;
           probe[0] = 22'(mates[p][k]);
-          send_term(probe, 1, 8'd51);
+          probe[1] = 22'(mates[p][(k + 1) % 6]);
+          send_term(probe, 2, 8'd51);
         end
         begin
           bit [3:0][21:0] pair_term = '0;
@@ -2094,7 +2200,8 @@ module home_buffer_tb;
       for (int p = 0; p < 2; p++) begin
         bit [3:0][21:0] probe = '0;
         probe[0] = 22'(mates[p][k]);
-        send_term(probe, 1, 8'd53);
+        probe[1] = 22'(mates[1 - p][k]);
+        send_term(probe, 2, 8'd53);
       end
     drain_tuples();
 
@@ -2141,15 +2248,16 @@ module home_buffer_tb;
       fail($sformatf("atoms_resident %0d + arrivals_dropped %0d differ from 2,112 arrivals", resident_now, dropped));
     note($sformatf("directory: %0d of 576 arrivals past the rating dropped", dropped));
 
-    // one-atom probes tell which arrivals were kept
+    // probes with a partner that is surely resident tell which arrivals were kept
     foreach (extra[i]) begin
       bit [3:0][21:0] probe = '0;
       probe[0] = 22'(extra[i]);
-      send_term(probe, 1, 8'd7);
+      probe[1] = 22'(ids[i % 1536]);
+      send_term(probe, 2, 8'd7);
     end
     drain_tuples();
     foreach (terms[term_id])
-      if (terms[term_id].atoms == 1 && terms[term_id].done)
+      if (terms[term_id].word[TERM_TYPE_LSB +: 8] == 8'd7 && terms[term_id].done)
         probe_done[int'(terms[term_id].ids[0])] = 1'b1;
     foreach (extra[i]) begin
       bit done = probe_done.exists(extra[i]);
@@ -2208,6 +2316,7 @@ module home_buffer_tb;
     p.flit1 = {OP_CFG_WRITE, 28'b0, trap_position(position)};
     p.two = 1'b1;
     p.maybe = 1'b0;
+    p.ghost = 1'b0;
     p.tag = 0;
     p.check = 0;
     p.value = '0;
@@ -2270,7 +2379,8 @@ module home_buffer_tb;
 
     // the first cycle after the reset: a term and an arrival
     ids[0] = 22'(424242);
-    send_term(ids, 1, 8'd1);
+    ids[1] = 22'(424243);
+    send_term(ids, 2, 8'd1);
     term_valid_percent = 100;
     release_core_reset();
     // The block's own reset synchronizer may still discard a packet that starts this early, so the first
@@ -2282,11 +2392,10 @@ module home_buffer_tb;
     wait_terms_taken();
     barrier();
     ids[0] = 22'(first_arrival);
-    send_term(ids, 1, 8'd1);
-    ids[0] = 22'(first_arrival + 1);
-    send_term(ids, 1, 8'd1);
+    ids[1] = 22'(first_arrival + 1);
+    send_term(ids, 2, 8'd1);
     ids[0] = 22'(101);
-    send_term(ids, 1, 8'd1);
+    send_term(ids, 2, 8'd1);
     drain_tuples();
     begin
       bit kept = 1'b0;
@@ -2312,8 +2421,8 @@ module home_buffer_tb;
       @(posedge clk_core);
     wb_hold = 1'b1;
     export_percent = 100;
+    term_queue.push_back(marker_word());
     send_step();
-    send_end();
     for (int cycle = 0; cycle < 4000 && !(stream_total > 0 && stream_seen == stream_total); cycle++)
       @(posedge clk_core);
     // one writeback only, which leaves the box, so its ATOM export has one credit for two flits
@@ -2477,8 +2586,8 @@ module home_buffer_tb;
     drain_tuples();
     export_percent = 40;
     wb_hold = 1'b1;
+    term_queue.push_back(marker_word());
     send_step();
-    send_end();
     begin
       int tag = issue_read(REG_STATUS);
       wait_read(tag, value);
@@ -2493,17 +2602,7 @@ module home_buffer_tb;
     if (expected_exports.size() == 0)
       fail("bench: no atom left the box during the network reset");
     release_net_reset();
-    for (int cycle = 0; cycle < 4000 && expected_exports.size() > 0; cycle++)
-      @(posedge clk_core);
-    begin
-      for (int poll = 0; poll < 100; poll++) begin
-        read_reg(REG_STATUS, value);
-        if (value[1] == 1'b0)
-          break;
-        wait_core(20);
-      end
-      step_running = 1'b0;
-    end
+    finish_step();
     refresh_pool();
     pool_terms(200, 2, 4, 20);
   endtask
@@ -2573,7 +2672,8 @@ module home_buffer_tb;
         for (int n = 0; n < 48; n++) begin
           bit [3:0][21:0] ids = '0;
           ids[0] = 22'(streamed[n % 8]);
-          send_term(ids, 1, 8'd67);
+          ids[1] = 22'(streamed[(n + 1) % 8]);
+          send_term(ids, 2, 8'd67);
         end
         wait_core(4 + round);
         for (int m = 0; m < 6; m++) begin
@@ -2604,10 +2704,10 @@ module home_buffer_tb;
     ids[0] = 22'(id_a);
     ids[1] = 22'(id_b);
     send_term(ids, 2, 8'd20);
-    ids[1] = 22'(id_a);
-    send_term(ids, 1, 8'd21);
+    // the same centre with the reference atom swapped
     ids[0] = 22'(id_b);
-    send_term(ids, 1, 8'd21);
+    ids[1] = 22'(id_a);
+    send_term(ids, 2, 8'd21);
     drain_tuples();
   endtask
 
@@ -2623,7 +2723,7 @@ module home_buffer_tb;
     barrier();
     tuple_ready_percent = 100;
     term_valid_percent = 100;
-    pool_terms(300, 1, 4, 60);
+    pool_terms(300, 2, 4, 60);
     drain_tuples();
 
     // conflict-free terms: four consecutive IDs in four banks, all resolved in the reuse window
@@ -2644,11 +2744,11 @@ module home_buffer_tb;
     // a small box, then back to whole axes with another lower bound
     box = make_box(32'h1000_0000, 32'h2000_0000, 32'h3000_0000, 32'h0000_FFFF);
     set_box(box);
-    pool_terms(100, 1, 4, 60);
+    pool_terms(100, 2, 4, 60);
     drain_tuples();
     box = make_box(32'h8765_4321, 32'h1111_1111, 32'hFEDC_BA98, 32'hFFFF_FFFF);
     set_box(box);
-    pool_terms(200, 1, 4, 60);
+    pool_terms(200, 2, 4, 60);
     drain_tuples();
 
     // box edges: lower bound inclusive, upper bound exclusive, centres rounded down
@@ -2695,7 +2795,7 @@ module home_buffer_tb;
     // unknown IDs and every atom count
     for (int n = 0; n < 20; n++) begin
       bit [3:0][21:0] ids = '0;
-      int atoms = 1 + n % 4;
+      int atoms = 2 + n % 3;
       for (int k = 0; k < atoms; k++)
         ids[k] = 22'(pool[random_below(pool.size())]);
       ids[random_below(atoms)] = 22'(600000 + n);
@@ -2742,7 +2842,7 @@ module home_buffer_tb;
 
     // whole axes again: every term is kept
     set_box(full);
-    pool_terms(200, 1, 4, 80);
+    pool_terms(200, 2, 4, 80);
   endtask
 
   // ------------------------------------------------------------------
@@ -2886,7 +2986,7 @@ module home_buffer_tb;
       export_percent = random_below(15);
       import_gap_percent = random_below(50);
       credit_delay_max = random_below(20);
-      term_traffic(1 + random_below(2), 4, random_below(50));
+      term_traffic(2, 4, random_below(50));
       wait_core(100 + random_below(200));
       case (action)
         0, 1: begin
@@ -2914,7 +3014,7 @@ module home_buffer_tb;
           // unknown IDs
           for (int n = 0; n < 10; n++) begin
             bit [3:0][21:0] ids = '0;
-            int atoms = 1 + random_below(4);
+            int atoms = 2 + random_below(3);
             for (int k = 0; k < atoms; k++)
               ids[k] = 22'(pool[random_below(pool.size())]);
             ids[random_below(atoms)] = 22'(3000000 + random_below(100000));
@@ -2939,6 +3039,518 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // an atom that leaves the box stays as a halo copy
+  // ------------------------------------------------------------------
+
+  function automatic bit [95:0] tuple_atom(int term_id, int k);
+    return tuple_words[term_id][ATOM_W * k +: 96];
+  endfunction
+
+  // A bond whose centre stays in the box must still find the atom that left it.
+  task automatic test_halo_export();
+    box_t box = make_box(32'd0, 32'h0, 32'h0, 32'hFFFF_FFFF);
+    bit [3:0][21:0] ids = '0;
+    int id_a = 60001;
+    int id_b = 60002;
+    bit [95:0] a_start = {32'h0000_5000, 32'h0000_5000, 32'd99};
+    bit [95:0] b_start = {32'h0000_5000, 32'h0000_5000, 32'd95};
+    bit [95:0] a_moved = {32'h0000_5000, 32'h0000_5000, 32'd101};
+    int forward;
+    int backward;
+    box.size_m1[0] = 32'd99;
+    start_run();
+    set_box(box);
+    send_atom(id_a, 8'd6, random_velocity(), a_start);
+    send_atom(id_b, 8'd7, random_velocity(), b_start);
+    barrier();
+    ids[0] = 22'(id_a);
+    ids[1] = 22'(id_b);
+    send_term(ids, 2, TYPE_BOND);
+    drain_tuples();
+
+    // A moves from 99 to 101 and is exported, B stays at 95
+    export_percent = 0;
+    planned_move[id_a] = a_moved;
+    planned_move[id_b] = b_start;
+    run_step(0, 0, 0, 1'b0);
+    barrier();
+    expect_reg(REG_ATOMS_EXPORTED, 1, "halo_export: atoms_exported after A left the box");
+    expect_reg(REG_ATOMS_RESIDENT, 2, "halo_export: atoms_resident after A left the box");
+
+    // the bond is centred at 98 both ways round, so this node keeps it
+    send_term(ids, 2, TYPE_BOND);
+    forward = last_term_id;
+    ids[0] = 22'(id_b);
+    ids[1] = 22'(id_a);
+    send_term(ids, 2, TYPE_BOND);
+    backward = last_term_id;
+    drain_tuples();
+    if (!tuple_words.exists(forward) || !tuple_words.exists(backward))
+      fail("halo_export: the bond centred at 98 gave no tuple after A was exported");
+    else if (tuple_atom(forward, 0) != a_moved || tuple_atom(backward, 1) != a_moved)
+      fail($sformatf("halo_export: the bond returned A at %s and %s, expected %s",
+                     position_text(tuple_atom(forward, 0)), position_text(tuple_atom(backward, 1)),
+                     position_text(a_moved)));
+
+    // next step: the copy of A lies outside the box and is not streamed
+    planned_move[id_b] = b_start;
+    run_step(0, 0, 0, 1'b0);
+    if (stream_total != 1)
+      fail($sformatf("halo_export: %0d home atoms in the step after the export, expected 1", stream_total));
+
+    // A widened box takes A back home. Its record carries the writeback's position and velocity.
+    box.size_m1[0] = 32'd199;
+    set_box(box);
+    planned_move[id_a] = a_moved;
+    planned_move[id_b] = b_start;
+    run_step(0, 0, 0, 1'b0);
+    box.size_m1[0] = 32'd99;
+    set_box(box);
+
+    // the neighbour's DELETE is what frees the slot
+    send_delete(id_a);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 1, "halo_export: atoms_resident after the DELETE of A");
+    send_term(ids, 2, TYPE_BOND);
+    drain_tuples();
+    expect_reg(REG_TERMS_FAILED, 1, "halo_export: terms_failed after a bond named the deleted A");
+  endtask
+
+  // ------------------------------------------------------------------
+  // an ATOM for an ID that is already resident
+  // ------------------------------------------------------------------
+
+  task automatic test_halo_arrival();
+    box_t box = make_box(32'h1000_0000, 32'h1000_0000, 32'h1000_0000, 32'h00FF_FFFF);
+    bit [3:0][21:0] ids = '0;
+    int halo_id = 7100;
+    int partner = 7000;
+    bit [95:0] halo_spot = {32'h1080_0000, 32'h1080_0000, 32'h1000_0000 - 32'd16};
+    bit [95:0] home_spot = {32'h1080_0000, 32'h1080_0000, 32'h1000_0000 + 32'd32};
+    bit [95:0] partner_spot = {32'h1080_0000, 32'h1080_0000, 32'h1000_0000 + 32'd64};
+    int term_id;
+    start_run();
+    set_box(box);
+
+    // the halo atom takes slot 40, after 40 home atoms
+    send_atom(partner, 8'd3, random_velocity(), partner_spot);
+    pool.push_back(partner);
+    load_atoms(39, 7001, 1, box, 100);
+    send_atom(halo_id, 8'd21, random_velocity(), halo_spot);
+    load_atoms(8, 7040, 1, box, 100);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 49, "halo_arrival: atoms_resident after loading");
+    ids[0] = 22'(halo_id);
+    ids[1] = 22'(partner);
+    send_term(ids, 2, TYPE_BOND);
+    drain_tuples();
+
+    // the halo atom moves into the box and its owner exports it here
+    send_atom(halo_id, 8'd21, random_velocity(), home_spot);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 49, "halo_arrival: atoms_resident after an ATOM of a resident ID");
+    send_term(ids, 2, TYPE_BOND);
+    term_id = last_term_id;
+    drain_tuples();
+    if (!tuple_words.exists(term_id))
+      fail("halo_arrival: the bond gave no tuple after the halo update");
+    else if (tuple_atom(term_id, 0) != home_spot)
+      fail($sformatf("halo_arrival: the bond returned the halo atom at %s, expected the update %s",
+                     position_text(tuple_atom(term_id, 0)), position_text(home_spot)));
+
+    // now a home atom, streamed exactly once
+    planned_move[halo_id] = home_spot;
+    run_step(0, 0, 0, 1'b0);
+    if (stream_total != 49)
+      fail($sformatf("bench: halo_arrival expected 49 home atoms, the model has %0d", stream_total));
+
+    // an update whatever the position, then the DELETE
+    send_atom(halo_id, 8'd21, random_velocity(), halo_spot);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 49, "halo_arrival: atoms_resident after a halo update out of the box");
+    send_delete(halo_id);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 48, "halo_arrival: atoms_resident after the DELETE");
+    send_term(ids, 2, TYPE_BOND);
+    drain_tuples();
+    expect_reg(REG_TERMS_FAILED, 1, "halo_arrival: terms_failed after a bond named the deleted atom");
+
+    // a second copy left behind would be streamed here
+    run_step(0, 0, 0, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // arrivals and halo updates right behind STEP
+  // ------------------------------------------------------------------
+
+  task automatic test_step_arrival();
+    box_t box = make_box(32'h2000_0000, 32'h2000_0000, 32'h2000_0000, 32'h00FF_FFFF);
+    bit [95:0] position;
+    bit [31:0] value;
+    start_run();
+    set_box(box);
+    // home atoms in slots 0 to 63, halo atoms in 64 to 79
+    load_atoms(64, 8000, 1, box, 100);
+    for (int i = 0; i < 16; i++) begin
+      position = random_position(box, 100);
+      position[31:0] = box.lo[0] - 32'd100 - 32'(i);
+      send_atom(8100 + i, 8'd9, random_velocity(), position);
+    end
+    barrier();
+
+    // A slow integrator keeps the walk in the home slots while these packets reach the block.
+    out_ready_percent = 10;
+    export_percent = 0;
+    move_range = 32'h100;
+    after_step.delete();
+    begin
+      packet_t p;
+      p.flit0 = {OP_DELETE, 102'b0, 22'(8100)};
+      p.flit1 = '0;
+      p.two = 1'b0;
+      p.maybe = 1'b0;
+      p.ghost = 1'b0;
+      p.tag = 0;
+      p.check = 0;
+      p.value = '0;
+      after_step.push_back(p);
+      p.two = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        p.flit0 = atom_flit0(22'(8200 + i), 8'd10, random_velocity());
+        p.flit1 = {32'b0, random_position(box, 100)};
+        after_step.push_back(p);
+      end
+      for (int i = 14; i < 16; i++) begin
+        p.flit0 = atom_flit0(22'(8100 + i), 8'd9, random_velocity());
+        p.flit1 = {32'b0, random_position(box, 100)};
+        after_step.push_back(p);
+      end
+    end
+    run_step(0, 0, 0, 1'b0);
+    if (stream_total != 64)
+      fail($sformatf("bench: step_arrival expected 64 home atoms, the model has %0d", stream_total));
+    expect_reg(REG_ATOMS_RESIDENT, 64 + 16 - 1 + 6, "step_arrival: atoms_resident after the step");
+
+    // the arrivals and the atoms that moved in are home in the next step
+    out_ready_percent = 100;
+    run_step(0, 0, 0, 1'b0);
+    if (stream_total != 64 + 8)
+      fail($sformatf("bench: step_arrival expected 72 home atoms in the second step, the model has %0d",
+                     stream_total));
+    refresh_pool();
+    pool_terms(100, 2, 4, 30);
+  endtask
+
+  // ------------------------------------------------------------------
+  // the end-of-list marker
+  // ------------------------------------------------------------------
+
+  task automatic test_term_marker();
+    box_t box = make_box(32'h3000_0000, 32'h3000_0000, 32'h3000_0000, 32'h00FF_FFFF);
+    bit [31:0] value;
+    int list_start;
+    int after_step_count;
+    int tag;
+    int steps_before;
+    start_run();
+    set_box(box);
+    load_atoms(96, 9000, 1, box, 85);
+    barrier();
+    export_percent = 10;
+    move_range = 32'h0040_0000;
+
+    // STEP comes while the list is still being taken, slowly, because the tuples are held back
+    tuple_ready_percent = 15;
+    tuple_stall_percent = 4;
+    tuple_stall_length = 80;
+    term_valid_percent = 100;
+    list_start = int'(m_terms_accepted);
+    pool_terms(300, 2, 4, 20);
+    term_queue.push_back(marker_word());
+    waiting_for = "the first terms of the list";
+    while (m_terms_accepted - list_start < 40)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    steps_before = steps_sent;
+    send_step();
+    for (int i = 0; i < 4; i++) begin
+      int id = pool[random_below(pool.size())];
+      version_t last = newest(id);
+      if (!in_box(last.position, box))
+        send_atom(id, last.atom_type, random_velocity(), random_position(box, 30));
+    end
+    tag = issue_read(REG_STATUS);
+    waiting_for = "the STEP packet to be sent";
+    while (steps_sent == steps_before)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    after_step_count = int'(m_terms_accepted);
+    wait_read(tag, value);
+    if (value[1] != 1'b1)
+      fail($sformatf("term_marker: status %h read behind STEP, expected bit 1 set", value));
+    after_step_count = int'(m_terms_accepted) - after_step_count;
+    note($sformatf("term_marker: %0d terms of the list accepted after STEP was sent", after_step_count));
+    if (after_step_count < 100)
+      fail($sformatf("term_marker: only %0d terms accepted after STEP, with %0d of the list still queued then",
+                     after_step_count, 300 - 40));
+    tuple_ready_percent = 60;
+    tuple_stall_percent = 0;
+    finish_step();
+    drain_tuples();
+
+    // the marker before STEP: the next list waits for the step
+    refresh_pool();
+    tuple_ready_percent = 100;
+    pool_terms(40, 2, 4, 20);
+    term_queue.push_back(marker_word());
+    wait_terms_taken();
+    if (!marker_waiting)
+      fail("bench: term_marker expected the marker to be accepted");
+    pool_terms(20, 2, 4, 20);
+    list_start = int'(m_terms_accepted);
+    wait_core(300);
+    if (int'(m_terms_accepted) != list_start)
+      fail($sformatf("term_marker: %0d terms accepted after the marker with no STEP",
+                     int'(m_terms_accepted) - list_start));
+    expect_reg(REG_STATUS, 32'h0, "term_marker: status with the marker in and no STEP");
+    expect_reg(REG_STEPS, 1, "term_marker: steps with the marker in and no STEP");
+    steps_before = steps_sent;
+    send_step();
+    tag = issue_read(REG_STATUS);
+    while (steps_sent == steps_before)
+      @(posedge clk_core);
+    wait_read(tag, value);
+    if (value[1] != 1'b1)
+      fail($sformatf("term_marker: status %h read behind the STEP that followed the marker", value));
+    finish_step();
+    wait_terms_taken();
+    drain_tuples();
+    expect_reg(REG_STEPS, 2, "term_marker: steps after two steps");
+
+    // a core reset forgets a marker, so a later STEP waits for a new one
+    term_queue.push_back(marker_word());
+    wait_terms_taken();
+    assert_core_reset();
+    wait_core(4);
+    release_core_reset();
+    wait_term_ready_after_sweep();
+    refresh_pool();
+    steps_before = steps_sent;
+    send_step();
+    tag = issue_read(REG_STEPS);
+    wait_core(400);
+    if (read_values.exists(tag))
+      fail("term_marker: a STEP after a core reset started a step with the marker from before the reset");
+    term_queue.push_back(marker_word());
+    wait_read(tag, value);
+    if (value != 1)
+      fail($sformatf("term_marker: steps reads %0d behind the first STEP after a core reset, expected 1", value));
+    finish_step();
+  endtask
+
+  // ------------------------------------------------------------------
+  // DONE after the last ATOM export of each step
+  // ------------------------------------------------------------------
+
+  task automatic test_export_done();
+    box_t box = make_box(32'h5000_0000, 32'h5000_0000, 32'h5000_0000, 32'h00FF_FFFF);
+    int steps_done = 0;
+    start_run();
+    set_box(box);
+
+    // no home atom: one DONE all the same
+    run_step(0, 0, 0, 1'b0);
+    steps_done++;
+
+    // every writeback leaves the box, and the exports queue behind held credits
+    load_atoms(48, 11000, 1, box, 90);
+    barrier();
+    export_percent = 100;
+    wb_delay_max = 20;
+    credit_hold = 1'b1;
+    fork
+      run_step(0, 0, 0, 1'b0);
+      begin
+        wait_core(800);
+        credit_hold = 1'b0;
+      end
+    join
+    steps_done++;
+    expect_reg(REG_ATOMS_EXPORTED, stream_total, "export_done: atoms_exported after a step that exports all");
+
+    // DONE on the import link is ignored, between steps and inside one
+    send_packet({OPCODE_DONE, 124'b0}, '0, 1'b0);
+    load_atoms(32, 11100, 1, box, 100);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 48 + 32, "export_done: atoms_resident after a DONE on the import link");
+
+    // home atoms, no export, and writebacks that trickle in
+    export_percent = 0;
+    wb_valid_percent = 20;
+    wb_delay_max = 60;
+    after_step.delete();
+    begin
+      packet_t p;
+      p.flit0 = {OPCODE_DONE, 124'b0};
+      p.flit1 = '0;
+      p.two = 1'b0;
+      p.maybe = 1'b0;
+      p.ghost = 1'b0;
+      p.tag = 0;
+      p.check = 0;
+      p.value = '0;
+      after_step.push_back(p);
+    end
+    run_step(2, 2, 1, 1'b0);
+    steps_done++;
+
+    // some exports, with credits that come back late
+    export_percent = 30;
+    wb_valid_percent = 70;
+    wb_delay_max = 8;
+    credit_delay_max = 40;
+    run_step(2, 2, 1, 1'b0);
+    steps_done++;
+    credit_delay_max = 4;
+    wait_core(200);
+    if (dones_received != steps_done)
+      fail($sformatf("export_done: %0d DONE packets in %0d steps", dones_received, steps_done));
+  endtask
+
+  // ------------------------------------------------------------------
+  // network reset with both FIFOs' pointers away from zero
+  // ------------------------------------------------------------------
+
+  function automatic void send_ghost(bit [127:0] flit0, bit [127:0] flit1, bit two);
+    packet_t p;
+    p.flit0 = flit0;
+    p.flit1 = flit1;
+    p.two = two;
+    p.maybe = 1'b0;
+    p.ghost = 1'b1;
+    p.tag = 0;
+    p.check = 0;
+    p.value = '0;
+    import_queue.push_back(p);
+  endfunction
+
+  // One network reset with both FIFOs' pointers at 5 and old flits in every entry. A short pulse ends
+  // before the core side could drain stale entries while it still sees the reset.
+  task automatic pointer_reset_round(box_t box, int round, bit short_pulse);
+    bit [3:0][21:0] ids = '0;
+    int flits;
+    int ghost_id = 12500 + 10 * round;
+    int resident_before = resident_count;
+
+    // answers for a register that is never read again, and box writes that the last one undoes
+    for (int i = 0; i < 16; i++)
+      void'(issue_read(REG_BOX_SIZE_M1_Y, 1, box.size_m1[1]));
+    for (int i = 0; i < 8; i++)
+      write_reg(REG_BOX_LO_Y, 32'hBAD0_0000 + 32'(i));
+    write_reg(REG_BOX_LO_Y, box.lo[1]);
+    barrier();
+    while (link_export_packets % 16 != 5) begin
+      bit [31:0] value;
+      read_reg(REG_BOX_SIZE_M1_Y, value);
+    end
+    while (link_import_flits % 16 != 5) begin
+      write_reg(REG_BOX_LO_Y, box.lo[1]);
+      wait_imports_sent();
+    end
+    wait_core(100);
+    if (reads.size() != 0)
+      fail($sformatf("net_reset_pointers: %0d reads unanswered before the reset", reads.size()));
+    note($sformatf("net_reset_pointers: %0d import flits and %0d export packets since the link came up",
+                   link_import_flits, link_export_packets));
+
+    // STEP with no marker holds every later import packet in the block's link buffers
+    term_valid_percent = 90;
+    tuple_ready_percent = 60;
+    term_traffic(2, 4, 20);
+    send_step();
+    wait_imports_sent();
+    wait_core(60);
+    write_reg(8'h06, 32'h0);
+    send_ghost(atom_flit0(22'(ghost_id), 8'd5, random_velocity()), {32'b0, random_position(box, 100)}, 1'b1);
+    send_ghost(cfg_flit(OP_CFG_WRITE, REG_BOX_LO_Y, 32'hDEAD_0000), '0, 1'b0);
+    send_ghost(cfg_flit(OP_CFG_READ, REG_BOX_SIZE_M1_Y, 32'h0), '0, 1'b0);
+    send_ghost(atom_flit0(22'(ghost_id + 1), 8'd5, random_velocity()), {32'b0, random_position(box, 100)}, 1'b1);
+    waiting_for = "the ghost packets to be sent";
+    while (import_queue.size() > 0 || import_busy)
+      @(posedge clk_core);
+    import_hold_second = 1'b1;
+    send_ghost(atom_flit0(22'(ghost_id + 2), 8'd5, random_velocity()), {32'b0, random_position(box, 100)}, 1'b1);
+    waiting_for = "the last ghost packet to be half sent";
+    while (!(import_busy && import_flit == 1 && import_queue.size() == 0))
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    wait_core(10);
+
+    // The first flits after the release are eight reads on the eight credits, with the export credits held.
+    assert_net_reset();
+    import_hold_second = 1'b0;
+    import_queue.delete();
+    credit_hold = 1'b1;
+    flits = export_flits;
+    for (int i = 0; i < 4; i++)
+      void'(issue_read(REG_ATOMS_RESIDENT, 1, resident_before));
+    for (int i = 0; i < 4; i++)
+      void'(issue_read(REG_BOX_LO_Y, 1, box.lo[1]));
+    if (!short_pulse) begin
+      wait_core(10);
+      stop_term_traffic();
+      term_queue.push_back(marker_word());
+      wait_core(30);
+    end
+    release_net_reset();
+    if (short_pulse) begin
+      stop_term_traffic();
+      term_queue.push_back(marker_word());
+    end
+    // The answers wait for stream-out to read every slot, so this can take a few thousand cycles.
+    waiting_for = "export flits after the reset";
+    for (int cycle = 0; cycle < 8000 && export_flits - flits < EXPORT_CREDITS; cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    wait_core(300);
+    if (export_flits - flits != EXPORT_CREDITS)
+      fail($sformatf("net_reset_pointers: %0d export flits on %0d credits after the reset", export_flits - flits,
+                     EXPORT_CREDITS));
+    credit_hold = 1'b0;
+    finish_step();
+    wait_core(100);
+    if (reads.size() != 0)
+      fail($sformatf("net_reset_pointers: %0d reads sent after the reset unanswered", reads.size()));
+    if (imp_credits != IMPORT_CREDITS)
+      fail($sformatf("net_reset_pointers: %0d of %0d import credits back after the reset", imp_credits,
+                     IMPORT_CREDITS));
+
+    // none of the packets cut off by the reset took effect
+    expect_reg(REG_ATOMS_RESIDENT, resident_count, "net_reset_pointers: atoms_resident after the reset");
+    expect_reg(REG_BOX_LO_Y, box.lo[1], "net_reset_pointers: box_lo_y after the reset");
+    expect_reg(REG_ARRIVALS_DROPPED, 0, "net_reset_pointers: arrivals_dropped after the reset");
+    refresh_pool();
+    for (int i = 0; i < 3; i++) begin
+      ids[0] = 22'(ghost_id + i);
+      ids[1] = 22'(pool[i]);
+      send_term(ids, 2, 8'd70);
+    end
+    pool_terms(100, 2, 4, 20);
+    drain_tuples();
+  endtask
+
+  task automatic test_net_reset_pointers();
+    box_t box = make_box(32'h6000_0000, 32'h6000_0000, 32'h6000_0000, 32'h0FFF_FFFF);
+    start_run();
+    set_box(box);
+    load_atoms(32, 12000, 1, box, 90);
+    barrier();
+    pointer_reset_round(box, 0, 1'b0);
+    pointer_reset_round(box, 1, 1'b1);
+    run_step(2, 2, 1, 1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection and watchdog
   // ------------------------------------------------------------------
 
@@ -2954,7 +3566,9 @@ module home_buffer_tb;
     void'(random32());
     check_reference_model();
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
-    if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random"})) begin
+    if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
+                          "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+                          "net_reset_pointers"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -3039,6 +3653,54 @@ module home_buffer_tb;
     wait (run_started);
     if (test_name == "random") begin
       test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "halo_export") begin
+      test_halo_export();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "halo_arrival") begin
+      test_halo_arrival();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "step_arrival") begin
+      test_step_arrival();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "term_marker") begin
+      test_term_marker();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "export_done") begin
+      test_export_done();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "net_reset_pointers") begin
+      test_net_reset_pointers();
       run_done = 1'b1;
     end
   end

@@ -10,7 +10,7 @@ set -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 period_ns=0.9375
 runs=(
   "+test=workload"
@@ -24,6 +24,12 @@ runs=(
   "+test=link_config"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=halo_export"
+  "+test=halo_arrival"
+  "+test=step_arrival"
+  "+test=term_marker"
+  "+test=export_done"
+  "+test=net_reset_pointers"
 )
 
 for tool in verilator make c++; do
@@ -80,7 +86,7 @@ for run in "${runs[@]}"; do
   fi
   first=$(grep -m1 -E 'CHECK FAILED|%Error|Assertion failed' "$log" | cut -c1-160)
   figure=$(grep -m1 '^FIGURE terms_per_cycle' "$log" | awk '{print " terms_per_cycle " $3}')
-  printf "%-4s %-22s %6.1f s%s %s\n" "$result" "$name" "$seconds" "$figure" "$first"
+  printf "%-4s %-24s %6.1f s%s %s\n" "$result" "$name" "$seconds" "$figure" "$first"
 done
 
 printf "total run time %.1f s, %d failed\n" "$total_seconds" "$failed"
