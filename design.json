@@ -77,7 +77,8 @@
       "+test=latency_box",
       "+test=link_config",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -303,14 +303,14 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
        its slot. The slot, the directory entry and the in-use bit stay, so the atom remains as a halo copy,
        and only an imported DELETE frees a slot. Stream-out skips the copy, whose position lies outside
        the box.
-     - Testbench run ``halo_export``.
+     - Testbench run ``review`` (part ``halo_export``).
    * - R21
      - An ATOM arrives for an ID that is already resident as a halo atom. The arrival takes a second slot and
        a second directory entry, so a lookup can hit two entries with different slots.
      - serious
      - None needed here. Every imported ATOM starts with a directory lookup, and a resident ID is
        overwritten in its own slot (a halo update), whatever its position.
-     - Testbench run ``halo_arrival``.
+     - Testbench run ``review`` (part ``halo_arrival``).
    * - R22
      - An atom that a neighbour has integrated and exported arrives while stream-out runs, takes a slot that
        stream-out has not reached yet and is streamed, so it is integrated twice in one step.
@@ -318,7 +318,7 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
      - None needed here. The import packets behind STEP are processed only once stream-out has read every
        slot, so nothing received after STEP is streamed in that step.
      - Message model, and its altered copy with ``IMPORT_AT_STEP``, which must fail.
-       Testbench run ``step_arrival``.
+       Testbench run ``review`` (part ``step_arrival``).
    * - R23
      - STEP comes on the import link and the terms from a separate streamer with no end-of-list mark, so
        STEP can cut a term list in two. A streamer that stalls on one node has its later terms judged there
@@ -328,7 +328,7 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
      - A count of 0 at the term input is the end-of-list marker, since the requirements ask for two to four
        atoms a term. The step starts once both STEP and the marker are in, in either order, and
        ``term_ready`` stays low from the marker to the end of that step.
-     - Testbench run ``term_marker``.
+     - Testbench run ``review`` (part ``term_marker``).
    * - R24
      - Nothing reports the end of a node's exports. A neighbour's slow last writeback exports atom X to node
        B after B's network interface has sent END, so X arrives after B's step has ended, while terms of the
@@ -337,7 +337,7 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
      - Each node sends one DONE packet (code 8) a step, after the ATOM exports of all its writebacks.
        The network interface sends END to a node only once it has DONE from every neighbour and has
        forwarded every atom that came ahead of them.
-     - Testbench run ``export_done``.
+     - Testbench run ``review`` (part ``export_done``).
    * - R25
      - A network reset that clears only the network side of an asynchronous FIFO leaves the core side's
        pointer at 5 while the network side restarts at 0, so old flits are read again as new ones.
@@ -346,7 +346,7 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
        ``rst_net_n`` in its own clock domain, and the core side's flit registers, so a partly received
        packet is dropped. A core reset alone keeps the links framed.
      - Testbench run ``net_reset``, a network reset alone in mid-traffic.
-       Testbench run ``net_reset_pointers``.
+       Testbench run ``review`` (part ``net_reset_pointers``).
 
 The changes are described in "Home buffer interface", sections Term input, Integrator ports, Packets and
 Steps, and in "Home buffer specification", section Step protocol.

@@ -95,12 +95,21 @@ module home_buffer_tb;
   // ------------------------------------------------------------------
 
   int errors = 0;
+  int messages = 0;
   string test_name = "workload";
+  string part_name = "";
+
+  function automatic string run_label();
+    if (part_name == "")
+      return test_name;
+    return $sformatf("%s, part %s", test_name, part_name);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= MAX_MESSAGES)
-      $display("CHECK FAILED at %0.3f ns (%s): %s", $realtime, test_name, message);
+    messages++;
+    if (messages <= MAX_MESSAGES)
+      $display("CHECK FAILED at %0.3f ns (%s): %s", $realtime, run_label(), message);
   endfunction
 
   function automatic void note(string message);
@@ -497,6 +506,7 @@ module home_buffer_tb;
   longint four_atom_edges [$];
   realtime four_atom_times [$];
   int latency_max = 0;
+  int probe_latency_max = 0;
   int probe_count = 0;
   int term_kept_count [int];
   bit [455:0] tuple_words [int];
@@ -701,6 +711,8 @@ module home_buffer_tb;
       latency_max = latency;
     if (t.probe) begin
       probe_count++;
+      if (latency > probe_latency_max)
+        probe_latency_max = latency;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("conflict-free term %0d gave its tuple after %0d cycles", term_id, latency));
       else
@@ -1679,7 +1691,7 @@ module home_buffer_tb;
                      value[9], value[10], m_tuples_sent, m_terms_accepted));
   endtask
 
-  task automatic finish_run();
+  task automatic check_run_end();
     drain_tuples();
     wait_imports_sent();
     for (int cycle = 0; cycle < 20000 && (wb_queue.size() > 0 || writebacks_owed > 0); cycle++)
@@ -1701,6 +1713,12 @@ module home_buffer_tb;
       fail($sformatf("%0d CFG_READs never answered", reads.size()));
     $display("NOTE longest term-to-tuple latency %0d cycles, %0d tuples, %0d exports, %0d export flits, %0d DONE",
              latency_max, m_tuples_sent, exports_received, export_flits, dones_received);
+  endtask
+
+  // The review run has already checked the end of each of its parts.
+  task automatic finish_run();
+    if (test_name != "review")
+      check_run_end();
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2740,6 +2758,7 @@ module home_buffer_tb;
     end
     if (probe_count != 8)
       fail($sformatf("%0d of 8 conflict-free terms gave a tuple", probe_count));
+    $display("FIGURE latency_cycles %0d", probe_latency_max);
 
     // a small box, then back to whole axes with another lower bound
     box = make_box(32'h1000_0000, 32'h2000_0000, 32'h3000_0000, 32'h0000_FFFF);
@@ -3551,6 +3570,102 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // review run: the six review cases in one simulation
+  // ------------------------------------------------------------------
+
+  string review_parts [6] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+                              "net_reset_pointers"};
+  int part_due = -1;
+  int part_errors = 0;
+  longint unsigned random_start;
+
+  // The export link must be empty before the resets fall, so that a late DONE or ATOM export is still
+  // judged in the part that caused it.
+  task automatic end_part();
+    check_run_end();
+    wait_export_credits();
+    wait_core(50);
+    $display("NOTE review part %s: %0d checks failed", part_name, errors - part_errors);
+  endtask
+
+  // Both resets go low with the bench's drivers and monitors emptied, as at time zero. The part's own
+  // start_run then releases them.
+  task automatic restart_bench();
+    background_terms = 1'b0;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_net_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_generation++;
+    link_up = 1'b0;
+
+    // link side
+    import_queue.delete();
+    import_busy = 1'b0;
+    import_flit = 0;
+    import_hold_second = 1'b0;
+    import_first_pending = 1'b0;
+    import_apply_pending = 1'b0;
+    import_gap_percent = 0;
+    imp_valid = 1'b0;
+    imp_credits = 0;
+    reads.delete();
+    read_values.delete();
+    export_second = 1'b0;
+    credit_due.delete();
+    credit_hold = 1'b0;
+    credit_delay_max = 4;
+    exp_credit = 1'b0;
+    block_credits = 0;
+    export_flits = 0;
+    exports_received = 0;
+    dones_received = 0;
+    dones_owed = 0;
+    dones_maybe = 0;
+    after_step.delete();
+
+    // core side
+    term_queue.delete();
+    term_driving = 1'b0;
+    term_valid = 1'b0;
+    term_valid_percent = 100;
+    tuple_ready_percent = 100;
+    tuple_stall_percent = 0;
+    tuple_stall_length = 0;
+    tuple_stall_left = 0;
+    out_ready_percent = 100;
+    out_stall_percent = 0;
+    out_stall_length = 0;
+    out_stall_left = 0;
+    wb_queue.delete();
+    wb_driving = 1'b0;
+    wb_hold = 1'b0;
+    intg_wb_valid = 1'b0;
+    wb_valid_percent = 100;
+    wb_delay_max = 8;
+    export_percent = 5;
+    move_range = 32'h0010_0000;
+    expected_exports.delete();
+    planned_move.delete();
+
+    // terms and steps
+    terms.delete();
+    probe_terms.delete();
+    tuple_words.delete();
+    four_atom_edges.delete();
+    four_atom_times.delete();
+    latency_max = 0;
+    probe_latency_max = 0;
+    probe_count = 0;
+    pool.delete();
+    fresh_id_next = 22'h20_0000;
+    steps_sent = 0;
+    marker_step = 0;
+    marked_step = 0;
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection and watchdog
   // ------------------------------------------------------------------
 
@@ -3564,16 +3679,57 @@ module home_buffer_tb;
     trace_link = $test$plusargs("trace_link");
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(random32());
+    random_start = random_state;
     check_reference_model();
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
     if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                          "net_reset_pointers"})) begin
+                          "net_reset_pointers", "review"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
     end
     run_started = 1'b1;
+  end
+
+  // A review case runs alone under its own name, or in turn as a part of the review run.
+  task automatic wait_turn(string name, output bit chosen);
+    int part = -1;
+    foreach (review_parts[i])
+      if (review_parts[i] == name)
+        part = i;
+    chosen = test_name == name || (test_name == "review" && part >= 0);
+    if (chosen && test_name == "review")
+      wait (part_due == part);
+  endtask
+
+  function automatic void end_turn();
+    if (test_name == "review")
+      part_due = -1;
+    else
+      run_done = 1'b1;
+  endfunction
+
+  // Each part starts from the same random state, so that its stimulus does not depend on the parts before it.
+  initial begin
+    wait (run_started);
+    if (test_name == "review") begin
+      foreach (review_parts[i]) begin
+        if (i > 0)
+          restart_bench();
+        part_name = review_parts[i];
+        part_errors = errors;
+        messages = 0;
+        random_state = random_start;
+        note($sformatf("review part %s starts", part_name));
+        part_due = i;
+        wait (part_due == -1);
+        end_part();
+      end
+      part_name = "";
+      messages = 0;
+      run_done = 1'b1;
+    end
   end
 
   // Each run has its own process, which keeps the generated C++ functions small.
@@ -3658,50 +3814,62 @@ module home_buffer_tb;
   end
 
   initial begin
+    bit chosen;
     wait (run_started);
-    if (test_name == "halo_export") begin
+    wait_turn("halo_export", chosen);
+    if (chosen) begin
       test_halo_export();
-      run_done = 1'b1;
+      end_turn();
     end
   end
 
   initial begin
+    bit chosen;
     wait (run_started);
-    if (test_name == "halo_arrival") begin
+    wait_turn("halo_arrival", chosen);
+    if (chosen) begin
       test_halo_arrival();
-      run_done = 1'b1;
+      end_turn();
     end
   end
 
   initial begin
+    bit chosen;
     wait (run_started);
-    if (test_name == "step_arrival") begin
+    wait_turn("step_arrival", chosen);
+    if (chosen) begin
       test_step_arrival();
-      run_done = 1'b1;
+      end_turn();
     end
   end
 
   initial begin
+    bit chosen;
     wait (run_started);
-    if (test_name == "term_marker") begin
+    wait_turn("term_marker", chosen);
+    if (chosen) begin
       test_term_marker();
-      run_done = 1'b1;
+      end_turn();
     end
   end
 
   initial begin
+    bit chosen;
     wait (run_started);
-    if (test_name == "export_done") begin
+    wait_turn("export_done", chosen);
+    if (chosen) begin
       test_export_done();
-      run_done = 1'b1;
+      end_turn();
     end
   end
 
   initial begin
+    bit chosen;
     wait (run_started);
-    if (test_name == "net_reset_pointers") begin
+    wait_turn("net_reset_pointers", chosen);
+    if (chosen) begin
       test_net_reset_pointers();
-      run_done = 1'b1;
+      end_turn();
     end
   end
 
@@ -3712,7 +3880,7 @@ module home_buffer_tb;
 
   initial begin
     #(WATCHDOG_NS);
-    fail($sformatf("watchdog: run %s still going after %0.0f ns, waiting for %s", test_name, WATCHDOG_NS,
+    fail($sformatf("watchdog: run %s still going after %0.0f ns, waiting for %s", run_label(), WATCHDOG_NS,
                    waiting_for));
     $display("BENCH FAIL");
     $finish;

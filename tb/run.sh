@@ -3,6 +3,7 @@
 #
 #   tb/run.sh              build and run all runs
 #   tb/run.sh fence random  run only the runs whose plusargs contain one of the words
+#   build/tb/obj/home_buffer_tb +test=halo_export   one part of the review run alone, once built
 
 set -u
 set -o pipefail
@@ -24,12 +25,7 @@ runs=(
   "+test=link_config"
   "+test=random +seed=1"
   "+test=random +seed=2"
-  "+test=halo_export"
-  "+test=halo_arrival"
-  "+test=step_arrival"
-  "+test=term_marker"
-  "+test=export_done"
-  "+test=net_reset_pointers"
+  "+test=review"
 )
 
 for tool in verilator make c++; do
@@ -85,7 +81,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   first=$(grep -m1 -E 'CHECK FAILED|%Error|Assertion failed' "$log" | cut -c1-160)
-  figure=$(grep -m1 '^FIGURE terms_per_cycle' "$log" | awk '{print " terms_per_cycle " $3}')
+  figure=$(grep -E '^FIGURE (terms_per_cycle|latency_cycles) ' "$log" | awk '{printf " %s %s", $2, $3}')
   printf "%-4s %-24s %6.1f s%s %s\n" "$result" "$name" "$seconds" "$figure" "$first"
 done
 
