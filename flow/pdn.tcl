@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# The cut pitch holds every via array of the stack to the widest cut spacing on the way (V8). pdngen's
+# default arrays put the V6 cuts 34 nm apart, and the deck wants 45.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # Macros
 # The fakeram supply pins are M4 stripes across the macro. The 10.8 um M9 pitch puts at least one VDD and one
@@ -38,7 +40,7 @@ foreach inst [$block getInsts] {
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M8 -width 0.24 -spacing 3.6 -pitch 7.68 -offset 1.0 -starts_with POWER
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen -dont_add_pins
