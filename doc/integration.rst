@@ -16,8 +16,8 @@ The core runs the full width and stops one row (0.27 um) short of the top and bo
 The floorplan script sizes it from the synthesized netlist at 50% utilization (cells, taps and macros over
 the core).
 The plan estimated about 296 by 185 um.
-The first floorplan of the full netlist (record P1) made 310.824 by 194.940 um (1.594:1) at 49.77%,
-but the RTL has changed since, and the outline is fixed only when the RTL is frozen.
+The outline was frozen with the RTL at 310.176 by 194.400 um (60,298 um2, 1.596:1), which the netlist of
+commit ``a33170c`` gave at 49.78%.
 The coordinates below are the plan's estimates for its 296 by 185 um die.
 The flow keeps each pin group between the same macro columns on whatever die it derives,
 so the coordinates move with the die while the edges and the order stay.

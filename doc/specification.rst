@@ -799,10 +799,22 @@ Standard cells over the core less the macros                        25.54%
 
 Record W1 then set ``ASM_DEPTH`` to 6, which comes nearest to the planned size and saves about 1,800 cells
 against 8.
-No record yet gives the cell count or the die of the current RTL.
-The outline is therefore not frozen, and the column and pin positions below are those of the plan's
-estimated die of 296 by 185 um.
-The floorplan script derives the same arrangement from whatever die the netlist gives.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``a33170c``.
+Its synthesized netlist has 60,523 cells with the 20 macros (14.7% SLVT), and the floorplan script gave it a
+die of 310.176 by 194.400 um, 60,298 um2 at 1.596:1, with 49.78% utilization (cells, taps and macros over the
+core) and 25.38% for the standard cells over the core less the macros.
+That die is frozen in ``flow/outline.tcl``, so every later netlist, the final revision's included, keeps the
+outline, the pins and the macro placement.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its
+commit message.
+The first such changes are the second review's (R20 to R25): the halo copy on export, the end-of-list marker
+and the DONE packet.
+The column and pin positions below are those of the plan's estimated die of 296 by 185 um.
+The floorplan script derives the same arrangement on the frozen die.
 
 Keep-out
 ~~~~~~~~
