@@ -303,7 +303,8 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
        its slot. The slot, the directory entry and the in-use bit stay, so the atom remains as a halo copy,
        and only an imported DELETE frees a slot. Stream-out skips the copy, whose position lies outside
        the box.
-     - Testbench run ``review`` (part ``halo_export``).
+     - Message model, and its altered copy with ``EXPORT_FREES_SLOT``, which must fail.
+       Testbench run ``review`` (part ``halo_export``).
    * - R21
      - An ATOM arrives for an ID that is already resident as a halo atom. The arrival takes a second slot and
        a second directory entry, so a lookup can hit two entries with different slots.
@@ -328,7 +329,8 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
      - A count of 0 at the term input is the end-of-list marker, since the requirements ask for two to four
        atoms a term. The step starts once both STEP and the marker are in, in either order, and
        ``term_ready`` stays low from the marker to the end of that step.
-     - Testbench run ``review`` (part ``term_marker``).
+     - Message model, and its altered copy with ``STEP_WITHOUT_MARKER``, which must fail.
+       Testbench run ``review`` (part ``term_marker``).
    * - R24
      - Nothing reports the end of a node's exports. A neighbour's slow last writeback exports atom X to node
        B after B's network interface has sent END, so X arrives after B's step has ended, while terms of the
@@ -337,7 +339,8 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
      - Each node sends one DONE packet (code 8) a step, after the ATOM exports of all its writebacks.
        The network interface sends END to a node only once it has DONE from every neighbour and has
        forwarded every atom that came ahead of them.
-     - Testbench run ``review`` (part ``export_done``).
+     - Message model, and its altered copy with ``END_WITHOUT_DONE``, which must fail.
+       Testbench run ``review`` (part ``export_done``).
    * - R25
      - A network reset that clears only the network side of an asynchronous FIFO leaves the core side's
        pointer at 5 while the network side restarts at 0, so old flits are read again as new ones.
