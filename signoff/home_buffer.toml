@@ -60,3 +60,8 @@ reason = "the spare velocity bit and the spare flag bit of a stream-out record a
 what = "unread_input"
 names = ["intg_wb_data[159]", "intg_wb_data[190]", "intg_wb_data[191]"]
 reason = "a writeback's spare velocity bit and its flags are ignored"
+
+# Conflict-free term-to-tuple latency, measured by the bench's latency_box run
+[[goal]]
+figure = "bench_latency_cycles"
+max = 12
