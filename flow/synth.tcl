@@ -81,9 +81,10 @@ foreach lib $comb_libs {
 abc {*}$abc_args {*}$dont_use_args
 
 # Ties, undriven bits and port buffers
+# The ports stay buses, as in the RTL, because sign-off's netlist simulations bind the bench to them by name.
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
+splitnets
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert
