@@ -89,3 +89,30 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 20,832 after the first pass
      - placement of P2 with 10,019 hold buffers
+   * - S1
+     - a33170c
+     - detailed route, repair passes (make signoff, still running at landing)
+     - -45.5 (global route)
+     - -9,920
+     - +15.1 (SS), +12.4 (FF)
+     - 0
+     - 20,569 after the first pass
+     - 10,914 + 19,663 placed, then 9,641 hold buffers
+   * - F1
+     - a33170c
+     - finish stage on the global-route database of S1, with sign-off's logic checks
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - as S1
+   * - P4
+     - 21a5e32
+     - placement (make ci from a clean clone, frozen outline)
+     - -25.2
+     - -196.0
+     - +8.8
+     - not run
+     - not run
+     - 11,028 + 19,663
