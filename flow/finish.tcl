@@ -68,22 +68,33 @@ if {[regexp {\[ERROR\][^\n]*} $log error]} {
 }
 
 # Layout picture
-# The cell outline (235/0) and boundary (100/0) layers cover the whole die, so they are hidden.
+# Only the routing layers M3 to M7 are drawn, each in its own colour. The M1 and M2 rails and the cell layers
+# would cover the whole core at this scale, and the M8 and M9 grid would hide the routes. The SRAM macros have
+# no layout in the kit, so they show as gaps.
 set picture {
 import sys
 import klayout.lay as lay
 gds, png = sys.argv[1:3]
+colours = {30: 0x30b030, 40: 0xe08000, 50: 0xd02090, 60: 0x00a0c0, 70: 0x806000}
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(gds, True)
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.load_layout(gds, False)
 view.max_hier()
-layers = view.begin_layers()
-while not layers.at_end():
-    if layers.current().source_layer in (100, 235):
-        layers.current().visible = False
-    layers.next()
+layout = view.cellview(0).layout()
+view.clear_layers()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.layer in colours and info.datatype == 0:
+        layer = lay.LayerProperties()
+        layer.source = f"{info.layer}/0@1"
+        layer.fill_color = colours[info.layer]
+        layer.frame_color = colours[info.layer]
+        layer.dither_pattern = 1
+        view.insert_layer(view.end_layers(), layer)
 box = view.cellview(0).cell.dbbox()
 view.zoom_box(box)
 view.save_image(png, 800, round(800 * box.height() / box.width()))
