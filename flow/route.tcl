@@ -56,8 +56,10 @@ file delete $reports/route_summary.rpt $reports/route_congestion.rpt $reports/ro
 # With the platform's flat 0.25, the first pass overflowed only along the mid-height gap where it crosses
 # the keep-out (73 of 81 tiles, on M4 and M6, which carry the buses west to east there), while M5 and M7
 # stayed under 15% and 2%. M4 and M6 therefore keep most of their tracks, and M2 and M3, which take the pin
-# access and the local wiring, keep more spare for the detailed router.
-foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
+# access and the local wiring, keep more spare for the detailed router. M2 took 58% of the 20,569 markers of
+# the first detailed-routing pass at 0.45 (run S1), so it keeps 0.6: on S1's tree that moved 22% of the M2
+# demand to M4 with no overflow and the same setup slack.
+foreach {layer adjustment} {M2 0.6 M3 0.35 M4 0.15 M5 0.15 M6 0.1 M7 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
