@@ -65,3 +65,7 @@ constant bit 127 of ``exp_data`` is the top opcode bit, which no export packet o
 (code 8, R24) sets it since the freeze. The netlist simulations could not start because synthesis split
 every port into bits, and commit ``0f7a8fc`` keeps the ports as buses. ``goals`` needs the bench in the
 same run and so only counts in a whole run.
+
+With the ports kept as buses, ``signoff run --only gatesim`` on the synthesized netlist of commit
+``0f7a8fc`` (the RTL since the second review) passed all twelve bench runs from its random and all-ones starts
+in 614 s. Its final-netlist item could not run, since that netlist has not been placed and routed.
