@@ -7,7 +7,22 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-No layout picture is committed yet: the block has no GDS, and OpenROAD could not write an image of the placed database on this machine.
+No layout picture is committed yet: run S1 had not finished detailed routing when this was written, and the
+global-route database has no signal wires to show.
+
+## Status
+
+The design is not signed off. RTL freeze was declared at commit `a33170c`, with the die that its netlist gave at
+50% utilization frozen in `flow/outline.tcl`: 310.176 x 194.400 um (60,298 um2, 1.596:1). Since the freeze the
+RTL has changed once, for the second review of the plan (design review R20 to R25: halo copy on export, end-of-list
+marker, DONE packet). Those changes have passed the bench, coverage and the mutants, but not the flow: the layout
+of run S1 is of the frozen RTL.
+
+The first full pass, `make signoff` from a clean clone (run S1, commit `4501d1d`, frozen RTL), went through
+placement, the clock tree with setup and hold repair, and global routing with no overflow, and was in the repair
+passes of detailed routing when this was written, so no whole sign-off report exists yet. Sign-off's logic
+checks on its global-route database passed equivalence, the RTL match, crossings and size (record F1).
+What is open against the specification stands in `signoff/pending`, each row with its figure.
 
 ## Targets and results
 
@@ -15,35 +30,46 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained four-atom terms a cycle | at least 0.75 (0.65 at `ASM_DEPTH` 6) | 0.755 at `ASM_DEPTH` 6 | bench `workload`, commit 42f52a3 |
-| Conflict-free latency | 12 cycles or fewer | 9 for terms whose IDs all hit the reuse window; terms with a lookup are not measured by the bench (review finding R18) | bench `latency_box` |
-| Standard cells | about 49,000 as placed | 59,631 at synthesis, 72,201 placed | P3 |
-| Utilization | 50% at the floorplan | 49.82% (cells, taps and macros over the core) | P3 |
-| Outline | 1.6:1 landscape | 309.528 x 193.860 um | P3 |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -5.0 ps after placement with ideal clocks; -195 ps after the clock tree, before setup repair there | P3, C2 |
-| Hold at SS and FF | no violation | after the clock tree and hold repair: +14.6 ps at SS, -19.3 ps at FF | C2 |
-| SLVT share | at most 35% of cells | 13.7% at synthesis | P3 |
-| Static IR drop, DRC, LVS | 3% per rail, clean | not yet run | |
-
-The design is not signed off. Closed: the RTL of every unit at full size, the testbench with its eleven runs,
-sign-off's lock, design, bench and mutant checks, and placement within the trial netlist's 47 ps of the period
-(records P2 and P3), with every scan chain shifting. Open: setup repair after the clock tree (record C2 is at -195 ps before it), routing, GDS, the whole
-sign-off run and RTL freeze. The cell count is about 47% over the plan (design review R19).
-What is open against the specification's limits stands in `signoff/pending`.
+| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 | bench `workload` (sign-off's bench, CI run P4) |
+| Conflict-free latency | 12 cycles or fewer | 9 cycles | bench `latency_box` |
+| Standard cells | about 49,000 as placed | 60,523 at synthesis, 72,597 placed, 9,641 hold buffers after the tree | S1 |
+| Utilization | 50% at the floorplan | 49.78% (cells, taps and macros over the core), 25.38% for standard cells over the core less the macros | S1 |
+| Outline | 1.6:1 landscape | 310.176 x 194.400 um, frozen | S1 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -45.5 ps at global route (TNS -9.9 ns); not yet extracted | S1 |
+| Hold at SS and FF | no violation | +15.1 ps at SS and +12.4 ps at FF at global route | S1 |
+| SLVT share | at most 35% of cells | 14.7% at synthesis | S1 |
+| SRAM clock advance | about 50 ps | -7.9 to 76.2 ps at SS, -25.4 to 63.0 ps at FF | S1, `check_clock_arrival.tcl` |
+| Equivalence and RTL match | proved | pass | F1 (sign-off's equiv and rtl) |
+| Clock-domain crossings | every crossing listed | pass | F1 |
+| Routing, DRC, LVS, IR drop, power | clean, 3% per rail | not yet run on a routed database | |
 
 ## Using it
 
 Tools: the machine's `signoff` command (the project's sign-off, required), Yosys with read_slang, OpenROAD,
-Verilator, KLayout, Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
-`make model` also needs rumur (Debian package `rumur`).
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3, GNU make, and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian package `rumur`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 39 minutes from a clean checkout at 8 threads, against an aim of 20 |
-| `make bench` | every testbench run with Verilator |
-| `make model` | the Murphi models of the step protocol and the bank pipeline |
-| `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, rebuilt when its inputs' content changes |
-| `make cts`, `route`, `finish` | clock tree, routing, and the final database with GDS, netlist, abstract and picture (record C1 has the first run, which stopped at global route) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check |
+| `make bench` | the twelve testbench runs with Verilator (about 12 s) |
+| `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
+| `make signoff` | every stage to GDS from a clean checkout, the whole `signoff run`, and the project's own checks (below); it takes hours |
+| `make selftest` | shows each own check failing on a bad input |
+
+The project's own checks cover what sign-off does not measure:
+
+| Script | What it checks |
+| --- | --- |
+| `scripts/check_cells.py` | SLVT share of the cells (at most 35%) and the cell count of a netlist |
+| `scripts/check_floorplan.tcl` | utilization at the floorplan and on a later database, with the standard-cell figure beside it, keep-out, pin sides, macro orientation, chains and layers |
+| `scripts/check_clock_arrival.tcl` | insertion delay, the port registers against their clock's mean arrival (30 ps), and each SRAM clock 25 to 75 ps ahead of the registers that drive it, one corner a session |
+| `scripts/xcheck.sh` | a four-state Icarus simulation of a netlist in which no control output is unknown after reset |
+| `scripts/scan_flush.sh` | a scan shift simulation through every chain of a database |
+
+The conflict-free latency is measured by the bench's `latency_box` run, which fails over 12 cycles and prints the
+figure that sign-off's goal `bench_latency_cycles` holds to 12.
 
 ## Layout of the repository
 
@@ -54,8 +80,9 @@ Verilator, KLayout, Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models and the throughput cycle model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the frozen outline |
 | `scripts/` | the project's own checks |
+| `tests/cases/` | bad inputs for the own checks' self-tests |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, report excerpts and the layout picture |
