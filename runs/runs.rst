@@ -116,3 +116,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 11,028 + 19,663
+   * - P5
+     - 0f7a8fc
+     - placement (make ci from a clean clone, ports kept as buses)
+     - -29.3
+     - -142.5
+     - +9.6
+     - not run
+     - not run
+     - 11,019 + 19,663
