@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 FLOW_DIR ?= build/flow
 THREADS ?= 8
-ROUTE_SETUP_GATE ?= 1
+ROUTE_GATE ?= 1
 OUTLINE ?= $(wildcard flow/outline.tcl)
 export TMPDIR ?= /tmp
 
@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
                   rtl/hb_pkg.sv $(filter-out rtl/hb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_SETUP_GATE
+export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
@@ -82,7 +82,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,env CTS_PHASE=hold $(OPENROAD) flow/cts.tcl,cts_hold)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_SETUP_GATE))
+	$(call stamp,$< flow/route.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
@@ -112,11 +112,12 @@ ci:
 	$(MAKE) early
 
 # Sign-off: every stage to GDS, the whole sign-off run, and the project's own checks of what it does not measure
-# The full pass routes whatever the setup slack at global route, and the route stage records the miss.
+# The full pass routes whatever the setup slack at global route and the violations left by detailed routing,
+# and the route stage records both.
 # Every own check runs even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS := build/owncheck
 signoff:
-	$(MAKE) finish ROUTE_SETUP_GATE=0
+	$(MAKE) finish ROUTE_GATE=0
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
 	run signoff run signoff/home_buffer.toml -j $(THREADS); \

@@ -106,11 +106,11 @@ close $channel
 if {$overflow > 0} {
   stage_fail "global route left $overflow congested tiles, see $reports/route_congestion_repair.rpt"
 }
-# A full pass to GDS (ROUTE_SETUP_GATE=0, as make signoff sets it) goes on with the miss recorded, so that
-# every later fault is found in the same run.
+# A full pass to GDS (ROUTE_GATE=0, as make signoff sets it) goes on with the miss recorded, so that
+# every later fault is found in the same run. The same holds for violations left by detailed routing.
 if {[worst_slack max slow] < $setup_limit} {
   set message "slow-corner setup slack [worst_slack max slow] ps is under $setup_limit ps at global route"
-  if {![info exists ::env(ROUTE_SETUP_GATE)] || $::env(ROUTE_SETUP_GATE)} {
+  if {![info exists ::env(ROUTE_GATE)] || $::env(ROUTE_GATE)} {
     stage_fail $message
   }
   set channel [open $reports/route_summary.rpt a]
@@ -121,7 +121,9 @@ if {[worst_slack max slow] < $setup_limit} {
 # Detailed routing
 # The router's result depends on its thread count, so the count is fixed here whatever THREADS says.
 set_thread_count 8
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# In run S1 the router was down to 21 markers on M5 by its fifth pass and left them there, with passes of
+# 6.5 minutes and 13 s in turn, so it stops after 16 passes and what is left goes to sign-off's routing check.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 16 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/route_antennas.rpt
 write_db $flow_dir/5_route.odb
@@ -159,6 +161,6 @@ puts $channel [format "signal wire length         %.0f um" [expr {$length(SIGNAL
 puts $channel [format "clock wire length          %.0f um" [expr {$length(CLOCK) / double($dbu)}]]
 close $channel
 puts [exec cat $reports/route_summary.rpt]
-if {$violations > 0} {
+if {$violations > 0 && (![info exists ::env(ROUTE_GATE)] || $::env(ROUTE_GATE))} {
   stage_fail "detailed route left $violations violations, see $reports/route_drc.rpt"
 }
