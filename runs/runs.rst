@@ -91,12 +91,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - placement of P2 with 10,019 hold buffers
    * - S1
      - a33170c
-     - detailed route, repair passes (make signoff, still running at landing)
+     - detailed route, 21 markers left from the fifth pass on (make signoff, stopped there)
      - -45.5 (global route)
      - -9,920
      - +15.1 (SS), +12.4 (FF)
      - 0
-     - 20,569 after the first pass
+     - 21 (router)
      - 10,914 + 19,663 placed, then 9,641 hold buffers
    * - F1
      - a33170c

@@ -39,10 +39,19 @@ queue copy in the gather unit, through the bank grant's ``wq_pop``, which now se
   -45.1  u_gather.gen_port[0].u_queue.head_valid_reg -> u_gather.wq_id[43]_reg
   -40.8  u_gather.gen_port[0].u_queue.head_valid_reg -> u_gather.wq_word[317]_reg
 
-The first pass of detailed routing left 20,569 violations, as in run R0, and the router then went on with its
-repair passes. At 8 threads these run past the session's end, so the whole sign-off run of S1 has not run
-yet. Sign-off's logic checks ran on the finish stage of S1's global-route database meanwhile (record F1 in
-the table, below).
+Detailed routing at 8 threads used about 35 GB. Its passes::
+
+  pass 0   20,569 markers   40 minutes (11,984 of them on M2)
+  pass 1    2,639           63 minutes
+  pass 2    1,446           32 minutes
+  pass 3       54           13 minutes
+  pass 4 on    21           6.5 minutes and 13 s in turn, all on M5 (9 spacing, 12 shorts)
+
+From the fifth pass on the router held the same 21 markers. With the default 64 passes it would have gone on
+for hours, past the end of the session, so S1 never reached extraction, the finish stage or the whole
+sign-off run. The route stage now stops after 16 passes, and under ``make signoff`` goes on to GDS with what
+is left, for sign-off's routing check to list. Sign-off's logic checks ran on the finish stage of S1's
+global-route database meanwhile (record F1, below).
 
 F1: sign-off's logic checks on the global-route database
 ---------------------------------------------------------
