@@ -7,8 +7,12 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-No layout picture is committed yet: run S1 had not finished detailed routing when this was written, and the
-global-route database has no signal wires to show.
+![Placement of run S1](runs/s1_placement.png)
+
+The picture is the GDS that the finish stage made from the global-route database of run S1 (record F1), drawn by
+`scripts/placement_picture.py`: cell active area in blue, M5 in red (the grid's via stacks), with the filler
+cells left out. The white columns are the 20 SRAMs, which have no layout in the kit, and the white square is the
+monitor's keep-out. No routed layout exists yet.
 
 ## Status
 
@@ -19,9 +23,12 @@ marker, DONE packet). Those changes have passed the bench, coverage and the muta
 of run S1 is of the frozen RTL.
 
 The first full pass, `make signoff` from a clean clone (run S1, commit `4501d1d`, frozen RTL), went through
-placement, the clock tree with setup and hold repair, and global routing with no overflow, and was in the repair
-passes of detailed routing when this was written, so no whole sign-off report exists yet. Sign-off's logic
-checks on its global-route database passed equivalence, the RTL match, crossings and size (record F1).
+placement, the clock tree with setup and hold repair, and global routing with no overflow. Detailed routing came
+down from 20,569 markers to 21 on M5 in four passes and then held them, pass after pass, past the end of the
+session, so the run reached neither extraction nor GDS, and no whole sign-off report exists yet. The route stage
+now stops after 16 passes and hands what is left to sign-off. Sign-off's logic checks on S1's global-route
+database passed equivalence, the RTL match, crossings and size (record F1). The fixes found on the way (bus
+ports, the grid's V6 via pitch, M2 kept for the router) have not been through a full pass yet.
 What is open against the specification stands in `signoff/pending`, each row with its figure.
 
 ## Targets and results
@@ -41,7 +48,8 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 | SRAM clock advance | about 50 ps | -7.9 to 76.2 ps at SS, -25.4 to 63.0 ps at FF | S1, `check_clock_arrival.tcl` |
 | Equivalence and RTL match | proved | pass | F1 (sign-off's equiv and rtl) |
 | Clock-domain crossings | every crossing listed | pass | F1 |
-| Routing, DRC, LVS, IR drop, power | clean, 3% per rail | not yet run on a routed database | |
+| Routing | no violation | 21 router markers on M5 after detailed routing's fifth pass, not extracted | S1 |
+| DRC, LVS, IR drop, power | clean, 3% per rail | not yet run on a routed database; the deck found 3,376 V6 spacing markers in the grid on an exploratory GDS, fixed since and not rerun | R0 |
 
 ## Using it
 
@@ -67,6 +75,7 @@ The project's own checks cover what sign-off does not measure:
 | `scripts/check_clock_arrival.tcl` | insertion delay, the port registers against their clock's mean arrival (30 ps), and each SRAM clock 25 to 75 ps ahead of the registers that drive it, one corner a session |
 | `scripts/xcheck.sh` | a four-state Icarus simulation of a netlist in which no control output is unknown after reset |
 | `scripts/scan_flush.sh` | a scan shift simulation through every chain of a database |
+| `scripts/placement_picture.py` | the placement picture above, from a GDS |
 
 The conflict-free latency is measured by the bench's `latency_box` run, which fails over 12 cycles and prints the
 figure that sign-off's goal `bench_latency_cycles` holds to 12.
