@@ -68,7 +68,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 
 The project's own checks cover what sign-off does not measure:
 
-| Script | What it checks |
+| Script | What it does |
 | --- | --- |
 | `scripts/check_cells.py` | SLVT share of the cells (at most 35%) and the cell count of a netlist |
 | `scripts/check_floorplan.tcl` | utilization at the floorplan and on a later database, with the standard-cell figure beside it, keep-out, pin sides, macro orientation, chains and layers |
