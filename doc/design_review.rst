@@ -257,8 +257,8 @@ in one cycle.
      - Fix
      - Covered by
    * - R18
-     - A one-atom term naming an ID that misses the window is accepted while the directory engine relocates
-       an entry in the same bank pair. The engine's move write and the following read hold the pair for two
+     - A term with one ID that misses the window is accepted while the directory engine relocates an entry
+       in the same bank pair (the case was worked with a one-atom term, which the interface has dropped since). The engine's move write and the following read hold the pair for two
        cycles, the lookup is granted two cycles late, and the tuple comes 13 cycles after acceptance, with the
        stash empty and no queued write.
      - moderate
