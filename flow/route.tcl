@@ -121,26 +121,20 @@ if {[worst_slack max slow] < $setup_limit} {
 # Detailed routing
 # The router's result depends on its thread count, so the count is fixed here whatever THREADS says.
 set_thread_count 8
-# In run S1 the router was down to 21 markers on M5 by its fifth pass and left them there, with passes of
-# 6.5 minutes and 13 s in turn, so it stops after 16 passes and what is left goes to sign-off's routing check.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 16 -verbose 1
+# In run S1 the router came down from 20,569 markers to 54 in four passes (2 h 27 min at 8 threads), and
+# then took 22 short passes (31 minutes) to clear the last 21, on M5.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/route_antennas.rpt
-write_db $flow_dir/5_route.odb
 
-# Wire length
-set dbu [$block getDbUnitsPerMicron]
-set length(SIGNAL) 0
-set length(CLOCK) 0
-foreach net [$block getNets] {
-  set type [$net getSigType]
-  if {$type in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    set length($type) [expr {$length($type) + [[$net getWire] getLength]}]
-  }
-}
+# The routed database is written at once under a name that make does not own, so that a failure further on
+# cannot lose it. In run S1 a wire-length sum failed after three hours of routing, and make deleted the
+# stage's only copy. It becomes 5_route.odb once the stage has passed.
+write_db $flow_dir/5_2_detail_route.odb
 
 # Timing with extracted parasitics
-# The database is already written, because extraction drops the router's patches.
+# The database is already written, because extraction drops the router's patches. The router's log gives the
+# wire length, and sign-off's routing check gives it by layer.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
 foreach corner {slow fast} {
@@ -157,10 +151,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 set channel [open $reports/route_summary.rpt a]
 puts $channel "detailed route violations  $violations"
-puts $channel [format "signal wire length         %.0f um" [expr {$length(SIGNAL) / double($dbu)}]]
-puts $channel [format "clock wire length          %.0f um" [expr {$length(CLOCK) / double($dbu)}]]
 close $channel
 puts [exec cat $reports/route_summary.rpt]
 if {$violations > 0 && (![info exists ::env(ROUTE_GATE)] || $::env(ROUTE_GATE))} {
   stage_fail "detailed route left $violations violations, see $reports/route_drc.rpt"
 }
+file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_route.odb

@@ -66,8 +66,10 @@ proc source_of {net} {
   return $::sources($key)
 }
 
+# After the clock tree, repair had put scan_en through up to 68 buffers in series (run S1), so the walk
+# allows far more than that before it gives up.
 proc find_source {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 4096 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [list port [string map {\\ ""} [$bterm getName]]]
