@@ -91,12 +91,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - placement of P2 with 10,019 hold buffers
    * - S1
      - a33170c
-     - detailed route, 21 markers left from the fifth pass on (make signoff, stopped there)
+     - detailed route, 0 markers; the stage then failed and make deleted the routed database
      - -45.5 (global route)
      - -9,920
      - +15.1 (SS), +12.4 (FF)
      - 0
-     - 21 (router)
+     - 0 (router), 0 antenna
      - 10,914 + 19,663 placed, then 9,641 hold buffers
    * - F1
      - a33170c

@@ -39,19 +39,25 @@ queue copy in the gather unit, through the bank grant's ``wq_pop``, which now se
   -45.1  u_gather.gen_port[0].u_queue.head_valid_reg -> u_gather.wq_id[43]_reg
   -40.8  u_gather.gen_port[0].u_queue.head_valid_reg -> u_gather.wq_word[317]_reg
 
-Detailed routing at 8 threads used about 35 GB. Its passes::
+Detailed routing at 8 threads used about 35 GB and took 2 h 59 min::
 
-  pass 0   20,569 markers   40 minutes (11,984 of them on M2)
-  pass 1    2,639           63 minutes
-  pass 2    1,446           32 minutes
-  pass 3       54           13 minutes
-  pass 4 on    21           6.5 minutes and 13 s in turn, all on M5 (9 spacing, 12 shorts)
+  pass 0      20,569 markers   40 minutes (11,984 of them on M2)
+  pass 1       2,639           63 minutes
+  pass 2       1,446           32 minutes
+  pass 3          54           13 minutes
+  passes 4-25  21 to 1         31 minutes, all on M5
+  pass 26          0
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+  Error: route.tcl, 136 can't use non-numeric string as operand of "+"
+  make[1]: *** Deleting file 'build/flow/5_route.odb'
 
-From the fifth pass on the router held the same 21 markers. With the default 64 passes it would have gone on
-for hours, past the end of the session, so S1 never reached extraction, the finish stage or the whole
-sign-off run. The route stage now stops after 16 passes, and under ``make signoff`` goes on to GDS with what
-is left, for sign-off's routing check to list. Sign-off's logic checks ran on the finish stage of S1's
-global-route database meanwhile (record F1, below).
+The routed database had been written, but the stage then stopped on a sum of wire lengths that had never run
+before (``dbWire getLength`` gives no number in this build), and make deleted the stage's target, its only copy.
+So S1 ended with a clean detailed route and no database: no extraction, GDS or whole sign-off run. The route
+stage now writes the routed database under a name that make does not own and copies it to ``5_route.odb``
+once the stage has passed, and the wire-length sum is gone (sign-off's routing check gives it by layer).
+Sign-off's logic checks ran on the finish stage of S1's global-route database meanwhile (record F1, below).
 
 F1: sign-off's logic checks on the global-route database
 ---------------------------------------------------------
@@ -78,3 +84,30 @@ same run and so only counts in a whole run.
 With the ports kept as buses, ``signoff run --only gatesim`` on the synthesized netlist of commit
 ``0f7a8fc`` (the RTL since the second review) passed all twelve bench runs from its random and all-ones starts
 in 614 s. Its final-netlist item could not run, since that netlist has not been placed and routed.
+
+The project's own checks on S1
+------------------------------
+
+They ran by hand on S1's synthesized netlist and on its database after the clock-tree stage, since the run never
+reached the finish stage.
+
+======================================== ========================= ====================================================
+Check                                    Database                  Result
+======================================== ========================= ====================================================
+``check_cells.py``                       synthesized netlist       pass: 60,503 cells, SLVT 14.7%
+``xcheck.sh``                            synthesized netlist       pass: no control output unknown after reset
+``check_floorplan.tcl``                  after the tree            pass: 49.78% at the floorplan, 25.38% standard cells
+``scan_flush.sh``                        after the tree            fail, then pass (below)
+``check_clock_arrival.tcl``, SS and FF   after the tree            fail: 11 findings at SS, 18 at FF
+======================================== ========================= ====================================================
+
+The scan check's shift simulation passed on all nine chains, but its trace flagged the SE pins of 594 flops as
+not reached from ``scan_en``. Repair after the tree had put ``scan_en`` through as many as 68 buffers in series
+(``load_slew`` buffers from ``repair_design``), and the trace gave up after 64. It now allows 4,096, and the check
+passes on the same database. Such a chain still settles within the 10 ns shift period, but it is a poor tree for
+a net of 13,000 loads, and the flow should buffer ``scan_en`` as a tree of its own.
+
+The clock check found the port registers of the tuple output and of the integrator ports up to 53.3 and 70.7 ps
+from the mean arrival at SS, and the SRAM clocks -7.9 to 76.2 ps ahead of their registers at SS and -25.4 to
+63.0 ps at FF. The SRAM branches lose most of their advance at FF, because the wire from the tree to each
+branch buffer does not speed up with the cells.

@@ -12,7 +12,7 @@ and takes in arrivals, and two credit-based links on their own clock carry the a
 The picture is the GDS that the finish stage made from the global-route database of run S1 (record F1), drawn by
 `scripts/placement_picture.py`: cell active area in blue, M5 in red (the grid's via stacks), with the filler
 cells left out. The white columns are the 20 SRAMs, which have no layout in the kit, and the white square is the
-monitor's keep-out. No routed layout exists yet.
+monitor's keep-out. S1's routed database was lost before its GDS was written (record S1).
 
 ## Status
 
@@ -23,12 +23,13 @@ marker, DONE packet). Those changes have passed the bench, coverage and the muta
 of run S1 is of the frozen RTL.
 
 The first full pass, `make signoff` from a clean clone (run S1, commit `4501d1d`, frozen RTL), went through
-placement, the clock tree with setup and hold repair, and global routing with no overflow. Detailed routing came
-down from 20,569 markers to 21 on M5 in four passes and then held them, pass after pass, past the end of the
-session, so the run reached neither extraction nor GDS, and no whole sign-off report exists yet. The route stage
-now stops after 16 passes and hands what is left to sign-off. Sign-off's logic checks on S1's global-route
-database passed equivalence, the RTL match, crossings and size (record F1). The fixes found on the way (bus
-ports, the grid's V6 via pitch, M2 kept for the router) have not been through a full pass yet.
+placement, the clock tree with setup and hold repair, global routing with no overflow, and detailed routing to
+0 markers and 0 antenna violations in 2 h 59 min. A wire-length sum in the route stage then failed, and make
+deleted the routed database, so the run reached neither extraction nor GDS, and no whole sign-off report exists
+yet. The route stage now keeps its routed database whatever fails later. Sign-off's logic checks on S1's
+global-route database passed equivalence, the RTL match, crossings and size (record F1). The fixes found on the
+way (bus ports, the grid's V6 via pitch, M2 kept for the router, the route stage itself) have not been through a
+full pass yet.
 What is open against the specification stands in `signoff/pending`, each row with its figure.
 
 ## Targets and results
@@ -48,7 +49,7 @@ Figures come from the run named beside them (records in `runs/`). Slack is at th
 | SRAM clock advance | about 50 ps | -7.9 to 76.2 ps at SS, -25.4 to 63.0 ps at FF | S1, `check_clock_arrival.tcl` |
 | Equivalence and RTL match | proved | pass | F1 (sign-off's equiv and rtl) |
 | Clock-domain crossings | every crossing listed | pass | F1 |
-| Routing | no violation | 21 router markers on M5 after detailed routing's fifth pass, not extracted | S1 |
+| Routing | no violation | 0 router markers and 0 antenna violations after 26 passes; the database was then lost, so not extracted | S1 |
 | DRC, LVS, IR drop, power | clean, 3% per rail | not yet run on a routed database; the deck found 3,376 V6 spacing markers in the grid on an exploratory GDS, fixed since and not rerun | R0 |
 
 ## Using it
