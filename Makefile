@@ -133,8 +133,8 @@ signoff:
 	exit $$failed
 
 # Each own check must fail on a bad input: an SLVT-heavy netlist, broken copies of the netlist and the chains,
-# and a database with one SRAM clock moved to the root.
-SELFTEST_DB ?= $(FLOW_DIR)/3_place.odb
+# and a database with one SRAM clock moved to the root, which must then read well over 150 ps ahead.
+SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
 	! python3 scripts/check_cells.py tests/cases/slvt_heavy.v --macros 1
@@ -142,9 +142,10 @@ selftest:
 	scripts/scan_flush.sh --self-test $(SELFTEST_DB)
 	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=sram $(OPENROAD) scripts/check_clock_arrival.tcl > $(OWN_CHECKS)/clock_tamper.log 2>&1; \
 	status=$$?; sram=$$(sed -n 's/^tamper: \(.*\)\/clk moved.*/\1/p' $(OWN_CHECKS)/clock_tamper.log); \
-	if [ $$status -ne 1 ] || [ -z "$$sram" ] || ! grep -qF "FAIL $$sram: clock" $(OWN_CHECKS)/clock_tamper.log; then \
+	ahead=$$(grep -F "FAIL $$sram: clock" $(OWN_CHECKS)/clock_tamper.log | awk '{print $$4}'); \
+	if [ $$status -ne 1 ] || [ -z "$$sram" ] || ! awk -v ahead="$$ahead" 'BEGIN { exit !(ahead > 150) }'; then \
 	  echo "selftest: check_clock_arrival missed the SRAM on the clock root (status $$status)"; exit 1; fi; \
-	echo "selftest: check_clock_arrival caught $$sram on the clock root"
+	echo "selftest: check_clock_arrival caught $$sram on the clock root, $$ahead ps ahead"
 
 model:
 	$(MAKE) -C model
