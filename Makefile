@@ -115,12 +115,17 @@ ci:
 # The full pass routes whatever the setup slack at global route and the violations left by detailed routing,
 # and the route stage records both.
 # Every own check runs even when an earlier one fails, and the target fails if any did.
+# The sign-off run goes on in the background while the own checks run, and its log follows theirs.
+# SIGNOFF_FLAGS passes --record for a run whose figures become runs/signoff.csv.
 OWN_CHECKS := build/owncheck
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish ROUTE_GATE=0
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
-	run signoff run signoff/home_buffer.toml -j $(THREADS); \
+	{ signoff run signoff/home_buffer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(OWN_CHECKS)/signoff.log 2>&1; \
+	  echo $$? > $(OWN_CHECKS)/signoff.status; } & signoff_pid=$$!; \
 	run python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20; \
 	run python3 scripts/check_cells.py $(FLOW_DIR)/6_final.v --macros 20; \
 	run scripts/xcheck.sh $(FLOW_DIR)/1_synth.v; \
@@ -130,6 +135,9 @@ signoff:
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_clock_arrival.tcl; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=fast $(OPENROAD) scripts/check_clock_arrival.tcl; \
 	run $(MAKE) selftest SELFTEST_DB=$(FLOW_DIR)/6_final.odb; \
+	wait $$signoff_pid; echo "== signoff run signoff/home_buffer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \
+	cat $(OWN_CHECKS)/signoff.log; \
+	if [ "$$(cat $(OWN_CHECKS)/signoff.status)" != 0 ]; then echo "FAILED: signoff run"; failed=1; fi; \
 	exit $$failed
 
 # Each own check must fail on a bad input: an SLVT-heavy netlist, broken copies of the netlist and the chains,

@@ -120,9 +120,11 @@ if {[worst_slack max slow] < $setup_limit} {
 
 # Detailed routing
 # The router's result depends on its thread count, so the count is fixed here whatever THREADS says.
-set_thread_count 8
 # In run S1 the router came down from 20,569 markers to 54 in four passes (2 h 27 min at 8 threads), and
-# then took 22 short passes (31 minutes) to clear the last 21, on M5.
+# then took 22 short passes (31 minutes) to clear the last 21, on M5, with about 35 GB at its peak. It runs at
+# 12 threads to shorten that, which leaves three of the machine's 15 cores free; the record of each run gives
+# its peak memory.
+set_thread_count 12
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/route_antennas.rpt
