@@ -3,10 +3,14 @@ include = "signoff/home_buffer.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D flow=FOLDER judges another build of the same design
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
