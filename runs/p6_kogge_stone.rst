@@ -1,0 +1,26 @@
+P6: Kogge-Stone carry chains
+============================
+
+Run S2's worst setup paths after the tree and at global route all ended in the midpoint filter (record S2):
+25 cells from an assembly register to a compare, most of them MAJ and AO cells of carry chains. Yosys builds
+every carry chain as a Brent-Kung tree by default; its ``+/choices/kogge-stone.v`` gives a Kogge-Stone tree of
+half the depth. ``flow/synth.tcl`` now passes it to ``synth`` with ``-extra-map``.
+
+Run P6 is ``make place THREADS=3`` and then ``make cts THREADS=3`` in a separate worktree of commit ``af50919``
+with only that change. S2 placed the same RTL and flow at 8 threads, and the placer's result depends on the
+thread count, so part of the difference below may come from the count.
+
+============================== ================= =================
+Figure                         S2 (Brent-Kung)   P6 (Kogge-Stone)
+============================== ================= =================
+cells at synthesis             60,170            60,559
+SLVT share at synthesis        14.0%             16.2%
+cells placed                   73,917            72,341
+standard-cell area placed      11,019 um2        10,896 um2
+setup WNS at placement         -29.3 ps          -0.9 ps
+setup TNS at placement         -142.5 ps         -1.2 ps
+setup WNS after the tree       -203.8 ps         -145.4 ps
+============================== ================= =================
+
+The worst placed paths of P6 end at SRAM inputs (``u_gather.wq_slot[34]_reg`` into bank 4's macro, -0.9 ps), not
+in the midpoint filter. P6 has not been routed; the change goes through the next full pass.
