@@ -141,7 +141,8 @@ signoff:
 	exit $$failed
 
 # Each own check must fail on a bad input: an SLVT-heavy netlist, broken copies of the netlist and the chains,
-# and a database with one SRAM clock moved to the root, which must then read well over 150 ps ahead.
+# a database with one SRAM clock moved to the root, which must then read well over 150 ps ahead, and one with
+# a signal wire through the keep-out on M3 and on M8.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
@@ -154,6 +155,12 @@ selftest:
 	if [ $$status -ne 1 ] || [ -z "$$sram" ] || ! awk -v ahead="$$ahead" 'BEGIN { exit !(ahead > 150) }'; then \
 	  echo "selftest: check_clock_arrival missed the SRAM on the clock root (status $$status)"; exit 1; fi; \
 	echo "selftest: check_clock_arrival caught $$sram on the clock root, $$ahead ps ahead"
+	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=wires $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_CHECKS)/floorplan_tamper.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL 1 wire shapes below M5 in the keep-out" $(OWN_CHECKS)/floorplan_tamper.log || \
+	   ! grep -q "^FAIL supply straps .* with 1 shapes off the supply layers or signals above M7" $(OWN_CHECKS)/floorplan_tamper.log; then \
+	  echo "selftest: check_floorplan missed the wire in the keep-out or the signal on M8 (status $$status)"; exit 1; fi; \
+	echo "selftest: check_floorplan caught the wire in the keep-out and the signal on M8"
 
 model:
 	$(MAKE) -C model

@@ -25,6 +25,34 @@ proc overlaps {a b} {
   expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
 }
 
+# Each shape of a routed net's wire as {layer xmin ymin xmax ymax}, a via once on each of its two layers; none for NULL
+proc wire_layer_boxes {wire} {
+  set found {}
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend found [list [$via getBottomLayer] {*}$box] [list [$via getTopLayer] {*}$box]
+      } else {
+        lappend found [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $found
+}
+
 # Utilization at the floorplan
 # Cells, taps and macros over the core must be 50% within one point, or the revision's own target given
 # in UTILIZATION_TARGET. The standard-cell figure divides cells
@@ -61,6 +89,26 @@ set tech [$block getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# Self-test (CHECK_TAMPER=wires): a routed signal net is added with an M3 wire across the middle of the core,
+# through the keep-out, and an M8 wire beside it, and the check must then fail on both.
+set tamper [expr {[info exists ::env(CHECK_TAMPER)] ? $::env(CHECK_TAMPER) : ""}]
+if {$tamper eq "wires"} {
+  set tamper_net [odb::dbNet_create $block tamper_wire]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin [odb::dbWire_create $tamper_net]
+  set y [expr {([$core yMin] + [$core yMax]) / 2}]
+  foreach {layer offset} {M3 0 M8 0} {
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint [$core xMin] [expr {$y + $offset}]
+    $encoder addPoint [$core xMax] [expr {$y + $offset}]
+  }
+  $encoder end
+  puts "tamper: net tamper_wire routed on M3 and M8 across the core at y [format %.3f [um $y]] um"
+} elseif {$tamper ne ""} {
+  puts stderr "ERROR: unknown CHECK_TAMPER $tamper"
+  exit 1
+}
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
@@ -143,13 +191,12 @@ if {$keepout eq ""} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 4 && [overlaps [$shape getBox] $keepout]} {
-          incr low_wires
-        }
+    # A routed net's wire is read shape by shape, vias on both of their layers.
+    foreach item [wire_layer_boxes [$net getWire]] {
+      lassign $item layer x0 y0 x1 y1
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 4 && $x0 < [$keepout xMax]
+          && [$keepout xMin] < $x1 && $y0 < [$keepout yMax] && [$keepout yMin] < $y1} {
+        incr low_wires
       }
     }
   }
@@ -329,10 +376,9 @@ foreach net [$block getNets] {
       }
     }
   } else {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getType] eq "ROUTING" && [[$shape getTechLayer] getRoutingLevel] > 7} {
+    foreach item [wire_layer_boxes [$net getWire]] {
+      set layer [lindex $item 0]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 7} {
         incr stray
       }
     }
