@@ -20,7 +20,15 @@ standard-cell area placed      11,019 um2        10,896 um2
 setup WNS at placement         -29.3 ps          -0.9 ps
 setup TNS at placement         -142.5 ps         -1.2 ps
 setup WNS after the tree       -203.8 ps         -145.4 ps
+setup WNS after setup repair   -68.5 ps          -2.8 ps
+setup TNS after setup repair   -2,068 ps         -2.8 ps
+setup WNS after the tree stage -74.1 ps          -13.7 ps
+hold WNS after the tree stage  -52.3 / -49.2 ps  -86.0 / -63.5 ps (SS / FF)
+hold buffers (at SRAM inputs)  10,255 (2)        9,145 (1)
 ============================== ================= =================
 
 The worst placed paths of P6 end at SRAM inputs (``u_gather.wq_slot[34]_reg`` into bank 4's macro, -0.9 ps), not
-in the midpoint filter. P6 has not been routed; the change goes through the next full pass.
+in the midpoint filter. Setup repair after the tree took 1,242 s against 1,629 s in S2. Hold repair after the
+tree gave up within its margin in both runs (RSZ-0064), at -86.0 ps here against -52.3 ps; in S2 repair at global
+route then met hold with 18 buffers more, and whether it does so for P6 is not known, since P6 has not been
+routed. The change goes through the next full pass.
