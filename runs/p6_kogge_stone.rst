@@ -29,6 +29,14 @@ hold buffers (at SRAM inputs)  10,255 (2)        9,145 (1)
 
 The worst placed paths of P6 end at SRAM inputs (``u_gather.wq_slot[34]_reg`` into bank 4's macro, -0.9 ps), not
 in the midpoint filter. Setup repair after the tree took 1,242 s against 1,629 s in S2. Hold repair after the
-tree gave up within its margin in both runs (RSZ-0064), at -86.0 ps here against -52.3 ps; in S2 repair at global
-route then met hold with 18 buffers more, and whether it does so for P6 is not known, since P6 has not been
-routed. The change goes through the next full pass.
+tree gave up within its margin in both runs (RSZ-0064), at -86.0 ps here against -52.3 ps.
+
+Global routing and its repair then ran on P6 (the route stage up to its readiness test, 3 threads): no overflow,
+setup -64.8 ps at SS against S2's -97.6 ps (TNS -15.0 ns against -21.4 ns), and hold met at +17.3 ps (SS) and
++14.2 ps (FF). Its worst paths now run from the input port ``intg_wb_valid`` (375 ps of input budget) to the
+export packet register ``exp_pkt_flit1``::
+
+  -64.8  intg_wb_valid -> exp_pkt_flit1[53]_reg
+  -64.3  intg_wb_valid -> exp_pkt_flit1[56]_reg
+
+P6 has not been routed in detail; the change goes through the next full pass.
