@@ -125,3 +125,21 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 11,019 + 19,663
+   * - S2
+     - 675bc00 (flow of af50919)
+     - GDS and the whole sign-off run (make signoff from a clean clone)
+     - -75.7 (sign-off, extracted)
+     - -9,109
+     - +21.5 (SS), +2.8 (FF)
+     - 0
+     - 0 (router), sign-off's routing, DRC and LVS pass
+     - 12,538 (sign-off's cell area) + 19,663, with 10,273 hold buffers
+   * - P6
+     - 675bc00 (flow of af50919, Kogge-Stone)
+     - global route (3 threads)
+     - -64.8 (global route)
+     - -15,039
+     - +17.3 (SS), +14.2 (FF)
+     - 0
+     - not run
+     - 10,896 + 19,663 placed, then 9,145 hold buffers

@@ -7,50 +7,57 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-![Placement of run S1](runs/s1_placement.png)
+![Routed layout of run S2](runs/s2_routing.png)
 
-The picture is the GDS that the finish stage made from the global-route database of run S1 (record F1), drawn by
-`scripts/placement_picture.py`: cell active area in blue, M5 in red (the grid's via stacks), with the filler
-cells left out. The white columns are the 20 SRAMs, which have no layout in the kit, and the white square is the
-monitor's keep-out. S1's routed database was lost before its GDS was written (record S1).
+The picture is the finish stage's own drawing of the GDS of run S2 (record S2): M3 green, M4 orange, M5 magenta,
+M6 cyan, M7 brown. M3 covers the logic; the 20 SRAM columns, which have no layout in the kit, carry only M4 to
+M6 over them, and the monitor's keep-out left of the centre only M5 and above.
 
 ## Status
 
 The design is not signed off. RTL freeze was declared at commit `a33170c`, with the die that its netlist gave at
 50% utilization frozen in `flow/outline.tcl`: 310.176 x 194.400 um (60,298 um2, 1.596:1). Since the freeze the
 RTL has changed once, for the second review of the plan (design review R20 to R25: halo copy on export, end-of-list
-marker, DONE packet). Those changes have passed the bench, coverage and the mutants, but not the flow: the layout
-of run S1 is of the frozen RTL.
+marker, DONE packet).
 
-The first full pass, `make signoff` from a clean clone (run S1, commit `4501d1d`, frozen RTL), went through
-placement, the clock tree with setup and hold repair, global routing with no overflow, and detailed routing to
-0 markers and 0 antenna violations in 2 h 59 min. A wire-length sum in the route stage then failed, and make
-deleted the routed database, so the run reached neither extraction nor GDS, and no whole sign-off report exists
-yet. The route stage now keeps its routed database whatever fails later. Sign-off's logic checks on S1's
-global-route database passed equivalence, the RTL match, crossings and size (record F1). The fixes found on the
-way (bus ports, the grid's V6 via pitch, M2 kept for the router, the route stage itself) have not been through a
-full pass yet.
-What is open against the specification stands in `signoff/pending`, each row with its figure.
+`make signoff` from a clean clone (run S2: the RTL since the second review, the flow of commit `af50919`) went to
+GDS and through the whole sign-off run and the project's own checks (record S2). Detailed routing reached 0
+markers in 66 minutes at 12 threads. Sign-off passed 24 checks, among them routing, DRC, LVS, IR drop, power,
+equivalence, the RTL match, crossings and the netlist simulations, and failed or left open four:
+
+- slack: setup -75.7 ps at SS in the midpoint filter (442 endpoints), and -18.7 ps at 12 integrator outputs;
+  hold is met (+2.8 ps at FF);
+- clocks: port registers of the gather unit's write queue up to 68.9 ps from the mean clock arrival, against
+  46.9 ps, and 36 clock pins over 60 ps of slew at TT;
+- electrical: the `test_mode` net, held at 0 by case analysis, is unbuffered (0.428 ns of slew against 0.32);
+- record: the run wrote `runs/signoff.csv` itself, so the pending row that said it was missing had to go.
+
+Each miss stands in `signoff/pending` with its figure. Since S2 the synthesis builds carry chains as
+Kogge-Stone trees, which took setup at global route from -97.6 to -64.8 ps (record P6, not yet routed in
+detail), and the floorplan check reads routed wires (it stopped on S2's database).
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`). Slack is at the slow corner.
+Figures come from the run named beside them (records in `runs/`). Slack is sign-off's, at the slow corner
+unless stated.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 | bench `workload` (sign-off's bench, CI run P4) |
-| Conflict-free latency | 12 cycles or fewer | 9 cycles | bench `latency_box` |
-| Standard cells | about 49,000 as placed | 60,523 at synthesis, 72,597 placed, 9,641 hold buffers after the tree | S1 |
-| Utilization | 50% at the floorplan | 49.78% (cells, taps and macros over the core), 25.38% for standard cells over the core less the macros | S1 |
-| Outline | 1.6:1 landscape | 310.176 x 194.400 um, frozen | S1 |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -45.5 ps at global route (TNS -9.9 ns); not yet extracted | S1 |
-| Hold at SS and FF | no violation | +15.1 ps at SS and +12.4 ps at FF at global route | S1 |
-| SLVT share | at most 35% of cells | 14.7% at synthesis | S1 |
-| SRAM clock advance | about 50 ps | -7.9 to 76.2 ps at SS, -25.4 to 63.0 ps at FF | S1, `check_clock_arrival.tcl` |
-| Equivalence and RTL match | proved | pass | F1 (sign-off's equiv and rtl) |
-| Clock-domain crossings | every crossing listed | pass | F1 |
-| Routing | no violation | 0 router markers and 0 antenna violations after 26 passes; the database was then lost, so not extracted | S1 |
-| DRC, LVS, IR drop, power | clean, 3% per rail | not yet run on a routed database; the deck found 3,376 V6 spacing markers in the grid on an exploratory GDS, fixed since and not rerun | R0 |
+| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 | sign-off's bench, S2 |
+| Conflict-free latency | 12 cycles or fewer | 9 cycles | bench `latency_box`, S2 |
+| Standard cells | about 49,000 as placed | 60,170 at synthesis, 73,917 placed, 79,835 in the final netlist (10,273 hold buffers) | S2 |
+| Utilization | 50% at the floorplan | 49.70% (cells, taps and macros over the core), 25.27% for standard cells over the core less the macros | S2 |
+| Outline | 1.6:1 landscape | 310.176 x 194.400 um, frozen | S2 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -75.7 ps (TNS -9.11 ns, 442 endpoints); +97.2 ps at TT, +175.2 ps at FF | S2 |
+| Hold at SS and FF | no violation | +21.5 ps at SS, +2.8 ps at FF | S2 |
+| SLVT share | at most 35% of cells | 14.0% at synthesis, 9.1% in the final netlist | S2 |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met except 12 integrator outputs (-18.7 ps at SS); port registers up to 68.9 ps from the mean arrival at SS, where sign-off allows 46.9 ps | S2 |
+| SRAM clock advance | about 50 ps | 25.9 to 91.8 ps at SS, 12.2 ps and up at FF | S2, `check_clock_arrival.tcl` |
+| Equivalence and RTL match | proved | pass | S2 |
+| Clock-domain crossings | every crossing listed | pass | S2 |
+| Routing, DRC, LVS | clean | pass (the deck on 128 of 640 windows) | S2 |
+| Static IR drop | 3% per rail | 1.41% on VDD, 1.25% on VSS | S2 |
+| Power | no target | 131.4 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | S2 |
 
 ## Using it
 
@@ -64,7 +71,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make bench` | the twelve testbench runs with Verilator (about 12 s) |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
-| `make signoff` | every stage to GDS from a clean checkout, the whole `signoff run`, and the project's own checks (below); it takes hours |
+| `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 38 min in run S2 (2 h 49 min to GDS at 8 threads, detailed routing at 12). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
 
 The project's own checks cover what sign-off does not measure:
