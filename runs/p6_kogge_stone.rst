@@ -7,8 +7,9 @@ every carry chain as a Brent-Kung tree by default; its ``+/choices/kogge-stone.v
 half the depth. ``flow/synth.tcl`` now passes it to ``synth`` with ``-extra-map``.
 
 Run P6 is ``make place THREADS=3`` and then ``make cts THREADS=3`` in a separate worktree of commit ``af50919``
-with only that change. S2 placed the same RTL and flow at 8 threads, and the placer's result depends on the
-thread count, so part of the difference below may come from the count.
+with only that change. S2 placed the same RTL and flow at 8 threads. CI's dry run P7 (``make ci`` from a clean
+clone of commit ``f1f2159``, which holds the change, at 8 threads) placed it with the same figures to the last
+digit (72,341 cells, -0.9 ps, -1.2 ps), so the difference below is the change's and not the thread count's.
 
 ============================== ================= =================
 Figure                         S2 (Brent-Kung)   P6 (Kogge-Stone)

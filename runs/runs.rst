@@ -143,3 +143,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - not run
      - 10,896 + 19,663 placed, then 9,145 hold buffers
+   * - P7
+     - 675bc00 (flow of f1f2159, Kogge-Stone)
+     - placement (make ci from a clean clone, 27 minutes)
+     - -0.9
+     - -1.2
+     - +9.5
+     - not run
+     - not run
+     - 10,896 + 19,663
