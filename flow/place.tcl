@@ -49,11 +49,16 @@ global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -p
 source flow/scan_stitch.tcl
 
 # Repair
+# The SDC holds test_mode at 0, and buffer_ports and repair_design skip a net under case analysis. In run S2
+# the port then drove three gates across the die unbuffered (0.428 ns of slew against 0.32 at sign-off), so
+# the case analysis is lifted while ports are buffered and slew is repaired.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Setup repair
 # The clock is still ideal here. Repairing data paths now keeps the clock-tree stage from starting far

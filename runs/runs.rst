@@ -152,3 +152,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,896 + 19,663
+   * - P8
+     - 675bc00 (flow of 1eae296, test_mode buffered)
+     - placement (4 threads): test_mode now reaches its loads through an input buffer, no slew violator
+     - -0.9
+     - -1.2
+     - +9.5
+     - not run
+     - not run
+     - 10,897 + 19,663

@@ -129,6 +129,10 @@ The own checks ran beside it (``make signoff``)::
   FAIL  check_clock_arrival, FF: 6 SRAMs only 12.2 to 20.4 ps ahead
   pass  make selftest    every own check failed on its bad input (the SRAM moved to the root read 362.2 ps)
 
+Since the run, the placement stage lifts the case analysis on ``test_mode`` while it buffers ports and repairs
+slew. Run P8 (``make place`` at 4 threads, commit ``1eae296`` with that change) put an input buffer on the port
+and left no slew violator at placement, with the same setup figures as P7 and 3 cells more.
+
 Found by the run, for the next pass: the midpoint filter's carry chains (Kogge-Stone since, record P6), the
 assembly clock gates' branches 113 ps late against the free registers, the unbuffered ``test_mode`` net, the
 port registers of the gather unit's write queue 69 ps early at SS, the SRAM branches' advance that shrinks from
