@@ -53,3 +53,26 @@ entry 12's returning result, now met by terms that cycle through one window colu
 110 (a stash hit given to the wrong bank pair, now met by IDs that go to the stash in both pairs). For example::
 
   stream-out record for atom 3069, which is not a home atom still to be streamed
+
+Sign-off's mutant check in run S2 (the RTL since the second review) left four survivors. Two got tests that
+catch them on mutated copies of the RTL: 92 (one of the 32 compares of a returning lookup's window entry, lane 0 or 1 and entry 0 to 15, stuck
+at 0, so a cancel in the cycle of that result leaves the entry in flight for good; 28 of the 32 passed the
+bench) is now met in ``inflight_delete`` by four-atom terms of 32 IDs that share their low ten bits, with
+visitors of both bank pairs whose directory writes cancel every window entry; all 32 fail with::
+
+  CHECK FAILED at 17830.911 ns (inflight_delete): window cancels on both lanes: 25 terms still waiting for
+  term_ready after 2000 cycles
+
+101 (the free-map search reads on while it holds a candidate, the same change as mutant 100 above) is now met
+by the review part ``slot_choice``: the specification fixes the slot order of stream-out and the candidate
+that waits for an arrival, so after a DELETE in the candidate's row the two next arrivals stream out in a
+known order::
+
+  CHECK FAILED at 88270.959 ns (review, part slot_choice): slot_choice: stream-out order puts atoms 8100,
+  8009 and 8101 at 8, 9 and 10; ...
+
+23 stays: every run still pushes at least seven cycles apart and never has a second entry valid. 103 (the
+last move step tests ``depth == 0`` instead of 1) is mutant 102 above: it adds one move step that reads
+``path_row`` and ``path_way`` at index 31 of 17, writes the entry so selected into the start bucket and a
+cancel of its ID, and the placement then overwrites it. Only that undefined entry, for the three or more
+cycles before the overwrite, can change a lookup, so no stimulus can aim at it.

@@ -114,7 +114,9 @@ figure.
 
 The mutant check passed (thresholds met) with four survivors: 23 (the write queue's entry 1 shift-in, argued in
 record B1 to be unobservable), 92 (a window grant compare in the front end), 101 (the free map's search while a
-candidate is held) and 103 (a directory relocation depth constant).
+candidate is held) and 103 (a directory relocation depth constant). The bench has since got tests for 92 and
+101 (record B1), and ``signoff run --only lock,design,bench,coverage,mutants`` on the result caught both, with
+23 and 103 left as survivors whose changes the ports cannot show (record B1 gives the argument for each).
 
 The own checks ran beside it (``make signoff``)::
 

@@ -290,6 +290,7 @@ module home_buffer_tb;
   bit stream_expected [int];
   int stream_total = 0;
   int stream_seen = 0;
+  int stream_order [$];
   int writebacks_owed = 0;
 
   function automatic void ensure_atom(int id);
@@ -478,6 +479,7 @@ module home_buffer_tb;
     end
     stream_total = stream_expected.size();
     stream_seen = 0;
+    stream_order.delete();
     writebacks_owed = 0;
     dones_owed++;
   endfunction
@@ -775,6 +777,7 @@ module home_buffer_tb;
                      position_text(v.position), v.velocity, v.atom_type));
     stream_expected.delete(id);
     stream_seen++;
+    stream_order.push_back(id);
     last = stream_expected.size() == 0;
     if (word[REC_FLAGS_LSB] != last)
       fail($sformatf("stream-out of atom %0d: last flag %b after %0d of %0d records", id, word[REC_FLAGS_LSB],
@@ -2704,6 +2707,45 @@ module home_buffer_tb;
         drain_tuples();
       end
     end
+
+    // The same with every window entry and both lanes: four-atom terms of 32 IDs that share their low ten
+    // bits, with ID bit 10 picking the lane, keep both lanes busy in all four columns, and each directory
+    // write of a visitor with those low bits cancels every entry. Visitors alternate bit 10 as well: the
+    // engine's read and write hold one bank pair, so only a write to the other pair can meet a result.
+    begin
+      int shared [$];
+      int visitor = 0;
+      for (int k = 0; k < 32; k++) begin
+        shared.push_back((32'hC0 + k) << 10 | 32'h1A7);
+        send_atom(shared[k], 8'd69, random_velocity(), random_position(box, 100));
+      end
+      barrier();
+      term_valid_percent = 100;
+      tuple_ready_percent = 100;
+      for (int round = 0; round < 24; round++) begin
+        for (int n = 0; n < 64; n++) begin
+          bit [3:0][21:0] ids = '0;
+          int pick [$];
+          while (pick.size() < 4) begin
+            int id = shared[random_below(32)];
+            if (!(id inside {pick}))
+              pick.push_back(id);
+          end
+          foreach (pick[k])
+            ids[k] = 22'(pick[k]);
+          send_term(ids, 4, 8'd70);
+        end
+        wait_core(3 + round % 8);
+        for (int m = 0; m < 8; m++) begin
+          int id = (32'h140 + visitor) << 10 | 32'h1A7;
+          visitor++;
+          send_atom(id, 8'd71, random_velocity(), random_position(box, 100));
+          send_delete(id);
+        end
+        wait_terms_within(2000, "window cancels on both lanes");
+        drain_tuples();
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -3570,11 +3612,54 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // review run: the six review cases in one simulation
+  // slot choice after a DELETE, seen in the stream-out order
   // ------------------------------------------------------------------
 
-  string review_parts [6] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                              "net_reset_pointers"};
+  // The interface leaves the record order free, but the specification fixes it here: stream-out walks the
+  // slots in slot order, and the free-slot search holds its candidate until an arrival takes it and only
+  // then reads the row again. Ten atoms fill slots 0 to 9 and leave slot 10 as the candidate. A DELETE then
+  // frees slot 8, in the same row, so the next arrival still takes slot 10 and the one after it slot 8.
+  // A search that reads on while holding its candidate gives slot 8 to the first arrival instead.
+  function automatic int stream_position(int id);
+    foreach (stream_order[i])
+      if (stream_order[i] == id)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic test_slot_choice();
+    box_t box = make_box(32'h0, 32'h0, 32'h0, 32'hFFFF_FFFF);
+    int first_arrival = 8100;
+    int second_arrival = 8101;
+    start_run();
+    set_box(box);
+    load_atoms(10, 8000, 1, box, 100);
+    barrier();
+    send_delete(8008);
+    barrier();
+    // idle banks, in which a search that reads on would see slot 8 free before the first arrival
+    wait_core(20);
+    send_atom(first_arrival, 8'd9, random_velocity(), random_position(box, 100));
+    pool.push_back(first_arrival);
+    barrier();
+    send_atom(second_arrival, 8'd9, random_velocity(), random_position(box, 100));
+    pool.push_back(second_arrival);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 11, "slot_choice: atoms_resident after the arrivals");
+    run_step(0, 0, 0, 1'b0);
+    if (!(stream_position(second_arrival) >= 0 && stream_position(second_arrival) < stream_position(8009)
+          && stream_position(8009) < stream_position(first_arrival)))
+      fail($sformatf("slot_choice: stream-out order puts atoms %0d, 8009 and %0d at %0d, %0d and %0d; the first arrival after the DELETE of slot 8 should take the held slot 10 and the second slot 8",
+                     first_arrival, second_arrival, stream_position(first_arrival), stream_position(8009),
+                     stream_position(second_arrival)));
+  endtask
+
+  // ------------------------------------------------------------------
+  // review run: the seven review cases in one simulation
+  // ------------------------------------------------------------------
+
+  string review_parts [7] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+                              "net_reset_pointers", "slot_choice"};
   int part_due = -1;
   int part_errors = 0;
   longint unsigned random_start;
@@ -3684,7 +3769,7 @@ module home_buffer_tb;
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
     if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                          "net_reset_pointers", "review"})) begin
+                          "net_reset_pointers", "slot_choice", "review"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -3869,6 +3954,16 @@ module home_buffer_tb;
     wait_turn("net_reset_pointers", chosen);
     if (chosen) begin
       test_net_reset_pointers();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit chosen;
+    wait (run_started);
+    wait_turn("slot_choice", chosen);
+    if (chosen) begin
+      test_slot_choice();
       end_turn();
     end
   end
