@@ -184,6 +184,10 @@ SPEF        The extracted parasitics, for timing at the top level
 SDC         The block's constraints for the functional and scan shift modes
 =========== ==================================================================================
 
+For the base revision, ``make signoff`` (run S2) builds the GDS, the LEF abstract and the netlist in the finish
+stage and the SPEF in the route stage; the SDC files are the committed ones in ``constraints/``. No Liberty model
+is built yet.
+
 A note with the views gives each revision's utilization, counted with and without macros, and its Vt mix.
 Every timing figure that passes through an SRAM rests on the fakeram's typical-only view with a 10% derate,
 so it is an estimate, and the Liberty model carries the same caveat.
