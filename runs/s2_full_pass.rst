@@ -118,7 +118,15 @@ candidate is held) and 103 (a directory relocation depth constant). The bench ha
 101 (record B1), and ``signoff run --only lock,design,bench,coverage,mutants`` on the result caught both, with
 23 and 103 left as survivors whose changes the ports cannot show (record B1 gives the argument for each).
 
-The own checks ran beside it (``make signoff``)::
+A second whole run on the same layout, ``signoff run signoff/home_buffer.toml -j 7`` in the S2 checkout brought
+to commit ``6e81d3e`` (the pending rows above and ``runs/signoff.csv``; no input of a flow stage changed), took
+3,519 s beside other runs and gave the same figures::
+
+  PASS  record       20 of 20 items passed
+  SIGNOFF OPEN home_buffer (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock,
+        frozen, antenna, rebuilt, levels, faults
+
+The own checks ran beside the first run (``make signoff``)::
 
   pass  check_cells.py   synthesized netlist 60,170 cells, SLVT 14.0%; final netlist 79,835 cells, SLVT 9.1%
   pass  xcheck.sh        synthesized netlist and final database: no control output unknown after reset

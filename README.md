@@ -32,7 +32,8 @@ equivalence, the RTL match, crossings and the netlist simulations, and failed or
 - electrical: the `test_mode` net, held at 0 by case analysis, is unbuffered (0.428 ns of slew against 0.32);
 - record: the run wrote `runs/signoff.csv` itself, so the pending row that said it was missing had to go.
 
-Each miss stands in `signoff/pending` with its figure. Since S2 the synthesis builds carry chains as
+Each miss stands in `signoff/pending` with its figure, and a second whole run on the same layout with that list
+ended SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open). Since S2 the synthesis builds carry chains as
 Kogge-Stone trees, which took setup at global route from -97.6 to -64.8 ps (record P6, not yet routed in
 detail), and the floorplan check reads routed wires (it stopped on S2's database).
 
