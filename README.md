@@ -35,7 +35,9 @@ equivalence, the RTL match, crossings and the netlist simulations, and failed or
 Each miss stands in `signoff/pending` with its figure, and a second whole run on the same layout with that list
 ended SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open). Since S2 the synthesis builds carry chains as
 Kogge-Stone trees, which took setup at global route from -97.6 to -64.8 ps (record P6, not yet routed in
-detail), and the floorplan check reads routed wires (it stopped on S2's database).
+detail), placement buffers `test_mode` (run P8), the floorplan check reads routed wires (it stopped on S2's
+database), and the bench catches two of S2's four surviving mutants (record B1). None of these has been
+through a full pass yet.
 
 ## Targets and results
 
