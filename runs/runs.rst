@@ -161,3 +161,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,897 + 19,663
+   * - P9
+     - 675bc00 (flow of a351c95)
+     - placement (make ci from a clean clone, 22 minutes)
+     - -0.9
+     - -1.2
+     - +9.5
+     - not run
+     - not run
+     - 10,897 + 19,663
