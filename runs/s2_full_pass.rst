@@ -81,7 +81,7 @@ The whole sign-off run
 ----------------------
 
 ``signoff run signoff/home_buffer.toml -j 12 --record`` on S2's GDS, with the pending list of commit ``af50919``
-(checks in the order they finished; the run had no ``../shared/lock`` beside it, so lock was N/A)::
+(checks in the order they finished; the clone had no locked limits beside it to compare, so lock was N/A)::
 
   PASS  size, structure, bench, design, equiv, crossings, coverage, placement, grid, gatesim (24 of 24), lvs,
         rtl, mutants, drc, parasitics, corners, power, macros, ir, exceptions, constrained, sdc, routing, goals
