@@ -73,3 +73,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_terms_per_cycle"
 min = 0.75
+
+# Outline frozen at RTL freeze: 310.176 x 194.400 um, 50% utilization of the base netlist, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 60299
