@@ -19,7 +19,7 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish check early ci signoff selftest model bench FORCE
+.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench FORCE
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -92,6 +92,77 @@ $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_route.odb FORCE
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,finish)
+
+# Hand-off views
+# Built from the finished layout in FLOW_DIR, which they do not rebuild, so that the same rules serve the
+# final revision (FLOW_DIR=build/final TOP=home_buffer_final). The Liberty and SPEF come from one session a
+# corner and the SDC from one a mode. The timing model's SDC is the functional one without set_driving_cell,
+# whose driver write_timing_model would count into every arc.
+TOP ?= home_buffer
+VIEWS_DIR ?= $(FLOW_DIR)/views
+export TOP VIEWS_DIR
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+
+views: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)/work
+	$(call run_stage,sta -no_init -no_splash -exit scripts/check_views.tcl,views_check)
+	@if env CHECK_FAST_LIB=$(VIEWS_DIR)/$(TOP)_slow.lib sta -no_init -no_splash -exit scripts/check_views.tcl \
+	    > $(VIEWS_DIR)/work/check_tamper.log 2>&1 || \
+	    ! grep -q "^FAIL .* fast clock-to-output" $(VIEWS_DIR)/work/check_tamper.log; then \
+	  echo "views: check_views.tcl passed the slow model standing in for the fast one"; exit 1; fi
+	@echo "views: check_views.tcl failed the slow model standing in for the fast one, as it must"
+
+$(VIEWS_DIR)/layout.stamp: FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.v,$(TOP))
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/layout.stamp
+	cp $(FLOW_DIR)/6_final.gds $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/layout.stamp
+	cp $(FLOW_DIR)/6_final.lef $@
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/layout.stamp
+	cp $(FLOW_DIR)/6_final.v $@
+
+$(VIEWS_DIR)/timing.stamp: FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(TOP))
+
+$(VIEWS_DIR)/work/func_model.sdc: $(VIEWS_DIR)/timing.stamp
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/work/func_model.sdc
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call run_stage,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call run_stage,env VIEW_MODE=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+# Floorplan picture and cell counts by unit
+# Both read a finished run in FLOW_DIR and rebuild nothing of it. RUN names the run in their titles.
+RUN ?= $(FLOW_DIR)
+PICTURE_DB ?= $(FLOW_DIR)/6_final.odb
+PICTURE_TITLE ?= $(RUN), $(notdir $(PICTURE_DB))
+
+picture: $(FLOW_DIR)/floorplan.png
+
+$(FLOW_DIR)/picture.stamp: FORCE
+	$(call stamp,$(PICTURE_DB) scripts/floorplan_dump.tcl scripts/floorplan_picture.py,$(PICTURE_TITLE))
+
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/picture.stamp
+	env PICTURE_DB=$(PICTURE_DB) PICTURE_DATA=$(FLOW_DIR)/floorplan.txt $(OPENROAD) scripts/floorplan_dump.tcl
+	$$PYTHON_EXE scripts/floorplan_picture.py $(FLOW_DIR)/floorplan.txt $@ --title "$(PICTURE_TITLE)"
+
+sizes: $(FLOW_DIR)/reports/unit_sizes.txt
+	@cat $<
+
+$(FLOW_DIR)/sizes.stamp: FORCE
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.v scripts/unit_sizes.py rtl/home_buffer.sv,$(RUN))
+
+$(FLOW_DIR)/reports/unit_sizes.txt: $(FLOW_DIR)/sizes.stamp
+	@mkdir -p $(@D)
+	python3 scripts/unit_sizes.py --run "$(RUN)" $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.v > $@
 
 # Floorplan targets on the placed database
 check: $(FLOW_DIR)/3_place.odb

@@ -184,13 +184,45 @@ SPEF        The extracted parasitics, for timing at the top level
 SDC         The block's constraints for the functional and scan shift modes
 =========== ==================================================================================
 
-For the base revision, ``make signoff`` (run S2) builds the GDS, the LEF abstract and the netlist in the finish
-stage and the SPEF in the route stage; the SDC files are the committed ones in ``constraints/``. No Liberty model
-is built yet.
+``make views`` builds them from the finished layout in ``FLOW_DIR`` into ``FLOW_DIR/views``, named after the
+block (``TOP``, ``home_buffer`` unless set), and rebuilds them only when the layout, the SDC or the scripts change.
+It does not run the flow, so ``make finish views`` builds them from a clean checkout.
+
+===================================== ========================================================================
+Files                                 Source
+===================================== ========================================================================
+``home_buffer.gds``, ``.lef``, ``.v`` The finish stage's GDS, abstract and netlist, copied
+``home_buffer_slow.lib``, ``_fast``   ``write_timing_model`` on the routed database, one corner a session
+``home_buffer_slow.spef``, ``_fast``  Extracted in the same session
+``home_buffer_func.sdc``, ``_shift``  The mode's SDC as read on the routed layout at both corners, written out
+===================================== ========================================================================
+
+Each timing model is written in a session that has its own corner alone, because with both corners loaded the
+fast model gets the slow clock-to-output. It is written from the functional SDC without ``set_driving_cell``,
+because ``write_timing_model`` counts the port's driver into every arc.
+The arcs count from the block's clock pins and include the clock tree, so the level above must time the block
+with propagated clocks (with ideal clocks the timer takes the tree's delay back out).
+The models leave out the SDC's derates, the 5% on every cell and the 10% on the SRAMs, so the level above must
+derate the block's instance itself.
+The kit has one set of extraction rules, so the two SPEF files hold the same values.
+The SDC files are written out as the timer read them, so they need no helper script.
+Each port budget names the register nearest the mean clock arrival as its reference pin, which ties the files to
+this netlist.
+``make views`` then reads each model afresh in ``sta``, compares its pins with the netlist's ports and the LEF's
+pins, and times the block through both models, whose clock-to-output must be shorter at the fast corner on
+every clocked output.
+
+On the database of run S2 the models give ``tuple_valid`` 858.2 ps from ``clk_core`` at the slow corner and
+536.1 ps at the fast one, into 4 fF, against 888.9 ps in flat timing of the same database at the slow corner
+with the 5% derate, and 846.6 ps without it.
+``term_valid`` has a setup time of -87.3 ps at the slow corner and -55.3 ps at the fast one, negative because the
+clock reaches the registers about 400 ps after the pin.
+The functional SDC, read back with the netlist and the SPEF in ``sta``, gave sign-off's slow-corner figures
+(setup -75.7 ps, hold +21.5 ps).
 
 A note with the views gives each revision's utilization, counted with and without macros, and its Vt mix.
-Every timing figure that passes through an SRAM rests on the fakeram's typical-only view with a 10% derate,
-so it is an estimate, and the Liberty model carries the same caveat.
+Every timing figure that passes through an SRAM rests on the fakeram's typical-only view, so it is an estimate.
+The SDC derates that view by 10%, and the Liberty model, which leaves the derates out, does not.
 
 Revisions
 ---------

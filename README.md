@@ -76,6 +76,9 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 38 min in run S2 (2 h 49 min to GDS at 8 threads, detailed routing at 12). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
+| `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes on S2's database at 3 threads a session, two sessions at a time |
+| `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
+| `make sizes` | the cell counts by unit from synthesis to the final netlist, as `FLOW_DIR/reports/unit_sizes.txt` |
 
 The project's own checks cover what sign-off does not measure:
 
@@ -87,6 +90,9 @@ The project's own checks cover what sign-off does not measure:
 | `scripts/xcheck.sh` | a four-state Icarus simulation of a netlist in which no control output is unknown after reset |
 | `scripts/scan_flush.sh` | a scan shift simulation through every chain of a database |
 | `scripts/placement_picture.py` | the placement picture above, from a GDS |
+| `scripts/check_views.tcl` | each Liberty model read afresh in `sta` with its pins and arcs, the LEF's pins, and a shorter clock-to-output at FF than at SS on every clocked output |
+| `scripts/floorplan_picture.py` | the floorplan picture from `scripts/floorplan_dump.tcl`'s data: outline, SRAM banks, keep-out, pin groups and cell density |
+| `scripts/unit_sizes.py` | cells, flops, clock-tree, hold and repair buffers by top-level unit |
 
 The conflict-free latency is measured by the bench's `latency_box` run, which fails over 12 cycles and prints the
 figure that sign-off's goal `bench_latency_cycles` holds to 12.
