@@ -19,7 +19,8 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish check early ci signoff selftest model bench FORCE
+.PHONY: all synth floorplan pdn place cts route finish check early ci signoff selftest model bench FORCE \
+        final-rtl final-bench final-synth final-selftest
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -167,5 +168,40 @@ model:
 
 bench:
 	tb/run.sh
+
+# Final revision
+# eco/home_buffer_final.patch applies to fresh copies of rtl/ and tb/ in build/final with no fuzz, so a patch that
+# no longer fits the base stops here. The copies keep the module name home_buffer, which the flow scripts,
+# design.json and the bench use, and build/final is the final revision's own folder.
+FINAL_DIR := build/final
+FINAL_RTL := $(patsubst rtl/%,$(FINAL_DIR)/rtl/%,$(RTL_FILES))
+
+final-rtl:
+	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/tb
+	mkdir -p $(FINAL_DIR)
+	cp -r rtl tb $(FINAL_DIR)/
+	patch -d $(FINAL_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/home_buffer_final.patch
+
+# Every run of the testbench on the final revision, then the gather unit alone with a write queue that the
+# bench fills, since the whole block never queues a second write and so never forwards
+final-bench: final-rtl
+	TB_RTL=$(FINAL_DIR)/rtl TB_BENCH=$(FINAL_DIR)/tb TB_BUILD=$(FINAL_DIR)/bench tb/run.sh
+	eco/forward.sh $(FINAL_DIR)/rtl $(FINAL_DIR)/forward
+
+final-synth: final-rtl
+	$(MAKE) synth FLOW_DIR=$(FINAL_DIR)/flow RTL_FILES="$(FINAL_RTL)"
+
+# The forward testbench must fail on the base revision, which stalls, and on each bad copy of the final one in
+# tests/cases. Exit 1 is a failed check, and a build failure (exit 2) does not count.
+final-selftest: final-rtl
+	@eco/forward.sh rtl $(FINAL_DIR)/selftest/base; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "final-selftest: forward did not fail a check on the base revision (exit $$status)"; exit 1; fi
+	@for mutant in tests/cases/forward_*.patch; do \
+	  name=$$(basename $$mutant .patch); copy=$(FINAL_DIR)/selftest/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(FINAL_DIR)/rtl $$copy/; \
+	  patch -d $$copy -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$mutant > /dev/null || exit 1; \
+	  eco/forward.sh $$copy/rtl $$copy/run; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "final-selftest: forward did not fail a check on $$name (exit $$status)"; exit 1; fi; \
+	done; echo "final-selftest: forward failed on the base revision and on every bad copy"
 
 FORCE:

@@ -4,6 +4,7 @@
 #   tb/run.sh              build and run all runs
 #   tb/run.sh fence random  run only the runs whose plusargs contain one of the words
 #   build/tb/obj/home_buffer_tb +test=halo_export   one part of the review run alone, once built
+#   TB_RTL=build/final/rtl TB_BENCH=build/final/tb TB_BUILD=build/final/bench tb/run.sh   another copy's sources
 
 set -u
 set -o pipefail
@@ -35,11 +36,17 @@ for tool in verilator make c++; do
   fi
 done
 
-sources=(rtl/hb_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/hb_pkg.sv ] || sources+=("$file")
+rtl=${TB_RTL:-rtl}
+bench=${TB_BENCH:-tb}
+if [ ! -f "$rtl/hb_pkg.sv" ] || [ ! -f "$bench/home_buffer_tb.sv" ]; then
+  echo "run.sh: no RTL in $rtl or no bench in $bench" >&2
+  exit 2
+fi
+sources=("$rtl/hb_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/hb_pkg.sv" ] || sources+=("$file")
 done
-sources+=(sim/*.v tb/*.sv)
+sources+=(sim/*.v "$bench"/*.sv)
 
 mkdir -p "$build/logs"
 echo "building with Verilator"

@@ -76,6 +76,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 38 min in run S2 (2 h 49 min to GDS at 8 threads, detailed routing at 12). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
+| `make final-rtl` | copies `rtl/` and `tb/` to `build/final` and applies `eco/home_buffer_final.patch`, the final revision; fails if the patch does not apply exactly |
+| `make final-bench` | the twelve testbench runs on the final revision, then `eco/forward_tb.sv`, the gather unit alone with a write queue that the bench fills |
+| `make final-synth` | synthesis of the final revision into `build/final/flow` |
+| `make final-selftest` | shows the forward testbench failing on the base revision and on the bad copies of the final one in `tests/cases/` |
 
 The project's own checks cover what sign-off does not measure:
 
@@ -98,6 +102,7 @@ figure that sign-off's goal `bench_latency_cycles` holds to 12.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | the self-checking testbench and its reference model |
+| `eco/` | the final revision as a patch on `rtl/`, and the gather unit's forward testbench |
 | `model/` | Murphi models and the throughput cycle model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the frozen outline |
