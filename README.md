@@ -79,6 +79,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes on S2's database at 3 threads a session, two sessions at a time |
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
 | `make sizes` | the cell counts by unit from synthesis to the final netlist, as `FLOW_DIR/reports/unit_sizes.txt` |
+| `make final-rtl` | copies `rtl/` and `tb/` to `build/final` and applies `eco/home_buffer_final.patch`, the final revision; fails if the patch does not apply exactly |
+| `make final-bench` | the twelve testbench runs on the final revision, then `eco/forward_tb.sv`, the gather unit alone with a write queue that the bench fills |
+| `make final-synth` | synthesis of the final revision into `build/final/flow` |
+| `make final-selftest` | shows the forward testbench failing on the base revision and on the bad copies of the final one in `tests/cases/` |
 
 The project's own checks cover what sign-off does not measure:
 
@@ -104,6 +108,7 @@ figure that sign-off's goal `bench_latency_cycles` holds to 12.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | the self-checking testbench and its reference model |
+| `eco/` | the final revision as a patch on `rtl/`, and the gather unit's forward testbench |
 | `model/` | Murphi models and the throughput cycle model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the frozen outline |
