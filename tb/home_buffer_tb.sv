@@ -870,6 +870,116 @@ module home_buffer_tb;
   end
 
   // ------------------------------------------------------------------
+  // position write queue: occupancy, push spacing and time at the head
+  // ------------------------------------------------------------------
+
+  // The specification holds the queue to one entry. The watch looks inside the rehome unit, which a
+  // netlist no longer has, so only tb/run.sh defines WRITE_QUEUE_WATCH and sign-off's builds leave it out.
+  localparam int WRITE_QUEUE_BOUND = 1;
+
+  int queue_occupancy_max = 0;
+  bit queue_over = 1'b0;
+  longint queue_cycle = 0;
+  longint queue_pushes = 0;
+  longint queue_last_push = -1;
+  longint queue_gap_min = -1;
+  longint queue_gap_max = -1;
+  int queue_head_cycles = 0;
+  int queue_head_cycles_max = 0;
+
+  // the same figures over one phase of a directed part
+  int phase_occupancy_max = 0;
+  longint phase_pushes = 0;
+  longint phase_gap_min = -1;
+  int phase_head_max = 0;
+  int phase_head_waits = 0;
+
+`ifdef WRITE_QUEUE_WATCH
+  // Values are sampled as they stood before the edge. A reset empties the queue, so spacing starts afresh.
+  always @(posedge clk_core) begin
+    logic [3:0] valid;
+    logic push;
+    logic pop;
+    int occupancy;
+    longint gap;
+    valid = dut.u_rehome.u_write_queue.wq_valid;
+    push = dut.u_rehome.u_write_queue.push;
+    pop = dut.u_rehome.u_write_queue.wq_pop;
+    queue_cycle++;
+    if (!powered || dut.core_reset) begin
+      queue_last_push = -1;
+      queue_head_cycles = 0;
+      queue_over = 1'b0;
+    end else begin
+      occupancy = $countones(valid);
+      if (occupancy > queue_occupancy_max)
+        queue_occupancy_max = occupancy;
+      if (occupancy > phase_occupancy_max)
+        phase_occupancy_max = occupancy;
+      if (occupancy > WRITE_QUEUE_BOUND && !queue_over)
+        fail($sformatf("write queue holds %0d entries (wq_valid %b), over its bound of %0d", occupancy, valid,
+                       WRITE_QUEUE_BOUND));
+      queue_over = occupancy > WRITE_QUEUE_BOUND;
+
+      if (push) begin
+        if (queue_last_push >= 0) begin
+          gap = queue_cycle - queue_last_push;
+          if (queue_gap_min < 0 || gap < queue_gap_min)
+            queue_gap_min = gap;
+          if (gap > queue_gap_max)
+            queue_gap_max = gap;
+          if (phase_pushes > 0 && (phase_gap_min < 0 || gap < phase_gap_min))
+            phase_gap_min = gap;
+        end
+        queue_last_push = queue_cycle;
+        queue_pushes++;
+        phase_pushes++;
+      end
+
+      // cycles that the current head has been valid, counting the cycle of its pop
+      if (valid[0])
+        queue_head_cycles++;
+      if (queue_head_cycles > queue_head_cycles_max)
+        queue_head_cycles_max = queue_head_cycles;
+      if (queue_head_cycles > phase_head_max)
+        phase_head_max = queue_head_cycles;
+      if (pop && queue_head_cycles > 1)
+        phase_head_waits++;
+      if (pop || !valid[0])
+        queue_head_cycles = 0;
+    end
+  end
+`endif
+
+  function automatic void queue_phase_start();
+    phase_occupancy_max = 0;
+    phase_pushes = 0;
+    phase_gap_min = -1;
+    phase_head_max = 0;
+    phase_head_waits = 0;
+  endfunction
+
+  function automatic void queue_phase_report(string phase);
+`ifdef WRITE_QUEUE_WATCH
+    note($sformatf("write queue, %s: %0d pushes, shortest gap %0d, longest head %0d, %0d heads waited, occupancy %0d",
+                   phase, phase_pushes, phase_gap_min, phase_head_max, phase_head_waits, phase_occupancy_max));
+`endif
+  endfunction
+
+  // One line for scripts. A run that never pushed has measured nothing and fails.
+  function automatic void write_queue_report();
+`ifdef WRITE_QUEUE_WATCH
+    $display("WRITE_QUEUE occupancy_max %0d bound %0d pushes %0d push_gap_min %0d push_gap_max %0d head_cycles_max %0d",
+             queue_occupancy_max, WRITE_QUEUE_BOUND, queue_pushes, queue_gap_min, queue_gap_max,
+             queue_head_cycles_max);
+    if (queue_pushes == 0)
+      fail("write queue watch saw no push");
+`else
+    $display("WRITE_QUEUE not watched");
+`endif
+  endfunction
+
+  // ------------------------------------------------------------------
   // link side: import driver, export monitor, credits
   // ------------------------------------------------------------------
 
@@ -1722,6 +1832,7 @@ module home_buffer_tb;
   task automatic finish_run();
     if (test_name != "review")
       check_run_end();
+    write_queue_report();
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -3655,11 +3766,78 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // review run: the seven review cases in one simulation
+  // position writes at the highest rate of each source
   // ------------------------------------------------------------------
 
-  string review_parts [7] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                              "net_reset_pointers", "slot_choice"};
+  // Every source of position writes runs back to back: arrivals, halo updates and deletes at the import
+  // link's full rate, updates of one bank while terms gather from it, and a step whose writebacks come at
+  // full rate during stream-out and meet the imports held behind STEP. The watch fails the part if the
+  // write queue ever holds a second entry.
+  task automatic test_queue_rate();
+    box_t box = make_box(32'h4000_0000, 32'h4000_0000, 32'h4000_0000, 32'h00FF_FFFF);
+    bit [3:0][21:0] ids = '0;
+    start_run();
+    set_box(box);
+    import_gap_percent = 0;
+    credit_delay_max = 0;
+
+    // slots 0 to 95 in arrival order, then 16 halo atoms
+    queue_phase_start();
+    load_atoms(96, 9000, 1, box, 100);
+    load_atoms(16, 9200, 1, box, 0);
+    barrier();
+    queue_phase_report("arrivals");
+
+    queue_phase_start();
+    for (int i = 0; i < 96; i++)
+      send_atom(9000 + i, newest(9000 + i).atom_type, random_velocity(), random_position(box, 100));
+    barrier();
+    queue_phase_report("halo updates");
+
+    queue_phase_start();
+    for (int i = 72; i < 96; i++)
+      send_delete(9000 + i);
+    barrier();
+    queue_phase_report("deletes");
+    refresh_pool();
+
+    // bonds within bank 0 while the same atoms are rewritten
+    queue_phase_start();
+    term_valid_percent = 100;
+    tuple_ready_percent = 100;
+    for (int n = 0; n < 64; n++) begin
+      ids[0] = 22'(9000 + 8 * (n % 8));
+      ids[1] = 22'(9000 + 8 * ((n + 1) % 8));
+      send_term(ids, 2, TYPE_BOND);
+    end
+    for (int i = 0; i < 32; i++) begin
+      int id = 9000 + 8 * (i % 9);
+      send_atom(id, newest(id).atom_type, random_velocity(), random_position(box, 100));
+    end
+    wait_imports_sent();
+    drain_tuples();
+    barrier();
+    queue_phase_report("updates against gathers on their bank");
+
+    queue_phase_start();
+    out_ready_percent = 100;
+    wb_valid_percent = 100;
+    wb_delay_max = 0;
+    export_percent = 10;
+    run_step(16, 8, 8, 1'b0);
+    queue_phase_report("step");
+`ifdef WRITE_QUEUE_WATCH
+    if (phase_head_waits == 0)
+      fail("queue_rate: no writeback's position write met a stream-out read of its bank");
+`endif
+  endtask
+
+  // ------------------------------------------------------------------
+  // review run: the eight review cases in one simulation
+  // ------------------------------------------------------------------
+
+  string review_parts [8] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+                              "net_reset_pointers", "slot_choice", "queue_rate"};
   int part_due = -1;
   int part_errors = 0;
   longint unsigned random_start;
@@ -3769,7 +3947,7 @@ module home_buffer_tb;
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
     if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                          "net_reset_pointers", "slot_choice", "review"})) begin
+                          "net_reset_pointers", "slot_choice", "queue_rate", "review"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -3964,6 +4142,16 @@ module home_buffer_tb;
     wait_turn("slot_choice", chosen);
     if (chosen) begin
       test_slot_choice();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit chosen;
+    wait (run_started);
+    wait_turn("queue_rate", chosen);
+    if (chosen) begin
+      test_queue_rate();
       end_turn();
     end
   end
