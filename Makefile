@@ -10,9 +10,29 @@ ROUTE_GATE ?= 1
 OUTLINE ?= $(wildcard flow/outline.tcl)
 export TMPDIR ?= /tmp
 
+# Revisions
+# REVISION=final builds the final revision in its own folder, from the RTL in FINAL_RTL and the base
+# revision's floorplan. The final-* targets below set it.
+REVISION ?= base
+BASE_FLOW_DIR ?= build/flow
+FINAL_FLOW_DIR ?= build/final
+FINAL_RTL := $(FINAL_FLOW_DIR)/rtl
+
+ifeq ($(REVISION),final)
+FLOW_DIR := $(FINAL_FLOW_DIR)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_FLOW_DIR)/design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+$(error $(FINAL_FLOW_DIR)/design.json names no RTL, so run make final-design first)
+endif
+# Floorplan utilization of the stand-in RTL (the base RTL unchanged), to be measured again on the patched RTL
+export UTILIZATION_TARGET := 49.8
+else ifeq ($(REVISION),base)
 # design.json names the RTL; before it does, the package and then the rest of rtl/
 RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
                   rtl/hb_pkg.sv $(filter-out rtl/hb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+else
+$(error REVISION must be base or final, not $(REVISION))
+endif
 
 export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 
@@ -53,11 +73,31 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(FLOW_DIR)/reports
 	$(call run_stage,yosys -c flow/synth.tcl,synth)
 
+ifeq ($(REVISION),final)
+# The final revision's floorplan is the base's: a start DEF of its die, rows, tracks, pins, keep-out and the
+# places of its macros and taps, with the final netlist read into it. The stage fails unless the result
+# matches the base floorplan.
+$(FLOW_DIR)/start.stamp: $(BASE_FLOW_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/start_def.tcl,)
+
+$(FLOW_DIR)/2_0_start.def: $(FLOW_DIR)/start.stamp
+	$(call run_stage,env BASE_FLOW_DIR=$(BASE_FLOW_DIR) $(OPENROAD) flow/start_def.tcl,start_def)
+
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/2_0_start.def FORCE
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/2_0_start.def flow/floorplan_final.tcl flow/scan_swap.tcl \
+	  scripts/compare_floorplan.tcl $(OR_COMMON),)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(call run_stage,$(OPENROAD) flow/floorplan_final.tcl,floorplan)
+	$(call run_stage,env COMPARE_BASE=$(BASE_FLOW_DIR)/2_1_floorplan.odb COMPARE_FINAL=$@ \
+	  $(OPENROAD) scripts/compare_floorplan.tcl,compare_floorplan)
+else
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(OR_COMMON) $(OUTLINE),$(OUTLINE))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
+endif
 
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(OR_COMMON),)
@@ -92,6 +132,51 @@ $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_route.odb FORCE
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,finish)
+
+# Final revision
+# final-synth to final-finish run the base's stages in FINAL_FLOW_DIR with REVISION=final, after bringing the
+# base floorplan and the final RTL up to date.
+FINAL_STAGES := synth floorplan pdn place cts route finish
+.PHONY: final-rtl final-design $(addprefix final-,$(FINAL_STAGES)) compare compare-selftest
+
+$(addprefix final-,$(FINAL_STAGES)): final-%: final-design
+	$(if $(filter-out synth,$*),$(MAKE) floorplan)
+	$(MAKE) $* REVISION=final
+
+# Stand-in until the forwarding patch in eco/ lands: the base RTL unchanged
+final-rtl:
+	rm -rf $(FINAL_RTL)
+	mkdir -p $(FINAL_RTL)
+	cp rtl/*.sv $(FINAL_RTL)/
+
+# The final revision's design.json is the base's with the files of FINAL_RTL, the package first.
+final-design: final-rtl
+	python3 -c 'import glob, json, sys; folder, out = sys.argv[1:3]; \
+	  design = json.load(open("design.json")); package = folder + "/hb_pkg.sv"; \
+	  design["files"] = [package] + sorted(set(glob.glob(folder + "/*.sv")) - {package}); \
+	  json.dump(design, open(out + ".new", "w"), indent=2)' $(FINAL_RTL) $(FINAL_FLOW_DIR)/design.json
+	@if cmp -s $(FINAL_FLOW_DIR)/design.json.new $(FINAL_FLOW_DIR)/design.json; then rm $(FINAL_FLOW_DIR)/design.json.new; \
+	else mv $(FINAL_FLOW_DIR)/design.json.new $(FINAL_FLOW_DIR)/design.json; fi
+
+# Die, core, pins, macros, taps, keep-out and supply grid of the two revisions' placed databases
+COMPARE_BASE ?= $(BASE_FLOW_DIR)/3_place.odb
+COMPARE_FINAL ?= $(FINAL_FLOW_DIR)/3_place.odb
+compare:
+	COMPARE_BASE=$(COMPARE_BASE) COMPARE_FINAL=$(COMPARE_FINAL) $(OPENROAD) scripts/compare_floorplan.tcl
+
+# The comparison must fail on a copy of the final database with one macro moved by a macro grid step, and
+# name that macro and nothing else.
+compare-selftest:
+	@mkdir -p $(OWN_CHECKS)
+	MOVE_DB=$(COMPARE_FINAL) MOVE_OUT=$(OWN_CHECKS)/moved_macro.odb $(OPENROAD) tests/cases/move_macro.tcl \
+	  > $(OWN_CHECKS)/moved_macro.log 2>&1
+	COMPARE_BASE=$(COMPARE_BASE) COMPARE_FINAL=$(OWN_CHECKS)/moved_macro.odb $(OPENROAD) scripts/compare_floorplan.tcl \
+	  > $(OWN_CHECKS)/compare_tamper.log 2>&1; \
+	status=$$?; macro=$$(sed -n 's/^moved: \(.*\) by .*/\1/p' $(OWN_CHECKS)/moved_macro.log); \
+	if [ $$status -ne 1 ] || [ -z "$$macro" ] || [ "$$(grep -c '^FAIL' $(OWN_CHECKS)/compare_tamper.log)" -ne 1 ] || \
+	   ! grep -qF "FAIL macro $$macro:" $(OWN_CHECKS)/compare_tamper.log; then \
+	  echo "compare-selftest: compare_floorplan missed the moved macro (status $$status)"; exit 1; fi; \
+	echo "compare-selftest: compare_floorplan caught $$macro moved, and nothing else"
 
 # Floorplan targets on the placed database
 check: $(FLOW_DIR)/3_place.odb

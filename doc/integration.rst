@@ -197,12 +197,20 @@ Revisions
 
 The final revision is built from the base revision's floorplan database, with the forwarding change applied
 as a patch in ``eco/``, so its die, pins and macro placement are the same by construction.
-A script compares the two placed databases to show this.
+The flow writes a start DEF from the base revision's floorplan with its die, rows, tracks, pins, keep-out and
+the places of its macros and taps, and reads the final netlist into it.
+The taps are inserted again by the same command and land on the same sites, and the grid stage is the base's.
+``scripts/compare_floorplan.tcl`` compares the two floorplans after the floorplan stage, where a difference
+stops the flow, and ``make compare`` compares the placed databases.
+Sign-off's configuration of the final revision holds its pins, pin order, outline and the places of its macros
+and taps to the start DEF.
 The final revision adds about 8% more logic, which by the plan's estimate raises utilization from the 50%
 starting figure to about 51% with macros counted, about 54% in a standard-cell count.
 Both revisions are held to the same targets and signed off separately.
 
-The base revision is not signed off, and the final revision has not been built yet.
+The base revision is not signed off.
+Until the patch exists, the final revision's flow runs on an unchanged copy of the base RTL, and record F1
+gives that run through placement.
 The first placement at full size (record P1) gave 59,993 cells at synthesis and 74,147 after placement,
 against the plan's 49,000 as placed, and a setup WNS of -170.7 ps at the slow corner.
 The RTL has since moved to ``ASM_DEPTH`` 6 and a lookup request register, and no record yet gives its

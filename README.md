@@ -76,6 +76,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 38 min in run S2 (2 h 49 min to GDS at 8 threads, detailed routing at 12). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
+| `make final-place` (and `final-synth` to `final-finish`) | the same stages for the final revision in `build/final`, from the RTL in `build/final/rtl` and the base revision's floorplan; until the forwarding patch lands, `make final-rtl` fills that folder with an unchanged copy of `rtl/` |
+| `make compare` | the final revision's placed database against the base's (`COMPARE_BASE`, `COMPARE_FINAL`); `make compare-selftest` shows it failing on a copy with one macro moved |
 
 The project's own checks cover what sign-off does not measure:
 
@@ -87,6 +89,7 @@ The project's own checks cover what sign-off does not measure:
 | `scripts/xcheck.sh` | a four-state Icarus simulation of a netlist in which no control output is unknown after reset |
 | `scripts/scan_flush.sh` | a scan shift simulation through every chain of a database |
 | `scripts/placement_picture.py` | the placement picture above, from a GDS |
+| `scripts/compare_floorplan.tcl` | die, core, pins and their order, macros, taps, keep-out and supply grid of two databases, which must be equal |
 
 The conflict-free latency is measured by the bench's `latency_box` run, which fails over 12 cycles and prints the
 figure that sign-off's goal `bench_latency_cycles` holds to 12.
