@@ -73,7 +73,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl constraints/func.sdc $(OR_COMMON),)
+	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl flow/clock_balance.tcl flow/scan_restitch.tcl constraints/func.sdc $(OR_COMMON),)
 
 # The tree, setup repair at the slow corner alone, and hold repair at both corners, a session each
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp

@@ -13,9 +13,12 @@ if {![info exists ::hb_free_scan_enable] || !$::hb_free_scan_enable} {
   # scan_en is low outside scan shift
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The scan_en tree reaches every flop and settles within the 10 ns shift period. No mode times it at speed,
-  # so the flow checks only its hold.
+  # scan_en is constant in both sign-off modes (0 here, 1 in shift), so no sign-off check times a path
+  # from it. In the flow it is left free only to time the shift paths through the scan inputs, and its own
+  # paths are not timed, so that hold repair leaves its buffer tree alone (run S2 had chains of up to 68
+  # hold buffers on it).
   set_false_path -setup -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 # test_mode is low outside test, which puts the reset synchronizers in the reset path
 set_case_analysis 0 [get_ports test_mode]

@@ -102,80 +102,46 @@ if {$phase eq "tree"} {
   # Clock tree
   # Clock wires are estimated on M5 (19 ohm/um), where the tree is routed. The platform's clock estimate of
   # 51 ohm/um is that of M2 and M3. The buffers are LVT, like the flops, so that the tree and the flops
-  # track across corners, and balanced levels keep the gated branches at the depth of the free ones.
+  # track across corners.
   set_wire_rc -clock -layer M5
   repair_clock_inverters
   clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
+  source flow/clock_balance.tcl
 
+  # Clock slew
+  # Sign-off holds clock pins to 60 ps of slew at the typical corner. Leaf nets over 65 ps at the slow
+  # corner get their buffer copied, in up to three rounds. In run S2 the sinks of the stream-out word gate,
+  # spread over 165 um, saw 73 ps at the typical corner.
+  puts "split [split_slow_clock_nets 65.0 3] slow clock nets"
 
-  # Tree nets of a clock above its clock gates, each {arrival net x y}, with the arrival at the driver
-  proc tree_nets {clock} {
-    set found {}
-    set queue [list [list [get_nets $clock] 0]]
-    while {[llength $queue]} {
-      set queue [lassign $queue item]
-      lassign $item net inverted
-      set driver [get_pins -of_objects $net -filter "direction==output"]
-      if {$driver ne "" && !$inverted && ![string match sram_clock_* [get_full_name $net]]} {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-        lappend found [list [clock_arrival $driver] $net $x $y]
-      }
-      foreach load [get_pins -of_objects $net -filter "direction==input"] {
-        set cell [get_cells -of_objects $load]
-        set master [get_property $cell ref_name]
-        if {![regexp {^(BUF|INV)} $master]} continue
-        # The tree builder's dummy loads drive nothing.
-        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-        if {$next in {"" NULL}} continue
-        lappend queue [list $next [expr {$inverted ^ [string match INV* $master]}]]
-      }
-    }
-    return $found
+  # Clock gates
+  # The tree builder hangs the clock gates on a tree of their own and balances it in coarse steps: the
+  # registers behind some gates came 40 ps before the free ones, behind others 40 ps after. Each gate is
+  # moved to the tree net, within 60 um, that brings its registers to the free registers' mean at both
+  # corners, and buffers left without loads are removed.
+  set gate_report $reports/cts_gate_balance.rpt
+  file delete $gate_report
+  foreach clock {clk_core clk_net} {
+    balance_gates $clock 60.0 $gate_report
   }
-
-  # Tree net within 100 um of the pin whose arrival is nearest the target, or the nearest net if none is that close
-  proc nearest_net {nets target x y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set best ""
-    set closest ""
-    foreach node $nets {
-      lassign $node arrival net node_x node_y
-      set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
-      if {$closest eq "" || $distance < $closest} {
-        set closest $distance
-        set nearest $node
-      }
-      if {$distance > 100.0} continue
-      set error [expr {abs($arrival - $target)}]
-      if {$best eq "" || $error < $best} {
-        set best $error
-        set chosen $node
-      }
-    }
-    return [expr {$best eq "" ? $nearest : $chosen}]
-  }
-
-  proc move_pin {iterm net} {
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect [sta::sta_to_db_net $net]
-  }
-
+  puts "removed [remove_dead_buffers] clock buffers left without loads"
+  estimate_parasitics -placement
+  puts [exec cat $gate_report]
 
   # SRAM clock branches
-  # Each SRAM gets its own buffer, fed from the tree net whose arrival puts the SRAM clock pin 50 ps ahead
-  # of the mean of the registers that drive its inputs. That covers most of the SRAM's 50 ps hold requirement
-  # and gives the SRAM read paths the same 50 ps. The SRAM clock pin is 25 fF, which took 70 ps through a
-  # BUFx4, so the buffer is a BUFx12f. Its delay is first taken as 30 ps, and a second pass uses the one measured.
+  # Each SRAM gets its own buffer, fed from the tree net that puts the SRAM clock pin 50 ps ahead of the
+  # mean of the registers that drive its inputs at both corners. That covers most of the SRAM's 50 ps hold
+  # requirement and gives the SRAM read paths the same 50 ps. The SRAM clock pin is 25 fF, which took 70 ps
+  # through a BUFx4, so the buffer is a BUFx12f. The choice weighs both corners, since a branch with more
+  # wire than the registers' path keeps its delay at the fast corner while theirs shrinks.
   set advance 50.0
   set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set tree [tree_nets clk_core]
+  set tree [dict get [clock_tree_walk [get_nets clk_core]] nets]
   set branches {}
   set register_arrival {}
   set index 0
@@ -193,7 +159,7 @@ if {$phase eq "tree"} {
       if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
       set name [get_full_name $cell]
       if {![dict exists $register_arrival $name]} {
-        dict set register_arrival $name [clock_arrival [pin_named $cell CLK]]
+        dict set register_arrival $name [arrival_pair [pin_named $cell CLK]]
       }
       lappend arrivals [dict get $register_arrival $name]
     }
@@ -220,32 +186,72 @@ if {$phase eq "tree"} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-    dict set branches $sram [dict create buffer $buffer registers [mean $arrivals] delay 30.0 x $x y $y]
+    set registers [pair_mean $arrivals]
+    dict set branches $sram [dict create buffer $buffer registers $registers x $x y $y \
+      wanted [list [expr {[lindex $registers 0] - $advance}] [expr {[lindex $registers 1] - $advance}]]]
     incr index
   }
 
-  foreach pass {1 2} {
+  # Three passes choose each branch's tap by the arrivals predicted at both corners. The buffer and its
+  # wire are first taken as 30 ps (slow) and 18 ps (fast), and later passes use what was measured, with the
+  # input wire's own delay moved to the new distance (0.0019 ps/um2, M5 with the buffer's pin at its end).
+  # A tap that already feeds another branch counts 20 ps worse, since each branch's input wire loads the
+  # tree net that it hangs on and makes every sink below it later.
+  foreach pass {1 2 3} {
+    set tap_arrivals [net_arrivals $tree]
+    set taken [dict create]
     dict for {sram branch} $branches {
-      set target [expr {[dict get $branch registers] - $advance - [dict get $branch delay]}]
-      set node [nearest_net $tree $target [dict get $branch x] [dict get $branch y]]
-      move_pin [[dict get $branch buffer] findITerm A] [lindex $node 1]
-      dict set branches $sram node $node
+      set best ""
+      foreach node $tree {
+        lassign $node net node_x node_y
+        set distance [expr {(abs($node_x - [dict get $branch x]) + abs($node_y - [dict get $branch y])) / double($dbu)}]
+        if {$distance > 150.0} continue
+        lassign [dict get $tap_arrivals $net] slow fast
+        lassign [dict get $branch wanted] wanted_slow wanted_fast
+        if {[dict exists $branch delay]} {
+          lassign [dict get $branch delay] delay_slow delay_fast
+          set wire [expr {0.0019 * ($distance * $distance - [dict get $branch distance] ** 2)}]
+        } else {
+          lassign {30.0 18.0} delay_slow delay_fast
+          set wire [expr {0.0019 * $distance * $distance}]
+        }
+        set cost [expr {max(abs($slow + $delay_slow + $wire - $wanted_slow), \
+                            abs($fast + $delay_fast + $wire - $wanted_fast))}]
+        if {[dict exists $taken $net]} {
+          set cost [expr {$cost + 20.0 * [dict get $taken $net]}]
+        }
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set chosen $net
+          set chosen_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        stage_fail "no clock tree net within 150 um of [get_full_name $sram]"
+      }
+      dict incr taken $chosen
+      move_pin [[dict get $branch buffer] findITerm A] $chosen
+      dict set branches $sram tap $chosen
+      dict set branches $sram next_distance $chosen_distance
     }
     estimate_parasitics -placement
     dict for {sram branch} $branches {
-      set arrival [clock_arrival [pin_named $sram clk]]
+      set arrival [arrival_pair [pin_named $sram clk]]
+      set tap [dict get $tap_arrivals [dict get $branch tap]]
       dict set branches $sram arrival $arrival
-      dict set branches $sram delay [expr {$arrival - [lindex [dict get $branch node] 0]}]
+      dict set branches $sram distance [dict get $branch next_distance]
+      dict set branches $sram delay [list [expr {[lindex $arrival 0] - [lindex $tap 0]}] \
+        [expr {[lindex $arrival 1] - [lindex $tap 1]}]]
     }
   }
 
   set channel [open $reports/cts_sram_clock.rpt w]
-  puts $channel [format "%-48s %12s %9s %9s  %s" sram registers_ps sram_ps ahead_ps tap]
+  puts $channel [format "%-44s %9s %9s %9s %9s  %s" sram slow_ps ahead_ps fast_ps ahead_ps tap]
   dict for {sram branch} $branches {
-    set registers [dict get $branch registers]
-    set arrival [dict get $branch arrival]
-    puts $channel [format "%-48s %12.1f %9.1f %9.1f  %s" [get_full_name $sram] $registers $arrival \
-      [expr {$registers - $arrival}] [get_full_name [lindex [dict get $branch node] 1]]]
+    lassign [dict get $branch registers] registers_slow registers_fast
+    lassign [dict get $branch arrival] slow fast
+    puts $channel [format "%-44s %9.1f %9.1f %9.1f %9.1f  %s" [get_full_name $sram] $slow \
+      [expr {$registers_slow - $slow}] $fast [expr {$registers_fast - $fast}] [get_full_name [dict get $branch tap]]]
   }
   close $channel
   puts [exec cat $reports/cts_sram_clock.rpt]
@@ -253,6 +259,8 @@ if {$phase eq "tree"} {
   global_connect
   set_dont_touch [get_cells sram_clock_buffer_*]
   set_dont_touch [get_nets sram_clock_*]
+
+  source flow/scan_restitch.tcl
 
   # Constraints against the built tree
   # With the tree built, the SDC's port budgets count from the registers' mean clock arrival.
