@@ -44,7 +44,8 @@ proc inst_center {inst} {
 }
 
 # Walk a clock net down through buffers and inverters. Returns a dict with the tree's nets (each
-# {net x y} at its driver), the register clock pins and the clock gates that it reaches.
+# {net x y leaf} at its driver, leaf set where the net drives registers), the register clock pins and the
+# clock gates that it reaches.
 proc clock_tree_walk {root} {
   set nets {}
   set registers {}
@@ -52,10 +53,17 @@ proc clock_tree_walk {root} {
   set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    set leaf 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $load] ref_name]]} {
+        set leaf 1
+        break
+      }
+    }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {$driver ne "" && ![string match sram_clock_* [get_full_name $net]]} {
       lassign [inst_center [sta::sta_to_db_inst [get_cells -of_objects $driver]]] x y
-      lappend nets [list $net $x $y]
+      lappend nets [list $net $x $y $leaf]
     }
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $load]
@@ -83,16 +91,21 @@ proc move_pin {iterm net} {
 }
 
 # Tree net within reach of a point whose predicted arrival pair is nearest the wanted one, cost being the
-# larger of the two corners' errors
-proc best_tap {nodes arrivals wanted offset x y reach} {
+# larger of the two corners' errors. Leaf nets are passed over, since a gate and its wire on a leaf make
+# that leaf's registers late, and a net that already took a gate in this pass counts 10 ps worse for each.
+proc best_tap {nodes arrivals wanted offset x y reach taken} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   foreach node $nodes {
-    lassign $node net node_x node_y
+    lassign $node net node_x node_y leaf
+    if {$leaf} continue
     if {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu) > $reach} continue
     lassign [dict get $arrivals $net] slow fast
     set cost [expr {max(abs($slow + [lindex $offset 0] - [lindex $wanted 0]), \
                         abs($fast + [lindex $offset 1] - [lindex $wanted 1]))}]
+    if {[dict exists $taken $net]} {
+      set cost [expr {$cost + 10.0 * [dict get $taken $net]}]
+    }
     if {$best eq "" || $cost < $best} {
       set best $cost
       set chosen $net
@@ -154,6 +167,7 @@ proc balance_gates {clock reach report} {
   foreach pass {1 2} {
     set arrivals [net_arrivals $nodes]
     set moves {}
+    set taken [dict create]
     foreach gate $gates {
       set clock_pin [cell_pin $gate CLK]
       set gate_arrival [arrival_pair $clock_pin]
@@ -168,8 +182,9 @@ proc balance_gates {clock reach report} {
         set offset {0.0 0.0}
       }
       lassign [inst_center [sta::sta_to_db_inst $gate]] x y
-      set choice [best_tap $nodes $arrivals $wanted $offset $x $y $reach]
+      set choice [best_tap $nodes $arrivals $wanted $offset $x $y $reach $taken]
       if {$choice eq ""} continue
+      dict incr taken [lindex $choice 0]
       lappend moves [list $gate [lindex $choice 0] $registers]
     }
     foreach move $moves {

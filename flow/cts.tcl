@@ -195,15 +195,16 @@ if {$phase eq "tree"} {
   # Three passes choose each branch's tap by the arrivals predicted at both corners. The buffer and its
   # wire are first taken as 30 ps (slow) and 18 ps (fast), and later passes use what was measured, with the
   # input wire's own delay moved to the new distance (0.0019 ps/um2, M5 with the buffer's pin at its end).
-  # A tap that already feeds another branch counts 20 ps worse, since each branch's input wire loads the
-  # tree net that it hangs on and makes every sink below it later.
+  # Leaf nets are passed over and a tap that already feeds another branch counts 20 ps worse, since each
+  # branch's input wire loads the tree net that it hangs on and makes every sink below it later.
   foreach pass {1 2 3} {
     set tap_arrivals [net_arrivals $tree]
     set taken [dict create]
     dict for {sram branch} $branches {
       set best ""
       foreach node $tree {
-        lassign $node net node_x node_y
+        lassign $node net node_x node_y leaf
+        if {$leaf} continue
         set distance [expr {(abs($node_x - [dict get $branch x]) + abs($node_y - [dict get $branch y])) / double($dbu)}]
         if {$distance > 150.0} continue
         lassign [dict get $tap_arrivals $net] slow fast
