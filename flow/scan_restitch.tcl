@@ -88,6 +88,60 @@ proc port_side {name} {
   stage_fail "no port $name"
 }
 
+# Ends of the chains
+# Each chain keeps the first and last flop that placement gave it, which lie near its scan ports. In a
+# first version the chains ended wherever the leaf order did, and the wire from the last flop to its port
+# broke the output budget of scan_out[8] and of the port register that the flop also drives.
+set ends {}
+# Repair may have buffered the wires from the ports, so the ends are found through buffers.
+proc first_scan_flop {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} break
+    set net $next
+  }
+  return ""
+}
+
+proc last_scan_flop {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set ends {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set first [first_scan_flop [port_side "scan_in\[$chain\]"]]
+  set last [last_scan_flop [[port_side "scan_out\[$chain\]"] getNet]]
+  if {$first eq "" || $last eq ""} {
+    stage_fail "scan chain $chain has no flop at its ends"
+  }
+  lappend ends [list $first $last]
+}
+set end_flops [dict create]
+foreach pair $ends {
+  dict set end_flops [[lindex $pair 0] getName] 1
+  dict set end_flops [[lindex $pair 1] getName] 1
+}
+
 set chain 0
 set crossings 0
 foreach {domain count} {clk_core 8 clk_net 1} {
@@ -106,17 +160,22 @@ foreach {domain count} {clk_core 8 clk_net 1} {
   foreach centre [serpentine $centres 10.0] {
     set leaf [lindex $centre 2]
     foreach flop [serpentine $leaf_flops($leaf) 2.7] {
+      if {[dict exists $end_flops [[lindex $flop 2] getName]]} continue
       lappend ordered [list [lindex $flop 2] $leaf]
     }
   }
   set total [llength $ordered]
   for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * $total / $count}]
-    set last [expr {($i + 1) * $total / $count - 1}]
-    set previous [port_side "scan_in\[$chain\]"]
+    lassign [lindex $ends $chain] first_flop last_flop
+    set members [list [list $first_flop [[[$first_flop findITerm CLK] getNet] getName]]]
+    lappend members {*}[lrange $ordered [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+    lappend members [list $last_flop [[[$last_flop findITerm CLK] getNet] getName]]
+    set previous [[$first_flop findITerm SI] getNet]
     set previous_leaf ""
-    for {set k $first} {$k <= $last} {incr k} {
-      lassign [lindex $ordered $k] inst leaf
+    set position 0
+    foreach member $members {
+      incr position
+      lassign $member inst leaf
       if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
         incr crossings
       }
@@ -127,14 +186,11 @@ foreach {domain count} {clk_core 8 clk_net 1} {
       set output [$inst findITerm QN]
       set previous [$output getNet]
       if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_chain${chain}_leaf_$k"]
+        set previous [odb::dbNet_create $block "scan_chain${chain}_leaf_$position"]
         $output connect $previous
       }
     }
-    set sink [port_side "scan_out\[$chain\]"]
-    $sink disconnect
-    $sink connect $previous
-    puts "scan chain $chain: $domain, [expr {$last - $first + 1}] flops"
+    puts "scan chain $chain: $domain, [llength $members] flops"
     incr chain
   }
 }
