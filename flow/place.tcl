@@ -120,15 +120,30 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # Constraint coverage
 # check_setup lists unconstrained endpoints, unclocked registers, loops and generated clocks. Any of them
-# stops the flow.
+# stops the flow, except the scan enable pins, which the flow leaves untimed on purpose (see the SDC's test
+# controls). Every other line of the report must be absent.
 sta::redirect_string_begin
 check_setup -verbose
 set setup_text [sta::redirect_string_end]
 set channel [open $reports/place_check_setup.rpt w]
 puts -nonewline $channel $setup_text
 close $channel
-puts $setup_text
-if {[string trim $setup_text] ne ""} {
+set scan_enable_pins 0
+set other {}
+foreach line [split $setup_text \n] {
+  if {[regexp {^\s+\S+/SE$} $line]} {
+    incr scan_enable_pins
+  } elseif {[string trim $line] ne ""} {
+    lappend other $line
+  }
+}
+if {[llength $other] == 1 && [regexp {There are (\d+) unconstrained endpoints} [lindex $other 0] -> count] &&
+    $count == $scan_enable_pins} {
+  set other {}
+}
+puts "check_setup: $scan_enable_pins scan enable pins untimed"
+if {[llength $other]} {
+  puts [join $other \n]
   stage_fail "check_setup is not clean, see $reports/place_check_setup.rpt"
 }
 puts [exec cat $reports/place_summary.rpt]
