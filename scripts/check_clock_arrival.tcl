@@ -81,7 +81,22 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # extract_parasitics leaves the timer unannotated, so the parasitics go through a SPEF as in the routing
+  # stage, and the check stops if more than 5% of the nets' drivers are still without them.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_arrival_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "report_parasitic_annotation gave no count"
+  }
+  if {$unannotated > 0.05 * [llength [$block getNets]]} {
+    stop "$unannotated drivers have no parasitics after extraction"
+  }
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
