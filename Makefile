@@ -102,11 +102,12 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/home_buffer.toml --early $<
 
 # Continuous integration
-# The specification's function checks with coverage (from RTL freeze on), then the flow through placement with
-# its floorplan check, the Vt mix and size of the synthesized netlist, and sign-off's early check of
-# constraints and taps.
+# The specification's function checks with coverage (from RTL freeze on), the port registers of the RTL, then
+# the flow through placement with its floorplan check, the Vt mix and size of the synthesized netlist, and
+# sign-off's early check of constraints and taps.
 ci:
 	signoff run signoff/home_buffer.toml --only lock,design,bench,coverage,mutants
+	python3 scripts/check_port_registers.py
 	$(MAKE) place
 	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
 	$(MAKE) early
@@ -140,13 +141,20 @@ signoff:
 	if [ "$$(cat $(OWN_CHECKS)/signoff.status)" != 0 ]; then echo "FAILED: signoff run"; failed=1; fi; \
 	exit $$failed
 
-# Each own check must fail on a bad input: an SLVT-heavy netlist, broken copies of the netlist and the chains,
-# a database with one SRAM clock moved to the root, which must then read well over 150 ps ahead, and one with
-# a signal wire through the keep-out on M3 and on M8.
+# Each own check must fail on a bad input: an SLVT-heavy netlist, outputs through logic, broken copies of the
+# netlist and the chains, a database with one SRAM clock moved to the root, which must then read well over
+# 150 ps ahead, and one with a signal wire through the keep-out on M3 and on M8.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
 	! python3 scripts/check_cells.py tests/cases/slvt_heavy.v --macros 1
+	python3 scripts/check_port_registers.py --top port_logic tests/cases/port_logic.sv \
+	  --work $(OWN_CHECKS)/port_logic > $(OWN_CHECKS)/port_logic.log 2>&1; \
+	status=$$?; cat $(OWN_CHECKS)/port_logic.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^REG  q_reg\[3:0\]$$" $(OWN_CHECKS)/port_logic.log || \
+	   [ "$$(grep -c -E '^FAIL (q_mux\[3:0\]|q_gate|q_feed):' $(OWN_CHECKS)/port_logic.log)" -ne 3 ]; then \
+	  echo "selftest: check_port_registers missed an output through logic (status $$status)"; exit 1; fi; \
+	echo "selftest: check_port_registers caught the mux, the gate and the feed-through"
 	scripts/xcheck.sh --self-test $(FLOW_DIR)/1_synth.v
 	scripts/scan_flush.sh --self-test $(SELFTEST_DB)
 	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=sram $(OPENROAD) scripts/check_clock_arrival.tcl > $(OWN_CHECKS)/clock_tamper.log 2>&1; \

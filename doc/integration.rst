@@ -88,8 +88,9 @@ For integration this means the following:
   ("Home buffer interface", section Links).
 - A core reset alone can be applied during link traffic.
   The link stays framed, and the import packets that arrive during it are discarded whole.
-- ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` are low from the first
-  ``clk_core`` edge of a core reset, so no core port takes or offers a transfer during it.
+- ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` are registers and fall at the
+  first ``clk_core`` edge of a core reset. A transfer at that edge is void, and the blocks around the home buffer
+  must drop a tuple or record that they take there. No core port takes or offers a transfer after that edge.
 - After ``rst_core_n`` is released, a 256-cycle sweep runs, and ``term_ready`` and ``intg_wb_ready``
   stay low until it ends.
 - In functional mode ``scan_en`` and ``test_mode`` must be low.

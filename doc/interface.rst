@@ -22,6 +22,8 @@ rst_net_n  south    Network reset, active low, handled like ``rst_core_n`` on ``
 
 A transfer is a cycle in which valid and ready are both high at the rising clock edge.
 Valid must stay high and the data stable until the transfer, and valid must not wait for ready.
+Every output of the streams and links comes straight from a register, except two spare bits of
+``intg_out_data`` that are tied low.
 
 Term input
 ----------
@@ -51,8 +53,9 @@ IDs beyond the count are ignored.
 A count of 0 marks the end of the step's term list.
 The marker is transferred with the usual handshake and its other fields are ignored.
 It gives no tuple and is not counted in ``terms_accepted``.
-``term_ready`` is low while the core is in reset and during the reset sweep that follows,
-from the acceptance of the marker to the end of the step that follows it, and whenever the front end is full.
+``term_ready`` is low in a core reset after its first ``clk_core`` edge (see Resets) and during the reset
+sweep that follows, from the acceptance of the marker to the end of the step that follows it, and whenever
+the front end is full.
 
 Tuple output
 ------------
@@ -143,7 +146,8 @@ Only an imported DELETE frees a slot.
 A writeback of an ID that is not resident is dropped, but it still counts towards the end of the step.
 The integrator must not write back an atom that was not streamed in the step, because every writeback
 counts towards its end.
-``intg_wb_ready`` is low during reset and the reset sweep, and may be low at any other time for back-pressure.
+``intg_wb_ready`` is low in a core reset after its first ``clk_core`` edge (see Resets) and during the reset sweep,
+and may be low at any other time for back-pressure.
 
 Links
 -----
@@ -278,7 +282,10 @@ A core reset alone (``rst_core_n`` low, ``rst_net_n`` high):
   (a received STEP and a received marker included), and frees every slot.
   After release, a 256-cycle sweep clears every position and directory word,
   and ``term_ready`` and ``intg_wb_ready`` stay low until it ends.
-- ``tuple_valid`` and ``intg_out_valid`` are low from the assertion of the reset.
+- lowers ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` at the first ``clk_core``
+  edge after the assertion. At that edge they still show their values from before the reset, so a transfer
+  can happen there, and such a transfer is void. The block drops a term or writeback that it takes at that edge,
+  and the user must drop a tuple or record that it takes there. The four outputs are low after that edge.
 - keeps the links framed. The import side keeps accepting flits, discards them in whole packets and
   returns a credit for each. A packet that was partly received when the reset was asserted is discarded whole,
   and so is a packet whose discard has started when the reset ends. The first whole packet after that is processed

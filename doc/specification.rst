@@ -151,6 +151,9 @@ The tuple output holds three tuples, enough for the three cycles from the filter
 first possible transfer.
 A tuple enters the filter only when the output has room for it, so the filter never stalls and
 ``tuple_ready`` drives only the output's control.
+The tuple that becomes the head is copied into a head register at the edge at which it is resolved and kept,
+so ``tuple_valid`` and ``tuple_data`` come from flops and the tuple is offered in the same cycle as from
+its entry.
 
 Directory
 ---------
@@ -631,9 +634,11 @@ The first new flit is written at least three ``clk_net`` edges after the reset a
 so this holds as long as the ``clk_core`` period is less than 1.5 times the ``clk_net`` period
 (1.2 ns at the 0.8 ns network clock).
 
-The synchronized core reset asserts with the pin, and it gates ``term_ready``, ``tuple_valid``,
-``intg_out_valid`` and ``intg_wb_ready`` directly, so no core port takes or offers a transfer from the first
-edge of a core reset, before the registers behind it have cleared.
+The synchronized core reset asserts with the pin, but it reaches ``term_ready``, ``tuple_valid``,
+``intg_out_valid`` and ``intg_wb_ready`` only through their registers, because every output comes straight
+from a register (see Port budgets).
+They fall at the first edge of a core reset, and a transfer at that edge is void.
+A port register with an asynchronous clear would lower them at the assertion, but the kit's scan flop has none.
 
 A core reset also clears the valid bits of the directory and position words and the in-use bits of the
 velocity words.
@@ -997,3 +1002,23 @@ The inside figure is the period less the uncertainty and the external delay.
 The term input has the least, so ``term_ready`` comes straight from a register and ``term_data`` goes
 straight into the term register, with the window compare a cycle later.
 In scan shift every port has 40% of the 10 ns period outside.
+
+Every output comes straight from a register, so each output budget holds only the clock-to-output delay
+and the wire.
+The kit's flop has only an inverted output, so the netlist has one inverter between flop and pin.
+The exceptions are the two spare bits of ``intg_out_data``, which are tied low, and ``scan_out``, which the
+chains drive once they are stitched.
+The handshake outputs are worked out a cycle ahead from the next state of their units, which keeps their
+cycle timing.
+The tuple output and stream-out copy the entry that becomes the head into a head register, whose select
+comes from the pointer before the edge, so ``tuple_ready`` and ``intg_out_ready`` reach the head register only
+through its clock gate.
+``intg_wb_ready`` applies the rehome unit's job selection to its next state and to the import framing's
+packet offer of the next cycle, both taken for a cycle in which no job starts, and is low after a cycle that
+starts one.
+The offer counts a first flit that is read from the import FIFO in the same cycle as a whole packet,
+because that FIFO crosses from ``clk_net`` and its words feed only the flit registers.
+So when the first flit of an ATOM packet arrives while the import has its turn, ``intg_wb_ready`` can stay
+low for one cycle in which a writeback could have been taken.
+The paths of record S2's -18.7 ps at 12 ``intg_out_data`` outputs, from the stream-out read pointer through
+the record select, now end at the head register inside the block.

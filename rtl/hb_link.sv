@@ -21,6 +21,7 @@ module hb_link
   input  logic              exp_credit,
 
   output logic              imp_pkt_valid,
+  output logic              imp_pkt_offer_next,
   input  logic              imp_pkt_ready,
   output logic [FLIT_W-1:0] imp_pkt_flit0,
   output logic [FLIT_W-1:0] imp_pkt_flit1,
@@ -99,6 +100,7 @@ module hb_link
     .core_link_reset(core_link_reset),
     .core_reset_seen(core_reset_seen),
     .imp_pkt_valid(imp_pkt_valid),
+    .imp_pkt_offer_next(imp_pkt_offer_next),
     .imp_pkt_ready(imp_pkt_ready),
     .imp_pkt_flit0(imp_pkt_flit0),
     .imp_pkt_flit1(imp_pkt_flit1)

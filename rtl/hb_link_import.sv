@@ -19,6 +19,7 @@ module hb_link_import
   input  logic              core_link_reset,
   input  logic              core_reset_seen,
   output logic              imp_pkt_valid,
+  output logic              imp_pkt_offer_next,
   input  logic              imp_pkt_ready,
   output logic [FLIT_W-1:0] imp_pkt_flit0,
   output logic [FLIT_W-1:0] imp_pkt_flit1
@@ -135,6 +136,25 @@ module hb_link_import
       end
     end
   end
+
+  // Packet offer of the next cycle if the core takes no packet in this one, for the registered
+  // intg_wb_ready. That register is low after any cycle that takes a job, so this leaves the
+  // handshake out. It also leaves out the core reset terms, because the sweep follows a reset.
+  // A first flit that loads now counts as a whole packet: its opcode is still a FIFO word, and
+  // FIFO words feed only the flit registers. At worst intg_wb_ready stays low for one extra cycle.
+  logic consume_held;
+  logic load_first_held;
+  logic first_full_held;
+  logic second_full_held;
+  logic dropping_held;
+
+  assign consume_held = packet_done && (dropping || core_reset_seen);
+  assign load_first_held = flit_available && (!first_full || consume_held);
+  assign first_full_held = !core_link_reset && (load_first_held || (first_full && !consume_held));
+  assign second_full_held = !core_link_reset && (load_second || (second_full && !consume_held));
+  assign dropping_held = !core_link_reset && (load_first_held ? core_reset_seen : (dropping || core_reset_seen));
+  assign imp_pkt_offer_next = first_full_held && (load_first_held || !packet_atom || second_full_held)
+                              && !dropping_held;
 
   // flit registers
   hb_clock_gate u_first_gate (

@@ -49,6 +49,7 @@ module hb_rehome
   input  logic [WORD_W-1:0]   so_data,
 
   input  logic                imp_pkt_valid,
+  input  logic                imp_pkt_offer_next,
   output logic                imp_pkt_ready,
   input  logic [FLIT_W-1:0]   imp_pkt_flit0,
   input  logic [FLIT_W-1:0]   imp_pkt_flit1,
@@ -133,8 +134,6 @@ module hb_rehome
   logic job_load;
 
   assign import_open = !sweeping & ((step_state == STEP_NONE & !step_received) | step_state == STEP_UPDATE);
-  assign intg_wb_ready = (job_state == JOB_IDLE) & !sweeping & !done_due
-                       & !(import_open & imp_pkt_valid & import_turn);
   assign take_writeback = intg_wb_valid & intg_wb_ready;
   assign take_import = (job_state == JOB_IDLE) & !done_due & import_open & imp_pkt_valid
                      & (import_turn | !intg_wb_valid);
@@ -367,32 +366,55 @@ module hb_rehome
                     & (job_state == JOB_IDLE) & !done_owed;
   assign count_step = step_begin;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      step_received <= 1'b0;
-      marker_received <= 1'b0;
-    end else if (step_begin) begin
-      step_received <= 1'b0;
-      marker_received <= 1'b0;
-    end else begin
-      if (import_step & (step_state == STEP_NONE)) begin
-        step_received <= 1'b1;
-      end
-      if (marker_accepted) begin
-        marker_received <= 1'b1;
-      end
-    end
-  end
+  logic              step_received_next;
+  logic              done_owed_next;
+  step_state_t       step_state_next;
+  logic [SLOT_W:0]   records_open_next;
+
+  assign step_received_next = !step_begin & (step_received | (import_step & (step_state == STEP_NONE)));
+  assign done_owed_next = step_begin | (done_owed & !((job_state == JOB_DONE) & exp_pkt_ready));
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      step_received <= 1'b0;
+      marker_received <= 1'b0;
       done_owed <= 1'b0;
-    end else if (step_begin) begin
-      done_owed <= 1'b1;
-    end else if ((job_state == JOB_DONE) & exp_pkt_ready) begin
-      done_owed <= 1'b0;
+    end else begin
+      step_received <= step_received_next;
+      marker_received <= !step_begin & (marker_received | marker_accepted);
+      done_owed <= done_owed_next;
     end
   end
+
+  always_comb begin
+    step_state_next = step_state;
+    case (step_state)
+      STEP_NONE: begin
+        if (step_begin) begin
+          step_state_next = STEP_FENCE;
+        end
+      end
+      STEP_FENCE: begin
+        if (stream_start) begin
+          step_state_next = STEP_STREAM;
+        end
+      end
+      STEP_STREAM: begin
+        if (stream_done) begin
+          step_state_next = STEP_UPDATE;
+        end
+      end
+      default: begin
+        if (step_end) begin
+          step_state_next = STEP_NONE;
+        end
+      end
+    endcase
+  end
+
+  assign records_open_next = count_step ? '0
+                           : step_active ? records_open + (SLOT_W+1)'(record_pushed) - (SLOT_W+1)'(take_writeback)
+                           : records_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -400,103 +422,115 @@ module hb_rehome
       end_seen <= 1'b0;
       records_open <= '0;
     end else begin
-      case (step_state)
-        STEP_NONE: begin
-          if (step_begin) begin
-            step_state <= STEP_FENCE;
-          end
+      step_state <= step_state_next;
+      if (step_state == STEP_UPDATE) begin
+        if (step_end) begin
+          end_seen <= 1'b0;
+        end else if (import_end) begin
+          end_seen <= 1'b1;
         end
-        STEP_FENCE: begin
-          if (stream_start) begin
-            step_state <= STEP_STREAM;
-          end
-        end
-        STEP_STREAM: begin
-          if (stream_done) begin
-            step_state <= STEP_UPDATE;
-          end
-        end
-        default: begin
-          if (import_end) begin
-            end_seen <= 1'b1;
-          end
-          if (step_end) begin
-            step_state <= STEP_NONE;
-            end_seen <= 1'b0;
-          end
-        end
-      endcase
-      if (count_step) begin
-        records_open <= '0;
-      end else if (step_active) begin
-        records_open <= records_open + (SLOT_W+1)'(record_pushed) - (SLOT_W+1)'(take_writeback);
       end
+      records_open <= records_open_next;
     end
   end
 
   // job state machine
+  job_state_t job_state_next;
+  logic       import_turn_next;
+
+  always_comb begin
+    job_state_next = job_state;
+    case (job_state)
+      JOB_IDLE: begin
+        if (done_due) begin
+          job_state_next = JOB_DONE;
+        end else if (job_load) begin
+          job_state_next = JOB_DECODE;
+        end
+      end
+      // a writeback waits while stream-out holds the box test
+      JOB_DECODE: begin
+        if (import_atom | import_delete | (job_writeback & !stream_word_valid)) begin
+          job_state_next = JOB_COMMAND;
+        end else if (cfg_read) begin
+          job_state_next = JOB_EXPORT;
+        end else if (!job_writeback) begin
+          job_state_next = JOB_IDLE;
+        end
+      end
+      JOB_COMMAND: begin
+        if (dir_cmd_ready) begin
+          job_state_next = JOB_RESPONSE;
+        end
+      end
+      JOB_RESPONSE: begin
+        if (dir_rsp_valid) begin
+          if (dir_rsp_found) begin
+            job_state_next = JOB_WRITE;
+          end else if (import_atom & (dir_cmd_op == DIR_LOOKUP)) begin
+            job_state_next = JOB_ALLOCATE;
+          end else begin
+            job_state_next = JOB_IDLE;
+          end
+        end
+      end
+      JOB_ALLOCATE: begin
+        if (candidate_valid) begin
+          job_state_next = JOB_COMMAND;
+        end else if (!has_free) begin
+          job_state_next = JOB_IDLE;
+        end
+      end
+      JOB_WRITE: begin
+        if (write_fire) begin
+          job_state_next = job_leaving ? JOB_EXPORT : JOB_IDLE;
+        end
+      end
+      default: begin
+        if (exp_pkt_ready) begin
+          job_state_next = JOB_IDLE;
+        end
+      end
+    endcase
+  end
+
+  assign import_turn_next = ((job_state == JOB_IDLE) & !done_due & job_load) ? take_writeback : import_turn;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       job_state <= JOB_IDLE;
       dir_cmd_valid <= 1'b0;
       import_turn <= 1'b0;
     end else begin
-      case (job_state)
-        JOB_IDLE: begin
-          if (done_due) begin
-            job_state <= JOB_DONE;
-          end else if (job_load) begin
-            job_state <= JOB_DECODE;
-            import_turn <= take_writeback;
-          end
-        end
-        // a writeback waits while stream-out holds the box test
-        JOB_DECODE: begin
-          if (import_atom | import_delete | (job_writeback & !stream_word_valid)) begin
-            job_state <= JOB_COMMAND;
-            dir_cmd_valid <= 1'b1;
-          end else if (cfg_read) begin
-            job_state <= JOB_EXPORT;
-          end else if (!job_writeback) begin
-            job_state <= JOB_IDLE;
-          end
-        end
-        JOB_COMMAND: begin
-          if (dir_cmd_ready) begin
-            job_state <= JOB_RESPONSE;
-            dir_cmd_valid <= 1'b0;
-          end
-        end
-        JOB_RESPONSE: begin
-          if (dir_rsp_valid) begin
-            if (dir_rsp_found) begin
-              job_state <= JOB_WRITE;
-            end else if (import_atom & (dir_cmd_op == DIR_LOOKUP)) begin
-              job_state <= JOB_ALLOCATE;
-            end else begin
-              job_state <= JOB_IDLE;
-            end
-          end
-        end
-        JOB_ALLOCATE: begin
-          if (candidate_valid) begin
-            job_state <= JOB_COMMAND;
-            dir_cmd_valid <= 1'b1;
-          end else if (!has_free) begin
-            job_state <= JOB_IDLE;
-          end
-        end
-        JOB_WRITE: begin
-          if (write_fire) begin
-            job_state <= job_leaving ? JOB_EXPORT : JOB_IDLE;
-          end
-        end
-        default: begin
-          if (exp_pkt_ready) begin
-            job_state <= JOB_IDLE;
-          end
-        end
-      endcase
+      job_state <= job_state_next;
+      dir_cmd_valid <= job_state_next == JOB_COMMAND;
+      import_turn <= import_turn_next;
+    end
+  end
+
+  // intg_wb_ready register
+  // The port comes straight from a flop, so it is the rule of the job selection applied to the next
+  // state: the job is idle, the sweep is over, no DONE is due and the import does not have its turn.
+  // A job taken in this cycle keeps the job machine busy in the next, so the rule is worked out for a
+  // cycle that takes no job and then masked with job_load. That keeps intg_wb_valid off the record
+  // count and the link's framing, which gives its packet offer for the same case.
+  logic [SLOT_W:0] records_open_held;
+  logic            done_due_held;
+  logic            import_open_next;
+  logic            sweeping_next;
+
+  assign records_open_held = count_step ? '0 : records_open + (SLOT_W+1)'(step_active & record_pushed);
+  assign sweeping_next = sweeping & !(&sweep_row);
+  assign done_due_held = (step_state_next == STEP_UPDATE) & done_owed_next & (records_open_held == '0);
+  assign import_open_next = !sweeping_next & ((step_state_next == STEP_NONE & !step_received_next)
+                                              | step_state_next == STEP_UPDATE);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      intg_wb_ready <= 1'b0;
+    end else begin
+      intg_wb_ready <= !job_load & (job_state_next == JOB_IDLE) & !sweeping_next & !done_due_held
+                     & !(import_open_next & imp_pkt_offer_next & import_turn);
     end
   end
 

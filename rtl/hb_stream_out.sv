@@ -3,7 +3,8 @@
 // returns the position word a fixed time later; hb_rehome reads the velocity bank as the word comes
 // back and tests the word against the home box. Valid words inside the box become records in a
 // four-entry buffer. A read is issued only while the buffer has room for every read in flight, and
-// the last record is held back until the walk has ended so that it can carry the last flag.
+// the last record is held back until the walk has ended so that it can carry the last flag. The
+// offered record is copied into a head register, so the integrator ports come straight from flops.
 module hb_stream_out
   import hb_pkg::*;
 (
@@ -133,12 +134,18 @@ module hb_stream_out
   end
 
   // Only a record with another behind it, or the one left after the walk, is offered.
-  assign intg_out_valid = (count > 3'd1) | ((count == 3'd1) & done);
-  assign pop = intg_out_valid & intg_out_ready;
+  // intg_out_valid and the last flag are that rule on the next state, registered, and the head
+  // register takes the entry that becomes the offered record. A word that comes back at the edge
+  // holds done low in the next cycle through word_valid, so done_next reads the count before the edge.
+  logic [2:0] count_next;
+  logic       done_next;
+  logic       valid_next;
+  logic       last;
 
-  // velocity bit 63 is the free map's, so the record gets 0 there
-  assign intg_out_data = {1'b0, count == 3'd1, entry[read_pointer][ENTRY_W-1 -: HIGH_W], 1'b0,
-                          entry[read_pointer][REC_ID_LSB-2:0]};
+  assign pop = intg_out_valid & intg_out_ready;
+  assign count_next = count + 3'(stage_keep) - 3'(pop);
+  assign done_next = !start & return_count[SLOT_W] & !so_data_valid & !word_valid;
+  assign valid_next = (count_next > 3'd1) | ((count_next == 3'd1) & done_next);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -146,12 +153,41 @@ module hb_stream_out
       read_pointer <= '0;
       count <= '0;
       credits_used <= '0;
+      intg_out_valid <= 1'b0;
+      last <= 1'b0;
     end else begin
       write_pointer <= write_index;
       read_pointer <= read_pointer + 2'(pop);
-      count <= count + 3'(stage_keep) - 3'(pop);
+      count <= count_next;
       credits_used <= credits_used + 3'(issue) - 3'(stage_valid & !stage_keep) - 3'(pop);
+      intg_out_valid <= valid_next;
+      last <= count_next == 3'd1;
     end
   end
+
+  // head register
+  // The select comes from the pointer before the edge, so intg_out_ready reaches the head register
+  // only through the gate enable. An entry is counted a cycle after it was written, so its data is settled when it loads.
+  logic [1:0]         load_pointer;
+  logic               load;
+  logic               head_clk;
+  logic [ENTRY_W-1:0] head;
+
+  assign load_pointer = read_pointer + 2'(intg_out_valid);
+  assign load = valid_next & (pop | !intg_out_valid);
+
+  hb_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= entry[load_pointer];
+  end
+
+  // velocity bit 63 is the free map's, so the record gets 0 there
+  assign intg_out_data = {1'b0, last, head[ENTRY_W-1 -: HIGH_W], 1'b0, head[REC_ID_LSB-2:0]};
 
 endmodule

@@ -1,7 +1,8 @@
 // Tuple output queue. A tuple is stored when the filter takes it from the assembly buffer and
 // marked kept or dropped two cycles later. A term is only issued into a free entry, or into the
 // head entry as it leaves, so the filter never stalls and tuple_ready drives only this control.
-// Three entries cover the three cycles from issue to the first possible transfer.
+// Three entries cover the three cycles from issue to the first possible transfer. The ports come
+// straight from registers: tuple_valid and a copy of the head entry are loaded from the next state.
 module hb_tuple_out
   import hb_pkg::*;
 #(
@@ -40,41 +41,57 @@ module hb_tuple_out
 
   assign head_done = ((head & occupied & resolved) != '0);
   assign head_kept = ((head & kept) != '0);
-
-  // tuple_valid falls as soon as the reset is asserted
-  assign tuple_valid = head_done && head_kept && !reset;
   assign head_release = head_done && (!head_kept || tuple_ready);
 
   // credit check
   assign issue = offer && (((tail & occupied) == '0) || head_release);
   assign issue_tag = tail;
 
+  // next state
+  logic [DEPTH-1:0] occupied_next;
+  logic [DEPTH-1:0] resolved_next;
+  logic [DEPTH-1:0] kept_next;
+  logic [DEPTH-1:0] head_next;
+  logic [DEPTH-1:0] tail_next;
+  logic             head_done_next;
+
+  always_comb begin
+    occupied_next = occupied;
+    resolved_next = resolved;
+    kept_next = kept;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (issue && tail[i]) begin
+        occupied_next[i] = 1'b1;
+        resolved_next[i] = 1'b0;
+      end else if (head_release && head[i]) begin
+        occupied_next[i] = 1'b0;
+      end
+      if (resolve_valid && resolve_tag[i]) begin
+        resolved_next[i] = 1'b1;
+        kept_next[i] = keep;
+      end
+    end
+    head_next = head_release ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
+    tail_next = issue ? {tail[DEPTH-2:0], tail[DEPTH-1]} : tail;
+  end
+
+  assign head_done_next = ((head_next & occupied_next & resolved_next) != '0);
+
+  // tuple_valid is the registered head_done && head_kept of the next state
   always_ff @(posedge clk) begin
     if (reset) begin
       occupied <= '0;
       resolved <= '0;
-      kept <= '0;
       head <= DEPTH'(1);
       tail <= DEPTH'(1);
+      tuple_valid <= 1'b0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (issue && tail[i]) begin
-          occupied[i] <= 1'b1;
-          resolved[i] <= 1'b0;
-        end else if (head_release && head[i]) begin
-          occupied[i] <= 1'b0;
-        end
-        if (resolve_valid && resolve_tag[i]) begin
-          resolved[i] <= 1'b1;
-          kept[i] <= keep;
-        end
-      end
-      if (head_release) begin
-        head <= {head[DEPTH-2:0], head[DEPTH-1]};
-      end
-      if (issue) begin
-        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
-      end
+      occupied <= occupied_next;
+      resolved <= resolved_next;
+      kept <= kept_next;
+      head <= head_next;
+      tail <= tail_next;
+      tuple_valid <= head_done_next && ((head_next & kept_next) != '0);
     end
   end
 
@@ -108,11 +125,34 @@ module hb_tuple_out
     assign entry_data[i] = data;
   end
 
+  // tuple_data register
+  // It loads the entry that becomes the done head. The select is taken from the head before the
+  // edge, so tuple_ready reaches the register only through the gate enable. An entry is resolved two cycles after it was
+  // written, so its data is settled when it loads.
+  logic [DEPTH-1:0]   load_select;
+  logic               load;
+  logic               head_clk;
+  logic [TUPLE_W-1:0] load_data;
+
+  assign load_select = head_done ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
+  assign load = head_done_next && (head_release || !head_done);
+
   always_comb begin
-    tuple_data = '0;
+    load_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      tuple_data = tuple_data | ({TUPLE_W{head[i]}} & entry_data[i]);
+      load_data = load_data | ({TUPLE_W{load_select[i]}} & entry_data[i]);
     end
+  end
+
+  hb_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    tuple_data <= load_data;
   end
 
 endmodule

@@ -78,19 +78,6 @@ module home_buffer #(
   // scan chains are stitched after placement
   assign scan_out = '0;
 
-  // core-side handshakes
-  // The synchronized core reset asserts with the pin, so no port takes or offers a transfer
-  // from the first edge of a core reset, before the registers behind it have cleared.
-  logic front_end_term_ready;
-  logic gather_tuple_valid;
-  logic rehome_intg_out_valid;
-  logic rehome_intg_wb_ready;
-
-  assign term_ready = front_end_term_ready && !core_reset;
-  assign tuple_valid = gather_tuple_valid && !core_reset;
-  assign intg_out_valid = rehome_intg_out_valid && !core_reset;
-  assign intg_wb_ready = rehome_intg_wb_ready && !core_reset;
-
   // configuration
   logic [COORD_W-1:0] box_lo [3];
   logic [COORD_W-1:0] box_size_m1 [3];
@@ -153,6 +140,7 @@ module home_buffer #(
 
   // packets between the link and the rehome unit
   logic              imp_pkt_valid;
+  logic              imp_pkt_offer_next;
   logic              imp_pkt_ready;
   logic [FLIT_W-1:0] imp_pkt_flit0;
   logic [FLIT_W-1:0] imp_pkt_flit1;
@@ -188,7 +176,7 @@ module home_buffer #(
     .clk(clk_core),
     .reset(core_reset),
     .term_valid(term_valid),
-    .term_ready(front_end_term_ready),
+    .term_ready(term_ready),
     .term_data(term_data),
     .accept_enable(accept_enable),
     .marker_accepted(marker_accepted),
@@ -270,7 +258,7 @@ module home_buffer #(
     .so_read_slot(so_read_slot),
     .so_data_valid(so_data_valid),
     .so_data(so_data),
-    .tuple_valid(gather_tuple_valid),
+    .tuple_valid(tuple_valid),
     .tuple_ready(tuple_ready),
     .tuple_data(tuple_data),
     .count_id_fail(count_id_fail),
@@ -290,11 +278,11 @@ module home_buffer #(
     .marker_accepted(marker_accepted),
     .fence_idle(front_end_idle & gather_idle),
     .step_active(step_active),
-    .intg_out_valid(rehome_intg_out_valid),
+    .intg_out_valid(intg_out_valid),
     .intg_out_ready(intg_out_ready),
     .intg_out_data(intg_out_data),
     .intg_wb_valid(intg_wb_valid),
-    .intg_wb_ready(rehome_intg_wb_ready),
+    .intg_wb_ready(intg_wb_ready),
     .intg_wb_data(intg_wb_data),
     .dir_cmd_valid(dir_cmd_valid),
     .dir_cmd_ready(dir_cmd_ready),
@@ -314,6 +302,7 @@ module home_buffer #(
     .so_data_valid(so_data_valid),
     .so_data(so_data),
     .imp_pkt_valid(imp_pkt_valid),
+    .imp_pkt_offer_next(imp_pkt_offer_next),
     .imp_pkt_ready(imp_pkt_ready),
     .imp_pkt_flit0(imp_pkt_flit0),
     .imp_pkt_flit1(imp_pkt_flit1),
@@ -349,6 +338,7 @@ module home_buffer #(
     .exp_data(exp_data),
     .exp_credit(exp_credit),
     .imp_pkt_valid(imp_pkt_valid),
+    .imp_pkt_offer_next(imp_pkt_offer_next),
     .imp_pkt_ready(imp_pkt_ready),
     .imp_pkt_flit0(imp_pkt_flit0),
     .imp_pkt_flit1(imp_pkt_flit1),

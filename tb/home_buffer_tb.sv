@@ -565,15 +565,20 @@ module home_buffer_tb;
   bit last_out_stalled = 1'b0;
   bit [191:0] last_out_data;
   int last_generation = 0;
+  int reset_edges = 0;
+  int void_transfers = 0;
 
+  // The handshake outputs are registers, so they fall at the first edge of a core reset and are low
+  // from the second edge on.
   function automatic void core_output_checks();
     longint since_release = core_edge - core_release_edge;
+    reset_edges = rst_core_n ? 0 : reset_edges + 1;
     if (!powered)
       return;
     if ($isunknown({term_ready, tuple_valid, intg_out_valid, intg_wb_ready}))
       fail($sformatf("control output unknown: term_ready %b tuple_valid %b intg_out_valid %b intg_wb_ready %b",
                      term_ready, tuple_valid, intg_out_valid, intg_wb_ready));
-    if (!rst_core_n) begin
+    if (reset_edges > 1) begin
       if (term_ready || intg_wb_ready)
         fail($sformatf("term_ready %b intg_wb_ready %b while rst_core_n is low", term_ready, intg_wb_ready));
       if (tuple_valid || intg_out_valid)
@@ -826,19 +831,26 @@ module home_buffer_tb;
     core_output_checks();
 
     // transfers at this edge
-    if (term_valid && term_ready) begin
-      accept_term(term_data);
-      term_driving = 1'b0;
-    end
-    if (tuple_valid && rst_core_n)
-      note_presented(tuple_data);
-    if (tuple_valid && tuple_ready)
-      check_tuple(tuple_data);
-    if (intg_out_valid && intg_out_ready)
-      take_record(intg_out_data);
-    if (intg_wb_valid && intg_wb_ready) begin
-      apply_writeback(intg_wb_data);
-      wb_driving = 1'b0;
+    // A transfer at the first edge of a core reset is void: the block drops what it takes there, and
+    // the bench drops what it is given and offers its own term again after the reset.
+    if (rst_core_n) begin
+      if (term_valid && term_ready) begin
+        accept_term(term_data);
+        term_driving = 1'b0;
+      end
+      if (tuple_valid)
+        note_presented(tuple_data);
+      if (tuple_valid && tuple_ready)
+        check_tuple(tuple_data);
+      if (intg_out_valid && intg_out_ready)
+        take_record(intg_out_data);
+      if (intg_wb_valid && intg_wb_ready) begin
+        apply_writeback(intg_wb_data);
+        wb_driving = 1'b0;
+      end
+    end else if (reset_edges == 1 && ((term_valid && term_ready) || (tuple_valid && tuple_ready) ||
+                                      (intg_out_valid && intg_out_ready) || (intg_wb_valid && intg_wb_ready))) begin
+      void_transfers++;
     end
 
     // term input
@@ -2375,7 +2387,7 @@ module home_buffer_tb;
     for (int cycle = 0; cycle < 2000 && !(import_busy && import_flit == 1); cycle++)
       @(posedge clk_core);
     wait_core(4);
-    // The reset falls while term_ready and tuple_valid are high, so both must drop with it.
+    // The reset falls while term_ready and tuple_valid are high, so both must drop at the next edge.
     for (int cycle = 0; cycle < 2000; cycle++) begin
       @(negedge clk_core);
       if (term_ready && tuple_valid)
@@ -2387,6 +2399,7 @@ module home_buffer_tb;
     stop_term_traffic();
     term_queue.delete();
     wait_core(6);
+    note($sformatf("core_reset: %0d void transfers at the first edge of the reset so far", void_transfers));
     import_hold_second = 1'b0;
     // flits keep coming in reset, are discarded whole, and their credits return
     for (int i = 0; i < 12; i++)

@@ -17,8 +17,8 @@ M6 over them, and the monitor's keep-out left of the centre only M5 and above.
 
 The design is not signed off. RTL freeze was declared at commit `a33170c`, with the die that its netlist gave at
 50% utilization frozen in `flow/outline.tcl`: 310.176 x 194.400 um (60,298 um2, 1.596:1). Since the freeze the
-RTL has changed once, for the second review of the plan (design review R20 to R25: halo copy on export, end-of-list
-marker, DONE packet).
+RTL has changed twice: for the second review of the plan (design review R20 to R25: halo copy on export,
+end-of-list marker, DONE packet), and to drive every output straight from a register, which is still to be reviewed.
 
 `make signoff` from a clean clone (run S2: the RTL since the second review, the flow of commit `af50919`) went to
 GDS and through the whole sign-off run and the project's own checks (record S2). Detailed routing reached 0
@@ -36,8 +36,9 @@ Each miss stands in `signoff/pending` with its figure, and a second whole run on
 ended SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open). Since S2 the synthesis builds carry chains as
 Kogge-Stone trees, which took setup at global route from -97.6 to -64.8 ps (record P6, not yet routed in
 detail), placement buffers `test_mode` (run P8), the floorplan check reads routed wires (it stopped on S2's
-database), and the bench catches two of S2's four surviving mutants (record B1). None of these has been
-through a full pass yet.
+database), the bench catches two of S2's four surviving mutants (record B1), and every output comes straight from a
+register, with the handshake outputs falling at the first edge of a core reset ("Home buffer interface",
+section Resets). None of these has been through a full pass yet.
 
 ## Targets and results
 
@@ -70,7 +71,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian pac
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), and 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), against an aim of 20 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), and 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), against an aim of 20 |
 | `make bench` | the twelve testbench runs with Verilator (about 12 s) |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
@@ -81,6 +82,7 @@ The project's own checks cover what sign-off does not measure:
 
 | Script | What it does |
 | --- | --- |
+| `scripts/check_port_registers.py` | every output of the RTL straight from a flop, on Yosys's flat generic netlist (ties allowed) |
 | `scripts/check_cells.py` | SLVT share of the cells (at most 35%) and the cell count of a netlist |
 | `scripts/check_floorplan.tcl` | utilization at the floorplan and on a later database, with the standard-cell figure beside it, keep-out, pin sides, macro orientation, chains and layers |
 | `scripts/check_clock_arrival.tcl` | insertion delay, the port registers against their clock's mean arrival (30 ps), and each SRAM clock 25 to 75 ps ahead of the registers that drive it, one corner a session |
