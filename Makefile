@@ -10,16 +10,37 @@ ROUTE_GATE ?= 1
 OUTLINE ?= $(wildcard flow/outline.tcl)
 export TMPDIR ?= /tmp
 
+# Revisions
+# REVISION=final builds the final revision in its own folder, from the RTL in FINAL_RTL and the base
+# revision's floorplan. The final-* targets below set it.
+REVISION ?= base
+BASE_FLOW_DIR ?= build/flow
+FINAL_FLOW_DIR ?= build/final
+FINAL_RTL := $(FINAL_FLOW_DIR)/rtl
+
+ifeq ($(REVISION),final)
+FLOW_DIR := $(FINAL_FLOW_DIR)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_FLOW_DIR)/design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+$(error $(FINAL_FLOW_DIR)/design.json names no RTL, so run make final-design first)
+endif
+# Floorplan utilization of the stand-in RTL (the base RTL unchanged), to be measured again on the patched RTL
+export UTILIZATION_TARGET := 49.8
+else ifeq ($(REVISION),base)
 # design.json names the RTL; before it does, the package and then the rest of rtl/
 RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
                   rtl/hb_pkg.sv $(filter-out rtl/hb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+else
+$(error REVISION must be base or final, not $(REVISION))
+endif
 
 export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish check early ci signoff selftest model bench FORCE
+.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench FORCE \
+        final-rtl final-bench final-synth final-selftest
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -53,11 +74,31 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(FLOW_DIR)/reports
 	$(call run_stage,yosys -c flow/synth.tcl,synth)
 
+ifeq ($(REVISION),final)
+# The final revision's floorplan is the base's: a start DEF of its die, rows, tracks, pins, keep-out and the
+# places of its macros and taps, with the final netlist read into it. The stage fails unless the result
+# matches the base floorplan.
+$(FLOW_DIR)/start.stamp: $(BASE_FLOW_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/start_def.tcl,)
+
+$(FLOW_DIR)/2_0_start.def: $(FLOW_DIR)/start.stamp
+	$(call run_stage,env BASE_FLOW_DIR=$(BASE_FLOW_DIR) $(OPENROAD) flow/start_def.tcl,start_def)
+
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/2_0_start.def FORCE
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/2_0_start.def flow/floorplan_final.tcl flow/scan_swap.tcl \
+	  scripts/compare_floorplan.tcl $(OR_COMMON),)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(call run_stage,$(OPENROAD) flow/floorplan_final.tcl,floorplan)
+	$(call run_stage,env COMPARE_BASE=$(BASE_FLOW_DIR)/2_1_floorplan.odb COMPARE_FINAL=$@ \
+	  $(OPENROAD) scripts/compare_floorplan.tcl,compare_floorplan)
+else
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(OR_COMMON) $(OUTLINE),$(OUTLINE))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
+endif
 
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(OR_COMMON),)
@@ -73,7 +114,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl constraints/func.sdc $(OR_COMMON),)
+	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl flow/clock_balance.tcl flow/scan_restitch.tcl constraints/func.sdc $(OR_COMMON),)
 
 # The tree, setup repair at the slow corner alone, and hold repair at both corners, a session each
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
@@ -92,6 +133,116 @@ $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_route.odb FORCE
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,finish)
+
+# Hand-off views
+# Built from the finished layout in FLOW_DIR, which they do not rebuild, so that the same rules serve the
+# final revision (FLOW_DIR=build/final TOP=home_buffer_final). The Liberty and SPEF come from one session a
+# corner and the SDC from one a mode. The timing model's SDC is the functional one without set_driving_cell,
+# whose driver write_timing_model would count into every arc.
+TOP ?= home_buffer
+VIEWS_DIR ?= $(FLOW_DIR)/views
+export TOP VIEWS_DIR
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+
+views: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)/work
+	$(call run_stage,sta -no_init -no_splash -exit scripts/check_views.tcl,views_check)
+	@if env CHECK_FAST_LIB=$(VIEWS_DIR)/$(TOP)_slow.lib sta -no_init -no_splash -exit scripts/check_views.tcl \
+	    > $(VIEWS_DIR)/work/check_tamper.log 2>&1 || \
+	    ! grep -q "^FAIL .* fast clock-to-output" $(VIEWS_DIR)/work/check_tamper.log; then \
+	  echo "views: check_views.tcl passed the slow model standing in for the fast one"; exit 1; fi
+	@echo "views: check_views.tcl failed the slow model standing in for the fast one, as it must"
+
+$(VIEWS_DIR)/layout.stamp: FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.v,$(TOP))
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/layout.stamp
+	cp $(FLOW_DIR)/6_final.gds $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/layout.stamp
+	cp $(FLOW_DIR)/6_final.lef $@
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/layout.stamp
+	cp $(FLOW_DIR)/6_final.v $@
+
+$(VIEWS_DIR)/timing.stamp: FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc,$(TOP))
+
+$(VIEWS_DIR)/work/func_model.sdc: $(VIEWS_DIR)/timing.stamp
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/func.sdc > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/work/func_model.sdc
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call run_stage,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call run_stage,env VIEW_MODE=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+# Floorplan picture and cell counts by unit
+# Both read a finished run in FLOW_DIR and rebuild nothing of it. RUN names the run in their titles.
+RUN ?= $(FLOW_DIR)
+PICTURE_DB ?= $(FLOW_DIR)/6_final.odb
+PICTURE_TITLE ?= $(RUN), $(notdir $(PICTURE_DB))
+
+picture: $(FLOW_DIR)/floorplan.png
+
+$(FLOW_DIR)/picture.stamp: FORCE
+	$(call stamp,$(PICTURE_DB) scripts/floorplan_dump.tcl scripts/floorplan_picture.py,$(PICTURE_TITLE))
+
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/picture.stamp
+	env PICTURE_DB=$(PICTURE_DB) PICTURE_DATA=$(FLOW_DIR)/floorplan.txt $(OPENROAD) scripts/floorplan_dump.tcl
+	$$PYTHON_EXE scripts/floorplan_picture.py $(FLOW_DIR)/floorplan.txt $@ --title "$(PICTURE_TITLE)"
+
+sizes: $(FLOW_DIR)/reports/unit_sizes.txt
+	@cat $<
+
+$(FLOW_DIR)/sizes.stamp: FORCE
+	$(call stamp,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.v scripts/unit_sizes.py rtl/home_buffer.sv,$(RUN))
+
+$(FLOW_DIR)/reports/unit_sizes.txt: $(FLOW_DIR)/sizes.stamp
+	@mkdir -p $(@D)
+	python3 scripts/unit_sizes.py --run "$(RUN)" $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/6_final.v > $@
+
+# Final revision
+# final-synth to final-finish run the base's stages in FINAL_FLOW_DIR with REVISION=final, after bringing the
+# base floorplan and the final RTL up to date.
+FINAL_STAGES := synth floorplan pdn place cts route finish
+.PHONY: final-rtl final-design $(addprefix final-,$(FINAL_STAGES)) compare compare-selftest
+
+$(addprefix final-,$(FINAL_STAGES)): final-%: final-design
+	$(if $(filter-out synth,$*),$(MAKE) floorplan)
+	$(MAKE) $* REVISION=final
+
+# The final revision's design.json is the base's with the files of FINAL_RTL, the package first.
+final-design: final-rtl
+	python3 -c 'import glob, json, sys; folder, out = sys.argv[1:3]; \
+	  design = json.load(open("design.json")); package = folder + "/hb_pkg.sv"; \
+	  design["files"] = [package] + sorted(set(glob.glob(folder + "/*.sv")) - {package}); \
+	  json.dump(design, open(out + ".new", "w"), indent=2)' $(FINAL_RTL) $(FINAL_FLOW_DIR)/design.json
+	@if cmp -s $(FINAL_FLOW_DIR)/design.json.new $(FINAL_FLOW_DIR)/design.json; then rm $(FINAL_FLOW_DIR)/design.json.new; \
+	else mv $(FINAL_FLOW_DIR)/design.json.new $(FINAL_FLOW_DIR)/design.json; fi
+
+# Die, core, pins, macros, taps, keep-out and supply grid of the two revisions' placed databases
+COMPARE_BASE ?= $(BASE_FLOW_DIR)/3_place.odb
+COMPARE_FINAL ?= $(FINAL_FLOW_DIR)/3_place.odb
+compare:
+	COMPARE_BASE=$(COMPARE_BASE) COMPARE_FINAL=$(COMPARE_FINAL) $(OPENROAD) scripts/compare_floorplan.tcl
+
+# The comparison must fail on a copy of the final database with one macro moved by a macro grid step, and
+# name that macro and nothing else.
+compare-selftest:
+	@mkdir -p $(OWN_CHECKS)
+	MOVE_DB=$(COMPARE_FINAL) MOVE_OUT=$(OWN_CHECKS)/moved_macro.odb $(OPENROAD) tests/cases/move_macro.tcl \
+	  > $(OWN_CHECKS)/moved_macro.log 2>&1
+	COMPARE_BASE=$(COMPARE_BASE) COMPARE_FINAL=$(OWN_CHECKS)/moved_macro.odb $(OPENROAD) scripts/compare_floorplan.tcl \
+	  > $(OWN_CHECKS)/compare_tamper.log 2>&1; \
+	status=$$?; macro=$$(sed -n 's/^moved: \(.*\) by .*/\1/p' $(OWN_CHECKS)/moved_macro.log); \
+	if [ $$status -ne 1 ] || [ -z "$$macro" ] || [ "$$(grep -c '^FAIL' $(OWN_CHECKS)/compare_tamper.log)" -ne 1 ] || \
+	   ! grep -qF "FAIL macro $$macro:" $(OWN_CHECKS)/compare_tamper.log; then \
+	  echo "compare-selftest: compare_floorplan missed the moved macro (status $$status)"; exit 1; fi; \
+	echo "compare-selftest: compare_floorplan caught $$macro moved, and nothing else"
 
 # Floorplan targets on the placed database
 check: $(FLOW_DIR)/3_place.odb
@@ -175,5 +326,36 @@ model:
 
 bench:
 	tb/run.sh
+
+# Final revision
+# eco/home_buffer_final.patch applies to fresh copies of rtl/ and tb/ in build/final with no fuzz, so a patch that
+# no longer fits the base stops here. The copies keep the module name home_buffer, which the flow scripts,
+# design.json and the bench use, and build/final is the final revision's own folder.
+FINAL_DIR := $(FINAL_FLOW_DIR)
+
+final-rtl:
+	rm -rf $(FINAL_DIR)/rtl $(FINAL_DIR)/tb
+	mkdir -p $(FINAL_DIR)
+	cp -r rtl tb $(FINAL_DIR)/
+	patch -d $(FINAL_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/home_buffer_final.patch
+
+# Every run of the testbench on the final revision, then the gather unit alone with a write queue that the
+# bench fills, since the whole block never queues a second write and so never forwards
+final-bench: final-rtl
+	TB_RTL=$(FINAL_DIR)/rtl TB_BENCH=$(FINAL_DIR)/tb TB_BUILD=$(FINAL_DIR)/bench tb/run.sh
+	eco/forward.sh $(FINAL_DIR)/rtl $(FINAL_DIR)/forward
+
+# The forward testbench must fail on the base revision, which stalls, and on each bad copy of the final one in
+# tests/cases. Exit 1 is a failed check, and a build failure (exit 2) does not count.
+final-selftest: final-rtl
+	@eco/forward.sh rtl $(FINAL_DIR)/selftest/base; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "final-selftest: forward did not fail a check on the base revision (exit $$status)"; exit 1; fi
+	@for mutant in tests/cases/forward_*.patch; do \
+	  name=$$(basename $$mutant .patch); copy=$(FINAL_DIR)/selftest/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(FINAL_DIR)/rtl $$copy/; \
+	  patch -d $$copy -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$mutant > /dev/null || exit 1; \
+	  eco/forward.sh $$copy/rtl $$copy/run; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "final-selftest: forward did not fail a check on $$name (exit $$status)"; exit 1; fi; \
+	done; echo "final-selftest: forward failed on the base revision and on every bad copy"
 
 FORCE:
