@@ -39,7 +39,7 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench FORCE \
+.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench formal FORCE \
         final-rtl final-bench final-synth final-selftest
 all: place
 
@@ -253,12 +253,13 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/home_buffer.toml --early $<
 
 # Continuous integration
-# The specification's function checks with coverage (from RTL freeze on), the port registers of the RTL, then
-# the flow through placement with its floorplan check, the Vt mix and size of the synthesized netlist, and
+# The specification's function checks with coverage (from RTL freeze on), the port registers of the RTL, the
+# proof of intg_wb_ready, then the flow through placement with its floorplan check, the Vt mix and size of the synthesized netlist, and
 # sign-off's early check of constraints and taps.
 ci:
 	signoff run signoff/home_buffer.toml --only lock,design,bench,coverage,mutants
 	python3 scripts/check_port_registers.py
+	$(MAKE) formal
 	$(MAKE) place
 	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
 	$(MAKE) early
@@ -326,6 +327,24 @@ model:
 
 bench:
 	tb/run.sh
+
+# The registered intg_wb_ready, proved by k-induction to be high only where the rule on the present state that
+# it replaced holds. The same proof must then fail on the copy that tests/cases/wb_ready_turn.patch makes.
+FORMAL_DIR := build/formal
+formal:
+	rm -rf $(FORMAL_DIR)
+	mkdir -p $(FORMAL_DIR)/bad_turn
+	cp -r rtl $(FORMAL_DIR)/bad_turn/
+	patch -d $(FORMAL_DIR)/bad_turn -p1 --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/wb_ready_turn.patch
+	cd formal && sby -f -d ../$(FORMAL_DIR)/proof wb_ready.sby proof > ../$(FORMAL_DIR)/proof.log 2>&1; \
+	status=$$?; grep -E 'summary|DONE' ../$(FORMAL_DIR)/proof.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' ../$(FORMAL_DIR)/proof.log; then \
+	  echo "formal: intg_wb_ready not proved (status $$status), see $(FORMAL_DIR)/proof.log"; exit 1; fi
+	cd formal && sby -f -d ../$(FORMAL_DIR)/bad_turn/run wb_ready.sby bad_turn > ../$(FORMAL_DIR)/bad_turn.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 4 ] || ! grep -q 'failed assertion .* at wb_ready_formal.sv' ../$(FORMAL_DIR)/bad_turn.log; then \
+	  echo "formal: the proof did not fail on tests/cases/wb_ready_turn.patch (status $$status)"; exit 1; fi; \
+	echo "formal: the proof failed on tests/cases/wb_ready_turn.patch, as it must"
 
 # Final revision
 # eco/home_buffer_final.patch applies to fresh copies of rtl/ and tb/ in build/final with no fuzz, so a patch that

@@ -22,8 +22,8 @@ rst_net_n  south    Network reset, active low, handled like ``rst_core_n`` on ``
 
 A transfer is a cycle in which valid and ready are both high at the rising clock edge.
 Valid must stay high and the data stable until the transfer, and valid must not wait for ready.
-Every output of the streams and links comes straight from a register, except two spare bits of
-``intg_out_data`` that are tied low.
+Every output of the streams and links comes straight from a register, ``exp_valid``, ``exp_data`` and
+``imp_credit`` included, except two spare bits of ``intg_out_data`` that are tied low.
 
 Term input
 ----------
@@ -282,15 +282,23 @@ A core reset alone (``rst_core_n`` low, ``rst_net_n`` high):
   (a received STEP and a received marker included), and frees every slot.
   After release, a 256-cycle sweep clears every position and directory word,
   and ``term_ready`` and ``intg_wb_ready`` stay low until it ends.
-- lowers ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` at the first ``clk_core``
-  edge after the assertion. At that edge they still show their values from before the reset, so a transfer
-  can happen there, and such a transfer is void. The block drops a term or writeback that it takes at that edge,
-  and the user must drop a tuple or record that it takes there. The four outputs are low after that edge.
+- lowers ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` at the void edge, the first
+  ``clk_core`` edge at which the block samples the asserted reset. At that edge they still show their values
+  from before the reset, so a transfer can happen there, and such a transfer is void. The block drops a term or
+  writeback that it takes at that edge, and the user must drop a tuple or record that it takes there.
+  An end-of-list marker taken at that edge is lost like any term or marker accepted before the reset.
+  The four outputs are low after that edge.
 - keeps the links framed. The import side keeps accepting flits, discards them in whole packets and
   returns a credit for each. A packet that was partly received when the reset was asserted is discarded whole,
   and so is a packet whose discard has started when the reset ends. The first whole packet after that is processed
   once the sweep has ended.
 - lets the export side finish a packet that it has started, and then send nothing until the core leaves reset.
+
+A user knows the void edge only if it sees the reset at the same edge as the block.
+Every block that exchanges transfers with the core ports must therefore share ``rst_core_n`` with the home
+buffer and sample it with the same timing, for example by asserting it from a ``clk_core`` register, within the
+375 ps from the clock edge to the pin that the block's constraints allow.
+Where one side sees the reset an edge later than the other, a transfer can be void on one side only.
 
 A network reset alone (``rst_net_n`` low, ``rst_core_n`` high):
 

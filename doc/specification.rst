@@ -634,11 +634,19 @@ The first new flit is written at least three ``clk_net`` edges after the reset a
 so this holds as long as the ``clk_core`` period is less than 1.5 times the ``clk_net`` period
 (1.2 ns at the 0.8 ns network clock).
 
-The synchronized core reset asserts with the pin, but it reaches ``term_ready``, ``tuple_valid``,
-``intg_out_valid`` and ``intg_wb_ready`` only through their registers, because every output comes straight
-from a register (see Port budgets).
-They fall at the first edge of a core reset, and a transfer at that edge is void.
-A port register with an asynchronous clear would lower them at the assertion, but the kit's scan flop has none.
+The synchronized core reset asserts with the pin, and like every reset behind a synchronizer it acts at the
+next ``clk_core`` edge.
+No output is gated by it.
+``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` are registers (see Port budgets),
+so they keep their values up to the first edge at which the block samples the asserted reset, and fall at
+that edge.
+We call it the void edge.
+A transfer at the void edge is void, because the registers that would take a term or writeback clear at the
+same edge, and the state that a tuple or record came from is cleared with them.
+The block drops the term or writeback, and the user must drop the tuple or record ("Home buffer interface",
+section Resets).
+A port register with an asynchronous clear would lower the outputs at the assertion, but the kit's scan flop has
+none.
 
 A core reset also clears the valid bits of the directory and position words and the in-use bits of the
 velocity words.
@@ -659,8 +667,8 @@ Chains 0 to 7 run on ``clk_core`` and chain 8 on ``clk_net``, so no chain crosse
 and no chain ends on a synchronizer stage.
 In scan shift both clocks run at 10 ns (100 MHz).
 
-Clock gates sit behind ``hb_clock_gate`` on the storage of the assembly entries, the tuple output, the write
-queue, the rehome job register, the stream-out buffer and the FIFOs.
+Clock gates sit behind ``hb_clock_gate`` on the storage of the assembly entries, the tuple output and its head
+register, the write queue, the rehome job register, the stream-out buffer and its head register, and the FIFOs.
 The gate's test enable is driven from ``scan_en``, so every gated flop shifts.
 ``test_mode`` makes each reset synchronizer pass its reset pin straight through,
 so that the tester controls the reset of every flop.
@@ -1016,6 +1024,12 @@ through its clock gate.
 ``intg_wb_ready`` applies the rehome unit's job selection to its next state and to the import framing's
 packet offer of the next cycle, both taken for a cycle in which no job starts, and is low after a cycle that
 starts one.
+For such a cycle the next job state, sweep, DONE and import window are exact, and the offer is high whenever
+``imp_pkt_valid`` will be, so the register is high only where the old rule on the present state holds.
+A writeback and an import packet therefore never start together, and a writeback is never taken in a cycle
+that turns to DONE.
+A k-induction proof of the rehome unit with the import framing, all other inputs free, shows this
+(``make formal``), and the testbench checks it in every run.
 The offer counts a first flit that is read from the import FIFO in the same cycle as a whole packet,
 because that FIFO crosses from ``clk_net`` and its words feed only the flit registers.
 So when the first flit of an ATOM packet arrives while the import has its turn, ``intg_wb_ready`` can stay

@@ -568,6 +568,13 @@ module home_buffer_tb;
   int reset_edges = 0;
   int void_transfers = 0;
 
+  // transfers at the first edge of a core reset, by port, and what they carried
+  int void_terms = 0;
+  int void_tuples = 0;
+  int void_records = 0;
+  int void_writebacks = 0;
+  bit void_term_ids [int];
+
   // The handshake outputs are registers, so they fall at the first edge of a core reset and are low
   // from the second edge on.
   function automatic void core_output_checks();
@@ -669,6 +676,10 @@ module home_buffer_tb;
     bit [95:0] centre;
     bit kept = 1'b0;
     int latency;
+    if (void_term_ids.exists(term_id)) begin
+      fail($sformatf("tuple of term %0d, which was taken at the first edge of a core reset", term_id));
+      return;
+    end
     if (!terms.exists(term_id)) begin
       fail($sformatf("tuple with term_id %0d, which was never accepted", term_id));
       return;
@@ -832,7 +843,9 @@ module home_buffer_tb;
 
     // transfers at this edge
     // A transfer at the first edge of a core reset is void: the block drops what it takes there, and
-    // the bench drops what it is given and offers its own term again after the reset.
+    // the bench drops what it is given. The bench shares the reset, so it also drops its own term and
+    // writeback there and offers nothing until the reset ends. A writeback offered again after the
+    // reset would name an atom that the new step never streamed.
     if (rst_core_n) begin
       if (term_valid && term_ready) begin
         accept_term(term_data);
@@ -848,14 +861,30 @@ module home_buffer_tb;
         apply_writeback(intg_wb_data);
         wb_driving = 1'b0;
       end
-    end else if (reset_edges == 1 && ((term_valid && term_ready) || (tuple_valid && tuple_ready) ||
-                                      (intg_out_valid && intg_out_ready) || (intg_wb_valid && intg_wb_ready))) begin
-      void_transfers++;
+    end else begin
+      if (reset_edges == 1 && powered) begin
+        if (term_valid && term_ready) begin
+          void_terms++;
+          if (term_data[TERM_COUNT_LSB +: 2] != 2'b00)
+            void_term_ids[int'(term_data[TERM_TID_LSB +: TERM_ID_W])] = 1'b1;
+        end
+        if (tuple_valid && tuple_ready)
+          void_tuples++;
+        if (intg_out_valid && intg_out_ready)
+          void_records++;
+        if (intg_wb_valid && intg_wb_ready)
+          void_writebacks++;
+        if ((term_valid && term_ready) || (tuple_valid && tuple_ready) || (intg_out_valid && intg_out_ready) ||
+            (intg_wb_valid && intg_wb_ready))
+          void_transfers++;
+      end
+      term_driving = 1'b0;
+      wb_driving = 1'b0;
     end
 
     // term input
     if (!term_driving) begin
-      if (term_queue.size() > 0 && chance(term_valid_percent)) begin
+      if (rst_core_n && term_queue.size() > 0 && chance(term_valid_percent)) begin
         term_valid <= 1'b1;
         term_data <= term_queue.pop_front();
         term_driving = 1'b1;
@@ -866,7 +895,8 @@ module home_buffer_tb;
 
     // writebacks
     if (!wb_driving) begin
-      if (wb_queue.size() > 0 && !wb_hold && wb_queue[0].due <= core_edge && chance(wb_valid_percent)) begin
+      if (rst_core_n && wb_queue.size() > 0 && !wb_hold && wb_queue[0].due <= core_edge &&
+          chance(wb_valid_percent)) begin
         writeback_t wb;
         wb = wb_queue.pop_front();
         intg_wb_valid <= 1'b1;
@@ -988,6 +1018,99 @@ module home_buffer_tb;
       fail("write queue watch saw no push");
 `else
     $display("WRITE_QUEUE not watched");
+`endif
+  endfunction
+
+  // ------------------------------------------------------------------
+  // port registers against the rules that they replaced
+  // ------------------------------------------------------------------
+
+  // Each handshake output is loaded from its unit's next state, so outside a core reset it must equal the
+  // old rule on the present state, and each head register must equal the entry that it copies. The rules
+  // of intg_wb_ready and the job selection are one-sided: the register may stay low where the rule allows a
+  // writeback, but never the other way round, so that a writeback and an import never load together.
+  // While the sweep runs the rehome unit starts no job, which also shows that a writeback taken at the
+  // first edge of a core reset writes nothing. Like the write queue watch this looks inside the block, so
+  // only tb/run.sh defines PORT_RULE_WATCH.
+  localparam logic [2:0] JOB_IDLE = 3'd0;
+
+  longint port_rule_cycles = 0;
+  longint wb_ready_held_low = 0;
+  longint stream_keeps = 0;
+  bit keep_after_walk = 1'b0;
+
+`ifdef PORT_RULE_WATCH
+  always @(posedge clk_core) begin
+    logic wb_rule;
+    logic out_rule;
+    logic tuple_rule;
+    logic [455:0] head_tuple;
+    logic [2:0] out_count;
+    logic [1:0] out_pointer;
+    if (powered && !dut.core_reset) begin
+      port_rule_cycles++;
+
+      // intg_wb_ready and the job selection
+      wb_rule = dut.u_rehome.job_state == JOB_IDLE && !dut.u_rehome.sweeping && !dut.u_rehome.done_due
+                && !(dut.u_rehome.import_open && dut.u_rehome.imp_pkt_valid && dut.u_rehome.import_turn);
+      if (intg_wb_ready && !wb_rule)
+        fail($sformatf("intg_wb_ready high against its rule: job_state %0d sweeping %b done_due %b import_open %b imp_pkt_valid %b import_turn %b",
+                       dut.u_rehome.job_state, dut.u_rehome.sweeping, dut.u_rehome.done_due,
+                       dut.u_rehome.import_open, dut.u_rehome.imp_pkt_valid, dut.u_rehome.import_turn));
+      if (wb_rule && !intg_wb_ready)
+        wb_ready_held_low++;
+      if (dut.u_rehome.take_writeback && dut.u_rehome.take_import)
+        fail("a writeback and an import packet taken as jobs in one cycle");
+
+      // stream-out: valid, last flag and head register
+      out_count = dut.u_rehome.u_stream_out.count;
+      out_pointer = dut.u_rehome.u_stream_out.read_pointer;
+      out_rule = out_count > 3'd1 || (out_count == 3'd1 && dut.u_rehome.u_stream_out.done);
+      if (intg_out_valid != out_rule)
+        fail($sformatf("intg_out_valid %b against its rule %b: count %0d done %b", intg_out_valid, out_rule,
+                       out_count, dut.u_rehome.u_stream_out.done));
+      if (intg_out_valid && dut.u_rehome.u_stream_out.head != dut.u_rehome.u_stream_out.entry[out_pointer])
+        fail($sformatf("stream-out head register differs from entry %0d: %h against %h", out_pointer,
+                       dut.u_rehome.u_stream_out.head, dut.u_rehome.u_stream_out.entry[out_pointer]));
+      if (intg_out_valid && dut.u_rehome.u_stream_out.last != (out_count == 3'd1))
+        fail($sformatf("stream-out last flag %b with %0d records held", dut.u_rehome.u_stream_out.last, out_count));
+
+      // tuple output: valid and head register
+      tuple_rule = dut.u_gather.u_tuple_out.head_done && dut.u_gather.u_tuple_out.head_kept;
+      head_tuple = '0;
+      for (int i = 0; i < 3; i++)
+        if (dut.u_gather.u_tuple_out.head[i])
+          head_tuple |= dut.u_gather.u_tuple_out.entry_data[i];
+      if (tuple_valid != tuple_rule)
+        fail($sformatf("tuple_valid %b against its rule %b: head %b occupied %b resolved %b kept %b", tuple_valid,
+                       tuple_rule, dut.u_gather.u_tuple_out.head, dut.u_gather.u_tuple_out.occupied,
+                       dut.u_gather.u_tuple_out.resolved, dut.u_gather.u_tuple_out.kept));
+      if (tuple_valid && tuple_data != head_tuple)
+        fail($sformatf("tuple_data differs from the head entry (head %b)", dut.u_gather.u_tuple_out.head));
+    end
+
+    // whether the newest record kept by stream-out came from the walk's last word
+    if (powered && !dut.core_reset && dut.u_rehome.u_stream_out.stage_keep) begin
+      stream_keeps++;
+      keep_after_walk = dut.u_rehome.u_stream_out.return_count[SLOT_W] && !dut.u_rehome.u_stream_out.word_valid;
+    end
+
+    // no job during the sweep
+    if (powered && dut.u_rehome.sweeping &&
+        (dut.u_rehome.job_state != JOB_IDLE || dut.u_rehome.job_load || dut.u_rehome.wq_valid != '0))
+      fail($sformatf("rehome job during the reset sweep: job_state %0d job_load %b wq_valid %b",
+                     dut.u_rehome.job_state, dut.u_rehome.job_load, dut.u_rehome.wq_valid));
+  end
+`endif
+
+  // One line for scripts. A run that checked no cycle has checked nothing and fails.
+  function automatic void port_rule_report();
+`ifdef PORT_RULE_WATCH
+    $display("PORT_RULES cycles %0d wb_ready_held_low %0d", port_rule_cycles, wb_ready_held_low);
+    if (port_rule_cycles == 0)
+      fail("port rule watch checked no cycle");
+`else
+    $display("PORT_RULES not watched");
 `endif
   endfunction
 
@@ -1490,8 +1613,6 @@ module home_buffer_tb;
     reset_model();
     terms.delete();
     wb_queue.delete();
-    wb_driving = 1'b0;
-    intg_wb_valid = 1'b0;
     foreach (reads[i])
       reads[i].lossy = 1'b1;
     foreach (expected_exports[id])
@@ -1845,6 +1966,7 @@ module home_buffer_tb;
     if (test_name != "review")
       check_run_end();
     write_queue_report();
+    port_rule_report();
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2498,19 +2620,22 @@ module home_buffer_tb;
     for (int cycle = 0; cycle < 2000 && !(import_busy && import_flit == 1); cycle++)
       @(posedge clk_core);
     wait_core(4);
-    // The reset falls while term_ready and tuple_valid are high, so both must drop at the next edge.
+    // The reset falls before an edge that transfers a term and a tuple, which makes both void. The two
+    // outputs must drop at that edge.
     for (int cycle = 0; cycle < 2000; cycle++) begin
       @(negedge clk_core);
-      if (term_ready && tuple_valid)
+      if (term_valid && term_ready && tuple_valid && tuple_ready)
         break;
     end
-    if (!(term_ready && tuple_valid))
-      note("core_reset: no cycle with term_ready and tuple_valid both high before the reset");
+    if (!(term_valid && term_ready && tuple_valid && tuple_ready))
+      fail("core_reset: no edge that transfers a term and a tuple before the first reset");
     assert_core_reset(1'b1);
     stop_term_traffic();
     term_queue.delete();
     wait_core(6);
-    note($sformatf("core_reset: %0d void transfers at the first edge of the reset so far", void_transfers));
+    if (void_terms == 0 || void_tuples == 0)
+      fail($sformatf("core_reset: %0d terms and %0d tuples transferred at the first edge of the reset, expected one each",
+                     void_terms, void_tuples));
     import_hold_second = 1'b0;
     // flits keep coming in reset, are discarded whole, and their credits return
     for (int i = 0; i < 12; i++)
@@ -2534,8 +2659,22 @@ module home_buffer_tb;
     wait_core(8);
     send_atom(first_arrival + 1, 8'd6, random_velocity(), random_position(boxes[0], 100));
     wait_term_ready_after_sweep();
-    wait_terms_taken();
+    drain_tuples();
     barrier();
+    // The void term leaves no trace: every count belongs to the term accepted after the reset.
+    begin
+      bit [31:0] accepted;
+      bit [31:0] sent;
+      bit [31:0] filtered;
+      bit [31:0] failed;
+      read_reg(REG_TERMS_ACCEPTED, accepted);
+      read_reg(REG_TUPLES_SENT, sent);
+      read_reg(REG_TERMS_FILTERED, filtered);
+      read_reg(REG_TERMS_FAILED, failed);
+      if (accepted != 32'(m_terms_accepted) || sent != 32'(m_tuples_sent) || sent + filtered + failed != accepted)
+        fail($sformatf("core_reset: after a void term, terms_accepted %0d, tuples_sent %0d, terms_filtered %0d and terms_failed %0d, with %0d terms accepted since the reset",
+                       accepted, sent, filtered, failed, m_terms_accepted));
+    end
     ids[0] = 22'(first_arrival);
     ids[1] = 22'(first_arrival + 1);
     send_term(ids, 2, 8'd1);
@@ -2622,6 +2761,44 @@ module home_buffer_tb;
     drain_tuples();
     run_step(2, 1, 1, 1'b0);
 
+    // reset in the middle of stream-out, before an edge that transfers a record and a writeback
+    out_ready_percent = 100;
+    wb_valid_percent = 100;
+    wb_delay_max = 0;
+    export_percent = 0;
+    term_queue.push_back(marker_word());
+    send_step();
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      @(negedge clk_core);
+      if (intg_out_valid && intg_out_ready && intg_wb_valid && intg_wb_ready)
+        break;
+    end
+    if (!(intg_out_valid && intg_out_ready && intg_wb_valid && intg_wb_ready))
+      fail("core_reset: no edge that transfers a record and a writeback during stream-out");
+    assert_core_reset(1'b1);
+    wait_core(6);
+    if (void_records == 0 || void_writebacks == 0)
+      fail($sformatf("core_reset: %0d records and %0d writebacks transferred at the first edge of the reset, expected one each",
+                     void_records, void_writebacks));
+    wait_core(20);
+    release_core_reset();
+    wait_term_ready_after_sweep();
+    barrier();
+    // the bench must not offer the void writeback again
+    if (intg_wb_valid || wb_queue.size() > 0)
+      fail("core_reset: the integrator offers a writeback after a reset in stream-out");
+    expect_reg(REG_ATOMS_RESIDENT, 0, "atoms_resident after a reset in stream-out");
+    expect_reg(REG_STEPS, 0, "steps after a reset in stream-out");
+    wb_delay_max = 8;
+    export_percent = 5;
+    pool.delete();
+    set_box(box);
+    load_atoms(32, 350, 1, box, 90);
+    barrier();
+    pool_terms(50, 2, 4, 20);
+    drain_tuples();
+    run_step(2, 1, 1, 1'b0);
+
     // a core reset in test mode, where the pins drive the resets without the synchronizers,
     // with terms in flight and answers waiting in the export FIFO for credits
     refresh_pool();
@@ -2670,6 +2847,8 @@ module home_buffer_tb;
     load_atoms(32, 400, 1, box, 90);
     barrier();
     pool_terms(100, 2, 4, 20);
+    note($sformatf("core_reset: void transfers of %0d terms, %0d tuples, %0d records and %0d writebacks at %0d reset edges",
+                   void_terms, void_tuples, void_records, void_writebacks, void_transfers));
   endtask
 
   // ------------------------------------------------------------------
@@ -3846,11 +4025,51 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // review run: the eight review cases in one simulation
+  // a step whose one home atom sits in the last slot
   // ------------------------------------------------------------------
 
-  string review_parts [8] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                              "net_reset_pointers", "slot_choice", "queue_rate"};
+  // Arrivals take free slots in slot order, and the free-slot search never goes back to a row that it has
+  // left, so arrivals with their deletes 64 behind walk the search to the last row with at most 65 atoms
+  // resident. Slots 2040 to 2046 then hold halo atoms and slot 2047 the one home atom. Its word is the last
+  // of the stream-out walk, so its record is counted in the same edge at which the walk ends and is offered
+  // from the head register with the last flag.
+  task automatic test_last_slot();
+    box_t box = make_box(32'h4000_0000, 32'h4000_0000, 32'h4000_0000, 32'h00FF_FFFF);
+    int first = 70000;
+    longint keeps_before;
+    start_run();
+    set_box(box);
+    import_gap_percent = 0;
+    credit_delay_max = 0;
+    for (int i = 0; i < SLOTS; i++) begin
+      send_atom(first + i, 8'd5, random_velocity(), random_position(box, i == SLOTS - 1 ? 100 : 0));
+      if (i >= 64)
+        send_delete(first + i - 64);
+    end
+    for (int i = SLOTS - 64; i < SLOTS - 8; i++)
+      send_delete(first + i);
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 8, "last_slot: atoms_resident with the last row filled");
+    expect_reg(REG_ARRIVALS_DROPPED, 0, "last_slot: arrivals_dropped");
+
+    out_ready_percent = 100;
+    keeps_before = stream_keeps;
+    run_step(0, 0, 0, 1'b0);
+    if (stream_total != 1 || stream_seen != 1)
+      fail($sformatf("last_slot: %0d of %0d records streamed, expected one", stream_seen, stream_total));
+`ifdef PORT_RULE_WATCH
+    if (stream_keeps - keeps_before != 1 || !keep_after_walk)
+      fail($sformatf("last_slot: %0d records kept, the last %s the walk's last word", stream_keeps - keeps_before,
+                     keep_after_walk ? "from" : "not from"));
+`endif
+  endtask
+
+  // ------------------------------------------------------------------
+  // review run: the nine review cases in one simulation
+  // ------------------------------------------------------------------
+
+  string review_parts [9] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+                              "net_reset_pointers", "slot_choice", "queue_rate", "last_slot"};
   int part_due = -1;
   int part_errors = 0;
   longint unsigned random_start;
@@ -3960,7 +4179,7 @@ module home_buffer_tb;
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
     if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                          "net_reset_pointers", "slot_choice", "queue_rate", "review"})) begin
+                          "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "review"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -4165,6 +4384,16 @@ module home_buffer_tb;
     wait_turn("queue_rate", chosen);
     if (chosen) begin
       test_queue_rate();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit chosen;
+    wait (run_started);
+    wait_turn("last_slot", chosen);
+    if (chosen) begin
+      test_last_slot();
       end_turn();
     end
   end

@@ -52,7 +52,7 @@ mkdir -p "$build/logs"
 echo "building with Verilator"
 # Registers and memories start at random values, as in sign-off's runs, so that a missing reset shows.
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-initial unique --x-assign unique +define+WRITE_QUEUE_WATCH \
+    --x-initial unique --x-assign unique +define+WRITE_QUEUE_WATCH +define+PORT_RULE_WATCH \
     -j 2 --top-module home_buffer_tb -Mdir "$build/obj" -o home_buffer_tb \
     "${sources[@]}" > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
@@ -60,7 +60,8 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 fi
 
-# A run passes when its last line is BENCH PASS, nothing failed on the way and the write queue watch reported.
+# A run passes when its last line is BENCH PASS, nothing failed on the way, the write queue watch reported and
+# the port rule watch checked at least one cycle.
 failed=0
 total_seconds=0
 for run in "${runs[@]}"; do
@@ -82,7 +83,8 @@ for run in "${runs[@]}"; do
   total_seconds=$(echo "$total_seconds + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
   queue=$(grep -m1 '^WRITE_QUEUE occupancy_max ' "$log" | awk '{printf " queue %s gap %s head %s", $3, $9, $13}')
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -n "$queue" ] \
+  rules=$(grep -m1 -E '^PORT_RULES cycles [1-9]' "$log")
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -n "$queue" ] && [ -n "$rules" ] \
       && ! grep -qE 'BENCH FAIL|CHECK FAILED|%Error|Assertion failed' "$log"; then
     result=PASS
   else
@@ -92,6 +94,8 @@ for run in "${runs[@]}"; do
   first=$(grep -m1 -E 'CHECK FAILED|%Error|Assertion failed' "$log" | cut -c1-160)
   if [ -z "$first" ] && [ -z "$queue" ]; then
     first="no write queue figures: the watch did not run"
+  elif [ -z "$first" ] && [ -z "$rules" ]; then
+    first="no port rule figures: the watch did not run"
   fi
   figure=$(grep -E '^FIGURE (terms_per_cycle|latency_cycles) ' "$log" | awk '{printf " %s %s", $2, $3}')
   printf "%-4s %-24s %6.1f s%s%s %s\n" "$result" "$name" "$seconds" "$figure" "$queue" "$first"

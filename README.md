@@ -65,14 +65,15 @@ unless stated.
 
 ## Using it
 
-Tools: the machine's `signoff` command (the project's sign-off, required), Yosys with read_slang, OpenROAD,
+Tools: the machine's `signoff` command (the project's sign-off, required), Yosys with read_slang, SymbiYosys with Yices, OpenROAD,
 Verilator, Icarus Verilog, KLayout with its Python module, Python 3, GNU make, and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian package `rumur`).
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), and 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), against an aim of 20 |
-| `make bench` | the twelve testbench runs with Verilator (about 12 s) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proof of `intg_wb_ready`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), and 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), against an aim of 20 |
+| `make bench` | the twelve testbench runs with Verilator (about 15 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
+| `make formal` | the k-induction proof with SymbiYosys that `intg_wb_ready` is high only where its old rule holds, then the same proof failing on `tests/cases/wb_ready_turn.patch` (seconds) |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 38 min in run S2 (2 h 49 min to GDS at 8 threads, detailed routing at 12). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
@@ -112,6 +113,7 @@ figure that sign-off's goal `bench_latency_cycles` holds to 12.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | the self-checking testbench and its reference model |
+| `formal/` | the proof harness of `intg_wb_ready` for SymbiYosys |
 | `eco/` | the final revision as a patch on `rtl/`, and the gather unit's forward testbench |
 | `model/` | Murphi models and the throughput cycle model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
