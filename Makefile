@@ -39,7 +39,7 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench FORCE \
+.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench formal FORCE \
         final-rtl final-bench final-synth final-selftest
 all: place
 
@@ -253,11 +253,13 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/home_buffer.toml --early $<
 
 # Continuous integration
-# The specification's function checks with coverage (from RTL freeze on), then the flow through placement with
-# its floorplan check, the Vt mix and size of the synthesized netlist, and sign-off's early check of
-# constraints and taps.
+# The specification's function checks with coverage (from RTL freeze on), the port registers of the RTL, the
+# proof of intg_wb_ready, then the flow through placement with its floorplan check, the Vt mix and size of the synthesized netlist, and
+# sign-off's early check of constraints and taps.
 ci:
 	signoff run signoff/home_buffer.toml --only lock,design,bench,coverage,mutants
+	python3 scripts/check_port_registers.py
+	$(MAKE) formal
 	$(MAKE) place
 	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
 	$(MAKE) early
@@ -291,13 +293,20 @@ signoff:
 	if [ "$$(cat $(OWN_CHECKS)/signoff.status)" != 0 ]; then echo "FAILED: signoff run"; failed=1; fi; \
 	exit $$failed
 
-# Each own check must fail on a bad input: an SLVT-heavy netlist, broken copies of the netlist and the chains,
-# a database with one SRAM clock moved to the root, which must then read well over 150 ps ahead, and one with
-# a signal wire through the keep-out on M3 and on M8.
+# Each own check must fail on a bad input: an SLVT-heavy netlist, outputs through logic, broken copies of the
+# netlist and the chains, a database with one SRAM clock moved to the root, which must then read well over
+# 150 ps ahead, and one with a signal wire through the keep-out on M3 and on M8.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
 	! python3 scripts/check_cells.py tests/cases/slvt_heavy.v --macros 1
+	python3 scripts/check_port_registers.py --top port_logic tests/cases/port_logic.sv \
+	  --work $(OWN_CHECKS)/port_logic > $(OWN_CHECKS)/port_logic.log 2>&1; \
+	status=$$?; cat $(OWN_CHECKS)/port_logic.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^REG  q_reg\[3:0\]$$" $(OWN_CHECKS)/port_logic.log || \
+	   [ "$$(grep -c -E '^FAIL (q_mux\[3:0\]|q_gate|q_feed):' $(OWN_CHECKS)/port_logic.log)" -ne 3 ]; then \
+	  echo "selftest: check_port_registers missed an output through logic (status $$status)"; exit 1; fi; \
+	echo "selftest: check_port_registers caught the mux, the gate and the feed-through"
 	scripts/xcheck.sh --self-test $(FLOW_DIR)/1_synth.v
 	scripts/scan_flush.sh --self-test $(SELFTEST_DB)
 	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=sram $(OPENROAD) scripts/check_clock_arrival.tcl > $(OWN_CHECKS)/clock_tamper.log 2>&1; \
@@ -318,6 +327,24 @@ model:
 
 bench:
 	tb/run.sh
+
+# The registered intg_wb_ready, proved by k-induction to be high only where the rule on the present state that
+# it replaced holds. The same proof must then fail on the copy that tests/cases/wb_ready_turn.patch makes.
+FORMAL_DIR := build/formal
+formal:
+	rm -rf $(FORMAL_DIR)
+	mkdir -p $(FORMAL_DIR)/bad_turn
+	cp -r rtl $(FORMAL_DIR)/bad_turn/
+	patch -d $(FORMAL_DIR)/bad_turn -p1 --fuzz=0 --batch --no-backup-if-mismatch < tests/cases/wb_ready_turn.patch
+	cd formal && sby -f -d ../$(FORMAL_DIR)/proof wb_ready.sby proof > ../$(FORMAL_DIR)/proof.log 2>&1; \
+	status=$$?; grep -E 'summary|DONE' ../$(FORMAL_DIR)/proof.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' ../$(FORMAL_DIR)/proof.log; then \
+	  echo "formal: intg_wb_ready not proved (status $$status), see $(FORMAL_DIR)/proof.log"; exit 1; fi
+	cd formal && sby -f -d ../$(FORMAL_DIR)/bad_turn/run wb_ready.sby bad_turn > ../$(FORMAL_DIR)/bad_turn.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 4 ] || ! grep -q 'failed assertion .* at wb_ready_formal.sv' ../$(FORMAL_DIR)/bad_turn.log; then \
+	  echo "formal: the proof did not fail on tests/cases/wb_ready_turn.patch (status $$status)"; exit 1; fi; \
+	echo "formal: the proof failed on tests/cases/wb_ready_turn.patch, as it must"
 
 # Final revision
 # eco/home_buffer_final.patch applies to fresh copies of rtl/ and tb/ in build/final with no fuzz, so a patch that
