@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F
 ifeq ($(strip $(RTL_FILES)),)
 $(error $(FINAL_FLOW_DIR)/design.json names no RTL, so run make final-design first)
 endif
-# Floorplan utilization of the final revision with the forwarding patch (run F2: 50.87%)
+# Floorplan utilization of the final revision with the forwarding patch (run F3: 50.87%)
 export UTILIZATION_TARGET := 50.9
 else ifeq ($(REVISION),base)
 # design.json names the RTL; before it does, the package and then the rest of rtl/

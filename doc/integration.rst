@@ -247,7 +247,7 @@ starting figure to about 51% with macros counted, about 54% in a standard-cell c
 Both revisions are held to the same targets and signed off separately.
 
 The base revision is not signed off.
-Until the patch exists, the final revision's flow runs on an unchanged copy of the base RTL, and record F1
+Until the patch exists, the final revision's flow runs on an unchanged copy of the base RTL, and record F2
 gives that run through placement.
 The first placement at full size (record P1) gave 59,993 cells at synthesis and 74,147 after placement,
 against the plan's 49,000 as placed, and a setup WNS of -170.7 ps at the slow corner.

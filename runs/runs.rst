@@ -170,7 +170,7 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,897 + 19,663
-   * - F1
+   * - F2
      - 675bc00 as the final revision's stand-in (flow of 60c1f8d)
      - placement of the final revision in the base floorplan (4 threads), equal to P9's
      - -0.9

@@ -80,7 +80,7 @@ figure = "bench_latency_cycles"
 max = 12
 
 # Utilization after the forwarding drop
-# Until the patch lands, the final revision's RTL is the base RTL unchanged, which run F1 placed at 50.82%
+# Until the patch lands, the final revision's RTL is the base RTL unchanged, which run F2 placed at 50.82%
 # (cells, taps and macros over the core) and 26.29% (standard cells over the core less the macros). The bounds
 # are that figure within one point, on the placed database (-D database=3_place). They must be measured again
 # on the patched RTL, and set for the routed database before a whole run: the clock tree and the hold buffers

@@ -1,4 +1,4 @@
-F1: the final revision's flow through placement, on the base RTL
+F2: the final revision's flow through placement, on the base RTL
 =================================================================
 
 The final revision is placed in the base revision's floorplan. Its floorplan stage writes a start DEF from
@@ -7,7 +7,7 @@ inserts the taps with the base's own ``tapcell`` command. The grid, placement an
 scripts in ``build/final``. The forwarding patch does not exist yet, so the final RTL is an unchanged copy of
 ``rtl/``, and the final revision must then come out exactly as the base.
 
-Run F1 is ``make final-place THREADS=4`` in a worktree of commit ``60c1f8d``. The base stages up to placement
+Run F2 is ``make final-place THREADS=4`` in a worktree of commit ``60c1f8d``. The base stages up to placement
 were those of CI's dry run P9 (the same RTL and flow), copied in with their content stamps, so only the final
 revision's stages ran: synthesis 159 s, start DEF 2 s, floorplan 18 s, comparison 3 s, grid 135 s and placement
 961 s.
@@ -21,7 +21,7 @@ orientation, and of every net's name, type and pin count, is the same for both d
 4 threads gives the same residual as P9 did at 8, so the thread count plays no part here.
 
 ================================ =============== ===================== ===============
-Figure                           P9 (base)       F1, DEF with nets     F1
+Figure                           P9 (base)       F2, DEF with nets     F2
 ================================ =============== ===================== ===============
 cells placed                     72,344          71,648                72,344
 standard-cell area placed        10,896.9 um2    10,626.7 um2          10,896.9 um2
@@ -44,7 +44,7 @@ and after placement::
 
 ``make compare-selftest`` moved ``u_directory.g_bank[0].u_bucket.u_macro`` by 2.16 um in a copy of the placed
 database, and the comparison failed on that macro alone. Sign-off's frozen check failed on the same kind of
-copy (``fail placement: 1 changes``) and passed on F1's placed database.
+copy (``fail placement: 1 changes``) and passed on F2's placed database.
 
 With ``-D database=3_place``, ``signoff run signoff/home_buffer_final.toml --only
 lock,design,bench,frozen,placement,goals`` passed design, bench, frozen, placement and goals (utilization
