@@ -353,3 +353,59 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
 
 The changes are described in "Home buffer interface", sections Term input, Integrator ports, Packets and
 Steps, and in "Home buffer specification", section Step protocol.
+
+Changes for timing closure
+--------------------------
+
+Run S2's sign-off report led to a change of the RTL, which a reviewer who had no part in it read with only
+the specification, the interface and the change: every output port now comes straight from a register
+(head registers in the tuple output and stream-out, and ``intg_wb_ready`` worked out a cycle ahead from the
+rehome unit's next state). The reviewer rebuilt the two head registers from the change and compared them
+with the old outputs over 200,000 and 20,000 random cycles without a mismatch. The cases that held included
+back-to-back transfers, a ready held low, the full-queue issue into the leaving head, reset and the last
+flag. The review asked for these fixes before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - ``intg_wb_ready`` is registered from predicted terms. If the import link's packet offer were predicted
+       low while a packet comes, a writeback and an import would both load a job in one cycle and one would
+       be lost; if the DONE packet's turn were missed, a writeback would be taken as the job machine leaves
+       for DONE.
+     - moderate
+     - None needed in the RTL. Each predicted term is exact for a cycle that loads no job, and the packet
+       offer may be high without a packet but never the reverse, so the register is high only where the old
+       rule holds.
+     - ``make formal``: a k-induction proof over the rehome unit and the import framing that the register
+       never allows what the old rule forbids, and its altered copy without the import-turn term, which
+       must fail. The bench's port rule watch holds the same rule in every run of ``tb/run.sh``.
+   * - R27
+     - The stream-out head register is right only if an entry is written one edge before it is counted, and
+       the registered valid only if ``done_next`` equals the next cycle's ``done``. A step with one home atom
+       would otherwise offer a stale record marked last.
+     - moderate
+     - None needed in the RTL: both hold, as the specification now says.
+     - The port rule watch ties ``intg_out_valid``, the head and the last flag to the old rules in every run,
+       and review part ``last_slot`` streams a step whose one home atom sits in slot 2047.
+   * - R28
+     - The specification still said that the core reset gates the handshakes directly, and the interface did
+       not say at which edge a transfer is void when the reset asserts between edges.
+     - moderate
+     - The void edge is the first ``clk_core`` edge at which the block samples the asserted reset; users
+       share ``rst_core_n`` and sample it with the same timing, and a marker taken at that edge is lost like
+       any term accepted before the reset.
+     - Testbench run ``core_reset``, which asserts the reset before an edge with a term, a tuple, a record and
+       a writeback, requires each to be void, and checks the counters and the absence of any write after it.
+   * - R29
+     - The bench had moved its reset check to the second edge but never verified a void transfer, and it
+       would have offered a void writeback again after the reset.
+     - moderate
+     - The bench drops its term and writeback at every reset edge and checks the void transfers as above.
+     - Testbench run ``core_reset``.
