@@ -14,7 +14,8 @@ The Murphi models and the cycle model are described in "Protocol and throughput 
 ``make model`` runs the Murphi models and their altered copies that must fail.
 A testbench run is named by its ``+test`` argument and is run by the project's bench.
 A record is named by its title in the table of runs (records P1, W1 and B1).
-The final revision does not exist yet, so every testbench run named here has only the base revision to run on.
+Every testbench run named here runs on both revisions: ``make bench`` on the base and ``make final-bench`` on the
+final revision, which also runs the gather unit's own forward testbench.
 Results are kept with the runs, not here.
 
 .. list-table::
