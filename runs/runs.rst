@@ -179,3 +179,21 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,897 + 19,663
+   * - C4
+     - 675bc00 (flows of 0b68207 to acd1d0d)
+     - tree stage on P9's placement, ten tries of the gate balance, SRAM taps and scan chains; v4 through hold repair
+     - -182.3 after the tree, +3.2 after setup repair (v4)
+     - 0.0 after setup repair (v4)
+     - -18.2 (FF) left after 551 hold buffers (v4)
+     - not run
+     - not run
+     - 10,897 + 19,663 placed, then 551 hold buffers (v4)
+   * - F3
+     - acd1d0d with the forwarding patch (final revision)
+     - placement of the final revision in the base floorplan (4 threads)
+     - -1.3
+     - -1.3
+     - +8.8
+     - not run
+     - not run
+     - 11,270 + 19,663
