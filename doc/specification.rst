@@ -355,18 +355,35 @@ The space flag is registered to keep it off the grant path, and it counts the po
 Without the pop, a queue that was emptying looked full, and record W1 found this behind 633 of the 706
 cycles without an acceptance in the workload run's window.
 
-The write queue holds four entries of {slot, ID, word} in arrival order, and only its head is written.
+The write queue holds one entry of {slot, ID, word}.
 The rehome unit fills it with every position write (writebacks, halo updates, arrivals and deletes).
 A delete writes a word with its valid bit clear.
-Because the head of the queue comes before the gathers, a write never waits for gathers.
-In this design the queue never holds more than one entry, because a job pushes at most once, jobs are at
-least seven cycles apart and the head leaves within two cycles (record B1, surviving mutant 23).
-No run therefore exercises its depth of four.
+Because the queued write comes before the gathers, a write never waits for gathers.
+
+One entry is enough for the rate at which the rehome unit writes.
+A job pushes only in its write state and leaves that state in the cycle of the push, so it pushes at most
+once.
+The next job can only be taken once the machine is idle, and it then spends at least one cycle decoding, one
+sending its directory command and three waiting for the answer before it reaches the write state.
+Two pushes are therefore at least seven cycles apart.
+The queued write can lose its bank only to the reset sweep, during which no job is taken, and to a
+stream-out read.
+Stream-out reads one slot a cycle in slot order, so it reaches a given bank at most once in eight cycles,
+and the write reaches the SRAM no later than the second cycle after its push.
+The entry is thus always free again before the next job reaches its write state.
+
+The queue has space when the entry's valid register is clear.
+The space flag ignores a pop in the same cycle, to keep ``wq_pop`` off the job's control path, so a job
+would wait if it found the previous write still queued.
+By the rate above this never happens, and a job never waits for the queue.
+The testbench checks this in every run, counting a job that waits for space as a second entry against a
+bound of one.
+The depth is the package parameter ``WRITE_DEPTH``.
 
 When a gather's slot matches a queued write, the two revisions differ.
 
-- The base revision does not grant the gather while any of the four queue entries holds its slot.
-  The gather then reads the SRAM, which by then holds the newest of those writes.
+- The base revision does not grant the gather while the queue entry holds its slot.
+  The gather then reads the SRAM, which by then holds that write.
 - The final revision grants the gather at once and forwards the newest matching queue entry.
   At the grant the entry's ID and valid bit are compared with the requested ID,
   just as the bank compares a word that it reads, and a mismatch is a failed ID check (R2).
@@ -386,6 +403,12 @@ Only the number of cycles that the gather waits differs.
 Every position word carries its atom's ID and valid bit for exactly this check.
 A slot freed and refilled between a term's lookup and its grant could otherwise not be told apart from the
 atom that the term named.
+
+With one entry, the two revisions behave the same in this design.
+A gather of the queued slot asks for the bank that the queued write itself holds, so it is granted only once
+the write is done, and the final revision's forward never fires.
+The gather unit takes the queue depth as a parameter, and the forward is tested on the gather unit alone with
+a queue of four entries that the testbench fills.
 
 The final revision is written as a patch in ``eco/`` and does not exist yet,
 so where exactly its select sits relative to the port register is still open.
@@ -527,7 +550,7 @@ with at most one two-atom term accepted in each step.
 It checks that a term never mixes two steps, that no slot is held by two atoms, that every atom has exactly
 one owner, and that every run reaches the end of the step.
 It leaves out the directory's buckets, moves and stash, configuration packets, resets and packets
-between steps, and its write queue has two entries instead of four.
+between steps, and its write queue has two entries where the RTL has one.
 
 The bank pipeline model (``model/bank_pipeline.m``) runs one position bank cycle by cycle, once for each
 revision.
@@ -537,7 +560,7 @@ It checks that every gather returns the newest write accepted before its grant, 
 outcome in both revisions, that every resident atom is always in one of its buckets,
 and that a resolved window entry always matches the directory.
 Its directory has three one-entry buckets in one arbitrated bank and no stash,
-the write queue never fills with three operations, so the full-queue stall is not covered,
+its write queue has four entries, which three operations never fill, so the full-queue stall is not covered,
 and stream-out reads are not modelled.
 
 Writing the models settled these points, which the RTL follows:
@@ -929,7 +952,7 @@ Record P1 checked hold with ideal clocks only (+8.9 ps).
 =================================================== =================================================
 Path                                                What it holds
 =================================================== =================================================
-Port queue head to the position SRAM address        compare with four write queue slots, AND-OR over
+Port queue head to the position SRAM address        compare with the write queue slot, AND-OR over
                                                     the registered age order, row select, 55 ps
                                                     setup, 50 ps less for the clock advance
 Position SRAM to the bank output register           240 ps read, 50 ps earlier by the clock advance,

@@ -1,10 +1,11 @@
 // Testbench of the final revision's gather unit with a write queue that the bench drives itself
 
-// The top-level bench cannot reach a forward, because the rehome unit never holds more than one queued write
-// and that write's own bank is busy with it. Here the bench plays the write queue. Stream-out reads hold
-// bank 0, so a head write to bank 0 stays put and later writes to banks 1 and 2 pile up behind it, and
-// gathers of those slots meet one to three queued writes. The reference model takes each gather's word at
-// its grant from the newest matching entry, or from the SRAM contents when none matches.
+// The top-level bench cannot reach a forward, because the write queue has one entry and that write's own bank
+// is busy with it. Here the bench plays a write queue of four entries, a depth that the gather unit takes as a
+// parameter. Stream-out reads hold bank 0, so a head write to bank 0 stays put and later writes to banks 1
+// and 2 pile up behind it, and gathers of those slots meet one to three queued writes. The reference model
+// takes each gather's word at its grant from the newest matching entry, or from the SRAM contents when none
+// matches.
 module forward_tb;
 
   import hb_pkg::*;
@@ -64,7 +65,8 @@ module forward_tb;
   logic                   count_tuple_sent;
 
   hb_gather #(
-    .ASM_DEPTH(ASM_DEPTH)
+    .ASM_DEPTH(ASM_DEPTH),
+    .WRITE_DEPTH(WRITE_DEPTH)
   ) dut (
     .clk(clk),
     .reset(reset),

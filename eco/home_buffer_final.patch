@@ -112,7 +112,7 @@ home_buffer_final: the gather takes the newest queued write to its slot at the g
  
 --- a/rtl/hb_gather.sv
 +++ b/rtl/hb_gather.sv
-@@ -2,12 +2,15 @@
+@@ -2,6 +2,8 @@
  // tuple and passes it through the midpoint filter. Port k queues atom k of every term in order,
  // each bank grants one access a cycle to the oldest term among the port heads, and the crossbar
  // brings each read word to its port.
@@ -121,30 +121,7 @@ home_buffer_final: the gather takes the newest queued write to its slot at the g
  // The banks also serve the reset sweep, the write queue of the rehome unit and stream-out reads.
  module hb_gather
    import hb_pkg::*;
- #(
-   parameter int ASM_DEPTH = 8,
--  parameter int ENTRY_W = $clog2(ASM_DEPTH)
-+  parameter int ENTRY_W = $clog2(ASM_DEPTH),
-+  parameter int WRITE_DEPTH = 4
- ) (
-   input  logic                 clk,
-   input  logic                 reset,
-@@ -31,10 +34,10 @@
-   input  logic [SLOT_W-1:0]    push_slot [PORTS],
-   input  logic [ID_W-1:0]      push_id [PORTS],
- 
--  input  logic [3:0]           wq_valid,
--  input  logic [SLOT_W-1:0]    wq_slot [4],
--  input  logic [ID_W-1:0]      wq_id [4],
--  input  logic [WORD_W-1:0]    wq_word [4],
-+  input  logic [WRITE_DEPTH-1:0] wq_valid,
-+  input  logic [SLOT_W-1:0]    wq_slot [WRITE_DEPTH],
-+  input  logic [ID_W-1:0]      wq_id [WRITE_DEPTH],
-+  input  logic [WORD_W-1:0]    wq_word [WRITE_DEPTH],
-   output logic                 wq_pop,
- 
-   input  logic                 so_read_valid,
-@@ -65,9 +68,13 @@
+@@ -66,9 +68,13 @@
    logic [ENTRY_W-1:0] head_entry [PORTS];
    logic [BANK_W-1:0]  head_bank [PORTS];
    logic [ROW_W-1:0]   head_row [PORTS];
@@ -159,25 +136,22 @@ home_buffer_final: the gather takes the newest queued write to its slot at the g
    // age order
    logic [SEQUENCE_W-1:0] push_sequence;
    logic [SEQUENCE_W-1:0] head_sequence [PORTS];
-@@ -121,7 +128,8 @@
- 
+@@ -123,6 +129,7 @@
    // request queues
    for (genvar k = 0; k < PORTS; k++) begin : gen_port
--    logic [3:0] write_match;
-+    logic [WRITE_DEPTH-1:0] write_match;
+     logic [WRITE_DEPTH-1:0] write_match;
 +    logic [WORD_W-1:0]      newest_word;
  
      hb_gather_queue #(
        .DEPTH(QUEUE_DEPTH),
-@@ -149,12 +157,27 @@
+@@ -150,12 +157,27 @@
      assign head_bank[k] = head_slot[k][BANK_W-1:0];
      assign head_row[k] = head_slot[k][SLOT_W-1:BANK_W];
  
 -    // a head that matches a queued write waits until the write is done
--    for (genvar e = 0; e < 4; e++) begin : gen_match
 +    // Newest queued write to the head's slot. Entry 0 is the oldest, so a later match wins. A write
 +    // pushed in the cycle of the grant is not in the queue yet and counts as after the gather.
-+    for (genvar e = 0; e < WRITE_DEPTH; e++) begin : gen_match
+     for (genvar e = 0; e < WRITE_DEPTH; e++) begin : gen_match
        assign write_match[e] = wq_valid[e] && (wq_slot[e] == head_slot[k]);
      end
  
@@ -200,7 +174,7 @@ home_buffer_final: the gather takes the newest queued write to its slot at the g
      assign head_load[k] = !head_valid[k] || port_grant[k];
    end
  
-@@ -164,7 +187,7 @@
+@@ -165,7 +187,7 @@
    always_comb begin
      for (int b = 0; b < BANKS; b++) begin
        for (int k = 0; k < PORTS; k++) begin
@@ -209,7 +183,7 @@ home_buffer_final: the gather takes the newest queued write to its slot at the g
        end
      end
    end
-@@ -306,6 +329,9 @@
+@@ -307,6 +329,9 @@
      .grant(port_grant),
      .grant_bank(head_bank),
      .grant_entry(head_entry),

@@ -20,6 +20,10 @@ package hb_pkg;
   localparam int WORD_TYPE_LSB = 118;
   localparam int WORD_VALID = 126;
 
+  // Position write queue. Pushes are at least seven cycles apart and a queued write reaches its bank
+  // within two cycles, so one entry never holds up a job.
+  localparam int WRITE_DEPTH = 1;
+
   // terms and tuples
   localparam int TERM_ID_W = 30;
   localparam int TERM_W = 128;

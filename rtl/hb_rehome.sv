@@ -37,11 +37,11 @@ module hb_rehome
   input  logic                dir_rsp_found,
   input  logic [SLOT_W-1:0]   dir_rsp_slot,
 
-  output logic [3:0]          wq_valid,
-  output logic [SLOT_W-1:0]   wq_slot [4],
-  output logic [ID_W-1:0]     wq_id [4],
-  output logic [WORD_W-1:0]   wq_word [4],
-  input  logic                wq_pop,
+  output logic [WRITE_DEPTH-1:0] wq_valid,
+  output logic [SLOT_W-1:0]      wq_slot [WRITE_DEPTH],
+  output logic [ID_W-1:0]        wq_id [WRITE_DEPTH],
+  output logic [WORD_W-1:0]      wq_word [WRITE_DEPTH],
+  input  logic                   wq_pop,
 
   output logic                so_read_valid,
   output logic [SLOT_W-1:0]   so_read_slot,

@@ -1,22 +1,22 @@
-// Position write queue, four entries of {slot, ID, word}, entry 0 the oldest
+// Position write queue of WRITE_DEPTH entries of {slot, ID, word}, entry 0 the oldest
 module hb_write_queue
   import hb_pkg::*;
 (
-  input  logic              clk,
-  input  logic              reset,
-  input  logic              scan_en,
-  input  logic              push,
-  input  logic              push_word_valid,
-  input  logic [SLOT_W-1:0] push_slot,
-  input  logic [ID_W-1:0]   push_id,
-  input  logic [TYPE_W-1:0] push_type,
-  input  logic [POS_W-1:0]  push_position,
-  output logic              space,
-  output logic [3:0]        wq_valid,
-  output logic [SLOT_W-1:0] wq_slot [4],
-  output logic [ID_W-1:0]   wq_id [4],
-  output logic [WORD_W-1:0] wq_word [4],
-  input  logic              wq_pop
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic                   push,
+  input  logic                   push_word_valid,
+  input  logic [SLOT_W-1:0]      push_slot,
+  input  logic [ID_W-1:0]        push_id,
+  input  logic [TYPE_W-1:0]      push_type,
+  input  logic [POS_W-1:0]       push_position,
+  output logic                   space,
+  output logic [WRITE_DEPTH-1:0] wq_valid,
+  output logic [SLOT_W-1:0]      wq_slot [WRITE_DEPTH],
+  output logic [ID_W-1:0]        wq_id [WRITE_DEPTH],
+  output logic [WORD_W-1:0]      wq_word [WRITE_DEPTH],
+  input  logic                   wq_pop
 );
 
   localparam int ID_LSB = SLOT_W;
@@ -24,18 +24,17 @@ module hb_write_queue
   localparam int TYPE_LSB = POS_LSB + POS_W;
   localparam int ENTRY_W = TYPE_LSB + TYPE_W + 1;
 
-  logic [ENTRY_W-1:0] entry [4];
-  logic [ENTRY_W-1:0] push_entry;
-  logic [3:0]         valid_next;
-  logic [3:0]         land;
+  logic [ENTRY_W-1:0]     entry [WRITE_DEPTH];
+  logic [ENTRY_W-1:0]     push_entry;
+  logic [WRITE_DEPTH-1:0] valid_next;
+  logic [WRITE_DEPTH-1:0] land;
 
   assign push_entry = {push_word_valid, push_type, push_position, push_id, push_slot};
-  assign valid_next = {1'b0, wq_valid[3:1]};
 
   // The space test ignores a pop in the same cycle, to keep wq_pop off the control path.
-  assign space = !wq_valid[3];
+  assign space = !wq_valid[WRITE_DEPTH-1];
 
-  for (genvar i = 0; i < 4; i++) begin : gen_entry
+  for (genvar i = 0; i < WRITE_DEPTH; i++) begin : gen_entry
     logic [ENTRY_W-1:0] data;
     logic               below_valid;
     logic               shift_in;
@@ -64,13 +63,17 @@ module hb_write_queue
       .gated_clk(entry_clk)
     );
 
-    if (i == 3) begin : gen_tail
+    if (i == WRITE_DEPTH - 1) begin : gen_tail
+      assign valid_next[i] = 1'b0;
+
       always_ff @(posedge entry_clk) begin
         if (land[i]) begin
           data <= push_entry;
         end
       end
     end else begin : gen_shift
+      assign valid_next[i] = wq_valid[i+1];
+
       always_ff @(posedge entry_clk) begin
         if (land[i]) begin
           data <= push_entry;

@@ -139,11 +139,11 @@ module home_buffer #(
   logic [ID_W-1:0]   cancel_id;
 
   // write queue, oldest entry first
-  logic [3:0]         wq_valid;
-  logic [SLOT_W-1:0]  wq_slot [4];
-  logic [ID_W-1:0]    wq_id [4];
-  logic [WORD_W-1:0]  wq_word [4];
-  logic               wq_pop;
+  logic [WRITE_DEPTH-1:0] wq_valid;
+  logic [SLOT_W-1:0]      wq_slot [WRITE_DEPTH];
+  logic [ID_W-1:0]        wq_id [WRITE_DEPTH];
+  logic [WORD_W-1:0]      wq_word [WRITE_DEPTH];
+  logic                   wq_pop;
 
   // stream-out position reads
   logic              so_read_valid;

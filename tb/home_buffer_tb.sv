@@ -873,8 +873,9 @@ module home_buffer_tb;
   // position write queue: occupancy, push spacing and time at the head
   // ------------------------------------------------------------------
 
-  // The specification holds the queue to one entry. The watch looks inside the rehome unit, which a
-  // netlist no longer has, so only tb/run.sh defines WRITE_QUEUE_WATCH and sign-off's builds leave it out.
+  // The specification holds the queue to one entry. A job that waits in WRITE for space counts as a
+  // second entry, since the queue has only one. The watch looks inside the rehome unit, which a netlist no
+  // longer has, so only tb/run.sh defines WRITE_QUEUE_WATCH and sign-off's builds leave it out.
   localparam int WRITE_QUEUE_BOUND = 1;
 
   int queue_occupancy_max = 0;
@@ -897,28 +898,30 @@ module home_buffer_tb;
 `ifdef WRITE_QUEUE_WATCH
   // Values are sampled as they stood before the edge. A reset empties the queue, so spacing starts afresh.
   always @(posedge clk_core) begin
-    logic [3:0] valid;
+    logic [WRITE_DEPTH-1:0] valid;
     logic push;
     logic pop;
+    logic refused;
     int occupancy;
     longint gap;
     valid = dut.u_rehome.u_write_queue.wq_valid;
     push = dut.u_rehome.u_write_queue.push;
     pop = dut.u_rehome.u_write_queue.wq_pop;
+    refused = (dut.u_rehome.job_state == dut.u_rehome.JOB_WRITE) && !dut.u_rehome.u_write_queue.space;
     queue_cycle++;
     if (!powered || dut.core_reset) begin
       queue_last_push = -1;
       queue_head_cycles = 0;
       queue_over = 1'b0;
     end else begin
-      occupancy = $countones(valid);
+      occupancy = $countones(valid) + int'(refused);
       if (occupancy > queue_occupancy_max)
         queue_occupancy_max = occupancy;
       if (occupancy > phase_occupancy_max)
         phase_occupancy_max = occupancy;
       if (occupancy > WRITE_QUEUE_BOUND && !queue_over)
-        fail($sformatf("write queue holds %0d entries (wq_valid %b), over its bound of %0d", occupancy, valid,
-                       WRITE_QUEUE_BOUND));
+        fail($sformatf("write queue needs %0d entries (wq_valid %b, push refused %b), over its bound of %0d",
+                       occupancy, valid, refused, WRITE_QUEUE_BOUND));
       queue_over = occupancy > WRITE_QUEUE_BOUND;
 
       if (push) begin
