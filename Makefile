@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
 .PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench FORCE \
-        final-rtl final-bench final-synth final-selftest
+        bench-selftest formal formal-selftest final-rtl final-bench final-synth final-selftest
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -240,6 +240,18 @@ model:
 bench:
 	tb/run.sh
 
+# The review run on each broken copy of the RTL in tests/cases/queue_*.patch must fail the write queue watch.
+bench-selftest:
+	tb/broken.sh
+
+# Proof of the write queue's bound on the rehome unit and the position banks, then the reachability of the
+# cases that it covers, and the broken copy that must fail it
+formal:
+	$(MAKE) -C formal prove cover
+
+formal-selftest:
+	$(MAKE) -C formal broken
+
 # Final revision
 # eco/home_buffer_final.patch applies to fresh copies of rtl/ and tb/ in build/final with no fuzz, so a patch that
 # no longer fits the base stops here. The copies keep the module name home_buffer, which the flow scripts,
@@ -253,8 +265,8 @@ final-rtl:
 	cp -r rtl tb $(FINAL_DIR)/
 	patch -d $(FINAL_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/home_buffer_final.patch
 
-# Every run of the testbench on the final revision, then the gather unit alone with a write queue that the
-# bench fills, since the whole block never queues a second write and so never forwards
+# Every run of the testbench on the final revision, then the gather unit alone with a write queue of four
+# entries that the bench fills, since the forward never fires inside the block
 final-bench: final-rtl
 	TB_RTL=$(FINAL_DIR)/rtl TB_BENCH=$(FINAL_DIR)/tb TB_BUILD=$(FINAL_DIR)/bench tb/run.sh
 	eco/forward.sh $(FINAL_DIR)/rtl $(FINAL_DIR)/forward

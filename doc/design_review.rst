@@ -14,7 +14,8 @@ The Murphi models and the cycle model are described in "Protocol and throughput 
 ``make model`` runs the Murphi models and their altered copies that must fail.
 A testbench run is named by its ``+test`` argument and is run by the project's bench.
 A record is named by its title in the table of runs (records P1, W1 and B1).
-The final revision does not exist yet, so every testbench run named here has only the base revision to run on.
+The final revision is a patch on the base RTL, and every testbench run named here runs on both revisions.
+Inside the block its forward never fires, so only the gather unit testbench of the final revision reaches it.
 Results are kept with the runs, not here.
 
 .. list-table::
@@ -50,10 +51,11 @@ Results are kept with the runs, not here.
        and a mismatch is a failed ID check.
      - Bank pipeline model, forward revision, which compares the ID check and the data with the newest
        accepted write, and its altered copy without the ID compare at the grant, which must fail.
+       Gather unit testbench of the final revision, with a four-entry write queue that the testbench
+       fills, in which forwarded words of deleted and refilled slots fail the ID check, and its broken
+       copy without the ID compare, which must fail.
        Testbench run ``forward``: a deleted atom's slot refilled by an arrival while gathers of the old
-       atom wait at the bank.
-       On the base revision this run covers the wait and the ID check only, since the forward path has no
-       RTL yet.
+       atom wait at the bank, which covers the wait and the ID check in both revisions.
    * - R3
      - A gather matches queue entry e at its grant.
        The write in e completes the next cycle, e is refilled with another write,
@@ -62,9 +64,11 @@ Results are kept with the runs, not here.
      - The forwarded word is captured into the gather's pipeline at the grant.
      - Bank pipeline model, forward revision, and its altered copy that reads the forwarded word at the
        select, which must fail.
+       Gather unit testbench of the final revision, in which queue entries are retired and refilled
+       behind forwarded gathers, and its broken copy that reads the forwarded word a cycle after the
+       grant, which must fail.
        Testbench run ``forward``: back-to-back halo updates to one bank under gathers of that bank.
-       Record B1 shows that the write queue never holds more than one entry in this design, so no
-       testbench run reaches a refilled queue entry.
+       The block's write queue has one entry, so no top-level testbench run reaches a refilled entry.
    * - R4
      - An insert writes arrival N over resident atom V and holds V in a register until its other bucket
        is written a cycle or two later.

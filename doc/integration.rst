@@ -3,7 +3,8 @@ Integration notes
 
 The home buffer is one hard block for each compute node.
 It is delivered in two revisions, the base revision ``home_buffer`` and the final revision
-``home_buffer_final``, which adds the write-queue forwarding of "Home buffer specification".
+``home_buffer_final``, which adds the write-queue forwarding logic of "Home buffer specification".
+The forward never fires inside the block, so both revisions return the same data at their ports.
 The two have the same outline, the same pins and the same macro placement,
 so either can be dropped into the same place at the top level.
 The ports and their behaviour are given in "Home buffer interface".

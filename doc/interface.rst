@@ -301,9 +301,8 @@ Case                                        Outcome
 =========================================== ===================================================================
 Two ports read one bank in one cycle        The oldest request (by term order) is granted, the other retries
                                             the next cycle. Data unchanged.
-A gather and a queued write on one slot     The gather returns the newest write accepted before its grant.
-                                            The base revision waits for the write and the final revision
-                                            forwards it, with the same data.
+A gather and a queued write on one slot     The gather returns the newest write accepted before its grant,
+                                            in both revisions.
 A gather of a slot that was freed and       The ID and valid check at the bank fails, and the term is dropped and
 refilled since its lookup                   counted in ``terms_failed``.
 Two lookups on one directory bank           Granted one at a time, with retry. Results unchanged.

@@ -25,8 +25,11 @@ The ports, packets, registers, step rules, resets, ordering rules and the defini
 throughput are given in "Home buffer interface" and are not repeated here.
 This page explains how the design meets them.
 There are two revisions.
-The base revision (``home_buffer``) makes a gather wait for a queued write to its slot,
-and the final revision (``home_buffer_final``) forwards the queued word instead.
+The base revision (``home_buffer``) makes a gather wait for a queued write to its slot.
+The final revision (``home_buffer_final``) adds the logic that forwards the queued word to the gather
+instead, because the requirements ask for it in the final drop.
+It returns the same data as the base revision, and inside this block the forward never fires
+(see Bank grant and write queue).
 Everything else, including the outline, pins and macro placement, is common to both.
 
 Units and data flow
@@ -355,7 +358,7 @@ The space flag is registered to keep it off the grant path, and it counts the po
 Without the pop, a queue that was emptying looked full, and record W1 found this behind 633 of the 706
 cycles without an acceptance in the workload run's window.
 
-The write queue holds one entry of {slot, ID, word}.
+The write queue holds one entry of {slot, ID, word}, and its depth is the package parameter ``WRITE_DEPTH``.
 The rehome unit fills it with every position write (writebacks, halo updates, arrivals and deletes).
 A delete writes a word with its valid bit clear.
 Because the queued write comes before the gathers, a write never waits for gathers.
@@ -363,24 +366,79 @@ Because the queued write comes before the gathers, a write never waits for gathe
 One entry is enough for the rate at which the rehome unit writes.
 A job pushes only in its write state and leaves that state in the cycle of the push, so it pushes at most
 once.
-The next job can only be taken once the machine is idle, and it then spends at least one cycle decoding, one
-sending its directory command and three waiting for the answer before it reaches the write state.
+The table follows the job machine from a push to the earliest next one.
+The directory answers a lookup three cycles after it takes the command at the earliest, later when the front
+end's lookups hold its bank pair, and an insert or a delete takes longer.
+
+======== ===========================================================
+Cycle    Job machine
+======== ===========================================================
+t        write state, pushes the position write
+t+1      idle, takes the next job
+t+2      decodes the job
+t+3      sends the directory command, which the directory takes
+t+4, t+5 waits for the answer
+t+6      receives the answer
+t+7      write state, earliest next push
+======== ===========================================================
+
 Two pushes are therefore at least seven cycles apart.
-The queued write can lose its bank only to the reset sweep, during which no job is taken, and to a
-stream-out read.
-Stream-out reads one slot a cycle in slot order, so it reaches a given bank at most once in eight cycles,
-and the write reaches the SRAM no later than the second cycle after its push.
-The entry is thus always free again before the next job reaches its write state.
+The queued write is valid from cycle t+1, and its bank takes it in that cycle unless the reset sweep or a
+stream-out read of the same bank has the bank.
+The sweep runs only after a reset, and no job is taken during it.
+Stream-out issues at most one read a cycle, in slot order, so a bank sees a stream-out read at most once in
+eight cycles, and a write that loses cycle t+1 to one is taken in t+2.
+The entry is free again by cycle t+3, four cycles before the next job can reach its write state.
+
+This holds under back-pressure as well.
+While ``intg_out_ready`` is low, stream-out's four-entry record buffer fills, and stream-out issues a read
+only while the buffer has room for every read in flight.
+Its read request ``so_read_valid`` is the issue itself and drops while stream-out waits, and the slot
+counter moves only with a read.
+A paused walk therefore never holds a bank, and when it resumes at the next slot each bank still sees a
+stream-out read at most once in eight cycles.
+
+A job can still spend cycles in its write state without pushing.
+Stream-out reads a velocity bank when a position word comes back and cannot wait, so a job yields while a
+read is in flight whose word is the next due back and lies in the job's velocity bank.
+A read is in flight for three cycles, so the job waits at most three cycles.
+The queue is empty meanwhile, and the wait only moves the push later.
 
 The queue has space when the entry's valid register is clear.
-The space flag ignores a pop in the same cycle, to keep ``wq_pop`` off the job's control path, so a job
-would wait if it found the previous write still queued.
-By the rate above this never happens, and a job never waits for the queue.
-The testbench checks this in every run, counting a job that waits for space as a second entry against a
-bound of one.
-The depth is the package parameter ``WRITE_DEPTH``.
+The space flag ignores a pop in the same cycle, to keep ``wq_pop`` off the job's control path.
+A job that found the previous write still queued would wait in its write state until the cycle after the
+pop, and this full-queue stall is the only way the queue can hold up a job.
+By the rate above it never happens.
 
-When a gather's slot matches a queued write, the two revisions differ.
+The rate is checked in three ways.
+
+- The write queue proof (``formal/rehome_queue.sv``, run by ``make formal``) uses SymbiYosys on the rehome
+  unit and the eight position banks.
+  It proves by k-induction, for any number of cycles, that a push never meets a full queue, that a job is
+  never in its write state while the queue has no space, that a queued write leaves the queue within two
+  cycles, that a job waits in its write state at most three cycles, and that a bank sees a stream-out read
+  at most once in eight cycles.
+  The inputs of the rehome unit are free, ``intg_out_ready`` and the directory's answers included, and so
+  are the gathers' requests at the banks and the read data of both kinds of SRAM.
+  The exceptions are ``scan_en``, which is held low, the pop, which comes from the banks, and the return of
+  a stream-out read, which comes three cycles after the read as in the gather unit.
+  The clock gates become load enables.
+  With a free directory, which may answer in the cycle after the command, pushes are only five cycles
+  apart, and the proof shows that this is still enough.
+  ``make formal`` also reaches each of these cases on a copy whose reset sweep is cut to four rows, and
+  ``make formal-selftest`` shows the proof failing on a copy in which gathers outrank the queued write.
+- The RTL runs of ``tb/run.sh`` (``make bench`` and ``make final-bench``) watch the queue inside the rehome
+  unit.
+  A push into a full queue, two pushes less than seven cycles apart and a queued write still at the head
+  after two cycles each fail the run.
+  So does a job in its write state that does not push while the entry is valid, which counts as a second
+  entry against a bound of one.
+  Sign-off's builds leave the watch out, because a netlist no longer has the signals it reads.
+  ``make bench-selftest`` shows each of these failing on a broken copy of the RTL in ``tests/cases``.
+- The ``fence`` run fails unless some position write is pushed during stream-out in a cycle in which the
+  integrator holds back a record, so the bench always covers the back-pressure case above.
+
+When a gather's slot matches a queued write, the two revisions are designed to differ.
 
 - The base revision does not grant the gather while the queue entry holds its slot.
   The gather then reads the SRAM, which by then holds that write.
@@ -389,8 +447,8 @@ When a gather's slot matches a queued write, the two revisions differ.
   just as the bank compares a word that it reads, and a mismatch is a failed ID check (R2).
   The entry's word is captured into the gather's pipeline at the grant, so the queue entry can be retired
   and reused in the next cycle without changing what the gather returns (R3).
-  On the way from the crossbar to the assembly buffer a 2:1 select picks the captured word in place of the
-  SRAM word.
+  At the port register the captured word takes the place of the SRAM word, as a ninth leg of the
+  crossbar's AND-OR whose bank selects are then clear.
 
 Both give the newest write to that slot accepted before the gather's grant.
 A write that enters the queue in the cycle of a grant counts as after it.
@@ -398,20 +456,25 @@ In the base revision every earlier write has reached the SRAM by the time of the
 and in the final revision the newest of them is the one captured.
 The ID check sees the same word in both, so a slot that was freed and refilled since the lookup fails in
 both revisions and the term is dropped and counted in ``terms_failed``.
-Only the number of cycles that the gather waits differs.
+As designed, only the number of cycles that the gather waits differs.
 
 Every position word carries its atom's ID and valid bit for exactly this check.
 A slot freed and refilled between a term's lookup and its grant could otherwise not be told apart from the
 atom that the term named.
 
-With one entry, the two revisions behave the same in this design.
-A gather of the queued slot asks for the bank that the queued write itself holds, so it is granted only once
-the write is done, and the final revision's forward never fires.
-The gather unit takes the queue depth as a parameter, and the forward is tested on the gather unit alone with
-a queue of four entries that the testbench fills.
+Inside this block the forward never fires.
+A gather whose slot matches the queued write asks for the bank that the write itself holds, and the write
+outranks the gathers, so the gather is granted only once the write is done, in both revisions.
+It never fired with the earlier four-entry queue either, because that queue never held a second entry.
+The final revision keeps the forwarding logic because the requirements ask for it in the final drop, and
+at the block's ports it returns the same data as the base revision.
 
-The final revision is written as a patch in ``eco/`` and does not exist yet,
-so where exactly its select sits relative to the port register is still open.
+The forward is tested only by the gather unit testbench (``eco/forward_tb.sv``, run by ``make final-bench``).
+It runs the final revision's gather unit alone with a write queue of four entries that the testbench fills
+and holds, so that gathers meet one to three queued writes, and it checks each gather's word and ID check
+against the newest matching entry.
+``make final-selftest`` shows it failing on the base revision and on two broken copies of the final one.
+The final revision itself is kept as a patch on the base RTL in ``eco/``, which ``make final-rtl`` applies.
 
 Midpoint filter
 ---------------
@@ -483,7 +546,8 @@ queued and the job machine is idle.
 A job finishes only after its directory command has completed and its position write is queued,
 so at that point the step's directory updates are applied and its writes are in the queue.
 ``term_ready`` then rises.
-The first read of the new step at a slot with a queued write returns that write, by waiting or by forwarding.
+The first read of the new step at a slot with a queued write returns that write, because in both revisions
+the gather is granted only once the write is done.
 A term of the new step that names an arrival of the step finds it, because the insert has completed.
 
 Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run.
@@ -560,8 +624,10 @@ It checks that every gather returns the newest write accepted before its grant, 
 outcome in both revisions, that every resident atom is always in one of its buckets,
 and that a resolved window entry always matches the directory.
 Its directory has three one-entry buckets in one arbitrated bank and no stash,
-its write queue has four entries, which three operations never fill, so the full-queue stall is not covered,
 and stream-out reads are not modelled.
+Its write queue has four entries, which three operations never fill, so it does not cover the full-queue
+stall, the only stall of the RTL's one-entry queue.
+The write queue proof shows instead that the stall never happens (see Bank grant and write queue).
 
 Writing the models settled these points, which the RTL follows:
 
@@ -968,10 +1034,12 @@ address                                             50 ps less for the clock adv
 Free map search                                     split over two cycles
 =================================================== =================================================
 
-The final revision adds a 2:1 select on the way from the crossbar to the assembly buffer,
-about 8% more logic on the tightest path of the block, and must fit the same placement.
-So the base revision closes that path with the select's delay and its select-line buffering still in hand,
-and this margin is to be measured when the final revision is first synthesized.
+The final revision adds the forward's leg to the AND-OR in front of the port register, a ninth word beside
+the eight bank output registers.
+The leg never selects anything in this block, but it is in the netlist and must meet timing in the same
+placement.
+The base revision therefore closes that path with the extra leg's delay and its select-line buffering still
+in hand, and this margin is to be measured when the final revision is first placed and timed.
 
 The first placement at full size (record P1, ``ASM_DEPTH`` 8, before the lookup request register) gave these
 setup figures at the slow corner with ideal clocks.

@@ -12,7 +12,7 @@ module forward_tb;
 
   localparam int ASM_DEPTH = 6;
   localparam int ENTRY_W = $clog2(ASM_DEPTH);
-  localparam int WRITE_DEPTH = 4;
+  localparam int WQ_DEPTH = 4;
   localparam int TRAFFIC_CYCLES = 100000;
   localparam int DRAIN_CYCLES = 2000;
   localparam int SWEEP_ROWS = 256;
@@ -42,10 +42,10 @@ module forward_tb;
   logic [PORTS-1:0]       push_atom_valid = '0;
   logic [SLOT_W-1:0]      push_slot [PORTS] = '{default: '0};
   logic [ID_W-1:0]        push_id [PORTS] = '{default: '0};
-  logic [WRITE_DEPTH-1:0] wq_valid = '0;
-  logic [SLOT_W-1:0]      wq_slot [WRITE_DEPTH] = '{default: '0};
-  logic [ID_W-1:0]        wq_id [WRITE_DEPTH] = '{default: '0};
-  logic [WORD_W-1:0]      wq_word [WRITE_DEPTH] = '{default: '0};
+  logic [WQ_DEPTH-1:0]    wq_valid = '0;
+  logic [SLOT_W-1:0]      wq_slot [WQ_DEPTH] = '{default: '0};
+  logic [ID_W-1:0]        wq_id [WQ_DEPTH] = '{default: '0};
+  logic [WORD_W-1:0]      wq_word [WQ_DEPTH] = '{default: '0};
   logic                   so_read_valid = 1'b0;
   logic [SLOT_W-1:0]      so_read_slot = '0;
   logic                   tuple_ready = 1'b0;
@@ -66,7 +66,7 @@ module forward_tb;
 
   hb_gather #(
     .ASM_DEPTH(ASM_DEPTH),
-    .WRITE_DEPTH(WRITE_DEPTH)
+    .WQ_DEPTH(WQ_DEPTH)
   ) dut (
     .clk(clk),
     .reset(reset),
@@ -373,7 +373,7 @@ module forward_tb;
 
   task automatic drive();
     // queue as the bench holds it
-    for (int e = 0; e < WRITE_DEPTH; e++) begin
+    for (int e = 0; e < WQ_DEPTH; e++) begin
       wq_valid[e] <= (e < queue.size());
       wq_slot[e] <= (e < queue.size()) ? queue[e].slot : '0;
       wq_id[e] <= (e < queue.size()) ? queue[e].id : '0;
@@ -419,7 +419,7 @@ module forward_tb;
   // The bench's queue takes a new write at the rising edge, after the grants of that cycle are judged, so a
   // write pushed in the cycle of a grant comes after it.
   task automatic push_write();
-    if (traffic && queue.size() < WRITE_DEPTH && chance(write_percent))
+    if (traffic && queue.size() < WQ_DEPTH && chance(write_percent))
       queue.push_back(random_write(slots[random_below(slots.size())]));
   endtask
 

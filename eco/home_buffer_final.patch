@@ -139,8 +139,8 @@ home_buffer_final: the gather takes the newest queued write to its slot at the g
 @@ -123,6 +129,7 @@
    // request queues
    for (genvar k = 0; k < PORTS; k++) begin : gen_port
-     logic [WRITE_DEPTH-1:0] write_match;
-+    logic [WORD_W-1:0]      newest_word;
+     logic [WQ_DEPTH-1:0] write_match;
++    logic [WORD_W-1:0]   newest_word;
  
      hb_gather_queue #(
        .DEPTH(QUEUE_DEPTH),
@@ -151,14 +151,14 @@ home_buffer_final: the gather takes the newest queued write to its slot at the g
 -    // a head that matches a queued write waits until the write is done
 +    // Newest queued write to the head's slot. Entry 0 is the oldest, so a later match wins. A write
 +    // pushed in the cycle of the grant is not in the queue yet and counts as after the gather.
-     for (genvar e = 0; e < WRITE_DEPTH; e++) begin : gen_match
+     for (genvar e = 0; e < WQ_DEPTH; e++) begin : gen_match
        assign write_match[e] = wq_valid[e] && (wq_slot[e] == head_slot[k]);
      end
  
 -    assign head_blocked[k] = (write_match != '0);
 +    always_comb begin
 +      newest_word = '0;
-+      for (int e = 0; e < WRITE_DEPTH; e++) begin
++      for (int e = 0; e < WQ_DEPTH; e++) begin
 +        if (write_match[e]) begin
 +          newest_word = wq_word[e];
 +        end

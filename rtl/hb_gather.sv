@@ -8,7 +8,7 @@ module hb_gather
 #(
   parameter int ASM_DEPTH = 8,
   parameter int ENTRY_W = $clog2(ASM_DEPTH),
-  parameter int WRITE_DEPTH = hb_pkg::WRITE_DEPTH
+  parameter int WQ_DEPTH = hb_pkg::WRITE_DEPTH
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -32,11 +32,11 @@ module hb_gather
   input  logic [SLOT_W-1:0]    push_slot [PORTS],
   input  logic [ID_W-1:0]      push_id [PORTS],
 
-  input  logic [WRITE_DEPTH-1:0] wq_valid,
-  input  logic [SLOT_W-1:0]      wq_slot [WRITE_DEPTH],
-  input  logic [ID_W-1:0]        wq_id [WRITE_DEPTH],
-  input  logic [WORD_W-1:0]      wq_word [WRITE_DEPTH],
-  output logic                   wq_pop,
+  input  logic [WQ_DEPTH-1:0]  wq_valid,
+  input  logic [SLOT_W-1:0]    wq_slot [WQ_DEPTH],
+  input  logic [ID_W-1:0]      wq_id [WQ_DEPTH],
+  input  logic [WORD_W-1:0]    wq_word [WQ_DEPTH],
+  output logic                 wq_pop,
 
   input  logic                 so_read_valid,
   input  logic [SLOT_W-1:0]    so_read_slot,
@@ -122,7 +122,7 @@ module hb_gather
 
   // request queues
   for (genvar k = 0; k < PORTS; k++) begin : gen_port
-    logic [WRITE_DEPTH-1:0] write_match;
+    logic [WQ_DEPTH-1:0] write_match;
 
     hb_gather_queue #(
       .DEPTH(QUEUE_DEPTH),
@@ -151,7 +151,7 @@ module hb_gather
     assign head_row[k] = head_slot[k][SLOT_W-1:BANK_W];
 
     // a head that matches a queued write waits until the write is done
-    for (genvar e = 0; e < WRITE_DEPTH; e++) begin : gen_match
+    for (genvar e = 0; e < WQ_DEPTH; e++) begin : gen_match
       assign write_match[e] = wq_valid[e] && (wq_slot[e] == head_slot[k]);
     end
 

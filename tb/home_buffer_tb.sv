@@ -873,10 +873,14 @@ module home_buffer_tb;
   // position write queue: occupancy, push spacing and time at the head
   // ------------------------------------------------------------------
 
-  // The specification holds the queue to one entry. A job that waits in WRITE for space counts as a
-  // second entry, since the queue has only one. The watch looks inside the rehome unit, which a netlist no
-  // longer has, so only tb/run.sh defines WRITE_QUEUE_WATCH and sign-off's builds leave it out.
+  // The specification holds the queue to one entry, pushes at least seven cycles apart and a queued write
+  // at the head for at most two cycles. A job that is in its write state and does not push needs a
+  // second entry while the queue holds one, so it counts as one. The watch looks inside the rehome unit,
+  // which a netlist no longer has, so only tb/run.sh defines WRITE_QUEUE_WATCH and sign-off's builds
+  // leave it out.
   localparam int WRITE_QUEUE_BOUND = 1;
+  localparam int WRITE_PUSH_GAP_MIN = 7;
+  localparam int WRITE_HEAD_CYCLES_MAX = 2;
 
   int queue_occupancy_max = 0;
   bit queue_over = 1'b0;
@@ -887,6 +891,11 @@ module home_buffer_tb;
   longint queue_gap_max = -1;
   int queue_head_cycles = 0;
   int queue_head_cycles_max = 0;
+  longint queue_write_waits = 0;
+  int queue_wait_cycles = 0;
+  int queue_wait_cycles_max = 0;
+  longint queue_stream_pushes = 0;
+  longint queue_held_back_pushes = 0;
 
   // the same figures over one phase of a directed part
   int phase_occupancy_max = 0;
@@ -894,39 +903,60 @@ module home_buffer_tb;
   longint phase_gap_min = -1;
   int phase_head_max = 0;
   int phase_head_waits = 0;
+  longint phase_held_back_pushes = 0;
 
 `ifdef WRITE_QUEUE_WATCH
   // Values are sampled as they stood before the edge. A reset empties the queue, so spacing starts afresh.
+  // A push during stream-out is also counted when the integrator holds back a record in that cycle.
   always @(posedge clk_core) begin
-    logic [WRITE_DEPTH-1:0] valid;
+    logic [hb_pkg::WRITE_DEPTH-1:0] valid;
     logic push;
     logic pop;
-    logic refused;
+    logic waiting;
+    logic walking;
+    logic held_back;
     int occupancy;
     longint gap;
     valid = dut.u_rehome.u_write_queue.wq_valid;
     push = dut.u_rehome.u_write_queue.push;
     pop = dut.u_rehome.u_write_queue.wq_pop;
-    refused = (dut.u_rehome.job_state == dut.u_rehome.JOB_WRITE) && !dut.u_rehome.u_write_queue.space;
+    waiting = (dut.u_rehome.job_state == dut.u_rehome.JOB_WRITE) && !push;
+    walking = dut.u_rehome.step_state == dut.u_rehome.STEP_STREAM;
+    held_back = dut.u_rehome.intg_out_valid && !intg_out_ready;
     queue_cycle++;
     if (!powered || dut.core_reset) begin
       queue_last_push = -1;
       queue_head_cycles = 0;
+      queue_wait_cycles = 0;
       queue_over = 1'b0;
     end else begin
-      occupancy = $countones(valid) + int'(refused);
+      if (push && valid[hb_pkg::WRITE_DEPTH-1])
+        fail($sformatf("push into a full write queue (wq_valid %b, pop %b)", valid, pop));
+
+      occupancy = $countones(valid) + int'(waiting);
+      if (waiting) begin
+        queue_write_waits++;
+        queue_wait_cycles++;
+        if (queue_wait_cycles > queue_wait_cycles_max)
+          queue_wait_cycles_max = queue_wait_cycles;
+      end else begin
+        queue_wait_cycles = 0;
+      end
       if (occupancy > queue_occupancy_max)
         queue_occupancy_max = occupancy;
       if (occupancy > phase_occupancy_max)
         phase_occupancy_max = occupancy;
       if (occupancy > WRITE_QUEUE_BOUND && !queue_over)
-        fail($sformatf("write queue needs %0d entries (wq_valid %b, push refused %b), over its bound of %0d",
-                       occupancy, valid, refused, WRITE_QUEUE_BOUND));
+        fail($sformatf("write queue needs %0d entries (wq_valid %b, job waiting in its write state %b), over its bound of %0d",
+                       occupancy, valid, waiting, WRITE_QUEUE_BOUND));
       queue_over = occupancy > WRITE_QUEUE_BOUND;
 
       if (push) begin
         if (queue_last_push >= 0) begin
           gap = queue_cycle - queue_last_push;
+          if (gap < WRITE_PUSH_GAP_MIN)
+            fail($sformatf("write queue pushes %0d cycles apart, below the minimum of %0d", gap,
+                           WRITE_PUSH_GAP_MIN));
           if (queue_gap_min < 0 || gap < queue_gap_min)
             queue_gap_min = gap;
           if (gap > queue_gap_max)
@@ -937,11 +967,20 @@ module home_buffer_tb;
         queue_last_push = queue_cycle;
         queue_pushes++;
         phase_pushes++;
+        if (walking)
+          queue_stream_pushes++;
+        if (walking && held_back) begin
+          queue_held_back_pushes++;
+          phase_held_back_pushes++;
+        end
       end
 
       // cycles that the current head has been valid, counting the cycle of its pop
       if (valid[0])
         queue_head_cycles++;
+      if (queue_head_cycles == WRITE_HEAD_CYCLES_MAX + 1)
+        fail($sformatf("queued write to slot %0d still at the head after %0d cycles", dut.u_rehome.wq_slot[0],
+                       WRITE_HEAD_CYCLES_MAX));
       if (queue_head_cycles > queue_head_cycles_max)
         queue_head_cycles_max = queue_head_cycles;
       if (queue_head_cycles > phase_head_max)
@@ -960,21 +999,24 @@ module home_buffer_tb;
     phase_gap_min = -1;
     phase_head_max = 0;
     phase_head_waits = 0;
+    phase_held_back_pushes = 0;
   endfunction
 
   function automatic void queue_phase_report(string phase);
 `ifdef WRITE_QUEUE_WATCH
-    note($sformatf("write queue, %s: %0d pushes, shortest gap %0d, longest head %0d, %0d heads waited, occupancy %0d",
-                   phase, phase_pushes, phase_gap_min, phase_head_max, phase_head_waits, phase_occupancy_max));
+    note($sformatf("write queue, %s: %0d pushes, shortest gap %0d, longest head %0d, %0d heads waited, occupancy %0d, %0d pushes while stream-out was held back",
+                   phase, phase_pushes, phase_gap_min, phase_head_max, phase_head_waits, phase_occupancy_max,
+                   phase_held_back_pushes));
 `endif
   endfunction
 
   // One line for scripts. A run that never pushed has measured nothing and fails.
   function automatic void write_queue_report();
 `ifdef WRITE_QUEUE_WATCH
-    $display("WRITE_QUEUE occupancy_max %0d bound %0d pushes %0d push_gap_min %0d push_gap_max %0d head_cycles_max %0d",
+    $display("WRITE_QUEUE occupancy_max %0d bound %0d pushes %0d push_gap_min %0d push_gap_max %0d head_cycles_max %0d write_state_waits %0d longest_wait %0d stream_pushes %0d held_back_pushes %0d",
              queue_occupancy_max, WRITE_QUEUE_BOUND, queue_pushes, queue_gap_min, queue_gap_max,
-             queue_head_cycles_max);
+             queue_head_cycles_max, queue_write_waits, queue_wait_cycles_max, queue_stream_pushes,
+             queue_held_back_pushes);
     if (queue_pushes == 0)
       fail("write queue watch saw no push");
 `else
@@ -2148,6 +2190,10 @@ module home_buffer_tb;
       stop_term_traffic();
       drain_tuples();
     end
+`ifdef WRITE_QUEUE_WATCH
+    if (queue_held_back_pushes == 0)
+      fail("fence: no position write was pushed during stream-out while the integrator held back a record");
+`endif
   endtask
 
   // ------------------------------------------------------------------

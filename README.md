@@ -66,12 +66,16 @@ unless stated.
 
 Tools: the machine's `signoff` command (the project's sign-off, required), Yosys with read_slang, OpenROAD,
 Verilator, Icarus Verilog, KLayout with its Python module, Python 3, GNU make, and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian package `rumur`).
+OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` also needs rumur (Debian package `rumur`), and `make formal`
+needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), and 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), against an aim of 20 |
 | `make bench` | the twelve testbench runs with Verilator (about 12 s) |
+| `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch` |
+| `make formal` | the SymbiYosys proof (k-induction) that a job never waits for the one-entry write queue, and a cover run that reaches the cases it is about |
+| `make formal-selftest` | shows the same properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 38 min in run S2 (2 h 49 min to GDS at 8 threads, detailed routing at 12). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
@@ -110,6 +114,7 @@ figure that sign-off's goal `bench_latency_cycles` holds to 12.
 | `tb/` | the self-checking testbench and its reference model |
 | `eco/` | the final revision as a patch on `rtl/`, and the gather unit's forward testbench |
 | `model/` | Murphi models and the throughput cycle model |
+| `formal/` | the SymbiYosys proof of the write queue, its harness and the clock gate and SRAM stand-ins it needs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the frozen outline |
 | `scripts/` | the project's own checks |
