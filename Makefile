@@ -39,8 +39,8 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench formal FORCE \
-        final-rtl final-bench final-synth final-selftest
+.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench FORCE \
+        bench-selftest formal formal-selftest final-rtl final-bench final-synth final-selftest
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -328,8 +328,9 @@ model:
 bench:
 	tb/run.sh
 
-# The registered intg_wb_ready, proved by k-induction to be high only where the rule on the present state that
-# it replaced holds. The same proof must then fail on the copy that tests/cases/wb_ready_turn.patch makes.
+# Proofs by k-induction: the registered intg_wb_ready is high only where the rule on the present state that it
+# replaced holds, and the same proof must fail on the copy that tests/cases/wb_ready_turn.patch makes; then the
+# write queue's bound on the rehome unit and the position banks, and the reachability of the cases it covers.
 FORMAL_DIR := build/formal
 formal:
 	rm -rf $(FORMAL_DIR)
@@ -345,6 +346,15 @@ formal:
 	if [ $$status -ne 4 ] || ! grep -q 'failed assertion .* at wb_ready_formal.sv' ../$(FORMAL_DIR)/bad_turn.log; then \
 	  echo "formal: the proof did not fail on tests/cases/wb_ready_turn.patch (status $$status)"; exit 1; fi; \
 	echo "formal: the proof failed on tests/cases/wb_ready_turn.patch, as it must"
+	$(MAKE) -C formal prove cover
+
+# The review run on each broken copy of the RTL in tests/cases/queue_*.patch must fail the write queue watch.
+bench-selftest:
+	tb/broken.sh
+
+# The broken copy of the RTL that must fail the write queue's proof
+formal-selftest:
+	$(MAKE) -C formal broken
 
 # Final revision
 # eco/home_buffer_final.patch applies to fresh copies of rtl/ and tb/ in build/final with no fuzz, so a patch that
@@ -358,8 +368,8 @@ final-rtl:
 	cp -r rtl tb $(FINAL_DIR)/
 	patch -d $(FINAL_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/home_buffer_final.patch
 
-# Every run of the testbench on the final revision, then the gather unit alone with a write queue that the
-# bench fills, since the whole block never queues a second write and so never forwards
+# Every run of the testbench on the final revision, then the gather unit alone with a write queue of four
+# entries that the bench fills, since the forward never fires inside the block
 final-bench: final-rtl
 	TB_RTL=$(FINAL_DIR)/rtl TB_BENCH=$(FINAL_DIR)/tb TB_BUILD=$(FINAL_DIR)/bench tb/run.sh
 	eco/forward.sh $(FINAL_DIR)/rtl $(FINAL_DIR)/forward
