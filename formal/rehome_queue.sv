@@ -21,6 +21,7 @@ module rehome_queue
   input  logic [SLOT_W-1:0]   dir_rsp_slot,
   input  logic [WORD_W-1:0]   so_data,
   input  logic                imp_pkt_valid,
+  input  logic                imp_pkt_offer_next,
   input  logic [FLIT_W-1:0]   imp_pkt_flit0,
   input  logic [FLIT_W-1:0]   imp_pkt_flit1,
   input  logic                exp_pkt_ready,

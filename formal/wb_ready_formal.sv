@@ -67,10 +67,10 @@ module wb_ready_formal
   logic [1:0]          dir_cmd_op;
   logic [ID_W-1:0]     dir_cmd_id;
   logic [SLOT_W-1:0]   dir_cmd_slot;
-  logic [3:0]          wq_valid;
-  logic [SLOT_W-1:0]   wq_slot [4];
-  logic [ID_W-1:0]     wq_id [4];
-  logic [WORD_W-1:0]   wq_word [4];
+  logic [WRITE_DEPTH-1:0] wq_valid;
+  logic [SLOT_W-1:0]   wq_slot [WRITE_DEPTH];
+  logic [ID_W-1:0]     wq_id [WRITE_DEPTH];
+  logic [WORD_W-1:0]   wq_word [WRITE_DEPTH];
   logic                so_read_valid;
   logic [SLOT_W-1:0]   so_read_slot;
   logic                exp_pkt_valid;
