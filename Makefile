@@ -107,11 +107,13 @@ $(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/pdn.stamp
 	$(call run_stage,$(OPENROAD) flow/pdn.tcl,pdn)
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc scripts/check_floorplan.tcl $(OR_COMMON),)
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc scripts/check_floorplan.tcl \
+	  scripts/scan_enable_tree.tcl $(OR_COMMON),)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 	$(call run_stage,$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+	$(call run_stage,$(OPENROAD) scripts/scan_enable_tree.tcl,scan_enable_tree)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl flow/clock_balance.tcl flow/scan_restitch.tcl constraints/func.sdc $(OR_COMMON),)
@@ -283,6 +285,7 @@ signoff:
 	run scripts/xcheck.sh $(FLOW_DIR)/6_final.odb; \
 	run scripts/scan_flush.sh $(FLOW_DIR)/6_final.odb; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	run env CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/scan_enable_tree.tcl; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_clock_arrival.tcl; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=fast $(OPENROAD) scripts/check_clock_arrival.tcl; \
 	run $(MAKE) selftest SELFTEST_DB=$(FLOW_DIR)/6_final.odb; \
@@ -292,8 +295,9 @@ signoff:
 	exit $$failed
 
 # Each own check must fail on a bad input: an SLVT-heavy netlist, broken copies of the netlist and the chains,
-# a database with one SRAM clock moved to the root, which must then read well over 150 ps ahead, and one with
-# a signal wire through the keep-out on M3 and on M8.
+# a database with one SRAM clock moved to the root, which must then read well over 150 ps ahead, one with
+# a signal wire through the keep-out on M3 and on M8, and one with an SE pin too deep in the scan enable tree
+# and another cut off from it.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
@@ -312,6 +316,13 @@ selftest:
 	   ! grep -q "^FAIL supply straps .* with 1 shapes off the supply layers or signals above M7" $(OWN_CHECKS)/floorplan_tamper.log; then \
 	  echo "selftest: check_floorplan missed the wire in the keep-out or the signal on M8 (status $$status)"; exit 1; fi; \
 	echo "selftest: check_floorplan caught the wire in the keep-out and the signal on M8"
+	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=pins $(OPENROAD) scripts/scan_enable_tree.tcl > $(OWN_CHECKS)/scan_enable_tamper.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL' $(OWN_CHECKS)/scan_enable_tamper.log)" -ne 2 ] || \
+	   ! grep -q "^FAIL 1 SE pins more than .* buffers from scan_en" $(OWN_CHECKS)/scan_enable_tamper.log || \
+	   ! grep -q "^FAIL 1 SE pins not reached from scan_en" $(OWN_CHECKS)/scan_enable_tamper.log; then \
+	  echo "selftest: scan_enable_tree did not fail on exactly the deep and the cut-off SE pin (status $$status)"; exit 1; fi; \
+	echo "selftest: scan_enable_tree caught the deep and the cut-off SE pin"
 
 model:
 	$(MAKE) -C model

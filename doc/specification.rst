@@ -657,6 +657,10 @@ In scan shift both clocks run at 10 ns (100 MHz).
 Clock gates sit behind ``hb_clock_gate`` on the storage of the assembly entries, the tuple output, the write
 queue, the rehome job register, the stream-out buffer and the FIFOs.
 The gate's test enable is driven from ``scan_en``, so every gated flop shifts.
+``scan_en`` reaches the SE pins of the scan flops and clock gates through a buffer tree of its own, built at
+placement from the port buffer, a root, branch buffers and leaf buffers of about 56 pins each.
+Every SE pin must be at most four buffers from the port, because a deeper tree settles later in scan shift
+and costs area.
 ``test_mode`` makes each reset synchronizer pass its reset pin straight through,
 so that the tester controls the reset of every flop.
 

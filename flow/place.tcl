@@ -42,8 +42,11 @@ foreach query $queries {
 
 # Global placement
 # Timing-driven so that the crossbar and SRAM read paths stay short, routability-driven for the hub
-# around the keep-out.
+# around the keep-out. The timing-driven mode keeps the buffers of its own design repair, which on scan_en
+# made chains up to 86 buffers deep, so scan_en is held out of it and gets its own tree below.
+set_dont_touch [get_nets scan_en]
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets scan_en]
 
 # Scan chains, stitched by the flop locations just found
 source flow/scan_stitch.tcl
@@ -57,6 +60,94 @@ unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Scan enable tree
+# The SE pins are split in halves across the longer side of their box until each group holds at most 64, and
+# each group gets a leaf buffer at its centre. The leaves are grouped the same way by 32 under branch buffers,
+# and the branches under one root, which the port buffer drives. Every SE pin is then four buffers from the
+# port. Wire resistance sets the group sizes (record P10): with leaves of 28 pins and 64 leaves to a branch,
+# legalization left branch nets at up to 360 ps of slew against the 320 ps limit, and 16 branches gave the
+# root's net 468 ps. The port buffer is sized up to drive its wire from the west edge to the root.
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+set port_buffer [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+  stage_fail "scan_en does not drive a single port buffer"
+}
+$port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set scan_enable [[$port_buffer findITerm Y] getNet]
+set sinks {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[[$iterm getMTerm] getName] ne "SE"} {
+    stage_fail "scan_en drives [$iterm getName], which is not an SE pin"
+  }
+  set box [[$iterm getInst] getBBox]
+  lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set scan_enable_pins [llength $sinks]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SE] ne "NULL"} {
+    incr scan_enable_pins -1
+  }
+}
+if {$scan_enable_pins != 0} {
+  stage_fail "scan_en drives [llength $sinks] SE pins, [expr {-$scan_enable_pins}] short of all"
+}
+
+set tree_buffers 0
+foreach {level master group_size} {leaf BUFx8_ASAP7_75t_R 64 branch BUFx16f_ASAP7_75t_R 32 root BUFx24_ASAP7_75t_R 32} {
+  set groups [list $sinks]
+  set done {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    if {[llength $group] <= $group_size} {
+      lappend done $group
+      continue
+    }
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+
+  # Each new buffer hangs on the port buffer's net until the next level takes its input.
+  set buffer_master [[ord::get_db] findMaster $master]
+  set next {}
+  foreach group $done {
+    set name scan_en_${level}_[llength $next]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+  }
+  set sizes [lmap group $done {llength $group}]
+  puts "scan_en tree: [llength $done] $level buffers ($master), [tcl::mathfunc::min {*}$sizes] to\
+    [tcl::mathfunc::max {*}$sizes] loads each"
+  incr tree_buffers [llength $done]
+  set sinks $next
+}
+if {[llength $sinks] != 1} {
+  stage_fail "scan_en tree has [llength $sinks] roots"
+}
+puts "scan_en tree: $tree_buffers buffers below the port buffer, 4 levels from the port to every SE pin"
+
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 

@@ -179,3 +179,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,897 + 19,663
+   * - P10
+     - 675bc00 (flow of acd1d0d with the scan enable tree)
+     - placement (4 threads) on P9's floorplan, with scan_en on a tree of its own and every SE pin four buffers from the port
+     - -1.9
+     - -1.9
+     - +9.7
+     - not run
+     - not run
+     - 10,650 + 19,663

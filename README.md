@@ -35,9 +35,9 @@ equivalence, the RTL match, crossings and the netlist simulations, and failed or
 Each miss stands in `signoff/pending` with its figure, and a second whole run on the same layout with that list
 ended SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open). Since S2 the synthesis builds carry chains as
 Kogge-Stone trees, which took setup at global route from -97.6 to -64.8 ps (record P6, not yet routed in
-detail), placement buffers `test_mode` (run P8), the floorplan check reads routed wires (it stopped on S2's
-database), and the bench catches two of S2's four surviving mutants (record B1). None of these has been
-through a full pass yet.
+detail), placement buffers `test_mode` (run P8) and gives `scan_en` a buffer tree of its own, four buffers
+deep (record P10), the floorplan check reads routed wires (it stopped on S2's database), and the bench catches
+two of S2's four surviving mutants (record B1). None of these has been through a full pass yet.
 
 ## Targets and results
 
@@ -91,6 +91,7 @@ The project's own checks cover what sign-off does not measure:
 | --- | --- |
 | `scripts/check_cells.py` | SLVT share of the cells (at most 35%) and the cell count of a netlist |
 | `scripts/check_floorplan.tcl` | utilization at the floorplan and on a later database, with the standard-cell figure beside it, keep-out, pin sides, macro orientation, chains and layers |
+| `scripts/scan_enable_tree.tcl` | every SE pin reached from `scan_en` through at most four buffers and an even number of inverters, on the placed and the final database |
 | `scripts/check_clock_arrival.tcl` | insertion delay, the port registers against their clock's mean arrival (30 ps), and each SRAM clock 25 to 75 ps ahead of the registers that drive it, one corner a session |
 | `scripts/xcheck.sh` | a four-state Icarus simulation of a netlist in which no control output is unknown after reset |
 | `scripts/scan_flush.sh` | a scan shift simulation through every chain of a database |
