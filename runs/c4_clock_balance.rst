@@ -80,10 +80,38 @@ Also in the tree stage now
   of 14,183 shift connections then join two leaves. A first version let the chains end anywhere, and chain
   8's last flop then missed the budget of ``scan_out[8]`` by 240 ps (v9).
 
-Not judged here
----------------
+The tree stage of run S3
+------------------------
 
-Run v9 (the committed tree stage on P9's placement) gave -274.9 ps after the tree, on the clock-gating checks
-of the assembly meta gates, clocked at 374 ps against 453 ps in v0, while their enables come from 960 ps of
-logic. Its setup and hold repair was still running when run S3 took the same scripts through a
-full pass; S3's record gives the result on its own placement.
+Run S3 (commit ``acd1d0d``) took these scripts through its own placement, which equals P9's. Read with
+``scripts/clock_groups.tcl`` on its tree-stage database (placement parasitics), the gate moves did not hold
+their aim, because each gate's wire loads the tree net that it moves to and makes the free registers below
+that net later:
+
+=============================== ================ ================
+Figure (ps)                     SS               FF
+=============================== ================ ================
+free registers                  521 to 563       315 to 350
+gated groups minus free mean    -82 to +22       -47 to +11
+tuple port registers, worst     -55.7            -33.3
+integrator port registers       -61.4            -44.9
+SRAM advance                    50 to 149        19 to 79
+=============================== ================ ================
+
+The free registers now spread over 42 ps against 59 on v0, but the balance aimed at their mean before the
+moves (504 ps at SS), and the mean rose to 540. Run v10 aimed each of three passes at the mean as it then
+stood and measured the SRAMs' registers again in each pass: the mean still rose by 18 ps and the gated groups
+ended at -66 to +33 ps, so aiming again does not converge. The next try gives each moved gate and each SRAM
+branch a buffer of its own beside the tap's driver, so that the tree net sees one input pin and no long wire.
+
+S3's hold repair after the tree met hold within its margin with 5,271 buffers, against 10,255 in S2 that
+gave up at -52 ps. ``scripts/hold_buffer_classes.tcl`` on that database counts them by class: 4,136 on
+shift connections, 584 from input ports, 244 on gated paths, 149 from SRAM outputs, 133 into SRAM inputs and
+25 between free registers. Of the shift connections, 3,338 buffered ones join two flops under one leaf, where
+the skew is 0 and the path has 16.9 ps of hold slack on average without its buffer: they come from the hold
+repair's 15 ps margin, not from a short path (none of them is short without its buffer). Only 833 buffered
+shift connections join two leaves, against 8,391 in S2.
+
+Run v9 (the tree stage of commit ``dd63f0c`` on P9's placement) gave -274.9 ps after the tree, on the
+clock-gating checks of the assembly meta gates, clocked at 374 ps against 453 ps in v0, while their enables
+come from 960 ps of logic. S3's setup repair took the same kind of path to -5.4 ps.
