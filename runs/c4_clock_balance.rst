@@ -112,6 +112,6 @@ the skew is 0 and the path has 16.9 ps of hold slack on average without its buff
 repair's 15 ps margin, not from a short path (none of them is short without its buffer). Only 833 buffered
 shift connections join two leaves, against 8,391 in S2.
 
-Run v9 (the tree stage of commit ``dd63f0c`` on P9's placement) gave -274.9 ps after the tree, on the
+Run v9 (the tree stage of commit ``306666a`` on P9's placement) gave -274.9 ps after the tree, on the
 clock-gating checks of the assembly meta gates, clocked at 374 ps against 453 ps in v0, while their enables
 come from 960 ps of logic. S3's setup repair took the same kind of path to -5.4 ps.
