@@ -414,3 +414,47 @@ flag. The review asked for these fixes before the change was made.
      - moderate
      - The bench drops its term and writeback at every reset edge and checks the void transfers as above.
      - Testbench run ``core_reset``.
+
+Record B1 had argued that the position write queue never holds more than one entry. The bench now watches
+its occupancy in every run of ``tb/run.sh``, and a search for a legal sequence that fills a second entry
+found none: writebacks, halo updates, arrivals and deletes back to back, during stream-out reads, against
+gathers on one bank, and with the links and the integrator at full rate. So the queue was cut to the one entry
+that the rate needs ("Home buffer specification", section Bank grant and write queue), which takes 12 of the
+16 slot compares off the bank grant's one-cycle path. A second reviewer read that change with only the
+specification, the interface and the change, and found no write lost or reordered and no gather left
+ungranted that must wait. The review asked for these fixes before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - With one entry the final revision's forward can never fire: a head whose slot matches the queued write
+       wants the same bank, which serves the write first. It never fired with four entries either, since the
+       queue never held a second one. The documents still said that the final revision forwards.
+     - moderate
+     - Every document says that the forwarding logic is in the final revision because the drop asks for it,
+       that it returns the same data as the base, and that inside the block it never fires.
+     - ``make final-bench``: the twelve runs on the final revision, and the gather unit's forward testbench
+       with a queue of four entries that the testbench fills.
+   * - R31
+     - The proof covered the four-entry queue, which allows a push in the cycle of the previous pop. With one
+       entry and a space flag that ignores that pop, the same case makes a job wait.
+     - moderate
+     - A new proof on the one-entry RTL, with every input of the rehome unit free and the real position banks.
+     - ``make formal``: k-induction proofs that a push always finds the queue empty, that no job waits for
+       space, and that a queued write leaves within two cycles; a cover run that reaches each case; and
+       ``make formal-selftest``, where a copy whose gathers outrank the queued write must fail.
+   * - R32
+     - At one entry the watch's occupancy could no longer exceed one, so it failed only through the design's
+       own space flag, and a push that ignored the flag would have passed.
+     - moderate
+     - The watch fails a push into a full queue, counts a job in its write state that does not push, and
+       fails a push gap under seven cycles or a write at the head for more than two.
+     - ``make bench-selftest``: each of the three broken copies in ``tests/cases/queue_*.patch`` fails the
+       review run with its own message.
