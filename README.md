@@ -7,61 +7,75 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-![Routed layout of run S2](runs/s2_routing.png)
+![Floorplan of run S3](runs/s3_floorplan.png)
 
-The picture is the finish stage's own drawing of the GDS of run S2 (record S2): M3 green, M4 orange, M5 magenta,
-M6 cyan, M7 brown. M3 covers the logic; the 20 SRAM columns, which have no layout in the kit, carry only M4 to
-M6 over them, and the monitor's keep-out left of the centre only M5 and above.
+The picture is run S3's database after the clock-tree stage, drawn by `make picture`
+(`scripts/floorplan_picture.py`): the 20 SRAM banks (position, velocity and directory), the monitor's keep-out,
+the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out.
 
 ## Status
 
-The design is not signed off. RTL freeze was declared at commit `a33170c`, with the die that its netlist gave at
-50% utilization frozen in `flow/outline.tcl`: 310.176 x 194.400 um (60,298 um2, 1.596:1). Since the freeze the
-RTL has changed twice: for the second review of the plan (design review R20 to R25: halo copy on export,
-end-of-list marker, DONE packet), and to drive every output straight from a register, which is still to be reviewed.
+Neither revision is signed off. RTL freeze was declared at commit `a33170c`, with the die that its netlist gave
+at 50% utilization frozen in `flow/outline.tcl`: 310.176 x 194.400 um (60,298 um2, 1.596:1). Since the freeze
+the RTL has changed three times, each after a review recorded in "Home buffer design review": for the second
+review of the plan (R20 to R25: halo copy on export, end-of-list marker, DONE packet); to drive every output
+straight from a register (R26 to R29), since run S2 missed the integrator outputs' budget; and to cut the
+position write queue to the one entry that its rate needs (R30 to R32), which the bench and a proof show it
+never exceeds.
 
-`make signoff` from a clean clone (run S2: the RTL since the second review, the flow of commit `af50919`) went to
-GDS and through the whole sign-off run and the project's own checks (record S2). Detailed routing reached 0
-markers in 66 minutes at 12 threads. Sign-off passed 24 checks, among them routing, DRC, LVS, IR drop, power,
-equivalence, the RTL match, crossings and the netlist simulations, and failed or left open four:
+Run S3 (`make signoff` from a clean clone of commit `acd1d0d`, record S3) took the base through the new
+clock-tree stage of record C4: setup -12.6 ps at SS after the tree stage against S2's -74.1, hold met within
+its margin after the tree with 5,271 hold buffers against 10,255, and -33.2 ps at global route with no
+overflow against -97.6. Detailed routing stalled at 24 spacing markers on M5 at signal pins along the top and
+bottom die edges. S3 has neither the registered outputs nor the one-entry queue, which came after its commit,
+and its clock gates did not keep their balance (the tuple and integrator port registers came 56 and 61 ps
+early at the tree stage, against 46.9 ps allowed). The last whole sign-off report is still S2's (below).
+
+The final revision, `home_buffer_final`, is the patch in `eco/` applied by `make final-rtl`. Its forwarding
+logic returns the same data as the base and, inside this block, never fires, since the write queue never holds
+a write that a waiting gather could take ("Home buffer specification", section Bank grant and write queue).
+Run F3 placed it in the base's floorplan with the same pins, macros and taps: 76,372 cells, 50.87% at the
+floorplan, -1.3 ps at placement, with 354 ps to spare on the crossbar's path into the port registers where the
+forward select sits. Its tree, routing and sign-off have not been run.
+
+Run S2's sign-off (the RTL of the second review, the flow of commit `af50919`, record S2) passed 24 checks,
+among them routing, DRC, LVS, IR drop, power, equivalence, the RTL match, crossings and the netlist
+simulations, and left open:
 
 - slack: setup -75.7 ps at SS in the midpoint filter (442 endpoints), and -18.7 ps at 12 integrator outputs;
   hold is met (+2.8 ps at FF);
 - clocks: port registers of the gather unit's write queue up to 68.9 ps from the mean clock arrival, against
   46.9 ps, and 36 clock pins over 60 ps of slew at TT;
-- electrical: the `test_mode` net, held at 0 by case analysis, is unbuffered (0.428 ns of slew against 0.32);
-- record: the run wrote `runs/signoff.csv` itself, so the pending row that said it was missing had to go.
+- electrical: the `test_mode` net, held at 0 by case analysis, was unbuffered (0.428 ns of slew against 0.32),
+  which placement now buffers (run P8).
 
-Each miss stands in `signoff/pending` with its figure, and a second whole run on the same layout with that list
-ended SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open). Since S2 the synthesis builds carry chains as
-Kogge-Stone trees, which took setup at global route from -97.6 to -64.8 ps (record P6, not yet routed in
-detail), placement buffers `test_mode` (run P8) and gives `scan_en` a buffer tree of its own, four buffers
-deep (record P10), the floorplan check reads routed wires (it stopped on S2's database), the bench catches two
-of S2's four surviving mutants (record B1), and every output comes straight from a register, with the handshake
-outputs falling at the first edge of a core reset ("Home buffer interface", section Resets).
+Each open item stands in `signoff/pending` with its figure. Since S3's commit, `scan_en` also has a buffer
+tree of its own, four buffers deep, where placement had built chains of up to 86 (record P10); it has been
+placed but not routed.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`). Slack is sign-off's, at the slow corner
-unless stated.
+Figures come from the run named beside them (records in `runs/`). Slack is sign-off's at the slow corner
+where the run went through sign-off (S2), and the flow's own estimate where it did not (S3 and F3, which
+name the stage). Neither revision meets every target yet.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base | Final |
 | --- | --- | --- | --- |
-| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 | sign-off's bench, S2 |
-| Conflict-free latency | 12 cycles or fewer | 9 cycles | bench `latency_box`, S2 |
-| Standard cells | about 49,000 as placed | 60,170 at synthesis, 73,917 placed, 79,835 in the final netlist (10,273 hold buffers) | S2 |
-| Utilization | 50% at the floorplan | 49.70% (cells, taps and macros over the core), 25.27% for standard cells over the core less the macros | S2 |
-| Outline | 1.6:1 landscape | 310.176 x 194.400 um, frozen | S2 |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -75.7 ps (TNS -9.11 ns, 442 endpoints); +97.2 ps at TT, +175.2 ps at FF | S2 |
-| Hold at SS and FF | no violation | +21.5 ps at SS, +2.8 ps at FF | S2 |
-| SLVT share | at most 35% of cells | 14.0% at synthesis, 9.1% in the final netlist | S2 |
-| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met except 12 integrator outputs (-18.7 ps at SS); port registers up to 68.9 ps from the mean arrival at SS, where sign-off allows 46.9 ps | S2 |
-| SRAM clock advance | about 50 ps | 25.9 to 91.8 ps at SS, 12.2 ps and up at FF | S2, `check_clock_arrival.tcl` |
-| Equivalence and RTL match | proved | pass | S2 |
-| Clock-domain crossings | every crossing listed | pass | S2 |
-| Routing, DRC, LVS | clean | pass (the deck on 128 of 640 windows) | S2 |
-| Static IR drop | 3% per rail | 1.41% on VDD, 1.25% on VSS | S2 |
-| Power | no target | 131.4 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | S2 |
+| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench, S2; `make bench` at `db63beb`) | 0.755 (`make final-bench` at `db63beb`) |
+| Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`, S2) | 9 cycles (`make final-bench`) |
+| Standard cells | about 49,000 as placed | 60,170 at synthesis, 73,917 placed, 79,835 in the final netlist with 11,581 hold buffers (S2); 72,344 placed and 5,777 hold buffers through global route (S3) | 65,186 at synthesis, 76,372 placed (F3) |
+| Utilization | 50% at the floorplan, about 54% for the final revision | 49.70% (cells, taps and macros over the core), 25.27% for standard cells over the core less the macros (S2) | 50.87% at the floorplan, 27.00% standard cells alone (F3) |
+| Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same, `make compare` passes on F3 |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -75.7 ps (TNS -9.11 ns, 442 endpoints) signed off (S2); -33.2 ps at global route (S3) | -1.3 ps at placement (F3) |
+| Hold at SS and FF | no violation | +21.5 ps at SS, +2.8 ps at FF signed off (S2); met within the 15 ps margin at global route (S3) | not run |
+| SLVT share | at most 35% of cells | 14.0% at synthesis, 9.1% in the final netlist (S2) | not run |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met except 12 integrator outputs (-18.7 ps at SS), port registers up to 68.9 ps from the mean arrival where sign-off allows 46.9 ps (S2); every output now straight from a register (`check_port_registers.py`) | not run |
+| SRAM clock advance | about 50 ps | 28.9 to 102.6 ps at SS on S2's database, read with parasitics; 50 to 149 ps at SS and 19 to 79 ps at FF at S3's tree stage | not run |
+| Equivalence and RTL match | proved | pass (S2) | not run |
+| Clock-domain crossings | every crossing listed | pass (S2) | not run |
+| Routing, DRC, LVS | clean | pass, the deck on 128 of 640 windows (S2); 24 router markers left at die-edge pins (S3) | not run |
+| Static IR drop | 3% per rail | 1.41% on VDD, 1.25% on VSS (S2) | not run |
+| Power | no target | 131.4 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power (S2) | not run |
 
 ## Using it
 
