@@ -14,7 +14,8 @@ Stage times::
 
   synth 156 s, floorplan 15 s, pdn 122 s, place 730 s, check_floorplan 7 s      (8 threads)
   cts_tree 353 s, cts_setup 839 s, cts_hold 594 s                                (8 threads)
-  route: global route and repair 508 s (8 threads), detailed route (12 threads) below
+  route 5410 s: global route and repair 508 s (8 threads), detailed route 78 min (12 threads)
+  finish 85 s; then the own checks and the whole sign-off run (10 jobs) side by side
 
 Timing through the stages, slow-corner setup and both corners' hold, against run S2:
 
@@ -48,12 +49,22 @@ Detailed routing
 ----------------
 
 The router went from 19,813 markers after its first pass (19 minutes) to 2,719 after the second and 24 after
-the ninth, and stayed at 24 through the sixteenth. All 24 are on M5 at signal pins on the top and bottom die
-edges, each against VSS::
+the ninth, and held 24 for about ten passes. All 24 were on M5 at signal pins on the top and bottom die edges,
+each against VSS (6 term, 5 tuple, 9 import and 3 export pins and one more)::
 
   violation type: Metal Spacing
     srcs: net:term_data[101] net:VSS
     bbox = (245.0690, 194.1030) - (245.0880, 194.1570) on Layer M5
 
-They are 6 term, 5 tuple, 9 import and 3 export pins and one more, 16 of them metal spacing and 8 end-of-line
-rules. S2, with the same pins and grid, reached 0 markers.
+It then cleared them and reached 0 markers in 20 passes and 78 minutes at 12 threads (38.0 GB peak), with
+0 antenna violations. The wire length is 819,792 um (M2 104,396, M3 241,968, M4 190,344, M5 128,805, M6
+144,114, M7 10,165), 2.6% less than S2's. The route stage's extracted timing:
+
+========================== =========== =========== =========== =========== ===========
+Point                      setup SS    setup FF    hold SS     hold FF     TNS (ps)
+========================== =========== =========== =========== =========== ===========
+S2, extracted              -75.7       +168.3      +15.8       +2.8        -9,459
+S3, extracted              -36.7       +120.3      +24.1       +4.9        -733
+========================== =========== =========== =========== =========== ===========
+
+The finish stage took 85 s.
