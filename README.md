@@ -63,7 +63,7 @@ name the stage). Neither revision meets every target yet.
 | --- | --- | --- | --- |
 | Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench, S2; `make bench` at `db63beb`) | 0.755 (`make final-bench` at `db63beb`) |
 | Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`, S2) | 9 cycles (`make final-bench`) |
-| Standard cells | about 49,000 as placed | 60,170 at synthesis, 73,917 placed, 79,835 in the final netlist with 11,581 hold buffers (S2); 72,344 placed and 5,777 hold buffers through global route (S3) | 65,186 at synthesis, 76,372 placed (F3) |
+| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 60,559 at synthesis, 72,344 placed with taps, 72,475 in the final netlist with 3,139 tree and 5,777 hold cells (S3); S2 had 79,835 with 11,581 hold buffers | 65,186 at synthesis, 76,372 placed (F3) |
 | Utilization | 50% at the floorplan, about 54% for the final revision | 49.70% (cells, taps and macros over the core), 25.27% for standard cells over the core less the macros (S2) | 50.87% at the floorplan, 27.00% standard cells alone (F3) |
 | Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same, `make compare` passes on F3 |
 | Setup, SS 0.63 V 100 C, 5% OCV | no violation | -75.7 ps (TNS -9.11 ns, 442 endpoints) signed off (S2); -33.2 ps at global route (S3) | -1.3 ps at placement (F3) |
