@@ -206,3 +206,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,650 + 19,663
+   * - S3
+     - 675bc00 (flow of acd1d0d)
+     - GDS and the whole sign-off run (make signoff from a clean clone beside the project's checkout)
+     - -44.3 (sign-off, extracted)
+     - -1,022
+     - +24.1 (SS), +4.9 (FF)
+     - 0
+     - 0 (router), sign-off's routing, DRC and LVS pass
+     - 11,827 (sign-off's cell area) + 19,663, with 5,777 hold buffers

@@ -68,3 +68,57 @@ S3, extracted              -36.7       +120.3      +24.1       +4.9        -733
 ========================== =========== =========== =========== =========== ===========
 
 The finish stage took 85 s.
+
+The whole sign-off run
+----------------------
+
+The sign-off run (10 jobs) and the own checks ran side by side after the finish stage; the run took 2,597 s
+to its last check. Sign-off's lock check found the locked limits beside the clone and passed. It ended
+SIGNOFF FAIL with 25 checks passing, among them routing, DRC, LVS, grid, IR drop (1.34% of VDD), power
+(131.4 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power), equivalence, the RTL match,
+crossings, gatesim, bench, coverage, mutants, sdc, constrained, exceptions and goals. The rest:
+
+- electrical failed only on its pending row: "nothing fails under the pending row home_buffer:electrical:
+  remove the row". The buffered ``test_mode`` (run P8) has no slew violator, and the row is gone.
+- slack is open on one item of 39::
+
+    fail setup/func/SS: -0.044344 ns (at least 0), intg_wb_valid to exp_pkt_flit1[33]_reg/D;
+    83 of 30444 endpoints miss, by 1.022 ns in all
+
+  Output setup, which S2 missed by 18.7 ps, now passes, and so does every hold item. Setup is +57.8 ps at
+  TT and +112.7 ps at FF; hold is +24.1, +13.9 and +4.9 ps at SS, TT and FF. The worst paths run from the
+  input port ``intg_wb_valid`` (375 ps of input budget) into the rehome unit's job position register, which
+  the netlist names ``exp_pkt_flit1``: the writeback handshake selects the job register's data across about
+  200 bits.
+- clocks is open on port skew::
+
+    fail port_skew/func/SS/clk_core: 0.068876 ns (at most 0.046875), u_gather.wq_word[423]_reg/CLK at
+    0.3771, mean 0.446; 6 of 2534 port registers over
+
+  and 51.4 ps at TT (2 registers). Clock pin slew at TT passes at 57.7 ps (S2: 73.2 ps on 36 pins).
+- record wrote its 18 figures to ``runs/signoff.csv``, which is this run's.
+
+Own checks: cells (SLVT 16.2% at synthesis, 9.5% in the final netlist of 72,475 cells), four-state reset on
+both netlists, scan shift through all nine chains (14,183 flops), the floorplan check and selftest pass. The
+clock-arrival check fails at both corners: the integrator port registers come 53.9 ps (SS) and 39.0 ps (FF)
+early and the tuple ones 37.3 ps (SS), and the SRAM clocks come 41.3 to 148.6 ps ahead of their registers
+at SS and 17.8 to 78.1 ps at FF, against 25 to 75 ps.
+
+================================ ================== ==================
+Figure                           S2                 S3
+================================ ================== ==================
+setup SS / TT / FF (ps)          -75.7 / +97.2 /    -44.3 / +57.8 /
+                                 +175.2             +112.7
+endpoints missing setup          442 + 12 outputs   83
+hold SS / FF (ps)                +21.5 / +2.8       +24.1 / +4.9
+port skew SS (ps)                68.9 (34 regs)     68.9 (6 regs)
+clock pin slew TT (ps)           73.2 (36 pins)     57.7
+cells in the final netlist       79,835             72,475
+hold buffers                     11,581             5,777
+wire length (um)                 841,766            819,795
+IR drop                          1.41%              1.34%
+================================ ================== ==================
+
+The registered outputs, the one-entry write queue and the scan enable's own tree came after S3's commit and
+have not been through a full pass.
+
