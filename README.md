@@ -23,13 +23,21 @@ straight from a register (R26 to R29), since run S2 missed the integrator output
 position write queue to the one entry that its rate needs (R30 to R32), which the bench and a proof show it
 never exceeds.
 
-Run S3 (`make signoff` from a clean clone of commit `acd1d0d`, record S3) took the base through the new
-clock-tree stage of record C4: setup -12.6 ps at SS after the tree stage against S2's -74.1, hold met within
-its margin after the tree with 5,271 hold buffers against 10,255, and -33.2 ps at global route with no
-overflow against -97.6. Detailed routing stalled at 24 spacing markers on M5 at signal pins along the top and
-bottom die edges. S3 has neither the registered outputs nor the one-entry queue, which came after its commit,
-and its clock gates did not keep their balance (the tuple and integrator port registers came 56 and 61 ps
-early at the tree stage, against 46.9 ps allowed). The last whole sign-off report is still S2's (below).
+Run S3 (`make signoff` from a clean clone of commit `acd1d0d` beside the project's checkout, record S3) took
+the base through the new clock-tree stage of record C4 to GDS and the whole sign-off run. Sign-off passed 25
+checks, the lock check among them, and left open:
+
+- slack: setup -44.3 ps at SS on 83 endpoints, all from the input port `intg_wb_valid` into the rehome unit's
+  job register (S2: -75.7 ps on 442 endpoints in the midpoint filter and -18.7 ps at 12 outputs); hold is met,
+  +4.9 ps at FF;
+- clocks: six port registers of the gather unit's write-queue word up to 68.9 ps from the mean clock arrival
+  at SS and 51.4 ps at TT, against 46.9 ps (S2: 34 registers); clock pin slew at TT now passes (57.7 ps).
+
+Its electrical check failed only on the pending row of S2's unbuffered `test_mode`, which placement now
+buffers, so the row is gone. S3 needed 5,777 hold buffers against S2's 11,581. The own clock-arrival check
+fails at both corners (SRAM clocks 41 to 149 ps ahead of their registers at SS, port registers 54 ps early).
+S3 has neither the registered outputs nor the one-entry queue nor the scan enable's own tree, which came after
+its commit and have not been through a full pass.
 
 The final revision, `home_buffer_final`, is the patch in `eco/` applied by `make final-rtl`. Its forwarding
 logic returns the same data as the base and, inside this block, never fires, since the write queue never holds
@@ -38,44 +46,33 @@ Run F3 placed it in the base's floorplan with the same pins, macros and taps: 76
 floorplan, -1.3 ps at placement, with 354 ps to spare on the crossbar's path into the port registers where the
 forward select sits. Its tree, routing and sign-off have not been run.
 
-Run S2's sign-off (the RTL of the second review, the flow of commit `af50919`, record S2) passed 24 checks,
-among them routing, DRC, LVS, IR drop, power, equivalence, the RTL match, crossings and the netlist
-simulations, and left open:
-
-- slack: setup -75.7 ps at SS in the midpoint filter (442 endpoints), and -18.7 ps at 12 integrator outputs;
-  hold is met (+2.8 ps at FF);
-- clocks: port registers of the gather unit's write queue up to 68.9 ps from the mean clock arrival, against
-  46.9 ps, and 36 clock pins over 60 ps of slew at TT;
-- electrical: the `test_mode` net, held at 0 by case analysis, was unbuffered (0.428 ns of slew against 0.32),
-  which placement now buffers (run P8).
-
-Each open item stands in `signoff/pending` with its figure. Since S3's commit, `scan_en` also has a buffer
-tree of its own, four buffers deep, where placement had built chains of up to 86 (record P10); it has been
-placed but not routed.
+Each open item stands in `signoff/pending` with its figure and cause. Since S3's commit, `scan_en` also has a
+buffer tree of its own, four buffers deep, where placement had built chains of up to 86 (record P10); it has
+been placed but not routed.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`). Slack is sign-off's at the slow corner
-where the run went through sign-off (S2), and the flow's own estimate where it did not (S3 and F3, which
-name the stage). Neither revision meets every target yet.
+Figures come from the run named beside them (records in `runs/`). Slack is sign-off's, at the slow corner
+unless stated, where the run went through sign-off (S3), and the flow's own estimate where it did not (F3,
+which names the stage). Neither revision meets every target yet.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
-| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench, S2; `make bench` at `db63beb`) | 0.755 (`make final-bench` at `db63beb`) |
-| Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`, S2) | 9 cycles (`make final-bench`) |
+| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench, S3; `make bench` at `db63beb`) | 0.755 (`make final-bench` at `db63beb`) |
+| Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`, S3) | 9 cycles (`make final-bench`) |
 | Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 60,559 at synthesis, 72,344 placed with taps, 72,475 in the final netlist with 3,139 tree and 5,777 hold cells (S3); S2 had 79,835 with 11,581 hold buffers | 65,186 at synthesis, 76,372 placed (F3) |
-| Utilization | 50% at the floorplan, about 54% for the final revision | 49.70% (cells, taps and macros over the core), 25.27% for standard cells over the core less the macros (S2) | 50.87% at the floorplan, 27.00% standard cells alone (F3) |
+| Utilization | 50% at the floorplan, about 54% for the final revision | 49.80% at the floorplan (cells, taps and macros over the core), 25.41% for standard cells over the core less the macros; 52.80% in sign-off's count of the final layout (S3) | 50.87% at the floorplan, 27.00% standard cells alone (F3) |
 | Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same, `make compare` passes on F3 |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -75.7 ps (TNS -9.11 ns, 442 endpoints) signed off (S2); -33.2 ps at global route (S3) | -1.3 ps at placement (F3) |
-| Hold at SS and FF | no violation | +21.5 ps at SS, +2.8 ps at FF signed off (S2); met within the 15 ps margin at global route (S3) | not run |
-| SLVT share | at most 35% of cells | 14.0% at synthesis, 9.1% in the final netlist (S2) | not run |
-| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met except 12 integrator outputs (-18.7 ps at SS), port registers up to 68.9 ps from the mean arrival where sign-off allows 46.9 ps (S2); every output now straight from a register (`check_port_registers.py`) | not run |
-| SRAM clock advance | about 50 ps | 28.9 to 102.6 ps at SS on S2's database, read with parasitics; 50 to 149 ps at SS and 19 to 79 ps at FF at S3's tree stage | not run |
-| Equivalence and RTL match | proved | pass (S2) | not run |
-| Clock-domain crossings | every crossing listed | pass (S2) | not run |
-| Routing, DRC, LVS | clean | pass, the deck on 128 of 640 windows (S2); 24 router markers left at die-edge pins (S3) | not run |
-| Static IR drop | 3% per rail | 1.41% on VDD, 1.25% on VSS (S2) | not run |
-| Power | no target | 131.4 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power (S2) | not run |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -44.3 ps on 83 endpoints (TNS -1.02 ns); +57.8 ps at TT, +112.7 ps at FF (S3) | -1.3 ps at placement (F3) |
+| Hold at SS and FF | no violation | +24.1 ps at SS, +4.9 ps at FF (S3) | not run |
+| SLVT share | at most 35% of cells | 16.2% at synthesis, 9.5% in the final netlist (S3) | 14.2% at synthesis (F3's netlist) |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | outputs met; inputs met except `intg_wb_valid` (-44.3 ps); six port registers up to 68.9 ps from the mean arrival at SS, where sign-off allows 46.9 ps (S3); every output now straight from a register (`check_port_registers.py`, after S3) | not run |
+| SRAM clock advance | about 50 ps | 41.3 to 148.6 ps at SS and 17.8 to 78.1 ps at FF (S3, `check_clock_arrival.tcl`) | not run |
+| Equivalence and RTL match | proved | pass (S3) | not run |
+| Clock-domain crossings | every crossing listed | pass (S3) | not run |
+| Routing, DRC, LVS | clean | pass, the deck on 128 of 640 windows (S3) | not run |
+| Static IR drop | 3% per rail | 1.34% (S3) | not run |
+| Power | no target | 131.4 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power (S3) | not run |
 
 ## Using it
 
