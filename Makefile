@@ -116,7 +116,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,$(OPENROAD) scripts/scan_enable_tree.tcl,scan_enable_tree)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl flow/clock_balance.tcl flow/scan_restitch.tcl constraints/func.sdc $(OR_COMMON),)
+	$(call stamp,$< flow/cts.tcl flow/cts_setup.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/hold_repair.tcl constraints/func.sdc $(OR_COMMON),)
 
 # The tree, setup repair at the slow corner alone, and hold repair at both corners, a session each
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
@@ -125,7 +125,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,env CTS_PHASE=hold $(OPENROAD) flow/cts.tcl,cts_hold)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+	$(call stamp,$< flow/route.tcl flow/hold_repair.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)

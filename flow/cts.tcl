@@ -292,14 +292,16 @@ timing_summary "before hold repair"
 # Hold repair
 # The HB delay cells, which the platform bars with the other xp cells, are freed for hold repair only:
 # each stands for two or three buffers on the SRAM inputs. The 15 ps margin covers the difference between
-# placement estimates and extracted wires, and the block's hold inside the chip.
+# placement estimates and extracted wires, and the block's hold inside the chip, except on shift connections
+# under one leaf (flow/hold_repair.tcl).
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15
+source flow/hold_repair.tcl
+repair_hold
 set_dont_use $delay_cells
 timing_summary "after hold repair"
 

@@ -72,7 +72,8 @@ repair_design
 # No setup repair, as after the tree
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15
+source flow/hold_repair.tcl
+repair_hold
 set_dont_use $delay_cells
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -206,3 +206,13 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,650 + 19,663
+   * - H1
+     - 675bc00 (flow of acd1d0d with hold repair in two rounds)
+     - hold phase of the tree stage on S3's database after setup repair (4 threads)
+     - -12.6
+     - -101.3
+     - +15.0 (SS), +6.5 (FF)
+     - not run
+     - not run
+     - as S3, with 1,991 hold buffers against 5,271
+
