@@ -224,4 +224,13 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - as S3, with 1,991 hold buffers against 5,271
+   * - C5
+     - 7e789e9 (registered outputs, one-entry write queue, scan enable tree)
+     - placement (make ci from a clean clone with an empty HOME, 6 threads, beside run S3's routing; 31 minutes)
+     - see P10
+     - see P10
+     - see P10
+     - not run
+     - not run
+     - not recorded
 

@@ -47,8 +47,9 @@ floorplan, -1.3 ps at placement, with 354 ps to spare on the crossbar's path int
 forward select sits. Its tree, routing and sign-off have not been run.
 
 Each open item stands in `signoff/pending` with its figure and cause. Since S3's commit, `scan_en` also has a
-buffer tree of its own, four buffers deep, where placement had built chains of up to 86 (record P10); it has
-been placed but not routed.
+buffer tree of its own, four buffers deep, where placement had built chains of up to 86 (record P10), and hold
+repair leaves the shift connections under one leaf buffer at a 5 ps margin, which took the tree stage's hold
+buffers on S3's database from 5,271 to 1,991 (record H1). Neither has been routed yet.
 
 ## Targets and results
 
@@ -83,14 +84,14 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), and 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), against an aim of 20 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), and 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), against an aim of 20 |
 | `make bench` | the twelve testbench runs with Verilator (about 15 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
 | `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch` |
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
-| `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 38 min in run S2 (2 h 49 min to GDS at 8 threads, detailed routing at 12). `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
+| `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 6 min in run S3 (2 h 17 min to GDS at 8 threads, detailed routing at 12, and 49 minutes of sign-off), 3 h 38 min in S2. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes on S2's database at 3 threads a session, two sessions at a time |
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
