@@ -227,10 +227,10 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
    * - C5
      - 7e789e9 (registered outputs, one-entry write queue, scan enable tree)
      - placement (make ci from a clean clone with an empty HOME, 6 threads, beside run S3's routing; 31 minutes)
-     - see P10
-     - see P10
-     - see P10
+     - +0.7
+     - 0.0
+     - +8.9
      - not run
      - not run
-     - not recorded
+     - 10,606 + 19,663 (60,432 cells at synthesis, 71,625 placed)
 
