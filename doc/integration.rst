@@ -248,9 +248,10 @@ starting figure to about 51% with macros counted, about 54% in a standard-cell c
 Both revisions are held to the same targets and signed off separately.
 
 The base revision is not signed off.
-Until the patch exists, the final revision's flow runs on an unchanged copy of the base RTL, and record F2
-gives that run through placement.
+The final revision's flow runs on the patched copy of the RTL that ``make final-rtl`` writes. Record F2 gives
+the flow's first run on an unchanged copy of the base RTL, and record F3 the first placement of the patched
+RTL: 76,372 cells, 50.87% at the floorplan and 51.44% placed (27.00% and 27.85% for standard cells alone).
 The first placement at full size (record P1) gave 59,993 cells at synthesis and 74,147 after placement,
 against the plan's 49,000 as placed, and a setup WNS of -170.7 ps at the slow corner.
-The RTL has since moved to ``ASM_DEPTH`` 6 and a lookup request register, and no record yet gives its
-figures.
+The RTL has since moved to ``ASM_DEPTH`` 6 and a lookup request register; run S3 gave 60,559 cells at
+synthesis, 72,344 placed with taps and 72,475 in the final netlist, and sign-off's setup of -44.3 ps at SS.

@@ -80,15 +80,14 @@ figure = "bench_latency_cycles"
 max = 12
 
 # Utilization after the forwarding drop
-# Until the patch lands, the final revision's RTL is the base RTL unchanged, which run F2 placed at 50.82%
-# (cells, taps and macros over the core) and 26.29% (standard cells over the core less the macros). The bounds
-# are that figure within one point, on the placed database (-D database=3_place). They must be measured again
-# on the patched RTL, and set for the routed database before a whole run: the clock tree and the hold buffers
-# added 2.95 points after placement in run S2.
+# Run F3 placed the final revision with the forwarding patch at 51.44% (cells, taps and macros over the core)
+# and 27.85% (standard cells over the core less the macros). The bounds are that figure within one point, on
+# the placed database (-D database=3_place). They must be set for the routed database before a whole run:
+# the clock tree and the hold buffers added 1.98 points after placement in run S3.
 [[goal]]
 figure = "utilisation_pct"
-min = 49.8
-max = 51.8
+min = 50.4
+max = 52.4
 
 [[goal]]
 figure = "cell_utilisation_pct"
