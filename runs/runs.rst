@@ -233,4 +233,13 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,606 + 19,663 (60,432 cells at synthesis, 71,625 placed)
+   * - C6
+     - 01db8ce (registered outputs, one-entry write queue)
+     - tree stage on C5's placement (8 threads), hold repair in two rounds
+     - -73.1 after setup repair
+     - -140.5
+     - +16.3 (SS), +6.0 (FF)
+     - not run
+     - not run
+     - 10,606 + 19,663 placed, then 3,003 hold buffers
 
