@@ -49,7 +49,10 @@ forward select sits. Its tree, routing and sign-off have not been run.
 Each open item stands in `signoff/pending` with its figure and cause. Since S3's commit, `scan_en` also has a
 buffer tree of its own, four buffers deep, where placement had built chains of up to 86 (record P10), and hold
 repair leaves the shift connections under one leaf buffer at a 5 ps margin, which took the tree stage's hold
-buffers on S3's database from 5,271 to 1,991 (record H1). Neither has been routed yet.
+buffers on S3's database from 5,271 to 1,991 (record H1). Run C6 took the current RTL and flow through the
+tree stage: setup repair left -73.1 ps on the path from `intg_out_ready` into the clock gate of the new
+stream-out head register, which needs a fix before the next full pass, and hold repair needed 3,003 buffers
+(record C6). None of this has been routed yet.
 
 ## Targets and results
 
