@@ -45,7 +45,8 @@ proc inst_center {inst} {
 
 # Walk a clock net down through buffers and inverters. Returns a dict with the tree's nets (each
 # {net x y leaf} at its driver, leaf set where the net drives registers), the register clock pins and the
-# clock gates that it reaches.
+# clock gates that it reaches. The nets of the SRAM branches and of the clock gates' tap buffers are walked
+# through but are no taps.
 proc clock_tree_walk {root} {
   set nets {}
   set registers {}
@@ -61,7 +62,7 @@ proc clock_tree_walk {root} {
       }
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {$driver ne "" && ![string match sram_clock_* [get_full_name $net]]} {
+    if {$driver ne "" && ![regexp {^(sram_clock|clock_gate_tap)_} [get_full_name $net]]} {
       lassign [inst_center [sta::sta_to_db_inst [get_cells -of_objects $driver]]] x y
       lappend nets [list $net $x $y $leaf]
     }
@@ -91,8 +92,9 @@ proc move_pin {iterm net} {
 }
 
 # Tree net within reach of a point whose predicted arrival pair is nearest the wanted one, cost being the
-# larger of the two corners' errors. Leaf nets are passed over, since a gate and its wire on a leaf make
-# that leaf's registers late, and a net that already took a gate in this pass counts 10 ps worse for each.
+# larger of the two corners' errors. Leaf nets are passed over, since a gate on a leaf makes that leaf's
+# registers late, and a net that already took a gate in this pass counts 4 ps worse for each: the gate's
+# tap buffer loads it with one input pin.
 proc best_tap {nodes arrivals wanted offset x y reach taken} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -104,7 +106,7 @@ proc best_tap {nodes arrivals wanted offset x y reach taken} {
     set cost [expr {max(abs($slow + [lindex $offset 0] - [lindex $wanted 0]), \
                         abs($fast + [lindex $offset 1] - [lindex $wanted 1]))}]
     if {[dict exists $taken $net]} {
-      set cost [expr {$cost + 10.0 * [dict get $taken $net]}]
+      set cost [expr {$cost + 4.0 * [dict get $taken $net]}]
     }
     if {$best eq "" || $cost < $best} {
       set best $cost
@@ -155,16 +157,24 @@ proc remove_dead_buffers {} {
 
 # Clock gates
 # Each gate is moved to the tree net that brings the mean arrival of its registers to that of the free
-# registers of its clock at both corners. The first pass takes the wire to the new tap as free, the
-# second uses the offset that the first measured.
+# registers of its clock at both corners. A gate hangs on its tap through a buffer of its own, placed at the
+# tap's driver, so that the tap carries one input pin and not the wire to the gate: in run S3, where the
+# gates hung on their taps directly, those wires made the free registers below the taps later and the gated
+# groups came -82 to +22 ps from them (record C4). The first pass takes the buffer and its wire as free, the
+# later ones use the offset that the one before measured. That offset holds only for the same distance, so a
+# gate can do worse in a later pass: each gate ends on the tap of the pass that brought its registers nearest
+# the free registers, the larger of the two corners' errors.
 proc balance_gates {clock reach report} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set walk [clock_tree_walk [get_nets $clock]]
   set nodes [dict get $walk nets]
   set target [pair_mean [lmap pin [dict get $walk registers] {arrival_pair $pin}]]
   set gates [dict get $walk gates]
   set offsets [dict create]
-  set rows {}
-  foreach pass {1 2} {
+  set tap_buffers [dict create]
+  set best [dict create]
+  foreach pass {1 2 3} {
     set arrivals [net_arrivals $nodes]
     set moves {}
     set taken [dict create]
@@ -188,30 +198,89 @@ proc balance_gates {clock reach report} {
       lappend moves [list $gate [lindex $choice 0] $registers]
     }
     foreach move $moves {
-      lassign $move gate net
-      move_pin [[sta::sta_to_db_inst $gate] findITerm CLK] $net
+      lassign $move gate net before
+      if {![dict exists $best $gate]} {
+        dict set best $gate [list [error_pair $before $target] "" $before]
+      }
+      if {![dict exists $tap_buffers $gate]} {
+        set name clock_gate_tap_${clock}_[dict size $tap_buffers]
+        set buffer [odb::dbInst_create $block $tap_master $name]
+        set buffer_net [odb::dbNet_create $block $name]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm Y] connect $buffer_net
+        set gate_clock [[sta::sta_to_db_inst $gate] findITerm CLK]
+        $gate_clock disconnect
+        $gate_clock connect $buffer_net
+        dict set tap_buffers $gate $buffer
+      }
+      hang_tap_buffer [dict get $tap_buffers $gate] $net $nodes
     }
     estimate_parasitics -placement
-    set rows {}
     foreach move $moves {
-      lassign $move gate net before
+      lassign $move gate net
       set tap_arrival [dict get $arrivals $net]
       set gate_arrival [arrival_pair [cell_pin $gate CLK]]
       dict set offsets $gate [list [expr {[lindex $gate_arrival 0] - [lindex $tap_arrival 0]}] \
                                    [expr {[lindex $gate_arrival 1] - [lindex $tap_arrival 1]}]]
-      set below [clock_tree_walk [get_nets -of_objects [cell_pin $gate GCLK]]]
-      set after [pair_mean [lmap pin [dict get $below registers] {arrival_pair $pin}]]
-      lappend rows [format "%-62s %8.1f %8.1f %8.1f %8.1f  %s" [get_full_name $gate] \
-        [expr {[lindex $before 0] - [lindex $target 0]}] [expr {[lindex $before 1] - [lindex $target 1]}] \
-        [expr {[lindex $after 0] - [lindex $target 0]}] [expr {[lindex $after 1] - [lindex $target 1]}] \
-        [get_full_name $net]]
+      set after [gated_mean $gate]
+      set error [error_pair $after $target]
+      if {$error < [lindex [dict get $best $gate] 0]} {
+        dict set best $gate [list $error $net [lindex [dict get $best $gate] 2]]
+      }
     }
   }
+
+  # Each gate back to its best tap, and the report
+  set restored 0
+  dict for {gate entry} $best {
+    lassign $entry error net
+    # A gate that no pass brought nearer than the tree builder's place stays on the last pass's tap.
+    if {$net eq ""} continue
+    set buffer [dict get $tap_buffers $gate]
+    if {[[[$buffer findITerm A] getNet] getName] ne [get_full_name $net]} {
+      hang_tap_buffer $buffer $net $nodes
+      incr restored
+    }
+  }
+  estimate_parasitics -placement
+  set rows {}
+  dict for {gate entry} $best {
+    lassign $entry error net before
+    set after [gated_mean $gate]
+    set tap [[[[dict get $tap_buffers $gate] findITerm A] getNet] getName]
+    lappend rows [format "%-62s %8.1f %8.1f %8.1f %8.1f  %s" [get_full_name $gate] \
+      [expr {[lindex $before 0] - [lindex $target 0]}] [expr {[lindex $before 1] - [lindex $target 1]}] \
+      [expr {[lindex $after 0] - [lindex $target 0]}] [expr {[lindex $after 1] - [lindex $target 1]}] $tap]
+  }
   set channel [open $report a]
-  puts $channel [format "%s: free registers at %.1f ps (slow) and %.1f ps (fast)" $clock {*}$target]
+  puts $channel [format "%s: free registers at %.1f ps (slow) and %.1f ps (fast); %d gates moved, %d back to an earlier pass's tap" \
+    $clock {*}$target [dict size $best] $restored]
   puts $channel [format "%-62s %8s %8s %8s %8s  %s" gate slow_was fast_was slow fast tap]
   puts $channel [join $rows \n]
   close $channel
+}
+
+# Mean clock arrival pair of the registers behind a gate, and the larger of its two corners' errors
+proc gated_mean {gate} {
+  set below [clock_tree_walk [get_nets -of_objects [cell_pin $gate GCLK]]]
+  pair_mean [lmap pin [dict get $below registers] {arrival_pair $pin}]
+}
+
+proc error_pair {pair target} {
+  expr {max(abs([lindex $pair 0] - [lindex $target 0]), abs([lindex $pair 1] - [lindex $target 1]))}
+}
+
+# A gate's tap buffer onto a tree net, placed at the net's driver
+proc hang_tap_buffer {buffer net nodes} {
+  move_pin [$buffer findITerm A] $net
+  foreach node $nodes {
+    if {[lindex $node 0] eq $net} {
+      $buffer setLocation [lindex $node 1] [lindex $node 2]
+      $buffer setPlacementStatus PLACED
+      return
+    }
+  }
+  stage_fail "[get_full_name $net] is no tap of the tree"
 }
 
 # Clock nets with slow sinks
