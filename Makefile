@@ -127,8 +127,9 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/hold_repair.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
+# One route stage at a time on the machine, whichever revision, under ROUTE_LOCK (make signoff builds both).
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
-	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
+	$(call run_stage,flock $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl,route)
 
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OR_COMMON),)
@@ -266,21 +267,51 @@ ci:
 	python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20
 	$(MAKE) early
 
-# Sign-off: every stage to GDS, the whole sign-off run, and the project's own checks of what it does not measure
-# The full pass routes whatever the setup slack at global route and the violations left by detailed routing,
-# and the route stage records both.
-# Every own check runs even when an earlier one fails, and the target fails if any did.
-# The sign-off run goes on in the background while the own checks run, and its log follows theirs.
-# SIGNOFF_FLAGS passes --record for a run whose figures become runs/signoff.csv.
-OWN_CHECKS := build/owncheck
+# Sign-off: both revisions to GDS, the whole sign-off run of each, and the project's own checks of what it
+# does not measure
+# The two revisions are built side by side, the final one from the base floorplan, with one route stage at a
+# time (detailed routing took up to 40 GB in runs S2 and S3). Each revision then gets its sign-off run, in
+# build/signoff/NAME, beside its own checks, and the two placed floorplans are compared. The full pass routes
+# whatever the setup slack at global route and the violations left by detailed routing, and the route stage
+# records both. Every own check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes --record for a run whose figures become runs/signoff.csv, a row set per revision.
+# The base's sign-off run goes on beside the final revision's detailed routing, so it takes fewer jobs.
+ifeq ($(REVISION),final)
+OWN_CHECKS := $(FINAL_FLOW_DIR)/owncheck
+SIGNOFF_CONFIG := signoff/home_buffer_final.toml
 SIGNOFF_JOBS ?= 10
+else
+OWN_CHECKS := build/owncheck
+SIGNOFF_CONFIG := signoff/home_buffer.toml
+SIGNOFF_JOBS ?= 4
+endif
 SIGNOFF_FLAGS ?=
+ROUTE_LOCK := build/route.lock
+.PHONY: signoff-revision
+
 signoff:
+	$(MAKE) floorplan
+	$(MAKE) final-design
+	@mkdir -p $(FINAL_FLOW_DIR)/owncheck; \
+	{ $(MAKE) signoff-revision REVISION=final > $(FINAL_FLOW_DIR)/owncheck/revision.log 2>&1; \
+	  echo $$? > $(FINAL_FLOW_DIR)/owncheck/revision.status; } & final_pid=$$!; \
+	failed=0; \
+	$(MAKE) signoff-revision || { echo "FAILED: the base revision"; failed=1; }; \
+	wait $$final_pid; echo "== the final revision"; cat $(FINAL_FLOW_DIR)/owncheck/revision.log; \
+	if [ "$$(cat $(FINAL_FLOW_DIR)/owncheck/revision.status)" != 0 ]; then echo "FAILED: the final revision"; failed=1; fi; \
+	echo "== compare"; $(MAKE) compare || { echo "FAILED: compare"; failed=1; }; \
+	echo "== compare-selftest"; $(MAKE) compare-selftest || { echo "FAILED: compare-selftest"; failed=1; }; \
+	exit $$failed
+
+# One revision: its layout, its sign-off run in the background and its own checks; the self-tests of the own
+# checks run on the base.
+signoff-revision:
 	$(MAKE) finish ROUTE_GATE=0
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
-	{ signoff run signoff/home_buffer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(OWN_CHECKS)/signoff.log 2>&1; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(OWN_CHECKS)/signoff.log 2>&1; \
 	  echo $$? > $(OWN_CHECKS)/signoff.status; } & signoff_pid=$$!; \
+	export OWNCHECK_DIR=$(OWN_CHECKS); \
 	run python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20; \
 	run python3 scripts/check_cells.py $(FLOW_DIR)/6_final.v --macros 20; \
 	run scripts/xcheck.sh $(FLOW_DIR)/1_synth.v; \
@@ -290,8 +321,8 @@ signoff:
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/scan_enable_tree.tcl; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_clock_arrival.tcl; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=fast $(OPENROAD) scripts/check_clock_arrival.tcl; \
-	run $(MAKE) selftest SELFTEST_DB=$(FLOW_DIR)/6_final.odb; \
-	wait $$signoff_pid; echo "== signoff run signoff/home_buffer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \
+	$(if $(filter base,$(REVISION)),run $(MAKE) selftest SELFTEST_DB=$(FLOW_DIR)/6_final.odb;) \
+	wait $$signoff_pid; echo "== signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \
 	cat $(OWN_CHECKS)/signoff.log; \
 	if [ "$$(cat $(OWN_CHECKS)/signoff.status)" != 0 ]; then echo "FAILED: signoff run"; failed=1; fi; \
 	exit $$failed

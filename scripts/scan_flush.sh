@@ -14,7 +14,7 @@ if [ "${1:-}" = "--self-test" ]; then
 fi
 database=${1:-build/flow/3_place.odb}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-work=build/owncheck/scan_flush/$(basename "$database" .odb)
+work=${OWNCHECK_DIR:-build/owncheck}/scan_flush/$(basename "$database" .odb)
 time_limit=${SCAN_TIME_LIMIT:-600}
 mutants="enable_cut link_cut gate_enable_cut sync_end"
 

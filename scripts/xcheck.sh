@@ -14,7 +14,7 @@ if [ "${1:-}" = "--self-test" ]; then
 fi
 netlist=${1:-build/flow/1_synth.v}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-work=build/owncheck/xcheck
+work=${OWNCHECK_DIR:-build/owncheck}/xcheck
 time_limit=${XCHECK_TIME_LIMIT:-120}
 
 die() {
