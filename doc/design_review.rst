@@ -458,3 +458,44 @@ ungranted that must wait. The review asked for these fixes before the change was
        fails a push gap under seven cycles or a write at the head for more than two.
      - ``make bench-selftest``: each of the three broken copies in ``tests/cases/queue_*.patch`` fails the
        review run with its own message.
+
+Run C6 took the registered outputs through the tree stage, and its worst setup path ran from the input
+``intg_out_ready`` through the pop, the count update and the offer rule into the enable of the stream-out head
+register's clock gate (-73.1 ps at SS after repair; -52.7 ps in run C7 with the balanced gates). The gate's
+enable now takes the pop and, while nothing is offered, the offer rule on the count without a pop, so the
+port reaches it through one AND-OR; the head also loads at a pop that leaves nothing offered. A reviewer who
+had no part in the change read it with only the specification, the interface and the change, and compared
+the old and the new enable in a formal proof at reduced widths (the offered data and valid equal in every
+cycle, the enables differing only at a pop that leaves nothing offered) and in 200,000 random cycles for each
+of eight seeds, and found no failing case. The review's points and what was done about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - The term of the enable that loads a step's only record after the walk matters only in a step with
+       exactly one record, and a copy without it passed the reviewer's dense traffic.
+     - moderate
+     - None needed in the RTL. The bench has such steps.
+     - The copy without the term fails review part ``halo_export`` on the port rule watch (the head register
+       differs from the offered entry).
+   * - R34
+     - The offer rule was written twice, in the registered valid and in the enable, and the count without a
+       pop had a name that read as held back.
+     - minor
+     - One function ``offered`` for both, and the name ``count_no_pop``.
+     - ``make bench``.
+   * - R35
+     - The head now loads at a pop that leaves nothing offered: 68% more head loads in the reviewer's
+       traffic, and ``intg_out_data`` can show an unwritten entry (X in four-state simulation) while
+       ``intg_out_valid`` is low, where before it kept the last record. The interface sets no rule for the
+       data while valid is low.
+     - minor
+     - Accepted; X checks on the port apply only while valid is high, as they had to before the first record.
+     - The four-state reset check (scripts/xcheck.sh) reads the data ports only while their valid is high.

@@ -142,10 +142,14 @@ module hb_stream_out
   logic       valid_next;
   logic       last;
 
+  function automatic logic offered(logic [2:0] records, logic walk_done);
+    return (records > 3'd1) | ((records == 3'd1) & walk_done);
+  endfunction
+
   assign pop = intg_out_valid & intg_out_ready;
   assign count_next = count + 3'(stage_keep) - 3'(pop);
   assign done_next = !start & return_count[SLOT_W] & !so_data_valid & !word_valid;
-  assign valid_next = (count_next > 3'd1) | ((count_next == 3'd1) & done_next);
+  assign valid_next = offered(count_next, done_next);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -167,14 +171,19 @@ module hb_stream_out
 
   // head register
   // The select comes from the pointer before the edge, so intg_out_ready reaches the head register
-  // only through the gate enable. An entry is counted a cycle after it was written, so its data is settled when it loads.
+  // only through the gate enable, and there through one AND-OR. The head loads at every pop, and while
+  // nothing is offered it loads by the offer rule on the count without a pop. A pop that leaves nothing
+  // offered also loads it, which is harmless because it loads again whenever intg_out_valid rises. An entry
+  // is counted a cycle after it was written, so its data is settled when an offered record loads.
   logic [1:0]         load_pointer;
+  logic [2:0]         count_no_pop;
   logic               load;
   logic               head_clk;
   logic [ENTRY_W-1:0] head;
 
   assign load_pointer = read_pointer + 2'(intg_out_valid);
-  assign load = valid_next & (pop | !intg_out_valid);
+  assign count_no_pop = count + 3'(stage_keep);
+  assign load = pop | (!intg_out_valid & offered(count_no_pop, done_next));
 
   hb_clock_gate u_head_gate (
     .clk(clk),
