@@ -242,4 +242,30 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,606 + 19,663 placed, then 3,003 hold buffers
-
+   * - C7
+     - 01db8ce, flow with tap buffers at the clock gates (last pass kept)
+     - tree stage on C5's placement (6 threads)
+     - -52.7 after hold repair
+     - -135.7
+     - +18.6 (SS), +5.9 (FF)
+     - not run
+     - not run
+     - 10,606 + 19,663 placed, then 1,716 hold buffers
+   * - C8
+     - 01db8ce, flow of 40b55d0 (tap buffers, best pass kept)
+     - tree phase only on C5's placement (4 threads): gated groups -21.6 to +26.6 ps from the free registers at SS
+     - -208.7 after the tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - as C5
+   * - F4
+     - 198cc38 with the forwarding patch (final revision)
+     - placement, tree stage and global route of the final revision (8 threads), stopped in repair at global route
+     - -17.6 after the tree stage, -44.4 at global route before repair
+     - -136.2 after the tree stage
+     - +15.0 (SS), +8.8 (FF)
+     - not read
+     - not run
+     - 74,834 cells placed, 2,351 hold buffers
