@@ -254,9 +254,9 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
    * - C8
      - 01db8ce, flow of 40b55d0 (tap buffers, best pass kept)
      - tree phase only on C5's placement (4 threads): gated groups -21.6 to +26.6 ps from the free registers at SS
-     - -208.7 after the tree
-     - not run
-     - not run
+     - -202.6 after the tree
+     - -45,039 after the tree
+     - -43.0 (SS), -39.0 (FF) after the tree
      - not run
      - not run
      - as C5
