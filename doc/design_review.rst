@@ -499,3 +499,43 @@ of eight seeds, and found no failing case. The review's points and what was done
      - minor
      - Accepted; X checks on the port apply only while valid is high, as they had to before the first record.
      - The four-state reset check (scripts/xcheck.sh) reads the data ports only while their valid is high.
+
+Run C7 showed the same pattern in the tuple output: ``tuple_ready`` through the release, the next-state
+update and ``head_done_next`` into the enable of the ``tuple_data`` register's clock gate (-18.0 ps at SS).
+The enable is now the release, or while the head is not done its done state in the next cycle worked out
+without a release. A second reviewer who had no part in the change read it with only the specification, the
+interface and the change, and found no failing case: an unbounded proof at reduced widths with the gates as
+load enables, a bounded check with a latch model of the gate through 22 clock cycles, and 2 million random
+cycles with 339,215 transfers, in which three broken copies of the enable failed. The review's points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - The specification said that the head register loads at the edge at which the tuple is resolved and
+       kept; it now also loads at every release, and the documents did not say what ``tuple_data`` and
+       ``intg_out_data`` hold while their valid is low.
+     - minor
+     - The specification (sections Gather pipeline and Port budgets) says both, and the interface says that
+       data is undefined while its valid is low.
+     - The port rule watch in every bench run holds the head register to the offered entry while valid is
+       high.
+   * - R37
+     - A release onto an entry never written since reset loads X in four-state simulation while
+       ``tuple_valid`` is low, and the 456 output pins toggle at the extra loads (29% more loads in the
+       reviewer's random traffic).
+     - minor
+     - Accepted, as for R35.
+     - The four-state reset check reads the data ports only while their valid is high.
+   * - R38
+     - The clock gate of the entry at the tail, whose enable comes from ``tuple_ready`` through the release
+       and the issue, may be the next ``tuple_ready`` path at the tree stage.
+     - minor
+     - None before a run shows it.
+     - The next full pass's slack report.

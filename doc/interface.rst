@@ -22,6 +22,7 @@ rst_net_n  south    Network reset, active low, handled like ``rst_core_n`` on ``
 
 A transfer is a cycle in which valid and ready are both high at the rising clock edge.
 Valid must stay high and the data stable until the transfer, and valid must not wait for ready.
+Data is undefined while its valid is low.
 Every output of the streams and links comes straight from a register, ``exp_valid``, ``exp_data`` and
 ``imp_credit`` included, except two spare bits of ``intg_out_data`` that are tied low.
 

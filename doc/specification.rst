@@ -157,6 +157,8 @@ A tuple enters the filter only when the output has room for it, so the filter ne
 The tuple that becomes the head is copied into a head register at the edge at which it is resolved and kept,
 so ``tuple_valid`` and ``tuple_data`` come from flops and the tuple is offered in the same cycle as from
 its entry.
+The head register also loads at every transfer, so after a transfer whose next tuple is not yet resolved it
+holds data that is not offered, and ``tuple_data`` is undefined while ``tuple_valid`` is low.
 
 Directory
 ---------
@@ -1155,6 +1157,11 @@ cycle timing.
 The tuple output and stream-out copy the entry that becomes the head into a head register, whose select
 comes from the pointer before the edge, so ``tuple_ready`` and ``intg_out_ready`` reach the head register only
 through its clock gate.
+The gate's enable is the transfer, or while nothing is offered the offer rule on the next state without a
+transfer, so each ready input reaches it through one AND-OR (run C6 had -73.1 ps at SS on the stream-out
+gate's enable, which waited for the whole next state).
+A transfer that leaves nothing offered therefore loads the head register too, and its data ports are
+undefined while their valid is low.
 ``intg_wb_ready`` applies the rehome unit's job selection to its next state and to the import framing's
 packet offer of the next cycle, both taken for a cycle in which no job starts, and is low after a cycle that
 starts one.

@@ -126,16 +126,40 @@ module hb_tuple_out
   end
 
   // tuple_data register
-  // It loads the entry that becomes the done head. The select is taken from the head before the
-  // edge, so tuple_ready reaches the register only through the gate enable. An entry is resolved two cycles after it was
-  // written, so its data is settled when it loads.
+  // It loads the entry that becomes the done head, with the select taken from the head before the edge.
+  // The register loads at every release and, while the head is not done, once it is done in the next state.
+  // That state is worked out without a release, so tuple_ready reaches the enable through the release and
+  // one OR. A release onto a head that is not done loads data that is not offered, and the register loads
+  // again when that head is done. An entry is resolved two cycles after it was written, so its data is
+  // settled when a done head loads.
   logic [DEPTH-1:0]   load_select;
+  logic               issue_held;
+  logic [DEPTH-1:0]   occupied_held;
+  logic [DEPTH-1:0]   resolved_held;
+  logic               head_done_held;
   logic               load;
   logic               head_clk;
   logic [TUPLE_W-1:0] load_data;
 
   assign load_select = head_done ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
-  assign load = head_done_next && (head_release || !head_done);
+  assign issue_held = offer && ((tail & occupied) == '0);
+
+  always_comb begin
+    occupied_held = occupied;
+    resolved_held = resolved;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (issue_held && tail[i]) begin
+        occupied_held[i] = 1'b1;
+        resolved_held[i] = 1'b0;
+      end
+      if (resolve_valid && resolve_tag[i]) begin
+        resolved_held[i] = 1'b1;
+      end
+    end
+  end
+
+  assign head_done_held = ((head & occupied_held & resolved_held) != '0);
+  assign load = head_release || (!head_done && head_done_held);
 
   always_comb begin
     load_data = '0;
