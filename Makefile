@@ -39,7 +39,7 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route finish views picture sizes check early ci signoff selftest model bench FORCE \
+.PHONY: all synth floorplan pdn place cts route eco finish views picture sizes check early ci signoff selftest model bench FORCE \
         bench-selftest formal formal-selftest final-rtl final-bench final-synth final-selftest
 all: place
 
@@ -49,6 +49,7 @@ pdn: $(FLOW_DIR)/2_2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.gds
 
 # Content stamps
@@ -130,7 +131,16 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
 
-$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_route.odb FORCE
+# Setup and hold repair on the routed database with incremental routing. The input is extracted in a session
+# of its own, because extraction drops the router's patches from the database it runs on.
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl constraints/func.sdc $(OR_COMMON),)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_stage,env ECO_PHASE=extract $(OPENROAD) flow/eco.tcl,eco_extract)
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,eco)
+
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OR_COMMON),)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
@@ -210,7 +220,7 @@ $(FLOW_DIR)/reports/unit_sizes.txt: $(FLOW_DIR)/sizes.stamp
 # Final revision
 # final-synth to final-finish run the base's stages in FINAL_FLOW_DIR with REVISION=final, after bringing the
 # base floorplan and the final RTL up to date.
-FINAL_STAGES := synth floorplan pdn place cts route finish
+FINAL_STAGES := synth floorplan pdn place cts route eco finish
 .PHONY: final-rtl final-design $(addprefix final-,$(FINAL_STAGES)) compare compare-selftest
 
 $(addprefix final-,$(FINAL_STAGES)): final-%: final-design
@@ -298,12 +308,18 @@ signoff:
 
 # Each own check must fail on a bad input: an SLVT-heavy netlist, outputs through logic, broken copies of the
 # netlist and the chains, a database with one SRAM clock moved to the root, which must then read well over
-# 150 ps ahead, one with a signal wire through the keep-out on M3 and on M8, and one with an SE pin too deep
-# in the scan enable tree and another cut off from it.
+# 150 ps ahead, one with a signal wire through the keep-out on M3 and on M8, one with an SE pin too deep
+# in the scan enable tree and another cut off from it, and an ECO result with less hold and one more marker.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
 	! python3 scripts/check_cells.py tests/cases/slvt_heavy.v --macros 1
+	tclsh tests/cases/eco_worse.tcl > $(OWN_CHECKS)/eco_worse.log; \
+	if [ "$$(grep -c '^WORSE' $(OWN_CHECKS)/eco_worse.log)" -ne 2 ] || \
+	   ! grep -q '^WORSE hold_fast 4.8 ps against 4.9 ps' $(OWN_CHECKS)/eco_worse.log || \
+	   ! grep -q '^WORSE markers 1 against 0' $(OWN_CHECKS)/eco_worse.log; then \
+	  echo "selftest: eco_judge did not reject exactly the lost hold and the new marker"; exit 1; fi; \
+	echo "selftest: eco_judge rejected the lost hold and the new marker"
 	python3 scripts/check_port_registers.py --top port_logic tests/cases/port_logic.sv \
 	  --work $(OWN_CHECKS)/port_logic > $(OWN_CHECKS)/port_logic.log 2>&1; \
 	status=$$?; cat $(OWN_CHECKS)/port_logic.log; \

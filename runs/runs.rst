@@ -242,4 +242,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 10,606 + 19,663 placed, then 3,003 hold buffers
-
+   * - E1
+     - 675bc00 (S3's routed database)
+     - ECO stage on a copy of S3's routed database (4 threads): repair and incremental global route, then detailed routing stopped in its second pass
+     - +11.0 after repair (changed nets from global routes, not extracted)
+     - 0.0
+     - +25.4 (SS), +9.7 (FF)
+     - 0
+     - 811 after the first pass, 699 at 40% of the second
+     - as S3, with 48 cells resized, one clone and one hold buffer

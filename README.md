@@ -54,6 +54,12 @@ tree stage: setup repair left -73.1 ps on the path from `intg_out_ready` into th
 stream-out head register, which needs a fix before the next full pass, and hold repair needed 3,003 buffers
 (record C6). None of this has been routed yet.
 
+The ECO stage between route and finish repairs the last misses on the routed database. On a copy of S3's
+database (run E1) it resized 48 cells and added a clone and one hold buffer, which took setup at SS from -36.7
+to +11.0 ps and hold at FF from +4.9 to +9.7 ps before detailed routing, with the changed nets timed from
+global routes. Its detailed routing did not finish: the router covers the whole die in every pass, and the
+first pass took 46 minutes at 4 threads and 35.6 GB and left 811 markers.
+
 ## Targets and results
 
 Figures come from the run named beside them (records in `runs/`). Slack is sign-off's, at the slow corner
@@ -93,7 +99,7 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `eco` repairs setup at SS and hold at both corners on the routed database, routes what it changed, and fails if the result is worse than its input; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | every stage to GDS from a clean checkout, then the whole `signoff run` (`SIGNOFF_JOBS` cores, 10 by default) beside the project's own checks (below); 3 h 6 min in run S3 (2 h 17 min to GDS at 8 threads, detailed routing at 12, and 49 minutes of sign-off), 3 h 38 min in S2. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes on S2's database at 3 threads a session, two sessions at a time |
