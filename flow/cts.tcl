@@ -138,9 +138,13 @@ if {$phase eq "tree"} {
   # mean of the registers that drive its inputs at both corners. That covers most of the SRAM's 50 ps hold
   # requirement and gives the SRAM read paths the same 50 ps. The SRAM clock pin is 25 fF, which took 70 ps
   # through a BUFx4, so the buffer is a BUFx12f. The choice weighs both corners, since a branch with more
-  # wire than the registers' path keeps its delay at the fast corner while theirs shrinks.
+  # wire than the registers' path keeps its delay at the fast corner while theirs shrinks. The branch's wire
+  # from its tap is driven by a BUFx4 of its own at the tap's driver, as for the clock gates, so that the tap
+  # carries one input pin: in run C8, with the wire on the tap, the free registers came 21 ps later after the
+  # branches were hung than when the branches were aimed, and the SRAM clocks up to 146 ps ahead of them.
   set advance 50.0
   set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set tree [dict get [clock_tree_walk [get_nets clk_core]] nets]
   set branches {}
   set register_arrival {}
@@ -186,17 +190,22 @@ if {$phase eq "tree"} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
+    set tap_buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block sram_clock_tap_$index]
+    $tap_net setSigType CLOCK
+    [$tap_buffer findITerm Y] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
     set registers [pair_mean $arrivals]
-    dict set branches $sram [dict create buffer $buffer registers $registers x $x y $y \
+    dict set branches $sram [dict create buffer $tap_buffer registers $registers x $x y $y \
       wanted [list [expr {[lindex $registers 0] - $advance}] [expr {[lindex $registers 1] - $advance}]]]
     incr index
   }
 
-  # Three passes choose each branch's tap by the arrivals predicted at both corners. The buffer and its
-  # wire are first taken as 30 ps (slow) and 18 ps (fast), and later passes use what was measured, with the
-  # input wire's own delay moved to the new distance (0.0019 ps/um2, M5 with the buffer's pin at its end).
-  # Leaf nets are passed over and a tap that already feeds another branch counts 20 ps worse, since each
-  # branch's input wire loads the tree net that it hangs on and makes every sink below it later.
+  # Three passes choose each branch's tap by the arrivals predicted at both corners. The two buffers and
+  # the wire are first taken as 45 ps (slow) and 27 ps (fast), and later passes use what was measured, with
+  # the wire's own delay moved to the new distance (0.0019 ps/um2, M5 with the buffer's pin at its end).
+  # Leaf nets are passed over and a tap that already feeds another branch counts 5 ps worse for the input
+  # pin that each branch adds to the tree net that it hangs on.
   foreach pass {1 2 3} {
     set tap_arrivals [net_arrivals $tree]
     set taken [dict create]
@@ -213,13 +222,13 @@ if {$phase eq "tree"} {
           lassign [dict get $branch delay] delay_slow delay_fast
           set wire [expr {0.0019 * ($distance * $distance - [dict get $branch distance] ** 2)}]
         } else {
-          lassign {30.0 18.0} delay_slow delay_fast
+          lassign {45.0 27.0} delay_slow delay_fast
           set wire [expr {0.0019 * $distance * $distance}]
         }
         set cost [expr {max(abs($slow + $delay_slow + $wire - $wanted_slow), \
                             abs($fast + $delay_fast + $wire - $wanted_fast))}]
         if {[dict exists $taken $net]} {
-          set cost [expr {$cost + 20.0 * [dict get $taken $net]}]
+          set cost [expr {$cost + 5.0 * [dict get $taken $net]}]
         }
         if {$best eq "" || $cost < $best} {
           set best $cost
@@ -231,7 +240,7 @@ if {$phase eq "tree"} {
         stage_fail "no clock tree net within 150 um of [get_full_name $sram]"
       }
       dict incr taken $chosen
-      move_pin [[dict get $branch buffer] findITerm A] $chosen
+      hang_tap_buffer [dict get $branch buffer] $chosen $tree
       dict set branches $sram tap $chosen
       dict set branches $sram next_distance $chosen_distance
     }
@@ -258,7 +267,7 @@ if {$phase eq "tree"} {
   puts [exec cat $reports/cts_sram_clock.rpt]
   # global_connect skips dont_touch cells, so the new buffers get their supplies first.
   global_connect
-  set_dont_touch [get_cells sram_clock_buffer_*]
+  set_dont_touch [get_cells {sram_clock_buffer_* sram_clock_tap_*}]
   set_dont_touch [get_nets sram_clock_*]
 
   source flow/scan_restitch.tcl

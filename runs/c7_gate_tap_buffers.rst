@@ -51,3 +51,22 @@ the macros) at -11.0 ps, and its tree stage gave -17.6 ps after setup repair and
 with 2,351 hold buffers. Global routing had -44.4 ps before repair; the run was stopped there, in repair at
 global route, so that its detailed routing would not run beside another one. It showed that the final
 revision's tree and route stages run on the flow's scripts from the base floorplan.
+
+C9: SRAM branches on tap buffers
+--------------------------------
+
+Run C9 is the tree phase of the flow of the next commit on C5's placement (4 threads): each SRAM branch's
+wire from its tap is now driven by a BUFx4 of its own at the tap's driver, so that the tap carries one input
+pin and not the wire, as for the clock gates. Read with ``scripts/clock_groups.tcl`` on the database that the
+tree phase wrote, against C8 (the same placement, the branch wires on their taps)::
+
+                                 C8 SS         C8 FF        C9 SS         C9 FF
+  free registers of clk_core     477.1         not read     454.5         276.6 (mean of all registers)
+  SRAM advance                   52.3 to 146.3 24.5 to 85.7 49.5 to 72.9  26.7 to 44.3
+  port registers, worst offset   24.0          20.8         24.7          22.1
+  setup after the tree           -202.6 (TNS -45,039)       -201.9 (TNS -24,403)
+  hold after the tree            -43.0         -39.0        -36.3         -31.9
+
+Every SRAM clock is now within the 25 to 75 ps that the plan gives at both corners, where C8 had 11 of 20
+outside at SS, and the free registers no longer move after the branches are hung. Not run: setup and hold
+repair, routing.

@@ -278,3 +278,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 811 after the first pass, 699 at 40% of the second
      - as S3, with 48 cells resized, one clone and one hold buffer
+   * - C9
+     - 01db8ce, flow with tap buffers at the SRAM branches too
+     - tree phase only on C5's placement (4 threads): SRAM clocks 49.5 to 72.9 ps ahead at SS, 26.7 to 44.3 at FF
+     - -201.9 after the tree
+     - -24,403 after the tree
+     - -36.3 (SS), -31.9 (FF) after the tree
+     - not run
+     - not run
+     - as C5
