@@ -69,7 +69,14 @@ timing_summary "after global route"
 # Repair with the global routes
 global_route -start_incremental
 repair_design
-# No setup repair, as after the tree
+# Setup repair with the global routes, to a 10 ps margin. The wires add 20 to 30 ps to the worst paths
+# against the tree stage's placement estimates (S3 -12.6 to -33.2 ps, S4 -8.9 to -38.7 ps). On S4's tree
+# (run C10, 4 threads) it took -38.7 ps and -3.54 ns of TNS to -9.3 ps at one endpoint in 23.5 minutes,
+# with 50 buffers, 7 clones and 503 cells resized, 352 of them to a faster Vt. Buffer removal is left out,
+# since it crashed in the ECO stage's setup repair on S3's routed database (record E1).
+timing_summary "before setup repair"
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+timing_summary "after setup repair"
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 source flow/hold_repair.tcl

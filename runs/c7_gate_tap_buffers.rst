@@ -70,3 +70,25 @@ tree phase wrote, against C8 (the same placement, the branch wires on their taps
 Every SRAM clock is now within the 25 to 75 ps that the plan gives at both corners, where C8 had 11 of 20
 outside at SS, and the free registers no longer move after the branches are hung. Not run: setup and hold
 repair, routing.
+
+C10: setup repair at global route
+---------------------------------
+
+Run C10 is the route stage of the next commit, up to the readiness check before detailed routing, on run
+S4's tree-stage database (commit ``e600438``, 4 threads), with setup repair at SS after ``repair_design``
+(``repair_timing -setup -setup_margin 10 -skip_buffer_removal``, both corners loaded)::
+
+  after global route     setup slow   -38.7 fast   182.7  hold slow     0.6 fast    -4.7  tns   -3544.1
+  after setup repair     setup slow    -9.3 fast   183.9  hold slow     0.6 fast    -4.7  tns      -9.3
+  after repair           setup slow   -10.4 fast   186.9  hold slow    20.8 fast     5.4  tns     -10.4
+
+  [INFO RSZ-0094] Found 521 endpoints with setup violations.
+  [INFO RSZ-0040] Inserted 50 buffers.
+  [INFO RSZ-0051] Resized 503 instances: 151 up, 0 up match, 0 down, 352 VT
+  [INFO RSZ-0049] Cloned 7 instances.
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The setup repair took 1,413 s. Hold repair after it needed one buffer. The one endpoint left runs from
+``u_gather.u_assembly.atom_word[729]_reg`` to ``u_gather.u_midpoint.centre_offset[0][28]_reg``. S4's own
+worst path at global route runs through a 113 ps hold buffer (HB4xp67) that the tree stage's hold repair put
+right after ``atom_word[2424]_reg``, ahead of the fork to the midpoint filter. Not run: detailed routing.

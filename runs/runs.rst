@@ -287,3 +287,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - as C5
+   * - C10
+     - e600438's tree (run S4), route stage of the next commit with setup repair at global route
+     - global route and repair (4 threads), stopped before detailed routing
+     - -10.4 after repair at global route (-38.7 before)
+     - -10.4
+     - +20.8 (SS), +5.4 (FF)
+     - 0
+     - not run
+     - as S4's tree, with 50 buffers, 7 clones and 503 cells resized
