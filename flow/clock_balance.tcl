@@ -205,7 +205,7 @@ proc balance_gates {clock reach report} {
       if {![dict exists $tap_buffers $gate]} {
         set name clock_gate_tap_${clock}_[dict size $tap_buffers]
         set buffer [odb::dbInst_create $block $tap_master $name]
-        set buffer_net [odb::dbNet_create $block $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
         $buffer_net setSigType CLOCK
         [$buffer findITerm Y] connect $buffer_net
         set gate_clock [[sta::sta_to_db_inst $gate] findITerm CLK]

@@ -191,7 +191,7 @@ if {$phase eq "tree"} {
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
     set tap_buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
-    set tap_net [odb::dbNet_create $block sram_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block sram_clock_tap_${index}_net]
     $tap_net setSigType CLOCK
     [$tap_buffer findITerm Y] connect $tap_net
     [$buffer findITerm A] connect $tap_net

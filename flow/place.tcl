@@ -113,13 +113,15 @@ foreach {level master group_size} {leaf BUFx8_ASAP7_75t_R 64 branch BUFx16f_ASAP
     lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
   }
 
-  # Each new buffer hangs on the port buffer's net until the next level takes its input.
+  # Each new buffer hangs on the port buffer's net until the next level takes its input. No net takes its
+  # buffer's name: the SPEF reader then reads the net's inner nodes as pins of the buffer and drops them
+  # (STA-1652 on the scan enable nets and the clock gates' tap nets in run S4's route stage).
   set buffer_master [[ord::get_db] findMaster $master]
   set next {}
   foreach group $done {
     set name scan_en_${level}_[llength $next]
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $scan_enable
     [$buffer findITerm Y] connect $net
     set sum_x 0
