@@ -539,3 +539,39 @@ cycles with 339,215 transfers, in which three broken copies of the enable failed
      - minor
      - None before a run shows it.
      - The next full pass's slack report.
+
+A change that registered the midpoint filter's inputs in a stage of their own, with a fourth tuple output
+entry to keep full rate, was written against run S4's worst path at global route (-38.7 ps at SS, from the
+assembly buffer's ``atom_word`` registers into the filter's first-stage subtractions) and read by a reviewer
+with only the specification, the interface and the change. The reviewer found the filter's results paired with
+the right tuples and the tuple output's rules kept (12 million random cycles with resets at every depth, and a
+bounded proof at reduced widths), and advised against making it. The change was not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - The new stage spends the last edge of the 12-cycle latency: a conflict-free term with a directory miss
+       would present at edge 12, and a term behind an older one that waits for a bank at 13, where the bench
+       probes only terms that hit the reuse window.
+     - moderate
+     - Not made. A later stage move needs a bench probe of a term with a miss held to 12 cycles, seen to fail
+       with a stage added.
+     - Not covered; the bench's ``latency_box`` measures all-hit terms (9 cycles).
+   * - R40
+     - The path left after setup repair at global route (run C10, -10.4 ps) ends at ``centre_offset``, which the
+       change does not touch, and the gain was neither placed nor timed.
+     - serious
+     - The next pass repairs setup with the global routes (commit ``83a658a``), and the filter keeps its stages.
+     - The next full pass's slack report.
+   * - R41
+     - The 392 new input flops would be clocked every cycle.
+     - minor
+     - Not made.
+     - None.
