@@ -150,7 +150,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
 
 # Hand-off views
 # Built from the finished layout in FLOW_DIR, which they do not rebuild, so that the same rules serve the
-# final revision (FLOW_DIR=build/final TOP=home_buffer_final). The Liberty and SPEF come from one session a
+# final revision (FLOW_DIR=build/final). Both revisions' block is home_buffer, so that either drops into the
+# same place, and TOP stays that name; views.tcl stops if the database holds another. The Liberty and SPEF come from one session a
 # corner and the SDC from one a mode. The timing model's SDC is the functional one without set_driving_cell,
 # whose driver write_timing_model would count into every arc.
 TOP ?= home_buffer
