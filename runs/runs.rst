@@ -296,3 +296,39 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - not run
      - as S4's tree, with 50 buffers, 7 clones and 503 cells resized
+   * - S4
+     - e600438, base revision
+     - GDS in make signoff with the final revision beside it; sign-off and own checks on a copy with the shared net names renamed
+     - -27.2 (sign-off, extracted)
+     - -533
+     - -6.6 (SS), -4.1 (FF)
+     - 0
+     - 0 (router), sign-off's routing, DRC and LVS pass
+     - 11,241 (sign-off's cell area) + 19,663, with 2,595 hold buffers
+   * - S4
+     - e600438, final revision
+     - GDS in the same make signoff, routed after the base; sign-off and own checks on a renamed copy
+     - -23.8 (sign-off, extracted)
+     - -102
+     - +17.3 (SS), -2.5 (FF)
+     - 0
+     - 0 (router), sign-off's routing, DRC and LVS pass
+     - 73,655 cells placed, 70,709 in the final netlist
+   * - C11
+     - 83a658a
+     - placement (make ci from a clean clone with an empty HOME, 4 threads, beside S4's detailed routing; 34 min 48 s)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis)
+   * - C12
+     - d569b66
+     - placement (make ci from a clean clone with an empty HOME, 4 threads, beside S4's sign-off runs; 29 min 15 s)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - as C11
