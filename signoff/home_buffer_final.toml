@@ -81,13 +81,14 @@ max = 12
 
 # Utilization after the forwarding drop
 # Run F3 placed the final revision with the forwarding patch at 51.44% (cells, taps and macros over the core)
-# and 27.85% (standard cells over the core less the macros). The bounds are that figure within one point, on
-# the placed database (-D database=3_place). They must be set for the routed database before a whole run:
-# the clock tree and the hold buffers added 1.98 points after placement in run S3.
+# and 27.85% (standard cells over the core less the macros), and the first bounds were that figure within one
+# point. Run S4 judged its routed final revision against them and read 52.45%, 0.05 over, since the clock tree
+# and the hold buffers add about 2 points after placement (1.98 in S3). The bounds are now S4's routed figure
+# within one point, for the final database that a whole run judges.
 [[goal]]
 figure = "utilisation_pct"
-min = 50.4
-max = 52.4
+min = 51.4
+max = 53.5
 
 [[goal]]
 figure = "cell_utilisation_pct"
