@@ -4114,11 +4114,131 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // review run: the nine review cases in one simulation
+  // inserts that move an entry, under lookups of the head bucket
   // ------------------------------------------------------------------
 
-  string review_parts [9] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                              "net_reset_pointers", "slot_choice", "queue_rate", "last_slot"};
+  function automatic bit [9:0] dir_fold(bit [11:0] tag);
+    return tag[9:0] ^ {tag[11:10], 8'b0};
+  endfunction
+
+  function automatic bit [7:0] dir_offset(bit [11:0] tag);
+    return tag[11:4] ^ {tag[3:0], tag[3:0]};
+  endfunction
+
+  // The ID of a tag whose first bucket is {row, half, pair}
+  function automatic int dir_id(bit [11:0] tag, bit [7:0] row, bit half, bit pair);
+    return int'({tag, {row, half, pair} ^ dir_fold(tag)});
+  endfunction
+
+  // An arrival whose two buckets are full makes the engine move an entry before it writes the new ID at the
+  // head of the path. We fill half 1 of pair 0 with the first-bucket entries of two tags, one of each in every
+  // row, and put two blockers in the head (row 0x40 of half 0) with a free way in their second buckets. Every
+  // arrival has the head and a full row of half 1, so each insert makes exactly one move, whichever bucket
+  // the walk starts from. The two watched IDs have the head as their second bucket, so an entry of half 1
+  // copied into the head with its which bit flipped would hit one of them with a wrong slot. Terms on the
+  // watched IDs keep lookups of the pair waiting through the moves, and every one must give its tuple. Each
+  // round then deletes and sends again the atoms that the move may have touched, so that the next round
+  // starts from the same layout.
+  task automatic test_move_lookup();
+    box_t box = make_box(32'h3000_0000, 32'h3000_0000, 32'h3000_0000, 32'h00FF_FFFF);
+    bit [11:0] tags [2] = '{12'h3A5, 12'hC5E};
+    bit [7:0] head = 8'h40;
+    bit [7:0] spare [2];
+    bit [7:0] watched_row [2];
+    int watched [2];
+    int blockers [2];
+    int fillers [$];
+    int filler_next = 0;
+    int rounds = 0;
+    bit [11:0] arrival_tag = 12'h200;
+    start_run();
+    set_box(box);
+
+    for (int t = 0; t < 2; t++) begin
+      watched_row[t] = head ^ dir_offset(tags[t]);
+      watched[t] = dir_id(tags[t], watched_row[t], 1'b1, 1'b0);
+    end
+    // blockers in the head, each with a free way in its second bucket
+    spare = '{head ^ 8'h11, head ^ 8'h22};
+    for (int b = 0; b < 2; b++) begin
+      blockers[b] = bucket_mate({head, 2'b00}, head ^ spare[b], 4'(1 + b));
+      if (blockers[b][21:10] == tags[0] || blockers[b][21:10] == tags[1] || spare[b] == watched_row[0] ||
+          spare[b] == watched_row[1])
+        fail("bench: move_lookup blockers clash with the filled tags");
+    end
+
+    // the watched IDs first, in the lowest slots, so that an extra hit always changes the slot
+    for (int t = 0; t < 2; t++)
+      send_atom(watched[t], 8'd40, random_velocity(), random_position(box, 100));
+    for (int b = 0; b < 2; b++)
+      send_atom(blockers[b], 8'd41, random_velocity(), random_position(box, 100));
+    for (int t = 0; t < 2; t++)
+      for (int row = 0; row < 256; row++)
+        if (8'(row) != watched_row[t] && !(t == 1 && (8'(row) == spare[0] || 8'(row) == spare[1])))
+          send_atom(dir_id(tags[t], 8'(row), 1'b1, 1'b0), 8'(42 + t), random_velocity(), random_position(box, 100));
+    // fillers in pair 1, which the moves never hold
+    for (int i = 0; i < 40; i++) begin
+      fillers.push_back(601 + 2 * i);
+      send_atom(601 + 2 * i, 8'd44, random_velocity(), random_position(box, 100));
+    end
+    barrier();
+    expect_reg(REG_ATOMS_RESIDENT, 552, "move_lookup: atoms_resident after the fill");
+
+    while (rounds < 64) begin
+      bit [7:0] far;
+      int arrival;
+      int far_ids [2];
+      bit [3:0][21:0] ids = '0;
+      arrival_tag += 12'd37;
+      far = head ^ dir_offset(arrival_tag);
+      if (arrival_tag == tags[0] || arrival_tag == tags[1] || far == spare[0] || far == spare[1] ||
+          far == watched_row[0] || far == watched_row[1])
+        continue;
+      arrival = dir_id(arrival_tag, head, 1'b0, 1'b0);
+      for (int t = 0; t < 2; t++)
+        far_ids[t] = dir_id(tags[t], far, 1'b1, 1'b0);
+
+      // four or five filler terms after each watched pair push both watched IDs out of the window
+      for (int n = 0; n < 8; n++) begin
+        ids[0] = 22'(watched[(n + rounds) % 2]);
+        ids[1] = 22'(watched[(n + rounds + 1) % 2]);
+        send_term(ids, 2, TYPE_BOND);
+        for (int k = 0; k < 4 + random_below(2); k++) begin
+          ids[0] = 22'(fillers[filler_next % fillers.size()]);
+          ids[1] = 22'(fillers[(filler_next + 1) % fillers.size()]);
+          filler_next += 2;
+          send_term(ids, 2, TYPE_BOND);
+        end
+      end
+      wait_core(random_below(12));
+      send_atom(arrival, 8'd45, random_velocity(), random_position(box, 100));
+      barrier();
+
+      // back to the starting layout
+      send_delete(arrival);
+      for (int b = 0; b < 2; b++)
+        send_delete(blockers[b]);
+      for (int t = 0; t < 2; t++)
+        send_delete(far_ids[t]);
+      for (int b = 0; b < 2; b++)
+        send_atom(blockers[b], 8'd41, random_velocity(), random_position(box, 100));
+      for (int t = 0; t < 2; t++)
+        send_atom(far_ids[t], 8'(42 + t), random_velocity(), random_position(box, 100));
+      barrier();
+      wait_terms_taken();
+      rounds++;
+    end
+    drain_tuples();
+    expect_reg(REG_ATOMS_RESIDENT, 552, "move_lookup: atoms_resident after the rounds");
+    expect_reg(REG_ARRIVALS_DROPPED, 0, "move_lookup: arrivals_dropped");
+  endtask
+
+  // ------------------------------------------------------------------
+  // review run: the ten review cases in one simulation
+  // ------------------------------------------------------------------
+
+  string review_parts [10] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+                               "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "move_lookup"};
   int part_due = -1;
   int part_errors = 0;
   longint unsigned random_start;
@@ -4228,7 +4348,7 @@ module home_buffer_tb;
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
     if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                          "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "review"})) begin
+                          "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "move_lookup", "review"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -4443,6 +4563,16 @@ module home_buffer_tb;
     wait_turn("last_slot", chosen);
     if (chosen) begin
       test_last_slot();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit chosen;
+    wait (run_started);
+    wait_turn("move_lookup", chosen);
+    if (chosen) begin
+      test_move_lookup();
       end_turn();
     end
   end
