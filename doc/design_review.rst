@@ -99,6 +99,9 @@ Results are kept with the runs, not here.
        which an arrival ignores the free map, which must fail.
        Testbench run ``directory``: 576 arrivals past the rating, then ``status``, ``arrivals_dropped``
        and deletes on the same link.
+       Review part ``free_reuse``: once 2,048 arrivals have come, with deletes behind them and 576 atoms
+       resident, 16 more must wait for the free-slot search and take the freed slots, and none may be
+       dropped. A count of used slots that missed the deletes would read the map as full and drop them.
    * - R6
      - The export credit count is 0 with four flits held in the network interface.
        A core reset alone restores the count to 4, so the interface overflows,

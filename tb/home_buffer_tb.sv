@@ -4114,6 +4114,70 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // freed slots taken again once 2,048 arrivals have come
+  // ------------------------------------------------------------------
+
+  // The count of used slots must fall with every DELETE, or the map reads as full after 2,048 arrivals
+  // however many atoms were deleted. Slots 0 to 511 keep their atoms, and arrivals with their deletes 64
+  // behind walk the search to the last row as in last_slot. The search then wraps and reads the 64 full rows
+  // again, which takes over 128 cycles, while the arrivals right behind reach their allocation in far
+  // fewer. They must wait for the search and take slots 512 and on. The last kept atom and the one in slot
+  // 2047 are the only home atoms besides the arrivals, so stream-out shows where the arrivals went.
+  task automatic test_free_reuse();
+    box_t box = make_box(32'h5000_0000, 32'h5000_0000, 32'h5000_0000, 32'h00FF_FFFF);
+    int first = 80000;
+    int kept = 512;
+    int reused = 16;
+    int arrival [$];
+    int bonds [$];
+    bit [3:0][21:0] ids = '0;
+    start_run();
+    set_box(box);
+    import_gap_percent = 0;
+    credit_delay_max = 0;
+
+    for (int i = 0; i < SLOTS; i++) begin
+      bit home = i == kept - 1 || i == SLOTS - 1;
+      send_atom(first + i, 8'd6, random_velocity(), random_position(box, home ? 100 : 0));
+      if (i >= kept + 64)
+        send_delete(first + i - 64);
+    end
+    for (int i = 0; i < reused; i++) begin
+      arrival.push_back(first + SLOTS + i);
+      send_atom(arrival[i], 8'd7, random_velocity(), random_position(box, 100));
+    end
+    barrier();
+    expect_reg(REG_ARRIVALS_DROPPED, 0, "free_reuse: arrivals_dropped after the search wrapped");
+    expect_reg(REG_ATOMS_RESIDENT, kept + 64 + reused, "free_reuse: atoms_resident after the search wrapped");
+
+    // every arrival found by lookup
+    for (int i = 0; i < reused; i++) begin
+      ids[0] = 22'(arrival[i]);
+      ids[1] = 22'(arrival[(i + 1) % reused]);
+      send_term(ids, 2, TYPE_BOND);
+      bonds.push_back(last_term_id);
+    end
+    drain_tuples();
+    foreach (bonds[i])
+      if (!tuple_words.exists(bonds[i]))
+        fail($sformatf("free_reuse: the bond of arrivals %0d and %0d gave no tuple", arrival[i],
+                       arrival[(i + 1) % reused]));
+
+    // slots 511, 512 to 527 and 2047 in stream-out order
+    out_ready_percent = 100;
+    run_step(0, 0, 0, 1'b0);
+    if (stream_total != reused + 2)
+      fail($sformatf("free_reuse: %0d home atoms streamed, expected %0d", stream_total, reused + 2));
+    if (!(stream_position(first + kept - 1) == 0 && stream_position(first + SLOTS - 1) == reused + 1))
+      fail($sformatf("free_reuse: the atoms of slots %0d and %0d are records %0d and %0d of the step", kept - 1,
+                     SLOTS - 1, stream_position(first + kept - 1), stream_position(first + SLOTS - 1)));
+    foreach (arrival[i])
+      if (stream_position(arrival[i]) != i + 1)
+        fail($sformatf("free_reuse: arrival %0d is record %0d of the step, expected record %0d (slot %0d)",
+                       arrival[i], stream_position(arrival[i]), i + 1, kept + i));
+  endtask
+
+  // ------------------------------------------------------------------
   // inserts that move an entry, under lookups of the head bucket
   // ------------------------------------------------------------------
 
@@ -4234,11 +4298,12 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // review run: the ten review cases in one simulation
+  // review run: the eleven review cases in one simulation
   // ------------------------------------------------------------------
 
-  string review_parts [10] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                               "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "move_lookup"};
+  string review_parts [11] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+                               "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "free_reuse",
+                               "move_lookup"};
   int part_due = -1;
   int part_errors = 0;
   longint unsigned random_start;
@@ -4348,7 +4413,8 @@ module home_buffer_tb;
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
     if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
-                          "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "move_lookup", "review"})) begin
+                          "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "free_reuse", "move_lookup",
+                          "review"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -4563,6 +4629,16 @@ module home_buffer_tb;
     wait_turn("last_slot", chosen);
     if (chosen) begin
       test_last_slot();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit chosen;
+    wait (run_started);
+    wait_turn("free_reuse", chosen);
+    if (chosen) begin
+      test_free_reuse();
       end_turn();
     end
   end
