@@ -4,35 +4,35 @@ home_buffer,bench_latency_cycles,9
 home_buffer,bench_terms_per_cycle,0.755
 home_buffer,bench_window_end_ns,19250.1
 home_buffer,bench_window_start_ns,16374.2
-home_buffer,cell_area_um2,11241.3
+home_buffer,cell_area_um2,11274.6
 home_buffer,core_area_um2,60130.7
 home_buffer,die_area_um2,60298.2
 home_buffer,excepted_endpoints,1384
 home_buffer,exceptions,16
-home_buffer,hold_slack_ns,-0.006648
+home_buffer,hold_slack_ns,0.005082
 home_buffer,max_delays_ns,0.8
 home_buffer,period_ns,0.9375
-home_buffer,power_mw,132.115
-home_buffer,setup_slack_ns,-0.027177
-home_buffer,synth_cells,60302
+home_buffer,power_mw,132.198
+home_buffer,setup_slack_ns,-0.02948
+home_buffer,synth_cells,59918
 home_buffer,timed_endpoints,63409
-home_buffer,wire_length_um,809262
+home_buffer,wire_length_um,811314
 home_buffer_final,bench_cycles,28244
 home_buffer_final,bench_latency_cycles,9
 home_buffer_final,bench_terms_per_cycle,0.755
 home_buffer_final,bench_window_end_ns,19250.1
 home_buffer_final,bench_window_start_ns,16374.2
-home_buffer_final,cell_area_um2,11618.4
-home_buffer_final,cell_utilisation_pct,28.7101
+home_buffer_final,cell_area_um2,11613.3
+home_buffer_final,cell_utilisation_pct,28.6976
 home_buffer_final,core_area_um2,60130.7
 home_buffer_final,die_area_um2,60298.2
 home_buffer_final,excepted_endpoints,1384
 home_buffer_final,exceptions,16
-home_buffer_final,hold_slack_ns,-0.00253
+home_buffer_final,hold_slack_ns,-0.012504
 home_buffer_final,max_delays_ns,0.8
 home_buffer_final,period_ns,0.9375
-home_buffer_final,power_mw,133.877
-home_buffer_final,setup_slack_ns,-0.023755
-home_buffer_final,synth_cells,62433
+home_buffer_final,power_mw,134.097
+home_buffer_final,setup_slack_ns,-0.012157
+home_buffer_final,synth_cells,62230
 home_buffer_final,timed_endpoints,66793
-home_buffer_final,wire_length_um,840669
+home_buffer_final,wire_length_um,838600
