@@ -248,40 +248,45 @@ The final revision adds about 8% more logic, which by the plan's estimate raises
 starting figure to about 51% with macros counted, about 54% in a standard-cell count.
 Both revisions are held to the same targets and signed off separately.
 
-Figures of each revision, from run S4 (commit ``e600438``): the layouts that ``make signoff`` built, judged by
-sign-off and the own checks on copies with the nets of the scan enable tree and the clock gates' tap buffers
-renamed (record S4). Utilization counts cells, taps and macros over the core, and standard cells alone over
-the core less the macros. Cell counts leave out tap and filler cells.
+Figures of each revision, from run S5 (commit ``1346fd5``): the layouts that ``make signoff`` built, judged by
+sign-off and the own checks in the same run (record S5). Utilization counts cells, taps and macros over the
+core, and standard cells alone over the core less the macros. Cell counts leave out tap and filler cells.
 
 ========================================= ================================ ================================
 Figure                                    Base (``home_buffer``)           Final (``home_buffer_final``)
 ========================================= ================================ ================================
-Cells at synthesis                        60,302                           62,433
-Cells placed, taps included               72,041                           73,655
-Cells in the final netlist                69,120, with 2,595 hold buffers  70,709
-Utilization at the floorplan              49.72%, 25.29% standard cells    50.44%, 26.35% standard cells
-Utilization at placement                  50.38%, 26.27% standard cells    51.01%, 27.20% standard cells
-Utilization of the final layout           51.82% (sign-off's count)        52.45% (sign-off's count)
-Vt mix at synthesis (LVT, RVT, SLVT)      25.4%, 61.1%, 13.5%              25.9%, 60.2%, 13.8%
-Vt mix of the final netlist               36.5%, 55.0%, 8.4%               36.9%, 55.1%, 8.1%
+Cells at synthesis                        59,918                           62,230
+Cells placed, taps included               72,203                           73,676
+Cells in the final netlist                69,289: 3,205 clock tree and     70,762: 3,387 clock tree and
+                                          2,499 hold buffers               2,415 hold buffers
+Utilization at the floorplan              49.67%, 25.22% standard cells    50.41%, 26.32% standard cells
+Utilization at placement                  50.43%, 26.34% standard cells    50.99%, 27.18% standard cells
+Utilization of the final layout           51.88% (sign-off's count)        52.44%, 28.70% standard cells
+                                                                           (sign-off's count)
+Vt mix at synthesis (LVT, RVT, SLVT)      25.7%, 60.2%, 14.1%              26.0%, 60.6%, 13.4%
+Vt mix of the final netlist               36.8%, 53.2%, 10.0%              36.5%, 54.8%, 8.7%
 Scan chains                               8 of 1,639 or 1,640 flops on     8 of 1,745 or 1,746 flops on
                                           ``clk_core``, 1 of 1,305 on      ``clk_core``, 1 of 1,305 on
                                           ``clk_net``                      ``clk_net``
-Power on the workload, typical corner     132.1 mW (S4)                    133.9 mW (S4)
-Static IR drop, share of the 3% budget    1.17%, 39% (S4)                  1.27%, 42% (S4)
-Setup at SS, worst                        -27.2 ps (S4)                    -23.8 ps (S4)
-Hold at SS and FF, worst                  -6.6 ps, -4.1 ps (S4)            +17.3 ps, -2.5 ps (S4)
+Power on the workload, typical corner     132.2 mW                         134.1 mW
+Static IR drop, share of the 3% budget    1.33%, 44%                       1.25%, 42%
+Setup at SS, worst                        -29.5 ps                         -12.2 ps
+Hold at SS and FF, worst                  +19.1 ps, +5.1 ps                -2.3 ps, -12.5 ps
+Port skew, clock pin slew at TT           26.2 ps, 57.4 ps                 31.5 ps, 48.7 ps
 ========================================= ================================ ================================
 
 The utilization figures are those of ``scripts/check_floorplan.tcl``, placement's summary and sign-off; the Vt mix and
-cell counts are ``scripts/check_cells.py``'s. The final revision has 3.5% more cells than the base at
-synthesis and 2.3% more in the final netlist, against the plan's estimate of about 8%, so its utilization
-stays 0.6 to 0.9 points above the base's where the plan expected about 1 point with macros counted and about
+cell counts are ``scripts/check_cells.py``'s. The final revision has 3.9% more cells than the base at
+synthesis and 2.1% more in the final netlist, against the plan's estimate of about 8%, so its utilization
+stays 0.6 to 0.7 points above the base's where the plan expected about 1 point with macros counted and about
 4 in a standard-cell count. Power and IR drop rest on the
 SRAMs' stated power and their typical-only view, so both are estimates, as is every timing figure through an
 SRAM.
 
-Neither revision is signed off.
+Neither revision is signed off. What stays open, with each figure and its cause, is listed in the sign-off
+configuration's pending file, ``signoff/pending``: for the base, setup at SS in the midpoint filter and the slew
+of one net; for the final revision, setup at SS into two velocity banks and hold at FF on the rehome job's port
+registers; for both, the own check of the SRAM clock advance.
 The final revision's flow runs on the patched copy of the RTL that ``make final-rtl`` writes. Record F2 gives
 the flow's first run on an unchanged copy of the base RTL, and record F3 the first placement of the patched
 RTL: 76,372 cells, 50.87% at the floorplan and 51.44% placed (27.00% and 27.85% for standard cells alone).

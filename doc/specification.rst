@@ -909,43 +909,44 @@ Record W1 then set ``ASM_DEPTH`` to 6, which comes nearest to the planned size a
 against 8.
 
 The plan's estimate was made before any synthesis and undercounts the logic by about 60%, so the planned
-size is corrected here from a measured run rather than by padding or cutting function. Run S3 (commit
-``acd1d0d``, ``ASM_DEPTH`` 6, four write-queue entries and outputs not yet registered) gives the cells of each
-unit at each step. Cells that synthesis leaves without a hierarchical name are counted with the unit that
-they feed (``make sizes``, ``scripts/unit_sizes.py``).
+size is corrected here from a measured run rather than by padding or cutting function. Run S5, the run of
+record of release 1.0 (commit ``1346fd5``, ``ASM_DEPTH`` 6, the one-entry write queue and registered outputs),
+gives the cells of each unit of the base revision at each step. Cells that synthesis leaves without a
+hierarchical name are counted with the unit that they feed (``make sizes``, ``scripts/unit_sizes.py``).
 
-======================= ========== ======== ======== ======== ======== ========
-Unit                    Synthesis  Flops    Placed   Final    Tree     Hold
-======================= ========== ======== ======== ======== ======== ========
-``u_front_end``         10,771     1,444    10,779   11,591   314      498
-``u_directory``         5,583      771      5,594    5,824    160      70
-``u_gather``            26,993     7,691    28,409   33,306   1,495    3,374
-``u_rehome``            5,624      1,116    6,343    7,171    206      621
-``u_link``              3,398      1,998    3,622    4,861    431      808
-``u_config``            1,227      267      1,254    1,312    49       9
-top level and resets    6,963      936      7,524    8,041    118      397
-clock tree, shared                                   369      366
+======================= ========== ======== ======== ======== ======== ======== ========
+Unit                    Synthesis  Flops    Placed   Final    Tree     Hold     Repair
+======================= ========== ======== ======== ======== ======== ======== ========
+``u_front_end``         10,753     1,444    10,756   11,389   305      315      1,302
+``u_directory``         5,613      771      5,600    5,811    167      40       498
+``u_gather``            25,619     7,277    27,483   30,326   1,430    1,270    4,688
+``u_rehome``            4,295      1,114    4,855    5,275    181      221      838
+``u_link``              3,352      1,998    3,541    4,317    412      349      350
+``u_config``            1,211      267      1,221    1,279    45       13       62
+top level and resets    9,075      1,587    9,928    10,433   208      291      1,589
+clock tree, shared                                   459      457               2
 tap cells                                   8,819
-Total                   60,559     14,223   72,344   72,475   3,139    5,777
-======================= ========== ======== ======== ======== ======== ========
+Total                   59,918     14,458   72,203   69,289   3,205    2,499    9,329
+======================= ========== ======== ======== ======== ======== ======== ========
 
 Placed counts every standard cell after placement and design repair, taps included. Final counts the
-standard cells of the final netlist without taps and fillers; of them, Tree and Hold are the clock tree's
-and hold repair's cells, and the rest of the growth from synthesis is port buffering and timing repair.
-The registered outputs add about 1,500 cells at synthesis and the one-entry write queue removes about 1,400,
-so the current RTL comes within about 100 cells of S3's.
+standard cells of the final netlist without taps and fillers; of them, Tree, Hold and Repair are the clock
+tree's cells, hold repair's, and those of port buffering and timing repair. The top level holds the
+registered outputs. The final revision, in the same run, has 62,230 cells at synthesis, 73,676 placed and
+70,762 in its final netlist, with 3,387 in its tree and 2,415 hold buffers.
 
 =============================================== =================== ======================
 Figure                                          Plan's estimate     Corrected plan
 =============================================== =================== ======================
 Cells at synthesis                              about 37,500        about 60,500
 Cells as placed, taps included                  about 49,000        about 72,500
-Cells in the final netlist, without taps                            about 72,500
-Of these, clock tree and hold buffers                               about 3,100 and 5,800
+Cells in the final netlist, without taps                            about 69,500
+Of these, clock tree and hold buffers                               about 3,200 and 2,500
 =============================================== =================== ======================
 
 The corrected plan keeps the plan's die: the outline was frozen from the synthesized netlist's own area at
-50%, so the larger count was already in it. The final revision adds about 8% at synthesis (run F3).
+50%, so the larger count was already in it. The final revision added about 8% at synthesis in its first
+placement (run F3) and 3.9% in run S5.
 
 RTL freeze
 ~~~~~~~~~~

@@ -332,3 +332,21 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - as C11
+   * - S5
+     - 1346fd5, base revision (run of record, release 1.0)
+     - GDS, sign-off and own checks in make signoff from a clean clone, routed first
+     - -29.5 (sign-off, extracted; -47.6 at global route)
+     - -102
+     - +19.1 (SS), +5.1 (FF)
+     - 0
+     - 0 (router), sign-off's routing, DRC and LVS pass
+     - 11,275 (sign-off's cell area) + 19,663; 69,289 cells with 2,499 hold buffers
+   * - S5
+     - 1346fd5, final revision (run of record, release 1.0)
+     - GDS in the same make signoff, routed after the base
+     - -12.2 (sign-off, extracted; +10.5 at global route)
+     - -17
+     - -2.3 (SS), -12.5 (FF)
+     - 0
+     - 0 (router), sign-off's routing, DRC and LVS pass
+     - 11,618 (sign-off's cell area) + 19,663; 70,762 cells with 2,415 hold buffers

@@ -7,93 +7,92 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-![Floorplan of run S4, base revision](runs/s4_floorplan.png)
+![Floorplan of run S5, base revision](runs/s5_floorplan.png)
 
-The picture is run S4's final database of the base revision, drawn by `make picture`
+The picture is run S5's final database of the base revision, drawn by `make picture`
 (`scripts/floorplan_picture.py`): the 20 SRAM banks (position, velocity and directory), the monitor's keep-out,
 the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out. The final
 revision has the same outline, pins and macros.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design sources (RTL, final-revision patch, constraints, flow and
+sign-off configuration) are those of commit `1346fd5`, which run S5 built: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone beside the project's checkout, both revisions to GDS and
+each through the whole `signoff run`, the own checks and `make compare` (record S5, runs/signoff.csv). The
+commits after it add two bench parts and the records; they change no RTL, constraint or flow script.
+
+**Neither revision is signed off.** S5's verdicts were SIGNOFF FAIL for both, because the pending file then held
+rows for items that S5 passes (clocks for both, the final revision's slew) and none for the base's new slew
+miss; the rows are corrected since, and the same figures read OPEN. What is open, each in `signoff/pending`
+with its figure and cause:
+
+- base: setup -29.5 ps at SS on 11 endpoints in the midpoint filter's second stage, about 910 ps of logic in a
+  937.5 ps period; slew 0.383 ns against 0.32 on one net, from `box_lo[11]_reg` to its 8 loads;
+- final revision: setup -12.2 ps at SS on 2 endpoints into two velocity banks' write data; hold -12.5 ps at FF
+  (-2.3 ps at SS) on 5 endpoints from `intg_wb_data` into port registers behind the rehome job's clock gate;
+- both: the own clock-arrival check, where a few SRAM clocks come outside 25 to 75 ps ahead of their registers
+  (base 33.1 to 89.0 ps at SS and 20.4 to 53.4 ps at FF) and one integrator port register of the final
+  revision is 35.6 ps from its clock's mean arrival, against 30.
+
+Closed in S5 against S4: every hold item of the base (S4: -6.6 ps at SS, -4.1 ps at FF), the clock pin slew and
+port skew of both revisions (base 57.4 ps at TT and 26.2 ps; final 48.7 and 31.5 ps), the final revision's slew,
+and its scan enable tree. Everything else that sign-off judges passes for both revisions: the lock check,
+frozen (final), size, structure, design, equiv, rtl, crossings, bench, coverage, mutants, gatesim, placement,
+macros, grid, LVS, DRC, routing, parasitics, corners, power, IR drop, sdc, constrained, exceptions and goals.
+The `--release` run was not made, since neither revision gives SIGNOFF PASS. Both revisions' hand-off views
+were built by `make views` from S5's databases, and `check_views.tcl` passed on each.
+
 ## Status
 
-Neither revision is signed off. RTL freeze was declared at commit `a33170c`, with the die that its netlist gave
-at 50% utilization frozen in `flow/outline.tcl`: 310.176 x 194.400 um (60,298 um2, 1.596:1). Since the freeze
-the RTL has changed after reviews recorded in "Home buffer design review": for the second review of the plan
-(R20 to R25: halo copy on export, end-of-list marker, DONE packet); to drive every output straight from a
-register (R26 to R29), since run S2 missed the integrator outputs' budget; to cut the position write queue to
-the one entry that its rate needs (R30 to R32); and to take each ready input into its head register's clock
-gate through one gate (R33 to R38), since run C6 missed setup there by 73 ps. A stage move in the midpoint
-filter was reviewed and not made (R39 to R41).
+RTL freeze was declared at commit `a33170c`, with the die that its netlist gave at 50% utilization frozen in
+`flow/outline.tcl`: 310.176 x 194.400 um (60,298 um2, 1.596:1). Since the freeze the RTL has changed after
+reviews recorded in "Home buffer design review": for the second review of the plan (R20 to R25: halo copy on
+export, end-of-list marker, DONE packet); to drive every output straight from a register (R26 to R29), since
+run S2 missed the integrator outputs' budget; to cut the position write queue to the one entry that its rate
+needs (R30 to R32); and to take each ready input into its head register's clock gate through one gate (R33 to
+R38), since run C6 missed setup there by 73 ps. A stage move in the midpoint filter was reviewed and not made
+(R39 to R41).
 
-Run S4 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit `e600438` beside the
-project's checkout, record S4) built both revisions to GDS in one run for the first time: placement, the tree
-stage with the clock gates on tap buffers, routing to 0 markers for each, one detailed route at a time. Its
-sign-off runs stopped on the netlist: the flow had given the nets of the scan enable tree and of the clock
-gates' tap buffers the names of their buffers, which Yosys and Icarus reject (fixed in the flow since, commit
-`7b929ed`). Sign-off and the own checks then judged copies of both layouts with those nets renamed
-(`scripts/rename_shared_nets.tcl`); the figures below come from those runs, which judge S4's layouts but are
-not a run of record.
+The base's setup has missed in four full passes: S2 -75.7 ps, S4 -27.2 ps and S5 -29.5 ps in the midpoint
+filter, S3 -44.3 ps at `intg_wb_valid`; the filter's misses are in logic depth that repair does not shorten. S5's setup
+repair with the global routes took the final revision from -53.7 to +10.6 ps but the base only from -53.1 to
+-45.1 ps, and detailed routing gave the base back 18 ps and took 23 ps from the final revision. The final
+revision's hold misses came with detailed routing too: its repair at global route left +7.4 ps at FF. The
+ECO stage on the routed database (`make eco`, record E1) repairs setup and hold there, and took S3's setup to
++11.0 ps before its routing, but its detailed routing covers the whole die, so it is not yet in the chain to
+`finish` and has not run on S5.
 
-Base revision (sign-off on S4's renamed copy, 3 jobs): SIGNOFF OPEN, 26 checks pass, among them the lock
-check, routing (0 markers), DRC, LVS, grid, IR drop (1.17%), power (132.1 mW at TT), equiv, rtl, crossings,
-gatesim, bench, coverage, mutants, electrical, sdc, constrained and goals. Open:
-
-- slack: setup -27.2 ps at SS on 78 endpoints in the midpoint filter (S3: -44.3 ps at `intg_wb_valid`, which
-  now meets), +139.3 ps at TT and +193.8 ps at FF; hold -6.6 ps at SS on one input path (`scan_in[7]` into
-  a scan pin) and -4.1 ps at FF on 9 register paths;
-- clocks: clock pin slew at TT 62.6 ps on 7 pins behind one assembly clock gate, against 60. Port registers
-  are now within 44.4 ps of the mean arrival, against 46.9 (S3: 68.9 ps).
-
-The own checks pass (cells and SLVT, four-state reset, scan shift through all nine chains, floorplan, scan
-enable tree, selftest) except clock arrival: the port registers are now within 29.2 ps, but the SRAM clocks
-came 39.9 to 112.7 ps ahead of their registers at SS and 17.9 to 67.2 ps at FF. S4 needed 2,595 hold buffers
-in its final netlist, against S3's 5,777 and S2's 11,581.
-
-Final revision (sign-off on S4's renamed copy, 6 jobs): SIGNOFF FAIL, 25 checks pass, among them the lock
-check, frozen (pins, their order, outline and the places of macros and taps against the base's start DEF),
-routing, DRC, LVS, grid, IR drop (1.27%), power (133.9 mW), equiv, rtl, crossings, gatesim, bench (0.755),
-coverage and mutants. Failed, with no pending row at the time: slack (setup -23.8 ps at SS on 13 endpoints in
-the configuration unit's counters, +151.8 ps at TT and +207.8 ps at FF; hold -2.5 ps at FF on one input path
-into a scan pin), clocks (one `clk_net` port register 44.3 ps from the mean arrival, against 40), electrical
-(slew 0.338 ns against 0.32 on 7 pins) and goals (52.45% utilization against the configuration's 52.4, bounds
-set from the placed database, now moved to the routed figure). The own checks pass except clock arrival (SRAM
-clocks 50.7 to 140.8 ps ahead at SS, port registers up to 50.0 ps from the mean) and the scan enable tree (33
-SE pins five buffers deep). Both revisions' hand-off views were built by `make views` from the renamed copies,
-and `check_views.tcl` passed on each.
-
-Since S4's commit, and not yet through a full pass: the tuple output's gate enable through one gate; the SRAM
-clock branches on tap buffers, which put every SRAM clock 49.5 to 72.9 ps ahead of its registers at SS and 26.7
-to 44.3 ps at FF on C5's placement (run C9, against 52.3 to 146.3 and 24.5 to 85.7); setup repair with the
-global routes, which took S4's tree to -10.4 ps at global route from -38.7 ps (run C10); and the net names.
-The ECO stage on the routed database (`make eco`, record E1) repaired S3's setup to +11.0 ps before routing,
-but its detailed routing covers the whole die and did not finish, so it is not yet in the chain to `finish`.
-Each open item stands in `signoff/pending` with its figure and cause.
+The bench has two review parts since S5, `move_lookup` and `free_reuse`, which kill the two mutants that
+sign-off's mutation check had left alive in S4 and S5 (number 103 in both revisions, number 33 in the final
+one). Each was seen to fail on copies of the RTL with the mutant's change; sign-off's own mutation check has not
+yet run with them.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`). Slack is sign-off's, at the slow corner
-unless stated. S4's figures are sign-off's and the own checks' on copies of S4's layouts with the shared net
-names renamed (record S4), at commit `e600438`. Neither revision meets every target yet.
+Figures come from run S5 (record S5, commit `1346fd5`) unless another run is named. Slack is sign-off's, at
+the slow corner unless stated.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
-| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench, S4) | 0.755 (sign-off's bench, S4) |
-| Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`, S4) | 9 cycles (S4) |
-| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 60,302 at synthesis, 72,041 placed with taps, 69,120 in the final netlist with 3,207 tree and 2,595 hold cells (S4) | 62,433 at synthesis, 73,655 placed with taps, 70,709 in the final netlist (S4) |
-| Utilization | 50% at the floorplan, about 54% for the final revision | 50.38% placed (cells, taps and macros over the core), 26.27% for standard cells over the core less the macros; 51.82% in sign-off's count of the final layout (S4) | 51.01% placed, 27.20% standard cells alone (S4); 52.45% in sign-off's count of the final layout (S4) |
-| Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same: sign-off's frozen check against the base's start DEF and `make compare` pass (S4) |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -27.2 ps on 78 endpoints (TNS -0.53 ns); +139.3 ps at TT, +193.8 ps at FF (S4) | -23.8 ps on 13 endpoints (TNS -0.10 ns); +151.8 ps at TT, +207.8 ps at FF (S4) |
-| Hold at SS and FF | no violation | -6.6 ps at SS (one endpoint), -4.1 ps at FF (9 endpoints) (S4) | +17.3 ps at SS, -2.5 ps at FF (one endpoint) (S4) |
-| SLVT share | at most 35% of cells | 13.5% at synthesis, 8.4% in the final netlist (S4) | 13.8% at synthesis, 8.1% in the final netlist (S4) |
-| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 44.4 ps of the mean arrival at SS, where sign-off allows 46.9 ps (S4) | met; one `clk_net` port register 44.3 ps from the mean arrival, where sign-off allows 40 ps (S4) |
-| Clock pin slew at TT | at most 60 ps | 62.6 ps on 7 pins (S4) | 56.7 ps (S4) |
-| SRAM clock advance | about 50 ps | 39.9 to 112.7 ps at SS and 17.9 to 67.2 ps at FF (S4, `check_clock_arrival.tcl`); 49.5 to 72.9 and 26.7 to 44.3 ps at the tree stage with the flow since (C9) | 50.7 to 140.8 ps at SS, 19.4 to 88.8 ps at FF (S4) |
-| Equivalence and RTL match | proved | pass (S4) | pass (S4) |
-| Clock-domain crossings | every crossing listed | pass (S4) | pass (S4) |
-| Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows (S4) | pass, 0 router markers (S4) |
-| Static IR drop | 3% per rail | 1.17% (8.2 mV), 39% of the budget (S4) | 1.27% (8.9 mV), 42% of the budget (S4) |
-| Power | no target | 132.1 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power (S4) | 133.9 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power (S4) |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S4's renamed copy, `check_views.tcl` passes | built by `make views` from S4's renamed copy, `check_views.tcl` passes |
+| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench) | 0.755 (sign-off's bench) |
+| Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`) | 9 cycles |
+| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,289 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist |
+| Utilization | 50% at the floorplan, about 54% for the final revision | 50.43% placed (cells, taps and macros over the core), 26.34% for standard cells over the core less the macros; 51.88% in sign-off's count of the final layout | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
+| Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same: sign-off's frozen check against the base's start DEF and `make compare` pass |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -29.5 ps on 11 endpoints (TNS -0.10 ns); +126.3 ps at TT, +189.9 ps at FF | -12.2 ps on 2 endpoints (TNS -0.02 ns); +153.3 ps at TT, +218.1 ps at FF |
+| Hold at SS and FF | no violation | +19.1 ps at SS, +5.1 ps at FF | -2.3 ps at SS, -12.5 ps at FF (5 endpoints) |
+| SLVT share | at most 35% of cells | 14.1% at synthesis, 10.0% in the final netlist | 13.4% at synthesis, 8.7% in the final netlist |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 26.2 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 31.5 ps in sign-off's count |
+| Clock pin slew at TT | at most 60 ps | 57.4 ps | 48.7 ps |
+| Signal slew at SS | at most 0.32 ns | 0.383 ns on 9 pins of one net | met |
+| SRAM clock advance | about 50 ps | 33.1 to 89.0 ps at SS and 20.4 to 53.4 ps at FF (`check_clock_arrival.tcl`, aim 25 to 75) | 39.2 to 80.4 ps at SS, 24.5 to 51.2 ps at FF |
+| Equivalence and RTL match | proved | pass | pass |
+| Clock-domain crossings | every crossing listed | pass | pass |
+| Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers |
+| Static IR drop | 3% per rail | 1.33% (9.3 mV), 44% of the budget | 1.25% (8.8 mV), 42% of the budget |
+| Power | no target | 132.2 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.1 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views`, `check_views.tcl` passes | built by `make views`, `check_views.tcl` passes |
 
 ## Using it
 
@@ -111,9 +110,9 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `eco` repairs setup at SS and hold at both corners on the routed database, routes what it changed, and fails if the result is worse than its input (not yet in the chain to `finish`, record E1); `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
-| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S3, which built the base alone, took 3 h 6 min (2 h 17 min to GDS at 8 threads, detailed routing at 12, and 49 minutes of sign-off). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
+| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
-| `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes on S2's database at 3 threads a session, two sessions at a time |
+| `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes a revision on S5's databases at 3 threads a session, two sessions at a time (final revision: `make views FLOW_DIR=build/final`) |
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
 | `make sizes` | the cell counts by unit from synthesis to the final netlist, as `FLOW_DIR/reports/unit_sizes.txt` |
 | `make final-rtl` | copies `rtl/` and `tb/` to `build/final` and applies `eco/home_buffer_final.patch`, the final revision; fails if the patch does not apply exactly |
