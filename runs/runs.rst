@@ -350,3 +350,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 (router), sign-off's routing, DRC and LVS pass
      - 11,618 (sign-off's cell area) + 19,663; 70,762 cells with 2,415 hold buffers
+   * - C13
+     - 9791f91
+     - placement (make ci from a clean clone with an empty HOME, 4 threads, beside sign-off's checks of S5's layouts; 32 min 23 s)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5

@@ -77,7 +77,9 @@ routing::
 The clocks item passes on its own figures: port skew 26.2 ps (S4: 44.4, against 46.9) and clock pin slew 57.4 ps
 at TT (S4: 62.6, against 60), so the pending row from S4 stood over a check that passed, and sign-off fails a
 row that covers nothing. The electrical miss had no row. Both rows are now as they should be (the clocks row
-removed, an electrical row added), which gives OPEN for the same figures; the verdict of this run stays FAIL.
+removed, an electrical row added). With them, ``signoff run signoff/home_buffer.toml --only
+clocks,electrical,slack -j 4`` on S5's layout read clocks PASS, electrical OPEN and slack OPEN on the same
+figures; the verdict of this run stays FAIL.
 
 Every hold item meets: +19.1 ps at SS and +5.1 ps at FF (S4: -6.6 and -4.1). Setup is +126.3 ps at TT and
 +189.9 ps at FF; the shift mode meets setup by 351.9 ps. The nine slow pins are all on one net, from
@@ -128,7 +130,8 @@ begun and once the final revision's routing had ended (about 3,060 s)::
 
 As for the base, both failures are rows from S4 over items that now pass: electrical (S4: 0.338 ns on 7 pins)
 and clocks (S4: one ``clk_net`` port register 44.3 ps early; S5: port skew 31.5 ps, clock pin slew 48.7 ps at
-TT). With those rows removed the same figures read OPEN.
+TT). With those rows removed, the same three checks run alone on S5's layout read clocks PASS, electrical PASS and
+slack OPEN.
 
 The setup miss runs from ``cfg_addr[0]_reg``, a register behind the rehome job's clock gate, through an INVx2
 that drives 21.7 fF in 206 ps and five buffers to the write data of velocity banks 5 and 1; bank 5's clock
@@ -171,7 +174,13 @@ Since the run
 -------------
 
 Two bench parts came after S5's commit, for the two surviving mutants; neither changes the RTL, the constraints or
-the flow, so S5's layouts stand for the commit that carries them. The fixes that the misses point to, none of
+the flow, so S5's layouts stand for the commit that carries them. Sign-off's mutation check then ran again on
+each revision with them, alone (``signoff run signoff/home_buffer.toml --only mutants -j 4 --out
+build/signoff/mutants_bench`` at commit ``5e9cabb``, and the same for ``signoff/home_buffer_final.toml`` after
+``make final-rtl``): both passed, in 381 and 385 s, with no survivor left. Record B1 had kept 103 as a
+survivor on the argument that only an entry read at an undefined index can differ, so that no stimulus can aim
+at it; Verilator and sign-off's simulation both give that read one fixed row, and ``move_lookup`` aims its
+lookups at the head bucket in the cycles that the copied entry stands there. The fixes that the misses point to, none of
 them run yet:
 
 - base setup: the midpoint filter's second stage is 910 ps of logic at SS; only a stage move (reviewed and not

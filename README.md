@@ -24,7 +24,8 @@ commits after it add two bench parts and the records; they change no RTL, constr
 
 **Neither revision is signed off.** S5's verdicts were SIGNOFF FAIL for both, because the pending file then held
 rows for items that S5 passes (clocks for both, the final revision's slew) and none for the base's new slew
-miss; the rows are corrected since, and the same figures read OPEN. What is open, each in `signoff/pending`
+miss; the rows are corrected since, and sign-off's clocks, electrical and slack checks, run alone on S5's layouts
+with them, read OPEN where a miss is listed and PASS elsewhere (record S5). What is open, each in `signoff/pending`
 with its figure and cause:
 
 - base: setup -29.5 ps at SS on 11 endpoints in the midpoint filter's second stage, about 910 ps of logic in a
@@ -65,8 +66,8 @@ ECO stage on the routed database (`make eco`, record E1) repairs setup and hold 
 
 The bench has two review parts since S5, `move_lookup` and `free_reuse`, which kill the two mutants that
 sign-off's mutation check had left alive in S4 and S5 (number 103 in both revisions, number 33 in the final
-one). Each was seen to fail on copies of the RTL with the mutant's change; sign-off's own mutation check has not
-yet run with them.
+one). Each was seen to fail on copies of the RTL with the mutant's change, and sign-off's own mutation check, run
+alone on each revision with them, passed with no survivor (record S5).
 
 ## Targets and results
 
@@ -103,7 +104,7 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), and 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), against an aim of 20 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), and 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), against an aim of 20 |
 | `make bench` | the twelve testbench runs with Verilator (about 15 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
 | `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch` |
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
