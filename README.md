@@ -38,7 +38,7 @@ with its figure and cause:
 
 Closed in S5 against S4: every hold item of the base (S4: -6.6 ps at SS, -4.1 ps at FF), the clock pin slew and
 port skew of both revisions (base 57.4 ps at TT and 26.2 ps; final 48.7 and 31.5 ps), the final revision's slew,
-and its scan enable tree. Everything else that sign-off judges passes for both revisions: the lock check,
+and, among the own checks, its scan enable tree. Everything else that sign-off judges passes for both revisions: the lock check,
 frozen (final), size, structure, design, equiv, rtl, crossings, bench, coverage, mutants, gatesim, placement,
 macros, grid, LVS, DRC, routing, parasitics, corners, power, IR drop, sdc, constrained, exceptions and goals.
 The `--release` run was not made, since neither revision gives SIGNOFF PASS. Both revisions' hand-off views
