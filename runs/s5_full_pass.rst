@@ -22,7 +22,7 @@ Stage times::
   cts_tree           472 s                                  486 s
   cts_setup          380 s                                  185 s
   cts_hold           291 s                                  903 s (ten minutes of it stopped)
-  route              4,808 s: global route and repair       9,213 s, 4,030 s of it waiting for the lock:
+  route              4,808 s: global route and repair       9,213 s, about 4,490 s of it waiting for the lock:
                      984 s, detailed route 61 min 8 s       global route and repair 480 s, detailed
                      (38.0 GB peak)                         route 67 min 56 s (35.8 GB peak)
   finish             61 s                                   110 s
