@@ -45,7 +45,7 @@ Figures through the stages (slow-corner setup, hold at SS and FF, from the stage
 Utilization is cells, taps and macros over the core, from placement's summary. The route stage's setup gate
 (5% of the period at global route) was passed over for the base, at -47.6 ps against -46.9 ps: a full pass to GDS (``ROUTE_GATE=0``, as make
 signoff sets it) goes on with the miss written in the route summary, so that every later fault is found in the
-same run. Both detailed routes went through 21 passes to 0 markers
+same run. The detailed routes went through 21 and 20 passes to 0 markers
 (base: 19,558 after the first, 2,539, 1,563, 114, then 24 for several passes; final revision: 20,986, 2,644,
 1,556, 92, then 21), with 0 antenna violations.
 
