@@ -132,17 +132,17 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,flock $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl,route)
 
-# Setup and hold repair on the routed database with incremental routing. The input is extracted in a session
-# of its own, because extraction drops the router's patches from the database it runs on. The stage is not
-# yet between route and finish: in run E1 its detailed routing covered the whole die and did not finish.
+# ECO on the routed database: useful skew, electrical, setup and hold repair, and a new detailed route of the
+# whole die from the guides. The input is extracted in a session of its own, because extraction drops the
+# router's patches from the database it runs on. The repair session routes, so it takes the route lock.
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl constraints/func.sdc $(OR_COMMON),)
+	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl flow/useful_skew.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,env ECO_PHASE=extract $(OPENROAD) flow/eco.tcl,eco_extract)
-	$(call run_stage,$(OPENROAD) flow/eco.tcl,eco)
+	$(call run_stage,flock $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl,eco)
 
-$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OR_COMMON),)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
@@ -223,7 +223,7 @@ $(FLOW_DIR)/reports/unit_sizes.txt: $(FLOW_DIR)/sizes.stamp
 # Final revision
 # final-synth to final-finish run the base's stages in FINAL_FLOW_DIR with REVISION=final, after bringing the
 # base floorplan and the final RTL up to date.
-FINAL_STAGES := synth floorplan pdn place cts route finish
+FINAL_STAGES := synth floorplan pdn place cts route eco finish
 .PHONY: final-rtl final-design $(addprefix final-,$(FINAL_STAGES)) compare compare-selftest
 
 $(addprefix final-,$(FINAL_STAGES)): final-%: final-design
@@ -342,14 +342,14 @@ signoff-revision:
 # Each own check must fail on a bad input: an SLVT-heavy netlist, outputs through logic, broken copies of the
 # netlist and the chains, a database with one SRAM clock moved to the root, which must then read well over
 # 150 ps ahead, one with a signal wire through the keep-out on M3 and on M8, one with an SE pin too deep
-# in the scan enable tree and another cut off from it, and an ECO result with less hold and one more marker.
+# in the scan enable tree and another cut off from it, and an ECO result that loses hold and adds a marker.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
 	! python3 scripts/check_cells.py tests/cases/slvt_heavy.v --macros 1
 	tclsh tests/cases/eco_worse.tcl > $(OWN_CHECKS)/eco_worse.log; \
 	if [ "$$(grep -c '^WORSE' $(OWN_CHECKS)/eco_worse.log)" -ne 2 ] || \
-	   ! grep -q '^WORSE hold_fast 4.8 ps against 4.9 ps' $(OWN_CHECKS)/eco_worse.log || \
+	   ! grep -q '^WORSE hold_fast -0.1 ps against 4.9 ps' $(OWN_CHECKS)/eco_worse.log || \
 	   ! grep -q '^WORSE markers 1 against 0' $(OWN_CHECKS)/eco_worse.log; then \
 	  echo "selftest: eco_judge did not reject exactly the lost hold and the new marker"; exit 1; fi; \
 	echo "selftest: eco_judge rejected the lost hold and the new marker"

@@ -1,4 +1,5 @@
-# Timing ECO on the routed database, with incremental global and detailed routing
+# Timing ECO on the routed database: useful skew, electrical, setup and hold repair with incremental global
+# routing, and a new detailed route of the whole die from the guides
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -96,7 +97,11 @@ summary "input routing" "$markers_before markers, $antennas_before antenna viola
 set before [dict create setup_slow $setup_slow setup_fast $setup_fast hold_slow $hold_slow hold_fast $hold_fast \
   markers $markers_before antennas $antennas_before]
 
-if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_slow >= 0 && $hold_fast >= 0} {
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+summary "input electrical" "$slew_violations slew and $capacitance_violations capacitance violations"
+if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_slow >= 0 && $hold_fast >= 0 &&
+    $slew_violations == 0 && $capacitance_violations == 0} {
   summary "no violation" "5_route.odb copied to 5_3_eco.odb unchanged"
   puts [exec cat $reports/eco_summary.rpt]
   file copy -force $flow_dir/5_route.odb $flow_dir/5_3_eco.odb
@@ -124,20 +129,41 @@ foreach net [signal_nets] {
 }
 
 # Repair
-# Nets that repair changes get parasitics from the incremental global routes, and every other net keeps its
-# extracted ones.
+# Nets that repair changes get parasitics estimated from their placement, and every other net keeps its
+# extracted ones. Estimates from the incremental global routes stopped repair on S5's base (RSZ-0074, a route
+# that reached 1 of a net's 2 pins), since the routes of the nets around a change are not in memory after
+# read_db. The incremental global route still gives the changed nets their guides.
 global_route -start_incremental
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
 
-# The flow reads setup 7.6 ps better than sign-off on S3's routed database (-36.7 against -44.3 ps), so setup
-# is repaired to a 10 ps margin. Setup at the fast corner has over 100 ps to spare. Buffer removal is left
-# out because its slew estimate crashed this OpenROAD on that database (a segmentation fault in stitchTrees).
-repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+# Useful skew first, since it moves the clock of whole stages where repair only resizes cells on a path. In
+# run S5's base, setup repair on the extracted database reached only -21.3 ps from -29.5 in the midpoint
+# filter's second stage, whose cells are already all SLVT (record E2). The target of 15 ps leaves room for
+# the new detailed routes; one BUFx2 in front of a clock pin adds about 20 ps at the slow corner.
+source flow/useful_skew.tcl
+lassign [useful_skew 15 20 BUFx2_ASAP7_75t_L $reports/eco_skew.rpt] skewed skew_buffers
+summary "after useful skew" "$skewed registers clocked later by $skew_buffers buffers, see eco_skew.rpt"
+summary "after useful skew"
+
+# Slew and capacitance, with a margin, since the extracted wires of the new routes can come out slower than
+# the global routes that the route stage repaired with (run S5's base: one net at 0.383 ns against 0.32).
+repair_design -slew_margin 10 -cap_margin 10
+summary "after electrical repair" "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+summary "after electrical repair"
+
+# The flow reads the same setup as sign-off on the extracted database (run S5's base: -29.5 ps in both), and
+# setup is repaired to a 10 ps margin for the new detailed routes. Setup at the fast corner has over 100 ps to
+# spare. Buffer removal is left out because its slew estimate crashed this OpenROAD on S3's database (a
+# segmentation fault in stitchTrees), and pin swaps because the global routes of a swapped net could not be
+# rebuilt on S5's base (RSZ-0074, found route to 1 pins, expected 3).
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_pin_swap -verbose
 summary "after setup repair"
 
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -verbose
+# Hold to an 8 ps margin: the whole die is routed again below, and in run S5 the final revision's detailed
+# route took 19.5 ps of hold at FF from its global routes.
+repair_timing -hold -hold_margin 8 -verbose
 set_dont_use $delay_cells
 summary "after hold repair"
 
@@ -232,13 +258,17 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
 }
 
 # Detailed routing
-# The router's result depends on its thread count, so the count is fixed here whatever THREADS says. Each
-# pass covers the whole die however few nets changed, and a marker report is written after every pass.
-# In run E1 the first pass took 46 minutes at 4 threads and 35.6 GB, about what a full route needs.
-# A pin of an untouched cell next to a moved one can be left without an access point (DRT-1231), which stops
-# the router. The nets on such pins lose their wires too, and the router runs once more.
-set_thread_count 4
-set drt_arguments [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+# The whole die is routed again from the guides, with every signal wire removed first: the guides of the
+# unchanged nets are the route stage's, and those of the changed nets come from the incremental global route.
+# Routing only the changed nets among the old wires was slower (run E1: the first pass took 46 minutes at 4
+# threads and 35.6 GB, left 811 markers, and the second walked the whole die again), while a route from the
+# guides takes about as long as the route stage's (61 to 68 minutes in run S5) and ends clean. The router's
+# result depends on its thread count, so the count is fixed at the route stage's 12, whatever THREADS says.
+# A pin without an access point (DRT-1231) stops the router; the nets on such pins lose their wires, and the
+# router runs once more.
+destroy_wires [signal_nets]
+set_thread_count 12
+set drt_arguments [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 if {[catch {detailed_route {*}$drt_arguments} message]} {
   set blocked {}
   foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.()]+)} $message] {
@@ -283,8 +313,15 @@ set after [dict create setup_slow $setup_slow setup_fast $setup_fast hold_slow $
   markers $markers antennas $antennas]
 set worse [eco_worse $before $after]
 puts [exec cat $reports/eco_summary.rpt]
+# A full pass to GDS (ROUTE_GATE=0, as make signoff sets it) goes on from the input when the ECO is rejected,
+# so that the rest of the run still judges the route stage's layout; the summary says which one went on.
 if {[llength $worse]} {
   summary "ECO rejected" [join $worse ", "]
-  stage_fail "the ECO left a worse database than its input ([join $worse {, }]), see $flow_dir/5_3_eco_route.odb"
+  if {![info exists ::env(ROUTE_GATE)] || $::env(ROUTE_GATE)} {
+    stage_fail "the ECO left a worse database than its input ([join $worse {, }]), see $flow_dir/5_3_eco_route.odb"
+  }
+  summary "input goes on" "5_route.odb copied to 5_3_eco.odb, since ROUTE_GATE is 0"
+  file copy -force $flow_dir/5_route.odb $flow_dir/5_3_eco.odb
+  exit
 }
 file copy -force $flow_dir/5_3_eco_route.odb $flow_dir/5_3_eco.odb
