@@ -359,3 +359,21 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 72,203 cells placed (59,918 at synthesis), as S5
+   * - E2
+     - 6eddef4's ECO stage on copies of S5's routed databases (both revisions)
+     - useful skew, electrical, setup and hold repair and the incremental global route, stopped before detailed routing
+     - base +9.4, final +15.6 after repair (changed nets from placement estimates, not extracted)
+     - 0.0
+     - base +15.9 (SS), +8.0 (FF); final +16.7 (SS), +8.0 (FF)
+     - 0
+     - not run
+     - as S5, with 64 cells added on the base (29 skew buffers) and 43 on the final revision
+   * - C14
+     - 6eddef4
+     - placement (make ci from a clean clone with an empty HOME, 4 threads, beside the ECO stage's detailed routing of run S6; 24 min 54 s)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5
