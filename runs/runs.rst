@@ -370,7 +370,25 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - as S5, with 64 cells added on the base (29 skew buffers) and 43 on the final revision
    * - C14
      - 6eddef4
-     - placement (make ci from a clean clone with an empty HOME, 4 threads, beside the ECO stage's detailed routing of run S6; 24 min 54 s)
+     - placement (make ci from a clean clone with an empty HOME, 4 threads, beside the ECO stage's detailed routing of a first start of run S6 on the previous machine, which that machine's shutdown stopped; 24 min 54 s)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5
+   * - S6
+     - 87b4f0e (flow of 6eddef4), base revision
+     - the ECO stage's incremental global route; its detailed route was stopped with the session, so no finish or sign-off (record S6)
+     - -29.5 after the route stage (extracted), +9.4 after the ECO stage's repair (changed nets from placement); as S5 and E2
+     - -85.4, then 0
+     - +15.9 (SS), +8.0 (FF) after the ECO stage's hold repair
+     - 0
+     - 0 after the route stage
+     - as S5, with 64 cells added by the ECO stage (29 skew buffers)
+   * - C15
+     - 87b4f0e
+     - placement (make ci from a clean clone with an empty HOME, 4 threads, on the machine of S6, beside its route stage; 45 min 28 s)
      - -15.8, as S5's placement at 8 threads
      - -35.3
      - +8.9 (ideal clocks)

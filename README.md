@@ -59,10 +59,18 @@ The base's setup has missed in four full passes: S2 -75.7 ps, S4 -27.2 ps and S5
 filter, S3 -44.3 ps at `intg_wb_valid`; the filter's misses are in logic depth that repair does not shorten. S5's setup
 repair with the global routes took the final revision from -53.7 to +10.6 ps but the base only from -53.1 to
 -45.1 ps, and detailed routing gave the base back 18 ps and took 23 ps from the final revision. The final
-revision's hold misses came with detailed routing too: its repair at global route left +7.4 ps at FF. The
-ECO stage on the routed database (`make eco`, record E1) repairs setup and hold there, and took S3's setup to
-+11.0 ps before its routing, but its detailed routing covers the whole die, so it is not yet in the chain to
-`finish` and has not run on S5.
+revision's hold misses came with detailed routing too: its repair at global route left +7.4 ps at FF.
+
+Since commit `6eddef4` the ECO stage (`make eco`) is in the chain between `route` and `finish`. On the extracted
+routed database it clocks later the filter registers whose next stage has slack to give (useful skew), then
+repairs slew, setup and hold, routes the whole die again from the guides and is judged against its input.
+On S5's routed databases, before its detailed route, it took the base from -29.5 to +9.4 ps of setup with hold
+at +15.9 / +8.0 ps and no slew violation, and the final revision from -12.2 to +15.6 ps with hold from -12.1
+to +8.0 ps at FF (record E2). Those figures are estimates for the changed nets, not extracted. Run S6, the
+first full pass with the stage, repeated S5's figures to the digit through the base's route stage and E2's
+through the ECO stage's global route, on a machine that took twice S5's time; the session that ran it ended
+during the ECO stage's detailed route, so nothing of S6 reached sign-off (record S6). S5 stays the run of
+record, and its misses stay open.
 
 The bench has two review parts since S5, `move_lookup` and `free_reuse`, which kill the two mutants that
 sign-off's mutation check had left alive in S4 and S5 (number 103 in both revisions, number 33 in the final
@@ -104,14 +112,14 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), and 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), against an aim of 20 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), and 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), against an aim of 20 |
 | `make bench` | the twelve testbench runs with Verilator (about 15 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
 | `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch` |
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
-| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
+| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10); that was before the ECO stage, which routes each revision a second time. On the machine of run S6 the base's route stage alone took 2 h 36 min, 2 h 3 min of it detailed routing, so a whole pass there takes more than 10 hours). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes a revision on S5's databases at 3 threads a session, two sessions at a time (final revision: `make views FLOW_DIR=build/final`) |
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
