@@ -88,3 +88,13 @@ What is left
 
 At this machine's pace a whole ``make signoff`` of both revisions, with two detailed routes for each, takes
 more than 10 hours, against S5's 4 h 12 min with one route for each on the faster machine.
+
+Noticed, not tried
+------------------
+
+The router's region query holds 4,086,174 shapes on V1 and 1,709,201 on M1, against at most 120,761 on any
+other layer (``DRT-0033`` in the route stage's log): the supply grid connects its M1 and M2 rails, which share
+a pitch, along their whole length. The router's memory rises from 5.1 GB after pin access to 28 GB within
+the first pass's first third and 37.2 GB at its peak. Whether those vias are the cause of the memory, and of
+the two hours, was not measured; the grid is part of the frozen floorplan that ``make compare`` holds equal in
+both revisions, and it was left as it is.

@@ -62,7 +62,8 @@ repair with the global routes took the final revision from -53.7 to +10.6 ps but
 revision's hold misses came with detailed routing too: its repair at global route left +7.4 ps at FF.
 
 Since commit `6eddef4` the ECO stage (`make eco`) is in the chain between `route` and `finish`. On the extracted
-routed database it clocks later the filter registers whose next stage has slack to give (useful skew), then
+routed database it clocks later the registers that miss setup where the paths that start at them have slack
+to give (useful skew), then
 repairs slew, setup and hold, routes the whole die again from the guides and is judged against its input.
 On S5's routed databases, before its detailed route, it took the base from -29.5 to +9.4 ps of setup with hold
 at +15.9 / +8.0 ps and no slew violation, and the final revision from -12.2 to +15.6 ps with hold from -12.1
