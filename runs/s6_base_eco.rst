@@ -72,7 +72,10 @@ The ECO stage's summary up to its incremental global route is record E2's for th
   changes                    64 cells added, 8 resized, 0 removed, 0 moved by placement, 146 nets to route
   after global route         setup slow     9.4 fast   207.7  hold slow    15.9 fast     8.0  tns       0.0   431 s
 
-These figures take the changed nets from placement estimates; they are not extracted. The detailed route of
+These figures take the changed nets from placement estimates; they are not extracted. The detailed route
+from the guides followed the route stage's pace pass for pass: 19,391 markers after the first pass (route
+stage: 19,558), then 2,455 (2,539), 1,485 (1,563), 106 (114), 61 (68), 60 (67) and 60 (67), at 17:50, an hour
+and 40 minutes after it began; the route stage had then needed 14 more passes, about 20 minutes. The detailed route of
 the whole die from the guides, its extraction and the stage's judgement did not run to their end, so whether
 the base's setup and slew misses close after routing is still not known.
 
