@@ -126,7 +126,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,env CTS_PHASE=hold $(OPENROAD) flow/cts.tcl,cts_hold)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/hold_repair.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+	$(call stamp,$< flow/route.tcl flow/hold_repair.tcl flow/useful_skew.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 # One route stage at a time on the machine, whichever revision, under ROUTE_LOCK (make signoff builds both).
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp

@@ -1,4 +1,4 @@
-# Useful skew on the routed database, sourced by the ECO stage
+# Useful skew, sourced by the route stage with the global routes and by the ECO stage on the routed database
 #
 # A register whose setup slack at the slow corner is under the target, and whose own outgoing paths have
 # slack to give, gets its clock later by a buffer in front of its clock pin. Where its outgoing paths have
