@@ -73,19 +73,6 @@ timing_summary "after global route"
 # extracted layout has no violation.
 global_route -start_incremental
 
-# Useful skew first, since it moves the clock of whole stages where repair only resizes cells on a path (the
-# ECO stage's step, record E2, which took run S5's extracted base from -29.5 to -8.1 ps). The midpoint
-# filter's second stage holds about 910 ps of logic, all SLVT, and setup repair with the global routes took it
-# only from -53.1 to -45.1 ps in S5. The target is 25 ps, above the ECO stage's 15, because the global routes
-# misjudge the extracted wires both ways: in S5 the base's worst path came out 18 ps better after detailed
-# routing and the final revision's 22.7 ps worse.
-source flow/useful_skew.tcl
-lassign [useful_skew 25 20 BUFx2_ASAP7_75t_L $reports/route_skew.rpt] skewed skew_buffers
-set channel [open $reports/route_summary.rpt a]
-puts $channel "useful skew                $skewed registers clocked later by $skew_buffers buffers, see route_skew.rpt"
-close $channel
-timing_summary "after useful skew"
-
 # Slew and capacitance with a margin: in S5 one net of the base (from box_lo[11]_reg to 8 loads over 88 um)
 # met the slew limit with its global route and came out at 0.383 ns against 0.32 once extracted, 20% over.
 repair_design -slew_margin 20 -cap_margin 10
@@ -93,13 +80,29 @@ set channel [open $reports/route_summary.rpt a]
 puts $channel "electrical repair          [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
 close $channel
 
-# Setup repair with the global routes, to a 20 ps margin, for the same misjudgement. On S4's tree (run C10,
-# 4 threads, 10 ps margin) it took -38.7 ps and -3.54 ns of TNS to -9.3 ps at one endpoint in 23.5 minutes,
-# with 50 buffers, 7 clones and 503 cells resized, 352 of them to a faster Vt. Buffer removal is left out,
-# since it crashed in the ECO stage's setup repair on S3's routed database (record E1).
+# Setup repair with the global routes, to a 20 ps margin, since the global routes misjudge the extracted
+# wires both ways: in S5 the base's worst path came out 18 ps better after detailed routing and the final
+# revision's 22.7 ps worse. On S4's tree (run C10, 4 threads, 10 ps margin) it took -38.7 ps and -3.54 ns of
+# TNS to -9.3 ps at one endpoint in 23.5 minutes, with 50 buffers, 7 clones and 503 cells resized, 352 of
+# them to a faster Vt. Buffer removal is left out, since it crashed in the ECO stage's setup repair on S3's
+# routed database (record E1).
 timing_summary "before setup repair"
 repair_timing -setup -setup_margin 20 -skip_buffer_removal
 timing_summary "after setup repair"
+
+# Useful skew for what setup repair leaves: the midpoint filter's second stage holds about 910 ps of logic,
+# all SLVT, which repair took only from -53.1 to -45.1 ps in S5; the ECO stage's step (record E2) took the
+# extracted base from -29.5 to -8.1 ps. It runs after repair: ahead of it, at a target of 25 ps (the first
+# start of run S7), it had delayed 118 registers in seven minutes and reached only the endpoints at -4 ps,
+# many of which sizing serves, with TNS at -2.93 ns. A second setup repair takes what the moved clocks leave.
+source flow/useful_skew.tcl
+lassign [useful_skew 15 20 BUFx2_ASAP7_75t_L $reports/route_skew.rpt] skewed skew_buffers
+set channel [open $reports/route_summary.rpt a]
+puts $channel "useful skew                $skewed registers clocked later by $skew_buffers buffers, see route_skew.rpt"
+close $channel
+timing_summary "after useful skew"
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
+timing_summary "after second setup repair"
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 source flow/hold_repair.tcl
