@@ -395,3 +395,21 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 72,203 cells placed (59,918 at synthesis), as S5
+   * - C16
+     - 7f458d0
+     - placement (make ci from a clean clone with an empty HOME, 4 threads, on the machine of S7, beside both starts of S7's route stage, before detailed routing; 49 min 20 s)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5
+   * - S7
+     - edd28bd (route stage with useful skew and margins), base revision
+     - the ECO stage's incremental global route; its detailed route was stopped with the session, so no finish or sign-off (record S7)
+     - -32.2 at global route after repair, -25.3 after the route stage (extracted), +15.2 after the ECO stage's repair (changed nets from placement)
+     - -100.3, -34.3, then 0
+     - +15.0 (SS), +1.4 (FF) after the route stage; +15.0, +8.0 after the ECO stage's hold repair
+     - 0
+     - 0 after the route stage (21 passes, 811,572 um)
+     - placement as S5 (72,203 cells); 45 skew buffers in the route stage, 43 cells added by the ECO stage

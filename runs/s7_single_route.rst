@@ -1,0 +1,210 @@
+S7: the base revision with useful skew and margins in the route stage, one detailed route
+=========================================================================================
+
+Run S6 showed that on this machine a whole pass of the base with the ECO stage does not fit a working day:
+the route stage took 2 h 36 min, 2 h 3 min of it detailed routing, and the ECO stage's detailed route of the
+whole die takes about as long (record S6). S7 moves the ECO stage's useful skew (record E2) and margins for
+the misjudgement of the global routes into the route stage, ahead of its one detailed route, so that the ECO
+stage has nothing left to route when the extracted layout meets its limits.
+
+The machine was replaced again before S7, and its build folder began empty. S7 ran in a clean clone beside
+the project's checkout, as ``make floorplan``, then ``make final-design`` and ``make cts REVISION=final
+THREADS=8`` for the final revision beside ``make cts THREADS=8`` for the base, then ``make signoff-revision
+THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` for the base. The final revision was built to its tree
+stage only.
+
+The change
+----------
+
+Commit ``7f458d0`` gave the route stage, after its first global route:
+
+- ``repair_design -slew_margin 20 -cap_margin 10``: in S5 one net of the base met the slew limit with its
+  global route and came out 20% over once extracted (0.383 ns against 0.32);
+- setup repair to a 20 ps margin in place of 10: in S5 the base's worst path came out 18 ps better after
+  detailed routing, and the final revision's 22.7 ps worse;
+- the useful skew step of the ECO stage (``flow/useful_skew.tcl``).
+
+Its first start put the useful skew ahead of setup repair, at a target of 25 ps. At global route the base then
+had TNS of -2.93 ns; the step delayed 118 registers in its first seven minutes and had come down only to the
+endpoints at -4 ps (``route_skew.rpt``, kept outside the repository), many of which sizing alone serves. It
+was stopped, and commit ``edd28bd`` runs it after setup repair, at the ECO stage's target of 15 ps, with a
+second setup repair after it. That is the flow that S7 ran.
+
+Stage times
+-----------
+
+::
+
+  stage              base                                   final revision (to the tree stage)
+  synth              245 s (S6: 248 s)                      236 s
+  floorplan, pdn     29 s, 153 s                            26 s, 174 s
+  place              1,659 s                                1,129 s
+  cts_tree           964 s                                  1,061 s
+  cts_setup          750 s                                  369 s
+  cts_hold           541 s                                  524 s
+  route              11,671 s: repair with the global       not run
+                     routes 3,605 s (S6: 1,768 s at a
+                     10 ps margin and no skew), detailed
+                     route 2 h 9 min 28 s (38.1 GB peak)
+  eco_extract        44 s
+  eco                repair and incremental global route
+                     382 s; the detailed route was stopped
+                     with the session
+
+Placement and the tree stage repeated S5's and S6's figures: -15.8 ps with 72,203 cells after placement, and
+-28.9 ps with hold +19.1 / +5.1 ps after the tree stage.
+
+Repair with the global routes
+-----------------------------
+
+The route stage's summary (``route_summary.rpt``), time from the session's start::
+
+  after global route         setup slow   -53.1 fast   200.2  hold slow    13.5 fast    -5.6  tns   -2928.7   176 s
+  electrical repair          0 slew and 0 capacitance violations left
+  before setup repair        setup slow   -53.1 fast   200.2  hold slow    14.0 fast    -5.6  tns   -2925.6   263 s
+  after setup repair         setup slow   -44.9 fast   212.1  hold slow     7.8 fast    -7.3  tns    -264.4  2554 s
+  useful skew                26 registers clocked later by 45 buffers, see route_skew.rpt
+  after useful skew          setup slow   -29.5 fast   212.1  hold slow     1.8 fast    -7.3  tns     -43.8  2863 s
+  after second setup repair  setup slow   -27.8 fast   212.1  hold slow   -10.2 fast   -11.2  tns     -52.9  3281 s
+  after repair               setup slow   -32.2 fast   212.0  hold slow    18.9 fast     5.3  tns    -100.3  3605 s
+  global route overflow      0 congested tiles
+
+Setup repair at a 20 ps margin took 38 minutes and ended where S5's at 10 ps had (-44.9 against -45.1 ps).
+The useful skew delayed 26 filter registers, all in the midpoint filter: the five ``centre_offset`` bits of
+the second stage by three buffers each, and bits of the first stage's ``difference``, ``doubled`` and
+``negative3`` by one or two.
+Its third round ended on the first stage's ``gen_box[2].negative2_reg`` at -29.4 ps: that register's own
+outgoing paths, into ``centre_offset``, had only 33.8 ps, so the step delayed their end instead, which was
+then at its cap of three buffers. Hold repair then cost 4.4 ps of setup.
+
+**S7 did not finish.** Its route stage ended with 0 markers and setup missed at SS, so the ECO stage
+repaired and began its own detailed route of the whole die, which the end of the session stopped. Nothing of
+S7 reached ``finish`` or sign-off.
+
+The worst path after repair (``global_route_setup_slow.rpt``) runs from ``u_gather.u_assembly.atom_word[2041]_reg``
+through the issue position's select into the 32-bit difference of the first stage, whose sign bit is
+``negative2``: 807 ps of logic at SS in 29 cells after the register, 17 of them ``MAJx2`` in runs of up to
+seven, each taking the last one's output on its carry input: a ripple carry, where synthesis had put a
+Kogge-Stone tree (see below).
+
+Why the filter's carry is a ripple: probes of synthesis
+-------------------------------------------------------
+
+Three probes looked at synthesis, each in a scratch clone with ``flow/synth.tcl`` changed and nothing of it
+committed:
+
+- OpenSTA on S7's synthesized netlist (``1_synth.v``), at SS with no wires and ideal clocks: worst slack
+  +1.8 ps, ``centre_offset[0][62]`` +4.5 ps and ``gen_box[0].negative2`` +17.5 ps. The filter's two stages
+  are as deep as the period before placement starts.
+- ABC's own report of its mapping, from its input kept by ``abc -nocleanup`` and the same script run again
+  with ``stime -p`` added: after its mapper (``&nf``), the worst path in ABC's model is 1,387 ps, since it
+  counts fanout that is not yet buffered; after ``buffer -c`` and the sizing steps it is 787 ps, 29 cells
+  that end in an XNOR (which signal it ends at was not traced). ``&nf`` recovers area on every path up to its
+  own worst, so a carry tree that has 600 ps of room in its model need not stay a tree. That this is what turned
+  the Kogge-Stone tree that Yosys maps the subtraction to (``-extra-map +/choices/kogge-stone.v``) into the
+  ``MAJx2`` runs is the likely reading; it was not shown.
+- A delay target for ``&nf`` (``-D 650`` and ``-D 750`` on each of its five calls) gave the same netlist, to
+  the gate and the area: both targets lie under what ``&nf`` reaches before buffering. ``&nf -F 0`` (no
+  area-flow rounds) stopped ABC with status 6.
+
+Probes of the route stage
+-------------------------
+
+Two OpenROAD sessions ran the route stage's script of ``edd28bd`` cut after its global-route reports, in
+scratch folders on copies of S7's tree databases, at 8 threads, beside S7's detailed route; neither was routed
+in detail, and their scripts are not committed.
+
+The final revision (S7's ``build/final/4_cts.odb``). Setup repair alone reached the margin, so the useful
+skew found nothing to do::
+
+  after global route         setup slow   -53.7 fast   197.1  hold slow     2.1 fast    -7.3  tns   -1722.6   208 s
+  after setup repair         setup slow    20.0 fast   205.1  hold slow     2.1 fast    -7.3  tns       0.0   716 s
+  useful skew                0 registers clocked later by 0 buffers, see route_skew.rpt
+  after repair               setup slow    20.0 fast   205.1  hold slow    22.8 fast     7.4  tns       0.0  1070 s
+
+In S5 the same revision had +10.5 ps of setup and +22.8 / +7.4 ps of hold at this point, and -12.2 ps of setup
+and -9.8 / -12.1 ps of hold once routed and extracted. The hold repair at global route gives the same figures
+as then, so the hold miss at FF is not touched by this change.
+
+The base, with the useful skew at six rounds and four buffers a register in place of three and three. Setup
+repair repeated S7's figures to the digit (-44.9 ps, TNS -264.4 ps), and the step then took 33 registers and
+56 buffers::
+
+  after useful skew          setup slow   -12.0 fast   212.1  hold slow    -4.3 fast    -9.7  tns     -12.0  3209 s
+  after second setup repair  setup slow    -4.4 fast   212.1  hold slow    -4.3 fast    -9.7  tns      -4.8  3641 s
+  after repair               setup slow    -6.8 fast   212.0  hold slow    18.9 fast     5.3  tns     -17.7  3969 s
+
+In its fourth and fifth rounds the step could delay ``gen_box[2].negative2_reg`` itself, once its outgoing
+ends (``centre_offset[0][62]`` and ``[95]``) had a fourth buffer; it ended on ``gen_box[1].negative2_reg`` at
+-12.0 ps, whose outgoing end ``centre_offset[0][62]`` was then at the cap of four. Commit ``e4aaa09`` (the
+route stage at six rounds and four buffers, the ECO stage still at three and three) follows this probe; S7
+itself ran ``edd28bd``.
+
+After detailed routing
+----------------------
+
+The router went through 21 passes to 0 markers (19,461 after the first, then 2,372, 1,539, 106, 65, 64, 64,
+24 for seven passes, 35, 24, 24, 6, 6, 1, 0), with 0 antenna violations and 811,572 um of wire. The route
+stage's extracted timing::
+
+  after detailed route       setup slow   -25.3 fast   212.8  hold slow    15.0 fast     1.4  tns     -34.3  11658 s
+
+Against the global routes that is 6.9 ps better on the worst path (S5: 18.1 ps), so the route stage's
+margin of 20 ps in setup repair held no further than the endpoints it could reach. Three endpoints miss
+(``route_setup_slow.rpt``): ``gen_box[2].negative2_reg`` at -25.3 ps, from ``atom_word[377]_reg`` through the
+same difference; the port register ``intg_wb_ready_reg`` at -5.6 ps, from the input ``intg_wb_valid``, which
+useful skew leaves alone (it was -19.5 ps at global route, -8.1 ps in S5 once extracted); and
+``gen_box[2].doubled[30]_reg`` at -3.4 ps. The port register's path, from the input's 375 ps budget, holds
+a hold buffer of the route stage (``hold22325``, an ``HB4xp67`` of 119.9 ps, after the first gate), and the route
+stage's hold repair took setup from -27.8 to -32.2 ps and TNS from -52.9 to -100.3 ps: hold repair at global
+route costs setup on paths that already miss, which the flow does not forbid. Slew and capacitance have no violation
+(``route_electrical.rpt`` is empty): the 20% margin cured S5's one slow net. Hold at FF is +1.4 ps, against
++5.3 ps at global route (S5: +2.2 ps after the route stage).
+
+The ECO stage
+-------------
+
+The ECO stage's useful skew delayed ten filter registers by 13 buffers (``gen_box[2].negative2_reg`` by three)
+and kept ``intg_wb_ready_reg`` and ``dir_cmd_valid_reg``, both on port paths; its setup repair then took the
+port register. The stage's summary (``eco_summary.rpt``), time from the session's start::
+
+  input, extracted           setup slow   -25.3 fast   212.8  hold slow    15.0 fast     1.4  tns     -34.3   134 s
+  input routing              0 markers, 0 antenna violations
+  input electrical           0 slew and 0 capacitance violations
+  after useful skew          10 registers clocked later by 13 buffers, see eco_skew.rpt
+  after useful skew          setup slow    -5.6 fast   212.8  hold slow   -21.5 fast   -17.9  tns      -5.6   244 s
+  after setup repair         setup slow    15.2 fast   212.8  hold slow   -21.5 fast   -17.9  tns       0.0   339 s
+  after hold repair          setup slow    15.2 fast   212.8  hold slow    15.0 fast     8.0  tns       0.0   375 s
+  changes                    43 cells added, 1 resized, 0 removed, 0 moved by placement, 85 nets to route
+  after global route         setup slow    15.2 fast   212.8  hold slow    15.0 fast     8.0  tns       0.0   382 s
+
+As in E2 and S6, these take the changed nets from placement estimates and are not extracted. Its detailed
+route of the whole die began at 23:30 and was stopped with the session.
+
+What S7 shows
+-------------
+
+- The slew margin at global route works: no slew or capacitance violation after extraction.
+- Setup repair at a 20 ps margin took 38 minutes, more than the whole repair with the global routes at 10 ps
+  in S6 (29 minutes), and ended on the filter where S5's had (-44.9 against -45.1 ps): there the margin bought
+  nothing, since repair cannot mend those endpoints.
+- Useful skew with the global routes took the base's worst path from -44.9 to -29.5 ps at three rounds and
+  three buffers, and in a probe to -12.0 ps at six and four; the extracted wires gave 6.9 ps back, not the 18
+  ps of S5. At six and four, with the same 6.9 ps, the route stage would end near 0 ps once extracted, not
+  with a margin (an estimate; that flow was not routed). The port
+  register ``intg_wb_ready_reg``, which skew may not move, missed by 5.6 ps after the route stage, with a
+  119.9 ps hold buffer on its path.
+- So one detailed route is not yet enough for the base: the ECO stage and its second detailed route are
+  still needed, and on this machine the base's pass from an empty build folder (about 7 hours to a verdict)
+  does not fit a session. S7's build folder holds the routed database; if it comes back, ``make
+  signoff-revision THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in a clone of ``edd28bd`` starts at the
+  ECO stage (about 2 h 20 min) and then runs sign-off.
+- The cause of the base's setup misses is in synthesis more than in the layout: the filter's 32-bit
+  differences reach the flow as ripple carries, with 4.5 to 17.5 ps of slack before any wire or clock tree
+  (the probes above).
+
+S5 stays the run of record; signoff/pending is unchanged.
+
+The picture ``s7_route.png`` is S7's routed database of the base after the route stage (``5_route.odb``),
+drawn by ``make picture PICTURE_DB=build/flow/5_route.odb``: the same outline, macros and pins as S5's, with
+78,240 cells.

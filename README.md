@@ -70,8 +70,19 @@ at +15.9 / +8.0 ps and no slew violation, and the final revision from -12.2 to +
 to +8.0 ps at FF (record E2). Those figures are estimates for the changed nets, not extracted. Run S6, the
 first full pass with the stage, repeated S5's figures to the digit through the base's route stage and E2's
 through the ECO stage's global route, on a machine that took twice S5's time; the session that ran it ended
-during the ECO stage's detailed route, so nothing of S6 reached sign-off (record S6). S5 stays the run of
-record, and its misses stay open.
+during the ECO stage's detailed route, so nothing of S6 reached sign-off (record S6).
+
+Since commit `edd28bd` the route stage repairs with the global routes to a 20% slew margin and a 20 ps setup
+margin and runs the useful skew step there too, so that one detailed route can serve when the extracted layout
+meets its limits; the ECO stage then copies it unchanged. Run S7 (the base, on the machine of S6) showed the
+slew margin working (no slew or capacitance violation after extraction), but setup still missed after the
+route stage: -25.3 ps in the midpoint filter's first stage and -5.6 ps at the port register
+`intg_wb_ready_reg`, with hold at +1.4 ps at FF. The ECO stage's repair took that to +15.2 ps of setup and
++8.0 ps of hold at FF before its own detailed route, which the end of the session stopped, so nothing of S7
+reached sign-off either (record S7). Since commit `e4aaa09` the route stage's useful skew takes six rounds and
+four buffers a register; a probe of it on S7's tree ended at -6.8 ps at global route against S7's -32.2.
+Probes of synthesis in S7 found the filter's 32-bit differences mapped as ripple carries, with 4.5 to 17.5 ps
+of slack before any wire or clock tree. S5 stays the run of record, and its misses stay open.
 
 The bench has two review parts since S5, `move_lookup` and `free_reuse`, which kill the two mutants that
 sign-off's mutation check had left alive in S4 and S5 (number 103 in both revisions, number 33 in the final
@@ -113,14 +124,14 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), and 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), against an aim of 20 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), and 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), against an aim of 20 |
 | `make bench` | the twelve testbench runs with Verilator (about 15 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
 | `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch` |
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
-| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10); that was before the ECO stage, which routes each revision a second time. On the machine of run S6 the base's route stage alone took 2 h 36 min, 2 h 3 min of it detailed routing, so a whole pass there takes more than 10 hours). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
+| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10); that was before the ECO stage, which routes each revision a second time. On the machine of run S6 the base's route stage alone took 2 h 36 min, 2 h 3 min of it detailed routing, so a whole pass there takes more than 10 hours; in S7 the route stage took 3 h 15 min with its new repair, 2 h 9 min of it detailed routing). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes a revision on S5's databases at 3 threads a session, two sessions at a time (final revision: `make views FLOW_DIR=build/final`) |
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
