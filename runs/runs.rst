@@ -406,7 +406,7 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 72,203 cells placed (59,918 at synthesis), as S5
    * - S7
      - edd28bd (route stage with useful skew and margins), base revision
-     - the ECO stage's incremental global route; its detailed route was stopped with the session, so no finish or sign-off (record S7)
+     - the ECO stage's incremental global route; its detailed route was stopped before the session's end, so no finish or sign-off (record S7)
      - -32.2 at global route after repair, -25.3 after the route stage (extracted), +15.2 after the ECO stage's repair (changed nets from placement)
      - -100.3, -34.3, then 0
      - +15.0 (SS), +1.4 (FF) after the route stage; +15.0, +8.0 after the ECO stage's hold repair

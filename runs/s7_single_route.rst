@@ -7,7 +7,7 @@ whole die takes about as long (record S6). S7 moves the ECO stage's useful skew 
 the misjudgement of the global routes into the route stage, ahead of its one detailed route, so that the ECO
 stage has nothing left to route when the extracted layout meets its limits.
 
-The machine was replaced again before S7, and its build folder began empty. S7 ran in a clean clone beside
+S6's build folder was gone when S7 began, and S7's began empty. S7 ran in a clean clone beside
 the project's checkout, as ``make floorplan``, then ``make final-design`` and ``make cts REVISION=final
 THREADS=8`` for the final revision beside ``make cts THREADS=8`` for the base, then ``make signoff-revision
 THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` for the base. The final revision was built to its tree
@@ -49,7 +49,7 @@ Stage times
   eco_extract        44 s
   eco                repair and incremental global route
                      382 s; the detailed route was stopped
-                     with the session
+                     before the session's end
 
 Placement and the tree stage repeated S5's and S6's figures: -15.8 ps with 72,203 cells after placement, and
 -28.9 ps with hold +19.1 / +5.1 ps after the tree stage.
@@ -70,7 +70,7 @@ The route stage's summary (``route_summary.rpt``), time from the session's start
   global route overflow      0 congested tiles
 
 Setup repair at a 20 ps margin took 38 minutes and ended where S5's at 10 ps had (-44.9 against -45.1 ps).
-The useful skew delayed 26 filter registers, all in the midpoint filter: the five ``centre_offset`` bits of
+The useful skew delayed 26 registers, all in the midpoint filter: the five ``centre_offset`` bits of
 the second stage by three buffers each, and bits of the first stage's ``difference``, ``doubled`` and
 ``negative3`` by one or two.
 Its third round ended on the first stage's ``gen_box[2].negative2_reg`` at -29.4 ps: that register's own
@@ -78,20 +78,20 @@ outgoing paths, into ``centre_offset``, had only 33.8 ps, so the step delayed th
 then at its cap of three buffers. Hold repair then cost 4.4 ps of setup.
 
 **S7 did not finish.** Its route stage ended with 0 markers and setup missed at SS, so the ECO stage
-repaired and began its own detailed route of the whole die, which the end of the session stopped. Nothing of
-S7 reached ``finish`` or sign-off.
+repaired and began its own detailed route of the whole die, which was stopped since it could not end within
+the session. Nothing of S7 reached ``finish`` or sign-off.
 
 The worst path after repair (``global_route_setup_slow.rpt``) runs from ``u_gather.u_assembly.atom_word[2041]_reg``
 through the issue position's select into the 32-bit difference of the first stage, whose sign bit is
 ``negative2``: 807 ps of logic at SS in 29 cells after the register, 17 of them ``MAJx2`` in runs of up to
-seven, each taking the last one's output on its carry input: a ripple carry, where synthesis had put a
-Kogge-Stone tree (see below).
+seven, each taking the last one's output on its carry input: a ripple carry, where Yosys maps the
+subtraction to a Kogge-Stone tree ahead of ABC (see below).
 
 Why the filter's carry is a ripple: probes of synthesis
 -------------------------------------------------------
 
-Three probes looked at synthesis, each in a scratch clone with ``flow/synth.tcl`` changed and nothing of it
-committed:
+Three probes looked at synthesis, in scratch folders and, where ``flow/synth.tcl`` changed, a scratch clone;
+nothing of them is committed:
 
 - OpenSTA on S7's synthesized netlist (``1_synth.v``), at SS with no wires and ideal clocks: worst slack
   +1.8 ps, ``centre_offset[0][62]`` +4.5 ps and ``gen_box[0].negative2`` +17.5 ps. The filter's two stages
@@ -149,8 +149,8 @@ stage's extracted timing::
 
   after detailed route       setup slow   -25.3 fast   212.8  hold slow    15.0 fast     1.4  tns     -34.3  11658 s
 
-Against the global routes that is 6.9 ps better on the worst path (S5: 18.1 ps), so the route stage's
-margin of 20 ps in setup repair held no further than the endpoints it could reach. Three endpoints miss
+Against the global routes that is 6.9 ps better on the worst path (S5: 18.1 ps); the 20 ps setup margin
+did not reach the endpoints that repair cannot mend. Three endpoints miss
 (``route_setup_slow.rpt``): ``gen_box[2].negative2_reg`` at -25.3 ps, from ``atom_word[377]_reg`` through the
 same difference; the port register ``intg_wb_ready_reg`` at -5.6 ps, from the input ``intg_wb_valid``, which
 useful skew leaves alone (it was -19.5 ps at global route, -8.1 ps in S5 once extracted); and
@@ -179,7 +179,7 @@ port register. The stage's summary (``eco_summary.rpt``), time from the session'
   after global route         setup slow    15.2 fast   212.8  hold slow    15.0 fast     8.0  tns       0.0   382 s
 
 As in E2 and S6, these take the changed nets from placement estimates and are not extracted. Its detailed
-route of the whole die began at 23:30 and was stopped with the session.
+route of the whole die began and was stopped before the session's end, since it could not finish in it.
 
 What S7 shows
 -------------

@@ -78,7 +78,8 @@ meets its limits; the ECO stage then copies it unchanged. Run S7 (the base, on t
 slew margin working (no slew or capacitance violation after extraction), but setup still missed after the
 route stage: -25.3 ps in the midpoint filter's first stage and -5.6 ps at the port register
 `intg_wb_ready_reg`, with hold at +1.4 ps at FF. The ECO stage's repair took that to +15.2 ps of setup and
-+8.0 ps of hold at FF before its own detailed route, which the end of the session stopped, so nothing of S7
++8.0 ps of hold at FF before its own detailed route, which was stopped since it could not end within the
+session, so nothing of S7
 reached sign-off either (record S7). Since commit `e4aaa09` the route stage's useful skew takes six rounds and
 four buffers a register; a probe of it on S7's tree ended at -6.8 ps at global route against S7's -32.2.
 Probes of synthesis in S7 found the filter's 32-bit differences mapped as ripple carries, with 4.5 to 17.5 ps
