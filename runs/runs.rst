@@ -413,3 +413,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 after the route stage (21 passes, 811,572 um)
      - placement as S5 (72,203 cells); 45 skew buffers in the route stage, 43 cells added by the ECO stage
+   * - C17
+     - 1814268
+     - placement (make ci from a clean clone with an empty HOME, 8 threads, alone on the machine of S7; 38 min 11 s)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5
