@@ -95,11 +95,8 @@ timing_summary "after setup repair"
 # extracted base from -29.5 to -8.1 ps. It runs after repair: ahead of it, at a target of 25 ps (the first
 # start of run S7), it had delayed 118 registers in seven minutes and reached only the endpoints at -4 ps,
 # many of which sizing serves, with TNS at -2.93 ns. A second setup repair takes what the moved clocks leave.
-# Six rounds and four buffers a register: at the ECO stage's three and three, S7's base ended the step at
-# -29.5 ps on the first stage's negative2_reg, whose outgoing paths end at centre_offset registers that had
-# reached the cap; a probe of the step at six and four on S7's tree reached -12.0 ps (record S7).
 source flow/useful_skew.tcl
-lassign [useful_skew 15 20 BUFx2_ASAP7_75t_L $reports/route_skew.rpt 6 4] skewed skew_buffers
+lassign [useful_skew 15 20 BUFx2_ASAP7_75t_L $reports/route_skew.rpt] skewed skew_buffers
 set channel [open $reports/route_summary.rpt a]
 puts $channel "useful skew                $skewed registers clocked later by $skew_buffers buffers, see route_skew.rpt"
 close $channel

@@ -3,7 +3,7 @@
 # A register whose setup slack at the slow corner is under the target, and whose own outgoing paths have
 # slack to give, gets its clock later by a buffer in front of its clock pin. Where its outgoing paths have
 # too little, the register at the end of its worst outgoing path is delayed instead, if that one can give.
-# Each round moves a register by one buffer and times the design again; a register takes at most the cap.
+# Each round moves a register by one buffer and times the design again; a register takes at most three.
 # Registers on port paths keep their clock, since sign-off holds them to the mean arrival (port skew), and so
 # do clock gates and macros.
 #
@@ -75,9 +75,8 @@ proc skew_delay {name buffer_cell} {
 }
 
 # target: slack in ps that each endpoint and each delayed register's outgoing paths are to keep; step: the
-# expected delay of one buffer at the slow corner, in ps; rounds: how often the design is timed again; cap:
-# the most buffers that one register takes.
-proc useful_skew {target step buffer_cell report {rounds 3} {cap 3}} {
+# expected delay of one buffer at the slow corner, in ps.
+proc useful_skew {target step buffer_cell report} {
   set ::skew_count 0
   set ::skew_buffers [dict create]
   set port_registers [dict create]
@@ -94,7 +93,7 @@ proc useful_skew {target step buffer_cell report {rounds 3} {cap 3}} {
   }
   set channel [open $report w]
   puts $channel "useful skew: endpoints under $target ps at the slow corner, one $buffer_cell a round"
-  for {set round 1} {$round <= $rounds} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $target] {
@@ -135,7 +134,7 @@ proc useful_skew {target step buffer_cell report {rounds 3} {cap 3}} {
         puts $channel [format "round %d  %-64s %7.1f ps  kept: outgoing %.1f ps at %s" $round $pin $slack $out $out_end]
         continue
       }
-      if {$choice in $moved || ([dict exists $::skew_buffers $choice] && [dict get $::skew_buffers $choice] >= $cap)} {
+      if {$choice in $moved || ([dict exists $::skew_buffers $choice] && [dict get $::skew_buffers $choice] >= 3)} {
         continue
       }
       skew_delay $choice $buffer_cell
