@@ -147,7 +147,11 @@ summary "after useful skew"
 
 # Slew and capacitance, with a margin, since the extracted wires of the new routes can come out slower than
 # the global routes that the route stage repaired with (run S5's base: one net at 0.383 ns against 0.32).
+# The scan enable tree is held out, as in the route stage (flow/scan_enable_hold.tcl).
+source flow/scan_enable_hold.tcl
+set scan_enable_tree [hold_scan_enable_tree $block]
 repair_design -slew_margin 10 -cap_margin 10
+free_scan_enable_tree $scan_enable_tree
 summary "after electrical repair" "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 summary "after electrical repair"
 
