@@ -283,10 +283,14 @@ stays 0.6 to 0.7 points above the base's where the plan expected about 1 point w
 SRAMs' stated power and their typical-only view, so both are estimates, as is every timing figure through an
 SRAM.
 
-Neither revision is signed off. What stays open, with each figure and its cause, is listed in the sign-off
-configuration's pending file, ``signoff/pending``: for the base, setup at SS in the midpoint filter and the slew
-of one net; for the final revision, setup at SS into two velocity banks and hold at FF on the rehome job's port
-registers; for both, the own check of the SRAM clock advance.
+The table is run S5's. The base revision has since given SIGNOFF PASS in run S7 (record S7), on the same
+placement and tree with useful skew and a second detailed route: setup +13.9 ps at SS, hold +23.9 ps at SS
+and +7.8 ps at FF, port skew 24.8 ps, clock pin slew 57.7 ps at TT, the worst signal slew 0.283 ns, and 69,464
+cells in the final netlist (36.7%, 53.0% and 10.3% LVT, RVT and SLVT). The final revision is not signed off.
+What stays open, with each figure and its cause, is listed in the sign-off configuration's pending file,
+``signoff/pending``: for the base, the own check of the scan enable tree, which S7's route stage split; for
+the final revision, setup at SS into two velocity banks and hold at FF on the rehome job's port registers;
+for both, the own check of the SRAM clock advance.
 The final revision's flow runs on the patched copy of the RTL that ``make final-rtl`` writes. Record F2 gives
 the flow's first run on an unchanged copy of the base RTL, and record F3 the first placement of the patched
 RTL: 76,372 cells, 50.87% at the floorplan and 51.44% placed (27.00% and 27.85% for standard cells alone).

@@ -405,17 +405,26 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - 72,203 cells placed (59,918 at synthesis), as S5
    * - S7
-     - edd28bd (route stage with useful skew and margins), base revision
-     - the ECO stage's incremental global route; its detailed route was stopped before the session's end, so no finish or sign-off (record S7)
-     - -32.2 at global route after repair, -25.3 after the route stage (extracted), +15.2 after the ECO stage's repair (changed nets from placement)
+     - edd28bd (route stage with useful skew and margins), base revision; sign-off read 75df939 (the same flow, the base's slack and electrical rows out of the pending list)
+     - sign-off: SIGNOFF PASS for home_buffer, 28 passed; own checks fail on the scan enable tree (and its self-test) and on clock arrival (record S7; the ECO stage and sign-off in a second start from the same build folder)
+     - -32.2 at global route after repair, -25.3 after the route stage (extracted), +18.0 after the ECO stage (extracted); sign-off +13.9 at SS (tuple_ready), +137.2 at TT, +198.3 at FF
      - -100.3, -34.3, then 0
-     - +15.0 (SS), +1.4 (FF) after the route stage; +15.0, +8.0 after the ECO stage's hold repair
+     - sign-off +23.9 (SS), +12.1 (TT), +7.8 (FF); the flow's view +16.1, +7.7 after the ECO stage
      - 0
-     - 0 after the route stage (21 passes, 811,572 um)
-     - placement as S5 (72,203 cells); 45 skew buffers in the route stage, 43 cells added by the ECO stage
+     - 0 after each detailed route (route stage 21 passes, ECO stage 22 passes); sign-off's deck 0 on 128 of 640 windows
+     - 11,295 (sign-off's cell area) + 19,663; 69,464 cells final, 45 skew buffers in the route stage, 43 cells added by the ECO stage
    * - C17
      - 1814268
      - placement (make ci from a clean clone with an empty HOME, 8 threads, alone on the machine of S7; 38 min 11 s)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5
+   * - C18
+     - 75df939
+     - placement (make ci from a clean clone with an empty HOME, 3 threads at nice 19, on the machine of S7, beside the ECO stage's detailed route of S7's second start; 41 min 50 s)
      - -15.8, as S5's placement at 8 threads
      - -35.3
      - +8.9 (ideal clocks)

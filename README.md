@@ -7,12 +7,36 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-![Floorplan of run S5, base revision](runs/s5_floorplan.png)
+![Floorplan of run S7, base revision](runs/s7_final.png)
 
-The picture is run S5's final database of the base revision, drawn by `make picture`
+The picture is run S7's final database of the base revision, drawn by `make picture`
 (`scripts/floorplan_picture.py`): the 20 SRAM banks (position, velocity and directory), the monitor's keep-out,
 the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out. The final
 revision has the same outline, pins and macros.
+
+## The base revision: SIGNOFF PASS in run S7
+
+Run S7 built the base revision with the flow of commit `edd28bd` (route stage with useful skew and margins,
+then the ECO stage) in a clean clone beside the project's checkout, by `make signoff-revision THREADS=8
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`, in two starts from the same build folder: the first ended with the
+session in the ECO stage's detailed route, the second went on from the stamps (record S7). Its sign-off run
+read commit `75df939`, whose flow files are those of `edd28bd` and whose pending list has the base's slack and
+electrical rows out. It gave **SIGNOFF PASS for `home_buffer`**: 28 checks passed, none failed; setup +13.9 ps
+at SS (worst at the input `tuple_ready`), +137.2 ps at TT and +198.3 ps at FF; hold +23.9, +12.1 and +7.8 ps at
+SS, TT and FF; slew, capacitance, clock pin slew (57.7 ps at TT) and port skew (24.8 ps) met. runs/signoff.csv
+holds its base rows.
+
+Two of the project's own checks fail on S7's database, so the closure of the base is not complete:
+
+- the scan enable tree: 147 SE pins five and six buffers from `scan_en`, against four, since the route stage's
+  slew margin (commit `7f458d0`) split three of the tree's nets; commit `01c90e4` holds the tree out of that
+  repair and has reached global route only in a probe; the tree check's self-test fails with it;
+- clock arrival: SRAM clocks 37.7 to 89.4 ps ahead of their registers at SS (two velocity banks over 75) and
+  22.8 to 53.6 ps at FF (four position banks under 25), against the aim of 25 to 75 ps, the fifth run of this
+  class.
+
+Both are rows of `signoff/pending`. The final revision has not been through a full pass since S5, and its
+misses there stay open.
 
 ## Release 1.0
 
@@ -22,7 +46,7 @@ THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone beside the project's checko
 each through the whole `signoff run`, the own checks and `make compare` (record S5, runs/signoff.csv). The
 commits after it add two bench parts and the records; they change no RTL, constraint or flow script.
 
-**Neither revision is signed off.** S5's verdicts were SIGNOFF FAIL for both, because the pending file then held
+**At release 1.0 neither revision was signed off.** S5's verdicts were SIGNOFF FAIL for both, because the pending file then held
 rows for items that S5 passes (clocks for both, the final revision's slew) and none for the base's new slew
 miss; the rows are corrected since, and sign-off's clocks, electrical and slack checks, run alone on S5's layouts
 with them, read OPEN where a miss is listed and PASS elsewhere (record S5). What is open, each in `signoff/pending`
@@ -77,13 +101,12 @@ margin and runs the useful skew step there too, so that one detailed route can s
 meets its limits; the ECO stage then copies it unchanged. Run S7 (the base, on the machine of S6) showed the
 slew margin working (no slew or capacitance violation after extraction), but setup still missed after the
 route stage: -25.3 ps in the midpoint filter's first stage and -5.6 ps at the port register
-`intg_wb_ready_reg`, with hold at +1.4 ps at FF. The ECO stage's repair took that to +15.2 ps of setup and
-+8.0 ps of hold at FF before its own detailed route, which was stopped since it could not end within the
-session, so nothing of S7
-reached sign-off either (record S7). Since commit `e4aaa09` the route stage's useful skew takes six rounds and
-four buffers a register; a probe of it on S7's tree ended at -6.8 ps at global route against S7's -32.2.
-Probes of synthesis in S7 found the filter's 32-bit differences mapped as ripple carries, with 4.5 to 17.5 ps
-of slack before any wire or clock tree. S5 stays the run of record, and its misses stay open.
+`intg_wb_ready_reg`. The ECO stage then took it to +18.0 ps of setup and +7.7 ps of hold at FF, extracted, and
+sign-off passed (above). Commit `e4aaa09` had set the route stage's useful skew to six rounds and four buffers
+a register after a probe on S7's tree (-6.8 ps at global route against S7's -32.2); commit `92a3166` takes it
+back, since S7's database was made at three and three and that setting was never routed. Commit `01c90e4`
+holds the scan enable tree out of the slew margin's repair. Probes of synthesis in S7 found the filter's 32-bit
+differences mapped as ripple carries, with 4.5 to 17.5 ps of slack before any wire or clock tree.
 
 The bench has two review parts since S5, `move_lookup` and `free_reuse`, which kill the two mutants that
 sign-off's mutation check had left alive in S4 and S5 (number 103 in both revisions, number 33 in the final
@@ -92,29 +115,30 @@ alone on each revision with them, passed with no survivor (record S5).
 
 ## Targets and results
 
-Figures come from run S5 (record S5, commit `1346fd5`) unless another run is named. Slack is sign-off's, at
-the slow corner unless stated.
+The base's figures come from run S7 (record S7: the flow of commit `edd28bd`, sign-off at commit `75df939`),
+the final revision's from run S5 (record S5, commit `1346fd5`), unless another run is named. Slack is
+sign-off's, at the slow corner unless stated.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
 | Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench) | 0.755 (sign-off's bench) |
 | Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`) | 9 cycles |
-| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,289 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist |
-| Utilization | 50% at the floorplan, about 54% for the final revision | 50.43% placed (cells, taps and macros over the core), 26.34% for standard cells over the core less the macros; 51.88% in sign-off's count of the final layout | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
+| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,464 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist |
+| Utilization | 50% at the floorplan, about 54% for the final revision | 50.43% placed (cells, taps and macros over the core), 26.34% for standard cells over the core less the macros; 51.91% in sign-off's count of the final layout | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
 | Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same: sign-off's frozen check against the base's start DEF and `make compare` pass |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | -29.5 ps on 11 endpoints (TNS -0.10 ns); +126.3 ps at TT, +189.9 ps at FF | -12.2 ps on 2 endpoints (TNS -0.02 ns); +153.3 ps at TT, +218.1 ps at FF |
-| Hold at SS and FF | no violation | +19.1 ps at SS, +5.1 ps at FF | -2.3 ps at SS, -12.5 ps at FF (5 endpoints) |
-| SLVT share | at most 35% of cells | 14.1% at synthesis, 10.0% in the final netlist | 13.4% at synthesis, 8.7% in the final netlist |
-| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 26.2 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 31.5 ps in sign-off's count |
-| Clock pin slew at TT | at most 60 ps | 57.4 ps | 48.7 ps |
-| Signal slew at SS | at most 0.32 ns | 0.383 ns on 9 pins of one net | met |
-| SRAM clock advance | about 50 ps | 33.1 to 89.0 ps at SS and 20.4 to 53.4 ps at FF (`check_clock_arrival.tcl`, aim 25 to 75) | 39.2 to 80.4 ps at SS, 24.5 to 51.2 ps at FF |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +13.9 ps (S5: -29.5 ps on 11 endpoints); +137.2 ps at TT, +198.3 ps at FF | -12.2 ps on 2 endpoints (TNS -0.02 ns); +153.3 ps at TT, +218.1 ps at FF |
+| Hold at SS and FF | no violation | +23.9 ps at SS, +7.8 ps at FF (+12.1 ps at TT) | -2.3 ps at SS, -12.5 ps at FF (5 endpoints) |
+| SLVT share | at most 35% of cells | 14.1% at synthesis, 10.3% in the final netlist | 13.4% at synthesis, 8.7% in the final netlist |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 24.8 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 31.5 ps in sign-off's count |
+| Clock pin slew at TT | at most 60 ps | 57.7 ps | 48.7 ps |
+| Signal slew at SS | at most 0.32 ns | met, 0.283 ns worst (S5: 0.383 ns on 9 pins of one net) | met |
+| SRAM clock advance | about 50 ps | 37.7 to 89.4 ps at SS and 22.8 to 53.6 ps at FF (`check_clock_arrival.tcl`, aim 25 to 75) | 39.2 to 80.4 ps at SS, 24.5 to 51.2 ps at FF |
 | Equivalence and RTL match | proved | pass | pass |
 | Clock-domain crossings | every crossing listed | pass | pass |
 | Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers |
-| Static IR drop | 3% per rail | 1.33% (9.3 mV), 44% of the budget | 1.25% (8.8 mV), 42% of the budget |
-| Power | no target | 132.2 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.1 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views`, `check_views.tcl` passes | built by `make views`, `check_views.tcl` passes |
+| Static IR drop | 3% per rail | 1.33% (9.3 mV) on VSS, 1.05% on VDD, 44% of the budget | 1.25% (8.8 mV), 42% of the budget |
+| Power | no target | 132.3 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.1 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S5's database, `check_views.tcl` passes; not built from S7's | built by `make views`, `check_views.tcl` passes |
 
 ## Using it
 
@@ -125,14 +149,14 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), and 38 minutes at 8 threads alone on that machine (run C17, commit `1814268`), against an aim of 20 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), 38 minutes at 8 threads alone on that machine (run C17, commit `1814268`), and 42 minutes at 3 threads and nice 19 beside a detailed route there (run C18, commit `75df939`), against an aim of 20 |
 | `make bench` | the twelve testbench runs with Verilator (about 15 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
 | `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch` |
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
-| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10); that was before the ECO stage, which routes each revision a second time. On the machine of run S6 the base's route stage alone took 2 h 36 min, 2 h 3 min of it detailed routing, so a whole pass there takes more than 10 hours; in S7 the route stage took 3 h 15 min with its new repair, 2 h 9 min of it detailed routing). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, with the scan enable tree held out, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
+| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base, which runs beside the other revision's routing, and 10 for the final one) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10); that was before the ECO stage, which routes each revision a second time. On the machine of run S6 the base's route stage alone took 2 h 36 min, 2 h 3 min of it detailed routing, so a whole pass there takes more than 10 hours; in S7 the base's route stage took 3 h 15 min with its new repair, 2 h 9 min of it detailed routing, the ECO stage 1 h 54 min, 1 h 44 min of it detailed routing, and the sign-off run 59 minutes at 12 jobs, so about 7 hours from an empty build folder to the base's verdict). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes a revision on S5's databases at 3 threads a session, two sessions at a time (final revision: `make views FLOW_DIR=build/final`) |
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
