@@ -933,7 +933,11 @@ Placed counts every standard cell after placement and design repair, taps includ
 standard cells of the final netlist without taps and fillers; of them, Tree, Hold and Repair are the clock
 tree's cells, hold repair's, and those of port buffering and timing repair. The top level holds the
 registered outputs. The final revision, in the same run, has 62,230 cells at synthesis, 73,676 placed and
-70,762 in its final netlist, with 3,387 in its tree and 2,415 hold buffers.
+70,762 in its final netlist, with 3,387 in its tree and 2,415 hold buffers. Run S7, the base's run of record
+since (record S7), has the same cells at synthesis and after placement and the same tree, and 69,464 cells in
+its final netlist, with 2,549 hold buffers and 9,454 of repair (``make sizes RUN=S7``). Its 58 useful-skew
+buffers (``skew_buffer_``, 45 of the route stage and 13 of the ECO stage) count in Final and in none of Tree,
+Hold and Repair, since ``scripts/unit_sizes.py`` does not know their name.
 
 =============================================== =================== ======================
 Figure                                          Plan's estimate     Corrected plan
