@@ -322,5 +322,11 @@ S7 is the base's run of record: runs/signoff.csv holds its base rows. In signoff
 electrical rows are gone, and the clock-arrival row and a new row for the scan enable tree give S7's figures.
 S5 stays the final revision's latest full pass.
 
+``make views`` then built the base's hand-off views from S7's database (in the same clone, at nice 19 and 2
+threads beside the final revision's detailed route: 379 s for the slow corner's Liberty and SPEF, 188 s for
+the fast one's, 186 s and 171 s for the two modes' SDC), and ``check_views.tcl`` passed: 1,262 pins in each
+model, ``tuple_valid``'s clock-to-output at 4 fF 609.1 ps slow and 360.9 ps fast, and it failed the slow model
+standing in for the fast one, as it must.
+
 The picture ``s7_final.png`` is S7's final database of the base (``6_final.odb``), drawn by ``make picture
 RUN="run S7, base revision"``: the same outline, macros and pins as S5's, with 78,283 cells.

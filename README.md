@@ -138,7 +138,7 @@ sign-off's, at the slow corner unless stated.
 | Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers |
 | Static IR drop | 3% per rail | 1.33% (9.3 mV) on VSS, 1.05% on VDD, 44% of the budget | 1.25% (8.8 mV), 42% of the budget |
 | Power | no target | 132.3 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.1 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S5's database, `check_views.tcl` passes; not built from S7's | built by `make views`, `check_views.tcl` passes |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S7's database (about 15 minutes at nice 19 beside a detailed route), `check_views.tcl` passes | built by `make views`, `check_views.tcl` passes |
 
 ## Using it
 
