@@ -431,3 +431,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 72,203 cells placed (59,918 at synthesis), as S5
+   * - C19
+     - 8af810c
+     - placement (make ci from a clean clone with an empty HOME, 3 threads at nice 19, on the machine of S7, beside the final revision's detailed route; 38 min)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5
