@@ -440,3 +440,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 72,203 cells placed (59,918 at synthesis), as S5
+   * - F5
+     - 01c90e4 (route stage with the scan enable tree held out), final revision
+     - the route stage from S7's tree database; the ECO stage not started (record F5)
+     - +20.0 at global route after repair, +6.3 after the route stage (extracted)
+     - 0
+     - -8.2 (SS), -10.7 (FF) after the route stage, on three intg_wb_data inputs to exp_pkt_flit1 port registers; +22.8, +7.4 at global route
+     - 0
+     - 0 (20 passes, 838,571 um)
+     - placement and tree as S7's final revision
