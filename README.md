@@ -36,7 +36,9 @@ Two of the project's own checks fail on S7's database, so the closure of the bas
   class.
 
 Both are rows of `signoff/pending`. The final revision has not been through a full pass since S5, and its
-misses there stay open.
+misses there stay open. Its route stage of commit `01c90e4` (record F5) met setup by 6.3 ps once extracted,
+with every SE pin four buffers deep, and missed hold by 10.7 ps at FF on the port registers behind the rehome
+job's clock gate, the path of S5's miss; its ECO stage has not run.
 
 ## Release 1.0
 
