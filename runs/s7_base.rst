@@ -291,7 +291,8 @@ The scan enable tree's cause is in the route stage, and commit ``01c90e4``, afte
 nets dont-touch around the route stage's and the ECO stage's ``repair_design`` (``flow/scan_enable_hold.tcl``).
 A probe of the route stage cut after that step, on S7's tree database at 4 threads, kept every SE pin four
 buffers deep and left 0 slew and 0 capacitance violations at global route (15 buffers in 9 nets, against 21 in
-12). It has not been through a detailed route, so S7's database still has the six buffers.
+12). It had not been through a detailed route when S7 ended, so S7's database still has the six buffers;
+the final revision's route stage has since run with it and kept that tree four deep (record F5).
 
 What S7 shows
 -------------

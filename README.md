@@ -30,7 +30,8 @@ Two of the project's own checks fail on S7's database, so the closure of the bas
 
 - the scan enable tree: 147 SE pins five and six buffers from `scan_en`, against four, since the route stage's
   slew margin (commit `7f458d0`) split three of the tree's nets; commit `01c90e4` holds the tree out of that
-  repair and has reached global route only in a probe; the tree check's self-test fails with it;
+  repair, which kept the final revision's tree four deep through its detailed route (record F5) but has not
+  run on the base past global route; the tree check's self-test fails with it;
 - clock arrival: SRAM clocks 37.7 to 89.4 ps ahead of their registers at SS (two velocity banks over 75) and
   22.8 to 53.6 ps at FF (four position banks under 25), against the aim of 25 to 75 ps, the fifth run of this
   class.
