@@ -449,3 +449,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 (20 passes, 838,571 um)
      - placement and tree as S7's final revision
+   * - C20
+     - f12bb19
+     - placement (make ci from a clean clone with an empty HOME, 8 threads, alone on the machine of S7; 35 min 52 s)
+     - -15.8, as S5's placement at 8 threads
+     - -35.3
+     - +8.9 (ideal clocks)
+     - not run
+     - not run
+     - 72,203 cells placed (59,918 at synthesis), as S5
