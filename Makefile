@@ -126,7 +126,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run_stage,env CTS_PHASE=hold $(OPENROAD) flow/cts.tcl,cts_hold)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/hold_repair.tcl flow/useful_skew.tcl flow/scan_enable_hold.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+	$(call stamp,$< flow/route.tcl flow/hold_repair.tcl flow/useful_skew.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 # One route stage at a time on the machine, whichever revision, under ROUTE_LOCK (make signoff builds both).
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
@@ -136,7 +136,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 # whole die from the guides. The input is extracted in a session of its own, because extraction drops the
 # router's patches from the database it runs on. The repair session routes, so it takes the route lock.
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl flow/useful_skew.tcl flow/scan_enable_hold.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl flow/useful_skew.tcl flow/scan_enable_hold.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,env ECO_PHASE=extract $(OPENROAD) flow/eco.tcl,eco_extract)

@@ -1,5 +1,6 @@
-# Timing ECO on the routed database: useful skew, electrical, setup and hold repair with incremental global
-# routing, and a new detailed route of the whole die from the guides
+# Timing ECO on the routed database: the scan enable tree restored, useful skew, SRAM clock branches trimmed,
+# electrical, setup and hold repair with incremental global routing, and a new detailed route of the whole die
+# from the guides
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -100,13 +101,28 @@ set before [dict create setup_slow $setup_slow setup_fast $setup_fast hold_slow 
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 summary "input electrical" "$slew_violations slew and $capacitance_violations capacitance violations"
+
+# Scan enable tree and SRAM clock branches of the input
+source flow/scan_enable_hold.tcl
+source flow/clock_balance.tcl
+source flow/sram_clock_trim.tcl
+set sram_min_margin 8.0
+set foreign_buffers [llength [scan_enable_foreign $block]]
+set short_branches [sram_clocks_short $sram_min_margin]
+summary "input clocks and scan" "$foreign_buffers buffers in the scan enable tree that are not its own,\
+  $short_branches SRAM clock branches within $sram_min_margin ps of the 25 to 75 ps window"
 if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_slow >= 0 && $hold_fast >= 0 &&
-    $slew_violations == 0 && $capacitance_violations == 0} {
+    $slew_violations == 0 && $capacitance_violations == 0 && $foreign_buffers == 0 && $short_branches == 0} {
   summary "no violation" "5_route.odb copied to 5_3_eco.odb unchanged"
   puts [exec cat $reports/eco_summary.rpt]
   file copy -force $flow_dir/5_route.odb $flow_dir/5_3_eco.odb
   exit
 }
+
+# SRAM clock branches: masters chosen on the input, as the timer is then quick, and put in after the useful
+# skew below. The target margin of 8 ps leaves room for the new detailed routes.
+set sram_changes [choose_sram_clocks $sram_min_margin $reports/eco_sram_clock.rpt]
+summary "SRAM clock masters" "[llength $sram_changes] buffers to change, see eco_sram_clock.rpt"
 
 # Cells and connections before repair
 proc net_pins {net} {
@@ -136,6 +152,15 @@ foreach net [signal_nets] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# Scan enable tree
+# place.tcl builds a tree four buffers deep from scan_en to every SE pin (own check scan_enable_tree.tcl). In
+# run S7 the route stage's repair_design, with its 20% slew margin, split three of the tree's last nets with
+# six buffers and put 147 SE pins five and six deep; with no margin, run S5 met slew on the same nets once
+# extracted. The tree's own buffers stay and any other is removed here, and the tree is held out of the
+# repair below.
+set restored [restore_scan_enable_tree $block]
+summary "scan enable tree" "[llength $restored] buffers removed: [join $restored { }]"
+
 # Useful skew first, since it moves the clock of whole stages where repair only resizes cells on a path. In
 # run S5's base, setup repair on the extracted database reached only -21.3 ps from -29.5 in the midpoint
 # filter's second stage, whose cells are already all SLVT (record E2). The target of 15 ps leaves room for
@@ -145,10 +170,14 @@ lassign [useful_skew 15 20 BUFx2_ASAP7_75t_L $reports/eco_skew.rpt] skewed skew_
 summary "after useful skew" "$skewed registers clocked later by $skew_buffers buffers, see eco_skew.rpt"
 summary "after useful skew"
 
+# SRAM clock branches, with the masters chosen on the input (flow/sram_clock_trim.tcl).
+set trimmed [apply_sram_clocks $block $sram_changes]
+summary "SRAM clock branches" "$trimmed of 20 with new buffer masters, see eco_sram_clock.rpt; [sram_clock_range]"
+summary "after SRAM clock trim"
+
 # Slew and capacitance, with a margin, since the extracted wires of the new routes can come out slower than
 # the global routes that the route stage repaired with (run S5's base: one net at 0.383 ns against 0.32).
-# The scan enable tree is held out, as in the route stage (flow/scan_enable_hold.tcl).
-source flow/scan_enable_hold.tcl
+# The scan enable tree is held out (flow/scan_enable_hold.tcl).
 set scan_enable_tree [hold_scan_enable_tree $block]
 repair_design -slew_margin 10 -cap_margin 10
 free_scan_enable_tree $scan_enable_tree

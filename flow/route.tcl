@@ -75,11 +75,7 @@ global_route -start_incremental
 
 # Slew and capacitance with a margin: in S5 one net of the base (from box_lo[11]_reg to 8 loads over 88 um)
 # met the slew limit with its global route and came out at 0.383 ns against 0.32 once extracted, 20% over.
-# The scan enable tree is held out, since the margin split its nets in S7 (flow/scan_enable_hold.tcl).
-source flow/scan_enable_hold.tcl
-set scan_enable_tree [hold_scan_enable_tree $block]
 repair_design -slew_margin 20 -cap_margin 10
-free_scan_enable_tree $scan_enable_tree
 set channel [open $reports/route_summary.rpt a]
 puts $channel "electrical repair          [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
 close $channel

@@ -46,3 +46,56 @@ proc free_scan_enable_tree {nets} {
     unset_dont_touch [get_nets [$net getName]]
   }
 }
+
+# The tree as place.tcl built it: every buffer in it that is neither the port buffer nor one of the tree's
+# own (scan_en_root_*, scan_en_branch_*, scan_en_leaf_*) is removed, so that its loads go back to the tree
+# net that it was cut from. The ECO stage runs it on the route stage's database, where a repair with a
+# margin can have split the tree's nets (run S7). Returns the names of the buffers removed.
+proc scan_enable_foreign {block} {
+  set port_net [[$block findBTerm scan_en] getNet]
+  set foreign {}
+  foreach net [scan_enable_nets $block] {
+    if {$net eq $port_net} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set port_buffer 0
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] eq $port_net} {
+          set port_buffer 1
+        }
+      }
+      if {!$port_buffer && ![regexp {^scan_en_(root|branch|leaf)_\d+$} [$inst getName]]} {
+        lappend foreign [$inst getName]
+      }
+    }
+  }
+  return $foreign
+}
+
+# The buffers are taken out in odb: remove_buffers merges the routes of the two nets in the incremental
+# global router, which stopped on S7's routed database (GRT-0703, no segment at the pin), since the routes of
+# a database read from disk are not in the router's memory.
+proc restore_scan_enable_tree {block} {
+  set foreign [scan_enable_foreign $block]
+  foreach name $foreign {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      stage_fail "scan enable buffer $name is not connected at both pins"
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set left [scan_enable_foreign $block]
+  if {[llength $left]} {
+    stage_fail "[llength $left] buffers are still in the scan enable tree: [lrange $left 0 9]"
+  }
+  return $foreign
+}
