@@ -458,3 +458,21 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - 72,203 cells placed (59,918 at synthesis), as S5
+   * - S8
+     - 272ec3e (ECO stage with the scan enable tree restored and the SRAM clock branches trimmed), base revision
+     - sign-off: SIGNOFF PASS for home_buffer, 28 passed; own checks pass but clock arrival, which fails on velocity bank 0 alone (24.2 ps ahead at SS, 8.7 at FF) (record S8)
+     - -32.2 at global route after repair, -25.3 after the route stage (extracted), +14.4 after the ECO stage (extracted); sign-off +14.4
+     - -100.3, -34.3, then 0
+     - sign-off +7.9; the flow's view +16.3 (SS), +7.2 (FF) after the ECO stage
+     - 0
+     - 0 after each detailed route
+     - 11,292 (sign-off's cell area) + 19,663; 42 cells added, 26 resized and 6 removed by the ECO stage
+   * - C21
+     - 272ec3e
+     - placement (make ci from a clean clone with an empty HOME, 4 threads at nice 19, beside S8's route stage; passed)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

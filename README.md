@@ -14,32 +14,28 @@ The picture is run S7's final database of the base revision, drawn by `make pict
 the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out. The final
 revision has the same outline, pins and macros.
 
-## The base revision: SIGNOFF PASS in run S7
+## The base revision: SIGNOFF PASS in run S8
 
-Run S7 built the base revision with the flow of commit `edd28bd` (route stage with useful skew and margins,
-then the ECO stage) in a clean clone beside the project's checkout, by `make signoff-revision THREADS=8
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`, in two starts from the same build folder: the first ended with the
-session in the ECO stage's detailed route, the second went on from the stamps (record S7). Its sign-off run
-read commit `75df939`, whose flow files are those of `edd28bd` and whose pending list has the base's slack and
-electrical rows out. It gave **SIGNOFF PASS for `home_buffer`**: 28 checks passed, none failed; setup +13.9 ps
-at SS (worst at the input `tuple_ready`), +137.2 ps at TT and +198.3 ps at FF; hold +23.9, +12.1 and +7.8 ps at
-SS, TT and FF; slew, capacitance, clock pin slew (57.7 ps at TT) and port skew (24.8 ps) met. runs/signoff.csv
-holds its base rows.
+Run S8 built the base revision with the flow of commit `272ec3e` (the ECO stage restores the scan enable tree
+and trims the SRAM clock branches on the extracted input) in a clean clone beside the project's checkout, by
+`make cts THREADS=8` and then `make signoff-revision THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`, in one
+start (record S8). Its sign-off run read commit `272ec3e` and gave **SIGNOFF PASS for `home_buffer`**: 28
+checks passed, none failed; setup +14.4 ps and hold +7.9 ps; runs/signoff.csv holds its base rows. Its
+placement, tree and route stages repeated S7's figures to the digit.
 
-Two of the project's own checks fail on S7's database, so the closure of the base is not complete:
+Every own check passes on S8's database but one:
 
-- the scan enable tree: 147 SE pins five and six buffers from `scan_en`, against four, since the route stage's
-  slew margin (commit `7f458d0`) split three of the tree's nets; commit `01c90e4` holds the tree out of that
-  repair, which kept the final revision's tree four deep through its detailed route (record F5) but has not
-  run on the base past global route; the tree check's self-test fails with it;
-- clock arrival: SRAM clocks 37.7 to 89.4 ps ahead of their registers at SS (two velocity banks over 75) and
-  22.8 to 53.6 ps at FF (four position banks under 25), against the aim of 25 to 75 ps, the fifth run of this
-  class.
+- the scan enable tree passes: all 14,475 SE pins four buffers from `scan_en` (S7: 147 at five and six), and
+  its self-test passes;
+- clock arrival fails on one SRAM of twenty: velocity bank 0's clock comes 24.2 ps ahead of its registers at
+  SS and 8.7 ps at FF, against 25 to 75 ps, although the ECO stage chose its branch for 57.4 / 35.6 ps; the
+  other nineteen come 50.6 to 69.0 ps ahead at SS and 30.0 to 44.1 ps at FF (S7: six outside). Why bank 0
+  moved after the choice was not traced. It is the sixth run of this class, in `signoff/pending`.
 
-Both are rows of `signoff/pending`. The final revision has not been through a full pass since S5, and its
-misses there stay open. Its route stage of commit `01c90e4` (record F5) met setup by 6.3 ps once extracted,
-with every SE pin four buffers deep, and missed hold by 10.7 ps at FF on the port registers behind the rehome
-job's clock gate, the path of S5's miss; its ECO stage has not run.
+So the closure of the base is not complete. The final revision has not been through a full pass since S5, and
+its misses there stay open (below); its route stage of commit `01c90e4` (record F5) was made with a flow that
+`272ec3e` changed, so it needs its route stage again. S8's layout picture and timing views were not made; the
+picture above and the views of the table below are S7's.
 
 ## Release 1.0
 
@@ -108,7 +104,8 @@ route stage: -25.3 ps in the midpoint filter's first stage and -5.6 ps at the po
 sign-off passed (above). Commit `e4aaa09` had set the route stage's useful skew to six rounds and four buffers
 a register after a probe on S7's tree (-6.8 ps at global route against S7's -32.2); commit `92a3166` takes it
 back, since S7's database was made at three and three and that setting was never routed. Commit `01c90e4`
-holds the scan enable tree out of the slew margin's repair. Probes of synthesis in S7 found the filter's 32-bit
+held the scan enable tree out of the slew margin's repair; commit `272ec3e` takes that back and has the ECO
+stage restore the tree and trim the SRAM clock branches on the extracted input (run S8). Probes of synthesis in S7 found the filter's 32-bit
 differences mapped as ripple carries, with 4.5 to 17.5 ps of slack before any wire or clock tree.
 
 The bench has two review parts since S5, `move_lookup` and `free_reuse`, which kill the two mutants that
@@ -118,8 +115,8 @@ alone on each revision with them, passed with no survivor (record S5).
 
 ## Targets and results
 
-The base's figures come from run S7 (record S7: the flow of commit `edd28bd`, sign-off at commit `75df939`),
-the final revision's from run S5 (record S5, commit `1346fd5`), unless another run is named. Slack is
+The base's figures come from run S7 (record S7: the flow of commit `edd28bd`, sign-off at commit `75df939`)
+where a row does not name run S8 (record S8, commit `272ec3e`), the final revision's from run S5 (record S5, commit `1346fd5`), unless another run is named. Slack is
 sign-off's, at the slow corner unless stated.
 
 | Target | Specification | Base | Final |
@@ -129,13 +126,13 @@ sign-off's, at the slow corner unless stated.
 | Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,464 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist |
 | Utilization | 50% at the floorplan, about 54% for the final revision | 50.43% placed (cells, taps and macros over the core), 26.34% for standard cells over the core less the macros; 51.91% in sign-off's count of the final layout | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
 | Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same: sign-off's frozen check against the base's start DEF and `make compare` pass |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +13.9 ps (S5: -29.5 ps on 11 endpoints); +137.2 ps at TT, +198.3 ps at FF | -12.2 ps on 2 endpoints (TNS -0.02 ns); +153.3 ps at TT, +218.1 ps at FF |
-| Hold at SS and FF | no violation | +23.9 ps at SS, +7.8 ps at FF (+12.1 ps at TT) | -2.3 ps at SS, -12.5 ps at FF (5 endpoints) |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +14.4 ps in S8 (S7: +13.9 ps, with +137.2 ps at TT and +198.3 ps at FF; S5: -29.5 ps on 11 endpoints) | -12.2 ps on 2 endpoints (TNS -0.02 ns); +153.3 ps at TT, +218.1 ps at FF |
+| Hold at SS and FF | no violation | +7.9 ps in S8, worst of the corners (S7: +23.9 ps at SS, +7.8 ps at FF, +12.1 ps at TT) | -2.3 ps at SS, -12.5 ps at FF (5 endpoints) |
 | SLVT share | at most 35% of cells | 14.1% at synthesis, 10.3% in the final netlist | 13.4% at synthesis, 8.7% in the final netlist |
 | Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 24.8 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 31.5 ps in sign-off's count |
 | Clock pin slew at TT | at most 60 ps | 57.7 ps | 48.7 ps |
 | Signal slew at SS | at most 0.32 ns | met, 0.283 ns worst (S5: 0.383 ns on 9 pins of one net) | met |
-| SRAM clock advance | about 50 ps | 37.7 to 89.4 ps at SS and 22.8 to 53.6 ps at FF (`check_clock_arrival.tcl`, aim 25 to 75) | 39.2 to 80.4 ps at SS, 24.5 to 51.2 ps at FF |
+| SRAM clock advance | about 50 ps | S8: 24.2 to 69.0 ps at SS and 8.7 to 44.1 ps at FF, velocity bank 0 alone outside (`check_clock_arrival.tcl`, aim 25 to 75); S7: 37.7 to 89.4 and 22.8 to 53.6 ps | 39.2 to 80.4 ps at SS, 24.5 to 51.2 ps at FF |
 | Equivalence and RTL match | proved | pass | pass |
 | Clock-domain crossings | every crossing listed | pass | pass |
 | Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers |
