@@ -134,13 +134,15 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 
 # ECO on the routed database: useful skew, electrical, setup and hold repair, and a new detailed route of the
 # whole die from the guides. The input is extracted in a session of its own, because extraction drops the
-# router's patches from the database it runs on. The repair session routes, so it takes the route lock.
+# router's patches from the database it runs on. The repair session routes, so it takes the route lock. A last
+# session chooses the SRAM clock branch buffers' threshold flavours on the routed result (flow/eco_flavours.tcl).
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl flow/useful_skew.tcl flow/scan_enable_hold.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl flow/eco_flavours.tcl flow/useful_skew.tcl flow/scan_enable_hold.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,env ECO_PHASE=extract $(OPENROAD) flow/eco.tcl,eco_extract)
 	$(call run_stage,flock $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run_stage,env ECO_PHASE=flavours $(OPENROAD) flow/eco.tcl,eco_flavours)
 
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OR_COMMON),)
@@ -298,6 +300,10 @@ SIGNOFF_CONFIG := signoff/home_buffer.toml
 SIGNOFF_JOBS ?= 4
 endif
 SIGNOFF_FLAGS ?=
+# A full pass routes with ROUTE_GATE=0. SIGNOFF_ROUTE_GATE=1 signs off a build whose route and ECO stages were
+# made with the gate on (make route, make eco), which the stamps would otherwise rebuild: a stage that passed
+# its gate gives the same result without it.
+SIGNOFF_ROUTE_GATE ?= 0
 ROUTE_LOCK := build/route.lock
 .PHONY: signoff-revision
 
@@ -318,7 +324,7 @@ signoff:
 # One revision: its layout, its sign-off run in the background and its own checks; the self-tests of the own
 # checks run on the base.
 signoff-revision:
-	$(MAKE) finish ROUTE_GATE=0
+	$(MAKE) finish ROUTE_GATE=$(SIGNOFF_ROUTE_GATE)
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(OWN_CHECKS)/signoff.log 2>&1; \

@@ -44,18 +44,6 @@ foreach {corner process} {slow SS fast FF} {
 }
 set libraries_read 1
 
-read_db $flow_dir/5_route.odb
-source flow/platform.tcl
-set block [ord::get_db_block]
-
-set ::hb_free_scan_enable 1
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_wire_rc -clock -layer M5
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-
 proc worst_slack {side corner} {
   format %.1f [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
 }
@@ -76,6 +64,24 @@ proc summary {label {line ""}} {
   set channel [open $::reports/eco_summary.rpt a]
   puts $channel [format "%-26s %s" $label $line]
   close $channel
+}
+
+# Threshold flavours of the SRAM clock branch buffers on the routed result, in a session of its own
+# (ECO_PHASE=flavours), after the repair session
+if {[info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) eq "flavours"} {
+  source flow/eco_flavours.tcl
+}
+
+read_db $flow_dir/5_route.odb
+source flow/platform.tcl
+set block [ord::get_db_block]
+
+set ::hb_free_scan_enable 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_rc -clock -layer M5
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
 file delete $reports/eco_summary.rpt $reports/eco_congestion.rpt $reports/eco_drc.rpt
 
@@ -122,6 +128,10 @@ if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_slow >= 0 && $hold_fast >= 0 &
 # SRAM clock branches: masters chosen on the input, as the timer is then quick, and put in after the useful
 # skew below. The target margin of 8 ps leaves room for the new detailed routes.
 set sram_changes [choose_sram_clocks $sram_min_margin $reports/eco_sram_clock.rpt]
+# A full timing update after the trials, whose arrival searches go only up to the clock pins' level: in a
+# probe of the flavour session (flow/eco_flavours.tcl) the timer's incremental worst slack read -649.3 ps after
+# such trials, where its path report gave -25.3 ps.
+sta::find_timing_cmd 1
 summary "SRAM clock masters" "[llength $sram_changes] buffers to change, see eco_sram_clock.rpt"
 
 # Cells and connections before repair
@@ -173,6 +183,7 @@ summary "after useful skew"
 # SRAM clock branches, with the masters chosen on the input (flow/sram_clock_trim.tcl).
 set trimmed [apply_sram_clocks $block $sram_changes]
 summary "SRAM clock branches" "$trimmed of 20 with new buffer masters, see eco_sram_clock.rpt; [sram_clock_range]"
+sta::find_timing_cmd 1
 summary "after SRAM clock trim"
 
 # Slew and capacitance, with a margin, since the extracted wires of the new routes can come out slower than

@@ -1,7 +1,7 @@
 # SRAM clock branches trimmed on the extracted layout
 #
 # Sourced by the ECO stage with both corners loaded and the input's extracted parasitics read, after
-# flow/clock_balance.tcl (arrival_pair, pair_mean, cell_pin).
+# flow/clock_balance.tcl (pair_mean, cell_pin).
 #
 # The tree stage gives each SRAM a branch of two buffers, sram_clock_tap_N at the tree net that it hangs on
 # and sram_clock_buffer_N beside the macro, and chooses the tap from placement estimates so that the clock pin
@@ -40,9 +40,31 @@ foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
   }
 }
 
+# Latest clock arrival of a pin at the slow and the fast corner, in ps. Reading the pin's arrival property
+# searches arrivals only up to the pin's level, where arrival_pair of flow/clock_balance.tcl updates the whole
+# die's slack: after a branch master swap that took 2 to 5 s on most SRAMs, whose read paths fan out across the
+# die, and this takes 7 to 80 ms. A bench on the base's tree database with placement estimates (four directory
+# banks, four masters each) gave the same arrivals to the last digit both ways.
+proc trim_arrival_pair {pin} {
+  set latest [get_property $pin arrival_max_rise]
+  if {![string is double -strict $latest]} {
+    stage_fail "no clock arrival at [get_full_name $pin]"
+  }
+  set arrivals {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    lappend arrivals [expr {[[$paths next] arrival] * 1e12}]
+  }
+  $paths finish
+  if {![llength $arrivals]} {
+    stage_fail "no clock arrival at [get_full_name $pin]"
+  }
+  list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]
+}
+
 # Advance of an SRAM clock pin ahead of its registers' mean arrival, slow and fast, in ps
 proc sram_advance {sram registers} {
-  lassign [arrival_pair [cell_pin $sram clk]] slow fast
+  lassign [trim_arrival_pair [cell_pin $sram clk]] slow fast
   list [expr {[lindex $registers 0] - $slow}] [expr {[lindex $registers 1] - $fast}]
 }
 
@@ -100,7 +122,7 @@ proc sram_branch {sram} {
     if {[$startpoint is_top_level_port]} continue
     set cell [get_cells -of_objects $startpoint]
     if {[regexp {^(SDF|DFF|ASYNC_DFF)} [get_property $cell ref_name]]} {
-      lappend arrivals [arrival_pair [cell_pin $cell CLK]]
+      lappend arrivals [trim_arrival_pair [cell_pin $cell CLK]]
     }
   }
   if {![llength $arrivals]} {
@@ -169,8 +191,8 @@ proc choose_sram_clocks {min_margin report} {
     set read_in [sram_read_slack $sram]
     set read_floor [expr {min($read_in, $::sram_trim_read_slack)}]
     if {$margin_in < $min_margin} {
-      # One buffer at a time, the tap's first, then the macro's and the tap's again: each trial costs a
-      # timing update of about 0.3 s on the base, too much for every pair.
+      # One buffer at a time, the tap's first, then the macro's and the tap's again, rather than every pair,
+      # since a trial cost a timing update of the whole die when this search was set.
       foreach {inst masters} [list $tap_buffer $::sram_trim_tap_masters $macro_buffer $::sram_trim_macro_masters \
                                    $tap_buffer $::sram_trim_tap_masters] {
         foreach master $masters {
