@@ -265,6 +265,31 @@ if {$phase eq "tree"} {
   }
   close $channel
   puts [exec cat $reports/cts_sram_clock.rpt]
+  # SRAM clock branch wires
+  # A tap net runs up to 150 um from the tree to its macro buffer. In run S9 the ECO stage's new detailed
+  # route of the whole die put other wires beside velocity bank 0's tap net, which kept its length and layers
+  # (133 um, M4 and M5) and its resistance, while its extracted capacitance rose from 19.6 to 28.4 fF: the
+  # branch that the ECO stage had chosen for 57.7 / 35.8 ps ahead of its registers came out at 24.2 / 8.7 ps
+  # (SS / FF), under the 25 ps that the SRAMs' hold needs. The tap nets take the rule of the tree's root nets
+  # (double spacing), so that no route puts a neighbour at minimum spacing beside them and the capacitance that
+  # the branch was chosen on holds through a new route.
+  set tree_rule ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $rule ne ""} {
+      set tree_rule $rule
+      break
+    }
+  }
+  if {$tree_rule eq ""} {
+    stage_fail "no clock net of the tree has a non-default rule to give the SRAM clock branches"
+  }
+  for {set branch 0} {$branch < $index} {incr branch} {
+    [$block findNet sram_clock_tap_${branch}_net] setNonDefaultRule $tree_rule
+  }
+  puts "SRAM clock branches: $index tap nets with the rule [$tree_rule getName]"
+
   # global_connect skips dont_touch cells, so the new buffers get their supplies first.
   global_connect
   set_dont_touch [get_cells {sram_clock_buffer_* sram_clock_tap_*}]
