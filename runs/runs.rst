@@ -476,3 +476,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not run
      - not run
      - not read
+   * - S9
+     - 8f82bff to the route stage, 211ecd9 from the ECO stage on (ECO flavour session), both revisions
+     - base: ECO stage and own checks; clock arrival fails at FF on velocity bank 0 alone (19.9 ps ahead); sign-off run stopped with the machine after 27 checks, each PASS or N/A; final revision: ECO detailed route killed out of memory beside the base's sign-off run (record S9)
+     - base as S8 to the ECO stage's result (+14.4); final revision +20.0 at global route after repair, -0.8 after the route stage, +16.2 at the ECO stage's global route
+     - base as S8
+     - base +16.3 (SS), +7.2 (FF) after the ECO stage; final revision -9.9 (SS), -12.2 (FF) after the route stage, +16.9 / +8.5 at the ECO stage's global route
+     - 0
+     - 0 after each detailed route that ended
+     - base as S8; final revision: 36 cells added, 17 resized and 4 removed by the ECO stage up to its global route
