@@ -289,7 +289,9 @@ ci:
 # whatever the setup slack at global route and the violations left by detailed routing, and the route stage
 # records both. Every own check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes --record for a run whose figures become runs/signoff.csv, a row set per revision.
-# The base's sign-off run goes on beside the final revision's detailed routing, so it takes fewer jobs.
+# A sign-off run takes the route lock: its routing check took about 34 GB at 4 jobs, and in run S9 the final
+# revision's detailed route (38 GB) was killed out of memory beside the base's sign-off run. The base's run
+# keeps fewer jobs, since it may start beside the other revision's stages before routing.
 ifeq ($(REVISION),final)
 OWN_CHECKS := $(FINAL_FLOW_DIR)/owncheck
 SIGNOFF_CONFIG := signoff/home_buffer_final.toml
@@ -327,7 +329,7 @@ signoff-revision:
 	$(MAKE) finish ROUTE_GATE=$(SIGNOFF_ROUTE_GATE)
 	@mkdir -p $(OWN_CHECKS); failed=0; \
 	run() { echo "== $$*"; "$$@" || { echo "FAILED: $$*"; failed=1; }; }; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(OWN_CHECKS)/signoff.log 2>&1; \
+	{ flock $(ROUTE_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(OWN_CHECKS)/signoff.log 2>&1; \
 	  echo $$? > $(OWN_CHECKS)/signoff.status; } & signoff_pid=$$!; \
 	export OWNCHECK_DIR=$(OWN_CHECKS); \
 	run python3 scripts/check_cells.py $(FLOW_DIR)/1_synth.v --max-cells 73500 --macros 20; \
