@@ -485,3 +485,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 after each detailed route that ended
      - base as S8; final revision: 36 cells added, 17 resized and 4 removed by the ECO stage up to its global route
+   * - S10
+     - a3fef7e (tap nets of the SRAM clock branches with double spacing), final revision; base to its tree stage
+     - final revision: ECO stage's detailed route, still running when the session landed (record S10)
+     - +18.4 at global route after repair, +6.7 after the route stage (extracted), +23.3 at the ECO stage's global route; base after the tree stage -28.9, as S8
+     - 0 after the route stage
+     - -3.0 (SS), -12.0 (FF) after the route stage, extracted; +16.9 / +8.2 at the ECO stage's global route
+     - 0
+     - 0 after the route stage's detailed route
+     - 24 cells added, 22 resized and 4 removed by the ECO stage up to its global route

@@ -29,12 +29,22 @@ Every own check passes on S8's database but one:
   its self-test passes;
 - clock arrival fails on one SRAM of twenty: velocity bank 0's clock comes 24.2 ps ahead of its registers at
   SS and 8.7 ps at FF, against 25 to 75 ps, although the ECO stage chose its branch for 57.4 / 35.6 ps; the
-  other nineteen come 50.6 to 69.0 ps ahead at SS and 30.0 to 44.1 ps at FF (S7: six outside). Why bank 0
-  moved after the choice was not traced. It is the sixth run of this class, in `signoff/pending`.
+  other nineteen come 50.6 to 69.0 ps ahead at SS and 30.0 to 44.1 ps at FF (S7: six outside). Run S9
+  (commit `211ecd9`, record S9) repeated S8 to the ECO stage's result and traced the shift: the ECO stage's
+  new detailed route kept the bank's tap net on the same wire and raised its capacitance from 19.6 to 28.4 fF
+  by new neighbours. S9's new flavour session took the bank to 59.7 ps at SS and 19.9 ps at FF, still under
+  25 at FF. Since commit `cdd5f39` the tree stage gives the tap nets the tree root nets' double-spacing rule;
+  no run has yet taken the base through its route stage with it. It is the seventh run of this class, in
+  `signoff/pending`.
 
-So the closure of the base is not complete. The final revision has not been through a full pass since S5, and
-its misses there stay open (below); its route stage of commit `01c90e4` (record F5) was made with a flow that
-`272ec3e` changed, so it needs its route stage again. S8's layout picture and timing views were not made; the
+So the closure of the base is not complete. S9's sign-off run of the base was cut off by the machine's stop
+after 27 checks without a miss, and gave no verdict. The final revision has not been through a full pass
+since S5, and its misses there stay open (below). In S9 its ECO stage's detailed route was killed out of
+memory beside the base's sign-off run, which now waits for the route lock. Run S10 (commit `a3fef7e`,
+record S10) took it from an empty build folder, with the spaced tap nets, through its route stage (setup
++6.7 ps, hold -3.0 / -12.0 ps at SS / FF, extracted, no marker) and its ECO stage up to the global route
+(setup +23.3 ps, hold +16.9 / +8.2 ps); on a machine that ran about 1.7 times as long as S9's, the route
+stage's detailed route took 2 h 28 min, and the ECO stage's could not end within the session. S8's layout picture and timing views were not made; the
 picture above and the views of the table below are S7's.
 
 ## Release 1.0
