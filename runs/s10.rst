@@ -10,10 +10,12 @@ sign-off run since S5, through its stages with that rule, and builds the base to
 The machine
 -----------
 
-S9's build folder was gone. S10 ran in the project's checkout, from an empty build folder, on a machine of 15
-cores at 2.0 GHz that ran the same stages about 1.7 times as long as S9's (synthesis of the base 206 s against
-107 s, pdn 162 s against 93 s). So that the final revision's two detailed routes fit the session, the final
-revision ran at 12 threads, one make alone on the machine apart from the base's stages before routing:
+S9's build folder was gone. S10 ran with the flow scripts of commit ``cdd5f39``, which ``a3fef7e`` does not
+change (it adds the route lock to the sign-off run in the Makefile), in the project's checkout, from an empty
+build folder, on a machine of 15 cores at 2.0 GHz that ran the same stages about 1.7 times as long as S9's
+(synthesis of the base 206 s against 107 s, pdn 162 s against 93 s). To shorten the final revision's placement,
+tree and repair, it ran at 12 threads (its detailed routes run at 12 whatever THREADS says), one make alone on
+the machine apart from the base's stages before routing:
 
 ::
 
