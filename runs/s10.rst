@@ -91,10 +91,11 @@ input's wires.
 
 The ECO stage's detailed route of the whole die began about 320 s into its session, at 12 threads. The route
 stage's detailed route had taken 2 h 28 min on this machine, and S8 and S9 took about as long for the ECO
-stage's as for the route stage's, so it could not end, and the sign-off run could not start, before the
-session had to land; it was still running when this record was written. S10 gives no ECO result, own-check
-result on the final database, GDS or sign-off verdict for the final revision, and whether the spaced tap nets
-hold the branches' capacitance through the ECO stage's route is not known.
+stage's as for the route stage's, so it could not end, and the sign-off run could not start, before the session
+had to land; it was still running when this record was written: its first pass had left 20,994 markers (the
+route stage's: 21,359), and about 73 minutes after its start its first repair pass was at 60%, with 38.2 GB. S10
+gives no ECO result, own-check result on the final database, GDS or sign-off verdict for the final revision, and
+whether the spaced tap nets hold the branches' capacitance through the ECO stage's route is not known.
 
 The floorplans
 --------------
