@@ -137,7 +137,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 # router's patches from the database it runs on. The repair session routes, so it takes the route lock. A last
 # session chooses the SRAM clock branch buffers' threshold flavours on the routed result (flow/eco_flavours.tcl).
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl flow/eco_flavours.tcl flow/useful_skew.tcl flow/scan_enable_hold.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+	$(call stamp,$< $(FLOW_DIR)/reports/route_drc.rpt flow/eco.tcl flow/eco_judge.tcl flow/eco_flavours.tcl flow/useful_skew.tcl flow/scan_enable_hold.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl flow/port_skew.tcl flow/clock_slew.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,env ECO_PHASE=extract $(OPENROAD) flow/eco.tcl,eco_extract)

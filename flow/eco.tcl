@@ -112,13 +112,23 @@ summary "input electrical" "$slew_violations slew and $capacitance_violations ca
 source flow/scan_enable_hold.tcl
 source flow/clock_balance.tcl
 source flow/sram_clock_trim.tcl
+source flow/port_skew.tcl
+source flow/clock_slew.tcl
 set sram_min_margin 8.0
+set clock_slew_limit 60.0
+set port_limit 30.0
+set port_margin 8.0
 set foreign_buffers [llength [scan_enable_foreign $block]]
 set short_branches [sram_clocks_short $sram_min_margin]
+set early_ports [llength [port_registers_early $port_limit $port_margin]]
+set slow_clock_nets [dict size [clock_slew_nets $clock_slew_limit]]
 summary "input clocks and scan" "$foreign_buffers buffers in the scan enable tree that are not its own,\
-  $short_branches SRAM clock branches within $sram_min_margin ps of the 25 to 75 ps window"
+  $short_branches SRAM clock branches within $sram_min_margin ps of the 25 to 75 ps window,\
+  $early_ports port registers over [expr {$port_limit - $port_margin}] ps early,\
+  $slow_clock_nets clock nets over $clock_slew_limit ps of slew at SS"
 if {$setup_slow >= 0 && $setup_fast >= 0 && $hold_slow >= 0 && $hold_fast >= 0 &&
-    $slew_violations == 0 && $capacitance_violations == 0 && $foreign_buffers == 0 && $short_branches == 0} {
+    $slew_violations == 0 && $capacitance_violations == 0 && $foreign_buffers == 0 && $short_branches == 0 &&
+    $early_ports == 0 && $slow_clock_nets == 0} {
   summary "no violation" "5_route.odb copied to 5_3_eco.odb unchanged"
   puts [exec cat $reports/eco_summary.rpt]
   file copy -force $flow_dir/5_route.odb $flow_dir/5_3_eco.odb
@@ -176,9 +186,17 @@ summary "scan enable tree" "[llength $restored] buffers removed: [join $restored
 # filter's second stage, whose cells are already all SLVT (record E2). The target of 15 ps leaves room for
 # the new detailed routes; one BUFx2 in front of a clock pin adds about 20 ps at the slow corner.
 source flow/useful_skew.tcl
-lassign [useful_skew 15 20 BUFx2_ASAP7_75t_L $reports/eco_skew.rpt] skewed skew_buffers
-summary "after useful skew" "$skewed registers clocked later by $skew_buffers buffers, see eco_skew.rpt"
+lassign [useful_skew 15 20 BUFx2_ASAP7_75t_L $reports/eco_skew.rpt] skewed skew_inserted
+summary "after useful skew" "$skewed registers clocked later by $skew_inserted buffers, see eco_skew.rpt"
 summary "after useful skew"
+
+# Clock pin slew (flow/clock_slew.tcl)
+set split [split_clock_nets $clock_slew_limit BUFx4_ASAP7_75t_L $reports/eco_clock_slew.rpt]
+summary "clock pin slew" "$split clock nets split by one buffer, see eco_clock_slew.rpt"
+
+# Port registers to their clock's mean arrival (flow/port_skew.tcl)
+set aligned [align_port_registers $port_limit $port_margin BUFx2_ASAP7_75t_L $reports/eco_port_skew.rpt]
+summary "port registers" "$aligned clocked later by one buffer, see eco_port_skew.rpt"
 
 # SRAM clock branches, with the masters chosen on the input (flow/sram_clock_trim.tcl).
 set trimmed [apply_sram_clocks $block $sram_changes]
