@@ -494,3 +494,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 after the route stage's detailed route
      - 24 cells added, 22 resized and 4 removed by the ECO stage up to its global route
+   * - S11
+     - a3fef7e flow (commit 6f4f42e), final revision from S10's route stage on
+     - final revision: ECO stage, own checks and sign-off run; SIGNOFF FAIL on clocks (clock pin slew 64.7 ps at TT on 4 pins, against 60) and on a pending row over slack that now passes; clock arrival fails at SS on one port register (32.7 ps early, against 30), SRAM branches within 25 to 75 ps at both corners (record S11)
+     - +24.5 after the ECO stage, extracted, and at sign-off
+     - 0
+     - +17.0 (SS), +7.1 (FF) after the ECO stage; +6.0 at sign-off (worst mode and corner)
+     - 0
+     - 0 after the ECO stage's detailed route
+     - 11,623 + 19,663

@@ -38,14 +38,33 @@ Every own check passes on S8's database but one:
   `signoff/pending`.
 
 So the closure of the base is not complete. S9's sign-off run of the base was cut off by the machine's stop
-after 27 checks without a miss, and gave no verdict. The final revision has not been through a full pass
-since S5, and its misses there stay open (below). In S9 its ECO stage's detailed route was killed out of
-memory beside the base's sign-off run, which now waits for the route lock. Run S10 (commit `a3fef7e`,
-record S10) took it from an empty build folder, with the spaced tap nets, through its route stage (setup
-+6.7 ps, hold -3.0 / -12.0 ps at SS / FF, extracted, no marker) and its ECO stage up to the global route
-(setup +23.3 ps, hold +16.9 / +8.2 ps); on a machine that ran about 1.7 times as long as S9's, the route
-stage's detailed route took 2 h 28 min, and the ECO stage's could not end within the session. S8's layout picture and timing views were not made; the
-picture above and the views of the table below are S7's.
+after 27 checks without a miss, and gave no verdict, and no run has yet routed the base with the spaced tap
+nets. S8's layout picture and timing views were not made; the picture above and the views of the table below
+are S7's.
+
+## The final revision: SIGNOFF FAIL in run S11
+
+Run S10 (commit `a3fef7e`, record S10) built the final revision from an empty build folder, with the spaced
+tap nets, through its route stage. Run S11 (record S11) ran its ECO stage, own checks and sign-off run on
+S10's build with the same flow, by `make signoff-revision REVISION=final THREADS=12 SIGNOFF_ROUTE_GATE=1
+SIGNOFF_FLAGS=--record`. Sign-off gave **SIGNOFF FAIL for `home_buffer_final`**: 27 checks passed, and two
+failed.
+
+- Slack: every timing item passes (setup +24.5 ps, hold +6.0 ps; S5: -12.2 and -12.5 ps). The check failed
+  only because the pending row from S5 covered nothing, and that row is removed.
+- Clocks: clock pin slew 64.7 ps at TT, against 60, on four registers of `u_rehome.stream_word_position`.
+  Their tree net runs 70 um from its buffer to them, and no slew repair touches clock nets. This is in
+  `signoff/pending`.
+
+Among the own checks, clock arrival passes at FF and fails at SS on one port register,
+`u_rehome.u_stream_out.last_reg`, 32.7 ps before its clock's mean against 30 (S5: 35.6 ps). The tree builder
+hung it on a level-six buffer of the register tree. The SRAM clocks hold within the window at both corners
+(47.6 to 67.2 ps ahead at SS, 30.4 to 48.2 ps at FF), so the spacing rule works through the ECO stage's new
+route. Every other own check passes. Commit `e2f2ae0` adds two ECO steps for the two misses: a buffer at the
+registers of a clock net with a pin over 60 ps of slew at SS, and one buffer in front of a port register that
+is over 22 ps early. They were run on S11's ECO input only as far as the global route, where both misses were
+gone by estimate and slack was unchanged. No detailed route or sign-off has run with them. The layout picture
+of S11's final database is `runs/s11_final.png`.
 
 ## Release 1.0
 
@@ -126,29 +145,29 @@ alone on each revision with them, passed with no survivor (record S5).
 ## Targets and results
 
 The base's figures come from run S7 (record S7: the flow of commit `edd28bd`, sign-off at commit `75df939`)
-where a row does not name run S8 (record S8, commit `272ec3e`), the final revision's from run S5 (record S5, commit `1346fd5`), unless another run is named. Slack is
+where a row does not name run S8 (record S8, commit `272ec3e`), the final revision's from run S11 (record S11, the flow of commit `a3fef7e`) where a row names it and from run S5 (record S5, commit `1346fd5`) elsewhere. Slack is
 sign-off's, at the slow corner unless stated.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
 | Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench) | 0.755 (sign-off's bench) |
 | Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`) | 9 cycles |
-| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,464 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist |
+| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,464 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist (S11: 70,845) |
 | Utilization | 50% at the floorplan, about 54% for the final revision | 50.43% placed (cells, taps and macros over the core), 26.34% for standard cells over the core less the macros; 51.91% in sign-off's count of the final layout | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
 | Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same: sign-off's frozen check against the base's start DEF and `make compare` pass |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +14.4 ps in S8 (S7: +13.9 ps, with +137.2 ps at TT and +198.3 ps at FF; S5: -29.5 ps on 11 endpoints) | -12.2 ps on 2 endpoints (TNS -0.02 ns); +153.3 ps at TT, +218.1 ps at FF |
-| Hold at SS and FF | no violation | +7.9 ps in S8, worst of the corners (S7: +23.9 ps at SS, +7.8 ps at FF, +12.1 ps at TT) | -2.3 ps at SS, -12.5 ps at FF (5 endpoints) |
-| SLVT share | at most 35% of cells | 14.1% at synthesis, 10.3% in the final netlist | 13.4% at synthesis, 8.7% in the final netlist |
-| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 24.8 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 31.5 ps in sign-off's count |
-| Clock pin slew at TT | at most 60 ps | 57.7 ps | 48.7 ps |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +14.4 ps in S8 (S7: +13.9 ps, with +137.2 ps at TT and +198.3 ps at FF; S5: -29.5 ps on 11 endpoints) | met: +24.5 ps in S11, with +148.1 ps at TT and +201.1 ps at FF (S5: -12.2 ps on 2 endpoints) |
+| Hold at SS and FF | no violation | +7.9 ps in S8, worst of the corners (S7: +23.9 ps at SS, +7.8 ps at FF, +12.1 ps at TT) | met: +17.0 ps at SS, +12.9 ps at TT, +6.0 ps at FF in S11 (S5: -12.5 ps at FF on 5 endpoints) |
+| SLVT share | at most 35% of cells | 14.1% at synthesis, 10.3% in the final netlist | 13.4% at synthesis, 8.8% in the final netlist (S11) |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 24.8 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 28.7 ps in sign-off's count in S11 (S5: 31.5 ps) |
+| Clock pin slew at TT | at most 60 ps | 57.7 ps | missed: 64.7 ps on 4 of 15,306 pins in S11 (S5: 48.7 ps) |
 | Signal slew at SS | at most 0.32 ns | met, 0.283 ns worst (S5: 0.383 ns on 9 pins of one net) | met |
-| SRAM clock advance | about 50 ps | S8: 24.2 to 69.0 ps at SS and 8.7 to 44.1 ps at FF, velocity bank 0 alone outside (`check_clock_arrival.tcl`, aim 25 to 75); S7: 37.7 to 89.4 and 22.8 to 53.6 ps | 39.2 to 80.4 ps at SS, 24.5 to 51.2 ps at FF |
+| SRAM clock advance | about 50 ps | S8: 24.2 to 69.0 ps at SS and 8.7 to 44.1 ps at FF, velocity bank 0 alone outside (`check_clock_arrival.tcl`, aim 25 to 75); S7: 37.7 to 89.4 and 22.8 to 53.6 ps | S11: 47.6 to 67.2 ps at SS and 30.4 to 48.2 ps at FF, all inside (S5: 39.2 to 80.4 and 24.5 to 51.2 ps) |
 | Equivalence and RTL match | proved | pass | pass |
 | Clock-domain crossings | every crossing listed | pass | pass |
-| Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers |
-| Static IR drop | 3% per rail | 1.33% (9.3 mV) on VSS, 1.05% on VDD, 44% of the budget | 1.25% (8.8 mV), 42% of the budget |
-| Power | no target | 132.3 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.1 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S7's database (about 15 minutes at nice 19 beside a detailed route), `check_views.tcl` passes | built by `make views`, `check_views.tcl` passes |
+| Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers (S11) |
+| Static IR drop | 3% per rail | 1.33% (9.3 mV) on VSS, 1.05% on VDD, 44% of the budget | 1.27% (8.9 mV) in S11, 42% of the budget |
+| Power | no target | 132.3 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.0 mW at TT on the bench's workload in S11, 108.0 mW of it the SRAMs' stated power |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S7's database (about 15 minutes at nice 19 beside a detailed route), `check_views.tcl` passes | built by `make views` from S5's database, `check_views.tcl` passes |
 
 ## Using it
 
