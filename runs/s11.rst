@@ -123,11 +123,24 @@ No detailed route, extraction or sign-off has run with these steps. The base had
 TT in S8, and its port registers were within 21.9 ps at SS; whether either step changes the base is known
 only once its ECO stage runs.
 
+With the pending file of the record's commit
+--------------------------------------------
+
+After the slack row's removal and the new clocks row, ``signoff run signoff/home_buffer_final.toml -j 12
+--only slack,clocks`` (its own output folder, on the same database) read::
+
+  PASS  slack        39 of 39 items passed, 966 s
+  OPEN  clocks       14 of 16 items passed, 2451 s
+  SIGNOFF PARTIAL home_buffer_final (not signed off): 1 passed; open: clocks; not run: lock, design, ...
+
+A run with ``--only`` is no sign-off. The other 27 checks were not run again; they read the same database
+and configuration as the full run above, whose pending file differed in these two rows and in the text of the
+own clock-arrival row.
+
 What did not run
 ----------------
 
 The base's route stage, ECO stage and sign-off with the spaced tap nets did not run in S11. Its build is at
-the tree stage of S10. The final revision's sign-off did not run again after the pending row's removal, so no
-run has yet given the final revision a verdict without it.
+the tree stage of S10. No full sign-off run has been made with the corrected pending file.
 
 The layout picture ``runs/s11_final.png`` is ``make picture REVISION=final`` of S11's final database.

@@ -184,7 +184,7 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, with the scan enable tree held out, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; a last session of the stage then chooses the SRAM clock branch buffers' threshold flavours on the routed, extracted result where a branch has less than 2 ps to the edges of its 25 to 75 ps window (`flow/eco_flavours.tcl`: the flavours share footprint and pins, so no new route); `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, with the scan enable tree held out, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), a buffer at the registers of a clock net with a register clock pin over 60 ps of slew at SS, one buffer in front of the clock pin of a port register over 22 ps early against its clock's mean (record S11), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; a last session of the stage then chooses the SRAM clock branch buffers' threshold flavours on the routed, extracted result where a branch has less than 2 ps to the edges of its 25 to 75 ps window (`flow/eco_flavours.tcl`: the flavours share footprint and pins, so no new route); `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base and 10 for the final one; each sign-off run takes the route lock, so that none runs beside a detailed route, since in S9 one that did took the router out of memory) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10); that was before the ECO stage, which routes each revision a second time. On the machine of run S6 the base's route stage alone took 2 h 36 min, 2 h 3 min of it detailed routing, so a whole pass there takes more than 10 hours; in S7 the base's route stage took 3 h 15 min with its new repair, 2 h 9 min of it detailed routing, the ECO stage 1 h 54 min, 1 h 44 min of it detailed routing, and the sign-off run 59 minutes at 12 jobs, so about 7 hours from an empty build folder to the base's verdict). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with. `make signoff-revision` (`REVISION=final` for the other) does one revision; `SIGNOFF_ROUTE_GATE=1` signs off a build whose route and ECO stages were made by `make route` and `make eco` with the gate on, which the stamps would otherwise rebuild |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes a revision on S5's databases at 3 threads a session, two sessions at a time (final revision: `make views FLOW_DIR=build/final`) |
