@@ -133,7 +133,8 @@ module hb_rehome
   logic take_writeback;
   logic job_load;
 
-  assign import_open = !sweeping & ((step_state == STEP_NONE & !step_received) | step_state == STEP_UPDATE);
+  // A STEP held for the next step closes the import, in STEP_UPDATE as between steps, until its step begins.
+  assign import_open = !sweeping & !step_received & (step_state == STEP_NONE | step_state == STEP_UPDATE);
   assign take_writeback = intg_wb_valid & intg_wb_ready;
   assign take_import = (job_state == JOB_IDLE) & !done_due & import_open & imp_pkt_valid
                      & (import_turn | !intg_wb_valid);
@@ -371,7 +372,11 @@ module hb_rehome
   step_state_t       step_state_next;
   logic [SLOT_W:0]   records_open_next;
 
-  assign step_received_next = !step_begin & (step_received | (import_step & (step_state == STEP_NONE)));
+  // A STEP decoded between steps, or after the step's END, belongs to the next step. One decoded earlier in a
+  // step has no effect.
+  assign step_received_next = !step_begin & (step_received
+                                             | (import_step & (step_state == STEP_NONE
+                                                               | (step_state == STEP_UPDATE & end_seen))));
   assign done_owed_next = step_begin | (done_owed & !((job_state == JOB_DONE) & exp_pkt_ready));
 
   always_ff @(posedge clk) begin
@@ -522,8 +527,8 @@ module hb_rehome
   assign records_open_held = count_step ? '0 : records_open + (SLOT_W+1)'(step_active & record_pushed);
   assign sweeping_next = sweeping & !(&sweep_row);
   assign done_due_held = (step_state_next == STEP_UPDATE) & done_owed_next & (records_open_held == '0);
-  assign import_open_next = !sweeping_next & ((step_state_next == STEP_NONE & !step_received_next)
-                                              | step_state_next == STEP_UPDATE);
+  assign import_open_next = !sweeping_next & !step_received_next
+                            & (step_state_next == STEP_NONE | step_state_next == STEP_UPDATE);
 
   always_ff @(posedge clk) begin
     if (reset) begin
