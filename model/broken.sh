@@ -58,6 +58,9 @@ variant step_without_marker messages "" \
 variant end_without_done messages "" \
   's/^  END_WITHOUT_DONE: false;/  END_WITHOUT_DONE: true;/' \
   "step ends before an arrival of this step"
+variant step_after_end_dropped messages "" \
+  's/^  STEP_AFTER_END_DROPPED: false;/  STEP_AFTER_END_DROPPED: true;/' \
+  "deadlock"
 variant done_before_last_writeback messages "" \
   '/^rule "send DONE"/,/^==>/s/ & !streamed_out()//' \
   "export after DONE"

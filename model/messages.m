@@ -1,22 +1,24 @@
 -- Home buffer step protocol: gather, rehome, directory and slots
 --
 -- Atom 0 is a home atom in slot 0, atom 1 a halo atom in slot 1 and atom 2
--- is a home atom of the one neighbour. One STEP runs. The term list of each
--- step holds up to three terms and ends with its marker, and one term is in
--- flight at a time. The directory is a map from ID to slot, because its
--- buckets and moves are in the bank pipeline model, and the write queue has
--- two entries instead of four.
+-- is a home atom of the one neighbour. One step runs, and the model ends when
+-- the next one begins. The term list of each step holds up to three terms and
+-- ends with its marker, and one term is in flight at a time. The directory is
+-- a map from ID to slot, because its buckets and moves are in the bank
+-- pipeline model, and the write queue has two entries instead of four.
 
 const
   -- Earlier rules, each kept to show the fault it caused. Processing the
   -- import packets from STEP on lets an arrival be streamed. An export that
   -- frees its slot loses a term whose centre is still in the box. STEP alone
   -- splits a term list across two steps. END without DONE can overtake an
-  -- arrival.
+  -- arrival. A STEP dropped after END leaves the next step unstarted and lets
+  -- the packets behind it in early.
   IMPORT_AT_STEP: false;
   EXPORT_FREES_SLOT: false;
   STEP_WITHOUT_MARKER: false;
   END_WITHOUT_DONE: false;
+  STEP_AFTER_END_DROPPED: false;
 
   ATOMS: 3;
   SLOTS: 2;
@@ -27,7 +29,7 @@ const
 type
   atom_t: 0..ATOMS-1;
   slot_t: 0..SLOTS-1;
-  step_t: 0..1;
+  step_t: 0..2;
   list_t: 0..2;
   port_t: 0..1;
   wq_count_t: 0..WQ_DEPTH;
@@ -95,9 +97,11 @@ type
   rehome_t: enum { R_RUN, R_FENCE, R_STREAM, R_UPDATE };
 
   packet_kind_t: enum { K_NONE, K_STEP, K_HALO, K_DELETE, K_ARRIVAL, K_END };
+  -- The step of a halo update is kept for the R1 check only.
   packet_t: record
     kind: packet_kind_t;
     id: atom_t;
+    step: step_t;
   end;
 
   intg_t: enum { I_NONE, I_RECORD, I_KEEP, I_EXPORT };
@@ -146,6 +150,9 @@ var
   rehome: rehome_t;
   end_seen: boolean;
   done_sent: boolean;
+  step_ended: boolean;
+  step_held: boolean;
+  next_step_begun: boolean;
   walk: walk_t;
   intg: array [atom_t] of intg_t;
 
@@ -155,6 +162,8 @@ var
   halo_sent: boolean;
   delete_sent: boolean;
   end_sent: boolean;
+  next_step_sent: boolean;
+  next_halo_sent: boolean;
 
   -- neighbour, and its packets waiting in the network interface
   neighbour_exported: boolean;
@@ -252,11 +261,17 @@ begin
   return ni_atom | import.kind = K_ARRIVAL;
 end;
 
--- import packets after STEP
+-- import packets after STEP, and between steps unless a STEP is held
 function import_open(): boolean;
 begin
+  if step_held then
+    return false;
+  endif;
+  if rehome = R_RUN then
+    return step_ended;
+  endif;
   if IMPORT_AT_STEP then
-    return rehome != R_RUN;
+    return true;
   endif;
   return rehome = R_UPDATE;
 end;
@@ -265,7 +280,8 @@ function all_done(): boolean;
 begin
   return end_sent & rehome = R_RUN & fence = F_RUN & !resume_message
          & fe_step = 1 & !term_busy & list = 2
-         & wq_count = 0 & dq_count = 0 & import.kind = K_NONE;
+         & wq_count = 0 & dq_count = 0
+         & (next_step_sent ? next_step_begun : import.kind = K_NONE);
 end;
 
 -- directory entry as it will be once queued commands are applied
@@ -348,14 +364,20 @@ begin
   rehome := R_RUN;
   end_seen := false;
   done_sent := false;
+  step_ended := false;
+  step_held := false;
+  next_step_begun := false;
   undefine walk;
 
   import.kind := K_NONE;
   undefine import.id;
+  undefine import.step;
   step_sent := false;
   halo_sent := false;
   delete_sent := false;
   end_sent := false;
+  next_step_sent := false;
+  next_halo_sent := false;
 
   neighbour_exported := false;
   neighbour_done := false;
@@ -608,6 +630,7 @@ rule "send halo update"
 begin
   import.kind := K_HALO;
   import.id := 1;
+  import.step := 1;
   halo_sent := true;
 end;
 
@@ -668,17 +691,46 @@ begin
   ni_done := false;
 end;
 
--- rehome unit
-
-rule "process STEP"
-  import.kind = K_STEP
+-- The next step's STEP may follow END at once, before this node has sent
+-- DONE or ended its step.
+rule "send next STEP"
+  end_sent & !next_step_sent & import.kind = K_NONE
 ==>
 begin
-  if rehome != R_RUN then
+  import.kind := K_STEP;
+  next_step_sent := true;
+end;
+
+-- The neighbour's END waits for this node's DONE, so its updates of the next
+-- step come only after DONE.
+rule "send next halo update"
+  next_step_sent & done_sent & !delete_sent & !next_halo_sent
+  & import.kind = K_NONE
+==>
+begin
+  import.kind := K_HALO;
+  import.id := 1;
+  import.step := 2;
+  next_halo_sent := true;
+end;
+
+-- rehome unit
+
+-- A STEP after END belongs to the next step. It is held until that step
+-- begins, and the packets behind it wait.
+rule "process STEP"
+  import.kind = K_STEP & ((rehome = R_RUN & !step_held) | import_open())
+==>
+begin
+  if rehome != R_RUN & !end_seen then
     error "STEP during a step";
   endif;
-  rehome := R_FENCE;
-  stop_message := true;
+  if rehome = R_RUN & !step_ended then
+    rehome := R_FENCE;
+    stop_message := true;
+  elsif rehome = R_RUN | !STEP_AFTER_END_DROPPED then
+    step_held := true;
+  endif;
   import.kind := K_NONE;
 end;
 
@@ -734,9 +786,10 @@ begin
   if !dir[id].present then
     error "halo update of an atom the node does not hold";
   endif;
-  push_write(dir[id].slot, true, id, 1);
+  push_write(dir[id].slot, true, id, import.step);
   import.kind := K_NONE;
   undefine import.id;
+  undefine import.step;
 end;
 
 rule "process delete"
@@ -847,8 +900,17 @@ begin
   assert !arrival_in_transit() "step ends before an arrival of this step";
   rehome := R_RUN;
   end_seen := false;
+  step_ended := true;
   undefine walk;
   resume_message := true;
+end;
+
+-- A held STEP and the marker start the next step, where the model ends.
+rule "next step begins"
+  rehome = R_RUN & step_held & fe_step = 1 & marker_taken & !next_step_begun
+==>
+begin
+  next_step_begun := true;
 end;
 
 rule "quiescent"
