@@ -416,7 +416,8 @@ formal:
 	echo "formal: the proof failed on tests/cases/wb_ready_turn.patch, as it must"
 	$(MAKE) -C formal prove cover
 
-# The review run on each broken copy of the RTL in tests/cases/queue_*.patch must fail the write queue watch.
+# The review run on each broken copy of the RTL in tests/cases/queue_*.patch must fail the write queue watch, and
+# the step_behind_end run must fail on tests/cases/step_behind_end.patch.
 bench-selftest:
 	tb/broken.sh
 

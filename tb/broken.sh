@@ -1,5 +1,5 @@
 #!/bin/bash
-# Broken copies of the RTL, each of which must fail the review run with the write queue watch's messages
+# Broken copies of the RTL, each of which must fail its run of the testbench with the messages given
 #
 #   tb/broken.sh [BUILD_FOLDER]
 
@@ -12,12 +12,13 @@ cd "$root"
 build=${1:-build/bench_broken}
 failures=0
 
-# variant NAME EXPECTED_MESSAGE...
+# variant NAME RUN EXPECTED_MESSAGE...
 variant() {
   local name=$1
-  shift
+  local run=$2
+  shift 2
   local copy=$build/$name
-  local patch_file=tests/cases/queue_$name.patch
+  local patch_file=tests/cases/$name.patch
 
   rm -rf "$copy"
   mkdir -p "$copy"
@@ -29,10 +30,10 @@ variant() {
   fi
 
   # run.sh exits 1 for failed runs and 2 when it cannot build or run at all
-  TB_RTL=$copy/rtl TB_BUILD=$copy/bench tb/run.sh review > "$copy/run.log" 2>&1
+  TB_RTL=$copy/rtl TB_BUILD=$copy/bench tb/run.sh "$run" > "$copy/run.log" 2>&1
   local status=$?
   if [ $status -ne 1 ]; then
-    echo "FAIL $name: the review run did not fail a check (run.sh exit $status), see $copy/run.log"
+    echo "FAIL $name: the $run run did not fail a check (run.sh exit $status), see $copy/run.log"
     failures=$((failures + 1))
     return
   fi
@@ -49,8 +50,9 @@ variant() {
   done
 }
 
-variant push_gap "cycles apart, below the minimum of 7"
-variant slow_drain "still at the head after 2 cycles" "job waiting in its write state 1"
-variant no_space "push into a full write queue"
+variant queue_push_gap review "cycles apart, below the minimum of 7"
+variant queue_slow_drain review "still at the head after 2 cycles" "job waiting in its write state 1"
+variant queue_no_space review "push into a full write queue"
+variant step_behind_end step_behind_end "no record of the next step" "steps reads 1, expected 2"
 
 [ "$failures" -eq 0 ]

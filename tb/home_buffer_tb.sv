@@ -287,6 +287,7 @@ module home_buffer_tb;
   int dones_received = 0;
   bit step_imports_open = 1'b0;
   bit step_running = 1'b0;
+  bit step_held = 1'b0;
   bit stream_expected [int];
   int stream_total = 0;
   int stream_seen = 0;
@@ -378,6 +379,7 @@ module home_buffer_tb;
     m_status_dropped = 1'b0;
     step_imports_open = 1'b0;
     step_running = 1'b0;
+    step_held = 1'b0;
     stream_expected.delete();
     stream_total = 0;
     stream_seen = 0;
@@ -1227,15 +1229,27 @@ module home_buffer_tb;
 
   bit trace_link = 1'b0;
 
+  // Packets sent behind a STEP that waits for the next step
+  packet_t held_imports [$];
+
   function automatic void apply_import(packet_t packet);
     bit [3:0] opcode = packet.flit0[OP_LSB +: 4];
-    longint seq = import_seq++;
+    longint seq;
+    if (step_held) begin
+      held_imports.push_back(packet);
+      return;
+    end
+    seq = import_seq++;
     if (trace_link)
       $display("TRACE %0.3f import %0d opcode %0d flit0 %h", $realtime, seq, opcode, packet.flit0);
     case (opcode)
       OP_STEP: begin
-        if (!step_imports_open && !step_running)
+        if (!step_imports_open && !step_running) begin
           model_step_start();
+        end else if (!step_imports_open) begin
+          step_held = 1'b1;
+          held_imports.delete();
+        end
       end
       OP_END: begin
         if (step_imports_open)
@@ -1264,6 +1278,21 @@ module home_buffer_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // A STEP that came after END starts the next step once this one has ended, and the packets behind it
+  // then take effect in that step's import phase.
+  function automatic void model_step_end();
+    packet_t held [$] = held_imports;
+    step_running = 1'b0;
+    marker_waiting = 1'b0;
+    if (!step_held)
+      return;
+    step_held = 1'b0;
+    held_imports.delete();
+    model_step_start();
+    foreach (held[i])
+      apply_import(held[i]);
   endfunction
 
   function automatic void take_cfg_data(bit [127:0] flit);
@@ -1830,8 +1859,7 @@ module home_buffer_tb;
     end
     if (value[1] != 1'b0)
       fail("status still shows a step long after END and the last writeback");
-    step_running = 1'b0;
-    marker_waiting = 1'b0;
+    model_step_end();
   endtask
 
   task automatic step_sequence(int halo_updates, int arrivals, int deletes, bit extra_step);
@@ -4298,6 +4326,130 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // the next step's STEP right behind END
+  // ------------------------------------------------------------------
+
+  // The network interface sends END while the integrator still holds a writeback, and the next step's STEP
+  // in the next clk_net cycle, with an arrival behind it. That STEP waits until the step ends, and the next
+  // step starts when its marker is accepted. The arrival waits on until that step's stream-out has read every
+  // slot, so it is streamed in the step after.
+  localparam real WRITEBACK_HOLD_NS = 3800.0;
+  localparam int STEP_START_CYCLES = 5000;
+
+  // A step that does not come ends the run here rather than at the watchdog. Verilator stops only at the end of
+  // the time step, so the caller is held here until then and checks nothing more.
+  task automatic stop_run(string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $finish;
+    @(posedge clk_core);
+  endtask
+
+  task automatic test_step_behind_end();
+    box_t box = make_box(32'h7000_0000, 32'h7000_0000, 32'h7000_0000, 32'h00FF_FFFF);
+    int arrival = 16000;
+    writeback_t held;
+    realtime held_since;
+    int records = 0;
+    bit arrival_streamed = 1'b0;
+    int tag;
+    start_run();
+    set_box(box);
+    load_atoms(60, 15000, 1, box, 100);
+    load_atoms(20, 15100, 1, box, 0);
+    barrier();
+    export_percent = 0;
+    move_range = 0;
+    wb_delay_max = 0;
+
+    // first step: STEP, then the marker, with every writeback held until stream-out has ended
+    wb_hold = 1'b1;
+    send_step();
+    wait_imports_sent();
+    if (steps_sent != 1 || stream_total != 60)
+      stop_run($sformatf("bench: step_behind_end expected step 1 with 60 home atoms, the model has step %0d with %0d",
+                         steps_sent, stream_total));
+    term_queue.push_back(marker_word());
+    waiting_for = "the records of the first step";
+    for (int cycle = 0; cycle < STEP_START_CYCLES && stream_seen != stream_total; cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if (stream_seen != stream_total)
+      stop_run($sformatf("step_behind_end: %0d of %0d records of the first step after %0d cycles", stream_seen,
+                         stream_total, STEP_START_CYCLES));
+
+    // 59 writebacks at once, and the last one held
+    held = wb_queue.pop_back();
+    wb_hold = 1'b0;
+    held_since = $realtime;
+    for (int cycle = 0; cycle < 1000 && writebacks_owed > 1; cycle++)
+      @(posedge clk_core);
+    if (writebacks_owed != 1)
+      stop_run($sformatf("step_behind_end: %0d writebacks still owed, expected the held one only", writebacks_owed));
+
+    // END and the next STEP in consecutive clk_net cycles, then an arrival inside the box
+    send_end();
+    send_step();
+    send_atom(arrival, 8'd17, random_velocity(), random_position(box, 100));
+    wait_imports_sent();
+    while ($realtime < held_since + WRITEBACK_HOLD_NS)
+      @(posedge clk_core);
+    held.due = core_edge;
+    wb_queue.push_back(held);
+
+    // the last writeback, DONE and the end of the step
+    waiting_for = "the end of the first step";
+    for (int cycle = 0; cycle < 1000 && (writebacks_owed > 0 || dones_owed > 0 || !term_ready); cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if (writebacks_owed > 0 || dones_owed > 0 || !term_ready)
+      stop_run($sformatf("step_behind_end: the first step did not end after its held writeback: %0d writebacks and %0d DONE owed, term_ready %b",
+                         writebacks_owed, dones_owed, term_ready));
+    model_step_end();
+    if (steps_sent != 2 || stream_total != 60)
+      stop_run($sformatf("bench: step_behind_end expected the held STEP to start step 2 with 60 home atoms, the model has step %0d with %0d",
+                         steps_sent, stream_total));
+
+    // records of the next step, counted at the port
+    fork
+      forever begin
+        @(posedge clk_core);
+        if (rst_core_n && intg_out_valid && intg_out_ready) begin
+          records++;
+          if (intg_out_data[REC_ID_LSB +: ID_W] == 22'(arrival))
+            arrival_streamed = 1'b1;
+        end
+      end
+    join_none
+
+    // a few terms, then the next marker
+    pool_terms(6, 2, 4, 20);
+    term_queue.push_back(marker_word());
+    wait_terms_within(1000, "step_behind_end: terms after the first step");
+    waiting_for = "the records of the next step";
+    for (int cycle = 0; cycle < STEP_START_CYCLES && records == 0; cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if (records == 0) begin
+      tag = issue_read(REG_STEPS);
+      for (int cycle = 0; cycle < 1000 && !read_values.exists(tag); cycle++)
+        @(posedge clk_core);
+      stop_run($sformatf("step_behind_end: no record of the next step %0d cycles after its marker was accepted, term_ready %b, %0d DONE in all, steps %s",
+                         STEP_START_CYCLES, term_ready, dones_received,
+                         read_values.exists(tag) ? $sformatf("reads %0d, expected 2", read_values[tag]) : "not answered"));
+    end
+    finish_step();
+    if (records != 60 || arrival_streamed)
+      fail($sformatf("step_behind_end: the next step streamed %0d records%s, expected the 60 home atoms without the arrival sent behind its STEP",
+                     records, arrival_streamed ? ", the arrival among them" : ""));
+
+    // the arrival is home in the step after
+    run_step(0, 0, 0, 1'b0);
+    if (stream_total != 61 || stream_position(arrival) < 0)
+      fail($sformatf("bench: step_behind_end expected the arrival among 61 home atoms of step 3, the model has %0d", stream_total));
+  endtask
+
+  // ------------------------------------------------------------------
   // review run: the eleven review cases in one simulation
   // ------------------------------------------------------------------
 
@@ -4414,7 +4566,7 @@ module home_buffer_tb;
     if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
                           "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "free_reuse", "move_lookup",
-                          "review"})) begin
+                          "step_behind_end", "review"})) begin
       fail($sformatf("no run named %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -4539,6 +4691,14 @@ module home_buffer_tb;
     wait (run_started);
     if (test_name == "random") begin
       test_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "step_behind_end") begin
+      test_step_behind_end();
       run_done = 1'b1;
     end
   end

@@ -24,6 +24,7 @@ runs=(
   "+test=inflight_delete"
   "+test=latency_box"
   "+test=link_config"
+  "+test=step_behind_end"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=review"
