@@ -341,6 +341,7 @@ signoff-revision:
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/scan_enable_tree.tcl; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_clock_arrival.tcl; \
 	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=fast $(OPENROAD) scripts/check_clock_arrival.tcl; \
+	run env CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_CORNER=slow $(OPENROAD) scripts/check_reset_timing.tcl; \
 	$(if $(filter base,$(REVISION)),run $(MAKE) selftest SELFTEST_DB=$(FLOW_DIR)/6_final.odb;) \
 	wait $$signoff_pid; echo "== signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \
 	cat $(OWN_CHECKS)/signoff.log; \
@@ -350,7 +351,8 @@ signoff-revision:
 # Each own check must fail on a bad input: an SLVT-heavy netlist, outputs through logic, broken copies of the
 # netlist and the chains, a database with one SRAM clock moved to the root, which must then read well over
 # 150 ps ahead, one with a signal wire through the keep-out on M3 and on M8, one with an SE pin too deep
-# in the scan enable tree and another cut off from it, and an ECO result that loses hold and adds a marker.
+# in the scan enable tree and another cut off from it, an ECO result that loses hold and adds a marker, and
+# a timing session in which the reset synchronizers' clear arcs are not timed.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
@@ -389,6 +391,12 @@ selftest:
 	   ! grep -q "^FAIL 1 SE pins not reached from scan_en" $(OWN_CHECKS)/scan_enable_tamper.log; then \
 	  echo "selftest: scan_enable_tree did not fail on exactly the deep and the cut-off SE pin (status $$status)"; exit 1; fi; \
 	echo "selftest: scan_enable_tree caught the deep and the cut-off SE pin"
+	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=arcs_off $(OPENROAD) scripts/check_reset_timing.tcl > $(OWN_CHECKS)/reset_timing_tamper.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL rst_core_n through u_core_reset: 1 of 1 endpoints (clk_core) have no timed path" $(OWN_CHECKS)/reset_timing_tamper.log || \
+	   ! grep -q "^FAIL rst_net_n through u_net_reset: 1 of 1 endpoints (clk_net) have no timed path" $(OWN_CHECKS)/reset_timing_tamper.log; then \
+	  echo "selftest: check_reset_timing did not fail with the synchronizers' clear arcs untimed (status $$status)"; exit 1; fi; \
+	echo "selftest: check_reset_timing caught the untimed reset assertion"
 
 model:
 	$(MAKE) -C model

@@ -92,15 +92,24 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_net] ;# asy
 set_false_path -hold -from [get_clocks clk_net] -to [get_clocks clk_core] ;# asynchronous clock crossing
 
 # Resets
-# The resets take their delay from the clock edge itself, not from the registers' mean arrival: their only
-# paths end at the synchronizers under the set_max_delay below, which would otherwise count the tree's
-# latency into the arrival after the clock tree is built.
+# Each reset pin is driven from a register of its own clock, within 40% of the period from the clock edge
+# (the interface's 375 ps for rst_core_n). The delays count from the clock edge itself, not from the
+# registers' mean arrival, since the bounds below ignore clock latency at both ends.
 set_input_delay -clock clk_core -max 375 [get_ports rst_core_n]
 set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
 set_input_delay -clock clk_net -max 320 [get_ports rst_net_n]
 set_input_delay -clock clk_net -min 0 [get_ports rst_net_n]
-# rst_core_n and rst_net_n assert asynchronously at the reset synchronizers of each domain they reach. The
-# path to those reset pins is bounded to one clk_net period and has no removal check. With test_mode low
-# the ports reach nothing else.
-set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_core_n rst_net_n}] -to [get_pins *sync_stage*/RESETN]
-set_false_path -hold -from [get_ports {rst_core_n rst_net_n}] -to [get_pins *sync_stage*/RESETN] ;# asynchronous reset assertion
+# A reset pin asserts asynchronously at the reset synchronizers of each domain that it reaches, and through
+# their clear arcs it reaches one register in each domain: the register after the domain's own synchronizer,
+# which drives the domain's reset, and the register that takes the copy of the other domain's reset.
+# OpenSTA times no path through a clear arc unless this is set.
+set ::sta_preset_clear_arcs_enabled 1
+# Every path from a reset pin, to the synchronizers' RESETN pins and through them to those registers, must
+# end before the edge after the one that drove the pin, less the setup uncertainty. The arrival counts the
+# input delay above, and the bound ignores clock latency at both ends. For rst_net_n that is
+# 800 - 28 = 772 ps. For rst_core_n it would be 937.5 - 28 = 909.5 ps, and the specification's longest bound
+# of 800 ps holds it tighter; on the clk_net register that takes its copy it is the crossing bound. With
+# test_mode low the pins reach nothing else. From the registers on, the resets are ordinary clocked paths.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_core_n] ;# asynchronous reset assertion, next clk_core edge
+set_max_delay 772 -ignore_clock_latency -from [get_ports rst_net_n] ;# asynchronous reset assertion, next clk_net edge
+set_false_path -hold -from [get_ports {rst_core_n rst_net_n}] ;# asynchronous reset assertion

@@ -90,12 +90,12 @@ For integration this means the following:
 - A core reset alone can be applied during link traffic.
   The link stays framed, and the import packets that arrive during it are discarded whole.
 - ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` are registers and fall at the
-  void edge, the first ``clk_core`` edge at which the block samples the asserted core reset. A transfer at that
+  void edge, the second ``clk_core`` edge after ``rst_core_n`` falls. A transfer at that
   edge is void. The block drops a term or writeback that it takes there, and the blocks around it must drop a
   tuple or record that they take there. The integrator must not offer that writeback again, because no step
   after the reset has streamed its atom.
-  They must share ``rst_core_n`` with the home buffer and sample it with the same timing, so that both sides
-  agree on the void edge ("Home buffer interface", section Resets).
+  They must share ``rst_core_n`` with the home buffer and assert it from a ``clk_core`` register, so that both
+  sides agree on the void edge ("Home buffer interface", section Resets).
   No core port takes or offers a transfer after that edge.
 - After ``rst_core_n`` is released, a 256-cycle sweep runs, and ``term_ready`` and ``intg_wb_ready``
   stay low until it ends.

@@ -42,19 +42,21 @@ module home_buffer #(
   localparam int ENTRY_W = $clog2(ASM_DEPTH);
 
   // resets, one synchronizer per domain and direction
+  // Each domain's own reset is registered after its synchronizer, so that it reaches that domain's registers as
+  // a register-to-register path. The copies for the other domain each drive one register there.
   logic core_reset;
   logic net_reset;
   logic net_reset_core;
   logic core_reset_net;
 
-  hb_reset_sync u_core_reset (
+  hb_reset_sync #(.REGISTERED(1'b1)) u_core_reset (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .test_mode(test_mode),
     .reset(core_reset)
   );
 
-  hb_reset_sync u_net_reset (
+  hb_reset_sync #(.REGISTERED(1'b1)) u_net_reset (
     .clk(clk_net),
     .rst_n(rst_net_n),
     .test_mode(test_mode),

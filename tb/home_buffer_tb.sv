@@ -566,19 +566,31 @@ module home_buffer_tb;
   bit [455:0] last_tuple_data;
   bit last_out_stalled = 1'b0;
   bit [191:0] last_out_data;
-  int last_generation = 0;
   int reset_edges = 0;
-  int void_transfers = 0;
 
-  // transfers at the first edge of a core reset, by port, and what they carried
+  // The block samples rst_core_n at the first edge at which it is low, and its registers act on it at the
+  // next, the void edge. In test mode the pin reaches the registers directly, so they act at the first.
+  // A release reaches them as many edges late, so the sweep window starts that much later too.
+  function automatic int void_edge();
+    return test_mode ? 1 : 2;
+  endfunction
+
+  // ordinary transfers at the first edge after rst_core_n falls, by port
+  int first_edge_terms = 0;
+  int first_edge_tuples = 0;
+  int first_edge_records = 0;
+  int first_edge_writebacks = 0;
+  int first_edge_transfers = 0;
+
+  // transfers at the void edge, by port, and what they carried
   int void_terms = 0;
   int void_tuples = 0;
   int void_records = 0;
   int void_writebacks = 0;
+  int void_transfers = 0;
   bit void_term_ids [int];
 
-  // The handshake outputs are registers, so they fall at the first edge of a core reset and are low
-  // from the second edge on.
+  // The handshake outputs are registers, so they keep their values up to the void edge and are low after it.
   function automatic void core_output_checks();
     longint since_release = core_edge - core_release_edge;
     reset_edges = rst_core_n ? 0 : reset_edges + 1;
@@ -587,7 +599,7 @@ module home_buffer_tb;
     if ($isunknown({term_ready, tuple_valid, intg_out_valid, intg_wb_ready}))
       fail($sformatf("control output unknown: term_ready %b tuple_valid %b intg_out_valid %b intg_wb_ready %b",
                      term_ready, tuple_valid, intg_out_valid, intg_wb_ready));
-    if (reset_edges > 1) begin
+    if (reset_edges > void_edge()) begin
       if (term_ready || intg_wb_ready)
         fail($sformatf("term_ready %b intg_wb_ready %b while rst_core_n is low", term_ready, intg_wb_ready));
       if (tuple_valid || intg_out_valid)
@@ -597,22 +609,21 @@ module home_buffer_tb;
         fail($sformatf("term_ready %b intg_wb_ready %b %0d cycles after core reset, inside the sweep",
                        term_ready, intg_wb_ready, since_release));
     end
-    if (rst_core_n && last_generation == core_generation) begin
+    if (reset_edges < void_edge()) begin
       if (last_tuple_stalled && (!tuple_valid || tuple_data != last_tuple_data))
         fail("tuple_valid fell or tuple_data changed before the transfer");
       if (last_out_stalled && (!intg_out_valid || intg_out_data != last_out_data))
         fail("intg_out_valid fell or intg_out_data changed before the transfer");
     end
-    last_tuple_stalled = rst_core_n && tuple_valid && !tuple_ready;
+    last_tuple_stalled = reset_edges < void_edge() && tuple_valid && !tuple_ready;
     last_tuple_data = tuple_data;
-    last_out_stalled = rst_core_n && intg_out_valid && !intg_out_ready;
+    last_out_stalled = reset_edges < void_edge() && intg_out_valid && !intg_out_ready;
     last_out_data = intg_out_data;
-    last_generation = core_generation;
   endfunction
 
   // The marker belongs to the step whose STEP is already in, or else to the next one.
   function automatic void accept_marker();
-    if (core_in_reset)
+    if (reset_edges >= void_edge())
       fail("end-of-list marker accepted while the core is in reset");
     if (marker_waiting)
       fail("end-of-list marker accepted before the step of the previous marker ended");
@@ -629,7 +640,7 @@ module home_buffer_tb;
       accept_marker();
       return;
     end
-    if (core_in_reset)
+    if (reset_edges >= void_edge())
       fail("term accepted while the core is in reset");
     if (terms.exists(term_id)) begin
       fail($sformatf("bench: term ID %0d accepted twice", term_id));
@@ -679,7 +690,7 @@ module home_buffer_tb;
     bit kept = 1'b0;
     int latency;
     if (void_term_ids.exists(term_id)) begin
-      fail($sformatf("tuple of term %0d, which was taken at the first edge of a core reset", term_id));
+      fail($sformatf("tuple of term %0d, which was taken at the void edge of a core reset", term_id));
       return;
     end
     if (!terms.exists(term_id)) begin
@@ -844,11 +855,25 @@ module home_buffer_tb;
     core_output_checks();
 
     // transfers at this edge
-    // A transfer at the first edge of a core reset is void: the block drops what it takes there, and
-    // the bench drops what it is given. The bench shares the reset, so it also drops its own term and
-    // writeback there and offers nothing until the reset ends. A writeback offered again after the
-    // reset would name an atom that the new step never streamed.
-    if (rst_core_n) begin
+    // Up to the void edge the block works as usual, so a transfer at the first edge after rst_core_n falls
+    // is an ordinary one. A transfer at the void edge is void: the block drops what it takes there, and the
+    // bench drops what it is given. The bench shares the reset and acts on it at the same edge, so it may
+    // still offer a term and a writeback at the void edge, and offers nothing after it until the reset
+    // ends. A writeback offered again after the reset would name an atom that the new step never streamed.
+    if (reset_edges < void_edge()) begin
+      if (reset_edges == 1 && powered) begin
+        if (term_valid && term_ready)
+          first_edge_terms++;
+        if (tuple_valid && tuple_ready)
+          first_edge_tuples++;
+        if (intg_out_valid && intg_out_ready)
+          first_edge_records++;
+        if (intg_wb_valid && intg_wb_ready)
+          first_edge_writebacks++;
+        if ((term_valid && term_ready) || (tuple_valid && tuple_ready) || (intg_out_valid && intg_out_ready) ||
+            (intg_wb_valid && intg_wb_ready))
+          first_edge_transfers++;
+      end
       if (term_valid && term_ready) begin
         accept_term(term_data);
         term_driving = 1'b0;
@@ -864,7 +889,7 @@ module home_buffer_tb;
         wb_driving = 1'b0;
       end
     end else begin
-      if (reset_edges == 1 && powered) begin
+      if (reset_edges == void_edge() && powered) begin
         if (term_valid && term_ready) begin
           void_terms++;
           if (term_data[TERM_COUNT_LSB +: 2] != 2'b00)
@@ -880,13 +905,15 @@ module home_buffer_tb;
             (intg_wb_valid && intg_wb_ready))
           void_transfers++;
       end
+      if (reset_edges == void_edge())
+        core_model_reset();
       term_driving = 1'b0;
       wb_driving = 1'b0;
     end
 
     // term input
     if (!term_driving) begin
-      if (rst_core_n && term_queue.size() > 0 && chance(term_valid_percent)) begin
+      if (reset_edges < void_edge() && term_queue.size() > 0 && chance(term_valid_percent)) begin
         term_valid <= 1'b1;
         term_data <= term_queue.pop_front();
         term_driving = 1'b1;
@@ -897,7 +924,7 @@ module home_buffer_tb;
 
     // writebacks
     if (!wb_driving) begin
-      if (rst_core_n && wb_queue.size() > 0 && !wb_hold && wb_queue[0].due <= core_edge &&
+      if (reset_edges < void_edge() && wb_queue.size() > 0 && !wb_hold && wb_queue[0].due <= core_edge &&
           chance(wb_valid_percent)) begin
         writeback_t wb;
         wb = wb_queue.pop_front();
@@ -1077,7 +1104,7 @@ module home_buffer_tb;
   // of intg_wb_ready and the job selection are one-sided: the register may stay low where the rule allows a
   // writeback, but never the other way round, so that a writeback and an import never load together.
   // While the sweep runs the rehome unit starts no job, which also shows that a writeback taken at the
-  // first edge of a core reset writes nothing. Like the write queue watch this looks inside the block, so
+  // void edge of a core reset writes nothing. Like the write queue watch this looks inside the block, so
   // only tb/run.sh defines PORT_RULE_WATCH.
   localparam logic [2:0] JOB_IDLE = 3'd0;
 
@@ -1408,6 +1435,8 @@ module home_buffer_tb;
     net_edge++;
     net_reset_edges = rst_net_n ? 0 : net_reset_edges + 1;
 
+    // The block samples rst_net_n at the first edge at which it is low, and its registers act on it at the
+    // next, so both outputs are low from the third.
     if (powered && $isunknown({exp_valid, imp_credit}))
       fail($sformatf("control output unknown: exp_valid %b imp_credit %b", exp_valid, imp_credit));
     if (powered && net_reset_edges > 2 && (exp_valid || imp_credit))
@@ -1664,7 +1693,7 @@ module home_buffer_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
-    core_release_edge = core_edge + 1;
+    core_release_edge = core_edge + void_edge();
     wait_core(SWEEP_CYCLES + 16);
   endtask
 
@@ -1678,27 +1707,39 @@ module home_buffer_tb;
     link_export_packets = 0;
   endfunction
 
+  // Only an ATOM export that the link has started when rst_core_n falls is still sent.
+  function automatic void drop_unsent_exports();
+    foreach (expected_exports[id])
+      if (!(export_second && export_first[FLIT_ID_LSB +: ID_W] == 22'(id)))
+        expected_exports.delete(id);
+  endfunction
+
+  // The link side judges its packets against the pin, so the core counts as in reset from the moment that
+  // rst_core_n falls. The model of the core's state follows at the void edge.
   task automatic assert_core_reset(bit at_once = 1'b0);
     if (!at_once)
       @(negedge clk_core);
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_generation++;
+    foreach (reads[i])
+      reads[i].lossy = 1'b1;
+    drop_unsent_exports();
+  endtask
+
+  // At the void edge, after its transfers. The exports of writebacks taken at the first edge go as well.
+  function automatic void core_model_reset();
     reset_model();
     terms.delete();
     wb_queue.delete();
-    foreach (reads[i])
-      reads[i].lossy = 1'b1;
-    foreach (expected_exports[id])
-      if (!(export_second && export_first[FLIT_ID_LSB +: ID_W] == 22'(id)))
-        expected_exports.delete(id);
-  endtask
+    drop_unsent_exports();
+  endfunction
 
   task automatic release_core_reset();
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
-    core_release_edge = core_edge + 1;
+    core_release_edge = core_edge + void_edge();
   endtask
 
   task automatic assert_net_reset();
@@ -2697,21 +2738,31 @@ module home_buffer_tb;
     for (int cycle = 0; cycle < 2000 && !(import_busy && import_flit == 1); cycle++)
       @(posedge clk_core);
     wait_core(4);
-    // The reset falls before an edge that transfers a term and a tuple, which makes both void. The two
-    // outputs must drop at that edge.
+    // The reset falls before an edge that transfers a term and a tuple, which are ordinary transfers. A
+    // stall of tuple_ready first fills the assembly buffer with finished tuples, which then leave one an
+    // edge, so with the next term queued the void edge that follows transfers a term and a tuple again.
+    // The two outputs must drop at that edge.
+    tuple_ready_percent = 0;
+    wait_core(40);
+    term_valid_percent = 100;
+    tuple_ready_percent = 100;
     for (int cycle = 0; cycle < 2000; cycle++) begin
       @(negedge clk_core);
-      if (term_valid && term_ready && tuple_valid && tuple_ready)
+      if (term_valid && term_ready && tuple_valid && tuple_ready && term_queue.size() > 0)
         break;
     end
     if (!(term_valid && term_ready && tuple_valid && tuple_ready))
       fail("core_reset: no edge that transfers a term and a tuple before the first reset");
     assert_core_reset(1'b1);
+    wait_core(2);
     stop_term_traffic();
     term_queue.delete();
-    wait_core(6);
+    wait_core(4);
+    if (first_edge_terms == 0 || first_edge_tuples == 0)
+      fail($sformatf("core_reset: %0d terms and %0d tuples transferred at the first edge after rst_core_n fell, expected one each",
+                     first_edge_terms, first_edge_tuples));
     if (void_terms == 0 || void_tuples == 0)
-      fail($sformatf("core_reset: %0d terms and %0d tuples transferred at the first edge of the reset, expected one each",
+      fail($sformatf("core_reset: %0d terms and %0d tuples transferred at the void edge of the reset, expected one each",
                      void_terms, void_tuples));
     import_hold_second = 1'b0;
     // flits keep coming in reset, are discarded whole, and their credits return
@@ -2838,7 +2889,9 @@ module home_buffer_tb;
     drain_tuples();
     run_step(2, 1, 1, 1'b0);
 
-    // reset in the middle of stream-out, before an edge that transfers a record and a writeback
+    // Reset in the middle of stream-out, before an edge that transfers a record while intg_wb_ready is high
+    // and no writeback is offered. The record is an ordinary transfer, and its writeback is offered at once,
+    // so the void edge transfers it together with the next record.
     out_ready_percent = 100;
     wb_valid_percent = 100;
     wb_delay_max = 0;
@@ -2847,15 +2900,17 @@ module home_buffer_tb;
     send_step();
     for (int cycle = 0; cycle < 4000; cycle++) begin
       @(negedge clk_core);
-      if (intg_out_valid && intg_out_ready && intg_wb_valid && intg_wb_ready)
+      if (intg_out_valid && intg_out_ready && intg_wb_ready && !intg_wb_valid)
         break;
     end
-    if (!(intg_out_valid && intg_out_ready && intg_wb_valid && intg_wb_ready))
-      fail("core_reset: no edge that transfers a record and a writeback during stream-out");
+    if (!(intg_out_valid && intg_out_ready && intg_wb_ready && !intg_wb_valid))
+      fail("core_reset: no edge that transfers a record with intg_wb_ready high and no writeback during stream-out");
     assert_core_reset(1'b1);
     wait_core(6);
+    if (first_edge_records == 0)
+      fail("core_reset: no record transferred at the first edge after rst_core_n fell");
     if (void_records == 0 || void_writebacks == 0)
-      fail($sformatf("core_reset: %0d records and %0d writebacks transferred at the first edge of the reset, expected one each",
+      fail($sformatf("core_reset: %0d records and %0d writebacks transferred at the void edge of the reset, expected one each",
                      void_records, void_writebacks));
     wait_core(20);
     release_core_reset();
@@ -2924,6 +2979,9 @@ module home_buffer_tb;
     load_atoms(32, 400, 1, box, 90);
     barrier();
     pool_terms(100, 2, 4, 20);
+    note($sformatf("core_reset: first-edge transfers of %0d terms, %0d tuples, %0d records and %0d writebacks at %0d reset edges",
+                   first_edge_terms, first_edge_tuples, first_edge_records, first_edge_writebacks,
+                   first_edge_transfers));
     note($sformatf("core_reset: void transfers of %0d terms, %0d tuples, %0d records and %0d writebacks at %0d reset edges",
                    void_terms, void_tuples, void_records, void_writebacks, void_transfers));
   endtask
