@@ -54,7 +54,7 @@ IDs beyond the count are ignored.
 A count of 0 marks the end of the step's term list.
 The marker is transferred with the usual handshake and its other fields are ignored.
 It gives no tuple and is not counted in ``terms_accepted``.
-``term_ready`` is low in a core reset after its first ``clk_core`` edge (see Resets) and during the reset
+``term_ready`` is low in a core reset after its void edge (see Resets) and during the reset
 sweep that follows, from the acceptance of the marker to the end of the step that follows it, and whenever
 the front end is full.
 
@@ -138,16 +138,16 @@ It must take every record of a step even while its writebacks wait, so ``intg_ou
 ``intg_wb_ready``. A writeback that exports an atom can wait for an export credit, which can wait for a
 neighbour that is itself still streaming out, so an integrator that holds its records back could deadlock
 two nodes.
-A writeback whose new position lies in the home box updates the atom's position and velocity.
+A writeback whose new position lies in the home box updates the atom's position, velocity and type.
 A writeback whose new position lies outside it exports the atom on the export link and also writes the new
-position and velocity into the atom's slot.
+position, velocity and type into the atom's slot.
 The slot and the directory entry stay, so the atom remains resident as a halo copy and a term that names it
 still finds it. The next step's stream-out skips the copy, because its position lies outside the box.
 Only an imported DELETE frees a slot.
 A writeback of an ID that is not resident is dropped, but it still counts towards the end of the step.
 The integrator must not write back an atom that was not streamed in the step, because every writeback
 counts towards its end.
-``intg_wb_ready`` is low in a core reset after its first ``clk_core`` edge (see Resets) and during the reset sweep,
+``intg_wb_ready`` is low in a core reset after its void edge (see Resets) and during the reset sweep,
 and may be low at any other time for back-pressure.
 
 Links
@@ -233,18 +233,22 @@ Every node therefore judges its whole term list on one step's positions, and a t
 of two steps.
 Between steps, ATOM, DELETE and configuration packets are processed at once, also while gathers run,
 unless a received STEP still waits for the marker.
+The time from a packet's last flit to its effect is free: it grows with the packets ahead of it and with the
+moves of a directory insert, and a CFG_DATA answer also waits for an export credit.
 
 The term-list streamer must end every step's list with one marker.
 The network interface must send nothing of a step's updates ahead of its STEP packet.
 It must send END to a node only after it has received DONE from every neighbour and has forwarded to that
 node every atom that came ahead of those DONE packets, so that END never overtakes the step's last arrivals.
-A STEP received during a step, or an END received outside one, has no effect.
+A STEP received after the step's END belongs to the next step and waits, with the packets behind it, until the
+step ends. A STEP received earlier in a step, or an END received outside one, has no effect.
 
 Registers
 ---------
 
 All registers are 32 bits wide and are reached through CFG_WRITE and CFG_READ.
 A read of an address that is not listed returns 0, and a write to it, or to a read-only register, has no effect.
+A CFG_READ sees the effect of every import packet ahead of it on the link.
 Counters wrap at 2^32. A core reset sets every register to its reset value.
 
 ======= ================= ====== ============ ============================================================
@@ -264,7 +268,8 @@ Address Name              Access Reset        Meaning
 0x12    terms_filtered    RO     0            Terms whose midpoint lies outside the home box
 0x13    terms_failed      RO     0            Terms with an unknown ID or a failed ID check
 0x14    arrivals_dropped  RO     0            ATOM packets dropped for want of a directory entry or slot
-0x15    atoms_exported    RO     0            ATOM packets sent on the export link
+0x15    atoms_exported    RO     0            ATOM packets queued for the export link, including any that a
+                                              network reset then drops
 0x16    atoms_resident    RO     0            Atoms now resident, halo copies included
 0x17    steps             RO     0            Steps started (STEP and marker both in)
 ======= ================= ====== ============ ============================================================
@@ -283,8 +288,9 @@ A core reset alone (``rst_core_n`` low, ``rst_net_n`` high):
   (a received STEP and a received marker included), and frees every slot.
   After release, a 256-cycle sweep clears every position and directory word,
   and ``term_ready`` and ``intg_wb_ready`` stay low until it ends.
-- lowers ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` at the void edge, the first
-  ``clk_core`` edge at which the block samples the asserted reset. At that edge they still show their values
+- lowers ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` at the void edge, the second
+  ``clk_core`` edge after ``rst_core_n`` falls: the block samples the asserted pin at the first edge after it
+  falls and its registers act on it at the next. At that edge they still show their values
   from before the reset, so a transfer can happen there, and such a transfer is void. The block drops a term or
   writeback that it takes at that edge, and the user must drop a tuple or record that it takes there.
   An end-of-list marker taken at that edge is lost like any term or marker accepted before the reset.
@@ -297,8 +303,9 @@ A core reset alone (``rst_core_n`` low, ``rst_net_n`` high):
 
 A user knows the void edge only if it sees the reset at the same edge as the block.
 Every block that exchanges transfers with the core ports must therefore share ``rst_core_n`` with the home
-buffer and sample it with the same timing, for example by asserting it from a ``clk_core`` register, within the
-375 ps from the clock edge to the pin that the block's constraints allow.
+buffer and assert it from a ``clk_core`` register, within the 375 ps from the clock edge to the pin that the
+block's constraints allow. The pin is then sampled at the next edge, and the void edge is the edge after that:
+the second edge after the one that drove the pin.
 Where one side sees the reset an edge later than the other, a transfer can be void on one side only.
 
 A network reset alone (``rst_net_n`` low, ``rst_core_n`` high):
@@ -327,8 +334,8 @@ reads it                                    from the free end of the path backwa
 A DELETE while a term naming the atom is    Order is free. The term either returns the atom's last position or
 in flight                                   is dropped and counted in ``terms_failed``, never another atom's data.
 An ATOM arrival while gathers run           Gathers are unaffected.
-A configuration read during traffic         Order is free. The value is one that the register held between the
-                                            arrival of the CFG_READ and its answer.
+A configuration read during traffic at the  Order is free. The value is one that the register held between the
+other ports                                 arrival of the CFG_READ and its answer.
 A box write while terms are in the filter   Those terms are judged against either box.
 STEP received before the term list's marker Terms are still accepted, and the step starts when the marker
                                             is accepted. The import packets behind STEP wait.
@@ -347,7 +354,8 @@ from the edge that accepts the term to the edge that presents the tuple.
 Conflict-free means that the term meets no older term still in the front end or waiting for a bank,
 that all its IDs hit resolved entries of the reuse window, or at most two miss and their directory bank pairs
 differ while the directory stash is empty and no directory update of the rehome unit holds those pairs,
-that no queued write meets it at a bank, and that ``tuple_ready`` is high.
+that no queued write meets it at a bank, that its atoms lie in different position banks (an ID named twice
+counts as two atoms in one bank), and that ``tuple_ready`` is high.
 
 The sustained figure is the number of four-atom terms accepted per cycle over the measurement window of the
 workload run, with ``term_valid`` and ``tuple_ready`` always high. It must be at least 0.75.

@@ -567,6 +567,10 @@ Now every list ends with a marker, and each node judges its whole list on one st
 The rehome unit keeps two flags, ``step_received`` and ``marker_received``, and starts the step
 (``step_begin``) when both are set, in whichever order they came.
 ``step_received`` closes the import side at once, so STEP and the packets behind it wait as before.
+The network interface may send the next step's STEP right behind END, before this node's step has ended.
+A STEP received after the step's END therefore belongs to the next step and waits, with the packets behind it,
+until the step ends: ``step_received`` takes it in the update phase as between steps.
+A STEP received earlier in a step, or an END received outside one, has no effect.
 ``marker_received`` clears ``accept_enable``, which reaches ``term_ready`` through the front end's register
 a cycle late.
 The front end therefore drops ``term_ready`` itself at the marker's transfer and keeps it low while its
@@ -614,8 +618,8 @@ and ``make model`` runs them.
 
 The message model (``model/messages.m``) covers the step protocol between the front end, the rehome unit,
 the directory and the slots.
-It has three atoms (one home, one halo, one held by a neighbour), two slots and one STEP,
-with at most one two-atom term accepted in each step.
+It has three atoms (one home, one halo, one held by a neighbour) and two slots, and runs one step and the
+start of the next, whose STEP may come right behind END, with at most one two-atom term accepted in each step.
 It checks that a term never mixes two steps, that no slot is held by two atoms, that every atom has exactly
 one owner, and that every run reaches the end of the step.
 It leaves out the directory's buckets, moves and stash, configuration packets, resets and packets
@@ -725,12 +729,15 @@ The first new flit is written at least three ``clk_net`` edges after the reset a
 so this holds as long as the ``clk_core`` period is less than 1.5 times the ``clk_net`` period
 (1.2 ns at the 0.8 ns network clock).
 
-The synchronized core reset asserts with the pin, and like every reset behind a synchronizer it acts at the
-next ``clk_core`` edge.
-No output is gated by it.
+Each domain's own reset is registered once more after its synchronizer (``hb_reset_sync`` with
+``REGISTERED``), so that it reaches the registers of the domain as an ordinary register-to-register path,
+which the flow repairs and sign-off times like any other, and every register takes it at the same edge.
+The assertion reaches that register from the pin through the synchronizer's clear arc within the cycle,
+which the constraints bound, so the register samples the asserted pin at the first edge after it falls,
+and the registers of the domain act on it at the second.
+No output is gated by the reset.
 ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` are registers (see Port budgets),
-so they keep their values up to the first edge at which the block samples the asserted reset, and fall at
-that edge.
+so they keep their values up to the edge at which the registers act on the reset, and fall at that edge.
 We call it the void edge.
 A transfer at the void edge is void, because the registers that would take a term or writeback clear at the
 same edge, and the state that a tuple or record came from is cleared with them.
@@ -813,13 +820,39 @@ Its latencies follow the plan's stage table, which grants the reads of a term wi
 than the RTL does.
 The depth is therefore chosen from the workload run on the RTL, not from the model.
 
-The figure that counts is measured by the testbench's workload run (``+test=workload``).
-It loads a protein of four chains of 30 residues in ID order and streams its bonds, angles,
-dihedrals and impropers in that order with ``term_valid`` and ``tuple_ready`` always high,
-while water and ions from the neighbours, an eighth as many atoms again, arrive on the import link.
-The window runs over the four-atom terms less 64 at each end, and the run reports
-``terms_per_cycle``, the four-atom terms accepted per cycle over it, which is the specification's goal
-``bench_terms_per_cycle``.
+The figure that counts is measured by the testbench's workload run (``+test=workload``, seed 1),
+``terms_per_cycle``, which is the specification's goal ``bench_terms_per_cycle``.
+The run builds its workload as follows.
+
+- Box: lower corner (0x30000000, 0xA0000000, 0xF8000000), 2^28 on each side.
+- Topology: four chains of 30 residues. Each residue adds its atoms in ID order: N, CA, C and O;
+  a side chain of 0 to 4 atoms (a uniform draw) hanging from CA, in which the fourth atom is sulphur with a
+  chance of 30% and otherwise every atom is carbon, and in which, with a chance of 35%, the second atom
+  instead carries two atoms and the chain ends there; then H on N (not in a chain's first residue), H on CA,
+  and, with a chance of 50% where there is a side chain, H on its first atom.
+  N bonds to the C of the residue before. Each atom lies at its parent's position plus a uniform draw of up
+  to 0x600000 either way on each axis, and a chain's first N at a point drawn about the box's centre.
+  An atom's neighbours are kept in the order in which their bonds were made, the parent first.
+- Loading: each atom as an ATOM packet, in ID order from 0x12000, before the list.
+- List: the bonds (for each atom in ID order, each neighbour with a higher ID), then the angles (for each
+  atom in ID order as the centre, each pair of its neighbours in neighbour order), then the four-atom terms.
+  For each atom b in ID order these are the proper dihedrals a-b-c-d, for each neighbour c of b with a
+  higher ID, each other neighbour a of b and each neighbour d of c other than a and b, followed, where b is
+  a carbonyl C with a residue after it, by its improper (C, CA, the next residue's N, O).
+  The impropers thus stand among the dihedrals, each after those of its C.
+  ``term_valid`` and ``tuple_ready`` are always high.
+- Arrivals: water and ions, an eighth as many atoms again, as ATOM packets with IDs 0x30000 + 3i, O for
+  every third and H otherwise, 70% of them inside the box. They are sent from the start of the list on, with
+  each ``clk_net`` cycle of the import link left idle with a chance of 85%. No term names them.
+- Window: the four-atom terms less 64 at each end. The figure is the number of acceptances in the window
+  less one over the cycles from its first acceptance to its last.
+
+The draws come from the bench's one generator (xorshift64 with shifts 13, 7 and 17, started at
+0x2545F4914F6CDD1D xor the seed times 0x9E3779B97F4A7C15, a draw being the upper 32 bits), which the bench's
+per-cycle drivers draw from as well, so the side chains and positions are exactly those of the bench at seed 1:
+1,056 atoms (8.8 a residue), 1,052 bonds, 1,667 angles, 2,444 four-atom terms and 132 arrivals.
+The 0.75 holds for this workload at ``ASM_DEPTH`` 6, and only for it: the same terms in another order give
+another figure.
 A step follows, so that the same run gives the switching activity of the rehome unit for power analysis.
 
 Record W1 gives these figures of the workload run, before and after the port queue's space flag counted
@@ -845,8 +878,8 @@ At 6 the assembly entries limit the rate.
 The workload run gave 0.753 there (record W1), which meets 0.75 by 0.003.
 The specification allows 0.65 at this depth, but both revisions must meet 0.75 on the testbench's
 workload, so the margin is thin.
-Record W1 was taken before the lookup request register, which adds an edge for a term with a miss, and no
-record yet gives the figure of the current RTL.
+Record W1 was taken before the lookup request register, which adds an edge for a term with a miss.
+The workload run on the current RTL gives 0.755 for both revisions (record W2).
 
 Floorplan
 ---------
