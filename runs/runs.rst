@@ -503,3 +503,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 after the ECO stage's detailed route
      - 11,623 + 19,663
+   * - S12
+     - 59e3143 with the reset assertion timed (first start, stopped in the tree stage's setup repair); 58fe9fc (registered resets) for both revisions
+     - base: route stage, ECO stage stopped in its repair session; final revision: tree stage (record S12)
+     - first start: -267.7 on the reset paths in the tree stage's repair; base -24.0 after the tree stage, +7.9 at global route after repair, +5.6 after the route stage (extracted); final revision -4.3 after the tree stage
+     - base 0 after the route stage
+     - base +19.6 (SS), +5.2 (FF) after the tree stage, -0.0 / -4.5 after the route stage (extracted); final revision +18.6 / +6.0 after the tree stage
+     - 0
+     - 0 after the base's route stage
+     - not read

@@ -14,6 +14,24 @@ The picture is run S7's final database of the base revision, drawn by `make pict
 the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out. The final
 revision has the same outline, pins and macros.
 
+## The current sources: not yet signed off
+
+Two changes follow runs S8 and S11. The rehome unit holds a STEP that comes after the step's END for the next
+step, where it used to drop it and hang (commit `59e3143`). Each domain's own reset goes through one more
+register after its synchronizer, and the constraints time the reset assertion from each reset pin through the
+synchronizers' clear arcs (commit `58fe9fc`); the void edge is now the second `clk_core` edge after
+`rst_core_n` falls ("Home buffer interface", section Resets). So neither revision of the current sources has a
+finished layout or a sign-off run: the verdicts below are of the earlier sources.
+
+Run S12 (record S12) built both revisions of the current sources from an empty build folder. After the tree stage, estimated from
+placement, the base had -24.0 ps of setup and +19.6 / +5.2 ps of hold at SS / FF, and the final revision
+-4.3 ps and +18.6 / +6.0 ps. The base's route stage ended with 0 router markers and 0 overflow, setup +5.6 ps
+and hold -0.0 / -4.5 ps at SS / FF, extracted; that is the input of the ECO stage, which did not run, since
+on this machine it takes about 2.5 hours. `scripts/check_reset_timing.tcl` passes on both revisions' tree
+stage and on the base's routed database (worst +37.8 ps there, at an SRAM address pin). The ECO stage,
+finish, the own checks on a final database and sign-off have not run on the current sources, nor has the
+final revision's route stage.
+
 ## The base revision: SIGNOFF PASS in run S8
 
 Run S8 built the base revision with the flow of commit `272ec3e` (the ECO stage restores the scan enable tree
@@ -105,7 +123,8 @@ export, end-of-list marker, DONE packet); to drive every output straight from a 
 run S2 missed the integrator outputs' budget; to cut the position write queue to the one entry that its rate
 needs (R30 to R32); and to take each ready input into its head register's clock gate through one gate (R33 to
 R38), since run C6 missed setup there by 73 ps. A stage move in the midpoint filter was reviewed and not made
-(R39 to R41).
+(R39 to R41). Since S11 the rehome unit holds a STEP that comes after END for the next step, and each domain's own
+reset is registered after its synchronizer (above).
 
 The base's setup has missed in four full passes: S2 -75.7 ps, S4 -27.2 ps and S5 -29.5 ps in the midpoint
 filter, S3 -44.3 ps at `intg_wb_valid`; the filter's misses are in logic depth that repair does not shorten. S5's setup
@@ -150,7 +169,7 @@ sign-off's, at the slow corner unless stated.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
-| Sustained four-atom terms a cycle | at least 0.75 | 0.755 at `ASM_DEPTH` 6 (sign-off's bench) | 0.755 (sign-off's bench) |
+| Sustained four-atom terms a cycle | at least 0.75 on the bench's workload at `ASM_DEPTH` 6 | 0.755 at `ASM_DEPTH` 6 (record W2, commit `58fe9fc`) | 0.755 (record W2) |
 | Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`) | 9 cycles |
 | Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,464 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist (S11: 70,845) |
 | Utilization | 50% at the floorplan, about 54% for the final revision | 50.43% placed (cells, taps and macros over the core), 26.34% for standard cells over the core less the macros; 51.91% in sign-off's count of the final layout | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
@@ -205,6 +224,7 @@ The project's own checks cover what sign-off does not measure:
 | `scripts/check_floorplan.tcl` | utilization at the floorplan and on a later database, with the standard-cell figure beside it, keep-out, pin sides, macro orientation, chains and layers |
 | `scripts/scan_enable_tree.tcl` | every SE pin reached from `scan_en` through at most four buffers and an even number of inverters, on the placed and the final database |
 | `scripts/check_clock_arrival.tcl` | insertion delay, the port registers against their clock's mean arrival (30 ps), and each SRAM clock 25 to 75 ps ahead of the registers that drive it, one corner a session |
+| `scripts/check_reset_timing.tcl` | the reset assertion at the slow corner: every endpoint that a reset synchronizer's last stage reaches has a timed path from its reset pin through the stage's clear arc, and every endpoint of a domain's reset register a timed path from it, none with negative slack; its self-test leaves the clear arcs untimed, as OpenSTA does by default, and must fail |
 | `scripts/xcheck.sh` | a four-state Icarus simulation of a netlist in which no control output is unknown after reset |
 | `scripts/scan_flush.sh` | a scan shift simulation through every chain of a database |
 | `scripts/placement_picture.py` | the placement picture above, from a GDS |
