@@ -104,4 +104,6 @@ What did not run
   the final revision's route stage.
 - ``make selftest`` as a whole; of its parts only the reset check's tamper ran, by hand, on the base's tree
   stage database.
-- A dry run of ``.ci/run`` ran on a clean clone of the commit that records this run (below).
+
+A dry run of ``.ci/run`` on a clean clone of commit ``6e05006``, with an empty ``HOME`` and 8 threads, alone
+on the machine, passed in about 50 minutes (sign-off's mutation check 446 s, no survivor).
