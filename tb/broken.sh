@@ -54,5 +54,7 @@ variant queue_push_gap review "cycles apart, below the minimum of 7"
 variant queue_slow_drain review "still at the head after 2 cycles" "job waiting in its write state 1"
 variant queue_no_space review "push into a full write queue"
 variant step_behind_end step_behind_end "no record of the next step" "steps reads 1, expected 2"
+variant core_reset_early core_reset "core_reset: after a writeback at the first edge, intg_out_valid 0 at the void edge" \
+  "writeback transferred at the first edge after rst_core_n fell, not taken as a job: core_reset 1"
 
 [ "$failures" -eq 0 ]

@@ -868,8 +868,14 @@ module home_buffer_tb;
           first_edge_tuples++;
         if (intg_out_valid && intg_out_ready)
           first_edge_records++;
-        if (intg_wb_valid && intg_wb_ready)
+        if (intg_wb_valid && intg_wb_ready) begin
           first_edge_writebacks++;
+`ifdef PORT_RULE_WATCH
+          if (dut.core_reset || !dut.u_rehome.job_load)
+            fail($sformatf("writeback transferred at the first edge after rst_core_n fell, not taken as a job: core_reset %b job_load %b",
+                           dut.core_reset, dut.u_rehome.job_load));
+`endif
+        end
         if ((term_valid && term_ready) || (tuple_valid && tuple_ready) || (intg_out_valid && intg_out_ready) ||
             (intg_wb_valid && intg_wb_ready))
           first_edge_transfers++;
@@ -2926,6 +2932,58 @@ module home_buffer_tb;
     pool.delete();
     set_box(box);
     load_atoms(32, 350, 1, box, 90);
+    barrier();
+    pool_terms(50, 2, 4, 20);
+    drain_tuples();
+    run_step(2, 1, 1, 1'b0);
+
+    // Reset in stream-out before an edge that transfers a writeback while the integrator holds back a record.
+    // The writeback is an ordinary transfer, and the record must still be offered at the void edge.
+    begin
+      int writebacks = first_edge_writebacks;
+      bit [191:0] record;
+      bit found = 1'b0;
+      out_ready_percent = 100;
+      wb_valid_percent = 100;
+      wb_delay_max = 0;
+      export_percent = 0;
+      term_queue.push_back(marker_word());
+      send_step();
+      for (int cycle = 0; cycle < 4000 && !found; cycle++) begin
+        @(negedge clk_core);
+        found = intg_wb_valid && intg_wb_ready && intg_out_valid;
+      end
+      if (!found)
+        fail("core_reset: no edge that transfers a writeback while a record is offered during stream-out");
+      record = intg_out_data;
+      // Stream-out keeps a writeback waiting while it holds back a record, so the record is held back only
+      // from the edge of the reset on.
+      out_ready_percent = 0;
+      intg_out_ready = 1'b0;
+      assert_core_reset(1'b1);
+      @(negedge clk_core);
+      if (!intg_out_valid || intg_out_data != record)
+        fail($sformatf("core_reset: after a writeback at the first edge, intg_out_valid %b at the void edge, expected the record held back since before the reset (atom %0d)",
+                       intg_out_valid, record[REC_ID_LSB +: ID_W]));
+      wait_core(6);
+      if (first_edge_writebacks == writebacks)
+        fail("core_reset: no writeback transferred at the first edge after rst_core_n fell");
+      out_ready_percent = 100;
+      wait_core(20);
+      release_core_reset();
+      wait_term_ready_after_sweep();
+      barrier();
+      if (intg_wb_valid || wb_queue.size() > 0)
+        fail("core_reset: the integrator offers a writeback after a reset that took one at its first edge");
+      expect_reg(REG_ATOMS_RESIDENT, 0, "atoms_resident after a reset that took a writeback at its first edge");
+      expect_reg(REG_ATOMS_EXPORTED, 0, "atoms_exported after a reset that took a writeback at its first edge");
+      expect_reg(REG_STEPS, 0, "steps after a reset that took a writeback at its first edge");
+    end
+    wb_delay_max = 8;
+    export_percent = 5;
+    pool.delete();
+    set_box(box);
+    load_atoms(32, 450, 1, box, 90);
     barrier();
     pool_terms(50, 2, 4, 20);
     drain_tuples();
