@@ -56,5 +56,6 @@ variant queue_no_space review "push into a full write queue"
 variant step_behind_end step_behind_end "no record of the next step" "steps reads 1, expected 2"
 variant core_reset_early core_reset "core_reset: after a writeback at the first edge, intg_out_valid 0 at the void edge" \
   "writeback transferred at the first edge after rst_core_n fell, not taken as a job: core_reset 1"
+variant net_reset_late net_reset "exp_valid 1 imp_credit 0 while rst_net_n is low, at clk_net edge 3 after it fell"
 
 [ "$failures" -eq 0 ]

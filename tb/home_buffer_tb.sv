@@ -1446,7 +1446,8 @@ module home_buffer_tb;
     if (powered && $isunknown({exp_valid, imp_credit}))
       fail($sformatf("control output unknown: exp_valid %b imp_credit %b", exp_valid, imp_credit));
     if (powered && net_reset_edges > 2 && (exp_valid || imp_credit))
-      fail($sformatf("exp_valid %b imp_credit %b while rst_net_n is low", exp_valid, imp_credit));
+      fail($sformatf("exp_valid %b imp_credit %b while rst_net_n is low, at clk_net edge %0d after it fell, past the void edge",
+                     exp_valid, imp_credit, net_reset_edges));
 
     // link traffic at this edge
     if (link_up) begin
@@ -1748,8 +1749,11 @@ module home_buffer_tb;
     core_release_edge = core_edge + void_edge();
   endtask
 
-  task automatic assert_net_reset();
-    @(negedge clk_net);
+  // With at_once the pin falls now, and the link drivers keep the values that they drove at the last edge until
+  // the next, as the registers of a network interface that shares the reset would.
+  task automatic assert_net_reset(bit at_once = 1'b0);
+    if (!at_once)
+      @(negedge clk_net);
     if (trace_link)
       $display("TRACE %0.3f rst_net_n falls", $realtime);
     rst_net_n = 1'b0;
@@ -1759,8 +1763,10 @@ module home_buffer_tb;
     import_apply_pending = 1'b0;
     export_second = 1'b0;
     credit_due.delete();
-    exp_credit = 1'b0;
-    imp_valid = 1'b0;
+    if (!at_once) begin
+      exp_credit = 1'b0;
+      imp_valid = 1'b0;
+    end
     foreach (reads[i])
       reads[i].lossy = 1'b1;
   endtask
@@ -3120,6 +3126,36 @@ module home_buffer_tb;
       fail("bench: no atom left the box during the network reset");
     release_net_reset();
     finish_step();
+
+    // Reset in a burst of CFG_DATA answers. The answers fill the export FIFO while the bench holds the export
+    // credits, and the reset falls just after the first flit on the returned credits. A credit returned in that
+    // cycle still counts, so the block holds a credit and a packet at every edge up to the void edge, sends at
+    // the first edge after rst_net_n falls, and must stop at the void edge.
+    wait_export_credits();
+    credit_hold = 1'b1;
+    credit_delay_max = 0;
+    flits = export_flits;
+    for (int i = 0; i < 12; i++)
+      void'(issue_read(REG_BOX_LO_X, 1, box.lo[0]));
+    wait_imports_sent();
+    for (int cycle = 0; cycle < 400 && export_flits - flits < EXPORT_CREDITS; cycle++)
+      @(posedge clk_core);
+    wait_core(100);
+    if (export_flits - flits != EXPORT_CREDITS)
+      fail($sformatf("net_reset: %0d export flits on %0d credits before the burst", export_flits - flits,
+                     EXPORT_CREDITS));
+    credit_hold = 1'b0;
+    for (int cycle = 0; cycle < 100 && !exp_valid; cycle++)
+      @(negedge clk_net);
+    assert_net_reset(1'b1);
+    @(negedge clk_net);
+    if (!exp_valid)
+      fail("net_reset: no export flit at the first clk_net edge after rst_net_n fell, so the reset met no burst");
+    wait_core(30);
+    release_net_reset();
+    credit_delay_max = 10;
+    wait_core(400);
+    reads.delete();
     refresh_pool();
     pool_terms(200, 2, 4, 20);
   endtask
