@@ -566,6 +566,7 @@ module home_buffer_tb;
   bit [455:0] last_tuple_data;
   bit last_out_stalled = 1'b0;
   bit [191:0] last_out_data;
+  realtime writeback_time = 0;
   int reset_edges = 0;
 
   // The block samples rst_core_n at the first edge at which it is low, and its registers act on it at the
@@ -893,6 +894,7 @@ module home_buffer_tb;
       if (intg_wb_valid && intg_wb_ready) begin
         apply_writeback(intg_wb_data);
         wb_driving = 1'b0;
+        writeback_time = $realtime;
       end
     end else begin
       if (reset_edges == void_edge() && powered) begin
@@ -4481,12 +4483,14 @@ module home_buffer_tb;
   // the next step's STEP right behind END
   // ------------------------------------------------------------------
 
-  // The network interface sends END while the integrator still holds a writeback, and the next step's STEP
-  // in the next clk_net cycle, with an arrival behind it. That STEP waits until the step ends, and the next
-  // step starts when its marker is accepted. The arrival waits on until that step's stream-out has read every
-  // slot, so it is streamed in the step after.
-  localparam real WRITEBACK_HOLD_NS = 3800.0;
+  // The network interface sends END while the integrator still holds the step's last writeback, and the next
+  // step's STEP 0 to 6 clk_net cycles behind it, in some rounds with import packets behind the STEP. The held
+  // writeback is taken before, about when, or well after the STEP reaches the block. That STEP waits until the
+  // step ends, and the next step starts when its marker is accepted. The packets behind it wait on until that
+  // step's stream-out has read every slot, so an arrival among them is streamed in the step after.
   localparam int STEP_START_CYCLES = 5000;
+  localparam int BEHIND_HOME_ATOMS = 60;
+  localparam int BEHIND_LONG_HOLD = 4000;
 
   // A step that does not come ends the run here rather than at the watchdog. Verilator stops only at the end of
   // the time step, so the caller is held here until then and checks nothing more.
@@ -4497,108 +4501,226 @@ module home_buffer_tb;
     @(posedge clk_core);
   endtask
 
+  int behind_records = 0;
+  int behind_streamed = 0;
+  bit behind_watch [int];
+  int behind_arrivals [$];
+  int behind_pending [$];
+  int behind_next_arrival = 16000;
+  real behind_earliest = 1.0e9;
+  real behind_nearest = 1.0e9;
+  real behind_latest = -1.0e9;
+
+  // Terms and the marker of a step that a held STEP has started in the model, then its first record
+  task automatic behind_step_start();
+    int tag;
+    behind_watch.delete();
+    foreach (behind_pending[i])
+      behind_watch[behind_pending[i]] = 1'b1;
+    behind_pending.delete();
+    behind_records = 0;
+    behind_streamed = 0;
+    wb_hold = 1'b1;
+    pool_terms(6, 2, 4, 20);
+    term_queue.push_back(marker_word());
+    wait_terms_within(1000, "step_behind_end: terms after the step");
+    waiting_for = "the records of the next step";
+    for (int cycle = 0; cycle < STEP_START_CYCLES && behind_records == 0; cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if (behind_records == 0) begin
+      tag = issue_read(REG_STEPS);
+      for (int cycle = 0; cycle < 1000 && !read_values.exists(tag); cycle++)
+        @(posedge clk_core);
+      stop_run($sformatf("step_behind_end: no record of the next step %0d cycles after its marker was accepted, term_ready %b, %0d DONE in all, steps %s",
+                         STEP_START_CYCLES, term_ready, dones_received,
+                         read_values.exists(tag) ? $sformatf("reads %0d, expected %0d", read_values[tag], m_steps)
+                                                 : "not answered"));
+    end
+  endtask
+
+  // All records of the step, none of them an arrival sent behind its STEP
+  task automatic behind_step_records();
+    waiting_for = "the records of the step";
+    for (int cycle = 0; cycle < STEP_START_CYCLES && stream_seen != stream_total; cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if (stream_seen != stream_total)
+      stop_run($sformatf("step_behind_end: %0d of %0d records of step %0d after %0d cycles", stream_seen,
+                         stream_total, steps_sent, STEP_START_CYCLES));
+    wait_core(4);
+    if (behind_records != stream_total || behind_streamed > 0)
+      fail($sformatf("step_behind_end: step %0d streamed %0d records%s, expected its %0d home atoms without the arrivals sent behind its STEP",
+                     steps_sent, behind_records, behind_streamed > 0 ? ", arrivals among them" : "", stream_total));
+  endtask
+
+  // Packets behind the next STEP: none, one arrival, or an arrival, a halo update and a DELETE of two atoms
+  // outside the box and a read of steps, which must see the next step counted. Six flits at most, so that they
+  // fit in the import FIFO while the STEP holds them.
+  function automatic int send_behind(int kind);
+    int outside [$];
+    int packets = 2;
+    if (kind == 0)
+      return 0;
+    send_atom(behind_next_arrival, 8'd17, random_velocity(), random_position(current_box(), 100));
+    behind_pending.push_back(behind_next_arrival);
+    behind_arrivals.push_back(behind_next_arrival);
+    behind_next_arrival++;
+    if (kind == 1)
+      return 1;
+    halo_atoms(outside);
+    if (outside.size() >= 2) begin
+      int pick = random_below(outside.size());
+      version_t last = newest(outside[pick]);
+      send_atom(outside[pick], last.atom_type, random_velocity(), random_position(current_box(), 0));
+      outside.delete(pick);
+      send_delete(outside[random_below(outside.size())]);
+      packets = 4;
+    end
+    void'(issue_read(REG_STEPS, 1, 32'(steps_sent + 1)));
+    return packets;
+  endfunction
+
+  // One round on a step whose records are streaming with their writebacks held: all but the last writeback,
+  // END, the next STEP gap idle clk_net cycles later with the packets of the given kind behind it, and the
+  // held writeback offered offset core cycles after END is queued, or before it for a negative offset.
+  task automatic behind_end_round(int round, int gap, int offset, int kind);
+    writeback_t held;
+    realtime step_time = 0;
+    real distance;
+    int behind = 0;
+    int settled = behind_arrivals.size();
+    int step = steps_sent;
+    behind_step_records();
+
+    held = wb_queue.pop_back();
+    wb_hold = 1'b0;
+    for (int cycle = 0; cycle < 1000 && writebacks_owed > 1; cycle++)
+      @(posedge clk_core);
+    if (writebacks_owed != 1)
+      stop_run($sformatf("step_behind_end: %0d writebacks still owed, expected the held one only", writebacks_owed));
+    wait_imports_sent();
+    for (int cycle = 0; cycle < 2000 && imp_credits != IMPORT_CREDITS; cycle++)
+      @(posedge clk_core);
+    if (imp_credits != IMPORT_CREDITS)
+      stop_run($sformatf("step_behind_end: %0d of %0d import credits back before END", imp_credits, IMPORT_CREDITS));
+
+    if (offset < 0) begin
+      held.due = core_edge;
+      wb_queue.push_back(held);
+      wait_core(-offset);
+    end
+    @(negedge clk_net);
+    send_end();
+    fork
+      begin
+        if (offset >= 0) begin
+          wait_core(offset);
+          held.due = core_edge;
+          wb_queue.push_back(held);
+        end
+      end
+      begin
+        waiting_for = "END and STEP on the import link";
+        do
+          @(negedge clk_net);
+        while (!(imp_valid && imp_data[OP_LSB +: 4] == OP_END));
+        repeat (gap)
+          @(negedge clk_net);
+        send_step();
+        behind = send_behind(kind);
+        do
+          @(negedge clk_net);
+        while (!(imp_valid && imp_data[OP_LSB +: 4] == OP_STEP));
+        step_time = $realtime + NET_PERIOD / 2.0;
+        waiting_for = "nothing";
+      end
+    join
+
+    // the last writeback, DONE and the end of the step
+    wait_imports_sent();
+    waiting_for = "the end of the step";
+    for (int cycle = 0; cycle < 1000 && (writebacks_owed > 0 || dones_owed > 0 || !term_ready); cycle++)
+      @(posedge clk_core);
+    waiting_for = "nothing";
+    if (writebacks_owed > 0 || dones_owed > 0 || !term_ready)
+      stop_run($sformatf("step_behind_end: step %0d did not end after its held writeback: %0d writebacks and %0d DONE owed, term_ready %b",
+                         step, writebacks_owed, dones_owed, term_ready));
+    distance = (writeback_time - step_time) / core_period;
+    if (distance < behind_earliest)
+      behind_earliest = distance;
+    if (distance > behind_latest)
+      behind_latest = distance;
+    if (distance * distance < behind_nearest * behind_nearest)
+      behind_nearest = distance;
+    note($sformatf("step_behind_end round %0d: STEP %0d clk_net cycles behind END with %0d packets behind it, the held writeback taken %0.1f cycles after the STEP reached the block",
+                   round, gap, behind, distance));
+    model_step_end();
+    if (steps_sent != step + 1 || stream_total != BEHIND_HOME_ATOMS + settled)
+      stop_run($sformatf("bench: step_behind_end expected the held STEP to start step %0d with %0d home atoms, the model has step %0d with %0d",
+                         step + 1, BEHIND_HOME_ATOMS + settled, steps_sent, stream_total));
+    behind_step_start();
+  endtask
+
   task automatic test_step_behind_end();
     box_t box = make_box(32'h7000_0000, 32'h7000_0000, 32'h7000_0000, 32'h00FF_FFFF);
-    int arrival = 16000;
-    writeback_t held;
-    realtime held_since;
-    int records = 0;
-    bit arrival_streamed = 1'b0;
-    int tag;
+    int gaps [4] = '{0, 1, 3, 6};
+    int offsets [11] = '{-30, -2, 0, 2, 4, 6, 8, 10, 12, 16, 300};
+    int round = 1;
     start_run();
     set_box(box);
-    load_atoms(60, 15000, 1, box, 100);
+    load_atoms(BEHIND_HOME_ATOMS, 15000, 1, box, 100);
     load_atoms(20, 15100, 1, box, 0);
     barrier();
     export_percent = 0;
     move_range = 0;
     wb_delay_max = 0;
 
-    // first step: STEP, then the marker, with every writeback held until stream-out has ended
-    wb_hold = 1'b1;
-    send_step();
-    wait_imports_sent();
-    if (steps_sent != 1 || stream_total != 60)
-      stop_run($sformatf("bench: step_behind_end expected step 1 with 60 home atoms, the model has step %0d with %0d",
-                         steps_sent, stream_total));
-    term_queue.push_back(marker_word());
-    waiting_for = "the records of the first step";
-    for (int cycle = 0; cycle < STEP_START_CYCLES && stream_seen != stream_total; cycle++)
-      @(posedge clk_core);
-    waiting_for = "nothing";
-    if (stream_seen != stream_total)
-      stop_run($sformatf("step_behind_end: %0d of %0d records of the first step after %0d cycles", stream_seen,
-                         stream_total, STEP_START_CYCLES));
-
-    // 59 writebacks at once, and the last one held
-    held = wb_queue.pop_back();
-    wb_hold = 1'b0;
-    held_since = $realtime;
-    for (int cycle = 0; cycle < 1000 && writebacks_owed > 1; cycle++)
-      @(posedge clk_core);
-    if (writebacks_owed != 1)
-      stop_run($sformatf("step_behind_end: %0d writebacks still owed, expected the held one only", writebacks_owed));
-
-    // END and the next STEP in consecutive clk_net cycles, then an arrival inside the box
-    send_end();
-    send_step();
-    send_atom(arrival, 8'd17, random_velocity(), random_position(box, 100));
-    wait_imports_sent();
-    while ($realtime < held_since + WRITEBACK_HOLD_NS)
-      @(posedge clk_core);
-    held.due = core_edge;
-    wb_queue.push_back(held);
-
-    // the last writeback, DONE and the end of the step
-    waiting_for = "the end of the first step";
-    for (int cycle = 0; cycle < 1000 && (writebacks_owed > 0 || dones_owed > 0 || !term_ready); cycle++)
-      @(posedge clk_core);
-    waiting_for = "nothing";
-    if (writebacks_owed > 0 || dones_owed > 0 || !term_ready)
-      stop_run($sformatf("step_behind_end: the first step did not end after its held writeback: %0d writebacks and %0d DONE owed, term_ready %b",
-                         writebacks_owed, dones_owed, term_ready));
-    model_step_end();
-    if (steps_sent != 2 || stream_total != 60)
-      stop_run($sformatf("bench: step_behind_end expected the held STEP to start step 2 with 60 home atoms, the model has step %0d with %0d",
-                         steps_sent, stream_total));
-
-    // records of the next step, counted at the port
+    // records at the port
     fork
       forever begin
         @(posedge clk_core);
         if (rst_core_n && intg_out_valid && intg_out_ready) begin
-          records++;
-          if (intg_out_data[REC_ID_LSB +: ID_W] == 22'(arrival))
-            arrival_streamed = 1'b1;
+          behind_records++;
+          if (behind_watch.exists(int'(intg_out_data[REC_ID_LSB +: ID_W])))
+            behind_streamed++;
         end
       end
     join_none
 
-    // a few terms, then the next marker
-    pool_terms(6, 2, 4, 20);
+    // first step: STEP, then the marker, with every writeback held until stream-out has ended
+    wb_hold = 1'b1;
+    send_step();
+    wait_imports_sent();
+    if (steps_sent != 1 || stream_total != BEHIND_HOME_ATOMS)
+      stop_run($sformatf("bench: step_behind_end expected step 1 with %0d home atoms, the model has step %0d with %0d",
+                         BEHIND_HOME_ATOMS, steps_sent, stream_total));
     term_queue.push_back(marker_word());
-    wait_terms_within(1000, "step_behind_end: terms after the first step");
-    waiting_for = "the records of the next step";
-    for (int cycle = 0; cycle < STEP_START_CYCLES && records == 0; cycle++)
-      @(posedge clk_core);
-    waiting_for = "nothing";
-    if (records == 0) begin
-      tag = issue_read(REG_STEPS);
-      for (int cycle = 0; cycle < 1000 && !read_values.exists(tag); cycle++)
-        @(posedge clk_core);
-      stop_run($sformatf("step_behind_end: no record of the next step %0d cycles after its marker was accepted, term_ready %b, %0d DONE in all, steps %s",
-                         STEP_START_CYCLES, term_ready, dones_received,
-                         read_values.exists(tag) ? $sformatf("reads %0d, expected 2", read_values[tag]) : "not answered"));
-    end
-    finish_step();
-    if (records != 60 || arrival_streamed)
-      fail($sformatf("step_behind_end: the next step streamed %0d records%s, expected the 60 home atoms without the arrival sent behind its STEP",
-                     records, arrival_streamed ? ", the arrival among them" : ""));
 
-    // the arrival is home in the step after
+    // STEP in the next clk_net cycle after END, an arrival behind it, and the writeback held long after
+    behind_end_round(0, 0, BEHIND_LONG_HOLD, 1);
+    foreach (gaps[i])
+      foreach (offsets[j]) begin
+        behind_end_round(round, gaps[i], offsets[j], round % 3);
+        round++;
+      end
+    if (behind_earliest > -2.0 || behind_nearest * behind_nearest > 1.0 || behind_latest < 100.0)
+      fail($sformatf("step_behind_end: held writebacks taken %0.1f to %0.1f cycles after the STEP, nearest %0.1f, which misses before, at or well after it",
+                     behind_earliest, behind_latest, behind_nearest));
+
+    // the step of the last held STEP ends as usual
+    behind_step_records();
+    wb_hold = 1'b0;
+    finish_step();
+
+    // every arrival is home in the step after the one it was sent behind
     run_step(0, 0, 0, 1'b0);
-    if (stream_total != 61 || stream_position(arrival) < 0)
-      fail($sformatf("bench: step_behind_end expected the arrival among 61 home atoms of step 3, the model has %0d", stream_total));
+    if (stream_total != BEHIND_HOME_ATOMS + behind_arrivals.size())
+      fail($sformatf("bench: step_behind_end expected %0d home atoms in the last step, the model has %0d",
+                     BEHIND_HOME_ATOMS + behind_arrivals.size(), stream_total));
+    foreach (behind_arrivals[i])
+      if (stream_position(behind_arrivals[i]) < 0)
+        fail($sformatf("step_behind_end: arrival %0d was not streamed in the last step", behind_arrivals[i]));
   endtask
 
   // ------------------------------------------------------------------
