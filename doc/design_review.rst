@@ -359,7 +359,9 @@ This design already closed R21, R22 and R25, so for those the fix column gives t
      - None needed here. A network reset alone clears both pointers of both link FIFOs, each from the copy of
        ``rst_net_n`` in its own clock domain, and the core side's flit registers, so a partly received
        packet is dropped. A core reset alone keeps the links framed.
-     - Testbench run ``net_reset``, a network reset alone in mid-traffic.
+     - Testbench run ``net_reset``, a network reset alone in mid-traffic and in a burst of export flits that
+       runs up to the void edge, after which ``exp_valid`` must be low. ``make bench-selftest`` shows it failing
+       on a copy whose network side acts on the reset an edge later.
        Testbench run ``review`` (part ``net_reset_pointers``).
 
 The changes are described in "Home buffer interface", sections Term input, Integrator ports, Packets and
@@ -414,6 +416,9 @@ flag. The review asked for these fixes before the change was made.
        any term accepted before the reset.
      - Testbench run ``core_reset``, which asserts the reset before an edge with a term, a tuple, a record and
        a writeback, requires each to be void, and checks the counters and the absence of any write after it.
+       It also asserts the reset before an edge that takes a writeback while the integrator holds back a
+       record, and requires the writeback to be taken as a job and the record to be offered still at the void
+       edge. ``make bench-selftest`` shows it failing on a copy whose core acts on the reset at the first edge.
    * - R29
      - The bench had moved its reset check to the second edge but never verified a void transfer, and it
        would have offered a void writeback again after the reset.
