@@ -512,3 +512,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 after the base's route stage
      - not read
+   * - S13
+     - 58fe9fc sources (sign-off at 70d944d), base from S12's route stage on
+     - base: ECO stage, finish, own checks and sign-off run; SIGNOFF PASS, every own check passes, clock arrival at both corners for the first time (record S13)
+     - +12.1 at the ECO stage's global route, +12.0 after the ECO stage (extracted) and at sign-off
+     - 0
+     - +18.1 (SS), +7.3 (FF) after the ECO stage; +7.3 at sign-off (worst mode and corner)
+     - 0
+     - 0 after the ECO stage's detailed route
+     - 11,173 (sign-off's cell area)

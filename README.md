@@ -7,60 +7,38 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-![Floorplan of run S7, base revision](runs/s7_final.png)
+![Floorplan of run S13, base revision](runs/s13_base.png)
 
-The picture is run S7's final database of the base revision, drawn by `make picture`
+The picture is run S13's final database of the base revision, drawn by `make picture`
 (`scripts/floorplan_picture.py`): the 20 SRAM banks (position, velocity and directory), the monitor's keep-out,
 the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out. The final
 revision has the same outline, pins and macros.
 
-## The current sources: not yet signed off
+## The base revision: SIGNOFF PASS in run S13
 
-Two changes follow runs S8 and S11. The rehome unit holds a STEP that comes after the step's END for the next
-step, where it used to drop it and hang (commit `59e3143`). Each domain's own reset goes through one more
-register after its synchronizer, and the constraints time the reset assertion from each reset pin through the
-synchronizers' clear arcs (commit `58fe9fc`); the void edge is now the second `clk_core` edge after
-`rst_core_n` falls ("Home buffer interface", section Resets). So neither revision of the current sources has a
-finished layout or a sign-off run: the verdicts below are of the earlier sources.
+The current sources differ from those of runs S8 and S11 in two ways. The rehome unit holds a STEP that comes
+after the step's END for the next step, where it used to drop it and hang (commit `59e3143`). Each domain's own
+reset goes through one more register after its synchronizer, and the constraints time the reset assertion from
+each reset pin through the synchronizers' clear arcs (commit `58fe9fc`), so the void edge is the second
+`clk_core` edge after `rst_core_n` falls ("Home buffer interface", section Resets).
 
-Run S12 (record S12) built both revisions of the current sources from an empty build folder. After the tree stage, estimated from
-placement, the base had -24.0 ps of setup and +19.6 / +5.2 ps of hold at SS / FF, and the final revision
--4.3 ps and +18.6 / +6.0 ps. The base's route stage ended with 0 router markers and 0 overflow, setup +5.6 ps
-and hold -0.0 / -4.5 ps at SS / FF, extracted; that is the input of the ECO stage, which did not run, since
-on this machine it takes about 2.5 hours. `scripts/check_reset_timing.tcl` passes on both revisions' tree
-stage and on the base's routed database (worst +37.8 ps there, at an SRAM address pin). The ECO stage,
-finish, the own checks on a final database and sign-off have not run on the current sources, nor has the
-final revision's route stage.
+Run S12 built the base revision of these sources through its route stage, and run S13 took the same build
+folder through the ECO stage, finish, the own checks and sign-off, by `make signoff-revision THREADS=12
+SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record` (records S12 and S13). Its sign-off run read commit `70d944d`, whose
+RTL, constraints and flow are those of `58fe9fc`, and gave **SIGNOFF PASS for `home_buffer`**: 28 checks
+passed, none failed. Setup is +12.0 ps at SS and hold +7.3 ps at FF, the worst of the corners; runs/signoff.csv
+holds its base rows.
 
-## The base revision: SIGNOFF PASS in run S8
+Every own check passes on S13's final database, clock arrival at both corners for the first time: port
+registers within 21.1 ps of their clock's mean arrival at SS and 15.9 ps at FF, against 30, and the SRAM clocks
+56.7 to 68.7 ps ahead of their registers at SS and 31.4 to 44.0 ps at FF, against 25 to 75. The reset timing
+check passes with +34.0 ps at its worst endpoint, an SRAM write data pin. `make selftest` passed on the same
+database.
 
-Run S8 built the base revision with the flow of commit `272ec3e` (the ECO stage restores the scan enable tree
-and trims the SRAM clock branches on the extracted input) in a clean clone beside the project's checkout, by
-`make cts THREADS=8` and then `make signoff-revision THREADS=8 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`, in one
-start (record S8). Its sign-off run read commit `272ec3e` and gave **SIGNOFF PASS for `home_buffer`**: 28
-checks passed, none failed; setup +14.4 ps and hold +7.9 ps; runs/signoff.csv holds its base rows. Its
-placement, tree and route stages repeated S7's figures to the digit.
+The final revision of the current sources has not been through its route stage, ECO stage and sign-off yet.
+Its last sign-off run is S11's, of the earlier sources (below).
 
-Every own check passes on S8's database but one:
-
-- the scan enable tree passes: all 14,475 SE pins four buffers from `scan_en` (S7: 147 at five and six), and
-  its self-test passes;
-- clock arrival fails on one SRAM of twenty: velocity bank 0's clock comes 24.2 ps ahead of its registers at
-  SS and 8.7 ps at FF, against 25 to 75 ps, although the ECO stage chose its branch for 57.4 / 35.6 ps; the
-  other nineteen come 50.6 to 69.0 ps ahead at SS and 30.0 to 44.1 ps at FF (S7: six outside). Run S9
-  (commit `211ecd9`, record S9) repeated S8 to the ECO stage's result and traced the shift: the ECO stage's
-  new detailed route kept the bank's tap net on the same wire and raised its capacitance from 19.6 to 28.4 fF
-  by new neighbours. S9's new flavour session took the bank to 59.7 ps at SS and 19.9 ps at FF, still under
-  25 at FF. Since commit `cdd5f39` the tree stage gives the tap nets the tree root nets' double-spacing rule;
-  no run has yet taken the base through its route stage with it. It is the seventh run of this class, in
-  `signoff/pending`.
-
-So the closure of the base is not complete. S9's sign-off run of the base was cut off by the machine's stop
-after 27 checks without a miss, and gave no verdict, and no run has yet routed the base with the spaced tap
-nets. S8's layout picture and timing views were not made; the picture above and the views of the table below
-are S7's.
-
-## The final revision: SIGNOFF FAIL in run S11
+## The final revision: SIGNOFF FAIL in run S11, of the earlier sources
 
 Run S10 (commit `a3fef7e`, record S10) built the final revision from an empty build folder, with the spaced
 tap nets, through its route stage. Run S11 (record S11) ran its ECO stage, own checks and sign-off run on
@@ -81,7 +59,9 @@ hung it on a level-six buffer of the register tree. The SRAM clocks hold within 
 route. Every other own check passes. Commit `e2f2ae0` adds two ECO steps for the two misses: a buffer at the
 registers of a clock net with a pin over 60 ps of slew at SS, and one buffer in front of a port register that
 is over 22 ps early. They were run on S11's ECO input only as far as the global route, where both misses were
-gone by estimate and slack was unchanged. No detailed route or sign-off has run with them. The layout picture
+gone by estimate and slack was unchanged. The base's run S13 is the first to route them and sign off, with
+clock pin slew at 52.1 ps and every port register inside its window; the final revision has not been routed
+with them. The layout picture
 of S11's final database is `runs/s11_final.png`.
 
 ## Release 1.0
@@ -163,29 +143,29 @@ alone on each revision with them, passed with no survivor (record S5).
 
 ## Targets and results
 
-The base's figures come from run S7 (record S7: the flow of commit `edd28bd`, sign-off at commit `75df939`)
-where a row does not name run S8 (record S8, commit `272ec3e`), the final revision's from run S11 (record S11, the flow of commit `a3fef7e`) where a row names it and from run S5 (record S5, commit `1346fd5`) elsewhere. Slack is
+The base's figures come from run S13 (records S12 and S13: the sources of commit `58fe9fc`, sign-off at
+commit `70d944d`) where a row does not name another run, the final revision's from run S11 (record S11, the flow of commit `a3fef7e`) where a row names it and from run S5 (record S5, commit `1346fd5`) elsewhere. Slack is
 sign-off's, at the slow corner unless stated.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
 | Sustained four-atom terms a cycle | at least 0.75 on the bench's workload at `ASM_DEPTH` 6 | 0.755 at `ASM_DEPTH` 6 (record W2, commit `58fe9fc`) | 0.755 (record W2) |
 | Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`) | 9 cycles |
-| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,918 at synthesis, 72,203 placed with taps, 69,464 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist (S11: 70,845) |
-| Utilization | 50% at the floorplan, about 54% for the final revision | 50.43% placed (cells, taps and macros over the core), 26.34% for standard cells over the core less the macros; 51.91% in sign-off's count of the final layout | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
+| Standard cells | about 49,000 as placed in the plan's estimate; corrected plan about 60,500 at synthesis and 72,500 as placed ("Home buffer specification", section Floorplan) | 59,940 at synthesis, 71,846 placed with taps, 68,233 in the final netlist | 62,230 at synthesis, 73,676 placed with taps, 70,762 in the final netlist (S11: 70,845) |
+| Utilization | 50% at the floorplan, about 54% for the final revision | 50.40% placed (cells, taps and macros over the core), 26.30% for standard cells over the core less the macros | 50.99% placed, 27.18% standard cells alone; 52.44% in sign-off's count of the final layout |
 | Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same: sign-off's frozen check against the base's start DEF and `make compare` pass |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +14.4 ps in S8 (S7: +13.9 ps, with +137.2 ps at TT and +198.3 ps at FF; S5: -29.5 ps on 11 endpoints) | met: +24.5 ps in S11, with +148.1 ps at TT and +201.1 ps at FF (S5: -12.2 ps on 2 endpoints) |
-| Hold at SS and FF | no violation | +7.9 ps in S8, worst of the corners (S7: +23.9 ps at SS, +7.8 ps at FF, +12.1 ps at TT) | met: +17.0 ps at SS, +12.9 ps at TT, +6.0 ps at FF in S11 (S5: -12.5 ps at FF on 5 endpoints) |
-| SLVT share | at most 35% of cells | 14.1% at synthesis, 10.3% in the final netlist | 13.4% at synthesis, 8.8% in the final netlist (S11) |
-| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 24.8 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 28.7 ps in sign-off's count in S11 (S5: 31.5 ps) |
-| Clock pin slew at TT | at most 60 ps | 57.7 ps | missed: 64.7 ps on 4 of 15,306 pins in S11 (S5: 48.7 ps) |
-| Signal slew at SS | at most 0.32 ns | met, 0.283 ns worst (S5: 0.383 ns on 9 pins of one net) | met |
-| SRAM clock advance | about 50 ps | S8: 24.2 to 69.0 ps at SS and 8.7 to 44.1 ps at FF, velocity bank 0 alone outside (`check_clock_arrival.tcl`, aim 25 to 75); S7: 37.7 to 89.4 and 22.8 to 53.6 ps | S11: 47.6 to 67.2 ps at SS and 30.4 to 48.2 ps at FF, all inside (S5: 39.2 to 80.4 and 24.5 to 51.2 ps) |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +12.0 ps, with +148.1 ps at TT and +203.2 ps at FF (S8: +14.4 ps; S5: -29.5 ps on 11 endpoints) | met: +24.5 ps in S11, with +148.1 ps at TT and +201.1 ps at FF (S5: -12.2 ps on 2 endpoints) |
+| Hold at SS and FF | no violation | met: +23.1 ps at SS, +12.6 ps at TT, +7.3 ps at FF (S8: +7.9 ps, worst of the corners) | met: +17.0 ps at SS, +12.9 ps at TT, +6.0 ps at FF in S11 (S5: -12.5 ps at FF on 5 endpoints) |
+| SLVT share | at most 35% of cells | 13.9% at synthesis, 9.7% in the final netlist | 13.4% at synthesis, 8.8% in the final netlist (S11) |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 21.4 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 28.7 ps in sign-off's count in S11 (S5: 31.5 ps) |
+| Clock pin slew at TT | at most 60 ps | 52.1 ps | missed: 64.7 ps on 4 of 15,306 pins in S11 (S5: 48.7 ps) |
+| Signal slew at SS | at most 0.32 ns | met, 0.275 ns worst (S5: 0.383 ns on 9 pins of one net) | met |
+| SRAM clock advance | about 50 ps | 56.7 to 68.7 ps at SS and 31.4 to 44.0 ps at FF, all inside (`check_clock_arrival.tcl`, aim 25 to 75); S8: 24.2 to 69.0 and 8.7 to 44.1 ps, velocity bank 0 outside | S11: 47.6 to 67.2 ps at SS and 30.4 to 48.2 ps at FF, all inside (S5: 39.2 to 80.4 and 24.5 to 51.2 ps) |
 | Equivalence and RTL match | proved | pass | pass |
 | Clock-domain crossings | every crossing listed | pass | pass |
 | Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers (S11) |
-| Static IR drop | 3% per rail | 1.33% (9.3 mV) on VSS, 1.05% on VDD, 44% of the budget | 1.27% (8.9 mV) in S11, 42% of the budget |
-| Power | no target | 132.3 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.0 mW at TT on the bench's workload in S11, 108.0 mW of it the SRAMs' stated power |
+| Static IR drop | 3% per rail | 1.38% (9.6 mV) on VSS, 1.14% on VDD, 46% of the budget | 1.27% (8.9 mV) in S11, 42% of the budget |
+| Power | no target | 132.2 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.0 mW at TT on the bench's workload in S11, 108.0 mW of it the SRAMs' stated power |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S7's database (about 15 minutes at nice 19 beside a detailed route), `check_views.tcl` passes | built by `make views` from S5's database, `check_views.tcl` passes |
 
 ## Using it
