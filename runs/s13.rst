@@ -79,6 +79,10 @@ Every own check of ``make signoff-revision`` passed on the final database, and `
 
 The layout picture of the final database is ``runs/s13_base.png`` (``make picture``).
 
+The hand-off views were built from the final database by ``make views THREADS=3`` at nice 19, beside the
+final revision's route stage: 224, 205, 199 and 159 s for the SS and FF sessions and the two SDC sessions.
+``check_views.tcl`` passed, and failed, as it must, with the slow model standing in for the fast one.
+
 What did not run
 ----------------
 

@@ -166,7 +166,7 @@ sign-off's, at the slow corner unless stated.
 | Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers (S11) |
 | Static IR drop | 3% per rail | 1.38% (9.6 mV) on VSS, 1.14% on VDD, 46% of the budget | 1.27% (8.9 mV) in S11, 42% of the budget |
 | Power | no target | 132.2 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.0 mW at TT on the bench's workload in S11, 108.0 mW of it the SRAMs' stated power |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views` from S7's database (about 15 minutes at nice 19 beside a detailed route), `check_views.tcl` passes | built by `make views` from S5's database, `check_views.tcl` passes |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views THREADS=3` from S13's database (about 13 minutes at nice 19 beside the final revision's route stage), `check_views.tcl` passes | built by `make views` from S5's database, `check_views.tcl` passes |
 
 ## Using it
 
