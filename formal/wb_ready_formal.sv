@@ -2,7 +2,9 @@
 // input free, in functional mode
 module wb_ready_formal
   import hb_pkg::*;
-(
+#(
+  parameter int RESET_CYCLES = 0
+) (
   input  logic                clk,
   input  logic                net_clk,
   input  logic                reset,
@@ -29,6 +31,25 @@ module wb_ready_formal
   input  logic                exp_pkt_ready,
   input  logic [31:0]         cfg_read_data
 );
+
+  // chip reset of the bounded runs
+  // With RESET_CYCLES set, every reset input is held for that many clk_core cycles from the start and
+  // clk_net follows clk_core, so that the import link starts empty as after a reset of both domains. Four
+  // cycles give three clk_net edges, the last of which clears the synchronizer of the read pointer. The
+  // proof leaves it at zero and starts from a single cycle of the core reset.
+  if (RESET_CYCLES > 0) begin : gen_chip_reset
+    logic [2:0] reset_count = '0;
+
+    always_ff @(posedge clk) begin
+      if (reset_count != 3'(RESET_CYCLES))
+        reset_count <= reset_count + 1'b1;
+    end
+
+    always_comb begin
+      if (reset_count != 3'(RESET_CYCLES))
+        assume (reset && net_reset && net_link_reset && core_link_reset && core_reset_seen && net_clk == clk);
+    end
+  end
 
   logic              imp_credit;
   logic              imp_pkt_valid;
