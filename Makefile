@@ -408,8 +408,9 @@ bench:
 	tb/run.sh
 
 # Proofs by k-induction: the registered intg_wb_ready is high only where the rule on the present state that it
-# replaced holds, and the same proof must fail on the copy that tests/cases/wb_ready_turn.patch makes; then the
-# write queue's bound on the rehome unit and the position banks, and the reachability of the cases it covers.
+# replaced holds, and the same proof must fail on the copy that tests/cases/wb_ready_turn.patch makes. A bounded
+# search from reset with the reset sweep cut to four rows must then fail on that copy and pass on the RTL. Last
+# come the write queue's bound on the rehome unit and the position banks, and the reachability of its cases.
 FORMAL_DIR := build/formal
 formal:
 	rm -rf $(FORMAL_DIR)
@@ -425,6 +426,27 @@ formal:
 	if [ $$status -ne 4 ] || ! grep -q 'failed assertion .* at wb_ready_formal.sv' ../$(FORMAL_DIR)/bad_turn.log; then \
 	  echo "formal: the proof did not fail on tests/cases/wb_ready_turn.patch (status $$status)"; exit 1; fi; \
 	echo "formal: the proof failed on tests/cases/wb_ready_turn.patch, as it must"
+	mkdir -p $(FORMAL_DIR)/short_sweep $(FORMAL_DIR)/bad_turn_short_sweep
+	cp -r rtl $(FORMAL_DIR)/short_sweep/
+	cp -r $(FORMAL_DIR)/bad_turn/rtl $(FORMAL_DIR)/bad_turn_short_sweep/
+	for copy in short_sweep bad_turn_short_sweep; do \
+	  file=$(FORMAL_DIR)/$$copy/rtl/hb_rehome.sv; \
+	  sed -i 's/&sweep_row)/\&sweep_row[1:0])/g' $$file; \
+	  if [ "$$(grep -c '&sweep_row\[1:0\])' $$file)" != 2 ]; then \
+	    echo "formal: the reset sweep's end and its prediction not both cut to four rows in $$file"; exit 1; fi; \
+	done
+	cd formal && sby -f -d ../$(FORMAL_DIR)/bmc wb_ready.sby bmc > ../$(FORMAL_DIR)/bmc.log 2>&1; \
+	status=$$?; grep -E 'summary|DONE' ../$(FORMAL_DIR)/bmc.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' ../$(FORMAL_DIR)/bmc.log; then \
+	  echo "formal: the bounded search from reset did not pass on the RTL (status $$status), see $(FORMAL_DIR)/bmc.log"; exit 1; fi
+	cd formal && sby -f -d ../$(FORMAL_DIR)/bad_turn_bmc wb_ready.sby bad_turn_bmc > ../$(FORMAL_DIR)/bad_turn_bmc.log 2>&1; \
+	status=$$?; grep -E 'summary|DONE' ../$(FORMAL_DIR)/bad_turn_bmc.log; \
+	line=$$(grep -nF 'assert (!(import_open && imp_pkt_valid && import_turn));' wb_ready_formal.sv | cut -d: -f1); \
+	if [ $$status -ne 2 ] || [ -z "$$line" ] || \
+	   ! grep -Eq "failed assertion .* at wb_ready_formal.sv:$$line\..* step [0-9]+$$" ../$(FORMAL_DIR)/bad_turn_bmc.log; then \
+	  echo "formal: the bounded search from reset did not fail on tests/cases/wb_ready_turn.patch (status $$status)"; exit 1; fi; \
+	echo "formal: the bounded search from reset failed on tests/cases/wb_ready_turn.patch at step" \
+	  "$$(grep -E "failed assertion .* at wb_ready_formal.sv:$$line\." ../$(FORMAL_DIR)/bad_turn_bmc.log | grep -Eo '[0-9]+$$'), as it must"
 	$(MAKE) -C formal prove cover
 
 # The review run on each broken copy of the RTL in tests/cases/queue_*.patch must fail the write queue watch, and
