@@ -398,7 +398,10 @@ flag. The review asked for these fixes before the change was made.
        rule holds.
      - ``make formal``: a k-induction proof over the rehome unit and the import framing that the register
        never allows what the old rule forbids, and its altered copy without the import-turn term, which
-       must fail. The bench's port rule watch holds the same rule in every run of ``tb/run.sh``.
+       must fail. A bounded search of 30 steps from a reset of both domains, with the reset sweep cut to
+       four rows, must find a trace on that copy in which a writeback and an import packet load together
+       at step 25, and none on the RTL. The bench's port rule watch holds the same rule in every run of
+       ``tb/run.sh``.
    * - R27
      - The stream-out head register is right only if an entry is written one edge before it is counted, and
        the registered valid only if ``done_next`` equals the next cycle's ``done``. A step with one home atom

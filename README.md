@@ -180,7 +180,7 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the thirteen runs of `make bench`, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), 38 minutes at 8 threads alone on that machine (run C17, commit `1814268`), and 42 and 38 minutes at 3 threads and nice 19 beside a detailed route there (runs C18 and C19, commits `75df939` and `8af810c`), and 36 minutes at 8 threads alone (run C20, commit `f12bb19`), against an aim of 20 |
 | `make bench` | the thirteen testbench runs with Verilator (about 30 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
 | `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch`, the `step_behind_end` run failing on `tests/cases/step_behind_end.patch`, the `core_reset` run failing on `tests/cases/core_reset_early.patch`, whose core acts on its reset at the first edge, and the `net_reset` run failing on `tests/cases/net_reset_late.patch`, whose network side acts on its reset an edge after the void edge |
-| `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about |
+| `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about. A bounded search of 30 steps (15 `clk_core` cycles) from a reset of both domains, with the reset sweep cut to four rows, must then fail on that patch with a trace from the reset, at step 25, and pass on the RTL. The two bounded runs take about 20 seconds |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, with the scan enable tree held out, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), a buffer at the registers of a clock net with a register clock pin over 60 ps of slew at SS, one buffer in front of the clock pin of a port register over 22 ps early against its clock's mean (record S11), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; a last session of the stage then chooses the SRAM clock branch buffers' threshold flavours on the routed, extracted result where a branch has less than 2 ps to the edges of its 25 to 75 ps window (`flow/eco_flavours.tcl`: the flavours share footprint and pins, so no new route); `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
