@@ -7,8 +7,15 @@
 # from the reset pin through the stage's clear arc to each of them, with no negative slack under
 # constraints/func.sdc. Where a register after the synchronizer drives the domain's reset, every endpoint that
 # its output reaches needs a timed path from it as well.
+# The hold side assumes that a neighbour drives each reset pin from a register of the pin's clock, so that the
+# pin falls no earlier than that clock's mean arrival at the block's registers. The register that a
+# synchronizer's clear arc reaches in the pin's own domain must then take the assertion only at the edge after
+# the one that drove the pin, with no negative hold slack. A register of the other domain takes it
+# asynchronously, and the check reports only its min arrival.
 # A routed database is extracted in the session and a placed one is estimated from placement. With
-# CHECK_TAMPER=arcs_off the clear arcs are left untimed after the SDC is read, and the check must fail.
+# CHECK_TAMPER=arcs_off the clear arcs are left untimed after the SDC is read, and the check must fail. With
+# CHECK_TAMPER=hold_ideal the reset pins keep the SDC's min input delays from the ideal clock edge, and the
+# hold side must fail.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/6_final.odb"}]
@@ -31,7 +38,7 @@ if {![file exists $database]} {
 if {$corner ni {slow fast}} {
   stop "CHECK_CORNER must be slow or fast, not $corner"
 }
-if {$tamper ni {"" arcs_off}} {
+if {$tamper ni {"" arcs_off hold_ideal}} {
   stop "unknown CHECK_TAMPER $tamper"
 }
 
@@ -161,6 +168,7 @@ foreach {sync port clock registered} $synchronizers {
     stop "expected one output of [get_full_name $stage], found [llength $output]"
   }
   check_source "$port through $sync" [get_ports $port] $output $clock
+  dict set stage_outputs $sync $output
   if {$registered} {
     set register [get_cells -quiet "${sync}.*reset_stage*" -filter "ref_name=~*DF*"]
     if {[llength $register] != 1} {
@@ -172,6 +180,67 @@ foreach {sync port clock registered} $synchronizers {
     }
     check_source "[get_full_name $register] to the $clock registers" $register $register_output $clock
   }
+}
+
+# Hold side of the assertion
+# The SDC checks no hold from the reset pins. Here that exception is lifted, and each pin gets a min input
+# delay of 0 from its clock's mean arrival at the registers, the reference of the other ports' budgets. This
+# comes after the max side, because OpenSTA moves the pin's max input delay to the reference pin as well.
+set pin_clocks {rst_core_n clk_core rst_net_n clk_net}
+unset_path_exceptions -hold -from [get_ports [dict keys $pin_clocks]]
+puts "hold side: set_false_path -hold from [dict keys $pin_clocks] lifted"
+dict for {port clock} $pin_clocks {
+  if {$tamper eq "hold_ideal"} {
+    puts "tamper: $port keeps the SDC's min input delay of 0 ps from the ideal $clock edge"
+    continue
+  }
+  set reference [at_mean_arrival $clock]
+  set_input_delay {*}$reference -min 0 [get_ports $port]
+  if {[llength $reference] == 4} {
+    puts [format "hold side: %s driven from a %s register, changing no earlier than the registers' mean clock\
+      arrival of %.1f ps, min input delay 0 ps from %s" $port $clock [mean_clock_arrival $clock] \
+      [get_full_name [lindex $reference 3]]]
+  } else {
+    puts "hold side: $port driven from a $clock register, min input delay 0 ps from the ideal $clock edge"
+  }
+}
+
+proc picoseconds {seconds} {
+  return [format "%.1f" [sta::time_sta_ui $seconds]]
+}
+
+# Each endpoint of a synchronizer's last stage, from the pin through the stage's clear arc
+proc check_hold {port sync output clock own_clock} {
+  foreach pin [sta::get_fanout -from $output -endpoints_only -flat] {
+    set label "hold $port through $sync at [get_full_name $pin] ($clock)"
+    if {$clock ne $own_clock} {
+      set ends [find_timing_paths -path_delay min -unconstrained -from [get_ports $port] -through $output \
+                  -to $pin]
+      if {[llength $ends] == 0} {
+        fail "$label: no min path"
+      } else {
+        puts "$label: min arrival [picoseconds [[lindex $ends 0] data_arrival_time]] ps, asynchronous to\
+          $own_clock, no hold check"
+      }
+      continue
+    }
+    set ends [find_timing_paths -path_delay min -from [get_ports $port] -through $output -to $pin]
+    if {[llength $ends] == 0 || ![[lindex $ends 0] is_check]} {
+      fail "$label: no timed hold path"
+      continue
+    }
+    set end [lindex $ends 0]
+    set slack [picoseconds [$end slack]]
+    if {[$end slack] < 0} {
+      fail "$label: slack $slack ps"
+    }
+    puts "$label: min arrival [picoseconds [$end data_arrival_time]] ps,\
+      clock arrival [picoseconds [[$end target_clk_path] arrival]] ps, slack $slack ps"
+  }
+}
+
+foreach {sync port clock registered} $synchronizers {
+  check_hold $port $sync [dict get $stage_outputs $sync] $clock [dict get $pin_clocks $port]
 }
 
 if {$failures > 0} {
