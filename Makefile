@@ -354,8 +354,9 @@ signoff-revision:
 # Each own check must fail on a bad input: an SLVT-heavy netlist, outputs through logic, broken copies of the
 # netlist and the chains, a database with one SRAM clock moved to the root, which must then read well over
 # 150 ps ahead, one with a signal wire through the keep-out on M3 and on M8, one with an SE pin too deep
-# in the scan enable tree and another cut off from it, an ECO result that loses hold and adds a marker, and
-# a timing session in which the reset synchronizers' clear arcs are not timed.
+# in the scan enable tree and another cut off from it, an ECO result that loses hold and adds a marker, a
+# timing session in which the reset synchronizers' clear arcs are not timed, and one in which the reset pins'
+# min input delays count from the ideal clock edge, which must fail the hold side and nothing else.
 SELFTEST_DB ?= $(FLOW_DIR)/4_cts.odb
 selftest:
 	@mkdir -p $(OWN_CHECKS)
@@ -400,6 +401,12 @@ selftest:
 	   ! grep -q "^FAIL rst_net_n through u_net_reset: 1 of 1 endpoints (clk_net) have no timed path" $(OWN_CHECKS)/reset_timing_tamper.log; then \
 	  echo "selftest: check_reset_timing did not fail with the synchronizers' clear arcs untimed (status $$status)"; exit 1; fi; \
 	echo "selftest: check_reset_timing caught the untimed reset assertion"
+	CHECK_DB=$(SELFTEST_DB) CHECK_TAMPER=hold_ideal $(OPENROAD) scripts/check_reset_timing.tcl > $(OWN_CHECKS)/reset_hold_tamper.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL hold rst_core_n through u_core_reset at u_core_reset.gen_registered.reset_stage_reg/D (clk_core): slack -" $(OWN_CHECKS)/reset_hold_tamper.log || \
+	   [ "$$(grep -c '^FAIL' $(OWN_CHECKS)/reset_hold_tamper.log)" -ne "$$(grep -c '^FAIL hold ' $(OWN_CHECKS)/reset_hold_tamper.log)" ]; then \
+	  echo "selftest: check_reset_timing did not fail the hold side alone with the reset pins timed from the ideal clock edge (status $$status)"; exit 1; fi; \
+	echo "selftest: check_reset_timing caught the reset assertion taken at the edge that drove the pin"
 
 model:
 	$(MAKE) -C model
