@@ -94,8 +94,9 @@ For integration this means the following:
   edge is void. The block drops a term or writeback that it takes there, and the blocks around it must drop a
   tuple or record that they take there. The integrator must not offer that writeback again, because no step
   after the reset has streamed its atom.
-  They must share ``rst_core_n`` with the home buffer and assert it from a ``clk_core`` register, so that both
-  sides agree on the void edge ("Home buffer interface", section Resets).
+  They must share ``rst_core_n`` with the home buffer and assert it from a ``clk_core`` register clocked no
+  earlier than the mean ``clk_core`` arrival at the block's registers, so that both sides agree on the void edge
+  ("Home buffer interface", section Resets).
   No core port takes or offers a transfer after that edge.
 - After ``rst_core_n`` is released, a 256-cycle sweep runs, and ``term_ready`` and ``intg_wb_ready``
   stay low until it ends.

@@ -306,6 +306,9 @@ Every block that exchanges transfers with the core ports must therefore share ``
 buffer and assert it from a ``clk_core`` register, within the 375 ps from the clock edge to the pin that the
 block's constraints allow. The pin is then sampled at the next edge, and the void edge is the edge after that:
 the second edge after the one that drove the pin.
+That register must be clocked no earlier than the mean ``clk_core`` arrival at the block's registers, from which
+the port budgets count ("Integration notes", section Port timing). A pin that falls earlier can be sampled at the
+edge that drove it, and the block then acts an edge before the void edge.
 Where one side sees the reset an edge later than the other, a transfer can be void on one side only.
 
 A network reset alone (``rst_net_n`` low, ``rst_core_n`` high):
