@@ -77,6 +77,18 @@ Every own check of ``make signoff-revision`` passed on the final database, and `
   endpoints (an SRAM write data pin), +203.1 and +201.8 ps on the network side, +258.3 and +114.8 ps for the
   copies in the other domain.
 
+The reset timing check gained its hold side after the run (commit ``c39e39a``), and that version was run
+alone on the same final database at each corner. With each reset pin timed from its clock's mean arrival at
+the registers and the SDC's hold exception on the pins lifted, the domain's reset register takes the
+assertion no earlier than the edge after the one that drove the pin::
+
+  hold rst_core_n through u_core_reset at u_core_reset.gen_registered.reset_stage_reg/D (clk_core): min arrival 631.8 ps, clock arrival 479.5 ps, slack 148.5 ps
+  hold rst_net_n through u_net_reset at u_net_reset.gen_registered.reset_stage_reg/D (clk_net): min arrival 348.0 ps, clock arrival 194.1 ps, slack 154.4 ps
+
+At FF the slacks are 85.0 and 75.5 ps. With the min input delay counted from the ideal clock edge, as the SDC
+states it, the same check fails by -259.6 ps (``rst_core_n``) and -12.4 ps (``rst_net_n``) at SS, which is the
+self-test ``CHECK_TAMPER=hold_ideal``. The full ``make selftest`` did not run with that version.
+
 The layout picture of the final database is ``runs/s13_base.png`` (``make picture``).
 
 The hand-off views were built from the final database by ``make views THREADS=3`` at nice 19, beside the

@@ -204,7 +204,7 @@ The project's own checks cover what sign-off does not measure:
 | `scripts/check_floorplan.tcl` | utilization at the floorplan and on a later database, with the standard-cell figure beside it, keep-out, pin sides, macro orientation, chains and layers |
 | `scripts/scan_enable_tree.tcl` | every SE pin reached from `scan_en` through at most four buffers and an even number of inverters, on the placed and the final database |
 | `scripts/check_clock_arrival.tcl` | insertion delay, the port registers against their clock's mean arrival (30 ps), and each SRAM clock 25 to 75 ps ahead of the registers that drive it, one corner a session |
-| `scripts/check_reset_timing.tcl` | the reset assertion at the slow corner, or at FF with `CHECK_CORNER=fast`. Every endpoint that a reset synchronizer's last stage reaches has a timed path from its reset pin through the stage's clear arc, and every endpoint of a domain's reset register a timed path from it, none with negative slack. The hold side lifts the SDC's hold exception on the reset pins and times each pin from its clock's mean arrival at the registers. It requires a timed hold path with no negative slack at the domain's reset register, which then cannot take the assertion at the edge that drove the pin. On the base's final database that slack is 148.5 ps for `rst_core_n` and 154.4 ps for `rst_net_n` at SS, and 85.0 and 75.5 ps at FF. The other domain's register gets its min arrival only, since its clock is asynchronous to the pin. The self-tests leave the clear arcs untimed, as OpenSTA does by default, and time the pins' min side from the ideal clock edge, as the SDC states it, and each must fail |
+| `scripts/check_reset_timing.tcl` | the reset assertion at the slow corner, or at FF with `CHECK_CORNER=fast`. Every endpoint that a reset synchronizer's last stage reaches has a timed path from its reset pin through the stage's clear arc, and every endpoint of a domain's reset register a timed path from it, none with negative slack. The hold side lifts the SDC's hold exception on the reset pins and times each pin from its clock's mean arrival at the registers. It requires a timed hold path with no negative slack at the domain's reset register, which then cannot take the assertion at the edge that drove the pin. On run S13's final database of the base (record S13) that slack is 148.5 ps for `rst_core_n` and 154.4 ps for `rst_net_n` at SS, and 85.0 and 75.5 ps at FF. The other domain's register gets its min arrival only, since its clock is asynchronous to the pin. The self-tests leave the clear arcs untimed, as OpenSTA does by default, and time the pins' min side from the ideal clock edge, as the SDC states it, and each must fail |
 | `scripts/xcheck.sh` | a four-state Icarus simulation of a netlist in which no control output is unknown after reset |
 | `scripts/scan_flush.sh` | a scan shift simulation through every chain of a database |
 | `scripts/placement_picture.py` | the placement picture above, from a GDS |
