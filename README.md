@@ -141,6 +141,25 @@ sign-off's mutation check had left alive in S4 and S5 (number 103 in both revisi
 one). Each was seen to fail on copies of the RTL with the mutant's change, and sign-off's own mutation check, run
 alone on each revision with them, passed with no survivor (record S5).
 
+## Known gaps
+
+- The final revision of the current sources has no sign-off run. Its route stage was running when record S13
+  was written, and its ECO stage, finish and sign-off have not run.
+- Sign-off's bench and mutation checks run the twelve runs that `design.json` lists, and `step_behind_end` is
+  not among them. `make ci` and `make bench` run it through `tb/run.sh`. Synthesis stamps `design.json`, so
+  adding the run there rebuilds both layouts from synthesis.
+- On the RTL before commit `59e3143`, the `step_behind_end` run fails by a time-out ("no record of the next
+  step 5000 cycles after its marker") rather than at the dropped STEP itself.
+- The bounded search of `make formal` runs on copies whose reset sweep is cut to four rows; the full sweep of
+  256 rows is searched by no bounded run.
+- The reset check's hold side holds only if a neighbour drives the reset pin from a register clocked no
+  earlier than the block's registers' mean arrival ("Home buffer interface", section Resets). The SDC still
+  counts the pins' min input delay from the ideal edge and keeps no hold check on them, so sign-off does not
+  see this side.
+- A box write that the network interface sends between END and the next step's STEP is processed inside the
+  old step while its writebacks are still open. Review item R17 ("Home buffer design review") requires box
+  writes between steps, and the interface does not say whether the time after END counts as such.
+
 ## Targets and results
 
 The base's figures come from run S13 (records S12 and S13: the sources of commit `58fe9fc`, sign-off at
