@@ -514,10 +514,10 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - not read
    * - S13
      - 58fe9fc sources (sign-off at 70d944d), base from S12's route stage on
-     - base: ECO stage, finish, own checks and sign-off run; SIGNOFF PASS, every own check passes, clock arrival at both corners for the first time (record S13)
-     - +12.1 at the ECO stage's global route, +12.0 after the ECO stage (extracted) and at sign-off
+     - base: ECO stage, finish, own checks and sign-off run; SIGNOFF PASS, every own check passes, clock arrival at both corners for the first time; final revision: route stage (record S13)
+     - base +12.1 at the ECO stage's global route, +12.0 after the ECO stage (extracted) and at sign-off; final revision +19.8 at global route after repair, -3.3 after the route stage (extracted)
+     - base 0; final revision -3.6 after the route stage
+     - base +18.1 (SS), +7.3 (FF) after the ECO stage, +7.3 at sign-off (worst mode and corner); final revision +5.8 / +3.2 after the route stage
      - 0
-     - +18.1 (SS), +7.3 (FF) after the ECO stage; +7.3 at sign-off (worst mode and corner)
-     - 0
-     - 0 after the ECO stage's detailed route
+     - 0 after each detailed route
      - 11,173 (sign-off's cell area)

@@ -95,9 +95,28 @@ The hand-off views were built from the final database by ``make views THREADS=3`
 final revision's route stage: 224, 205, 199 and 159 s for the SS and FF sessions and the two SDC sessions.
 ``check_views.tcl`` passed, and failed, as it must, with the slow model standing in for the fast one.
 
+The final revision's route stage
+--------------------------------
+
+The final revision's route stage ran on S12's tree-stage database of that revision, by ``make final-route
+THREADS=14 ROUTE_GATE=0``, started during the base's sign-off run and held by the route lock until that run
+ended. ``route_summary.rpt``, time from the session's start::
+
+  after global route         setup slow   -27.4 fast   199.9  hold slow    19.0 fast     6.1  tns   -1142.9   140 s
+  after setup repair         setup slow    20.0 fast   199.9  hold slow    19.0 fast     6.1  tns       0.0   536 s
+  after repair               setup slow    19.8 fast   199.9  hold slow    19.0 fast     6.1  tns       0.0   781 s
+  global route overflow      0 congested tiles
+  after detailed route       setup slow    -3.3 fast   210.6  hold slow     5.8 fast     3.2  tns      -3.6  7775 s
+  detailed route violations  0
+
+The session took 7,775 s (``runtime.txt`` counts 11,493 s with the wait for the lock), its detailed route
+1 h 51 min 52 s at 14 threads (38.3 GB peak), with markers after each pass 20,731, 2,438, 1,606, 101, 67, 66,
+66, then 24 for seven passes, 45, 31, 31, 12, 12 and 0. The setup miss after extraction is the ECO stage's to
+repair, as in the base (-0.0 ps hold there after the same stage). The build folder holds this database, so the
+next start of ``make signoff-revision REVISION=final ROUTE_GATE=0`` picks up at the ECO stage if it survives.
+
 What did not run
 ----------------
 
-- The final revision's ECO stage, finish and sign-off: its route stage started behind the base's sign-off
-  run, under the route lock.
+- The final revision's ECO stage, finish and sign-off.
 - ``make compare`` and ``make signoff`` as a whole.

@@ -35,8 +35,9 @@ registers within 21.1 ps of their clock's mean arrival at SS and 15.9 ps at FF, 
 check passes with +34.0 ps at its worst endpoint, an SRAM write data pin. `make selftest` passed on the same
 database.
 
-The final revision of the current sources has not been through its route stage, ECO stage and sign-off yet.
-Its last sign-off run is S11's, of the earlier sources (below).
+The final revision of the current sources has been through its route stage (run S13: 0 markers, setup
+-3.3 ps at SS, extracted), but not yet through its ECO stage and sign-off. Its last sign-off run is S11's, of
+the earlier sources (below).
 
 ## The final revision: SIGNOFF FAIL in run S11, of the earlier sources
 
@@ -143,8 +144,9 @@ alone on each revision with them, passed with no survivor (record S5).
 
 ## Known gaps
 
-- The final revision of the current sources has no sign-off run. Its route stage was running when record S13
-  was written, and its ECO stage, finish and sign-off have not run.
+- The final revision of the current sources has no sign-off run. Its route stage ended in run S13 with 0
+  markers, setup -3.3 ps at SS and hold +5.8 / +3.2 ps at SS / FF, extracted (record S13); its ECO stage,
+  finish and sign-off have not run.
 - Sign-off's bench and mutation checks run the twelve runs that `design.json` lists, and `step_behind_end` is
   not among them. `make ci` and `make bench` run it through `tb/run.sh`. Synthesis stamps `design.json`, so
   adding the run there rebuilds both layouts from synthesis.
