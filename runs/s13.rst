@@ -112,8 +112,8 @@ ended. ``route_summary.rpt``, time from the session's start::
 The session took 7,775 s (``runtime.txt`` counts 11,493 s with the wait for the lock), its detailed route
 1 h 51 min 52 s at 14 threads (38.3 GB peak), with markers after each pass 20,731, 2,438, 1,606, 101, 67, 66,
 66, then 24 for seven passes, 45, 31, 31, 12, 12 and 0. The setup miss after extraction is the ECO stage's to
-repair, as in the base (-0.0 ps hold there after the same stage). The build folder holds this database, so the
-next start of ``make signoff-revision REVISION=final ROUTE_GATE=0`` picks up at the ECO stage if it survives.
+repair, as the base's hold miss of -4.5 ps at FF was. The route stage ran with the gate off, as
+``make signoff-revision REVISION=final`` runs it, so that target picks up at the ECO stage on this build.
 
 What did not run
 ----------------
