@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import multiprocessing
 import random
 import sys
 
@@ -25,6 +26,7 @@ ROWS = 256
 WAYS = 2
 STASH = 8
 MOVES = 16
+WALKS = 4
 
 
 # directory hash, as in the directory's hash module
@@ -259,8 +261,22 @@ def breadth_path(table, buckets, other):
     return None
 
 
-def fill_directory(count, search, rng):
-    """Random distinct IDs into the two-choice table. Returns (stashed, dropped)."""
+def lfsr_step(state):
+    """The insert engine's 7-bit LFSR, one clock."""
+    return ((state << 1) | (((state >> 6) ^ (state >> 5)) & 1)) & 0x7F
+
+
+def fill_directory(job):
+    """Random distinct IDs into the two-choice table. Returns (stashed, dropped).
+
+    The walk search repeats the RTL's insert engine cycle by cycle with the engine's pair always granted:
+    the LFSR's bit 0 in the probe's check cycle picks the first bucket, its bit 1 in each pick cycle the
+    way, a bucket already on the path is avoided, and a walk without a free entry after MOVES moves, or
+    with every next bucket on the path, starts again from the probe, up to `walks` walks. The LFSR's
+    state when the engine takes the insert depends on the traffic before it, so it is drawn at random.
+    """
+    count, search, walks, seed = job
+    rng = random.Random(seed)
     table = [[None] * WAYS for _ in range(4 * ROWS)]
     stash = []
     dropped = 0
@@ -281,23 +297,32 @@ def fill_directory(count, search, rng):
         if placed:
             continue
 
-        # walk with reads alone from a random candidate, avoiding rows already on the path
-        path = [rng.choice(buckets)]
         found = False
+        path = None
         if search == "breadth":
             path = breadth_path(table, buckets, other)
             found = path is not None
-        while not found and search == "walk" and len(path) <= MOVES:
-            current = path[-1]
-            choices = [w for w in range(WAYS) if other(current, table[current][w]) not in path]
-            if not choices:
-                break
-            way = rng.choice(choices)
-            following = other(current, table[current][way])
-            path.append(following)
-            if None in table[following]:
-                found = True
-                break
+        else:
+            lfsr = rng.randrange(1, 128)         # the command is taken in this cycle
+            for _ in range(walks):
+                lfsr = lfsr_step(lfsr_step(lfsr))  # read, then check: the first bucket
+                path = [buckets[lfsr & 1]]
+                while not found:
+                    lfsr = lfsr_step(lfsr)         # pick
+                    current = path[-1]
+                    revisit = [other(current, table[current][w]) in path for w in range(WAYS)]
+                    if all(revisit):
+                        break
+                    way = (lfsr >> 1) & 1
+                    way ^= revisit[way]
+                    path.append(other(current, table[current][way]))
+                    lfsr = lfsr_step(lfsr_step(lfsr))  # read, then check
+                    if None in table[path[-1]]:
+                        found = True
+                    elif len(path) > MOVES:
+                        break
+                if found:
+                    break
         if found:
             # moves from the free end backwards, then the new ID in the first bucket
             for step in range(len(path) - 1, 0, -1):
@@ -316,7 +341,7 @@ def fill_directory(count, search, rng):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--trials", type=int, default=100, help="directory fills per size")
+    parser.add_argument("--trials", type=int, default=2000, help="directory fills per size")
     parser.add_argument("--grant", choices=("oldest", "round-robin"), default="oldest",
                         help="bank arbitration among the offered requests")
     parser.add_argument("--issue", choices=("head", "two"), default="head",
@@ -324,6 +349,8 @@ def main():
     parser.add_argument("--asm-depth", type=int, default=8, help="ASM_DEPTH that is judged")
     parser.add_argument("--search", choices=("walk", "breadth"), default="walk",
                         help="insert path search of the directory")
+    parser.add_argument("--walks", type=int, default=WALKS, help="walks of an insert before the stash")
+    parser.add_argument("--jobs", type=int, default=4, help="processes for the fill study")
     args = parser.parse_args()
 
     bonds = build_topology(ATOMS, args.seed)
@@ -357,12 +384,18 @@ def main():
             failures += 1
     print()
 
+    walks = f", {args.walks} walks" if args.search == "walk" else ""
     print(f"directory fill, {args.search} search, {args.trials} random fills per size,"
-          f" stash {STASH}, up to {MOVES} moves")
+          f" stash {STASH}, up to {MOVES} moves{walks}")
     print(f"{'atoms':>6}  {'fills using stash':>17}  {'most stashed':>12}  {'fills dropping':>14}  {'dropped':>7}")
-    rng = random.Random(args.seed)
     for count in (1536, 1792):
-        results = [fill_directory(count, args.search, rng) for _ in range(args.trials)]
+        # Each fill has a seed of its own, so the figures do not depend on the number of processes.
+        jobs = [(count, args.search, args.walks, f"{args.seed}-{count}-{trial}") for trial in range(args.trials)]
+        if args.jobs > 1:
+            with multiprocessing.Pool(args.jobs) as pool:
+                results = pool.map(fill_directory, jobs, chunksize=16)
+        else:
+            results = [fill_directory(job) for job in jobs]
         print(f"{count:>6}  {sum(1 for s, _ in results if s):>17}  {max(s for s, _ in results):>12}"
               f"  {sum(1 for _, d in results if d):>14}  {sum(d for _, d in results):>7}")
         if count == 1536 and any(d for _, d in results):

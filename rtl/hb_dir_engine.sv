@@ -1,8 +1,10 @@
 // Directory command engine: lookups, inserts and deletes for the rehome unit, one at a time.
 // An insert that finds both buckets full walks up to 16 moves with reads alone, then makes
 // the moves from the free end backwards, so that a resident ID is always in one of its
-// buckets. Without a path the ID goes to the eight-entry stash, and with the stash full
-// the insert is refused and nothing changes.
+// buckets. A walk that ends without a free entry has changed nothing, and the insert starts
+// a new walk from its two buckets, up to four walks. Without a path after the fourth the ID
+// goes to the eight-entry stash, and with the stash full the insert is refused and nothing
+// changes.
 module hb_dir_engine
   import hb_pkg::*;
 (
@@ -46,6 +48,7 @@ module hb_dir_engine
 );
 
   localparam int MOVES = 16;
+  localparam int WALKS = 4;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -68,6 +71,7 @@ module hb_dir_engine
   logic [1:0]        op;
   logic [SLOT_W-1:0] slot;
   logic [4:0]        depth;
+  logic [1:0]        walk;
   logic              start_half;
   logic [7:0]        path_row [MOVES+1];
   logic              path_way [MOVES+1];
@@ -88,6 +92,21 @@ module hb_dir_engine
   );
 
   assign cmd_bucket = cmd_id[9:0] ^ cmd_fold;
+
+  // the held ID's two buckets, for a new walk
+  logic [9:0] id_fold;
+  logic [7:0] id_offset;
+  logic [7:0] id_row;
+  logic       walk_again;
+
+  hb_dir_hash u_id_hash (
+    .tag(id[21:10]),
+    .fold(id_fold),
+    .offset(id_offset)
+  );
+
+  assign id_row = id[9:2] ^ id_fold[9:2];
+  assign walk_again = (walk != 2'(WALKS - 1));
 
   // read-cycle view of the bucket being searched or moved
   logic        current_half;
@@ -246,6 +265,7 @@ module hb_dir_engine
           row[!cmd_bucket[1]] <= cmd_bucket[9:2] ^ cmd_offset;
           phase <= PROBE;
           depth <= '0;
+          walk <= '0;
           state <= READ;
         end
       end
@@ -300,6 +320,13 @@ module hb_dir_engine
               path_way[depth] <= entry[current_half][0][31];
               phase <= MOVE;
               state <= READ;
+            end else if (depth == 5'(MOVES) && walk_again) begin
+              walk <= walk + 2'd1;
+              row[primary_half] <= id_row;
+              row[!primary_half] <= id_row ^ id_offset;
+              depth <= '0;
+              phase <= PROBE;
+              state <= READ;
             end else if (depth == 5'(MOVES)) begin
               state <= STASH;
             end else begin
@@ -314,7 +341,14 @@ module hb_dir_engine
       end
 
       PICK: begin
-        if (&revisit) begin
+        if (&revisit && walk_again) begin
+          walk <= walk + 2'd1;
+          row[primary_half] <= id_row;
+          row[!primary_half] <= id_row ^ id_offset;
+          depth <= '0;
+          phase <= PROBE;
+          state <= READ;
+        end else if (&revisit) begin
           state <= STASH;
         end else begin
           path_way[depth] <= pick_way;
