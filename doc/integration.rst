@@ -88,7 +88,9 @@ For integration this means the following:
   After release the network interface must wait eight ``clk_net`` edges before its first flit
   ("Home buffer interface", section Links).
 - A core reset alone can be applied during link traffic.
-  The link stays framed, and the import packets that arrive during it are discarded whole.
+  The link stays framed. With the pin held low for at least 7 ``clk_core`` cycles, an import packet whose first
+  flit arrives during the reset and at least 9 cycles before its release is discarded whole, and one whose first
+  flit arrives 4 cycles or more after the release is processed once the sweep has ended.
 - ``term_ready``, ``tuple_valid``, ``intg_out_valid`` and ``intg_wb_ready`` are registers and fall at the
   void edge, the second ``clk_core`` edge after ``rst_core_n`` falls. A transfer at that
   edge is void. The block drops a term or writeback that it takes there, and the blocks around it must drop a

@@ -296,9 +296,12 @@ A core reset alone (``rst_core_n`` low, ``rst_net_n`` high):
   An end-of-list marker taken at that edge is lost like any term or marker accepted before the reset.
   The four outputs are low after that edge.
 - keeps the links framed. The import side keeps accepting flits, discards them in whole packets and
-  returns a credit for each. A packet that was partly received when the reset was asserted is discarded whole,
-  and so is a packet whose discard has started when the reset ends. The first whole packet after that is processed
-  once the sweep has ended.
+  returns a credit for each. It discards a packet whose first flit it takes from the import FIFO while it sees
+  the reset, through a synchronizer of its own, even if the last flit comes after the reset ends. It takes
+  one flit a cycle, so a packet queued behind others can reach it after the reset.
+  With ``rst_core_n`` held low for at least 7 ``clk_core`` cycles, a packet whose first flit arrives while the
+  pin is low and at least 9 cycles before it rises is discarded. A packet whose first flit arrives 4 cycles or
+  more after the pin rises is processed once the sweep has ended. A packet in between can be either.
 - lets the export side finish a packet that it has started, and then send nothing until the core leaves reset.
 
 A user knows the void edge only if it sees the reset at the same edge as the block.

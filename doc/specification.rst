@@ -830,8 +830,10 @@ The run builds its workload as follows.
   chance of 30% and otherwise every atom is carbon, and in which, with a chance of 35%, the second atom
   instead carries two atoms and the chain ends there; then H on N (not in a chain's first residue), H on CA,
   and, with a chance of 50% where there is a side chain, H on its first atom.
-  N bonds to the C of the residue before. Each atom lies at its parent's position plus a uniform draw of up
-  to 0x600000 either way on each axis, and a chain's first N at a point drawn about the box's centre.
+  N bonds to the C of the residue before. Each atom lies at its parent's position plus a signed draw up to
+  0x600000 on each axis. An atom takes its offsets, x, y and z, when it is added, after its sulphur draw, and
+  the branch draw follows the second side-chain atom. A chain's first N lies at the box's centre (its lower
+  corner plus 0x7FFFFFF) plus, on each axis in turn, a signed draw up to 0x7FFFFFF and one up to 0x1FFFFFF.
   An atom's neighbours are kept in the order in which their bonds were made, the parent first.
 - Loading: each atom as an ATOM packet, in ID order from 0x12000, before the list.
 - List: the bonds (for each atom in ID order, each neighbour with a higher ID), then the angles (for each
@@ -849,8 +851,12 @@ The run builds its workload as follows.
 
 The draws come from the bench's one generator (xorshift64 with shifts 13, 7 and 17, started at
 0x2545F4914F6CDD1D xor the seed times 0x9E3779B97F4A7C15, a draw being the upper 32 bits), which the bench's
-per-cycle drivers draw from as well, so the side chains and positions are exactly those of the bench at seed 1:
-1,056 atoms (8.8 a residue), 1,052 bonds, 1,667 angles, 2,444 four-atom terms and 132 arrivals.
+per-cycle drivers draw from as well.
+A choice among n values is a draw modulo n, a chance of p% a draw modulo 100 below p, and a signed draw up
+to r a draw modulo 2r + 1, less r.
+At seed 1 the build starts at the generator's 612th draw, so the side chains and positions are exactly those
+of the bench at seed 1: 1,056 atoms (8.8 a residue), 1,052 bonds, 1,667 angles, 2,444 four-atom terms and
+132 arrivals.
 The 0.75 holds for this workload at ``ASM_DEPTH`` 6, and only for it: the same terms in another order give
 another figure.
 A step follows, so that the same run gives the switching activity of the rehome unit for power analysis.
