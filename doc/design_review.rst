@@ -82,14 +82,16 @@ Results are kept with the runs, not here.
        Testbench run ``directory``: fill to 1,536 atoms in chunks, with terms running on the atoms
        already in place.
        Fill study of the cycle model ("Protocol and throughput models", section Directory fill):
-       no drop at 1,536 atoms in 100 fills.
+       no drop at 1,536 atoms in 20,000 fills.
+       Testbench run ``directory_fill``: 1,536 arrivals of random IDs with terms between them, an ID set on
+       which an insert of a single walk drops an arrival, and no drop.
        Record B1: the bench on the design as Yosys reads it, whose workload run caught a directory write
        that lost every way-1 entry.
        Review part ``move_lookup``: 64 inserts of one move each, while terms look up the two IDs whose
        second bucket is the head of the path, and each of those terms must give its tuple. An entry copied
        into the head by a move step made past the head of the path hits one of them with the wrong slot.
    * - R5
-     - At about 1,800 atoms an insert fails after 16 moves with the stash full.
+     - At about 1,800 atoms an insert fails after four walks of 16 moves with the stash full.
        Holding the import link blocks the deletes that would free entries, the END packet and
        the status read that would report the error, and the back-pressure reaches the neighbours.
      - serious

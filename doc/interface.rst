@@ -197,8 +197,8 @@ Import packets:
 
 - ATOM writes an atom. If its ID is resident, the position and velocity are overwritten (a halo update),
   whatever the position, and no second slot or directory entry is taken.
-  Otherwise it takes a free slot and a directory entry (an arrival). If the directory has no path to a free
-  entry and the stash is full, or no slot is free, the arrival is dropped, counted in ``arrivals_dropped``
+  Otherwise it takes a free slot and a directory entry (an arrival). If four walks of the directory's insert
+  find no free entry and the stash is full, or no slot is free, the arrival is dropped, counted in ``arrivals_dropped``
   and flagged in bit 0 of ``status``, and the link keeps moving.
 - DELETE removes a resident atom and frees its slot, and it is the only packet that does.
   A DELETE of an ID that is not resident does nothing.

@@ -229,6 +229,9 @@ If both are full, the engine searches for a path to a free entry with reads alon
 The walk starts in a random one of the two buckets and at each step moves to the other bucket of a randomly
 chosen entry, avoiding buckets already on the path, for at most 16 moves.
 The random bits come from a 7-bit LFSR.
+A walk that reaches 16 moves, or finds every next bucket already on the path, has changed nothing, so the
+engine reads the two buckets again and starts a new walk, which draws other bits from the LFSR.
+An insert makes up to four walks.
 
 Only when the walk has reached a free entry does the engine write, and it makes the moves from the free end
 backwards.
@@ -238,8 +241,8 @@ Between two of these writes an entry can sit in both of its buckets with the sam
 so a lookup that runs between them still finds it (see "Design review", R4).
 The lookup ORs the hits of all entries, which is correct because both copies hold the same slot.
 
-If the walk reaches 16 moves, or every next bucket is already on the path, nothing has been changed,
-and the new entry goes to the eight-entry stash in flip-flops, which every lookup also searches.
+If the fourth walk ends without a free entry, the new entry goes to the eight-entry stash in flip-flops,
+which every lookup also searches.
 Stash entries stay there until their atoms are deleted.
 If the stash is full too, the insert is refused and the arrival is dropped, counted in ``arrivals_dropped``
 and flagged in ``status``, and the import link keeps moving, so deletes, END and status reads still get
@@ -256,21 +259,24 @@ A two-choice table with two-entry buckets reaches about 90% of its entries in th
 number of moves, and less with a path limit of 16.
 We rate the directory at 1,536 resident atoms, three quarters of its 2,048 entries.
 
-The fill study of the cycle model (``python3 model/cycle_model.py``, 100 fills per size with the RTL's
-hash and walk, recorded in "Protocol and throughput models", section Directory fill) gave these figures.
+The fill study of the cycle model inserts random distinct IDs with the RTL's hash and search, stepping the
+engine's LFSR through the insert's cycles ("Protocol and throughput models", section Directory fill).
+It gave these figures in 20,000 fills per size (``python3 model/cycle_model.py --trials 20000``).
 
 =========== ================== =================== ============= ================
 Atoms       Fills using stash  Most stashed        Fills with    Arrivals dropped
                                                    a drop
 =========== ================== =================== ============= ================
-1,536       73                 5                   0             0
-1,792       100                8                   100           2,637
+1,536       71                 2                   0             0
+1,792       19,939             8                   12,832        93,901
 =========== ================== =================== ============= ================
 
-So the rating holds with three stash entries to spare in the worst fill,
-while at 1,792 atoms every fill drops arrivals, about 26 each.
-The same study with a shortest-path search in place of the walk dropped none at 1,536 and
-119 in 100 fills at 1,792, but the RTL keeps the walk.
+So the rating holds with six stash entries to spare in the worst fill,
+while at 1,792 atoms most fills drop arrivals, about 7 each.
+A single walk, as in the same study with ``--walks 1``, dropped arrivals in 19 of the 20,000 fills at
+1,536 atoms, and that is why the insert walks again before it takes a stash entry.
+A shortest-path search within 16 moves dropped none at 1,536 and 18,285 in 20,000 fills at 1,792, but it
+needs a queue of buckets and a read for each, so the RTL keeps the walk.
 The free map serves all 2,048 slots, so the slot count never limits residency before the directory does.
 
 Reuse window
