@@ -2698,6 +2698,146 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // directory fill to the rating
+  // ------------------------------------------------------------------
+
+  // The fill draws its IDs and term picks from a generator of its own, so that they are fixed by this
+  // source and by +fill_seed alone. The built-in seed gives a hard ID set, on which an engine with one walk
+  // per insert runs the stash out and drops arrivals.
+  localparam int FILL_SEED = 899;
+  localparam int FILL_ATOMS = 1536;
+  localparam int FILL_TERMS_FROM = 65;
+  localparam int FILL_QUIET_CYCLES = 400;
+  localparam int FILL_QUIET_LIMIT = 20000;
+  localparam real FILL_WATCHDOG_NS = 40000.0;
+
+  longint unsigned fill_state;
+
+  function automatic longint unsigned fill_random();
+    fill_state = fill_state ^ (fill_state << 13);
+    fill_state = fill_state ^ (fill_state >> 7);
+    fill_state = fill_state ^ (fill_state << 17);
+    return fill_state;
+  endfunction
+
+  function automatic int fill_below(int limit);
+    return int'(fill_random() % longint'(limit));
+  endfunction
+
+  int stash_peak = 0;
+
+`ifdef DIRECTORY_WATCH
+  // Like the write queue watch this looks inside the block, so only tb/run.sh defines DIRECTORY_WATCH.
+  always @(posedge clk_core)
+    if (powered && !dut.core_reset && $countones(dut.u_directory.u_engine.stash_valid) > stash_peak)
+      stash_peak = $countones(dut.u_directory.u_engine.stash_valid);
+`endif
+
+  task automatic test_directory_fill();
+    box_t box = current_box();
+    int seed = FILL_SEED;
+    int ids [$];
+    bit drawn [int];
+    int base;
+    int quiet = 0;
+    int import_flits;
+    int exported_flits;
+    bit [31:0] dropped;
+    bit [31:0] resident_now;
+    bit [31:0] status;
+    void'($value$plusargs("fill_seed=%d", seed));
+    fill_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    if (fill_state == 0)
+      fill_state = 64'h9E37_79B9_7F4A_7C15;
+
+    // run limit
+    fork
+      begin
+        #(FILL_WATCHDOG_NS);
+        stop_run($sformatf("directory_fill: still going after %0.0f ns, waiting for %s", FILL_WATCHDOG_NS,
+                           waiting_for));
+      end
+    join_none
+
+    start_run();
+    term_valid_percent = 100;
+    tuple_ready_percent = 90;
+
+    // distinct IDs over the whole 22-bit range
+    while (ids.size() < FILL_ATOMS) begin
+      int id = int'(fill_random() % (64'd1 << ID_W));
+      if (!drawn.exists(id)) begin
+        drawn[id] = 1'b1;
+        ids.push_back(id);
+      end
+    end
+
+    // every ATOM queued at once, so the link sends them as the credits come back
+    base = import_packets_sent;
+    foreach (ids[i])
+      send_atom(ids[i], 8'(1 + i % 50), random_velocity(), random_position(box, 100));
+
+    // a term on earlier IDs behind every second packet from the 65th on
+    waiting_for = "the fill's ATOM packets to be sent";
+    for (int sent = FILL_TERMS_FROM + 1; sent <= FILL_ATOMS; sent += 2) begin
+      bit [3:0][21:0] term_ids = '0;
+      int atoms = 2 + fill_below(3);
+      while (import_packets_sent - base < sent)
+        @(posedge clk_core);
+      for (int k = 0; k < atoms; k++) begin
+        bit repeated;
+        do begin
+          term_ids[k] = 22'(ids[fill_below(sent)]);
+          repeated = 1'b0;
+          for (int j = 0; j < k; j++)
+            if (term_ids[j] == term_ids[k])
+              repeated = 1'b1;
+        end while (repeated);
+      end
+      send_term(term_ids, atoms, 8'(atoms));
+    end
+
+    // wait for a quiet block
+    wait_imports_sent();
+    waiting_for = "a quiet block after the fill";
+    import_flits = link_import_flits;
+    exported_flits = export_flits;
+    for (int cycle = 0; cycle < FILL_QUIET_LIMIT && quiet < FILL_QUIET_CYCLES; cycle++) begin
+      @(posedge clk_core);
+      if (imp_credits == IMPORT_CREDITS && term_queue.size() == 0 && !term_driving &&
+          link_import_flits == import_flits && export_flits == exported_flits &&
+          !(term_valid || tuple_valid || intg_out_valid || intg_wb_valid))
+        quiet++;
+      else
+        quiet = 0;
+      import_flits = link_import_flits;
+      exported_flits = export_flits;
+    end
+    waiting_for = "nothing";
+    if (quiet < FILL_QUIET_CYCLES)
+      stop_run($sformatf("directory_fill: no %0d quiet cycles within %0d after the last packet, %0d of %0d import credits back",
+                         FILL_QUIET_CYCLES, FILL_QUIET_LIMIT, imp_credits, IMPORT_CREDITS));
+
+    read_reg(REG_ARRIVALS_DROPPED, dropped);
+    read_reg(REG_ATOMS_RESIDENT, resident_now);
+    read_reg(REG_STATUS, status);
+    if (dropped != 0)
+      fail($sformatf("directory_fill: arrivals_dropped reads %0d, expected 0 with %0d distinct arrivals", dropped,
+                     FILL_ATOMS));
+    if (resident_now != FILL_ATOMS)
+      fail($sformatf("directory_fill: atoms_resident reads %0d, expected %0d", resident_now, FILL_ATOMS));
+    if (status[0])
+      fail($sformatf("directory_fill: status reads %h, bit 0 shows a dropped arrival", status));
+`ifdef DIRECTORY_WATCH
+    $display("DIRECTORY_FILL ids %0d dropped %0d resident %0d status %0h seed %0d stash_max %0d cycles %0d", FILL_ATOMS,
+             dropped, resident_now, status, seed, stash_peak, core_edge);
+`else
+    $display("DIRECTORY_FILL ids %0d dropped %0d resident %0d status %0h seed %0d cycles %0d", FILL_ATOMS, dropped,
+             resident_now, status, seed, core_edge);
+`endif
+  endtask
+
+  // ------------------------------------------------------------------
   // core reset alone
   // ------------------------------------------------------------------
 
@@ -4837,7 +4977,7 @@ module home_buffer_tb;
     random_start = random_state;
     check_reference_model();
     $display("NOTE run %s seed %0d, clk_core %0.4f ns, clk_net %0.4f ns", test_name, seed, core_period, NET_PERIOD);
-    if (!(test_name inside {"workload", "fence", "forward", "directory", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
+    if (!(test_name inside {"workload", "fence", "forward", "directory", "directory_fill", "core_reset", "net_reset", "inflight_delete", "latency_box", "link_config", "random",
                           "halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
                           "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "free_reuse", "move_lookup",
                           "step_behind_end", "review"})) begin
@@ -4917,6 +5057,14 @@ module home_buffer_tb;
     wait (run_started);
     if (test_name == "directory") begin
       test_directory();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "directory_fill") begin
+      test_directory_fill();
       run_done = 1'b1;
     end
   end

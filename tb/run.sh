@@ -19,6 +19,7 @@ runs=(
   "+test=fence"
   "+test=forward"
   "+test=directory"
+  "+test=directory_fill"
   "+test=core_reset"
   "+test=net_reset"
   "+test=inflight_delete"
@@ -53,7 +54,7 @@ mkdir -p "$build/logs"
 echo "building with Verilator"
 # Registers and memories start at random values, as in sign-off's runs, so that a missing reset shows.
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --x-initial unique --x-assign unique +define+WRITE_QUEUE_WATCH +define+PORT_RULE_WATCH \
+    --x-initial unique --x-assign unique +define+WRITE_QUEUE_WATCH +define+PORT_RULE_WATCH +define+DIRECTORY_WATCH \
     -j 2 --top-module home_buffer_tb -Mdir "$build/obj" -o home_buffer_tb \
     "${sources[@]}" > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
