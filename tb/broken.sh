@@ -57,5 +57,7 @@ variant step_behind_end step_behind_end "no record of the next step" "steps read
 variant core_reset_early core_reset "core_reset: after a writeback at the first edge, intg_out_valid 0 at the void edge" \
   "writeback transferred at the first edge after rst_core_n fell, not taken as a job: core_reset 1"
 variant net_reset_late net_reset "exp_valid 1 imp_credit 0 while rst_net_n is low, at clk_net edge 3 after it fell"
+variant directory_single_walk directory_fill "directory_fill: arrivals_dropped reads" \
+  "directory_fill: status reads 00000001, bit 0 shows a dropped arrival"
 
 [ "$failures" -eq 0 ]
