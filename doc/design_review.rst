@@ -456,7 +456,7 @@ ungranted that must wait. The review asked for these fixes before the change was
      - moderate
      - Every document says that the forwarding logic is in the final revision because the drop asks for it,
        that it returns the same data as the base, and that inside the block it never fires.
-     - ``make final-bench``: the twelve runs on the final revision, and the gather unit's forward testbench
+     - ``make final-bench``: the fourteen runs on the final revision, and the gather unit's forward testbench
        with a queue of four entries that the testbench fills.
    * - R31
      - The proof covered the four-entry queue, which allows a push in the cycle of the previous pop. With one

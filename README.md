@@ -147,9 +147,6 @@ alone on each revision with them, passed with no survivor (record S5).
 - The final revision of the current sources has no sign-off run. Its route stage ended in run S13 with 0
   markers, setup -3.3 ps at SS and hold +5.8 / +3.2 ps at SS / FF, extracted (record S13); its ECO stage,
   finish and sign-off have not run.
-- Sign-off's bench and mutation checks run the twelve runs that `design.json` lists, and `step_behind_end` is
-  not among them. `make ci` and `make bench` run it through `tb/run.sh`. Synthesis stamps `design.json`, so
-  adding the run there rebuilds both layouts from synthesis.
 - On the RTL before commit `59e3143`, the `step_behind_end` run fails by a time-out ("no record of the next
   step 5000 cycles after its marker") rather than at the dropped STEP itself.
 - The bounded search of `make formal` runs on copies whose reset sweep is cut to four rows; the full sweep of
@@ -198,9 +195,9 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the thirteen runs of `make bench`, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), 38 minutes at 8 threads alone on that machine (run C17, commit `1814268`), and 42 and 38 minutes at 3 threads and nice 19 beside a detailed route there (runs C18 and C19, commits `75df939` and `8af810c`), and 36 minutes at 8 threads alone (run C20, commit `f12bb19`), against an aim of 20 |
-| `make bench` | the thirteen testbench runs with Verilator (about 30 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
-| `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch`, the `step_behind_end` run failing on `tests/cases/step_behind_end.patch`, the `core_reset` run failing on `tests/cases/core_reset_early.patch`, whose core acts on its reset at the first edge, and the `net_reset` run failing on `tests/cases/net_reset_late.patch`, whose network side acts on its reset an edge after the void edge |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the fourteen runs of `make bench`, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), 38 minutes at 8 threads alone on that machine (run C17, commit `1814268`), and 42 and 38 minutes at 3 threads and nice 19 beside a detailed route there (runs C18 and C19, commits `75df939` and `8af810c`), and 36 minutes at 8 threads alone (run C20, commit `f12bb19`), against an aim of 20 |
+| `make bench` | the fourteen testbench runs with Verilator (about 30 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
+| `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch`, the `step_behind_end` run failing on `tests/cases/step_behind_end.patch`, the `core_reset` run failing on `tests/cases/core_reset_early.patch`, whose core acts on its reset at the first edge, the `net_reset` run failing on `tests/cases/net_reset_late.patch`, whose network side acts on its reset an edge after the void edge, and the `directory_fill` run failing on `tests/cases/directory_single_walk.patch`, whose directory insert makes one walk before the stash |
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about. A bounded search of 30 steps (15 `clk_core` cycles) from a reset of both domains, with the reset sweep cut to four rows, must then fail on that patch with a trace from the reset, at step 25, and pass on the RTL. The two bounded runs take about 20 seconds |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
@@ -211,7 +208,7 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
 | `make sizes` | the cell counts by unit from synthesis to the final netlist, as `FLOW_DIR/reports/unit_sizes.txt` |
 | `make final-rtl` | copies `rtl/` and `tb/` to `build/final` and applies `eco/home_buffer_final.patch`, the final revision; fails if the patch does not apply exactly |
-| `make final-bench` | the thirteen testbench runs on the final revision, then `eco/forward_tb.sv`, the gather unit alone with a write queue that the bench fills |
+| `make final-bench` | the fourteen testbench runs on the final revision, then `eco/forward_tb.sv`, the gather unit alone with a write queue that the bench fills |
 | `make final-selftest` | shows the forward testbench failing on the base revision and on the bad copies of the final one in `tests/cases/` |
 | `make final-place` (and `final-synth` to `final-finish`) | the same stages for the final revision in `build/final`, from the RTL in `build/final/rtl` and the base revision's floorplan; `make final-rtl` fills that folder |
 | `make compare` | the final revision's placed database against the base's (`COMPARE_BASE`, `COMPARE_FINAL`); `make compare-selftest` shows it failing on a copy with one macro moved |
