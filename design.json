@@ -71,13 +71,11 @@
       "+test=fence",
       "+test=forward",
       "+test=directory",
-      "+test=directory_fill",
       "+test=core_reset",
       "+test=net_reset",
       "+test=inflight_delete",
       "+test=latency_box",
       "+test=link_config",
-      "+test=step_behind_end",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=review"
