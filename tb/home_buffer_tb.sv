@@ -2725,6 +2725,7 @@ module home_buffer_tb;
   endfunction
 
   int stash_peak = 0;
+  bit fill_running = 1'b0;
 
 `ifdef DIRECTORY_WATCH
   // Like the write queue watch this looks inside the block, so only tb/run.sh defines DIRECTORY_WATCH.
@@ -2733,8 +2734,10 @@ module home_buffer_tb;
       stash_peak = $countones(dut.u_directory.u_engine.stash_valid);
 `endif
 
+  // The directory sees IDs only, so every arrival is placed at the origin.
   task automatic test_directory_fill();
-    box_t box = current_box();
+    box_t box = make_box(32'h0, 32'h0, 32'h0, 32'h0);
+    longint first_edge = core_edge;
     int seed = FILL_SEED;
     int ids [$];
     bit drawn [int];
@@ -2750,16 +2753,19 @@ module home_buffer_tb;
     if (fill_state == 0)
       fill_state = 64'h9E37_79B9_7F4A_7C15;
 
-    // run limit
+    // run limit, until restart_bench
+    fill_running = 1'b1;
     fork
       begin
         #(FILL_WATCHDOG_NS);
-        stop_run($sformatf("directory_fill: still going after %0.0f ns, waiting for %s", FILL_WATCHDOG_NS,
-                           waiting_for));
+        if (fill_running)
+          stop_run($sformatf("directory_fill: still going after %0.0f ns, waiting for %s", FILL_WATCHDOG_NS,
+                             waiting_for));
       end
     join_none
 
     start_run();
+    stash_peak = 0;
     term_valid_percent = 100;
     tuple_ready_percent = 90;
 
@@ -2830,10 +2836,10 @@ module home_buffer_tb;
       fail($sformatf("directory_fill: status reads %h, bit 0 shows a dropped arrival", status));
 `ifdef DIRECTORY_WATCH
     $display("DIRECTORY_FILL ids %0d dropped %0d resident %0d status %0h seed %0d stash_max %0d cycles %0d", FILL_ATOMS,
-             dropped, resident_now, status, seed, stash_peak, core_edge);
+             dropped, resident_now, status, seed, stash_peak, core_edge - first_edge);
 `else
     $display("DIRECTORY_FILL ids %0d dropped %0d resident %0d status %0h seed %0d cycles %0d", FILL_ATOMS, dropped,
-             resident_now, status, seed, core_edge);
+             resident_now, status, seed, core_edge - first_edge);
 `endif
   endtask
 
@@ -4631,6 +4637,7 @@ module home_buffer_tb;
   localparam int STEP_START_CYCLES = 5000;
   localparam int BEHIND_HOME_ATOMS = 60;
   localparam int BEHIND_LONG_HOLD = 4000;
+  localparam int BEHIND_FIRST_ARRIVAL = 16000;
 
   // A step that does not come ends the run here rather than at the watchdog. Verilator stops only at the end of
   // the time step, so the caller is held here until then and checks nothing more.
@@ -4641,12 +4648,13 @@ module home_buffer_tb;
     @(posedge clk_core);
   endtask
 
+  bit behind_counting = 1'b0;
   int behind_records = 0;
   int behind_streamed = 0;
   bit behind_watch [int];
   int behind_arrivals [$];
   int behind_pending [$];
-  int behind_next_arrival = 16000;
+  int behind_next_arrival = BEHIND_FIRST_ARRIVAL;
   real behind_earliest = 1.0e9;
   real behind_nearest = 1.0e9;
   real behind_latest = -1.0e9;
@@ -4816,11 +4824,12 @@ module home_buffer_tb;
     move_range = 0;
     wb_delay_max = 0;
 
-    // records at the port
+    // records at the port, until restart_bench
+    behind_counting = 1'b1;
     fork
-      forever begin
+      while (behind_counting) begin
         @(posedge clk_core);
-        if (rst_core_n && intg_out_valid && intg_out_ready) begin
+        if (behind_counting && rst_core_n && intg_out_valid && intg_out_ready) begin
           behind_records++;
           if (behind_watch.exists(int'(intg_out_data[REC_ID_LSB +: ID_W])))
             behind_streamed++;
@@ -4864,12 +4873,12 @@ module home_buffer_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // review run: the eleven review cases in one simulation
+  // review run: the thirteen review cases in one simulation
   // ------------------------------------------------------------------
 
-  string review_parts [11] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
+  string review_parts [13] = '{"halo_export", "halo_arrival", "step_arrival", "term_marker", "export_done",
                                "net_reset_pointers", "slot_choice", "queue_rate", "last_slot", "free_reuse",
-                               "move_lookup"};
+                               "move_lookup", "step_behind_end", "directory_fill"};
   int part_due = -1;
   int part_errors = 0;
   longint unsigned random_start;
@@ -4958,6 +4967,19 @@ module home_buffer_tb;
     steps_sent = 0;
     marker_step = 0;
     marked_step = 0;
+
+    // step_behind_end and directory_fill
+    behind_counting = 1'b0;
+    behind_records = 0;
+    behind_streamed = 0;
+    behind_watch.delete();
+    behind_arrivals.delete();
+    behind_pending.delete();
+    behind_next_arrival = BEHIND_FIRST_ARRIVAL;
+    behind_earliest = 1.0e9;
+    behind_nearest = 1.0e9;
+    behind_latest = -1.0e9;
+    fill_running = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -4966,6 +4988,7 @@ module home_buffer_tb;
 
   bit run_started = 1'b0;
   bit run_done = 1'b0;
+  realtime watchdog_start = 0;
 
   initial begin
     int seed = 1;
@@ -5017,6 +5040,7 @@ module home_buffer_tb;
         part_errors = errors;
         messages = 0;
         random_state = random_start;
+        watchdog_start = $realtime;
         note($sformatf("review part %s starts", part_name));
         part_due = i;
         wait (part_due == -1);
@@ -5057,14 +5081,6 @@ module home_buffer_tb;
     wait (run_started);
     if (test_name == "directory") begin
       test_directory();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "directory_fill") begin
-      test_directory_fill();
       run_done = 1'b1;
     end
   end
@@ -5113,14 +5129,6 @@ module home_buffer_tb;
     wait (run_started);
     if (test_name == "random") begin
       test_random();
-      run_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test_name == "step_behind_end") begin
-      test_step_behind_end();
       run_done = 1'b1;
     end
   end
@@ -5236,12 +5244,37 @@ module home_buffer_tb;
   end
 
   initial begin
+    bit chosen;
+    wait (run_started);
+    wait_turn("step_behind_end", chosen);
+    if (chosen) begin
+      test_step_behind_end();
+      end_turn();
+    end
+  end
+
+  initial begin
+    bit chosen;
+    wait (run_started);
+    wait_turn("directory_fill", chosen);
+    if (chosen) begin
+      test_directory_fill();
+      end_turn();
+    end
+  end
+
+  initial begin
     wait (run_done);
     finish_run();
   end
 
+  // A part of the review run has as long as a run alone, counted from its own start.
   initial begin
-    #(WATCHDOG_NS);
+    realtime due;
+    do begin
+      due = watchdog_start + WATCHDOG_NS;
+      #(due - $realtime);
+    end while (watchdog_start + WATCHDOG_NS != due);
     fail($sformatf("watchdog: run %s still going after %0.0f ns, waiting for %s", run_label(), WATCHDOG_NS,
                    waiting_for));
     $display("BENCH FAIL");

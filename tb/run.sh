@@ -3,6 +3,7 @@
 #
 #   tb/run.sh              build and run all runs
 #   tb/run.sh fence random  run only the runs whose plusargs contain one of the words
+#   tb/run.sh step_behind_end   a run that is not listed, such as one part of the review run, alone
 #   build/tb/obj/home_buffer_tb +test=halo_export   one part of the review run alone, once built
 #   TB_RTL=build/final/rtl TB_BENCH=build/final/tb TB_BUILD=build/final/bench tb/run.sh   another copy's sources
 
@@ -19,17 +20,24 @@ runs=(
   "+test=fence"
   "+test=forward"
   "+test=directory"
-  "+test=directory_fill"
   "+test=core_reset"
   "+test=net_reset"
   "+test=inflight_delete"
   "+test=latency_box"
   "+test=link_config"
-  "+test=step_behind_end"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=review"
 )
+
+# A word that no listed run contains is taken as the name of a run, such as a part of the review run.
+for word in "$@"; do
+  listed=0
+  for run in "${runs[@]}"; do
+    case "$run" in *"$word"*) listed=1 ;; esac
+  done
+  [ $listed -eq 1 ] || runs+=("+test=$word")
+done
 
 for tool in verilator make c++; do
   if ! command -v "$tool" > /dev/null; then
