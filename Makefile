@@ -273,8 +273,7 @@ early: $(FLOW_DIR)/3_place.odb
 # The specification's function checks with coverage (from RTL freeze on), every run of the project's bench, the
 # port registers of the RTL, the proof of intg_wb_ready, then the flow through placement with its floorplan
 # check, the Vt mix and size of the synthesized netlist, and sign-off's early check of constraints and taps.
-# Sign-off's bench check runs the runs that design.json lists, which do not include step_behind_end, so tb/run.sh
-# runs here as well.
+# tb/run.sh runs the same runs as sign-off's bench check, with the watches that look inside the block.
 ci:
 	signoff run signoff/home_buffer.toml --only lock,design,bench,coverage,mutants
 	tb/run.sh

@@ -83,7 +83,7 @@ Results are kept with the runs, not here.
        already in place.
        Fill study of the cycle model ("Protocol and throughput models", section Directory fill):
        no drop at 1,536 atoms in 20,000 fills.
-       Testbench run ``directory_fill``: 1,536 arrivals of random IDs with terms between them, an ID set on
+       Testbench run ``review`` (part ``directory_fill``): 1,536 arrivals of random IDs with terms between them, an ID set on
        which an insert of a single walk drops an arrival, and no drop.
        Record B1: the bench on the design as Yosys reads it, whose workload run caught a directory write
        that lost every way-1 entry.
@@ -456,7 +456,7 @@ ungranted that must wait. The review asked for these fixes before the change was
      - moderate
      - Every document says that the forwarding logic is in the final revision because the drop asks for it,
        that it returns the same data as the base, and that inside the block it never fires.
-     - ``make final-bench``: the fourteen runs on the final revision, and the gather unit's forward testbench
+     - ``make final-bench``: the twelve runs on the final revision, and the gather unit's forward testbench
        with a queue of four entries that the testbench fills.
    * - R31
      - The proof covered the four-entry queue, which allows a push in the cycle of the previous pop. With one
