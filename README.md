@@ -14,9 +14,16 @@ The picture is run S13's final database of the base revision, drawn by `make pic
 the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out. The final
 revision has the same outline, pins and macros.
 
-## The base revision: SIGNOFF PASS in run S13
+## The current sources: run S14 under way
 
-The current sources differ from those of runs S8 and S11 in two ways. The rehome unit holds a STEP that comes
+The directory insert now makes up to four walks before it takes a stash entry (commit `208fbe1`), where it
+made one and could drop an arrival below the rating of 1,536 atoms ("Home buffer specification", section
+Capacity). Neither revision of the current sources has been signed off yet. Run S14 builds both from
+synthesis with them (record S14), and the state it has reached is given there.
+
+## The base revision of commit `58fe9fc`: SIGNOFF PASS in run S13
+
+The sources of commit `58fe9fc` differ from those of runs S8 and S11 in two ways. The rehome unit holds a STEP that comes
 after the step's END for the next step, where it used to drop it and hang (commit `59e3143`). Each domain's own
 reset goes through one more register after its synchronizer, and the constraints time the reset assertion from
 each reset pin through the synchronizers' clear arcs (commit `58fe9fc`), so the void edge is the second
@@ -35,9 +42,9 @@ registers within 21.1 ps of their clock's mean arrival at SS and 15.9 ps at FF, 
 check passes with +34.0 ps at its worst endpoint, an SRAM write data pin. `make selftest` passed on the same
 database.
 
-The final revision of the current sources has been through its route stage (run S13: 0 markers, setup
--3.3 ps at SS, extracted), but not yet through its ECO stage and sign-off. Its last sign-off run is S11's, of
-the earlier sources (below).
+The final revision of those sources went through its route stage (run S13: 0 markers, setup -3.3 ps at SS,
+extracted), but not through its ECO stage and sign-off. Its last sign-off run is S11's, of the sources before
+them (below).
 
 ## The final revision: SIGNOFF FAIL in run S11, of the earlier sources
 
@@ -144,9 +151,12 @@ alone on each revision with them, passed with no survivor (record S5).
 
 ## Known gaps
 
-- The final revision of the current sources has no sign-off run. Its route stage ended in run S13 with 0
-  markers, setup -3.3 ps at SS and hold +5.8 / +3.2 ps at SS / FF, extracted (record S13); its ECO stage,
-  finish and sign-off have not run.
+- Neither revision of the current sources has a sign-off run (above). The targets table below gives the
+  figures of the earlier sources' runs.
+- The `directory_fill` part of the review run guards the insert's four walks on one ID set, on which a single walk drops four
+  arrivals. The rating of 1,536 atoms itself rests on the model's fill study, not on the bench. Which inserts
+  would drop on such a set depends on when each one starts against the engine's free-running LFSR, so a change
+  of the import link's timing can make the set easier.
 - On the RTL before commit `59e3143`, the `step_behind_end` run fails by a time-out ("no record of the next
   step 5000 cycles after its marker") rather than at the dropped STEP itself.
 - The bounded search of `make formal` runs on copies whose reset sweep is cut to four rows; the full sweep of
@@ -163,7 +173,8 @@ alone on each revision with them, passed with no survivor (record S5).
 
 The base's figures come from run S13 (records S12 and S13: the sources of commit `58fe9fc`, sign-off at
 commit `70d944d`) where a row does not name another run, the final revision's from run S11 (record S11, the flow of commit `a3fef7e`) where a row names it and from run S5 (record S5, commit `1346fd5`) elsewhere. Slack is
-sign-off's, at the slow corner unless stated.
+sign-off's, at the slow corner unless stated. All of them are figures of sources before the current ones, which
+have no sign-off run yet (above).
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
@@ -195,8 +206,8 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the fourteen runs of `make bench`, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), 38 minutes at 8 threads alone on that machine (run C17, commit `1814268`), and 42 and 38 minutes at 3 threads and nice 19 beside a detailed route there (runs C18 and C19, commits `75df939` and `8af810c`), and 36 minutes at 8 threads alone (run C20, commit `f12bb19`), against an aim of 20 |
-| `make bench` | the fourteen testbench runs with Verilator (about 30 s), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the twelve runs of `make bench`, the port register check, the proofs of `make formal`, the flow through placement with its floorplan check, the cell and Vt check, and sign-off's early check. It took 42 and 51 minutes from clean clones at 8 threads (runs P4 and P5), 27 and 22 minutes with the Kogge-Stone carry chains (runs P7 and P9), 31 minutes at 6 threads beside a full pass (run C5, commit `7e789e9`), 29 minutes at 4 threads beside sign-off runs (run C12, commit `d569b66`), 32 minutes at 4 threads with the two new bench parts (run C13, commit `9791f91`), 25 minutes at 4 threads beside a detailed route (run C14, commit `6eddef4`), 45 minutes at 4 threads on the slower machine of run S6, beside its route stage (run C15, commit `87b4f0e`), 49 minutes at 4 threads on the machine of run S7, beside its route stage (run C16, commit `7f458d0`), 38 minutes at 8 threads alone on that machine (run C17, commit `1814268`), and 42 and 38 minutes at 3 threads and nice 19 beside a detailed route there (runs C18 and C19, commits `75df939` and `8af810c`), and 36 minutes at 8 threads alone (run C20, commit `f12bb19`), against an aim of 20 |
+| `make bench` | the twelve testbench runs of `design.json` with Verilator (about 35 s), the review run with its thirteen parts among them (`step_behind_end` and `directory_fill` the last two; each part also runs alone under its name), each with the write queue watch and the port rule watch, which hold every registered handshake output and head register to the rule on the present state that it replaced |
 | `make bench-selftest` | shows the bench's write queue watch failing on the broken copies `tests/cases/queue_*.patch`, the `step_behind_end` run failing on `tests/cases/step_behind_end.patch`, the `core_reset` run failing on `tests/cases/core_reset_early.patch`, whose core acts on its reset at the first edge, the `net_reset` run failing on `tests/cases/net_reset_late.patch`, whose network side acts on its reset an edge after the void edge, and the `directory_fill` run failing on `tests/cases/directory_single_walk.patch`, whose directory insert makes one walk before the stash |
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about. A bounded search of 30 steps (15 `clk_core` cycles) from a reset of both domains, with the reset sweep cut to four rows, must then fail on that patch with a trace from the reset, at step 25, and pass on the RTL. The two bounded runs take about 20 seconds |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
@@ -208,7 +219,7 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
 | `make sizes` | the cell counts by unit from synthesis to the final netlist, as `FLOW_DIR/reports/unit_sizes.txt` |
 | `make final-rtl` | copies `rtl/` and `tb/` to `build/final` and applies `eco/home_buffer_final.patch`, the final revision; fails if the patch does not apply exactly |
-| `make final-bench` | the fourteen testbench runs on the final revision, then `eco/forward_tb.sv`, the gather unit alone with a write queue that the bench fills |
+| `make final-bench` | the twelve testbench runs on the final revision, then `eco/forward_tb.sv`, the gather unit alone with a write queue that the bench fills |
 | `make final-selftest` | shows the forward testbench failing on the base revision and on the bad copies of the final one in `tests/cases/` |
 | `make final-place` (and `final-synth` to `final-finish`) | the same stages for the final revision in `build/final`, from the RTL in `build/final/rtl` and the base revision's floorplan; `make final-rtl` fills that folder |
 | `make compare` | the final revision's placed database against the base's (`COMPARE_BASE`, `COMPARE_FINAL`); `make compare-selftest` shows it failing on a copy with one macro moved |
