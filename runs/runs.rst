@@ -521,3 +521,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 after each detailed route
      - 11,173 (sign-off's cell area)
+   * - S14
+     - 208fbe1 sources (the insert's four walks), from synthesis
+     - base: route stage, ECO stage stopped in its detailed route; final revision: tree stage (record S14)
+     - base -16.6 after the tree stage, -0.4 at global route after repair, +14.8 after the route stage (extracted), +14.6 at the ECO stage's global route; final revision +6.8 after the tree stage
+     - base 0 after the route stage
+     - base +19.9 (SS), +6.7 (FF) after the route stage, +20.6 / +8.1 at the ECO stage's global route; final revision +18.6 / +6.0 after the tree stage
+     - 0
+     - 0 after the base's route stage
+     - 10,732 + 19,663 placed (base)

@@ -19,7 +19,9 @@ revision has the same outline, pins and macros.
 The directory insert now makes up to four walks before it takes a stash entry (commit `208fbe1`), where it
 made one and could drop an arrival below the rating of 1,536 atoms ("Home buffer specification", section
 Capacity). Neither revision of the current sources has been signed off yet. Run S14 builds both from
-synthesis with them (record S14), and the state it has reached is given there.
+synthesis with them (record S14). Its base has been through its route stage, with 0 markers, setup +14.8 ps at
+SS and hold +19.9 / +6.7 ps at SS / FF, extracted; its ECO stage was stopped in its detailed route. The final
+revision has been through its tree stage. The ECO stages, finish, own checks and sign-off of both remain.
 
 ## The base revision of commit `58fe9fc`: SIGNOFF PASS in run S13
 
