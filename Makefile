@@ -39,7 +39,7 @@ export FLOW_DIR THREADS OUTLINE RTL_FILES ROUTE_GATE
 OPENROAD := openroad -no_init -exit
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan pdn place cts route eco finish views picture sizes check early ci signoff selftest model bench FORCE \
+.PHONY: all synth floorplan pdn place cts route eco patch finish views picture sizes check early ci signoff selftest model bench FORCE \
         bench-selftest formal formal-selftest final-rtl final-bench final-synth final-selftest
 all: place
 
@@ -50,6 +50,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+patch: $(FLOW_DIR)/5_4_patch.odb
 finish: $(FLOW_DIR)/6_final.gds
 
 # Content stamps
@@ -144,7 +145,26 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,flock $(ROUTE_LOCK) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run_stage,env ECO_PHASE=flavours $(OPENROAD) flow/eco.tcl,eco_flavours)
 
-$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+# Patch on the ECO stage's routed result (flow/eco_patch.tcl): clock nets over the slew limit split by
+# cluster, setup and hold repaired on the extracted wires, and the changed nets routed among the others' wires,
+# under the route lock. Its database and SPEF go to PATCH_DIR under the ECO stage's names, so that the ECO
+# stage's flavour session runs on them there, with links to the route stage's database and the input's SPEF
+# that the session checks. When the patch does not stand (or has nothing to do), the ECO stage's result goes on.
+PATCH_DIR := $(FLOW_DIR)/patch
+$(FLOW_DIR)/patch.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$< $(wildcard $(FLOW_DIR)/5_3_eco_route.odb $(FLOW_DIR)/5_3_eco.spef) $(FLOW_DIR)/reports/eco_summary.rpt flow/eco_patch.tcl flow/eco.tcl flow/eco_judge.tcl flow/eco_flavours.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl flow/clock_slew.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+
+$(FLOW_DIR)/5_4_patch.odb: $(FLOW_DIR)/patch.stamp
+	$(call run_stage,env PATCH_DIR=$(PATCH_DIR) flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_patch.tcl,patch)
+	@if [ "$$(cat $(PATCH_DIR)/verdict)" = patched ]; then \
+	  ln -sf $(abspath $(FLOW_DIR)/5_route.odb) $(PATCH_DIR)/5_route.odb; \
+	  ln -sf $(abspath $(FLOW_DIR)/5_3_eco_input.spef) $(PATCH_DIR)/5_3_eco_input.spef; \
+	  env FLOW_DIR=$(PATCH_DIR) ECO_PHASE=flavours $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/patch_flavours.log || exit 1; \
+	  cp $(PATCH_DIR)/5_3_eco.odb $@; \
+	else cp $(FLOW_DIR)/5_3_eco.odb $@; fi
+	cp $(PATCH_DIR)/reports/eco_summary.rpt $(FLOW_DIR)/reports/patch_summary.rpt
+
+$(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_4_patch.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(OR_COMMON),)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.stamp
@@ -225,7 +245,7 @@ $(FLOW_DIR)/reports/unit_sizes.txt: $(FLOW_DIR)/sizes.stamp
 # Final revision
 # final-synth to final-finish run the base's stages in FINAL_FLOW_DIR with REVISION=final, after bringing the
 # base floorplan and the final RTL up to date.
-FINAL_STAGES := synth floorplan pdn place cts route eco finish
+FINAL_STAGES := synth floorplan pdn place cts route eco patch finish
 .PHONY: final-rtl final-design $(addprefix final-,$(FINAL_STAGES)) compare compare-selftest
 
 $(addprefix final-,$(FINAL_STAGES)): final-%: final-design

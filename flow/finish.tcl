@@ -10,7 +10,7 @@ proc stage_fail {message} {
   exit 1
 }
 
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/5_4_patch.odb
 set block [ord::get_db_block]
 
 # Filler cells
