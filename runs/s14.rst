@@ -45,32 +45,130 @@ route took 1 h 58 min at 12 threads (37.6 GB peak), with markers after each pass
 56, 56, then 21 or 22 for ten passes, 12, 12, 2, 2, 1 and 0. Extracted, the routed base meets setup by
 14.8 ps and hold by 19.9 / 6.7 ps at SS / FF, better than S12's +5.6 and -0.0 / -4.5 ps at the same point.
 
-The ECO stage, stopped
-----------------------
+The base's ECO stage
+--------------------
 
-The ECO stage started on that database and was stopped in its detailed route, so that the session could
-land. Its summary up to the global route (``eco_summary.rpt``), with the changed nets estimated::
+The first session stopped the ECO stage in its detailed route, so that the session could land. The next
+session ran the base again on the same build folder, alone on the machine, by::
 
-  input, extracted           setup slow    14.8 fast   166.0  hold slow    19.9 fast     6.7  tns       0.0   144 s
+  make signoff-revision THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
+
+Synthesis ran again (236 s, the same netlist), and every later stage up to the route stage was up to date by
+its stamp. Stage times: ECO input extraction 89 s, ECO 7,397 s, flavour session 243 s. ``eco_summary.rpt``,
+time from the session's start::
+
+  input, extracted           setup slow    14.8 fast   166.0  hold slow    19.9 fast     6.7  tns       0.0   207 s
   input clocks and scan      5 buffers in the scan enable tree that are not its own, 17 SRAM clock branches within 8.0 ps of the 25 to 75 ps window, 425 port registers over 22.0 ps early, 2 clock nets over 60.0 ps of slew at SS
+  after useful skew          setup slow    17.0 fast   166.0  hold slow    19.9 fast     6.7  tns       0.0   311 s
+  clock pin slew             2 clock nets split by one buffer, see eco_clock_slew.rpt
   port registers             428 clocked later by one buffer, see eco_port_skew.rpt
   SRAM clock branches        17 of 20 with new buffer masters, see eco_sram_clock.rpt; advance 54.8 to 71.6 ps at SS, 31.6 to 51.9 ps at FF
-  after SRAM clock trim      setup slow    14.6 fast   165.9  hold slow     1.9 fast    -2.4  tns       0.0   333 s
-  after hold repair          setup slow    14.6 fast   165.9  hold slow    20.6 fast     8.1  tns       0.0   431 s
+  after hold repair          setup slow    14.6 fast   165.9  hold slow    20.6 fast     8.1  tns       0.0   510 s
   changes                    477 cells added, 30 resized, 5 removed, 0 moved by placement, 619 nets to route
-  after global route         setup slow    14.6 fast   165.9  hold slow    20.6 fast     8.1  tns       0.0   443 s
+  after detailed route       0 markers, 0 antenna violations
+  after ECO, extracted       setup slow    13.4 fast   170.2  hold slow   -11.6 fast   -13.4  tns       0.0  7379 s
+  ECO rejected               hold_slow -11.6 ps against 19.9 ps, hold_fast -13.4 ps against 6.7 ps
+  input goes on              5_route.odb copied to 5_3_eco.odb, since ROUTE_GATE is 0
 
-In S13 the port register step moved one register; here 425 come over 22 ps early against their clock's
-mean arrival, and the step delays 428. Why this tree puts so many port registers early was not looked at.
-The own clock-arrival check on the final database will show whether the buffers bring them inside 30 ps.
+The 428 delayed port registers are 270 of the tuple port and 158 of the integrator port, 22.0 to 26 ps early
+against their clock's mean arrival at SS before the step. The detailed route of the whole die took 1 h 49 min
+at 12 threads (39.3 GB peak), with markers after each pass 19,841, 2,529, 1,511, 95, 57, 57, then 21 for
+seven passes, 36, 27, 27, 18, 18, 1, 1 and 0.
+
+The hold misses come from the clock pin slew step. It hung the registers of two assembly clock nets
+(``clknet_3_1__leaf_...gen_entry[2].gen_atom[0].atom_clk`` with 11 registers at 60.6 ps, and the net of
+``gen_entry[0]`` with 10 at 65.0 ps) on one BUFx4 each, at the centroid of registers that lie in two or three
+groups, up to 45 um across. The estimate after the split gave 59.1 and 59.5 ps. Routed and extracted, the
+buffer took 75.2 ps at SS, the registers' clock pins read 62.6 to 73.5 ps at SS, and four paths from
+``u_gather.port_atom`` into ``u_gather.u_assembly.atom_word`` missed hold, the worst
+``atom_word[1589]_reg`` at -11.6 ps (SS) and -13.4 ps (FF). Every other hold path met, and setup met by
+13.4 ps.
+
+The ECO stage's judgement then took the route stage's layout back, and the flavour session ran on it: it
+swapped 12 SRAM branch buffers, and the SRAM clocks came to 46.0 to 84.0 ps ahead at SS, since those branches
+had not been trimmed.
+
+A first sign-off, stopped
+-------------------------
+
+Finish and the own checks ran on that layout, and its sign-off run began. The own checks found what the ECO
+stage exists to mend: 1,071 SE pins five buffers from ``scan_en`` (the tree's own check wants four), the
+integrator port register ``dir_cmd_id[13]_reg`` 47.0 ps before its clock's mean arrival at SS (against 30),
+and directory bank 0 and velocity bank 5 clocked 84.0 and 79.8 ps ahead of their registers at SS (against 25
+to 75). In the sign-off run's timing folder, the register clock pins of the ``gen_entry[0]`` net read up to
+61.3 ps at TT, over the limit of 60. The run had passed lock, size, structure, design, bench, equiv,
+coverage, crossings, placement, LVS, gatesim (24 of 24 items, both netlists, in 1,364 s), grid and power when
+it was stopped, since this layout would not be the one signed off.
+
+The patch stage
+---------------
+
+Commit ``5cbe557`` adds a patch stage between the ECO stage and finish (``flow/eco_patch.tcl``, ``make
+patch``). It reads the ECO stage's routed result (``5_3_eco_route.odb`` when the judgement took the input back)
+with its extracted wires, takes out the split buffers on the nets that still have a register clock pin over
+60 ps at SS, gives each group of registers within 12 um of each other a BUFx4 of its own at the group's
+centroid, repairs setup and hold on the extracted wires with the ECO stage's margins, and routes only the
+changed nets among the wires of the others. It is judged against the route stage's layout as the ECO stage
+is, and the ECO stage's flavour session then runs on its result. The ECO stage's scripts are unchanged, so
+their stamp held and the ECO stage did not run again.
+
+``patch_summary.rpt``::
+
+  patch input                5_3_eco_route.odb, extracted (build/flow/5_3_eco.spef)
+  patch input                setup slow    13.4 fast   171.1  hold slow   -11.6 fast   -13.4  tns       0.0   197 s
+  input clock slew           2 clock nets with a register clock pin over 60.0 ps at SS
+  clock slew                 2 split buffers removed (clock_slew_buffer_121616 clock_slew_buffer_221617), 5 buffers put in, see patch_clock_slew.rpt
+  after clock slew           setup slow    13.4 fast   171.1  hold slow    22.9 fast     5.9  tns       0.0   252 s
+  after hold repair          setup slow    13.4 fast   171.1  hold slow    22.9 fast     8.1  tns       0.0   290 s
+  changes                    13 cells added, 0 resized, 2 removed, 0 moved by placement, 23 nets to route
+  after detailed route       0 markers, 0 antenna violations
+  after patch, extracted     setup slow    13.2 fast   171.0  hold slow    22.9 fast     8.0  tns       0.0  4467 s
+  clock slew after           0 clock nets with a register clock pin over 60.0 ps at SS
+  patch stands               setup slow    13.2 fast   171.0  hold slow    22.9 fast     8.0  tns       0.0  4470 s
+  flavours                   no swap, 5_3_eco.odb unchanged; advance 54.0 to 72.2 ps at SS, 33.2 to 52.3 ps at FF, see eco_flavours.rpt
+
+The two nets' 21 registers went into 2 and 3 groups, whose buffers gave 27.4 and 21.0 ps at the clock pins
+by estimate. The stage took 4,482 s, of which the detailed route took 1 h 4 min at 12 threads (39.1 GB peak):
+the router's first passes walk the whole die however few nets lack wires, and its markers after each pass
+were 580, 519, 517, 4, 1 and 0. The patch stands with every figure of the ECO stage's repair kept and the
+hold misses gone, and its flavour session found every SRAM clock inside its window, so swapped nothing.
+
+Own checks
+----------
+
+Every own check of ``make signoff-revision`` passed on the final database, and ``make selftest`` ran there:
+
+- cells: 60,409 at synthesis (13.7% SLVT), 69,706 in the final netlist (10.3% SLVT);
+- xcheck on the synthesized and the final netlist, the scan flush through every chain, the floorplan check;
+- the scan enable tree: all 14,479 SE pins four buffers from ``scan_en``;
+- clock arrival: port registers within 28.4 ps of their clock's mean arrival at SS (integrator port) and
+  14.5 ps at FF, against 30; SRAM clocks 54.0 to 72.2 ps ahead at SS and 33.2 to 52.3 ps at FF, against 25 to 75;
+- reset timing at SS: +178.7 ps from ``rst_core_n`` to its register, +40.3 ps from that register to 3,668
+  endpoints (an SRAM write data pin), +208.6 and +221.0 ps on the network side, +260.3 and +143.7 ps for the
+  copies in the other domain; hold side +129.1 ps (``rst_core_n``) and +146.1 ps (``rst_net_n``).
+
+``make selftest`` passed on the same database.
+
+The layout picture of the final database is ``runs/s14_base.png`` (``make picture``). The hand-off views
+were not built from it.
+
+Sign-off
+--------
+
+The sign-off run read commit ``5cbe557`` and ran beside the own checks, at 10 jobs; its routing check reported
+last, 4,939 s after the start (S13's whole run: about 3,810 s). Its verdict::
+
+  SIGNOFF PASS home_buffer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, which ``--record`` wrote to runs/signoff.csv: setup slack 13.2 ps, hold slack 8.0 ps (worst mode
+and corner), 60,409 cells at synthesis, 11,317 um2 of cells, 814,200 um of wire, 132.2 mW on the bench's
+workload, 0.755 terms a cycle and 9 cycles of latency. Gatesim passed 24 of 24 items on both netlists in
+1,296 s, with the review run's thirteen parts.
 
 What did not run
 ----------------
 
-- The base's ECO stage past its global route, finish, own checks and sign-off.
-- The final revision's route stage and everything after it. Its tree-stage database is in the build folder.
-- No layout picture of S14 was drawn, and the reset timing check did not run on S14's databases.
-
-The base picks up at its ECO stage with ``make signoff-revision THREADS=12 SIGNOFF_FLAGS=--record`` (after a
-new synthesis, which gives the same netlist, since ``design.json`` changed after the run began), and the final
-revision at its route stage with ``make signoff-revision REVISION=final THREADS=12 SIGNOFF_FLAGS=--record``.
+- The final revision's route stage and everything after it. Its route stage was started beside the base's
+  ECO stage and held at the start of its detailed route, then stopped when the base needed the patch stage
+  and the machine's memory; its tree-stage database is in the build folder.
+- The hand-off views of S14's base.

@@ -4,19 +4,19 @@ home_buffer,bench_latency_cycles,9
 home_buffer,bench_terms_per_cycle,0.755
 home_buffer,bench_window_end_ns,19250.1
 home_buffer,bench_window_start_ns,16374.2
-home_buffer,cell_area_um2,11172.6
+home_buffer,cell_area_um2,11316.9
 home_buffer,core_area_um2,60130.7
 home_buffer,die_area_um2,60298.2
 home_buffer,excepted_endpoints,1412
 home_buffer,exceptions,17
-home_buffer,hold_slack_ns,0.00727
+home_buffer,hold_slack_ns,0.007986
 home_buffer,max_delays_ns,1.572
 home_buffer,period_ns,0.9375
-home_buffer,power_mw,132.222
-home_buffer,setup_slack_ns,0.01196
-home_buffer,synth_cells,59940
-home_buffer,timed_endpoints,63419
-home_buffer,wire_length_um,807738
+home_buffer,power_mw,132.212
+home_buffer,setup_slack_ns,0.013214
+home_buffer,synth_cells,60409
+home_buffer,timed_endpoints,63427
+home_buffer,wire_length_um,814198
 home_buffer_final,bench_cycles,28244
 home_buffer_final,bench_latency_cycles,9
 home_buffer_final,bench_terms_per_cycle,0.755

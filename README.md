@@ -7,21 +7,35 @@ bonded terms that the node computes. A midpoint filter keeps a term only when it
 box. The rehome unit streams atoms to the integrator between gather phases, exports the ones that left the box
 and takes in arrivals, and two credit-based links on their own clock carry the atoms and the configuration.
 
-![Floorplan of run S13, base revision](runs/s13_base.png)
+![Floorplan of run S14, base revision](runs/s14_base.png)
 
-The picture is run S13's final database of the base revision, drawn by `make picture`
+The picture is run S14's final database of the base revision, drawn by `make picture`
 (`scripts/floorplan_picture.py`): the 20 SRAM banks (position, velocity and directory), the monitor's keep-out,
 the pin groups on the die edges, and the standard-cell area in 2 um bins. Routing is left out. The final
 revision has the same outline, pins and macros.
 
-## The current sources: run S14 under way
+## The current sources: the base revision SIGNOFF PASS in run S14
 
 The directory insert now makes up to four walks before it takes a stash entry (commit `208fbe1`), where it
 made one and could drop an arrival below the rating of 1,536 atoms ("Home buffer specification", section
-Capacity). Neither revision of the current sources has been signed off yet. Run S14 builds both from
-synthesis with them (record S14). Its base has been through its route stage, with 0 markers, setup +14.8 ps at
-SS and hold +19.9 / +6.7 ps at SS / FF, extracted; its ECO stage was stopped in its detailed route. The final
-revision has been through its tree stage. The ECO stages, finish, own checks and sign-off of both remain.
+Capacity). Run S14 builds both revisions from synthesis with them (record S14).
+
+The base went through its route stage (0 markers; setup +14.8 ps, hold +19.9 / +6.7 ps at SS / FF,
+extracted) and its ECO stage. The ECO stage's new detailed route missed hold by -11.6 / -13.4 ps on four paths
+into registers that its clock pin slew step had hung on one BUFx4 across groups up to 45 um wide, so its
+judgement took the route stage's layout back, whose port registers, scan enable tree and SRAM clocks the own
+checks fail. The patch stage of commit `5cbe557` mends this on the ECO stage's routed result: it gives each
+group of those registers a buffer of its own, repairs hold on the extracted wires and routes only the changed
+nets. Extracted, the patched layout meets setup by 13.2 ps and hold by 22.9 / 8.0 ps, with 0 markers, and
+its SRAM clocks lie 54.0 to 72.2 ps ahead at SS.
+
+Its sign-off run read commit `5cbe557` (`SIGNOFF_JOBS=10`, 4,939 s) and gave **SIGNOFF PASS for
+`home_buffer`**: 28 checks passed, none failed. Setup is +13.2 ps at SS and hold +8.0 ps, the worst of the
+corners; runs/signoff.csv holds its base rows. Every own check passes on its final database, and `make
+selftest` passed there.
+
+The final revision of the current sources has been through its tree stage only. Its route stage, ECO stage,
+patch and sign-off remain.
 
 ## The base revision of commit `58fe9fc`: SIGNOFF PASS in run S13
 
@@ -153,8 +167,11 @@ alone on each revision with them, passed with no survivor (record S5).
 
 ## Known gaps
 
-- Neither revision of the current sources has a sign-off run (above). The targets table below gives the
-  figures of the earlier sources' runs.
+- The final revision of the current sources has no layout past its tree stage (above). The targets table
+  gives its figures of run S11, of earlier sources.
+- The ECO stage's clock pin slew step puts one buffer on all of a net's registers, however far apart they
+  lie. The patch stage mends its result after the route (run S14); the step itself is unchanged, so that a
+  built ECO stage stays valid.
 - The `directory_fill` part of the review run guards the insert's four walks on one ID set, on which a single walk drops four
   arrivals. The rating of 1,536 atoms itself rests on the model's fill study, not on the bench. Which inserts
   would drop on such a set depends on when each one starts against the engine's free-running LFSR, so a change
@@ -214,7 +231,7 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make formal` | the k-induction proofs with SymbiYosys: `intg_wb_ready` is high only where its old rule holds (and the same proof fails on `tests/cases/wb_ready_turn.patch`), and a job never waits for the one-entry write queue, with a cover run that reaches the cases it is about. A bounded search of 30 steps (15 `clk_core` cycles) from a reset of both domains, with the reset sweep cut to four rows, must then fail on that patch with a trace from the reset, at step 25, and pass on the RTL. The two bounded runs take about 20 seconds |
 | `make formal-selftest` | shows the write queue's properties failing on `tests/cases/queue_slow_drain.patch` |
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, with the scan enable tree held out, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), a buffer at the registers of a clock net with a register clock pin over 60 ps of slew at SS, one buffer in front of the clock pin of a port register over 22 ps early against its clock's mean (record S11), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; a last session of the stage then chooses the SRAM clock branch buffers' threshold flavours on the routed, extracted result where a branch has less than 2 ps to the edges of its 25 to 75 ps window (`flow/eco_flavours.tcl`: the flavours share footprint and pins, so no new route); `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `patch`, `finish` | one flow stage each, rebuilt when its inputs' content changes; `route` repairs with the global routes (slew to a 20% margin, with the scan enable tree held out, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup repair again, hold) and then routes in detail once; `eco` works on the routed database: useful skew where a stage's end can take a later clock (record E2), a buffer at the registers of a clock net with a register clock pin over 60 ps of slew at SS, one buffer in front of the clock pin of a port register over 22 ps early against its clock's mean (record S11), then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker); in a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on to `finish`; a last session of the stage then chooses the SRAM clock branch buffers' threshold flavours on the routed, extracted result where a branch has less than 2 ps to the edges of its 25 to 75 ps window (`flow/eco_flavours.tcl`: the flavours share footprint and pins, so no new route); `patch` (`flow/eco_patch.tcl`) works on the ECO stage's routed result with its extracted wires, even where the judgement took the input back: it takes out a clock slew buffer that still leaves a register clock pin over 60 ps at SS and gives each group of that net's registers within 12 um a buffer of its own, repairs setup and hold to the ECO stage's margins, routes only the changed nets, and is judged against the route stage's layout; the flavour session then runs on its result, and where the patch does not stand the ECO stage's result goes on; `finish` writes the final database, DEF, netlist, abstract, GDS and picture |
 | `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`, `SIGNOFF_JOBS` cores: 4 for the base and 10 for the final one; each sign-off run takes the route lock, so that none runs beside a detailed route, since in S9 one that did took the router out of memory) beside the project's own checks (below), and `make compare` with its self-test. S5 took 4 h 12 min for both revisions at 8 threads (detailed routing at 12: 61 and 68 minutes, one after the other; sign-off 65 minutes for the base at 4 jobs and 51 for the final revision at 10); that was before the ECO stage, which routes each revision a second time. On the machine of run S6 the base's route stage alone took 2 h 36 min, 2 h 3 min of it detailed routing, so a whole pass there takes more than 10 hours; in S7 the base's route stage took 3 h 15 min with its new repair, 2 h 9 min of it detailed routing, the ECO stage 1 h 54 min, 1 h 44 min of it detailed routing, and the sign-off run 59 minutes at 12 jobs, so about 7 hours from an empty build folder to the base's verdict). `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with. `make signoff-revision` (`REVISION=final` for the other) does one revision; `SIGNOFF_ROUTE_GATE=1` signs off a build whose route and ECO stages were made by `make route` and `make eco` with the gate on, which the stamps would otherwise rebuild |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow, and took about 6 minutes a revision on S5's databases at 3 threads a session, two sessions at a time (final revision: `make views FLOW_DIR=build/final`) |
