@@ -192,8 +192,9 @@ alone on each revision with them, passed with no survivor (record S5).
 
 The base's figures come from run S13 (records S12 and S13: the sources of commit `58fe9fc`, sign-off at
 commit `70d944d`) where a row does not name another run, the final revision's from run S11 (record S11, the flow of commit `a3fef7e`) where a row names it and from run S5 (record S5, commit `1346fd5`) elsewhere. Slack is
-sign-off's, at the slow corner unless stated. All of them are figures of sources before the current ones, which
-have no sign-off run yet (above).
+sign-off's, at the slow corner unless stated. All of them are figures of sources before the current ones. The base of the current sources
+signed off in run S14 (above; its figures are in record S14 and runs/signoff.csv), which this table does not
+yet carry; the final revision of the current sources has no sign-off run yet.
 
 | Target | Specification | Base | Final |
 | --- | --- | --- | --- |
