@@ -150,7 +150,9 @@ Every own check of ``make signoff-revision`` passed on the final database, and `
 ``make selftest`` passed on the same database.
 
 The layout picture of the final database is ``runs/s14_base.png`` (``make picture``). The hand-off views
-were not built from it.
+were built from it in a later session by ``make views THREADS=3`` (sessions of 257, 260, 209 and 184 s, two
+at a time, beside the final revision's route stage), and ``check_views.tcl`` passed on them, with its
+self-test failing the slow model in place of the fast one.
 
 Sign-off
 --------
@@ -171,4 +173,3 @@ What did not run
 - The final revision's route stage and everything after it. Its route stage was started beside the base's
   ECO stage and held at the start of its detailed route, then stopped when the base needed the patch stage
   and the machine's memory; its tree-stage database is in the build folder.
-- The hand-off views of S14's base.
