@@ -3,14 +3,10 @@
 # again. The result and its SPEF go to PATCH_DIR (default FLOW_DIR/patch), where the ECO stage's flavour
 # session then runs on them (Makefile), and PATCH_DIR/verdict says whether the patch stands.
 #
-# The ECO stage routes the whole die again after its repair, and its judgement takes its input back when the
-# new route comes out worse. In run S14's base the ECO stage's clock pin slew step hung 10 and 11 registers
-# of two assembly clock nets on one BUFx4 each, at the centroid of registers that lie in two groups about
-# 30 um apart. Routed and extracted, the buffer took 60.6 to 75.2 ps at SS, the registers' clock pins read
-# 62.6 to 73.5 ps, and hold missed by -11.6 ps at SS and -13.4 ps at FF on four paths into them, where the
-# estimate at the global route had given +20.6 and +8.1 ps. The route stage's layout, which then went on,
-# reads 61.3 ps at TT on the same net. Here the split buffer goes, and each group of registers gets a buffer
-# of its own, so that no buffer drives a wire across the gap.
+# The ECO stage's clock pin slew step puts one buffer at the centroid of all the registers of a net. Where
+# they lie in groups apart, the routed wire across the gap takes the clock pins over the slew limit and
+# their hold paths below zero, and the ECO stage's judgement takes its input back (record S14). Here that
+# buffer goes, and each group of registers within 12 um gets a buffer of its own.
 
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set patch_dir [expr {[info exists ::env(PATCH_DIR)] ? $::env(PATCH_DIR) : "$flow_dir/patch"}]
