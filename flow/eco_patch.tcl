@@ -199,7 +199,11 @@ puts $channel [format "%-72s %9s %7s %9s %9s" net registers groups slew_ps after
 set split_count 0
 set removed_buffers {}
 dict for {net_name slew} $slow_nets {
-  set net [$block findNet $net_name]
+  # The timer's name escapes the brackets of a bus index, which findNet would not match
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  if {$net eq "NULL"} {
+    stage_fail "no database net for $net_name"
+  }
   set driver [$net getFirstOutput]
   set root $net
   if {$driver ne "NULL" && [string match clock_slew_buffer_* [[$driver getInst] getName]]} {

@@ -167,6 +167,29 @@ and corner), 60,409 cells at synthesis, 11,317 um2 of cells, 814,200 um of wire,
 workload, 0.755 terms a cycle and 9 cycles of latency. Gatesim passed 24 of 24 items on both netlists in
 1,296 s, with the review run's thirteen parts.
 
+The final revision's route stage
+-------------------------------
+
+The final revision's route stage ran in a later session, alone on the machine, on the tree-stage database of
+the first session, by::
+
+  make eco REVISION=final THREADS=12 ROUTE_GATE=0
+
+Every stage before it was up to date by its stamp. ``route_summary.rpt``::
+
+  after global route         setup slow   -20.8 fast   167.8  hold slow    -0.1 fast     1.2  tns    -901.1   281 s
+  after setup repair         setup slow    20.0 fast   181.4  hold slow    -0.1 fast     1.2  tns       0.0   796 s
+  useful skew                0 registers clocked later by 0 buffers, see route_skew.rpt
+  after repair               setup slow     2.7 fast   181.4  hold slow    19.0 fast     6.0  tns       0.0  1081 s
+  global route overflow      0 congested tiles
+  after detailed route       setup slow    24.6 fast   185.8  hold slow    10.8 fast    -2.1  tns       0.0  8717 s
+  detailed route violations  0
+
+The stage took 8,732 s. Setup repair took 7 minutes and left nothing for the useful skew step. The detailed
+route took 2 h 2 min at 12 threads (38.6 GB peak), with markers after each pass 20,958, 2,626, 1,605, 123,
+68, 67, 67, then 21 for seven passes, 24, 21, 21, 6, 6 and 0. Extracted, the routed final revision meets
+setup by 24.6 ps and misses hold at FF by -2.1 ps, which the ECO stage repairs.
+
 What did not run
 ----------------
 
