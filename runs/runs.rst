@@ -523,10 +523,10 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 11,173 (sign-off's cell area)
    * - S14
      - 208fbe1 sources (the insert's four walks), from synthesis
-     - base: route stage, ECO stage (rejected on hold), patch stage of 5cbe557, finish, own checks and sign-off run (SIGNOFF PASS, every own check passes); final revision: tree stage (record S14)
-     - base -16.6 after the tree stage, -0.4 at global route after repair, +14.8 after the route stage (extracted), +13.4 after the ECO stage, +13.2 after the patch (extracted) and at sign-off; final revision +6.8 after the tree stage
+     - base: route stage, ECO stage (rejected on hold), patch stage of 5cbe557, finish, own checks and sign-off run (SIGNOFF PASS, every own check passes); final revision: tree stage, route stage, ECO stage (stands), patch stage stopped on a net lookup, mended in 7832f4a (record S14)
+     - base -16.6 after the tree stage, -0.4 at global route after repair, +14.8 after the route stage (extracted), +13.4 after the ECO stage, +13.2 after the patch (extracted) and at sign-off; final revision +6.8 after the tree stage, +2.7 at global route after repair, +24.6 after the route stage and +27.4 after the ECO stage (extracted)
      - base 0 after the route stage
-     - base +19.9 (SS), +6.7 (FF) after the route stage, -11.6 / -13.4 after the ECO stage, +22.9 / +8.0 after the patch (extracted), +8.0 at sign-off (worst mode and corner); final revision +18.6 / +6.0 after the tree stage
+     - base +19.9 (SS), +6.7 (FF) after the route stage, -11.6 / -13.4 after the ECO stage, +22.9 / +8.0 after the patch (extracted), +8.0 at sign-off (worst mode and corner); final revision +18.6 / +6.0 after the tree stage, +10.8 / -2.1 after the route stage, +21.8 / +7.5 after the ECO stage (extracted)
      - 0
-     - 0 after each of the base's detailed routes
+     - 0 after each detailed route
      - 10,732 + 19,663 placed (base)

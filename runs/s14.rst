@@ -190,9 +190,50 @@ route took 2 h 2 min at 12 threads (38.6 GB peak), with markers after each pass 
 68, 67, 67, then 21 for seven passes, 24, 21, 21, 6, 6 and 0. Extracted, the routed final revision meets
 setup by 24.6 ps and misses hold at FF by -2.1 ps, which the ECO stage repairs.
 
+The final revision's ECO stage
+-----------------------------
+
+The same command went on to the ECO stage (extraction 77 s, ECO 7,410 s, flavour session 184 s).
+``eco_summary.rpt``::
+
+  input, extracted           setup slow    24.6 fast   185.8  hold slow    10.8 fast    -2.1  tns       0.0   160 s
+  input clocks and scan      7 buffers in the scan enable tree that are not its own, 14 SRAM clock branches within 8.0 ps of the 25 to 75 ps window, 185 port registers over 22.0 ps early, 0 clock nets over 60.0 ps of slew at SS
+  scan enable tree           7 buffers removed: wire19423 wire19418 wire19417 load_slew19420 wire19419 load_slew19422 wire19421
+  clock pin slew             0 clock nets split by one buffer, see eco_clock_slew.rpt
+  port registers             185 clocked later by one buffer, see eco_port_skew.rpt
+  SRAM clock branches        14 of 20 with new buffer masters, see eco_sram_clock.rpt; advance 54.1 to 67.2 ps at SS, 34.7 to 44.5 ps at FF
+  after hold repair          setup slow    24.6 fast   185.7  hold slow    22.6 fast     8.0  tns       0.0   358 s
+  changes                    198 cells added, 26 resized, 7 removed, 0 moved by placement, 274 nets to route
+  after detailed route       0 markers, 0 antenna violations
+  after ECO, extracted       setup slow    27.4 fast   185.1  hold slow    21.8 fast     7.5  tns       0.0  7396 s
+  flavours                   no swap, 5_3_eco.odb unchanged; advance 54.0 to 69.5 ps at SS, 35.2 to 45.9 ps at FF, see eco_flavours.rpt
+
+The 185 delayed port registers are 164 of the integrator port and 21 of the link. The detailed route of the
+whole die took 1 h 52 min at 12 threads (40.1 GB peak), with markers after each pass 20,868, 2,641, 1,672,
+117, 67, 66, 66, then 21 for seven passes, 24, 22, 21, 6, 6 and 0. The ECO stands: every slack met and got no
+worse, and the hold miss at FF of the route stage is repaired. No clock net needed the clock pin slew step on
+the route stage's layout, so the base's failure (above) did not recur.
+
+The final revision's patch stage
+--------------------------------
+
+The new route left one clock net over the limit. The patch stage found it, with its register clock pin at
+61.3 ps at SS, and then stopped (``invalid command name "NULL"``): it looked the net up by the timer's name,
+``clknet_4_11__leaf_u_rehome.u_write_queue.gen_entry\[0\].entry_clk``, whose bus index is escaped, and no
+database net has that name. On the base the nets to mend were the ECO stage's own ``clock_slew_net_*``, so
+the lookup was never tried on such a name. Commit ``7832f4a`` takes the database net from the timer's object.
+Stopped at its global route (``ECO_STOP=global_route``), the mended patch puts one buffer at the net's 10
+registers, which lie in one group, and reads::
+
+  clock slew                 0 split buffers removed (), 1 buffers put in, see patch_clock_slew.rpt
+  after hold repair          setup slow    27.4 fast   185.1  hold slow    21.8 fast     8.6  tns       0.0   295 s
+  changes                    2 cells added, 0 resized, 0 removed, 0 moved by placement, 4 nets to route
+
+with the registers' clock pins at 29.7 ps at SS by estimate.
+
 What did not run
 ----------------
 
-- The final revision's route stage and everything after it. Its route stage was started beside the base's
-  ECO stage and held at the start of its detailed route, then stopped when the base needed the patch stage
-  and the machine's memory; its tree-stage database is in the build folder.
+- The final revision's patch stage with commit ``7832f4a``, its finish, own checks and sign-off run. Its
+  ECO-stage database is in the build folder, and ``make signoff-revision REVISION=final THREADS=12
+  SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` picks up at the patch stage.

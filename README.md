@@ -22,10 +22,10 @@ The block is signed off by the machine's `signoff` command against the locked li
 | Revision | Sources | Last layout and sign-off | Verdict |
 | --- | --- | --- | --- |
 | base | the current ones (the directory insert's four walks, commit `208fbe1`) | run S14: route stage, ECO stage, patch stage, finish, own checks and `signoff run` of commit `5cbe557` | **SIGNOFF PASS** for `home_buffer`, 28 checks passed, and every own check passes |
-| final | the current ones | run S14 reached the tree stage; the route stage, ECO stage, patch and sign-off remain | not signed off with the current sources |
+| final | the current ones | run S14 reached the end of the ECO stage (setup +27.4 ps, hold +21.8 / +7.5 ps at SS / FF, extracted); the patch of one clock net, finish and sign-off remain | not signed off with the current sources |
 | final | those of commit `a3fef7e`, before the STEP behind END, the registered resets and the four walks | run S11 | SIGNOFF FAIL: clock pin slew 64.7 ps at TT on 4 of 15,306 pins, against 60 |
 
-Record S14 (runs/s14.rst) gives the base's stage figures, and runs/signoff.csv its sign-off rows. The final
+Record S14 (runs/s14.rst) gives both revisions' stage figures, and runs/signoff.csv the base's sign-off rows. The final
 revision's rows in `signoff/pending` describe S11's misses and the ECO steps that have since been added for them.
 
 Release 1.0 is the tag `v1.0`, with the design sources of commit `1346fd5` (run S5). Neither revision was signed
@@ -111,8 +111,8 @@ figure that sign-off's goal `bench_latency_cycles` holds to 12.
 
 ## Known gaps
 
-- The final revision of the current sources has no layout past its tree stage, and no sign-off. The targets
-  table gives its figures of run S11, of earlier sources.
+- The final revision of the current sources has been through its ECO stage, not yet through its patch,
+  finish and sign-off. The targets table gives its figures of run S11, of earlier sources.
 - The ECO stage's clock pin slew step puts one buffer on all of a net's registers, however far apart they
   lie. The patch stage mends its result after the route (run S14). The step itself is unchanged, so that a
   built ECO stage stays valid.
