@@ -229,11 +229,14 @@ registers, which lie in one group, and reads::
   after hold repair          setup slow    27.4 fast   185.1  hold slow    21.8 fast     8.6  tns       0.0   295 s
   changes                    2 cells added, 0 resized, 0 removed, 0 moved by placement, 4 nets to route
 
-with the registers' clock pins at 29.7 ps at SS by estimate.
+with the registers' clock pins at 29.7 ps at SS by estimate. The whole patch stage then ran with the same
+figures up to its detailed route, whose first passes walk the whole die as on the base: 554 markers after the
+first pass, which took 26 minutes at 12 threads (39.8 GB peak). It was stopped in its second pass, 51 minutes
+into the stage, so that the session could land, and left no database.
 
 What did not run
 ----------------
 
-- The final revision's patch stage with commit ``7832f4a``, its finish, own checks and sign-off run. Its
+- The final revision's patch stage to its end, its finish, own checks and sign-off run. Its
   ECO-stage database is in the build folder, and ``make signoff-revision REVISION=final THREADS=12
   SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` picks up at the patch stage.
