@@ -150,12 +150,19 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp
 # under the route lock. Its database and SPEF go to PATCH_DIR under the ECO stage's names, so that the ECO
 # stage's flavour session runs on them there, with links to the route stage's database and the input's SPEF
 # that the session checks. When the patch does not stand (or has nothing to do), the ECO stage's result goes on.
+# The final revision's patch routes the whole die from the guides (PATCH_ROUTE=whole, see flow/eco_patch.tcl
+# and record S15), the base's only the changed nets among the old wires.
 PATCH_DIR := $(FLOW_DIR)/patch
+ifeq ($(REVISION),final)
+PATCH_ROUTE := whole
+else
+PATCH_ROUTE := changed
+endif
 $(FLOW_DIR)/patch.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$< $(wildcard $(FLOW_DIR)/5_3_eco_route.odb $(FLOW_DIR)/5_3_eco.spef) $(FLOW_DIR)/reports/eco_summary.rpt flow/eco_patch.tcl flow/eco.tcl flow/eco_judge.tcl flow/eco_flavours.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl flow/clock_slew.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE))
+	$(call stamp,$< $(wildcard $(FLOW_DIR)/5_3_eco_route.odb $(FLOW_DIR)/5_3_eco.spef) $(FLOW_DIR)/reports/eco_summary.rpt flow/eco_patch.tcl flow/eco.tcl flow/eco_judge.tcl flow/eco_flavours.tcl flow/clock_balance.tcl flow/sram_clock_trim.tcl flow/clock_slew.tcl constraints/func.sdc $(OR_COMMON),gate $(ROUTE_GATE) route $(PATCH_ROUTE))
 
 $(FLOW_DIR)/5_4_patch.odb: $(FLOW_DIR)/patch.stamp
-	$(call run_stage,env PATCH_DIR=$(PATCH_DIR) flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_patch.tcl,patch)
+	$(call run_stage,env PATCH_DIR=$(PATCH_DIR) PATCH_ROUTE=$(PATCH_ROUTE) flock $(ROUTE_LOCK) $(OPENROAD) flow/eco_patch.tcl,patch)
 	@if [ "$$(cat $(PATCH_DIR)/verdict)" = patched ]; then \
 	  ln -sf $(abspath $(FLOW_DIR)/5_route.odb) $(PATCH_DIR)/5_route.odb; \
 	  ln -sf $(abspath $(FLOW_DIR)/5_3_eco_input.spef) $(PATCH_DIR)/5_3_eco_input.spef; \

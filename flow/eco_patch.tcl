@@ -349,14 +349,29 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
   stage_fail "stopped after the incremental global route (ECO_STOP), no database written"
 }
 
-# Detailed routing of the nets without wires, among the others' wires, at the route stage's 12 threads. A pin
-# without an access point (DRT-1231) stops the router; the nets on such pins lose their wires, and the router
-# runs once more.
+# Detailed routing at the route stage's 12 threads. PATCH_ROUTE=changed (the default) routes the nets without
+# wires among the others' wires. PATCH_ROUTE=whole takes every signal wire out first and routes the whole die
+# from the guides, as the ECO stage does: on the final revision of run S15 the route among the old wires
+# stopped in its third pass on a pin far from the patch (DRT-1231 on the D pin of a register of the assembly
+# unit), whose net it had ripped up without an access point for it. A pin without an access point stops the
+# router; the router's error names only its code, so its log is read for the pins, the nets on them lose
+# their wires, and the router runs once more.
+set patch_route [expr {[info exists ::env(PATCH_ROUTE)] ? $::env(PATCH_ROUTE) : "changed"}]
+if {$patch_route eq "whole"} {
+  destroy_wires [signal_nets]
+  summary "route" "every signal wire taken out, the whole die routed from the guides (PATCH_ROUTE=whole)"
+} elseif {$patch_route ne "changed"} {
+  stage_fail "PATCH_ROUTE is $patch_route, not changed or whole"
+}
 set_thread_count 12
 set drt_arguments [list -output_drc $reports/patch_drc.rpt -drc_report_iter_step 10 -verbose 1]
-if {[catch {detailed_route {*}$drt_arguments} message]} {
+utl::teeStringBegin
+set routed [catch {detailed_route {*}$drt_arguments} message]
+set router_log [utl::teeStringEnd]
+if {$routed} {
   set blocked {}
-  foreach {match inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/.()]+)} $message] {
+  foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
+                                        $router_log] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
     set iterm [$inst findITerm $pin_name]
