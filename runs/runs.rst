@@ -530,3 +530,12 @@ tree is with ideal clocks. Area is standard cells plus macros. A run's record ha
      - 0
      - 0 after each detailed route
      - 10,732 + 19,663 placed (base)
+   * - S15
+     - 208fbe1 sources, flow of b7fe1ea (sign-off at 632bbb2), final revision only, from synthesis on a new machine
+     - final revision: tree stage, route stage and ECO stage (S14's figures again), patch stage routed from the guides, finish, own checks and sign-off run; SIGNOFF PASS, every own check passes (record S15)
+     - +6.8 after the tree stage, +2.7 at global route after repair, +24.6 after the route stage, +27.4 after the ECO stage, +20.9 after the patch (extracted) and at sign-off
+     - 0 after the route stage
+     - +18.6 (SS), +6.0 (FF) after the tree stage, +10.8 / -2.1 after the route stage, +21.8 / +7.5 after the ECO stage, +23.4 / +7.7 after the patch (extracted), +7.7 at sign-off (worst mode and corner)
+     - 0
+     - 0 after each detailed route
+     - 11,683 (sign-off's cell area)

@@ -22,17 +22,17 @@ home_buffer_final,bench_latency_cycles,9
 home_buffer_final,bench_terms_per_cycle,0.755
 home_buffer_final,bench_window_end_ns,19250.1
 home_buffer_final,bench_window_start_ns,16374.2
-home_buffer_final,cell_area_um2,11623
-home_buffer_final,cell_utilisation_pct,28.7215
+home_buffer_final,cell_area_um2,11683.4
+home_buffer_final,cell_utilisation_pct,28.8708
 home_buffer_final,core_area_um2,60130.7
 home_buffer_final,die_area_um2,60298.2
-home_buffer_final,excepted_endpoints,1384
-home_buffer_final,exceptions,16
-home_buffer_final,hold_slack_ns,0.00601
-home_buffer_final,max_delays_ns,0.8
+home_buffer_final,excepted_endpoints,1412
+home_buffer_final,exceptions,17
+home_buffer_final,hold_slack_ns,0.007673
+home_buffer_final,max_delays_ns,1.572
 home_buffer_final,period_ns,0.9375
-home_buffer_final,power_mw,134.021
-home_buffer_final,setup_slack_ns,0.024532
-home_buffer_final,synth_cells,62230
-home_buffer_final,timed_endpoints,66793
-home_buffer_final,wire_length_um,837265
+home_buffer_final,power_mw,134.26
+home_buffer_final,setup_slack_ns,0.020873
+home_buffer_final,synth_cells,62741
+home_buffer_final,timed_endpoints,66811
+home_buffer_final,wire_length_um,842664
