@@ -22,41 +22,44 @@ The block is signed off by the machine's `signoff` command against the locked li
 | Revision | Sources | Last layout and sign-off | Verdict |
 | --- | --- | --- | --- |
 | base | the current ones (the directory insert's four walks, commit `208fbe1`) | run S14: route stage, ECO stage, patch stage, finish, own checks and `signoff run` of commit `5cbe557` | **SIGNOFF PASS** for `home_buffer`, 28 checks passed, and every own check passes |
-| final | the current ones | run S14 reached the end of the ECO stage (setup +27.4 ps, hold +21.8 / +7.5 ps at SS / FF, extracted); the patch of one clock net, finish and sign-off remain | not signed off with the current sources |
-| final | those of commit `a3fef7e`, before the STEP behind END, the registered resets and the four walks | run S11 | SIGNOFF FAIL: clock pin slew 64.7 ps at TT on 4 of 15,306 pins, against 60 |
+| final | the current ones | run S15: from synthesis through the route, ECO and patch stages (the patch routed from the guides, commit `b7fe1ea`), finish, own checks and `signoff run` | **SIGNOFF PASS** for `home_buffer_final`, 29 checks passed, and every own check passes |
 
-Record S14 (runs/s14.rst) gives both revisions' stage figures, and runs/signoff.csv the base's sign-off rows. The final
-revision's rows in `signoff/pending` describe S11's misses and the ECO steps that have since been added for them.
+Record S14 (runs/s14.rst) gives the base's stage figures and record S15 (runs/s15.rst) the final revision's;
+runs/signoff.csv holds both revisions' sign-off rows. The base was laid out with the patch stage script of
+commit `5cbe557`. That script has changed since: the clock net lookup of `7832f4a`, which by the names in record
+S14 finds the same nets on the base; and in `b7fe1ea` the final revision's route from the guides, which the base
+does not take, and a capture of the router's log around the base's route, which adds no router command. The
+base has not been laid out again with the changed script, so this is reasoning, not a run.
 
 Release 1.0 is the tag `v1.0`, with the design sources of commit `1346fd5` (run S5). Neither revision was signed
 off at that release. Record S5 lists what was open then.
 
 ## Targets and results
 
-The base's figures come from run S14 (record S14, sign-off of commit `5cbe557`). The final revision's come from
-run S11 (record S11, sources and flow of commit `a3fef7e`), which were the sources before the current ones. Slack
-is sign-off's, at the slow corner unless stated.
+The base's figures come from run S14 (record S14, sign-off of commit `5cbe557`), the final revision's from run S15
+(record S15, sign-off of commit `632bbb2`). Both are of the current sources. Slack is sign-off's, at the slow
+corner unless stated.
 
-| Target | Specification | Base, run S14 | Final, run S11 |
+| Target | Specification | Base, run S14 | Final, run S15 |
 | --- | --- | --- | --- |
 | Sustained four-atom terms a cycle | at least 0.75 on the bench's workload at `ASM_DEPTH` 6 | 0.755 | 0.755 |
 | Conflict-free latency | 12 cycles or fewer | 9 cycles (bench `latency_box`) | 9 cycles |
-| Standard cells | about 60,500 at synthesis and 72,500 as placed in the corrected plan ("Home buffer specification", section Floorplan) | 60,409 at synthesis, 69,706 in the final layout | 62,230 at synthesis, 70,845 in the final layout |
-| Utilization | 50% at the floorplan, about 54% for the final revision | 51.95% in sign-off's count of the final layout | 52.44% in sign-off's count of the final layout |
+| Standard cells | about 60,500 at synthesis and 72,500 as placed in the corrected plan ("Home buffer specification", section Floorplan) | 60,409 at synthesis, 69,706 in the final layout | 62,741 at synthesis, 71,617 in the final layout |
+| Utilization | 50% at the floorplan, about 54% for the final revision | 51.95% in sign-off's count of the final layout | 52.56% in sign-off's count of the final layout |
 | Outline, pins, macros | 1.6:1 landscape, the same for both revisions | 310.176 x 194.400 um, frozen | the same: sign-off's frozen check against the base's start DEF and `make compare` pass |
-| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +13.2 ps, with +127.8 ps at TT and +168.5 ps at FF | met: +24.5 ps, with +148.1 ps at TT and +201.1 ps at FF |
-| Hold at SS and FF | no violation | met: +22.9 ps at SS, +12.7 ps at TT, +8.0 ps at FF | met: +17.0 ps at SS, +12.9 ps at TT, +6.0 ps at FF |
-| SLVT share | at most 35% of cells | 13.7% at synthesis, 10.3% in the final netlist | 13.4% at synthesis, 8.8% in the final netlist |
-| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 31.7 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; 28.7 ps in sign-off's count |
-| Clock pin slew at TT | at most 60 ps | 48.7 ps | missed: 64.7 ps on 4 of 15,306 pins |
-| Signal slew at SS | at most 0.32 ns | met, 0.308 ns worst | met |
-| SRAM clock advance | about 50 ps | 54.0 to 72.2 ps at SS and 33.2 to 52.3 ps at FF, all inside (`check_clock_arrival.tcl`, aim 25 to 75) | 47.6 to 67.2 ps at SS and 30.4 to 48.2 ps at FF, all inside |
+| Setup, SS 0.63 V 100 C, 5% OCV | no violation | met: +13.2 ps, with +127.8 ps at TT and +168.5 ps at FF | met: +20.9 ps, with +145.3 ps at TT and +188.7 ps at FF |
+| Hold at SS and FF | no violation | met: +22.9 ps at SS, +12.7 ps at TT, +8.0 ps at FF | met: +24.4 ps at SS, +15.3 ps at TT, +7.7 ps at FF |
+| SLVT share | at most 35% of cells | 13.7% at synthesis, 10.3% in the final netlist | 13.9% at synthesis, 8.3% in the final netlist |
+| Port budgets | term 470, tuple 330, integrator 375, links 360 ps, from the mean clock arrival | met; port registers within 31.7 ps of the mean arrival in sign-off's count, where it allows 46.9 ps | met; port registers within 24.3 ps of the mean arrival in sign-off's count, where it allows 46.9 ps |
+| Clock pin slew at TT | at most 60 ps | 48.7 ps | 54.1 ps |
+| Signal slew at SS | at most 0.32 ns | met, 0.308 ns worst | met, 0.286 ns worst |
+| SRAM clock advance | about 50 ps | 54.0 to 72.2 ps at SS and 33.2 to 52.3 ps at FF, all inside (`check_clock_arrival.tcl`, aim 25 to 75) | 53.4 to 69.9 ps at SS and 34.8 to 45.6 ps at FF, all inside |
 | Equivalence and RTL match | proved | pass | pass |
 | Clock-domain crossings | every crossing listed | pass | pass |
-| Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers |
-| Static IR drop | 3% per rail | 1.73% (12.1 mV) on VDD, 1.25% on VSS | 1.27% (8.9 mV) |
-| Power | no target | 132.2 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.0 mW, 108.0 mW of it the SRAMs' |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views THREADS=3` from S14's database, `check_views.tcl` passes | built by `make views` from S5's database, `check_views.tcl` passes |
+| Routing, DRC, LVS | clean | pass, 0 router markers, the deck on 128 of 640 windows | pass, 0 router markers, the deck on 128 of 640 windows with 0 judged markers |
+| Static IR drop | 3% per rail | 1.73% (12.1 mV) on VDD, 1.25% on VSS | 1.17% (8.2 mV) on VDD, 1.92% (13.4 mV) on VSS |
+| Power | no target | 132.2 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power | 134.3 mW at TT on the bench's workload, 108.0 mW of it the SRAMs' stated power |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode | built by `make views THREADS=3` from S14's database, `check_views.tcl` passes | built by `make views FLOW_DIR=build/final THREADS=3` from S15's database, `check_views.tcl` passes |
 
 ## Using it
 
@@ -75,9 +78,9 @@ needs SymbiYosys (`sby`) with the Yices SMT solver.
 | `make model` | the Murphi models of the step protocol and the bank pipeline, and their broken copies |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route` | one flow stage each, rebuilt when its inputs' content changes. `route` repairs with the global routes (slew to a 20% margin with the scan enable tree held out, setup to a 20 ps margin, useful skew for the endpoints that setup repair leaves, setup again, hold) and then routes in detail once |
 | `make eco` | works on the extracted routed database: useful skew where a stage's end can take a later clock (record E2), a buffer at the registers of a clock net with a register clock pin over 60 ps of slew at SS, one buffer in front of the clock pin of a port register over 22 ps early against its clock's mean (record S11), the scan enable tree restored and the SRAM clock branches trimmed, then slew, setup and hold repair, a new detailed route of the whole die from the guides, extraction, and a judgement against its input (a met slack stays met, a missed one may not get worse, no new marker). In a full pass (`ROUTE_GATE=0`) a rejected ECO hands its input on. A last session chooses the SRAM clock branch buffers' threshold flavours on the routed, extracted result where a branch has less than 2 ps to the edges of its 25 to 75 ps window (`flow/eco_flavours.tcl`: the flavours share footprint and pins, so no new route) |
-| `make patch` | `flow/eco_patch.tcl` on the ECO stage's routed result with its extracted wires, even where the judgement took the input back: it takes out a clock slew buffer that still leaves a register clock pin over 60 ps at SS, gives each group of that net's registers within 12 um a buffer of its own, repairs setup and hold to the ECO stage's margins, routes only the changed nets, and is judged against the route stage's layout. The flavour session then runs on its result. Where the patch does not stand, or has nothing to do, the ECO stage's result goes on (record S14) |
+| `make patch` | `flow/eco_patch.tcl` on the ECO stage's routed result with its extracted wires, even where the judgement took the input back: it takes out a clock slew buffer that still leaves a register clock pin over 60 ps at SS, gives each group of that net's registers within 12 um a buffer of its own, repairs setup and hold to the ECO stage's margins, routes, and is judged against the route stage's layout. The base's patch routes only the changed nets among the old wires; the final revision's routes the whole die from the guides (`PATCH_ROUTE=whole`), since the route among the old wires stopped on a pin far from its patch (record S15). The flavour session then runs on its result. Where the patch does not stand, or has nothing to do, the ECO stage's result goes on (record S14) |
 | `make finish` | the final database, DEF, netlist, abstract, GDS and picture |
-| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`) beside the project's own checks (below), and `make compare` with its self-test. Each sign-off run takes the route lock, so that none runs beside a detailed route. `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with. `make signoff-revision` (`REVISION=final` for the other) does one revision; `SIGNOFF_ROUTE_GATE=1` signs off a build whose route and ECO stages were made by `make route` and `make eco` with the gate on, which the stamps would otherwise rebuild. In run S14 the base took 2 h 50 min in its route stage, 2 h 3 min in its ECO stage, 1 h 15 min in its patch and 82 minutes in sign-off at 10 jobs, with detailed routing at 12 threads and up to 39 GB |
+| `make signoff` | both revisions from a clean checkout: each to GDS (side by side, one route stage at a time), then each revision's whole `signoff run` (in `build/signoff/home_buffer` and `build/signoff/home_buffer_final`) beside the project's own checks (below), and `make compare` with its self-test. Each sign-off run takes the route lock, so that none runs beside a detailed route. `SIGNOFF_FLAGS=--record` writes each revision's figures to `runs/signoff.csv`, which sign-off's record check compares later runs with. `make signoff-revision` (`REVISION=final` for the other) does one revision; `SIGNOFF_ROUTE_GATE=1` signs off a build whose route and ECO stages were made by `make route` and `make eco` with the gate on, which the stamps would otherwise rebuild. In run S14 the base took 2 h 50 min in its route stage, 2 h 3 min in its ECO stage, 1 h 15 min in its patch and 82 minutes in sign-off at 10 jobs, with detailed routing at 12 threads and up to 39 GB. In run S15, alone on a newer machine of the same kind, the final revision took 67 minutes in its route stage, 57 in its ECO stage, 65 in its patch and 41 in sign-off |
 | `make selftest` | shows each own check failing on a bad input |
 | `make views` | the hand-off views of the finished layout in `FLOW_DIR` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes) into `FLOW_DIR/views`, with `check_views.tcl`; it does not run the flow (final revision: `make views FLOW_DIR=build/final`) |
 | `make picture` | the floorplan picture of `PICTURE_DB` (`FLOW_DIR/6_final.odb` by default) as `FLOW_DIR/floorplan.png` |
@@ -111,8 +114,12 @@ figure that sign-off's goal `bench_latency_cycles` holds to 12.
 
 ## Known gaps
 
-- The final revision of the current sources has been through its ECO stage, not yet through its patch,
-  finish and sign-off. The targets table gives its figures of run S11, of earlier sources.
+- The base revision has not been laid out with the patch stage script of commit `b7fe1ea` (see Sign-off
+  status). A full `make signoff` builds it with that script.
+- The final revision's patch routes the whole die again from the guides, which took 1 h 1 min in run S15,
+  because its route among the old wires stopped on a pin without an access point. The recovery that frees
+  such a pin's net and routes once more reads the router's log; it was tried on a raised error, not on a real
+  router stop.
 - The ECO stage's clock pin slew step puts one buffer on all of a net's registers, however far apart they
   lie. The patch stage mends its result after the route (run S14). The step itself is unchanged, so that a
   built ECO stage stays valid.
@@ -129,8 +136,9 @@ figure that sign-off's goal `bench_latency_cycles` holds to 12.
 - A box write that the network interface sends between END and the next step's STEP is processed inside the
   old step while its writebacks are still open. Review item R17 ("Home buffer design review") requires box
   writes between steps, and the interface does not say whether the time after END counts as such.
-- The integrator port registers' margin in the own clock-arrival check is small on S14's base: 28.4 ps from
-  their clock's mean arrival at SS, against 30.
+- The port registers' margin in the own clock-arrival check is small: on S14's base the integrator port's
+  are 28.4 ps from their clock's mean arrival at SS, and on S15's final revision the tuple port's 27.8 ps,
+  against 30.
 
 ## Layout of the repository
 
@@ -167,4 +175,5 @@ change took. The main steps since release 1.0:
   step (commit `59e3143`) and each domain's reset is registered after its synchronizer, with the reset
   assertion timed through the synchronizers' clear arcs (commit `58fe9fc`). The base gave SIGNOFF PASS in S13.
 - Run S14 built the current sources, with the directory insert's four walks (commit `208fbe1`), and added
-  the patch stage (commit `5cbe557`).
+  the patch stage (commit `5cbe557`). The base gave SIGNOFF PASS in S14.
+- Run S15 built the final revision of the same sources from synthesis, and it gave SIGNOFF PASS.
